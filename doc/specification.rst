@@ -1,0 +1,328 @@
+Senlis-IFMUX specification
+==========================
+
+Senlis-IFMUX carries up to four radio carriers over one digital IF composite
+in each direction. In the uplink, carrier samples arrive on an AXI4-Stream
+port, are interpolated by four in a polyphase filter, mixed to their
+frequency-plan offsets by per-carrier NCOs, summed with saturation, and leave
+as one complex composite at 15.36 Msps. In the downlink, the composite from
+the IF converter passes a cable-tilt equalizer, is mixed down for each
+carrier, decimated by four, and leaves on a second AXI4-Stream port. An LMS
+engine trains the equalizer on captured head-end pilot tones. A register ring
+on its own clock sets NCO words, enables, filter coefficients and equalizer
+control.
+
+The block is one flat hardened level, ``senlis_ifmux``, on sky130hd at a
+76.8 MHz core clock. The RTL is hierarchical, one module per file, and is
+synthesized with its hierarchy kept so that the floorplan scripts find units
+by name. What is seen at the ports and registers is specified in the
+interface specification, and the signals between units in the units page.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - Core clock
+     - 76.8 MHz (13.02 ns) at ss, 1.60 V, 100 C, setup uncertainty 0.4 ns
+   * - Hold
+     - 50 ps uncertainty, met at ss and ff
+   * - Ring clock
+     - 12.5 MHz (80 ns), asynchronous to the core
+   * - Modes
+     - ``func``, and ``shift`` with both clocks at 25 MHz
+   * - Core clock tree
+     - insertion delay at most 3.5 ns, skew at most 0.6 ns, macros included
+   * - Port budgets in ``func``
+     - ``ifc_*`` 5.2 ns, carrier streams 6.5 ns, ring 40 ns, input and output
+   * - Outline
+     - 1.25:1 rectangle at 44% utilization (cells, taps and macros over the
+       core), fixed at RTL freeze
+   * - Pin edges
+     - ``ifc_*`` west, carrier streams east, clocks, resets, ring and test north
+   * - Layers
+     - signals on met1 to met4, grid on met4 and met5
+   * - Static IR drop
+     - at most 2.5% per rail, with 6 mW for each active SRAM
+   * - Throughput
+     - 3.84 Msps per carrier and direction, a composite sample every 5 cycles,
+       no stalls
+   * - Latency
+     - equal for every carrier, at most 240 cycles in each direction, filter
+       group delay included
+
+Clocking and rates
+------------------
+
+The core clock is 20 times the carrier rate and 5 times the composite rate.
+Every uplink unit runs from a frame of 20 cycles made of four composite slots
+of 5 cycles, and every downlink unit from a slot timer that locks to
+``ifc_dl_valid``. Carrier ``c`` owns slot ``c``. The downlink works in blocks
+of 16 composite samples, which is 80 cycles and four outputs per carrier.
+
+The ring clock is asynchronous to the core. Only ``config_sync`` crosses
+between the two, with a four-phase handshake through two-stage synchronizers.
+The transfer's request, address, data and apply snapshot are held stable
+while the request is high, so they need no synchronizer of their own.
+
+Both resets assert asynchronously and release through two-stage reset
+synchronizers. The core reset is also synchronized into the ring domain,
+where it clears the transfer, so that a core reset cancels a request instead
+of leaving it to be carried out later.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Work
+   * - Uplink ingress
+     - ``ul_ingress``
+     - Accepts one beat per carrier and frame in the carrier's slot, runs the
+       frame counter
+   * - Uplink filter
+     - ``ul_filter``
+     - Sweeps the 10 history words of every carrier in lockstep, each read
+       used for the four phase coefficients of its tap
+   * - Multiply array
+     - ``mul_array``
+     - Three complex-by-real lanes per carrier and four 40-bit accumulators,
+       one instance per direction
+   * - Uplink mixer
+     - ``ul_mixer``
+     - NCO up-mix with one complex multiplier, carrier sum, saturation,
+       ``ifc_ul_*``
+   * - NCO
+     - ``nco``
+     - One per direction, a 32-bit phase per carrier, quarter-wave table with
+       linear interpolation
+   * - Downlink front end
+     - ``dl_front``
+     - Registers ``ifc_dl_*`` and locks the slot timer
+   * - Equalizer
+     - ``dl_equalizer``
+     - 8-tap complex FIR with two complex multipliers
+   * - Pilot capture
+     - ``pilot_capture``
+     - Writes 256 composite samples into the capture buffer on command
+   * - LMS trainer
+     - ``lms_trainer``
+     - Complex LMS over the captured record, one complex multiplier
+   * - Downlink mixer
+     - ``dl_mixer``
+     - NCO down-mix with one complex multiplier
+   * - Downlink filter
+     - ``dl_filter``
+     - Decimates by four in blocks of four outputs per carrier
+   * - Downlink egress
+     - ``dl_egress``
+     - Egress buffer and ``dl_m_axis_*`` master
+   * - Ring node and registers
+     - ``ring_node``, ``ring_regs``
+     - Byte frames addressed by position in the ring, staged registers
+   * - Configuration transfer
+     - ``config_sync``
+     - Transfer into the core, applied registers, status, memory clear
+   * - Wrappers
+     - ``sram_256x32``, ``sram_512x32``, ``clock_gate``, ``sync_cell``,
+       ``reset_sync``
+     - Macros, clock gates, synchronizers
+
+All complex products in the mixers, the equalizer and the LMS trainer use the
+three-multiplier form, which is exact in integers. Real 16 by 16 products are
+split into two 16 by 8 partial products with a register between them and the
+accumulating adder, since a whole product and its carry-propagate adder take
+about 10 ns at the slow corner.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Use
+   * - ``u_ul_hist0``, ``u_ul_hist1``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - Uplink history, carrier ``c`` in macro ``c`` mod 2, 128 words a carrier
+   * - ``u_ul_coef``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - Uplink prototype, 16 pages of 32 words, two coefficients a word
+   * - ``u_dl_hist0``, ``u_dl_hist1``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - Downlink history, as the uplink
+   * - ``u_dl_coef``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - Downlink prototype
+   * - ``u_pilot``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 256 captured samples and the 256-sample reference
+   * - ``u_egress``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - Downlink egress, 128 samples a carrier
+
+A macro's read data leaves after the falling edge and is registered at once
+by the consumer, so each read path has half a cycle of wire. The uplink page
+changes only at a frame boundary and the downlink page only at a block start,
+so no output mixes two pages. Coefficients, the capture record and the
+reference are not cleared by a reset.
+
+Schedules and budgets
+---------------------
+
+Uplink
+  All carriers are swept together once the last carrier's sample of the
+  frame is in. Product ``n = 4j + p`` (tap ``j``, phase ``p``) goes to lane
+  ``n`` mod 3 in sweep cycle ``n / 3``, so a sweep takes 14 cycles of the 20
+  and uses the three lanes 67% of the time. Each history read serves four
+  products. Since every carrier is computed at the same time, carrier ``c``'s
+  outputs are held and handed to the mixer ``5c`` cycles after carrier 0's,
+  which gives every carrier the same latency.
+
+Downlink
+  Decimation needs 40 history reads per output, which two ports per macro
+  cannot supply. The filter therefore computes four consecutive outputs of a
+  carrier together. Step ``s`` (0 to 51) of block ``b`` reads word
+  ``16b + c - 39 + s`` of carrier ``c`` and uses it for taps
+  ``39 - s + 4i`` of outputs ``4b + i``. These taps do not depend on the
+  carrier, so all carriers step in lockstep and share one coefficient. Four
+  shift registers, one per residue of the tap number, hold the last four
+  coefficients of each class, so a sweep reads one new coefficient per step.
+  A block needs 52 reads per carrier instead of 160. The sweep reads the
+  oldest words first and never reads a word before it is written, so it runs
+  ahead through the older words and then follows the arrivals. It ends a few
+  cycles after the block's newest sample is written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource, at four carriers
+     - Demand
+     - Capacity
+     - Use
+   * - Downlink history, each macro
+     - 104 reads and 32 writes per 80 cycles
+     - 160 port-cycles
+     - 85%
+   * - Downlink lanes
+     - 832 products per 80 cycles
+     - 12 lanes over 80 cycles
+     - 87%
+   * - Uplink lanes
+     - 160 products per frame
+     - 12 lanes over 20 cycles
+     - 67%
+   * - Mixers, each
+     - 4 complex products per 5 cycles
+     - 5
+     - 80%
+   * - Equalizer
+     - 8 complex products per 5 cycles
+     - 2 multipliers over 5 cycles
+     - 80%
+
+Latency
+-------
+
+The specification's limit is 240 cycles in each direction, equal for every
+carrier. The design fixes both latencies exactly, since the head end aligns
+remotes by them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - Uplink
+     - Downlink
+   * - Slot wait and lockstep over the carriers
+     - 15
+     - 15
+   * - Equalizer main tap
+     -
+     - 5
+   * - Filter group delay (19.5 composite samples)
+     - 97.5
+     - 97.5
+   * - Block collection, with the sweep overlapped
+     -
+     - 60
+   * - Pipeline, mixer, egress and port registers
+     - 29
+     - 36
+   * - Total
+     - 141.5
+     - 213.5
+
+Latency is defined through the group delay. In the downlink, carrier ``c``
+sees only every fourth tap, and its response peak moves with the input's
+phase, so a peak search does not measure it. The testbench puts an impulse on
+the composite sample that lands on centre tap 19 of one output of the
+carrier, and another on the sample that lands on tap 20, and takes the
+midpoint.
+
+Resets and modes
+----------------
+
+The interface specification gives what each reset alone does. In short, a
+core reset returns the core to its defaults and clears the histories, and
+nothing is reloaded until you send apply again. A ring reset returns the ring
+node and the staged registers to their defaults and leaves the core and its
+traffic alone. The transfer between the two belongs to neither reset alone.
+
+In ``shift``, both clocks run at 25 MHz, chains never cross domains, and
+``test_mode`` opens every clock gate and bypasses the reset synchronizers.
+The specification's port budgets bind only in ``func``. The ring ports have a
+budget of their own in ``shift``, and ``ring_out_*`` is held at 0 while
+``scan_en`` is 1.
+
+Clock tree
+----------
+
+The core tree is rooted at the ``core_clk`` pin in the middle of the north
+edge. An H-tree over the core needs about eight buffer levels and comes to
+about 4.2 ns at the slow corner, above the 3.5 ns limit. The tree is a
+fishbone instead: a trunk to the die centre, an east-west spine and
+north-south ribs driven by large clock buffers. Coarse clock gates sit on each
+filter half, the equalizer, the LMS trainer and each NCO, and synthesis adds
+register-level gates only where no coarse gate drives, so no path crosses two
+gates.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+                    north: clock, resets, ring, test
+      +----------------------------------------------------------+
+      |  [u_pilot]                                 [u_egress]    |
+      |                                                          |
+    W |  [u_dl_hist0]    EQ, LMS    mul_array     [u_ul_hist0]   | E
+      |                  DL mixer   DL | UL       ul_ingress     |
+    i |  [u_dl_hist1]    UL mixer    halves       [u_ul_hist1]   | AXI
+    f |                                                          |
+    c |  [u_dl_coef]                              [u_ul_coef]    |
+      +----------------------------------------------------------+
+
+Downlink memories stand in a column near the west edge, where the composite
+enters, and uplink memories in a column near the east edge, where the
+carriers enter. The multiply arrays sit between the columns, each beside its
+own memories. Channels of at least 60 um separate the macros of a column,
+because both ports are read and port 1's pins are on the side away from port
+0. Each macro is mirrored so that its port 0 pins face the array. The uplink
+mixer and summer sit west of the array, close to ``ifc_ul_*``.
+
+The SRAM address and control pins carry a 40 ps slew limit that no cell meets
+over a channel's wire. They are driven from the nearest rows and listed as
+macro pins in the sign-off configuration, with a run-time copy of the
+Liberty view without that limit for the flow.
+
+Signals route on met1 to met4. The grid uses met4 vertical and met5
+horizontal straps, with met5 straps over the macros to their met4 supply
+pins. Supply pins are the met5 strap ends on the west and east edges.
