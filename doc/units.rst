@@ -272,7 +272,8 @@ other, so the numbering continues.
 ``dl_mixer`` writes one beat per carrier and composite sample to
 ``dl_filter``: ``mix_valid``, ``mix_carrier`` (2 bits), ``mix_k`` (16 bits)
 and ``mix_data``. Disabled carriers send zero data. The beats of sample
-``k`` leave before the strobe of sample ``k + 2``.
+``k`` leave within 15 cycles of the strobe of sample ``k``, which is
+before the strobe of sample ``k + 3``.
 
 ``dl_filter`` hands each block's four outputs per enabled carrier to
 ``dl_egress``: ``blk_valid`` (one cycle per output), ``blk_carrier``,

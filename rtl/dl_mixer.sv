@@ -1,0 +1,260 @@
+// Downlink mixer
+
+module dl_mixer #(
+  parameter int CARRIERS = 4
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    dl_strobe,
+  input  logic [15:0]             dl_k,
+  input  logic                    eq_valid,
+  input  logic [31:0]             eq_data,
+  input  logic                    dl_apply,
+  input  logic [CARRIERS-1:0]     dl_enable,
+  input  logic [CARRIERS-1:0]     dl_restart,
+  input  logic [CARRIERS*32-1:0]  dl_nco_word,
+  output logic                    nco_req,
+  output logic [1:0]              nco_req_carrier,
+  output logic                    nco_req_restart,
+  output logic [CARRIERS*32-1:0]  nco_word,
+  input  logic [15:0]             nco_cos,
+  input  logic [15:0]             nco_sin,
+  output logic                    mix_valid,
+  output logic [1:0]              mix_carrier,
+  output logic [15:0]             mix_k,
+  output logic [31:0]             mix_data
+);
+
+  localparam logic [1:0] LAST_CARRIER = 2'(CARRIERS - 1);
+  localparam logic signed [35:0] ROUND_HALF = 36'sd16384;
+
+  logic [3:0]          strobe_delay;
+  logic                run_due;
+  logic                run_start;
+  logic [2:0]          runs_waiting;
+  logic [15:0]         sample_k;
+
+  // Carry four carriers' flags whatever CARRIERS is, so that a 2-bit carrier number stays in range
+  logic [3:0]          sample_enable;
+  logic [3:0]          sample_restart;
+  logic [CARRIERS-1:0] restart_pending;
+  logic [CARRIERS-1:0] restart_now;
+
+  logic                wait_valid;
+  logic [1:0]          wait_carrier;
+  logic                lookup_valid;
+  logic [1:0]          lookup_carrier;
+
+  logic                operand_valid;
+  logic [1:0]          operand_carrier;
+  logic signed [16:0]  cos_value;
+  logic signed [16:0]  cos_minus_sin;
+  logic signed [16:0]  cos_plus_sin;
+
+  logic signed [15:0]  beat_i;
+  logic signed [15:0]  beat_q;
+  logic signed [16:0]  beat_sum;
+  logic [15:0]         beat_k;
+  logic [3:0]          beat_enable;
+  logic signed [16:0]  operand_wide [3];
+  logic signed [16:0]  operand_split [3];
+
+  logic                partial_valid;
+  logic [1:0]          partial_carrier;
+  logic signed [25:0]  partial_low [3];
+  logic signed [25:0]  partial_high [3];
+
+  logic signed [35:0]  sum_i;
+  logic signed [35:0]  sum_q;
+  logic signed [20:0]  scaled_i;
+  logic signed [20:0]  scaled_q;
+  logic [15:0]         mixed_i;
+  logic [15:0]         mixed_q;
+
+  // Start a run of requests four cycles after each strobe
+  // The run latches the sample's settings as it starts. A block start changes the applied values
+  // at the end of the strobe cycle, and the run ends before the next strobe's run begins, so every
+  // request of one sample sees the same settings. An early strobe after a relock queues its run
+  // behind the current one, which keeps the phases stepping once per sample.
+  assign run_due = strobe_delay[3];
+  assign run_start = (run_due || runs_waiting != 3'd0) && (!nco_req || nco_req_carrier == LAST_CARRIER);
+  assign restart_now = restart_pending | (dl_apply ? dl_restart : '0);
+  assign nco_req_restart = sample_restart[nco_req_carrier];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strobe_delay <= 4'd0;
+      runs_waiting <= 3'd0;
+    end else begin
+      strobe_delay <= {strobe_delay[2:0], dl_strobe};
+      if (run_due && !run_start && runs_waiting != 3'd7) begin
+        runs_waiting <= runs_waiting + 3'd1;
+      end else if (!run_due && run_start) begin
+        runs_waiting <= runs_waiting - 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_pending <= '0;
+      sample_restart <= '0;
+      sample_enable <= '0;
+      sample_k <= 16'd0;
+      nco_word <= '0;
+    end else begin
+      restart_pending <= run_start ? '0 : restart_now;
+      if (run_start) begin
+        sample_restart <= 4'(restart_now);
+        sample_enable <= 4'(dl_enable);
+        sample_k <= dl_k;
+        nco_word <= dl_nco_word;
+      end
+    end
+  end
+
+  // Request one phase per carrier
+  // Requests start five cycles after the strobe, so cosine and sine reach the partial products
+  // in the cycle after the equalizer output arrives.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nco_req <= 1'b0;
+      nco_req_carrier <= 2'd0;
+    end else if (run_start) begin
+      nco_req <= 1'b1;
+      nco_req_carrier <= 2'd0;
+    end else if (nco_req) begin
+      nco_req_carrier <= nco_req_carrier + 2'd1;
+      if (nco_req_carrier == LAST_CARRIER) begin
+        nco_req <= 1'b0;
+      end
+    end
+  end
+
+  // Follow each carrier through the lookup
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_valid <= 1'b0;
+      wait_carrier <= 2'd0;
+      lookup_valid <= 1'b0;
+      lookup_carrier <= 2'd0;
+    end else begin
+      wait_valid <= nco_req;
+      wait_carrier <= nco_req_carrier;
+      lookup_valid <= wait_valid;
+      lookup_carrier <= wait_carrier;
+    end
+  end
+
+  // Pre-add cosine and sine
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_valid <= 1'b0;
+      operand_carrier <= 2'd0;
+      cos_value <= '0;
+      cos_minus_sin <= '0;
+      cos_plus_sin <= '0;
+    end else begin
+      operand_valid <= lookup_valid;
+      operand_carrier <= lookup_carrier;
+      if (lookup_valid) begin
+        cos_value <= 17'($signed(nco_cos));
+        cos_minus_sin <= $signed(nco_cos) - $signed(nco_sin);
+        cos_plus_sin <= $signed(nco_cos) + $signed(nco_sin);
+      end
+    end
+  end
+
+  // Hold the equalizer output for all carriers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_i <= '0;
+      beat_q <= '0;
+      beat_sum <= '0;
+      beat_k <= 16'd0;
+      beat_enable <= '0;
+    end else if (eq_valid) begin
+      beat_i <= eq_data[31:16];
+      beat_q <= eq_data[15:0];
+      beat_sum <= $signed(eq_data[31:16]) + $signed(eq_data[15:0]);
+      beat_k <= sample_k;
+      beat_enable <= sample_enable;
+    end
+  end
+
+  // Form the partial products
+  // P1 = cos (eI + eQ), P2 = eQ (cos - sin), P3 = eI (cos + sin), each split into two 17 by 9
+  // products on the low and high bytes of the NCO operand.
+  always_comb begin
+    operand_wide[0] = beat_sum;
+    operand_split[0] = cos_value;
+    operand_wide[1] = 17'(beat_q);
+    operand_split[1] = cos_minus_sin;
+    operand_wide[2] = 17'(beat_i);
+    operand_split[2] = cos_plus_sin;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_valid <= 1'b0;
+      partial_carrier <= 2'd0;
+      for (int p = 0; p < 3; p++) begin
+        partial_low[p] <= '0;
+        partial_high[p] <= '0;
+      end
+    end else begin
+      partial_valid <= operand_valid;
+      partial_carrier <= operand_carrier;
+      if (operand_valid) begin
+        for (int p = 0; p < 3; p++) begin
+          partial_low[p] <= operand_wide[p] * $signed({1'b0, operand_split[p][7:0]});
+          partial_high[p] <= operand_wide[p] * $signed(operand_split[p][16:8]);
+        end
+      end
+    end
+  end
+
+  // Merge, round and saturate
+  always_comb begin
+    sum_i = ROUND_HALF
+          + (36'(partial_high[0]) <<< 8) + 36'(partial_low[0])
+          - (36'(partial_high[1]) <<< 8) - 36'(partial_low[1]);
+    sum_q = ROUND_HALF
+          + (36'(partial_high[0]) <<< 8) + 36'(partial_low[0])
+          - (36'(partial_high[2]) <<< 8) - 36'(partial_low[2]);
+    scaled_i = 21'(sum_i >>> 15);
+    scaled_q = 21'(sum_q >>> 15);
+    if (scaled_i > 21'sd32767) begin
+      mixed_i = 16'h7fff;
+    end else if (scaled_i < -21'sd32768) begin
+      mixed_i = 16'h8000;
+    end else begin
+      mixed_i = scaled_i[15:0];
+    end
+    if (scaled_q > 21'sd32767) begin
+      mixed_q = 16'h7fff;
+    end else if (scaled_q < -21'sd32768) begin
+      mixed_q = 16'h8000;
+    end else begin
+      mixed_q = scaled_q[15:0];
+    end
+  end
+
+  // Send the beat, zero for a disabled carrier
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mix_valid <= 1'b0;
+      mix_carrier <= 2'd0;
+      mix_k <= 16'd0;
+      mix_data <= '0;
+    end else begin
+      mix_valid <= partial_valid;
+      if (partial_valid) begin
+        mix_carrier <= partial_carrier;
+        mix_k <= beat_k;
+        mix_data <= beat_enable[partial_carrier] ? {mixed_i, mixed_q} : 32'd0;
+      end
+    end
+  end
+
+endmodule
