@@ -1,6 +1,7 @@
 {
   "top": "senlis_ifmux",
   "files": [
+    "rtl/senlis_arith_pkg.sv",
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
@@ -25,18 +26,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 13.02, "target_ns": 13.02},
-    {"port": "ring_clk", "period_ns": 80.0, "target_ns": 80.0}
+    {
+      "port": "core_clk",
+      "period_ns": 13.02,
+      "target_ns": 13.02
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 80.0,
+      "target_ns": 80.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "senlis_ifmux_tb",
-    "files": ["tb/senlis_ifmux_tb.sv"],
+    "files": [
+      "tb/senlis_ifmux_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -55,9 +76,23 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/senlis_model.py",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/senlis_ifmux.sdc"]},
-  "goal": {"figure": "bench_dl_latency_cycles", "claimed": 213.5},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/senlis_ifmux.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_dl_latency_cycles",
+    "claimed": 213.5
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

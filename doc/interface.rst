@@ -523,6 +523,13 @@ configuration and traffic continues. While in reset the node ignores
 parses nor forwards until ``ring_in_valid`` has been low for one cycle, so a
 frame cut by the reset is discarded.
 
+Both resets are released through two-stage synchronizers. The node leaves
+reset at the second rising edge of ``ring_clk`` after ``ring_rst_n`` rises,
+samples ``ring_in_valid`` low at the third, and takes the first byte of a
+frame at the fourth rising edge or later. The core leaves reset at the second
+rising edge of ``core_clk`` after ``core_rst_n`` rises, and the clear then
+runs for 256 cycles.
+
 Test modes
 ----------
 

@@ -10,7 +10,15 @@ module dl_equalizer (
   output logic [31:0]  eq_data
 );
 
-  localparam logic signed [35:0] ROUND_HALF = 36'sd8192;
+  // Eight complex products of 16-bit values and the rounding half stay below 2^34 in magnitude,
+  // so 35 bits hold every sum exactly and the carry-save vectors wrap modulo 2^35.
+  localparam int WIDTH = 35;
+  localparam int ROWS = 18;
+  localparam logic [WIDTH-1:0] ROUND_HALF = 35'd8192;
+
+  // Each Booth row enters with its sign bit inverted. This constant, minus twice the sum of
+  // 2^(18 + 2i) over the eight rows of a product, restores the sign extension of a group.
+  localparam logic [WIDTH-1:0] SIGN_CONSTANT = 35'h5_5558_0000;
 
   logic               issue_active;
   logic [1:0]         issue_index;
@@ -21,21 +29,45 @@ module dl_equalizer (
   logic               operand_valid;
   logic               operand_first;
   logic               operand_last;
-  logic signed [16:0] operand_wide [6];
-  logic signed [15:0] operand_split [6];
+  logic [16:0]        operand_wide [6];
+  logic [15:0]        operand_split [6];
+
+  logic [WIDTH-1:0]   rows [3][ROWS];
+  logic [WIDTH-1:0]   group_sum [3];
+  logic [WIDTH-1:0]   group_carry [3];
 
   logic               partial_valid;
   logic               partial_first;
   logic               partial_last;
-  logic signed [24:0] partial_low [6];
-  logic signed [24:0] partial_high [6];
+  logic [WIDTH-1:0]   partial_sum [3];
+  logic [WIDTH-1:0]   partial_carry [3];
 
-  logic signed [35:0] accum_i;
-  logic signed [35:0] accum_q;
-  logic signed [35:0] sum_i;
-  logic signed [35:0] sum_q;
-  logic signed [21:0] scaled_i;
-  logic signed [21:0] scaled_q;
+  logic [WIDTH-1:0]   accum_i;
+  logic [WIDTH-1:0]   accum_q;
+  logic [WIDTH-1:0]   start_i;
+  logic [WIDTH-1:0]   start_q;
+  logic signed [20:0] scaled_i;
+  logic signed [20:0] scaled_q;
+
+  // Booth row for digit (b[2i+1], b[2i], b[2i-1]) of b times m, complemented when negative
+  // Bit 19 is the negative flag, which doubles as the plus-one correction of the row.
+  function automatic logic [19:0] booth_row(logic [16:0] m, logic [2:0] digit, logic invert);
+    logic       one;
+    logic       two;
+    logic       negative;
+    logic [18:0] magnitude;
+    one = digit[1] ^ digit[0];
+    two = (digit[2] & ~digit[1] & ~digit[0]) | (~digit[2] & digit[1] & digit[0]);
+    negative = (one | two) & (digit[2] ^ invert);
+    magnitude = one ? {{2{m[16]}}, m} : two ? {m[16], m, 1'b0} : 19'd0;
+    return {negative, magnitude ^ {19{negative}}};
+  endfunction
+
+  // Sum, carry of three rows
+  function automatic logic [2*WIDTH-1:0] add3(logic [WIDTH-1:0] a, logic [WIDTH-1:0] b,
+                                              logic [WIDTH-1:0] c);
+    return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
+  endfunction
 
   // Step through the four issue cycles after each strobe
   always_ff @(posedge clk or negedge rst_n) begin
@@ -89,65 +121,100 @@ module dl_equalizer (
       operand_valid <= 1'b0;
       operand_first <= 1'b0;
       operand_last <= 1'b0;
-      for (int p = 0; p < 6; p++) begin
-        operand_wide[p] <= '0;
-        operand_split[p] <= '0;
-      end
     end else begin
       operand_valid <= issue_active;
       operand_first <= issue_active && issue_index == 2'd0;
       operand_last <= issue_active && issue_index == 2'd3;
-      if (issue_active) begin
-        for (int m = 0; m < 2; m++) begin
-          operand_wide[3*m] <= $signed(sample[m][31:16]) + $signed(sample[m][15:0]);
-          operand_split[3*m] <= tap[m][31:16];
-          operand_wide[3*m+1] <= $signed(tap[m][31:16]) + $signed(tap[m][15:0]);
-          operand_split[3*m+1] <= sample[m][15:0];
-          operand_wide[3*m+2] <= $signed(tap[m][15:0]) - $signed(tap[m][31:16]);
-          operand_split[3*m+2] <= sample[m][31:16];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 2; m++) begin
+      operand_wide[3*m] <= 17'($signed(sample[m][31:16])) + 17'($signed(sample[m][15:0]));
+      operand_split[3*m] <= tap[m][31:16];
+      operand_wide[3*m+1] <= 17'($signed(tap[m][31:16])) + 17'($signed(tap[m][15:0]));
+      operand_split[3*m+1] <= sample[m][15:0];
+      operand_wide[3*m+2] <= 17'($signed(tap[m][15:0])) - 17'($signed(tap[m][31:16]));
+      operand_split[3*m+2] <= sample[m][31:16];
+    end
+  end
+
+  // Generate the Booth rows of three product groups
+  // Group 0 is P1 of both multipliers, group 1 is minus P2 and group 2 is P3, so the real part
+  // is group 0 plus group 1 and the imaginary part group 0 plus group 2. The correction of row i
+  // sits in the free bits below row i + 1, and those of the top rows go in the last two rows.
+  always_comb begin
+    for (int g = 0; g < 3; g++) begin
+      rows[g][16] = SIGN_CONSTANT;
+      rows[g][17] = '0;
+      for (int m = 0; m < 2; m++) begin
+        logic [19:0] row;
+        logic [16:0] split;
+        logic        correction;
+        split = {operand_split[3*m+g], 1'b0};
+        correction = 1'b0;
+        for (int i = 0; i < 8; i++) begin
+          row = booth_row(operand_wide[3*m+g], split[2*i +: 3], g == 1);
+          rows[g][8*m+i] = WIDTH'({~row[18], row[17:0]}) << (2*i);
+          if (i > 0) begin
+            rows[g][8*m+i][2*i-2] = correction;
+          end
+          correction = row[19];
         end
+        rows[g][16 + m][14] = correction;
       end
     end
   end
 
-  // Form the partial products
+  // Compress each group to sum and carry, 18 rows in six levels
+  always_comb begin
+    for (int g = 0; g < 3; g++) begin
+      logic [WIDTH-1:0] level1 [12];
+      logic [WIDTH-1:0] level2 [8];
+      logic [WIDTH-1:0] level3 [6];
+      logic [WIDTH-1:0] level4 [4];
+      logic [WIDTH-1:0] level5 [3];
+      for (int r = 0; r < 6; r++) begin
+        {level1[2*r], level1[2*r+1]} = add3(rows[g][3*r], rows[g][3*r+1], rows[g][3*r+2]);
+      end
+      for (int r = 0; r < 4; r++) begin
+        {level2[2*r], level2[2*r+1]} = add3(level1[3*r], level1[3*r+1], level1[3*r+2]);
+      end
+      for (int r = 0; r < 2; r++) begin
+        {level3[2*r], level3[2*r+1]} = add3(level2[3*r], level2[3*r+1], level2[3*r+2]);
+      end
+      level3[4] = level2[6];
+      level3[5] = level2[7];
+      for (int r = 0; r < 2; r++) begin
+        {level4[2*r], level4[2*r+1]} = add3(level3[3*r], level3[3*r+1], level3[3*r+2]);
+      end
+      {level5[0], level5[1]} = add3(level4[0], level4[1], level4[2]);
+      level5[2] = level4[3];
+      {group_sum[g], group_carry[g]} = add3(level5[0], level5[1], level5[2]);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       partial_valid <= 1'b0;
       partial_first <= 1'b0;
       partial_last <= 1'b0;
-      for (int p = 0; p < 6; p++) begin
-        partial_low[p] <= '0;
-        partial_high[p] <= '0;
-      end
     end else begin
       partial_valid <= operand_valid;
       partial_first <= operand_first;
       partial_last <= operand_last;
-      if (operand_valid) begin
-        for (int p = 0; p < 6; p++) begin
-          partial_low[p] <= operand_wide[p] * $signed({1'b0, operand_split[p][7:0]});
-          partial_high[p] <= operand_wide[p] * $signed(operand_split[p][15:8]);
-        end
-      end
     end
   end
 
-  // Merge and accumulate
-  // Real part is P1 - P2 and imaginary part P1 + P3 for each multiplier. The accumulator starts
-  // at the rounding half so that the output needs only a shift.
-  always_comb begin
-    sum_i = (partial_first ? ROUND_HALF : accum_i)
-          + (36'(partial_high[0]) <<< 8) + 36'(partial_low[0])
-          - (36'(partial_high[1]) <<< 8) - 36'(partial_low[1])
-          + (36'(partial_high[3]) <<< 8) + 36'(partial_low[3])
-          - (36'(partial_high[4]) <<< 8) - 36'(partial_low[4]);
-    sum_q = (partial_first ? ROUND_HALF : accum_q)
-          + (36'(partial_high[0]) <<< 8) + 36'(partial_low[0])
-          + (36'(partial_high[2]) <<< 8) + 36'(partial_low[2])
-          + (36'(partial_high[3]) <<< 8) + 36'(partial_low[3])
-          + (36'(partial_high[5]) <<< 8) + 36'(partial_low[5]);
+  always_ff @(posedge clk) begin
+    partial_sum <= group_sum;
+    partial_carry <= group_carry;
   end
+
+  // Merge and accumulate
+  // The accumulator starts at the rounding half so that the output needs only a shift.
+  assign start_i = partial_first ? ROUND_HALF : accum_i;
+  assign start_q = partial_first ? ROUND_HALF : accum_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -157,27 +224,27 @@ module dl_equalizer (
     end else begin
       eq_valid <= partial_valid && partial_last;
       if (partial_valid) begin
-        accum_i <= sum_i;
-        accum_q <= sum_q;
+        accum_i <= start_i + partial_sum[0] + partial_carry[0] + partial_sum[1] + partial_carry[1];
+        accum_q <= start_q + partial_sum[0] + partial_carry[0] + partial_sum[2] + partial_carry[2];
       end
     end
   end
 
   // Scale and saturate the output
-  assign scaled_i = 22'(accum_i >>> 14);
-  assign scaled_q = 22'(accum_q >>> 14);
+  assign scaled_i = $signed(accum_i[WIDTH-1:14]);
+  assign scaled_q = $signed(accum_q[WIDTH-1:14]);
 
   always_comb begin
-    if (scaled_i > 22'sd32767) begin
+    if (scaled_i > 21'sd32767) begin
       eq_data[31:16] = 16'h7fff;
-    end else if (scaled_i < -22'sd32768) begin
+    end else if (scaled_i < -21'sd32768) begin
       eq_data[31:16] = 16'h8000;
     end else begin
       eq_data[31:16] = scaled_i[15:0];
     end
-    if (scaled_q > 22'sd32767) begin
+    if (scaled_q > 21'sd32767) begin
       eq_data[15:0] = 16'h7fff;
-    end else if (scaled_q < -22'sd32768) begin
+    end else if (scaled_q < -21'sd32768) begin
       eq_data[15:0] = 16'h8000;
     end else begin
       eq_data[15:0] = scaled_q[15:0];

@@ -1,6 +1,8 @@
 // Downlink mixer
 
-module dl_mixer #(
+module dl_mixer
+  import senlis_arith_pkg::*;
+#(
   parameter int CARRIERS = 4
 ) (
   input  logic                    clk,
@@ -26,7 +28,7 @@ module dl_mixer #(
 );
 
   localparam logic [1:0] LAST_CARRIER = 2'(CARRIERS - 1);
-  localparam logic signed [35:0] ROUND_HALF = 36'sd16384;
+  localparam logic signed [33:0] ROUND_HALF = 34'sd16384;
 
   logic [3:0]          strobe_delay;
   logic                run_due;
@@ -47,27 +49,27 @@ module dl_mixer #(
 
   logic                operand_valid;
   logic [1:0]          operand_carrier;
-  logic signed [16:0]  cos_value;
-  logic signed [16:0]  cos_minus_sin;
-  logic signed [16:0]  cos_plus_sin;
+  logic [15:0]         cos_value;
+  logic [15:0]         sin_value;
 
-  logic signed [15:0]  beat_i;
-  logic signed [15:0]  beat_q;
-  logic signed [16:0]  beat_sum;
+  logic [15:0]         beat_i;
+  logic [15:0]         beat_q;
   logic [15:0]         beat_k;
   logic [3:0]          beat_enable;
-  logic signed [16:0]  operand_wide [3];
-  logic signed [16:0]  operand_split [3];
 
   logic                partial_valid;
   logic [1:0]          partial_carrier;
-  logic signed [25:0]  partial_low [3];
-  logic signed [25:0]  partial_high [3];
+  logic [67:0]         product_i;
+  logic [67:0]         product_q;
+  logic [33:0]         partial_i_sum;
+  logic [33:0]         partial_i_carry;
+  logic [33:0]         partial_q_sum;
+  logic [33:0]         partial_q_carry;
 
-  logic signed [35:0]  sum_i;
-  logic signed [35:0]  sum_q;
-  logic signed [20:0]  scaled_i;
-  logic signed [20:0]  scaled_q;
+  logic signed [33:0]  sum_i;
+  logic signed [33:0]  sum_q;
+  logic signed [18:0]  scaled_i;
+  logic signed [18:0]  scaled_q;
   logic [15:0]         mixed_i;
   logic [15:0]         mixed_q;
 
@@ -146,23 +148,20 @@ module dl_mixer #(
     end
   end
 
-  // Pre-add cosine and sine
+  // Take cosine and sine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_valid <= 1'b0;
       operand_carrier <= 2'd0;
-      cos_value <= '0;
-      cos_minus_sin <= '0;
-      cos_plus_sin <= '0;
     end else begin
       operand_valid <= lookup_valid;
       operand_carrier <= lookup_carrier;
-      if (lookup_valid) begin
-        cos_value <= 17'($signed(nco_cos));
-        cos_minus_sin <= $signed(nco_cos) - $signed(nco_sin);
-        cos_plus_sin <= $signed(nco_cos) + $signed(nco_sin);
-      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    cos_value <= nco_cos;
+    sin_value <= nco_sin;
   end
 
   // Hold the equalizer output for all carriers
@@ -170,70 +169,53 @@ module dl_mixer #(
     if (!rst_n) begin
       beat_i <= '0;
       beat_q <= '0;
-      beat_sum <= '0;
       beat_k <= 16'd0;
       beat_enable <= '0;
     end else if (eq_valid) begin
       beat_i <= eq_data[31:16];
       beat_q <= eq_data[15:0];
-      beat_sum <= $signed(eq_data[31:16]) + $signed(eq_data[15:0]);
       beat_k <= sample_k;
       beat_enable <= sample_enable;
     end
   end
 
-  // Form the partial products
-  // P1 = cos (eI + eQ), P2 = eQ (cos - sin), P3 = eI (cos + sin), each split into two 17 by 9
-  // products on the low and high bytes of the NCO operand.
-  always_comb begin
-    operand_wide[0] = beat_sum;
-    operand_split[0] = cos_value;
-    operand_wide[1] = 17'(beat_q);
-    operand_split[1] = cos_minus_sin;
-    operand_wide[2] = 17'(beat_i);
-    operand_split[2] = cos_plus_sin;
-  end
+  // Form both products in carry-save form
+  assign product_i = dot_carry_save(beat_i, cos_value, beat_q, sin_value, 1'b0);
+  assign product_q = dot_carry_save(beat_q, cos_value, beat_i, sin_value, 1'b1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       partial_valid <= 1'b0;
       partial_carrier <= 2'd0;
-      for (int p = 0; p < 3; p++) begin
-        partial_low[p] <= '0;
-        partial_high[p] <= '0;
-      end
     end else begin
       partial_valid <= operand_valid;
       partial_carrier <= operand_carrier;
-      if (operand_valid) begin
-        for (int p = 0; p < 3; p++) begin
-          partial_low[p] <= operand_wide[p] * $signed({1'b0, operand_split[p][7:0]});
-          partial_high[p] <= operand_wide[p] * $signed(operand_split[p][16:8]);
-        end
-      end
     end
   end
 
-  // Merge, round and saturate
+  always_ff @(posedge clk) begin
+    partial_i_sum <= product_i[33:0];
+    partial_i_carry <= product_i[67:34];
+    partial_q_sum <= product_q[33:0];
+    partial_q_carry <= product_q[67:34];
+  end
+
+  // Add, round and saturate
   always_comb begin
-    sum_i = ROUND_HALF
-          + (36'(partial_high[0]) <<< 8) + 36'(partial_low[0])
-          - (36'(partial_high[1]) <<< 8) - 36'(partial_low[1]);
-    sum_q = ROUND_HALF
-          + (36'(partial_high[0]) <<< 8) + 36'(partial_low[0])
-          - (36'(partial_high[2]) <<< 8) - 36'(partial_low[2]);
-    scaled_i = 21'(sum_i >>> 15);
-    scaled_q = 21'(sum_q >>> 15);
-    if (scaled_i > 21'sd32767) begin
+    sum_i = $signed(partial_i_sum) + $signed(partial_i_carry) + ROUND_HALF;
+    sum_q = $signed(partial_q_sum) + $signed(partial_q_carry) + ROUND_HALF;
+    scaled_i = 19'(sum_i >>> 15);
+    scaled_q = 19'(sum_q >>> 15);
+    if (scaled_i > 19'sd32767) begin
       mixed_i = 16'h7fff;
-    end else if (scaled_i < -21'sd32768) begin
+    end else if (scaled_i < -19'sd32768) begin
       mixed_i = 16'h8000;
     end else begin
       mixed_i = scaled_i[15:0];
     end
-    if (scaled_q > 21'sd32767) begin
+    if (scaled_q > 19'sd32767) begin
       mixed_q = 16'h7fff;
-    end else if (scaled_q < -21'sd32768) begin
+    end else if (scaled_q < -19'sd32768) begin
       mixed_q = 16'h8000;
     end else begin
       mixed_q = scaled_q[15:0];

@@ -1,7 +1,7 @@
 // Senlis-IFMUX top level
 
 module senlis_ifmux #(
-  parameter int CARRIERS = 4
+  parameter int CARRIERS = 2
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -257,6 +257,8 @@ module senlis_ifmux #(
   logic [31:0]             egress_p1_rdata;
 
   // Coarse clock gates
+  // Open every gate while the core is in reset, so that each register behind a gate sees clock
+  // edges with its reset asserted whatever the reset's history.
   logic clk_ul_filter;
   logic clk_dl_filter;
   logic clk_equalizer;
@@ -266,42 +268,42 @@ module senlis_ifmux #(
 
   clock_gate u_gate_ul_filter (
     .clk         (core_clk),
-    .enable      (clearing || ul_run || ul_coef_req),
+    .enable      (!core_rst_n_sync || clearing || ul_run || ul_coef_req),
     .test_enable (test_mode),
     .gclk        (clk_ul_filter)
   );
 
   clock_gate u_gate_dl_filter (
     .clk         (core_clk),
-    .enable      (clearing || dl_run || dl_coef_req),
+    .enable      (!core_rst_n_sync || clearing || dl_run || dl_coef_req),
     .test_enable (test_mode),
     .gclk        (clk_dl_filter)
   );
 
   clock_gate u_gate_equalizer (
     .clk         (core_clk),
-    .enable      (dl_run),
+    .enable      (!core_rst_n_sync || dl_run),
     .test_enable (test_mode),
     .gclk        (clk_equalizer)
   );
 
   clock_gate u_gate_lms (
     .clk         (core_clk),
-    .enable      (train_req || train_busy || pilot_rd_req),
+    .enable      (!core_rst_n_sync || train_req || train_busy || pilot_rd_req),
     .test_enable (test_mode),
     .gclk        (clk_lms)
   );
 
   clock_gate u_gate_ul_nco (
     .clk         (core_clk),
-    .enable      (ul_run),
+    .enable      (!core_rst_n_sync || ul_run),
     .test_enable (test_mode),
     .gclk        (clk_ul_nco)
   );
 
   clock_gate u_gate_dl_nco (
     .clk         (core_clk),
-    .enable      (dl_run),
+    .enable      (!core_rst_n_sync || dl_run),
     .test_enable (test_mode),
     .gclk        (clk_dl_nco)
   );

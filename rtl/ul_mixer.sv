@@ -1,6 +1,8 @@
 // Uplink mixer and carrier sum
 
-module ul_mixer #(
+module ul_mixer
+  import senlis_arith_pkg::*;
+#(
   parameter int CARRIERS = 4
 ) (
   input  logic                   clk,
@@ -36,12 +38,12 @@ module ul_mixer #(
     end
   endfunction
 
-  function automatic logic [15:0] saturate(input logic signed [35:0] sum);
-    logic signed [20:0] shifted;
-    shifted = 21'(sum >>> 15);
-    if (shifted > 21'sd32767) begin
+  function automatic logic [15:0] saturate(input logic signed [33:0] sum);
+    logic signed [18:0] shifted;
+    shifted = 19'(sum >>> 15);
+    if (shifted > 19'sd32767) begin
       saturate = 16'h7fff;
-    end else if (shifted < -21'sd32768) begin
+    end else if (shifted < -19'sd32768) begin
       saturate = 16'h8000;
     end else begin
       saturate = shifted[15:0];
@@ -63,28 +65,21 @@ module ul_mixer #(
   logic                   live_2;
   logic [31:0]            sample;
 
-  logic signed [15:0]     mix_cos;
-  logic signed [15:0]     mix_i;
-  logic signed [15:0]     mix_q;
-  logic signed [16:0]     mix_i_plus_q;
-  logic signed [16:0]     mix_sin_minus_cos;
-  logic signed [16:0]     mix_cos_plus_sin;
-
-  logic signed [24:0]     k1_high;
-  logic signed [24:0]     k1_low;
-  logic signed [24:0]     k2_high;
-  logic signed [24:0]     k2_low;
-  logic signed [24:0]     k3_high;
-  logic signed [24:0]     k3_low;
-  logic signed [33:0]     k1;
-  logic signed [33:0]     k2;
-  logic signed [33:0]     k3;
-
-  logic signed [33:0]     product_i;
-  logic signed [33:0]     product_q;
-  logic signed [35:0]     sum_i;
-  logic signed [35:0]     sum_q;
+  logic [67:0]            product_i;
+  logic [67:0]            product_q;
+  logic [33:0]            partial_i_sum;
+  logic [33:0]            partial_i_carry;
+  logic [33:0]            partial_q_sum;
+  logic [33:0]            partial_q_carry;
+  logic signed [33:0]     sum_i;
+  logic signed [33:0]     sum_q;
+  logic [33:0]            base_i;
+  logic [33:0]            base_q;
+  logic [67:0]            merged_i;
+  logic [67:0]            merged_q;
   logic [2:0]             offset;
+  logic                   sum_start;
+  logic                   sum_hold;
 
   assign frame_boundary = ul_run && ul_tau == 5'd0;
 
@@ -183,61 +178,38 @@ module ul_mixer #(
 
   assign sample = live_2 ? ul_interp : 32'd0;
 
-  // Pre-add for three multipliers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mix_cos <= '0;
-      mix_i <= '0;
-      mix_q <= '0;
-      mix_i_plus_q <= '0;
-      mix_sin_minus_cos <= '0;
-      mix_cos_plus_sin <= '0;
-    end else begin
-      mix_cos <= nco_cos;
-      mix_i <= sample[31:16];
-      mix_q <= sample[15:0];
-      mix_i_plus_q <= 17'($signed(sample[31:16])) + 17'($signed(sample[15:0]));
-      mix_sin_minus_cos <= 17'($signed(nco_sin)) - 17'($signed(nco_cos));
-      mix_cos_plus_sin <= 17'($signed(nco_cos)) + 17'($signed(nco_sin));
-    end
-  end
+  // Form the complex product in carry-save form
+  assign product_i = dot_carry_save(sample[31:16], nco_cos, sample[15:0], nco_sin, 1'b1);
+  assign product_q = dot_carry_save(sample[31:16], nco_sin, sample[15:0], nco_cos, 1'b0);
 
-  // Form partial products
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      k1_high <= '0;
-      k1_low <= '0;
-      k2_high <= '0;
-      k2_low <= '0;
-      k3_high <= '0;
-      k3_low <= '0;
-    end else begin
-      k1_high <= 25'(mix_i_plus_q * $signed(mix_cos[15:8]));
-      k1_low <= 25'(mix_i_plus_q * $signed({1'b0, mix_cos[7:0]}));
-      k2_high <= 25'(mix_sin_minus_cos * $signed(mix_i[15:8]));
-      k2_low <= 25'(mix_sin_minus_cos * $signed({1'b0, mix_i[7:0]}));
-      k3_high <= 25'(mix_cos_plus_sin * $signed(mix_q[15:8]));
-      k3_low <= 25'(mix_cos_plus_sin * $signed({1'b0, mix_q[7:0]}));
-    end
-  end
-
-  // Merge into the complex product
-  assign k1 = (34'(k1_high) <<< 8) + 34'(k1_low);
-  assign k2 = (34'(k2_high) <<< 8) + 34'(k2_low);
-  assign k3 = (34'(k3_high) <<< 8) + 34'(k3_low);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product_i <= '0;
-      product_q <= '0;
-    end else begin
-      product_i <= k1 - k3;
-      product_q <= k1 + k2;
-    end
+  always_ff @(posedge clk) begin
+    partial_i_sum <= product_i[33:0];
+    partial_i_carry <= product_i[67:34];
+    partial_q_sum <= product_q[33:0];
+    partial_q_carry <= product_q[67:34];
   end
 
   // Sum carriers, round once and saturate
+  // Carrier c's product reaches the sum at offset c + 3, two cycles ahead of the original
+  // schedule, so the sum is complete at offset 2 and is sent at offset 3 as the next one starts.
   assign offset = slot_offset(ul_tau);
+
+  // Decode the offset a cycle early
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_start <= 1'b0;
+      sum_hold <= 1'b0;
+    end else begin
+      sum_start <= ul_run && offset == 3'd2;
+      sum_hold <= ul_run && offset == 3'd1;
+    end
+  end
+
+  // Merge the product into the sum with one carry chain
+  assign base_i = sum_start ? 34'd16384 : sum_i;
+  assign base_q = sum_start ? 34'd16384 : sum_q;
+  assign merged_i = add3(base_i, partial_i_sum, partial_i_carry);
+  assign merged_q = add3(base_q, partial_q_sum, partial_q_carry);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -247,22 +219,12 @@ module ul_mixer #(
       ifc_ul_valid <= 1'b0;
     end else begin
       ifc_ul_valid <= ul_run && offset == 3'd3;
-      if (ul_run) begin
-        case (offset)
-          3'd0: begin
-            sum_i <= 36'sd16384 + 36'(product_i);
-            sum_q <= 36'sd16384 + 36'(product_q);
-          end
-          3'd1, 3'd2: begin
-            sum_i <= sum_i + 36'(product_i);
-            sum_q <= sum_q + 36'(product_q);
-          end
-          3'd3: begin
-            ifc_ul_data <= {saturate(sum_i + 36'(product_i)), saturate(sum_q + 36'(product_q))};
-          end
-          default: begin
-          end
-        endcase
+      if (sum_start) begin
+        ifc_ul_data <= {saturate(sum_i), saturate(sum_q)};
+      end
+      if (ul_run && !sum_hold) begin
+        sum_i <= merged_i[33:0] + merged_i[67:34];
+        sum_q <= merged_q[33:0] + merged_q[67:34];
       end
     end
   end

@@ -1,0 +1,2266 @@
+// Senlis-IFMUX top-level testbench
+`timescale 1ns/1ps
+
+module senlis_ifmux_tb;
+
+  // The core leaves reset two edges after the release, then clears for 256 cycles
+  localparam int CLEAR_CYCLES = 258;
+  localparam int CLEAR_SLACK = 4;
+  localparam int RING_TIMEOUT = 800;
+  localparam int FILE_WORDS = 8192;
+  // Phase zero gives cos = T[256] = 32767, not unit gain
+  localparam int UNIT_COS = 32767;
+  localparam logic [31:0] FLAT_MAIN_TAP = 32'h4000_0000;
+  localparam real UL_LATENCY = 141.5;
+  localparam real DL_LATENCY = 213.5;
+  localparam logic [31:0] IMPULSE = {16'sd12000, -16'sd7000};
+
+  // Register addresses
+  localparam logic [11:0] A_ID = 12'h000;
+  localparam logic [11:0] A_RING_STATUS = 12'h001;
+  localparam logic [11:0] A_COMMAND = 12'h002;
+  localparam logic [11:0] A_ENABLE = 12'h010;
+  localparam logic [11:0] A_PAGE = 12'h011;
+  localparam logic [11:0] A_LMS_CONTROL = 12'h012;
+  localparam logic [11:0] A_UL_NCO = 12'h020;
+  localparam logic [11:0] A_DL_NCO = 12'h028;
+  localparam logic [11:0] A_CORE_STATUS = 12'h100;
+  localparam logic [11:0] A_FRAME = 12'h101;
+  localparam logic [11:0] A_APPLIED = 12'h100;
+  localparam logic [11:0] A_EQ_SHADOW = 12'h140;
+  localparam logic [11:0] A_EQ_ACTIVE = 12'h148;
+  localparam logic [11:0] A_UL_COEF = 12'h400;
+  localparam logic [11:0] A_DL_COEF = 12'h600;
+  localparam logic [11:0] A_CAPTURE = 12'h800;
+  localparam logic [11:0] A_REFERENCE = 12'h900;
+
+  // Commands and status bits
+  localparam logic [31:0] CMD_APPLY = 32'd1;
+  localparam logic [31:0] CMD_CAPTURE = 32'd2;
+  localparam logic [31:0] CMD_TRAIN = 32'd3;
+  localparam int REFUSED = 0;
+  localparam int DROPPED = 1;
+  localparam int BAD = 2;
+  localparam int CORE_RESET = 0;
+  localparam int UL_UNDERRUN = 1;
+  localparam int UL_ORDER = 2;
+  localparam int DL_GRID = 3;
+  localparam int DL_OVERFLOW = 4;
+  localparam int CAPTURE_DONE = 5;
+  localparam int TRAIN_DONE = 6;
+  localparam int CAPTURE_BUSY = 8;
+  localparam int TRAIN_BUSY = 9;
+  localparam int CLEARING = 10;
+  localparam logic [31:0] STICKY_ERRORS = 32'h0000_001e;
+
+  // Case file parameters
+  localparam int P_FRAMES = 0;
+  localparam int P_DL_SAMPLES = 1;
+  localparam int P_DL_OUTPUTS = 2;
+  localparam int P_DL_ENABLE = 4;
+  localparam int P_PAGE_B = 5;
+  localparam int P_CARRIERS = 8;
+
+  typedef enum int {DATA_ZERO, DATA_FILE, DATA_IMPULSE, DATA_CYCLIC} data_mode_t;
+  typedef enum int {PORT_RESET, PORT_CLEAR, PORT_UP} port_state_t;
+  typedef enum int {F_ZERO, F_UL_IN, F_UL_OUT, F_UL_OUT_B, F_DL_IN, F_DL_OUT, F_DL_OUT_B, F_PILOT, F_TAPS} file_t;
+
+  typedef struct packed {
+    longint      t;
+    int          dest;
+    logic [31:0] data;
+  } beat_t;
+
+  // Clocks, resets and ports
+  real         core_period = 13.02;
+  logic        core_clk = 1'b0;
+  logic        ring_clk = 1'b0;
+  logic        core_rst_n = 1'b1;
+  logic        ring_rst_n = 1'b1;
+  logic [7:0]  ring_in_data = 8'h00;
+  logic        ring_in_valid = 1'b0;
+  logic [7:0]  ring_out_data;
+  logic        ring_out_valid;
+  logic [31:0] ifc_ul_data;
+  logic        ifc_ul_valid;
+  logic [31:0] ifc_dl_data = 32'h0;
+  logic        ifc_dl_valid = 1'b0;
+  logic [31:0] ul_s_axis_tdata = 32'h0;
+  logic [1:0]  ul_s_axis_tdest = 2'd0;
+  logic        ul_s_axis_tvalid = 1'b0;
+  logic        ul_s_axis_tready;
+  logic [31:0] dl_m_axis_tdata;
+  logic [1:0]  dl_m_axis_tdest;
+  logic        dl_m_axis_tvalid;
+  logic        dl_m_axis_tready = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [16:0] scan_in = 17'h0;
+  logic [16:0] scan_out;
+
+  senlis_ifmux dut (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .ring_clk         (ring_clk),
+    .ring_rst_n       (ring_rst_n),
+    .ring_in_data     (ring_in_data),
+    .ring_in_valid    (ring_in_valid),
+    .ring_out_data    (ring_out_data),
+    .ring_out_valid   (ring_out_valid),
+    .ifc_ul_data      (ifc_ul_data),
+    .ifc_ul_valid     (ifc_ul_valid),
+    .ifc_dl_data      (ifc_dl_data),
+    .ifc_dl_valid     (ifc_dl_valid),
+    .ul_s_axis_tdata  (ul_s_axis_tdata),
+    .ul_s_axis_tdest  (ul_s_axis_tdest),
+    .ul_s_axis_tvalid (ul_s_axis_tvalid),
+    .ul_s_axis_tready (ul_s_axis_tready),
+    .dl_m_axis_tdata  (dl_m_axis_tdata),
+    .dl_m_axis_tdest  (dl_m_axis_tdest),
+    .dl_m_axis_tvalid (dl_m_axis_tvalid),
+    .dl_m_axis_tready (dl_m_axis_tready),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // Run state
+  string  test_name = "";
+  bit     failed = 1'b0;
+  longint cycle = 0;
+  longint ring_cycle = 0;
+  longint watchdog_limit = 0;
+  int     carriers = 4;
+  int     load_written = 0;
+  bit     load_reset_done = 1'b0;
+  bit     stall_fatal = 1'b1;
+  longint stall_cycles = 0;
+
+  // Core port state
+  port_state_t port_state = PORT_RESET;
+  bit     core_monitor_on = 1'b0;
+  longint reset_cycle = 0;
+  longint release_cycle = 0;
+  longint clear_end_cycle = 0;
+
+  // Uplink source and acceptance
+  bit         ul_on = 1'b0;
+  bit         ul_early = 1'b0;
+  bit         ul_offer = 1'b0;
+  int         ul_frame = 0;
+  int         ul_carrier = 0;
+  data_mode_t ul_mode = DATA_ZERO;
+  int         ul_file_base = 0;
+  int         ul_imp_frame = -1;
+  int         ul_imp_carrier = 0;
+  int         ul_skip_frame = -1;
+  int         ul_skip_carrier = 0;
+  int         ul_wrong_frame = -1;
+  int         ul_wrong_carrier = 0;
+  bit         ul_running = 1'b0;
+  longint     ul_t0 = 0;
+  beat_t      ul_accepted [$];
+
+  // Uplink composite
+  logic [31:0] ul_by_k [int];
+  longint      ul_strobe_first = 0;
+  longint      ul_strobe_last = 0;
+  longint      ul_strobe_count = 0;
+
+  // Downlink composite source
+  bit         dl_on = 1'b0;
+  longint     dl_next = 0;
+  int         dl_k = 0;
+  data_mode_t dl_mode = DATA_ZERO;
+  int         dl_file_base = 0;
+  int         dl_imp_k = -1;
+  int         dl_gap_k = -1;
+  int         dl_gap = 5;
+  longint     dl_in_time [int];
+
+  // Downlink carrier sink
+  longint     dl_stall_from = 0;
+  longint     dl_stall_to = 0;
+  bit         dl_low [longint];
+  bit         dl_hold = 1'b0;
+  logic [31:0] dl_hold_data = 32'h0;
+  logic [1:0] dl_hold_dest = 2'd0;
+  beat_t      dl_beats [$];
+
+  // Ring host
+  logic [55:0] ring_replies [$];
+  logic [7:0]  ring_rx_bytes [$];
+  bit          ring_monitor_on = 1'b0;
+  bit          ring_cut_allowed = 1'b0;
+  int          ring_cut_count = 0;
+  bit          ring_in_reset = 1'b0;
+  longint      ring_reset_cycle = 0;
+  longint      ring_reply_start = 0;
+  longint      ring_sent_end = 0;
+  longint      ring_turnaround = 0;
+
+  // Case data
+  string       case_name = "";
+  logic [31:0] params [0:15];
+  logic [43:0] config_words [0:511];
+  int          config_count = 0;
+  logic [31:0] file_ul_in [0:FILE_WORDS-1];
+  logic [31:0] file_ul_out [0:FILE_WORDS-1];
+  logic [31:0] file_ul_out_b [0:FILE_WORDS-1];
+  logic [31:0] file_dl_in [0:FILE_WORDS-1];
+  logic [31:0] file_dl_out [0:FILE_WORDS-1];
+  logic [31:0] file_dl_out_b [0:FILE_WORDS-1];
+  logic [31:0] file_pilot [0:255];
+  logic [31:0] file_taps [0:2047];
+  int          case_frames = 0;
+  int          case_dl_samples = 0;
+  int          case_dl_outputs = 0;
+  logic [3:0]  case_dl_enable = 4'h0;
+
+  // Bench copy of the staged and applied registers and the prototypes
+  logic [31:0] staged [logic [11:0]];
+  logic [31:0] applied [logic [11:0]];
+  logic [31:0] coef_words [logic [11:0]];
+
+  // Failure and progress
+  task automatic fail(input string reason);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL: %s (cycle %0d)", reason, cycle);
+      $finish;
+    end
+  endtask
+
+  task automatic note(input string text);
+    if (!failed) $display("[%0d] %s: %s", cycle, test_name, text);
+  endtask
+
+  function automatic string number(input real value);
+    if (value == $floor(value)) return $sformatf("%0d", longint'($floor(value)));
+    if (value * 10.0 == $floor(value * 10.0)) return $sformatf("%0.1f", value);
+    return $sformatf("%0.2f", value);
+  endfunction
+
+  // Sample arithmetic
+  function automatic longint round_shift(input longint value, input int shift);
+    return (value + (longint'(1) <<< (shift - 1))) >>> shift;
+  endfunction
+
+  function automatic longint sat16(input longint value);
+    if (value > 32767) return 32767;
+    if (value < -32768) return -32768;
+    return value;
+  endfunction
+
+  function automatic longint hi(input logic [31:0] word);
+    return longint'($signed(word[31:16]));
+  endfunction
+
+  function automatic longint lo(input logic [31:0] word);
+    return longint'($signed(word[15:0]));
+  endfunction
+
+  function automatic logic [31:0] pack(input longint i_part, input longint q_part);
+    logic [15:0] i_word;
+    logic [15:0] q_word;
+    i_word = i_part[15:0];
+    q_word = q_part[15:0];
+    return {i_word, q_word};
+  endfunction
+
+  // Prototype tap n of a page, from the coefficient words written
+  function automatic longint proto_tap(input logic [11:0] base, input int page, input int n);
+    logic [11:0] address;
+    logic [31:0] word;
+    address = base + 12'(32 * page + n / 2);
+    if (!coef_words.exists(address)) return 0;
+    word = coef_words[address];
+    return (n % 2 == 0) ? hi(word) : lo(word);
+  endfunction
+
+  // Uplink composite for an impulse on one tap, NCO at phase zero
+  function automatic logic [31:0] ul_impulse_tap(input longint h, input logic [31:0] x);
+    longint y_i;
+    longint y_q;
+    y_i = sat16(round_shift(h * hi(x), 15));
+    y_q = sat16(round_shift(h * lo(x), 15));
+    return pack(sat16(round_shift(y_i * UNIT_COS, 15)), sat16(round_shift(y_q * UNIT_COS, 15)));
+  endfunction
+
+  // Downlink output for an impulse on one tap, flat equalizer and NCO at phase zero
+  function automatic logic [31:0] dl_impulse_tap(input longint h, input logic [31:0] d);
+    longint x_i;
+    longint x_q;
+    x_i = sat16(round_shift(hi(d) * UNIT_COS, 15));
+    x_q = sat16(round_shift(lo(d) * UNIT_COS, 15));
+    return pack(sat16(round_shift(h * x_i, 15)), sat16(round_shift(h * x_q, 15)));
+  endfunction
+
+  // Carrier masks
+  function automatic logic [3:0] carrier_mask();
+    return 4'((1 << carriers) - 1);
+  endfunction
+
+  function automatic int carrier_rank(input logic [3:0] mask, input int c);
+    int rank;
+    rank = 0;
+    for (int i = 0; i < c; i++) if (mask[i]) rank++;
+    return rank;
+  endfunction
+
+  function automatic int carrier_count(input logic [3:0] mask);
+    return carrier_rank(mask, 4);
+  endfunction
+
+  // Readback value of a staged register once CARRIERS has masked it
+  function automatic logic [31:0] staged_view(input logic [11:0] address, input logic [31:0] value);
+    logic [3:0] mask;
+    mask = carrier_mask();
+    if (address == A_ENABLE) return value & {20'h0, mask, 4'h0, mask};
+    if (address >= A_UL_NCO && address < A_UL_NCO + 4 && 32'(address - A_UL_NCO) >= carriers) return 32'h0;
+    if (address >= A_DL_NCO && address < A_DL_NCO + 4 && 32'(address - A_DL_NCO) >= carriers) return 32'h0;
+    return value;
+  endfunction
+
+  function automatic logic [31:0] staged_default(input logic [11:0] address);
+    if (address == A_LMS_CONTROL) return 32'h0000_0006;
+    if (address == A_EQ_SHADOW + 12'd1) return FLAT_MAIN_TAP;
+    return 32'h0;
+  endfunction
+
+  function automatic logic [31:0] staged_value(input logic [11:0] address);
+    return staged.exists(address) ? staged[address] : staged_default(address);
+  endfunction
+
+  function automatic logic [31:0] applied_value(input logic [11:0] address);
+    return applied.exists(address) ? applied[address] : staged_default(address);
+  endfunction
+
+  // Case files
+  function automatic logic [31:0] file_word(input file_t which, input int index);
+    if (index < 0) return 32'h0;
+    case (which)
+      F_ZERO: return 32'h0;
+      F_UL_IN: return file_ul_in[index];
+      F_UL_OUT: return file_ul_out[index];
+      F_UL_OUT_B: return file_ul_out_b[index];
+      F_DL_IN: return file_dl_in[index];
+      F_DL_OUT: return file_dl_out[index];
+      F_DL_OUT_B: return file_dl_out_b[index];
+      F_PILOT: return file_pilot[index];
+      default: return file_taps[index];
+    endcase
+  endfunction
+
+  function automatic string case_path(input string name);
+    return $sformatf("tests/cases/c%0d/%s/%s.hex", carriers, case_name, name);
+  endfunction
+
+  task automatic require_file(input string name);
+    int handle;
+    handle = $fopen(case_path(name), "r");
+    if (handle == 0) fail($sformatf("missing case file %s", case_path(name)));
+    $fclose(handle);
+  endtask
+
+  task automatic load_case(input string name);
+    logic [11:0] address;
+    case_name = name;
+    require_file("params");
+    require_file("config");
+    $readmemh(case_path("params"), params);
+    $readmemh(case_path("config"), config_words);
+    if (params[P_CARRIERS] != 32'(carriers))
+      fail($sformatf("case %s was generated for %0d carriers", name, params[P_CARRIERS]));
+    case_frames = int'(params[P_FRAMES]);
+    case_dl_samples = int'(params[P_DL_SAMPLES]);
+    case_dl_outputs = int'(params[P_DL_OUTPUTS]);
+    case_dl_enable = params[P_DL_ENABLE][3:0] & carrier_mask();
+    if (4 * case_frames > FILE_WORDS || case_dl_samples > FILE_WORDS || case_dl_outputs > FILE_WORDS)
+      fail($sformatf("case %s is larger than the bench arrays", name));
+
+    // Count the configuration and note its prototypes
+    config_count = 0;
+    while (config_words[config_count][43:32] != 12'hfff) begin
+      address = config_words[config_count][43:32];
+      if (address >= A_UL_COEF && address < A_CAPTURE) coef_words[address] = config_words[config_count][31:0];
+      config_count++;
+      if (config_count > 511) fail("configuration list has no end marker");
+    end
+    note($sformatf("case %s: %0d register writes, %0d frames, %0d downlink samples",
+                   name, config_count, case_frames, case_dl_samples));
+  endtask
+
+  task automatic load_file(input file_t which, input string name);
+    require_file(name);
+    case (which)
+      F_UL_IN: $readmemh(case_path(name), file_ul_in);
+      F_UL_OUT: $readmemh(case_path(name), file_ul_out);
+      F_UL_OUT_B: $readmemh(case_path(name), file_ul_out_b);
+      F_DL_IN: $readmemh(case_path(name), file_dl_in);
+      F_DL_OUT: $readmemh(case_path(name), file_dl_out);
+      F_DL_OUT_B: $readmemh(case_path(name), file_dl_out_b);
+      F_PILOT: $readmemh(case_path(name), file_pilot);
+      default: $readmemh(case_path(name), file_taps);
+    endcase
+  endtask
+
+  // Clocks
+  initial begin
+    string text;
+    if ($value$plusargs("period_ns=%s", text)) core_period = text.atoreal();
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #17.3;
+    forever #40 ring_clk = ~ring_clk;
+  end
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+    if (watchdog_limit != 0 && cycle > watchdog_limit) fail("watchdog expired");
+  end
+
+  // ---------------------------------------------------------------------------
+  // Ring host
+
+  function automatic logic [55:0] ring_frame(input bit done, input int hops, input int op, input int status,
+                                             input logic [11:0] address, input logic [31:0] data);
+    logic [7:0] byte0;
+    logic [7:0] byte1;
+    byte0 = {done, 7'(hops)};
+    byte1 = {2'(op), 2'(status), address[11:8]};
+    return {byte0, byte1, address[7:0], data};
+  endfunction
+
+  // Collect outgoing ring frames
+  always @(negedge ring_clk) begin
+    logic [55:0] frame;
+    ring_cycle = ring_cycle + 1;
+    if (ring_monitor_on) begin
+      if (ring_in_reset && ring_cycle > ring_reset_cycle + 1 && ring_out_valid !== 1'b0)
+        fail("ring_out_valid is not low during the ring reset");
+      if (ring_out_valid === 1'b1) begin
+        if (ring_rx_bytes.size() == 0) ring_reply_start = ring_cycle;
+        ring_rx_bytes.push_back(ring_out_data);
+      end else if (ring_rx_bytes.size() != 0) begin
+        if (ring_rx_bytes.size() == 7) begin
+          frame = 56'h0;
+          foreach (ring_rx_bytes[i]) frame = {frame[47:0], ring_rx_bytes[i]};
+          ring_replies.push_back(frame);
+        end else if (ring_cut_allowed) begin
+          ring_cut_count++;
+          note($sformatf("ring frame of %0d bytes cut by the ring reset", ring_rx_bytes.size()));
+        end else begin
+          fail($sformatf("ring frame of %0d bytes", ring_rx_bytes.size()));
+        end
+        ring_rx_bytes.delete();
+      end
+    end
+  end
+
+  // Send bytes on consecutive ring cycles, then one idle cycle
+  task automatic ring_send_bytes(input logic [7:0] bytes [0:15], input int count);
+    for (int i = 0; i < count; i++) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data = bytes[i];
+    end
+    ring_sent_end = ring_cycle;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'h00;
+  endtask
+
+  task automatic ring_send_frame(input logic [55:0] frame);
+    logic [7:0] bytes [0:15];
+    for (int i = 0; i < 16; i++) bytes[i] = 8'h00;
+    for (int i = 0; i < 7; i++) bytes[i] = frame[55 - 8 * i -: 8];
+    ring_send_bytes(bytes, 7);
+  endtask
+
+  task automatic ring_wait_reply(input int timeout, output logic [55:0] frame, output bit got);
+    got = 1'b0;
+    frame = 56'h0;
+    for (int i = 0; i < timeout && ring_replies.size() == 0; i++) @(negedge ring_clk);
+    if (ring_replies.size() != 0) begin
+      frame = ring_replies.pop_front();
+      got = 1'b1;
+    end
+  endtask
+
+  task automatic ring_idle(input int count);
+    repeat (count) @(negedge ring_clk);
+  endtask
+
+  // Host process that sends each request and checks its response
+  int          host_op = 0;
+  logic [11:0] host_address = 12'h0;
+  logic [31:0] host_data = 32'h0;
+  int          host_status = 0;
+  logic [31:0] host_result = 32'h0;
+  bit          host_request = 1'b0;
+
+  initial begin
+    logic [55:0] reply;
+    bit got;
+    forever begin
+      wait (host_request);
+      if (ring_replies.size() != 0) fail("unexpected ring frame waiting before a request");
+      ring_send_frame(ring_frame(1'b0, 0, host_op, 0, host_address, host_data));
+      ring_wait_reply(RING_TIMEOUT, reply, got);
+      ring_turnaround = ring_reply_start - ring_sent_end;
+      if (!got) fail($sformatf("no ring response for op %0d at 0x%03h", host_op, host_address));
+      if (reply[55] !== 1'b1 || reply[54:48] !== 7'd0)
+        fail($sformatf("ring response byte 0 is 0x%02h, not DONE with HOPS 0", reply[55:48]));
+      if (reply[47:46] !== 2'(host_op) || reply[43:32] !== host_address)
+        fail($sformatf("ring response names op %0d at 0x%03h for op %0d at 0x%03h",
+                       reply[47:46], reply[43:32], host_op, host_address));
+      host_status = int'(reply[45:44]);
+      host_result = reply[31:0];
+      ring_idle(1);
+      host_request = 1'b0;
+    end
+  end
+
+  // One request and its response, through the host process
+  task automatic ring_access(input int op, input logic [11:0] address, input logic [31:0] data,
+                             output int status, output logic [31:0] reply_data);
+    host_op = op;
+    host_address = address;
+    host_data = data;
+    host_request = 1'b1;
+    wait (!host_request);
+    status = host_status;
+    reply_data = host_result;
+  endtask
+
+  task automatic ring_read(input logic [11:0] address, output logic [31:0] data);
+    int status;
+    ring_access(0, address, 32'h0, status, data);
+    if (status != 0) fail($sformatf("read of 0x%03h returned status %0d", address, status));
+  endtask
+
+  task automatic ring_write(input logic [11:0] address, input logic [31:0] data, output logic [31:0] reply_data);
+    int status;
+    ring_access(1, address, data, status, reply_data);
+    if (status != 0) fail($sformatf("write of 0x%08h to 0x%03h returned status %0d", data, address, status));
+  endtask
+
+  // Write a register and expect its data echoed
+  task automatic write_reg(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] reply;
+    ring_write(address, data, reply);
+    if (reply !== data && reply !== staged_view(address, data))
+      fail($sformatf("write of 0x%08h to 0x%03h echoed 0x%08h", data, address, reply));
+    if ((address >= A_ENABLE && address < A_CORE_STATUS) || (address >= A_EQ_SHADOW && address < A_EQ_ACTIVE))
+      staged[address] = data;
+    if (address >= A_UL_COEF && address < A_CAPTURE) coef_words[address] = data;
+  endtask
+
+  task automatic expect_reg(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    ring_read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h", what, address, value, expected));
+  endtask
+
+  task automatic expect_status(input int op, input logic [11:0] address, input logic [31:0] data,
+                               input int expected, input string what);
+    int status;
+    logic [31:0] reply;
+    ring_access(op, address, data, status, reply);
+    if (status != expected)
+      fail($sformatf("%s: op %0d at 0x%03h returned status %0d, expected %0d", what, op, address, status, expected));
+  endtask
+
+  // Apply the staged set, returning the block and frame of the response
+  task automatic apply(output int block, output int frame);
+    logic [31:0] reply;
+    ring_write(A_COMMAND, CMD_APPLY, reply);
+    applied = staged;
+    block = int'(reply[31:16]);
+    frame = int'(reply[15:0]);
+    note($sformatf("apply took effect at downlink block %0d, uplink frame %0d", block, frame));
+  endtask
+
+  task automatic apply_at_once;
+    int block;
+    int frame;
+    apply(block, frame);
+    if (block != 0 || frame != 0) fail("apply before traffic did not report block 0 and frame 0");
+  endtask
+
+  task automatic read_core_status(output logic [31:0] value);
+    ring_read(A_CORE_STATUS, value);
+  endtask
+
+  // Clear every sticky bit of CORE_STATUS
+  task automatic clear_core_status;
+    logic [31:0] reply;
+    ring_write(A_CORE_STATUS, 32'h0000_007f, reply);
+  endtask
+
+  task automatic expect_core_status(input logic [31:0] mask, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    read_core_status(value);
+    if ((value & mask) !== expected)
+      fail($sformatf("%s: CORE_STATUS is 0x%08h, expected 0x%08h under mask 0x%08h", what, value, expected, mask));
+  endtask
+
+  // Write the case configuration, skipping nothing
+  task automatic write_config;
+    for (int i = 0; i < config_count; i++)
+      write_reg(config_words[i][43:32], config_words[i][31:0]);
+  endtask
+
+  // Flat equalizer in the shadow taps
+  task automatic write_flat_shadow;
+    for (int i = 0; i < 8; i++) write_reg(A_EQ_SHADOW + 12'(i), (i == 1) ? FLAT_MAIN_TAP : 32'h0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core-side sources, sink and monitors
+
+  function automatic logic [31:0] ul_beat_data(input int frame, input int carrier);
+    int index;
+    case (ul_mode)
+      DATA_FILE: begin
+        index = frame - ul_file_base;
+        if (index < 0 || index >= case_frames) return 32'h0;
+        return file_ul_in[index * carriers + carrier];
+      end
+      DATA_IMPULSE: return (frame == ul_imp_frame && carrier == ul_imp_carrier) ? IMPULSE : 32'h0;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] dl_sample(input int k);
+    int index;
+    index = k - dl_file_base;
+    case (dl_mode)
+      DATA_FILE: return (index >= 0 && index < case_dl_samples) ? file_dl_in[index] : 32'h0;
+      DATA_CYCLIC: return (index >= 0) ? file_dl_in[index % case_dl_samples] : 32'h0;
+      DATA_IMPULSE: return (k == dl_imp_k) ? IMPULSE : 32'h0;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  task automatic ul_advance;
+    ul_carrier++;
+    if (ul_carrier == carriers) begin
+      ul_carrier = 0;
+      ul_frame++;
+    end
+  endtask
+
+  // Port silence during a core reset and the clear
+  task automatic port_monitor;
+    bit silent_check;
+    longint relative;
+    int phase;
+    silent_check = 1'b0;
+    case (port_state)
+      PORT_RESET: silent_check = (cycle > reset_cycle);
+      PORT_CLEAR: begin
+        if (ul_s_axis_tready === 1'b1) begin
+          clear_end_cycle = cycle;
+          port_state = PORT_UP;
+          if (cycle - release_cycle < CLEAR_CYCLES || cycle - release_cycle > CLEAR_CYCLES + CLEAR_SLACK)
+            fail($sformatf("ul_s_axis_tready rose %0d cycles after the core reset", cycle - release_cycle));
+        end else begin
+          silent_check = 1'b1;
+        end
+      end
+      default: ;
+    endcase
+    if (silent_check) begin
+      if (ul_s_axis_tready !== 1'b0) fail("ul_s_axis_tready is not 0 during the core reset or clear");
+      if (ifc_ul_valid !== 1'b0) fail("ifc_ul_valid is not 0 during the core reset or clear");
+      if (dl_m_axis_tvalid !== 1'b0) fail("dl_m_axis_tvalid is not 0 during the core reset or clear");
+    end
+    if (port_state != PORT_UP) return;
+
+    // Check TREADY against the slot schedule
+    if (!ul_running) begin
+      if (ul_s_axis_tready !== 1'b1) fail("ul_s_axis_tready fell before the first beat");
+      if (ifc_ul_valid !== 1'b0) fail("ifc_ul_valid before the frame counter runs");
+      return;
+    end
+    relative = cycle - ul_t0;
+    phase = int'(relative % 20);
+    if (phase % 5 == 0 && phase / 5 < carriers) begin
+      if (ul_s_axis_tready !== 1'b1) begin
+        stall_cycles++;
+        if (stall_fatal) fail($sformatf("ul_s_axis_tready is 0 at the start of slot %0d", phase / 5));
+      end
+    end else if (ul_s_axis_tready !== 1'b0) begin
+      fail($sformatf("ul_s_axis_tready is 1 at frame cycle %0d", phase));
+    end
+
+    // Check composite strobes on their grid
+    relative = cycle - ul_t0 - 44;
+    if (ifc_ul_valid === 1'b1) begin
+      if (((relative % 5) + 5) % 5 != 0) fail($sformatf("ifc_ul_valid off its grid at frame cycle %0d", phase));
+      if (relative < 0 && ifc_ul_data !== 32'h0) fail("composite strobe before sample 0 carries data");
+      ul_by_k[int'(relative / 5)] = ifc_ul_data;
+      if (ul_strobe_count == 0) ul_strobe_first = cycle;
+      ul_strobe_last = cycle;
+      ul_strobe_count++;
+    end else if (relative >= 0 && relative % 5 == 0) begin
+      stall_cycles++;
+      if (stall_fatal) fail($sformatf("composite sample %0d missing on ifc_ul", relative / 5));
+    end
+  endtask
+
+  // Offer uplink beats in slot order
+  task automatic ul_source;
+    longint slot;
+    logic [31:0] data;
+    if (!ul_on) begin
+      ul_offer = 1'b0;
+    end else if (!ul_offer) begin
+      if (!ul_running) begin
+        ul_offer = 1'b1;
+      end else begin
+        slot = ul_t0 + 20 * ul_frame + 5 * ul_carrier;
+        if (ul_frame == ul_skip_frame && ul_carrier == ul_skip_carrier) begin
+          if (cycle > slot) ul_advance();
+        end else if (ul_early || cycle >= slot) begin
+          ul_offer = 1'b1;
+        end
+      end
+      if (ul_offer) begin
+        data = ul_beat_data(ul_frame, ul_carrier);
+        ul_s_axis_tdata = data;
+        ul_s_axis_tdest = 2'(ul_carrier);
+        if (ul_frame == ul_wrong_frame && ul_carrier == ul_wrong_carrier)
+          ul_s_axis_tdest = 2'((ul_carrier + 1) % carriers);
+      end
+    end
+    ul_s_axis_tvalid = ul_offer;
+    if (!ul_offer) begin
+      ul_s_axis_tdata = 32'hdead_0000 | 32'(cycle[15:0]);
+      ul_s_axis_tdest = 2'(cycle[1:0]);
+    end
+    if (ul_offer && ul_s_axis_tready === 1'b1) begin
+      ul_accepted.push_back('{t: cycle, dest: int'(ul_s_axis_tdest), data: ul_s_axis_tdata});
+      if (!ul_running) begin
+        ul_t0 = cycle - 5 * longint'(ul_s_axis_tdest);
+        ul_running = 1'b1;
+        note($sformatf("first uplink beat accepted with tdest %0d, frame 0 starts in cycle %0d",
+                       ul_s_axis_tdest, ul_t0));
+      end
+      ul_offer = 1'b0;
+      ul_advance();
+    end
+  endtask
+
+  // Drive the downlink composite strobe
+  task automatic dl_source;
+    if (dl_on && cycle == dl_next) begin
+      ifc_dl_valid = 1'b1;
+      ifc_dl_data = dl_sample(dl_k);
+      dl_in_time[dl_k] = cycle;
+      dl_k++;
+      dl_next = cycle + ((dl_k == dl_gap_k) ? dl_gap : 5);
+    end else begin
+      ifc_dl_valid = 1'b0;
+      ifc_dl_data = 32'hbeef_0000 | 32'(cycle[15:0]);
+    end
+  endtask
+
+  // Take downlink beats and check the AXI hold rule
+  task automatic dl_sink;
+    bit ready;
+    ready = !(cycle >= dl_stall_from && cycle < dl_stall_to);
+    dl_m_axis_tready = ready;
+    if (!ready) dl_low[cycle] = 1'b1;
+    if (port_state != PORT_UP) begin
+      dl_hold = 1'b0;
+      return;
+    end
+    if (dl_hold) begin
+      if (dl_m_axis_tvalid !== 1'b1) fail("dl_m_axis_tvalid fell before its beat was taken");
+      if (dl_m_axis_tdata !== dl_hold_data || dl_m_axis_tdest !== dl_hold_dest)
+        fail("dl_m_axis beat changed before it was taken");
+    end
+    if (dl_m_axis_tvalid === 1'b1) begin
+      if (int'(dl_m_axis_tdest) >= carriers) fail($sformatf("beat with tdest %0d", dl_m_axis_tdest));
+      if (ready) dl_beats.push_back('{t: cycle, dest: int'(dl_m_axis_tdest), data: dl_m_axis_tdata});
+    end
+    dl_hold = (dl_m_axis_tvalid === 1'b1) && !ready;
+    dl_hold_data = dl_m_axis_tdata;
+    dl_hold_dest = dl_m_axis_tdest;
+  endtask
+
+  always @(negedge core_clk) begin
+    if (core_monitor_on) port_monitor();
+    ul_source();
+    dl_source();
+    dl_sink();
+  end
+
+  // ---------------------------------------------------------------------------
+  // Resets and traffic control
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_until(input longint target);
+    while (cycle < target) @(posedge core_clk);
+  endtask
+
+  // Forget the traffic of the previous core reset period
+  task automatic new_epoch;
+    ul_running = 1'b0;
+    ul_offer = 1'b0;
+    ul_accepted.delete();
+    ul_by_k.delete();
+    ul_strobe_count = 0;
+    dl_beats.delete();
+    dl_in_time.delete();
+    dl_low.delete();
+    dl_hold = 1'b0;
+  endtask
+
+  // Change resets 1 ns after a clock edge, so that the monitors see them in that cycle
+  task automatic assert_core_reset;
+    @(posedge core_clk);
+    #1;
+    core_rst_n = 1'b0;
+    reset_cycle = cycle;
+    port_state = PORT_RESET;
+    new_epoch();
+    applied.delete();
+    for (int i = 0; i < 8; i++) staged.delete(A_EQ_SHADOW + 12'(i));
+    note("core reset asserted");
+  endtask
+
+  task automatic release_core_reset;
+    @(posedge core_clk);
+    #1;
+    core_rst_n = 1'b1;
+    release_cycle = cycle;
+    port_state = PORT_CLEAR;
+    note("core reset released");
+  endtask
+
+  task automatic wait_clear_end;
+    for (int i = 0; i < CLEAR_CYCLES + CLEAR_SLACK + 8 && port_state != PORT_UP; i++) @(posedge core_clk);
+    if (port_state != PORT_UP) fail("the clear did not end");
+    note($sformatf("clear ended %0d cycles after the reset", clear_end_cycle - release_cycle));
+  endtask
+
+  task automatic assert_ring_reset;
+    @(posedge ring_clk);
+    #1;
+    ring_rst_n = 1'b0;
+    ring_reset_cycle = ring_cycle;
+    ring_in_reset = 1'b1;
+    for (int i = 0; i < 'h100; i++) staged.delete(12'(i));
+    note("ring reset asserted");
+  endtask
+
+  task automatic release_ring_reset;
+    @(posedge ring_clk);
+    #1;
+    ring_rst_n = 1'b1;
+    ring_in_reset = 1'b0;
+  endtask
+
+  // Keep ring_in idle for four cycles after the release. The node leaves reset
+  // at the second edge and takes a first byte from the fourth edge on.
+  task automatic ring_reset_pulse(input int length);
+    assert_ring_reset();
+    repeat (length) @(posedge ring_clk);
+    release_ring_reset();
+    ring_idle(4);
+  endtask
+
+  task automatic ul_start(input int first_dest, input data_mode_t mode);
+    @(posedge core_clk);
+    ul_mode = mode;
+    ul_file_base = 0;
+    ul_frame = 0;
+    ul_carrier = first_dest;
+    ul_offer = 1'b0;
+    ul_on = 1'b1;
+  endtask
+
+  task automatic dl_start(input data_mode_t mode);
+    @(posedge core_clk);
+    dl_mode = mode;
+    dl_file_base = 0;
+    dl_k = 0;
+    dl_next = cycle + 1;
+    dl_on = 1'b1;
+  endtask
+
+  task automatic traffic_stop;
+    @(posedge core_clk);
+    ul_on = 1'b0;
+    dl_on = 1'b0;
+  endtask
+
+  task automatic traffic_start_file;
+    ul_start(0, DATA_FILE);
+    dl_start(DATA_FILE);
+  endtask
+
+  // Downlink due cycle of output m of carrier c on a grid
+  function automatic longint dl_due(input longint grid, input int m, input int c);
+    return grid + 20 * longint'(m) + 5 * c + 111;
+  endfunction
+
+  function automatic int first_carrier(input logic [3:0] mask);
+    for (int c = 0; c < 4; c++) if (mask[c]) return c;
+    return 0;
+  endfunction
+
+  function automatic int last_carrier(input logic [3:0] mask);
+    for (int c = 3; c >= 0; c--) if (mask[c]) return c;
+    return 0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Output checks
+
+  // Composite samples K_from to K_to - 1 against a file, with file index K - offset
+  task automatic check_ul(input file_t which, input int k_from, input int k_to, input int offset, input string what);
+    logic [31:0] expected;
+    for (int k = k_from; k < k_to; k++) begin
+      if (!ul_by_k.exists(k)) fail($sformatf("%s: composite sample %0d never left", what, k));
+      expected = file_word(which, k - offset);
+      if (ul_by_k[k] !== expected)
+        fail($sformatf("%s: composite sample %0d is 0x%08h, expected 0x%08h", what, k, ul_by_k[k], expected));
+    end
+    note($sformatf("%s: composite samples %0d to %0d match", what, k_from, k_to - 1));
+  endtask
+
+  task automatic check_ul_zero(input int k_from, input int k_to, input string what);
+    for (int k = k_from; k < k_to; k++) begin
+      if (!ul_by_k.exists(k)) fail($sformatf("%s: composite sample %0d never left", what, k));
+      if (ul_by_k[k] !== 32'h0) fail($sformatf("%s: composite sample %0d is 0x%08h, expected 0", what, k, ul_by_k[k]));
+    end
+  endtask
+
+  // Index of the first beat at or after a cycle
+  function automatic int beat_at(input longint t);
+    for (int j = 0; j < dl_beats.size(); j++) if (dl_beats[j].t >= t) return j;
+    return dl_beats.size();
+  endfunction
+
+  // Outputs m_from to m_to - 1 against a file (index m * enabled + rank), at their due cycles
+  task automatic check_dl(input file_t which, input int m_from, input int m_to, input longint grid,
+                          input logic [3:0] mask, input string what);
+    int j;
+    int per_output;
+    longint expected_t;
+    longint previous_t;
+    logic [31:0] expected;
+    beat_t beat;
+    per_output = carrier_count(mask);
+    j = beat_at(dl_due(grid, m_from, first_carrier(mask)));
+    if (m_from == 0 && j != 0)
+      fail($sformatf("%s: beat of carrier %0d in cycle %0d, before output 0", what, dl_beats[0].dest, dl_beats[0].t));
+    previous_t = (j > 0) ? dl_beats[j - 1].t : 0;
+    for (int m = m_from; m < m_to; m++) begin
+      for (int c = 0; c < carriers; c++) begin
+        if (!mask[c]) continue;
+        if (j >= dl_beats.size()) fail($sformatf("%s: output %0d of carrier %0d never left", what, m, c));
+        beat = dl_beats[j];
+        expected = file_word(which, m * per_output + carrier_rank(mask, c));
+        if (beat.dest != c || beat.data !== expected)
+          fail($sformatf("%s: beat in cycle %0d is carrier %0d data 0x%08h, expected output %0d of carrier %0d data 0x%08h due in cycle %0d",
+                         what, beat.t, beat.dest, beat.data, m, c, expected, dl_due(grid, m, c)));
+        expected_t = dl_due(grid, m, c);
+        if (expected_t <= previous_t) expected_t = previous_t + 1;
+        while (dl_low.exists(expected_t)) expected_t++;
+        if (beat.t < expected_t)
+          fail($sformatf("%s: output %0d of carrier %0d left in cycle %0d, before %0d", what, m, c, beat.t, expected_t));
+        if (beat.t > expected_t) begin
+          stall_cycles += beat.t - expected_t;
+          if (stall_fatal)
+            fail($sformatf("%s: output %0d of carrier %0d left in cycle %0d, due in %0d", what, m, c, beat.t, expected_t));
+        end
+        previous_t = beat.t;
+        j++;
+      end
+    end
+    note($sformatf("%s: outputs %0d to %0d of %0d carriers match at their due cycles", what, m_from, m_to - 1, per_output));
+  endtask
+
+  task automatic expect_no_beats(input longint t_from, input longint t_to, input string what);
+    foreach (dl_beats[j])
+      if (dl_beats[j].t >= t_from && dl_beats[j].t < t_to)
+        fail($sformatf("%s: unexpected downlink beat of carrier %0d in cycle %0d", what, dl_beats[j].dest, dl_beats[j].t));
+  endtask
+
+  // Wait until the last output of a file-driven epoch has left
+  task automatic wait_file_outputs;
+    longint target;
+    while (!ul_running || (case_dl_samples > 0 && !dl_in_time.exists(0))) @(posedge core_clk);
+    target = ul_t0 + 5 * (4 * longint'(case_frames) + 4) + 44;
+    if (case_dl_samples > 0 && dl_due(dl_in_time[0], case_dl_samples / 4 + 2, 3) > target)
+      target = dl_due(dl_in_time[0], case_dl_samples / 4 + 2, 3);
+    wait_until(target);
+  endtask
+
+  // Compare a whole file-driven epoch that started from frame 0 and sample 0
+  task automatic check_file_epoch(input string what);
+    int outputs;
+    if (case_frames > 0) check_ul(F_UL_OUT, 0, 4 * case_frames, 0, what);
+    if (case_dl_outputs > 0) begin
+      outputs = case_dl_outputs / carrier_count(case_dl_enable);
+      check_dl(F_DL_OUT, 0, outputs, dl_in_time[0], case_dl_enable, what);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Latency by impulses
+
+  // Uplink impulse on carrier c: composite taps 19 and 20 around the accepted beat
+  task automatic ul_impulse_latency(input int c, input int page, output real latency);
+    int frame;
+    int origin;
+    int found;
+    longint accepted_t;
+    logic [31:0] pattern [0:39];
+    bit match;
+    for (int n = 0; n < 40; n++) pattern[n] = ul_impulse_tap(proto_tap(A_UL_COEF, page, n), IMPULSE);
+
+    // Place the impulse two frames ahead of the source
+    @(posedge core_clk);
+    frame = ul_frame + 2;
+    ul_imp_frame = frame;
+    ul_imp_carrier = c;
+    ul_mode = DATA_IMPULSE;
+    wait_until(ul_t0 + 5 * (4 * longint'(frame) + c + 52) + 44);
+
+    accepted_t = -1;
+    foreach (ul_accepted[j])
+      if (ul_accepted[j].t == ul_t0 + 20 * longint'(frame) + 5 * c) accepted_t = ul_accepted[j].t;
+    if (accepted_t < 0) fail($sformatf("impulse beat of carrier %0d was not accepted in its slot", c));
+
+    // Find the prototype in the composite and nothing else
+    found = -1;
+    for (origin = 4 * frame - 8; origin < 4 * frame + c + 12 && found < 0; origin++) begin
+      match = 1'b1;
+      for (int n = 0; n < 40; n++)
+        if (!ul_by_k.exists(origin + n) || ul_by_k[origin + n] !== pattern[n]) match = 1'b0;
+      if (match) found = origin;
+    end
+    if (found < 0) fail($sformatf("uplink impulse response of carrier %0d not found", c));
+    for (int k = 4 * frame - 8; k < 4 * frame + c + 52; k++)
+      if ((k < found || k >= found + 40) && ul_by_k.exists(k) && ul_by_k[k] !== 32'h0)
+        fail($sformatf("uplink impulse of carrier %0d leaks into composite sample %0d", c, k));
+    latency = real'(2 * (ul_t0 + 44) + 5 * (2 * found + 39)) / 2.0 - real'(accepted_t);
+    ul_imp_frame = -1;
+  endtask
+
+  // Downlink impulse for carrier c: tap 19 from k mod 4 = c, tap 20 from k mod 4 = c - 1
+  task automatic dl_impulse_delay(input int c, input int tap, input int page, output longint delay);
+    int k;
+    int first;
+    int found;
+    longint t_in;
+    int beats [$];
+    logic [31:0] pattern [0:9];
+    bit match;
+    for (int i = 0; i < 10; i++) pattern[i] = dl_impulse_tap(proto_tap(A_DL_COEF, page, 4 * i + tap % 4), IMPULSE);
+
+    // Choose the sample so that the carrier sees the wanted tap
+    @(posedge core_clk);
+    k = dl_k + 8;
+    while (((k - c + tap - 19) % 4 + 4) % 4 != 0) k++;
+    dl_imp_k = k;
+    dl_mode = DATA_IMPULSE;
+    while (!dl_in_time.exists(k)) @(posedge core_clk);
+    t_in = dl_in_time[k];
+    wait_until(t_in + 5 * 72 + 120);
+
+    foreach (dl_beats[j])
+      if (dl_beats[j].dest == c && dl_beats[j].t > t_in && dl_beats[j].t < t_in + 5 * 72 + 120) beats.push_back(j);
+    found = -1;
+    for (first = 0; first + 10 <= beats.size() && found < 0; first++) begin
+      match = 1'b1;
+      for (int i = 0; i < 10; i++) if (dl_beats[beats[first + i]].data !== pattern[i]) match = 1'b0;
+      if (match) found = first;
+    end
+    if (found < 0) fail($sformatf("downlink impulse response of carrier %0d tap %0d not found", c, tap));
+    foreach (beats[i])
+      if ((i < found || i >= found + 10) && dl_beats[beats[i]].data !== 32'h0)
+        fail($sformatf("downlink impulse for carrier %0d leaks into the beat of cycle %0d", c, dl_beats[beats[i]].t));
+    delay = dl_beats[beats[found + tap / 4]].t - t_in;
+    dl_imp_k = -1;
+  endtask
+
+  // Measure every carrier in both directions with the latency case configuration
+  task automatic measure_latency(output real ul_latency [0:3], output real dl_latency [0:3]);
+    int ul_page;
+    int dl_page;
+    longint delay_19;
+    longint delay_20;
+    ul_page = int'(staged_value(A_PAGE) & 32'hf);
+    dl_page = int'((staged_value(A_PAGE) >> 8) & 32'hf);
+    for (int c = 0; c < 4; c++) begin
+      ul_latency[c] = 0.0;
+      dl_latency[c] = 0.0;
+    end
+    for (int c = 0; c < carriers; c++) begin
+      ul_impulse_latency(c, ul_page, ul_latency[c]);
+      note($sformatf("uplink latency of carrier %0d is %s cycles", c, number(ul_latency[c])));
+    end
+    for (int c = 0; c < carriers; c++) begin
+      dl_impulse_delay(c, 19, dl_page, delay_19);
+      dl_impulse_delay(c, 20, dl_page, delay_20);
+      dl_latency[c] = real'(delay_19 + delay_20) / 2.0;
+      note($sformatf("downlink latency of carrier %0d is %s cycles (taps 19 and 20 after %0d and %0d)",
+                     c, number(dl_latency[c]), delay_19, delay_20));
+    end
+  endtask
+
+  // Load the latency case into running traffic and let the histories drain
+  task automatic configure_latency_case;
+    int block;
+    int frame;
+    load_case("latency");
+    @(posedge core_clk);
+    ul_mode = DATA_ZERO;
+    dl_mode = DATA_ZERO;
+    write_config();
+    write_flat_shadow();
+    apply(block, frame);
+    core_cycles(600);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Start-up
+
+  task automatic power_up;
+    logic [31:0] id;
+    #1;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_in_reset = 1'b1;
+    reset_cycle = 0;
+    port_state = PORT_RESET;
+    core_cycles(4);
+    core_monitor_on = 1'b1;
+    ring_idle(3);
+    ring_monitor_on = 1'b1;
+    ring_idle(2);
+    release_ring_reset();
+    release_core_reset();
+    ring_idle(4);
+    ring_read(A_ID, id);
+    if (id[31:8] !== 24'h5346_01) fail($sformatf("ID reads 0x%08h", id));
+    carriers = int'(id[7:0]);
+    if (carriers < 2 || carriers > 4) fail($sformatf("ID reports %0d carriers", carriers));
+    note($sformatf("ID 0x%08h, %0d carriers", id, carriers));
+    wait_clear_end();
+  endtask
+
+  task automatic configure_case;
+    write_config();
+    apply_at_once();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register readback
+
+  task automatic expect_staged_set(input string what);
+    expect_reg(A_ENABLE, staged_view(A_ENABLE, staged_value(A_ENABLE)), what);
+    expect_reg(A_PAGE, staged_value(A_PAGE), what);
+    expect_reg(A_LMS_CONTROL, staged_value(A_LMS_CONTROL), what);
+    for (int c = 0; c < carriers; c++) begin
+      expect_reg(A_UL_NCO + 12'(c), staged_value(A_UL_NCO + 12'(c)), what);
+      expect_reg(A_DL_NCO + 12'(c), staged_value(A_DL_NCO + 12'(c)), what);
+    end
+  endtask
+
+  task automatic expect_applied_set(input string what);
+    expect_reg(A_APPLIED + A_ENABLE, staged_view(A_ENABLE, applied_value(A_ENABLE)), what);
+    expect_reg(A_APPLIED + A_PAGE, applied_value(A_PAGE), what);
+    expect_reg(A_APPLIED + A_LMS_CONTROL, applied_value(A_LMS_CONTROL), what);
+    for (int c = 0; c < carriers; c++) begin
+      expect_reg(A_APPLIED + A_UL_NCO + 12'(c), applied_value(A_UL_NCO + 12'(c)), what);
+      expect_reg(A_APPLIED + A_DL_NCO + 12'(c), applied_value(A_DL_NCO + 12'(c)), what);
+    end
+  endtask
+
+  task automatic expect_taps(input string what);
+    for (int i = 0; i < 8; i++) begin
+      expect_reg(A_EQ_SHADOW + 12'(i), staged_value(A_EQ_SHADOW + 12'(i)), what);
+      expect_reg(A_EQ_ACTIVE + 12'(i), applied_value(A_EQ_SHADOW + 12'(i)), what);
+    end
+  endtask
+
+  // Frame and block that run at a cycle
+  function automatic int frame_at(input longint t);
+    return int'((t - ul_t0) / 20);
+  endfunction
+
+  function automatic int sample_at(input longint t);
+    int k;
+    k = 0;
+    while (dl_in_time.exists(k + 1) && dl_in_time[k + 1] <= t) k++;
+    return k;
+  endfunction
+
+  // Read FRAME while traffic runs and bracket it by the cycles of the request
+  task automatic check_frame_register(input string what);
+    longint sent;
+    logic [31:0] value;
+    sent = cycle;
+    ring_read(A_FRAME, value);
+    if (int'(value[15:0]) < frame_at(sent) || int'(value[15:0]) > frame_at(cycle))
+      fail($sformatf("%s: FRAME reports uplink frame %0d between frames %0d and %0d",
+                     what, value[15:0], frame_at(sent), frame_at(cycle)));
+    if (int'(value[31:16]) < sample_at(sent) / 16 || int'(value[31:16]) > sample_at(cycle) / 16)
+      fail($sformatf("%s: FRAME reports downlink block %0d between samples %0d and %0d",
+                     what, value[31:16], sample_at(sent), sample_at(cycle)));
+    note($sformatf("%s: FRAME reports block %0d, frame %0d", what, value[31:16], value[15:0]));
+  endtask
+
+  // Wait for a sticky bit of CORE_STATUS
+  task automatic wait_core_status(input int bit_index, input int polls, input string what);
+    logic [31:0] value;
+    value = 32'h0;
+    for (int i = 0; i < polls && !value[bit_index]; i++) read_core_status(value);
+    if (!value[bit_index]) fail($sformatf("%s: CORE_STATUS bit %0d never set", what, bit_index));
+  endtask
+
+  // Outputs that have left by now on an undisturbed grid
+  function automatic int outputs_done(input longint grid);
+    return int'((cycle - grid - 111 - 20) / 20);
+  endfunction
+
+  function automatic int composite_done();
+    return int'((cycle - ul_t0 - 44 - 5) / 5);
+  endfunction
+
+  // Everything that left since the start of a file-driven epoch, including the silent tail
+  task automatic check_epoch_so_far(input string what);
+    int k_end;
+    int m_end;
+    int m_file;
+    k_end = composite_done();
+    if (case_frames > 0) begin
+      check_ul(F_UL_OUT, 0, (k_end < 4 * case_frames) ? k_end : 4 * case_frames, 0, what);
+      if (k_end > 4 * case_frames + 44) check_ul_zero(4 * case_frames + 44, k_end, what);
+    end
+    if (case_dl_outputs > 0) begin
+      m_end = outputs_done(dl_in_time[0]);
+      m_file = case_dl_outputs / carrier_count(case_dl_enable);
+      check_dl(F_DL_OUT, 0, (m_end < m_file) ? m_end : m_file, dl_in_time[0], case_dl_enable, what);
+      if (m_end > m_file + 14)
+        check_dl(F_ZERO, m_file + 14, m_end, dl_in_time[0], case_dl_enable, {what, " tail"});
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs
+
+  task automatic run_workload;
+    real ul_latency [0:3];
+    real dl_latency [0:3];
+    real ul_interval;
+    real dl_interval;
+    real composite_interval;
+    real value;
+    real spread;
+    real lowest;
+    real highest;
+    int count;
+    longint first;
+    longint last;
+    longint ul_end;
+    longint dl_end;
+    watchdog_limit = 120000;
+    stall_fatal = 1'b0;
+    load_case("workload");
+    load_file(F_UL_IN, "ul_in");
+    load_file(F_UL_OUT, "ul_out");
+    load_file(F_DL_IN, "dl_in");
+    load_file(F_DL_OUT, "dl_out");
+    configure_case();
+    traffic_start_file();
+    note("traffic running on every carrier in both directions");
+    core_cycles(2000);
+    check_frame_register("workload");
+    wait_file_outputs();
+    check_file_epoch("workload");
+    expect_core_status(STICKY_ERRORS, 32'h0, "workload");
+
+    // Measure mean intervals
+    ul_interval = 0.0;
+    dl_interval = 0.0;
+    ul_end = ul_t0 + 20 * longint'(case_frames);
+    dl_end = dl_due(dl_in_time[0], case_dl_samples / 4, 0);
+    for (int c = 0; c < carriers; c++) begin
+      count = 0;
+      first = 0;
+      last = 0;
+      foreach (ul_accepted[j]) begin
+        if (ul_accepted[j].dest != c || ul_accepted[j].t >= ul_end) continue;
+        if (count == 0) first = ul_accepted[j].t;
+        last = ul_accepted[j].t;
+        count++;
+      end
+      if (count < 2) fail($sformatf("carrier %0d has %0d accepted uplink samples", c, count));
+      value = real'(last - first) / real'(count - 1);
+      if (value > ul_interval) ul_interval = value;
+
+      count = 0;
+      foreach (dl_beats[j]) begin
+        if (dl_beats[j].dest != c || dl_beats[j].t >= dl_end) continue;
+        if (count == 0) first = dl_beats[j].t;
+        last = dl_beats[j].t;
+        count++;
+      end
+      if (count < 2) fail($sformatf("carrier %0d has %0d downlink beats", c, count));
+      value = real'(last - first) / real'(count - 1);
+      if (value > dl_interval) dl_interval = value;
+    end
+    composite_interval = real'(ul_strobe_last - ul_strobe_first) / real'(ul_strobe_count - 1);
+    value = real'(dl_in_time[dl_k - 1] - dl_in_time[0]) / real'(dl_k - 1);
+    if (value > composite_interval) composite_interval = value;
+
+    // Measure latency by impulses
+    configure_latency_case();
+    measure_latency(ul_latency, dl_latency);
+
+    spread = 0.0;
+    lowest = ul_latency[0];
+    highest = ul_latency[0];
+    for (int c = 1; c < carriers; c++) begin
+      if (ul_latency[c] < lowest) lowest = ul_latency[c];
+      if (ul_latency[c] > highest) highest = ul_latency[c];
+    end
+    spread = highest - lowest;
+    $display("FIGURE ul_latency_cycles %s", number(highest));
+    lowest = dl_latency[0];
+    highest = dl_latency[0];
+    for (int c = 1; c < carriers; c++) begin
+      if (dl_latency[c] < lowest) lowest = dl_latency[c];
+      if (dl_latency[c] > highest) highest = dl_latency[c];
+    end
+    if (highest - lowest > spread) spread = highest - lowest;
+    $display("FIGURE dl_latency_cycles %s", number(highest));
+    $display("FIGURE latency_spread_cycles %s", number(spread));
+    $display("FIGURE ul_interval_cycles %s", number(ul_interval));
+    $display("FIGURE dl_interval_cycles %s", number(dl_interval));
+    $display("FIGURE composite_interval_cycles %s", number(composite_interval));
+    $display("FIGURE stall_cycles %0d", stall_cycles);
+    if (stall_cycles != 0) fail($sformatf("%0d stall cycles", stall_cycles));
+  endtask
+
+  task automatic run_latency;
+    real ul_latency [0:3];
+    real dl_latency [0:3];
+    watchdog_limit = 60000;
+    load_case("latency");
+    write_config();
+    write_flat_shadow();
+    apply_at_once();
+    ul_start(0, DATA_ZERO);
+    dl_start(DATA_ZERO);
+    core_cycles(300);
+    measure_latency(ul_latency, dl_latency);
+    for (int c = 0; c < carriers; c++) begin
+      if (ul_latency[c] != UL_LATENCY)
+        fail($sformatf("uplink latency of carrier %0d is %s, not %s", c, number(ul_latency[c]), number(UL_LATENCY)));
+      if (dl_latency[c] != DL_LATENCY)
+        fail($sformatf("downlink latency of carrier %0d is %s, not %s", c, number(dl_latency[c]), number(DL_LATENCY)));
+    end
+    expect_core_status(STICKY_ERRORS, 32'h0, "latency");
+  endtask
+
+  task automatic run_saturation;
+    watchdog_limit = 40000;
+    load_case("saturation");
+    load_file(F_UL_IN, "ul_in");
+    load_file(F_UL_OUT, "ul_out");
+    configure_case();
+    ul_start(0, DATA_FILE);
+    wait_file_outputs();
+    check_file_epoch("saturation");
+    check_ul_zero(4 * case_frames + 44, composite_done(), "saturation tail");
+  endtask
+
+  task automatic run_pages;
+    int block;
+    int frame;
+    int outputs;
+    watchdog_limit = 80000;
+    load_case("pages");
+    load_file(F_UL_IN, "ul_in");
+    load_file(F_UL_OUT, "ul_out_a");
+    load_file(F_UL_OUT_B, "ul_out_b");
+    load_file(F_DL_IN, "dl_in");
+    load_file(F_DL_OUT, "dl_out_a");
+    load_file(F_DL_OUT_B, "dl_out_b");
+    configure_case();
+    traffic_start_file();
+    wait_until(ul_t0 + 20 * 150);
+
+    // Switch pages in mid-traffic
+    write_reg(A_PAGE, params[P_PAGE_B]);
+    apply(block, frame);
+    if (frame < 150 || frame >= case_frames || block < 30 || 16 * block >= case_dl_samples)
+      fail($sformatf("page switch reported block %0d and frame %0d", block, frame));
+    wait_file_outputs();
+    outputs = case_dl_outputs / carrier_count(case_dl_enable);
+    check_ul(F_UL_OUT, 0, 4 * frame, 0, "page 0");
+    check_ul(F_UL_OUT_B, 4 * frame, 4 * case_frames, 0, "page 5");
+    check_dl(F_DL_OUT, 0, 4 * block, dl_in_time[0], case_dl_enable, "page 0");
+    check_dl(F_DL_OUT_B, 4 * block, outputs, dl_in_time[0], case_dl_enable, "page 5");
+    expect_applied_set("after the page switch");
+    expect_core_status(STICKY_ERRORS, 32'h0, "pages");
+  endtask
+
+  task automatic load_workload;
+    load_case("workload");
+    load_file(F_UL_IN, "ul_in");
+    load_file(F_UL_OUT, "ul_out");
+    load_file(F_DL_IN, "dl_in");
+    load_file(F_DL_OUT, "dl_out");
+  endtask
+
+  task automatic run_core_reset;
+    int block;
+    int frame;
+    bit silent;
+    longint sent;
+    logic [31:0] reply;
+    watchdog_limit = 100000;
+    load_workload();
+    configure_case();
+    traffic_start_file();
+    wait_until(ul_t0 + 20 * 80 + 7);
+    check_epoch_so_far("before the core reset");
+
+    // Reset the core with a beat on offer
+    @(posedge core_clk);
+    dl_on = 1'b0;
+    assert_core_reset();
+    ul_start(0, DATA_FILE);
+    expect_reg(A_ENABLE, staged_view(A_ENABLE, staged_value(A_ENABLE)), "ring register during the core reset");
+    expect_status(0, A_FRAME, 32'h0, 1, "core read during the core reset");
+    ring_write(A_RING_STATUS, 32'h1, reply);
+    if (!reply[REFUSED]) fail("REFUSED not set after a refused request");
+    expect_reg(A_RING_STATUS, 32'h0, "RING_STATUS after W1C");
+    release_core_reset();
+    expect_status(0, A_APPLIED + A_ENABLE, 32'h0, 1, "core read in the first ring cycle after the core reset");
+    wait_clear_end();
+    if (!ul_running || ul_t0 != clear_end_cycle)
+      fail("the beat offered since the reset was not accepted in the first cycle of TREADY");
+    dl_start(DATA_ZERO);
+
+    // Check defaults and the kept staged set
+    expect_core_status(32'h0000_00ff | (32'h1 << CLEARING), 32'h1 << CORE_RESET, "after the core reset");
+    expect_applied_set("applied registers after the core reset");
+    expect_taps("taps after the core reset");
+    expect_staged_set("staged registers after the core reset");
+
+    // Expect no output before the apply
+    core_cycles(300);
+    check_frame_register("after the core reset");
+    check_ul_zero(0, composite_done(), "before the apply");
+    expect_no_beats(0, cycle, "before the apply");
+
+    // Apply in mid-traffic
+    sent = cycle;
+    apply(block, frame);
+    if (frame < frame_at(sent) || frame > frame_at(cycle) + 1)
+      fail($sformatf("apply reported frame %0d, sent in frame %0d", frame, frame_at(sent)));
+    if (16 * block < sample_at(sent) || 16 * block > sample_at(cycle) + 16)
+      fail($sformatf("apply reported block %0d, sent at sample %0d", block, sample_at(sent)));
+    wait_until(dl_due(dl_in_time[0], 4 * block + 12, 3) + 20);
+    check_ul_zero(0, 4 * frame, "before the apply took effect");
+    silent = 1'b1;
+    for (int k = 4 * frame; k < composite_done(); k++) if (ul_by_k[k] !== 32'h0) silent = 1'b0;
+    if (silent) fail("uplink stayed silent after the apply");
+    expect_no_beats(0, dl_due(dl_in_time[0], 4 * block, first_carrier(case_dl_enable)), "before the apply took effect");
+    check_dl(F_ZERO, 4 * block, 4 * block + 12, dl_in_time[0], case_dl_enable, "after the apply");
+
+    // Reset again and apply before traffic
+    traffic_stop();
+    assert_core_reset();
+    core_cycles(30);
+    release_core_reset();
+    wait_clear_end();
+    apply_at_once();
+    traffic_start_file();
+    wait_until(ul_t0 + 20 * 130);
+    check_epoch_so_far("after the second core reset");
+    expect_core_status(STICKY_ERRORS, 32'h0, "after the second core reset");
+  endtask
+
+  // Ring reset in one phase of a coefficient write
+  task automatic ring_reset_in_transfer(input int phase, input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] earlier;
+    logic [31:0] seen;
+    earlier = coef_words.exists(address) ? coef_words[address] : 32'h0;
+    ring_cut_allowed = 1'b1;
+    ring_send_frame(ring_frame(1'b0, 0, 1, 0, address, value));
+    case (phase)
+      1: while (ring_cycle < ring_sent_end + ((ring_turnaround > 4) ? ring_turnaround / 2 : 2)) @(negedge ring_clk);
+      2: for (int i = 0; i < RING_TIMEOUT && ring_rx_bytes.size() < 3; i++) @(negedge ring_clk);
+      default: ;
+    endcase
+    if (phase == 2 && ring_rx_bytes.size() < 3) fail("no response started for the write");
+    ring_reset_pulse(3);
+    ring_idle(30);
+    ring_cut_allowed = 1'b0;
+    ring_replies.delete();
+    ring_read(address, seen);
+    if (seen === value) begin
+      coef_words[address] = value;
+      note($sformatf("ring reset in phase %0d: the write was carried out", phase));
+    end else if (seen === earlier && phase == 0) begin
+      note("ring reset in phase 0: the write was never requested");
+    end else begin
+      fail($sformatf("ring reset in phase %0d: 0x%03h reads 0x%08h, written 0x%08h over 0x%08h",
+                     phase, address, seen, value, earlier));
+    end
+  endtask
+
+  task automatic run_ring_reset;
+    logic [55:0] reply;
+    logic [7:0] bytes [0:15];
+    logic [55:0] frame;
+    bit got;
+    logic [11:0] spare;
+    watchdog_limit = 100000;
+    load_workload();
+    configure_case();
+    traffic_start_file();
+    core_cycles(300);
+
+    // Reset the ring in mid-traffic
+    ring_reset_pulse(4);
+    expect_reg(A_RING_STATUS, 32'h0, "RING_STATUS after the ring reset");
+    expect_staged_set("staged registers after the ring reset");
+    expect_applied_set("applied registers after the ring reset");
+
+    // Reset the ring in each phase of a write
+    spare = A_UL_COEF + 12'(32 * 9 + 3);
+    write_reg(spare, 32'h1111_2222);
+    note($sformatf("core write answered %0d ring cycles after its last byte", ring_turnaround));
+    ring_reset_in_transfer(0, spare, 32'h3333_4444);
+    ring_reset_in_transfer(1, spare, 32'h5555_6666);
+    ring_reset_in_transfer(2, spare, 32'h7777_0001);
+
+    // Apply across a ring reset
+    for (int i = 0; i < config_count; i++)
+      if (config_words[i][43:32] < A_CORE_STATUS) write_reg(config_words[i][43:32], config_words[i][31:0]);
+    applied = staged;
+    ring_cut_allowed = 1'b1;
+    ring_send_frame(ring_frame(1'b0, 0, 1, 0, A_COMMAND, CMD_APPLY));
+    ring_idle(2);
+    ring_reset_pulse(3);
+    core_cycles(300);
+    ring_cut_allowed = 1'b0;
+    ring_replies.delete();
+    expect_applied_set("applied registers after an apply across a ring reset");
+    expect_staged_set("staged registers after an apply across a ring reset");
+
+    // Release the reset in mid-frame
+    frame = ring_frame(1'b0, 0, 1, 0, A_ENABLE, 32'h0000_0303);
+    assert_ring_reset();
+    fork
+      ring_send_frame(frame);
+      begin
+        repeat (3) @(posedge ring_clk);
+        release_ring_reset();
+      end
+    join
+    ring_idle(40);
+    if (ring_replies.size() != 0) fail("a frame cut by the ring reset was answered");
+    expect_reg(A_ENABLE, 32'h0, "ENABLE after a frame cut by the ring reset");
+
+    // Send truncated and overlong frames
+    for (int i = 0; i < 16; i++) bytes[i] = (i < 7) ? frame[55 - 8 * i -: 8] : 8'h5a;
+    ring_send_bytes(bytes, 4);
+    ring_idle(40);
+    if (ring_replies.size() != 0) fail("a truncated frame was answered");
+    ring_send_bytes(bytes, 8);
+    ring_idle(40);
+    if (ring_replies.size() != 0) fail("an overlong frame was answered");
+    expect_reg(A_ENABLE, 32'h0, "ENABLE after truncated and overlong frames");
+
+    // Send a frame in the first ring cycle after the reset
+    assert_ring_reset();
+    repeat (4) @(posedge ring_clk);
+    release_ring_reset();
+    ring_send_frame(ring_frame(1'b0, 0, 1, 0, A_PAGE, 32'h0000_0302));
+    ring_wait_reply(60, reply, got);
+    if (got) fail("frame sent in the first ring cycle after the reset was answered");
+    expect_reg(A_PAGE, 32'h0, "PAGE after a frame sent during the reset release");
+    note("frame in the first ring cycle after the reset was discarded");
+
+    // Send the first byte at the fourth edge after the reset
+    assert_ring_reset();
+    repeat (4) @(posedge ring_clk);
+    release_ring_reset();
+    ring_idle(3);
+    ring_send_frame(ring_frame(1'b0, 0, 1, 0, A_PAGE, 32'h0000_0302));
+    ring_wait_reply(60, reply, got);
+    if (!got) fail("frame taken at the fourth edge after the reset was not answered");
+    if (reply[55] !== 1'b1 || reply[45:44] !== 2'd0 || reply[31:0] !== 32'h0000_0302)
+      fail($sformatf("frame taken at the fourth edge after the reset answered 0x%014h", reply));
+    ring_idle(1);
+    staged[A_PAGE] = 32'h0000_0302;
+    expect_reg(A_PAGE, 32'h0000_0302, "PAGE written at the fourth edge after the reset");
+    note("frame taken at the fourth edge after the reset was carried out");
+
+    // Check the traffic throughout
+    wait_file_outputs();
+    check_epoch_so_far("traffic across the ring resets");
+    expect_core_status(STICKY_ERRORS, 32'h0, "ring resets");
+  endtask
+
+  task automatic run_apply_reset;
+    int status;
+    int refused;
+    logic [31:0] reply_data;
+    logic [55:0] reply;
+    bit got;
+    logic [11:0] address;
+    watchdog_limit = 150000;
+    load_workload();
+    configure_case();
+    traffic_start_file();
+    core_cycles(600);
+
+    // Reset the ring, then the core
+    ring_reset_pulse(4);
+    expect_staged_set("staged registers after the ring reset");
+    expect_applied_set("applied registers after the ring reset");
+    check_epoch_so_far("before the core reset");
+    @(posedge core_clk);
+    dl_on = 1'b0;
+    assert_core_reset();
+    ul_start(0, DATA_ZERO);
+    core_cycles(20);
+    release_core_reset();
+    wait_clear_end();
+    dl_start(DATA_ZERO);
+    expect_staged_set("staged registers after both resets");
+    expect_applied_set("applied registers after both resets");
+    expect_taps("taps after both resets");
+    core_cycles(300);
+    check_ul_zero(0, composite_done(), "after both resets");
+    expect_no_beats(0, cycle, "after both resets");
+
+    // Load coefficients across a core reset
+    traffic_stop();
+    refused = 0;
+    load_written = 0;
+    load_reset_done = 1'b0;
+    fork
+      begin
+        while (load_written < 12) @(posedge core_clk);
+        assert_core_reset();
+        core_cycles(20);
+        release_core_reset();
+        load_reset_done = 1'b1;
+      end
+    join_none
+    for (int i = 0; i < config_count; i++) begin
+      address = config_words[i][43:32];
+      ring_access(1, address, config_words[i][31:0], status, reply_data);
+      load_written++;
+      if (status == 1 && address >= A_CORE_STATUS) begin
+        refused++;
+        note($sformatf("write to 0x%03h refused", address));
+      end else if (status != 0) begin
+        fail($sformatf("write to 0x%03h during the load returned status %0d", address, status));
+      end
+    end
+    while (!load_reset_done) @(posedge core_clk);
+    wait_clear_end();
+    if (refused == 0) fail("no coefficient write was refused across the core reset");
+    ring_write(A_RING_STATUS, 32'h1, reply_data);
+    if (!reply_data[REFUSED]) fail("REFUSED not set by the refused coefficient writes");
+
+    // Repeat the load
+    write_config();
+    apply_at_once();
+    traffic_start_file();
+    wait_until(ul_t0 + 20 * 130);
+    check_epoch_so_far("after the repeated load");
+
+    // Reset the core while an apply waits
+    @(posedge core_clk);
+    dl_on = 1'b0;
+    write_reg(A_UL_NCO, staged_value(A_UL_NCO) + 32'h0100_0000);
+    ring_send_frame(ring_frame(1'b0, 0, 1, 0, A_COMMAND, CMD_APPLY));
+    ring_wait_reply(40, reply, got);
+    if (got) fail("apply answered while no downlink block could start");
+    ul_on = 1'b0;
+    assert_core_reset();
+    ring_wait_reply(RING_TIMEOUT, reply, got);
+    if (!got) fail("waiting apply not answered after the core reset");
+    if (reply[55] !== 1'b1 || reply[45:44] !== 2'd1)
+      fail($sformatf("waiting apply answered status %0d across the core reset", reply[45:44]));
+    ring_idle(1);
+    core_cycles(20);
+    release_core_reset();
+    wait_clear_end();
+    ring_write(A_RING_STATUS, 32'h1, reply_data);
+    if (!reply_data[REFUSED]) fail("REFUSED not set by the cancelled apply");
+    expect_applied_set("applied registers after the cancelled apply");
+    core_cycles(600);
+    expect_applied_set("applied registers later");
+    expect_taps("taps after the cancelled apply");
+  endtask
+
+  task automatic run_lms;
+    int k_first;
+    int k_sent;
+    int q;
+    int block;
+    int frame;
+    logic [31:0] value;
+    logic [31:0] reply;
+    watchdog_limit = 220000;
+    load_case("lms");
+    load_file(F_DL_IN, "dl_in");
+    load_file(F_PILOT, "pilot");
+    load_file(F_TAPS, "taps");
+    configure_case();
+    expect_reg(A_APPLIED + A_LMS_CONTROL, {20'h0, params[7][3:0], 3'h0, params[6][4:0]}, "applied LMS_CONTROL");
+    dl_start(DATA_CYCLIC);
+    core_cycles(200);
+
+    // Capture and try refused requests
+    k_sent = dl_k;
+    ring_write(A_COMMAND, CMD_CAPTURE, reply);
+    k_first = int'(reply[15:0]);
+    note($sformatf("capture starts at composite sample %0d", k_first));
+    if (k_first < k_sent || k_first > dl_k) fail($sformatf("capture reported sample %0d, sent at %0d", k_first, k_sent));
+    read_core_status(value);
+    if (!value[CAPTURE_BUSY]) fail("CAPTURE_BUSY not set during the capture");
+    expect_status(0, A_CAPTURE, 32'h0, 1, "capture record read during the capture");
+    expect_status(1, A_COMMAND, CMD_TRAIN, 1, "train during the capture");
+    wait_core_status(CAPTURE_DONE, 40, "capture");
+
+    // Compare the record with the samples sent
+    for (int i = 0; i < 256; i++) expect_reg(A_CAPTURE + 12'(i), dl_sample(k_first + i), "capture record");
+    note("capture record matches the samples sent");
+
+    // Load the aligned reference
+    for (int i = 0; i < 256; i++) write_reg(A_REFERENCE + 12'(i), file_pilot[(k_first + i + 255) % 256]);
+
+    // Train and try refused requests
+    ring_write(A_COMMAND, CMD_TRAIN, reply);
+    read_core_status(value);
+    if (!value[TRAIN_BUSY]) fail("TRAIN_BUSY not set during the training");
+    expect_status(0, A_REFERENCE, 32'h0, 1, "reference read during the training");
+    expect_status(1, A_COMMAND, CMD_CAPTURE, 1, "capture during the training");
+    expect_status(1, A_EQ_SHADOW, 32'h1234_5678, 1, "shadow tap write during the training");
+    wait_core_status(TRAIN_DONE, 400, "training");
+    read_core_status(value);
+    if (value[TRAIN_BUSY] || value[CAPTURE_BUSY]) fail("busy bits still set after the training");
+
+    // Compare the trained taps
+    q = k_first % 256;
+    for (int i = 0; i < 8; i++) staged[A_EQ_SHADOW + 12'(i)] = file_taps[8 * q + i];
+    for (int i = 0; i < 8; i++) expect_reg(A_EQ_SHADOW + 12'(i), file_taps[8 * q + i], "trained tap");
+    note($sformatf("trained taps match rotation %0d", q));
+    apply(block, frame);
+    expect_taps("taps after the apply");
+
+    // Reset the core and rewrite the taps
+    traffic_stop();
+    assert_core_reset();
+    core_cycles(20);
+    release_core_reset();
+    wait_clear_end();
+    expect_taps("taps after the core reset");
+    for (int i = 0; i < 8; i++) write_reg(A_EQ_SHADOW + 12'(i), file_taps[8 * q + i]);
+    apply_at_once();
+    expect_taps("rewritten taps");
+  endtask
+
+  // Index of the output whose file word matches a beat
+  function automatic int output_of(input beat_t beat, input int m_from, input int m_to, input logic [3:0] mask);
+    for (int m = m_from; m < m_to; m++)
+      if (file_dl_out[m * carrier_count(mask) + carrier_rank(mask, beat.dest)] === beat.data) return m;
+    return -1;
+  endfunction
+
+  task automatic run_backpressure;
+    longint grid;
+    longint stall_start;
+    longint stall_length;
+    int outputs;
+    int m_last;
+    int m_due;
+    int head;
+    int back_to_back;
+    int j;
+    int carrier;
+    int kept;
+    int next_m [0:3];
+    int first_m [0:3];
+    bit held;
+    longint due;
+    longint expected_t;
+    longint previous_t;
+    longint previous_due;
+    logic [3:0] mask;
+    watchdog_limit = 100000;
+    load_workload();
+    configure_case();
+    traffic_start_file();
+    mask = case_dl_enable;
+    outputs = case_dl_outputs / carrier_count(mask);
+    while (!dl_in_time.exists(0)) @(posedge core_clk);
+    grid = dl_in_time[0];
+
+    // Stall the sink briefly
+    stall_start = dl_due(grid, 20, last_carrier(mask)) - 2;
+    dl_stall_from = stall_start;
+    dl_stall_to = stall_start + 40;
+    wait_until(stall_start + 40 + 600);
+    check_dl(F_DL_OUT, 0, outputs_done(grid), grid, mask, "short stall");
+    head = beat_at(stall_start + 40);
+    back_to_back = 0;
+    while (head + back_to_back + 1 < dl_beats.size() && dl_beats[head + back_to_back + 1].t == dl_beats[head + back_to_back].t + 1)
+      back_to_back++;
+    note($sformatf("%0d beats left back to back after the stall, then on schedule (latency 213.5)", back_to_back + 1));
+    if (back_to_back < 1) fail("waiting beats did not leave back to back");
+    expect_core_status(32'h1 << DL_OVERFLOW, 32'h0, "short stall");
+
+    // Stall until the egress overflows
+    stall_start = dl_due(grid, outputs_done(grid) + 10, first_carrier(mask)) - 3;
+    stall_length = 20 * 128 + 400;
+    dl_stall_from = stall_start;
+    dl_stall_to = stall_start + stall_length;
+    m_last = 0;
+    while (dl_due(grid, m_last + 1, last_carrier(mask)) < stall_start) m_last++;
+    m_due = 0;
+    while (dl_due(grid, m_due + 1, first_carrier(mask)) < stall_start + stall_length) m_due++;
+    wait_until(stall_start + stall_length + 1500);
+    check_dl(F_DL_OUT, 0, m_last + 1, grid, mask, "before the long stall");
+
+    // Follow each carrier after the stall. The beat on offer when the stall
+    // began is held by the AXI rule, so it may leave first.
+    j = beat_at(stall_start + stall_length);
+    if (j >= dl_beats.size()) fail("no beat after the long stall");
+    held = (dl_beats[j].dest == first_carrier(mask) && output_of(dl_beats[j], m_last + 1, m_last + 2, mask) == m_last + 1);
+    previous_t = dl_beats[j].t - 1;
+    if (held) begin
+      previous_t = dl_beats[j].t;
+      j++;
+    end
+    previous_due = 0;
+    for (int c = 0; c < 4; c++) next_m[c] = -1;
+    for (; j < dl_beats.size() && dl_beats[j].t < cycle - 200; j++) begin
+      carrier = dl_beats[j].dest;
+      if (next_m[carrier] < 0) begin
+        next_m[carrier] = output_of(dl_beats[j], m_last + 1, outputs, mask);
+        if (next_m[carrier] < 0) fail($sformatf("first beat of carrier %0d after the long stall matches no output", carrier));
+        first_m[carrier] = next_m[carrier];
+      end else if (dl_beats[j].data !== file_dl_out[next_m[carrier] * carrier_count(mask) + carrier_rank(mask, carrier)]) begin
+        fail($sformatf("beat in cycle %0d is not output %0d of carrier %0d", dl_beats[j].t, next_m[carrier], carrier));
+      end
+      due = dl_due(grid, next_m[carrier], carrier);
+      if (due <= previous_due) fail($sformatf("beat in cycle %0d left out of due order", dl_beats[j].t));
+      expected_t = (due > previous_t) ? due : previous_t + 1;
+      if (dl_beats[j].t != expected_t)
+        fail($sformatf("output %0d of carrier %0d left in cycle %0d, expected %0d", next_m[carrier], carrier, dl_beats[j].t, expected_t));
+      previous_due = due;
+      previous_t = dl_beats[j].t;
+      next_m[carrier]++;
+    end
+
+    // Count what each carrier dropped and kept
+    for (int c = 0; c < carriers; c++) begin
+      if (!mask[c]) continue;
+      if (next_m[c] < 0) fail($sformatf("carrier %0d sent nothing after the long stall", c));
+      m_due = 0;
+      while (dl_due(grid, m_due + 1, c) < stall_start + stall_length) m_due++;
+      kept = m_last + 1 + ((held && c == first_carrier(mask)) ? 1 : 0);
+      note($sformatf("carrier %0d: outputs %0d to %0d dropped, %0d waited", c, kept, first_m[c] - 1,
+                     m_due - first_m[c] + 1));
+      if (first_m[c] <= kept) fail($sformatf("carrier %0d dropped no output in the overflow", c));
+      if (m_due - first_m[c] + 1 > 128 || m_due - first_m[c] + 1 < 118)
+        fail($sformatf("%0d outputs of carrier %0d waited in a 128-sample buffer", m_due - first_m[c] + 1, c));
+    end
+    expect_core_status(32'h1 << DL_OVERFLOW, 32'h1 << DL_OVERFLOW, "long stall");
+  endtask
+
+  task automatic run_offgrid;
+    int relock [0:1];
+    longint grid [0:2];
+    int m_end;
+    int outputs;
+    logic [3:0] mask;
+    watchdog_limit = 100000;
+    stall_fatal = 1'b1;
+    load_workload();
+    configure_case();
+    mask = case_dl_enable;
+    outputs = case_dl_outputs / carrier_count(mask);
+
+    // Send one late and one early strobe
+    relock[0] = 16 * 20 + 7;
+    relock[1] = 16 * 55 + 3;
+    dl_gap_k = relock[0];
+    dl_gap = 7;
+    traffic_start_file();
+    while (!dl_in_time.exists(relock[0] + 2)) @(posedge core_clk);
+    note($sformatf("strobe of sample %0d came 7 cycles after the previous one", relock[0]));
+    expect_core_status(32'h1 << DL_GRID, 32'h1 << DL_GRID, "late strobe");
+    clear_core_status();
+    expect_core_status(32'h1 << DL_GRID, 32'h0, "DL_GRID cleared");
+    @(posedge core_clk);
+    dl_gap_k = relock[1];
+    dl_gap = 3;
+    while (!dl_in_time.exists(relock[1] + 2)) @(posedge core_clk);
+    note($sformatf("strobe of sample %0d came 3 cycles after the previous one", relock[1]));
+    expect_core_status(32'h1 << DL_GRID, 32'h1 << DL_GRID, "early strobe");
+    wait_file_outputs();
+
+    // Check outputs around each relock
+    grid[0] = dl_in_time[0];
+    grid[1] = dl_in_time[relock[0]] - 5 * relock[0];
+    grid[2] = dl_in_time[relock[1]] - 5 * relock[1];
+    m_end = 0;
+    while (dl_due(grid[0], m_end, last_carrier(mask)) <= dl_in_time[relock[0] - 1] + 1) m_end++;
+    check_dl(F_DL_OUT, 0, m_end, grid[0], mask, "before the late strobe");
+    m_end = 4 * (relock[0] / 16 + 3);
+    while (dl_due(grid[1], m_end, last_carrier(mask)) <= dl_in_time[relock[1] - 1] + 1) m_end++;
+    check_dl(F_DL_OUT, 4 * (relock[0] / 16 + 3), m_end, grid[1], mask, "after the late strobe");
+    check_dl(F_DL_OUT, 4 * (relock[1] / 16 + 3), outputs, grid[2], mask, "after the early strobe");
+    check_ul(F_UL_OUT, 0, 4 * case_frames, 0, "uplink across the relocks");
+  endtask
+
+  // Place an uplink impulse and expect no trace of it
+  task automatic ul_impulse_silent(input int c, input bit wrong_dest, input string what);
+    int frame;
+    @(posedge core_clk);
+    frame = ul_frame + 2;
+    ul_imp_frame = frame;
+    ul_imp_carrier = c;
+    if (wrong_dest) begin
+      ul_wrong_frame = frame;
+      ul_wrong_carrier = c;
+    end
+    ul_mode = DATA_IMPULSE;
+    wait_until(ul_t0 + 5 * (4 * longint'(frame) + c + 52) + 44);
+    if (ul_accepted.size() == 0) fail("no uplink beat accepted");
+    begin
+      bit seen;
+      seen = 1'b0;
+      foreach (ul_accepted[j])
+        if (ul_accepted[j].t == ul_t0 + 20 * longint'(frame) + 5 * c && ul_accepted[j].data === IMPULSE) seen = 1'b1;
+      if (!seen) fail($sformatf("%s: the beat was not accepted in slot %0d", what, c));
+    end
+    check_ul_zero(4 * frame - 8, 4 * frame + c + 52, what);
+    ul_imp_frame = -1;
+    ul_wrong_frame = -1;
+    note($sformatf("%s: beat accepted and discarded", what));
+  endtask
+
+  task automatic run_ul_source;
+    real latency;
+    int first_dest;
+    int disabled;
+    int frame;
+    watchdog_limit = 80000;
+    load_case("latency");
+    write_config();
+    write_flat_shadow();
+    disabled = 1;
+    write_reg(A_ENABLE, staged_value(A_ENABLE) & ~(32'h1 << disabled));
+    apply_at_once();
+
+    // Start with a back-to-back source
+    first_dest = (carriers > 2) ? 2 : 1;
+    ul_early = 1'b1;
+    ul_start(first_dest, DATA_ZERO);
+    dl_start(DATA_ZERO);
+    while (!ul_running) @(posedge core_clk);
+    if (ul_accepted[0].dest != first_dest) fail("first beat accepted with another tdest");
+    core_cycles(400);
+    clear_core_status();
+    expect_core_status(STICKY_ERRORS, 32'h0, "steady uplink");
+
+    // Measure latency with both source timings
+    for (int pass = 0; pass < 2; pass++) begin
+      ul_early = (pass == 0);
+      for (int c = 0; c < carriers; c++) begin
+        if (c == disabled) continue;
+        ul_impulse_latency(c, 0, latency);
+        if (ul_early) note($sformatf("uplink latency of carrier %0d is %s with a back-to-back source", c, number(latency)));
+        else note($sformatf("uplink latency of carrier %0d is %s with a slot-timed source", c, number(latency)));
+        if (latency != UL_LATENCY) fail($sformatf("uplink latency of carrier %0d is %s", c, number(latency)));
+      end
+    end
+
+    // Offer disabled, misrouted and missing beats
+    ul_impulse_silent(disabled, 1'b0, "disabled carrier");
+    expect_core_status(STICKY_ERRORS, 32'h0, "disabled carrier");
+    ul_impulse_silent(0, 1'b1, "wrong tdest");
+    expect_core_status(STICKY_ERRORS, 32'h1 << UL_ORDER, "wrong tdest");
+    clear_core_status();
+    @(posedge core_clk);
+    ul_mode = DATA_ZERO;
+    frame = ul_frame + 2;
+    ul_skip_frame = frame;
+    ul_skip_carrier = 0;
+    wait_until(ul_t0 + 20 * longint'(frame + 2));
+    ul_skip_frame = -1;
+    foreach (ul_accepted[j])
+      if (ul_accepted[j].t == ul_t0 + 20 * longint'(frame)) fail("a beat was accepted in the slot left empty");
+    expect_core_status(STICKY_ERRORS, 32'h1 << UL_UNDERRUN, "missing beat");
+    note("missing beat set UL_UNDERRUN");
+    ul_impulse_latency(0, 0, latency);
+    if (latency != UL_LATENCY) fail($sformatf("uplink latency after the missing beat is %s", number(latency)));
+  endtask
+
+  task automatic run_registers;
+    logic [31:0] reply;
+    logic [55:0] frame;
+    logic [55:0] answer;
+    bit got;
+    int block;
+    int frame_number;
+    watchdog_limit = 60000;
+
+    // Check reset values
+    expect_reg(A_RING_STATUS, 32'h0, "RING_STATUS reset value");
+    expect_staged_set("staged reset values");
+    expect_applied_set("applied reset values");
+    expect_taps("tap reset values");
+    expect_core_status(32'h0000_07ff, 32'h0000_0001, "CORE_STATUS reset value");
+    expect_reg(A_FRAME, 32'h0, "FRAME reset value");
+
+    // Write every staged register
+    write_reg(A_ENABLE, 32'h0000_0f0f);
+    write_reg(A_PAGE, 32'h0000_0a05);
+    write_reg(A_LMS_CONTROL, 32'h0000_031f);
+    for (int c = 0; c < 4; c++) begin
+      write_reg(A_UL_NCO + 12'(c), 32'h1357_9bd0 + 32'(c));
+      write_reg(A_DL_NCO + 12'(c), 32'hfedc_ba90 - 32'(c));
+    end
+    for (int i = 0; i < 8; i++) write_reg(A_EQ_SHADOW + 12'(i), {16'(i * 1000), 16'(-i * 77)});
+    expect_staged_set("staged registers");
+    expect_taps("shadow taps");
+    for (int c = carriers; c < 4; c++) begin
+      expect_reg(A_UL_NCO + 12'(c), 32'h0, "UL_NCO beyond CARRIERS");
+      expect_reg(A_DL_NCO + 12'(c), 32'h0, "DL_NCO beyond CARRIERS");
+    end
+    apply(block, frame_number);
+    if (block != 0 || frame_number != 0) fail("apply without traffic reported a block or frame");
+    expect_applied_set("applied copies");
+    expect_taps("active taps");
+
+    // Write and read the memories
+    write_reg(A_UL_COEF + 12'h0e7, 32'h0123_4567);
+    write_reg(A_DL_COEF + 12'h1ff, 32'h89ab_cdef);
+    write_reg(A_REFERENCE + 12'h000, 32'h7fff_8000);
+    write_reg(A_REFERENCE + 12'h0ff, 32'h0001_ffff);
+    expect_reg(A_UL_COEF + 12'h0e7, 32'h0123_4567, "UL_COEF");
+    expect_reg(A_DL_COEF + 12'h1ff, 32'h89ab_cdef, "DL_COEF");
+    expect_reg(A_REFERENCE + 12'h000, 32'h7fff_8000, "REFERENCE");
+    expect_reg(A_REFERENCE + 12'h0ff, 32'h0001_ffff, "REFERENCE");
+
+    // Clear CORE_STATUS
+    ring_write(A_CORE_STATUS, 32'h1, reply);
+    if (reply[CORE_RESET] !== 1'b1) fail("W1C of CORE_STATUS did not return the value before the write");
+    expect_core_status(32'h0000_07ff, 32'h0, "CORE_STATUS after W1C");
+
+    // Send bad requests
+    expect_status(2, A_ENABLE, 32'h0, 2, "op 2");
+    expect_status(3, A_ID, 32'h0, 2, "op 3");
+    expect_status(0, 12'h003, 32'h0, 2, "unlisted address");
+    expect_status(0, 12'h013, 32'h0, 2, "unlisted address");
+    expect_status(0, 12'h024, 32'h0, 2, "unlisted address");
+    expect_status(1, 12'h030, 32'h1, 2, "unlisted address");
+    expect_status(0, 12'h102, 32'h0, 2, "unlisted address");
+    expect_status(0, 12'h113, 32'h0, 2, "unlisted address");
+    expect_status(0, 12'h150, 32'h0, 2, "unlisted address");
+    expect_status(1, 12'h300, 32'h1, 2, "unlisted address");
+    expect_status(0, 12'ha00, 32'h0, 2, "unlisted address");
+    expect_status(1, A_ID, 32'h0, 2, "write to ID");
+    expect_status(1, A_FRAME, 32'h0, 2, "write to FRAME");
+    expect_status(1, A_APPLIED + A_ENABLE, 32'h0, 2, "write to applied ENABLE");
+    expect_status(1, A_APPLIED + A_DL_NCO, 32'h0, 2, "write to applied DL_NCO");
+    expect_status(1, A_EQ_ACTIVE + 12'd2, 32'h0, 2, "write to EQ_ACTIVE");
+    expect_status(1, A_CAPTURE + 12'd5, 32'h0, 2, "write to CAPTURE");
+    expect_status(1, A_COMMAND, 32'h0, 2, "command 0");
+    expect_status(1, A_COMMAND, 32'h4, 2, "command 4");
+    expect_applied_set("applied copies after bad requests");
+
+    // Clear RING_STATUS
+    ring_write(A_RING_STATUS, 32'h7, reply);
+    if (reply[2:0] !== 3'(1 << BAD)) fail($sformatf("RING_STATUS before W1C was 0x%08h, expected BAD alone", reply));
+    expect_reg(A_RING_STATUS, 32'h0, "RING_STATUS after W1C");
+
+    // Pass on frames for other nodes
+    frame = ring_frame(1'b0, 5, 1, 0, A_ENABLE, 32'h0000_0001);
+    ring_send_frame(frame);
+    ring_wait_reply(RING_TIMEOUT, answer, got);
+    if (!got || answer !== ring_frame(1'b0, 4, 1, 0, A_ENABLE, 32'h0000_0001))
+      fail($sformatf("frame with HOPS 5 came back as 0x%014h", answer));
+    frame = ring_frame(1'b1, 0, 1, 2, A_PAGE, 32'h0000_0001);
+    ring_send_frame(frame);
+    ring_wait_reply(RING_TIMEOUT, answer, got);
+    if (!got || answer !== frame) fail($sformatf("frame with DONE came back as 0x%014h", answer));
+    ring_idle(1);
+    expect_staged_set("staged registers after passed frames");
+
+    // Send a frame while the node is busy
+    ring_send_frame(ring_frame(1'b0, 0, 0, 0, A_FRAME, 32'h0));
+    ring_send_frame(ring_frame(1'b0, 0, 1, 0, A_PAGE, 32'h0000_0003));
+    ring_wait_reply(RING_TIMEOUT, answer, got);
+    if (!got || answer[43:32] !== A_FRAME || answer[45:44] !== 2'd0) fail("busy node did not answer its first frame");
+    ring_wait_reply(60, answer, got);
+    if (got) fail("frame sent while the node was busy was answered");
+    ring_write(A_RING_STATUS, 32'h7, reply);
+    if (reply[2:0] !== 3'(1 << DROPPED)) fail($sformatf("RING_STATUS after the busy frame was 0x%08h, expected DROPPED", reply));
+    expect_reg(A_PAGE, staged_value(A_PAGE), "PAGE after a dropped frame");
+    expect_reg(A_RING_STATUS, 32'h0, "RING_STATUS after W1C");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main sequence
+
+  bit run_go = 1'b0;
+  bit run_done = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    $display("senlis_ifmux_tb: run %s, core clock %0.2f ns", test_name, core_period);
+    case (test_name)
+      "workload", "latency", "core_reset", "ring_reset", "apply_reset", "pages", "lms", "backpressure",
+      "offgrid", "saturation", "ul_source", "registers": ;
+      default: fail($sformatf("unknown run '%s'", test_name));
+    endcase
+    watchdog_limit = 20000;
+    power_up();
+    run_go = 1'b1;
+    wait (run_done);
+    if (!failed) begin
+      note("done");
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+  // Give each run its own process. Verilator builds one process as one C++
+  // function, and a single one for every run takes many minutes to compile.
+  initial begin
+    wait (run_go);
+    if (test_name == "workload") begin
+      run_workload();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "latency") begin
+      run_latency();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "core_reset") begin
+      run_core_reset();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "ring_reset") begin
+      run_ring_reset();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "apply_reset") begin
+      run_apply_reset();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "pages") begin
+      run_pages();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "lms") begin
+      run_lms();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "backpressure") begin
+      run_backpressure();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "offgrid") begin
+      run_offgrid();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "saturation") begin
+      run_saturation();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "ul_source") begin
+      run_ul_source();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "registers") begin
+      run_registers();
+      run_done = 1'b1;
+    end
+  end
+
+  // Simulated-time limit in case the core clock stops
+  initial begin
+    #50ms;
+    fail("simulated time limit");
+  end
+
+endmodule
