@@ -174,8 +174,10 @@ sent back to back, one per cycle with ``dl_m_axis_tready`` high, until none is
 waiting. The schedule then resumes, so a stall adds no lasting latency.
 
 The egress buffer holds 128 samples for each carrier. When a block's outputs
-do not fit, the oldest waiting sample of every enabled carrier is discarded and
-``DL_OVERFLOW`` is set. ``dl_m_axis_tvalid`` is 0 during a core reset and the
+do not fit, the oldest sample in the buffer of every enabled carrier is
+discarded and ``DL_OVERFLOW`` is set. Up to three beats that were already read
+from the buffer for the port, the beat on offer among them, are not discarded
+and leave first, in due order. ``dl_m_axis_tvalid`` is 0 during a core reset and the
 clear. Once asserted, ``dl_m_axis_tvalid`` stays 1 and ``tdata`` and ``tdest``
 stay unchanged until the beat is taken.
 

@@ -1495,6 +1495,9 @@ module senlis_ifmux_tb;
     core_cycles(30);
     release_core_reset();
     wait_clear_end();
+
+    // Load the taps again, since the core reset returned them to flat
+    write_config();
     apply_at_once();
     traffic_start_file();
     wait_until(ul_t0 + 20 * 130);
@@ -1811,7 +1814,7 @@ module senlis_ifmux_tb;
     int kept;
     int next_m [0:3];
     int first_m [0:3];
-    bit held;
+    int fetched [0:3];
     longint due;
     longint expected_t;
     longint previous_t;
@@ -1852,13 +1855,16 @@ module senlis_ifmux_tb;
     wait_until(stall_start + stall_length + 1500);
     check_dl(F_DL_OUT, 0, m_last + 1, grid, mask, "before the long stall");
 
-    // Follow each carrier after the stall. The beat on offer when the stall
-    // began is held by the AXI rule, so it may leave first.
+    // Follow each carrier after the stall. Up to three beats already fetched for
+    // the port when the overflow came, the one on offer among them, leave first.
     j = beat_at(stall_start + stall_length);
     if (j >= dl_beats.size()) fail("no beat after the long stall");
-    held = (dl_beats[j].dest == first_carrier(mask) && output_of(dl_beats[j], m_last + 1, m_last + 2, mask) == m_last + 1);
+    for (int c = 0; c < 4; c++) fetched[c] = 0;
     previous_t = dl_beats[j].t - 1;
-    if (held) begin
+    for (int f = 0; f < 3 && j < dl_beats.size(); f++) begin
+      carrier = dl_beats[j].dest;
+      if (output_of(dl_beats[j], m_last + 1 + fetched[carrier], m_last + 2 + fetched[carrier], mask) < 0) break;
+      fetched[carrier]++;
       previous_t = dl_beats[j].t;
       j++;
     end
@@ -1889,7 +1895,7 @@ module senlis_ifmux_tb;
       if (next_m[c] < 0) fail($sformatf("carrier %0d sent nothing after the long stall", c));
       m_due = 0;
       while (dl_due(grid, m_due + 1, c) < stall_start + stall_length) m_due++;
-      kept = m_last + 1 + ((held && c == first_carrier(mask)) ? 1 : 0);
+      kept = m_last + 1 + fetched[c];
       note($sformatf("carrier %0d: outputs %0d to %0d dropped, %0d waited", c, kept, first_m[c] - 1,
                      m_due - first_m[c] + 1));
       if (first_m[c] <= kept) fail($sformatf("carrier %0d dropped no output in the overflow", c));
