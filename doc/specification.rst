@@ -134,11 +134,13 @@ Units
        ``reset_sync``
      - Macros, clock gates, synchronizers
 
-All complex products in the mixers, the equalizer and the LMS trainer use the
-three-multiplier form, which is exact in integers. Real 16 by 16 products are
-split into two 16 by 8 partial products with a register between them and the
-accumulating adder, since a whole product and its carry-propagate adder take
-about 10 ns at the slow corner.
+A 16 by 16 product with its carry-propagate adder takes about 12.6 ns at the
+slow corner, so no product is completed in one cycle. Every multiplier forms
+radix-4 Booth rows and reduces them to carry-save form, and the next stage adds
+sum, carry and the accumulator. The equalizer uses the three-multiplier
+complex product, which is exact in integers. Each mixer forms the real and the
+imaginary part as one two-term Booth tree. The LMS trainer uses a single real
+multiplier over 68 steps a sample, since training has no latency target.
 
 Memories
 --------

@@ -113,8 +113,8 @@ control and coefficients are shared.
    );
 
 Products of the inputs in cycle ``t`` reach the accumulators at the end of
-cycle ``t + 1``. Stage 1 forms two 16 by 8 partial products for each real
-product. Stage 2 merges them and adds them to the accumulator. When ``start``
+cycle ``t + 1``. Stage 1 forms the radix-4 Booth rows of each real product and
+reduces them to carry-save form. Stage 2 adds sum, carry and accumulator. When ``start``
 is 1 in cycle ``t``, every accumulator of every carrier is cleared before that
 cycle's products are added. Valid lanes of one cycle name different
 accumulators. ``result`` is ``sat16(round(acc, 15))`` of each accumulator,

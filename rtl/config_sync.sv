@@ -529,10 +529,14 @@ module config_sync #(
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       eq_shadow <= FLAT_TAPS;
-    end else if (tap_we) begin
-      eq_shadow[32*tap_index +: 32] <= tap_data;
-    end else if (shadow_write) begin
-      eq_shadow[32*held_addr[2:0] +: 32] <= held_wdata;
+    end else begin
+      for (int tap = 0; tap < 8; tap++) begin
+        if (tap_we && tap_index == 3'(tap)) begin
+          eq_shadow[32*tap +: 32] <= tap_data;
+        end else if (!tap_we && shadow_write && held_addr[2:0] == 3'(tap)) begin
+          eq_shadow[32*tap +: 32] <= held_wdata;
+        end
+      end
     end
   end
 

@@ -152,8 +152,10 @@ module ring_node (
       out_data <= 8'd0;
       out_valid <= 1'b0;
 
+      // Shift bytes in from the top, so that byte 0 ends in bits 7:0
+      // An indexed part-select write here was read differently by Yosys, which lost every byte.
       if (keep_byte) begin
-        frame[8*in_count +: 8] <= ring_in_data;
+        frame <= {ring_in_data, frame[55:8]};
       end
 
       case (state)
