@@ -43,7 +43,10 @@ SHAPING_GAIN = 6554
 EQUALIZER = ((-300, 150), (16384, 0), (600, -200), (-150, 100), (80, 0), (0, -40), (20, 10), (-10, 0))
 
 # pages
-SECOND_PAGE = 5
+SECOND_PAGE = 13
+RESTART_CARRIER = 1
+RESTART_GAP = 3
+RESTART_OUTPUTS = 8
 
 # saturation
 SATURATION_FRAMES = 100
@@ -217,9 +220,36 @@ def pages(carriers):
     )
     case.add_samples("ul_in.hex", x_i.ravel(), x_q.ravel())
     case.add_samples("dl_in.hex", d_i, d_q)
+    case.add_samples("dl_restart.hex", *restart_outputs(d_i, d_q, carriers, dl_pages[SECOND_PAGE], words))
 
     print(f"  c{carriers} pages: pages 0 and {SECOND_PAGE}, {len(y_i)} composite and {len(outputs)} downlink words each")
     return case
+
+
+def restart_outputs(d_i, d_q, carriers, taps, words):
+    mask = (1 << carriers) - 1
+    stopped = mask & ~(1 << RESTART_CARRIER)
+    blocks = len(d_i) // model.BLOCK
+    per_block = model.BLOCK // model.PHASES
+    restart_i = []
+    restart_q = []
+
+    # Enable the carrier again at block b after it was disabled for RESTART_GAP blocks. Its
+    # outputs from 4b on then depend on neither the earlier blocks nor the block that disabled it.
+    for b in range(blocks - 1):
+        if b > RESTART_GAP:
+            applies = [model.Apply(0, mask, taps, words), model.Apply(b - RESTART_GAP, stopped, taps, words)]
+        else:
+            applies = [model.Apply(0, stopped, taps, words)]
+        if b > 0:
+            applies.append(model.Apply(b, mask, taps, words))
+        count = model.BLOCK * (b + 2)
+        y_i, y_q, _ = model.downlink(d_i[:count], d_q[:count], applies, carriers)
+        first = per_block * b
+        restart_i += list(y_i[first:first + RESTART_OUTPUTS, RESTART_CARRIER])
+        restart_q += list(y_q[first:first + RESTART_OUTPUTS, RESTART_CARRIER])
+
+    return restart_i, restart_q
 
 
 def saturation(carriers):

@@ -61,15 +61,28 @@ module senlis_ifmux_tb;
   localparam int P_PAGE_B = 5;
   localparam int P_CARRIERS = 8;
 
+  // Pages case restart of one downlink carrier
+  localparam int RESTART_CARRIER = 1;
+  localparam int RESTART_GAP = 3;
+  localparam int RESTART_OUTPUTS = 8;
+
   typedef enum int {DATA_ZERO, DATA_FILE, DATA_IMPULSE, DATA_CYCLIC} data_mode_t;
   typedef enum int {PORT_RESET, PORT_CLEAR, PORT_UP} port_state_t;
-  typedef enum int {F_ZERO, F_UL_IN, F_UL_OUT, F_UL_OUT_B, F_DL_IN, F_DL_OUT, F_DL_OUT_B, F_PILOT, F_TAPS} file_t;
+  typedef enum int {F_ZERO, F_UL_IN, F_UL_OUT, F_UL_OUT_B, F_DL_IN, F_DL_OUT, F_DL_OUT_B, F_DL_RESTART, F_PILOT, F_TAPS} file_t;
 
   typedef struct packed {
     longint      t;
     int          dest;
     logic [31:0] data;
   } beat_t;
+
+  // Expected downlink beat, with data left unchecked when not known
+  typedef struct packed {
+    int          m;
+    int          dest;
+    logic [31:0] data;
+    bit          known;
+  } due_beat_t;
 
   // Clocks, resets and ports
   real         core_period = 13.02;
@@ -143,6 +156,7 @@ module senlis_ifmux_tb;
   longint reset_cycle = 0;
   longint release_cycle = 0;
   longint clear_end_cycle = 0;
+  longint clear_minimum = CLEAR_CYCLES;
 
   // Uplink source and acceptance
   bit         ul_on = 1'b0;
@@ -211,6 +225,7 @@ module senlis_ifmux_tb;
   logic [31:0] file_dl_in [0:FILE_WORDS-1];
   logic [31:0] file_dl_out [0:FILE_WORDS-1];
   logic [31:0] file_dl_out_b [0:FILE_WORDS-1];
+  logic [31:0] file_dl_restart [0:FILE_WORDS-1];
   logic [31:0] file_pilot [0:255];
   logic [31:0] file_taps [0:2047];
   int          case_frames = 0;
@@ -348,6 +363,7 @@ module senlis_ifmux_tb;
       F_DL_IN: return file_dl_in[index];
       F_DL_OUT: return file_dl_out[index];
       F_DL_OUT_B: return file_dl_out_b[index];
+      F_DL_RESTART: return file_dl_restart[index];
       F_PILOT: return file_pilot[index];
       default: return file_taps[index];
     endcase
@@ -401,6 +417,7 @@ module senlis_ifmux_tb;
       F_DL_IN: $readmemh(case_path(name), file_dl_in);
       F_DL_OUT: $readmemh(case_path(name), file_dl_out);
       F_DL_OUT_B: $readmemh(case_path(name), file_dl_out_b);
+      F_DL_RESTART: $readmemh(case_path(name), file_dl_restart);
       F_PILOT: $readmemh(case_path(name), file_pilot);
       default: $readmemh(case_path(name), file_taps);
     endcase
@@ -668,7 +685,7 @@ module senlis_ifmux_tb;
         if (ul_s_axis_tready === 1'b1) begin
           clear_end_cycle = cycle;
           port_state = PORT_UP;
-          if (cycle - release_cycle < CLEAR_CYCLES || cycle - release_cycle > CLEAR_CYCLES + CLEAR_SLACK)
+          if (cycle - release_cycle < clear_minimum || cycle - release_cycle > CLEAR_CYCLES + CLEAR_SLACK)
             fail($sformatf("ul_s_axis_tready rose %0d cycles after the core reset", cycle - release_cycle));
         end else begin
           silent_check = 1'b1;
@@ -954,44 +971,53 @@ module senlis_ifmux_tb;
     return dl_beats.size();
   endfunction
 
+  // Expected beats in due order against the beats that left, from the first one due
+  task automatic check_dl_beats(input due_beat_t expected [$], input longint grid, input bit from_start,
+                                input string what);
+    int j;
+    longint expected_t;
+    longint previous_t;
+    beat_t beat;
+    if (expected.size() == 0) return;
+    j = beat_at(dl_due(grid, expected[0].m, expected[0].dest));
+    if (from_start && j != 0)
+      fail($sformatf("%s: beat of carrier %0d in cycle %0d, before output 0", what, dl_beats[0].dest, dl_beats[0].t));
+    previous_t = (j > 0) ? dl_beats[j - 1].t : 0;
+    foreach (expected[i]) begin
+      if (j >= dl_beats.size())
+        fail($sformatf("%s: output %0d of carrier %0d never left", what, expected[i].m, expected[i].dest));
+      beat = dl_beats[j];
+      expected_t = dl_due(grid, expected[i].m, expected[i].dest);
+      if (beat.dest != expected[i].dest || (expected[i].known && beat.data !== expected[i].data))
+        fail($sformatf("%s: beat in cycle %0d is carrier %0d data 0x%08h, expected output %0d of carrier %0d data 0x%08h due in cycle %0d",
+                       what, beat.t, beat.dest, beat.data, expected[i].m, expected[i].dest, expected[i].data, expected_t));
+      if (expected_t <= previous_t) expected_t = previous_t + 1;
+      while (dl_low.exists(expected_t)) expected_t++;
+      if (beat.t < expected_t)
+        fail($sformatf("%s: output %0d of carrier %0d left in cycle %0d, before %0d",
+                       what, expected[i].m, expected[i].dest, beat.t, expected_t));
+      if (beat.t > expected_t) begin
+        stall_cycles += beat.t - expected_t;
+        if (stall_fatal)
+          fail($sformatf("%s: output %0d of carrier %0d left in cycle %0d, due in %0d",
+                         what, expected[i].m, expected[i].dest, beat.t, expected_t));
+      end
+      previous_t = beat.t;
+      j++;
+    end
+  endtask
+
   // Outputs m_from to m_to - 1 against a file (index m * enabled + rank), at their due cycles
   task automatic check_dl(input file_t which, input int m_from, input int m_to, input longint grid,
                           input logic [3:0] mask, input string what);
-    int j;
-    int per_output;
-    longint expected_t;
-    longint previous_t;
-    logic [31:0] expected;
-    beat_t beat;
-    per_output = carrier_count(mask);
-    j = beat_at(dl_due(grid, m_from, first_carrier(mask)));
-    if (m_from == 0 && j != 0)
-      fail($sformatf("%s: beat of carrier %0d in cycle %0d, before output 0", what, dl_beats[0].dest, dl_beats[0].t));
-    previous_t = (j > 0) ? dl_beats[j - 1].t : 0;
-    for (int m = m_from; m < m_to; m++) begin
-      for (int c = 0; c < carriers; c++) begin
-        if (!mask[c]) continue;
-        if (j >= dl_beats.size()) fail($sformatf("%s: output %0d of carrier %0d never left", what, m, c));
-        beat = dl_beats[j];
-        expected = file_word(which, m * per_output + carrier_rank(mask, c));
-        if (beat.dest != c || beat.data !== expected)
-          fail($sformatf("%s: beat in cycle %0d is carrier %0d data 0x%08h, expected output %0d of carrier %0d data 0x%08h due in cycle %0d",
-                         what, beat.t, beat.dest, beat.data, m, c, expected, dl_due(grid, m, c)));
-        expected_t = dl_due(grid, m, c);
-        if (expected_t <= previous_t) expected_t = previous_t + 1;
-        while (dl_low.exists(expected_t)) expected_t++;
-        if (beat.t < expected_t)
-          fail($sformatf("%s: output %0d of carrier %0d left in cycle %0d, before %0d", what, m, c, beat.t, expected_t));
-        if (beat.t > expected_t) begin
-          stall_cycles += beat.t - expected_t;
-          if (stall_fatal)
-            fail($sformatf("%s: output %0d of carrier %0d left in cycle %0d, due in %0d", what, m, c, beat.t, expected_t));
-        end
-        previous_t = beat.t;
-        j++;
-      end
-    end
-    note($sformatf("%s: outputs %0d to %0d of %0d carriers match at their due cycles", what, m_from, m_to - 1, per_output));
+    due_beat_t expected [$];
+    for (int m = m_from; m < m_to; m++)
+      for (int c = 0; c < carriers; c++)
+        if (mask[c])
+          expected.push_back('{m: m, dest: c, data: file_word(which, m * carrier_count(mask) + carrier_rank(mask, c)), known: 1'b1});
+    check_dl_beats(expected, grid, m_from == 0, what);
+    note($sformatf("%s: outputs %0d to %0d of %0d carriers match at their due cycles",
+                   what, m_from, m_to - 1, carrier_count(mask)));
   endtask
 
   task automatic expect_no_beats(input longint t_from, input longint t_to, input string what);
@@ -1396,7 +1422,15 @@ module senlis_ifmux_tb;
   task automatic run_pages;
     int block;
     int frame;
+    int stop_block;
+    int restart_block;
+    int later_frame;
     int outputs;
+    int index;
+    string second;
+    logic [31:0] restart_enable;
+    due_beat_t expected [$];
+    due_beat_t beat;
     watchdog_limit = 80000;
     load_case("pages");
     load_file(F_UL_IN, "ul_in");
@@ -1405,6 +1439,8 @@ module senlis_ifmux_tb;
     load_file(F_DL_IN, "dl_in");
     load_file(F_DL_OUT, "dl_out_a");
     load_file(F_DL_OUT_B, "dl_out_b");
+    load_file(F_DL_RESTART, "dl_restart");
+    second = $sformatf("page %0d", params[P_PAGE_B][3:0]);
     configure_case();
     traffic_start_file();
     wait_until(ul_t0 + 20 * 150);
@@ -1414,13 +1450,46 @@ module senlis_ifmux_tb;
     apply(block, frame);
     if (frame < 150 || frame >= case_frames || block < 30 || 16 * block >= case_dl_samples)
       fail($sformatf("page switch reported block %0d and frame %0d", block, frame));
+
+    // Disable one downlink carrier, then enable it again
+    restart_enable = 32'h100 << RESTART_CARRIER;
+    while (dl_k < 16 * (block + 4)) @(posedge core_clk);
+    write_reg(A_ENABLE, staged_value(A_ENABLE) & ~restart_enable);
+    apply(stop_block, later_frame);
+    while (dl_k < 16 * (stop_block + RESTART_GAP + 1)) @(posedge core_clk);
+    write_reg(A_ENABLE, staged_value(A_ENABLE) | restart_enable);
+    apply(restart_block, later_frame);
+    note($sformatf("downlink carrier %0d disabled from block %0d and enabled again from block %0d",
+                   RESTART_CARRIER, stop_block, restart_block));
+    if (stop_block <= block || restart_block - stop_block < RESTART_GAP || restart_block + 2 > case_dl_samples / 16)
+      fail($sformatf("enable changes reported blocks %0d and %0d after the page switch at %0d",
+                     stop_block, restart_block, block));
+
+    // Check the uplink on both pages
     wait_file_outputs();
-    outputs = case_dl_outputs / carrier_count(case_dl_enable);
     check_ul(F_UL_OUT, 0, 4 * frame, 0, "page 0");
-    check_ul(F_UL_OUT_B, 4 * frame, 4 * case_frames, 0, "page 5");
-    check_dl(F_DL_OUT, 0, 4 * block, dl_in_time[0], case_dl_enable, "page 0");
-    check_dl(F_DL_OUT_B, 4 * block, outputs, dl_in_time[0], case_dl_enable, "page 5");
-    expect_applied_set("after the page switch");
+    check_ul(F_UL_OUT_B, 4 * frame, 4 * case_frames, 0, second);
+
+    // Check the downlink on both pages and the restarted carrier
+    outputs = case_dl_outputs / carrier_count(case_dl_enable);
+    for (int m = 0; m < outputs; m++) begin
+      for (int c = 0; c < carriers; c++) begin
+        if (!case_dl_enable[c]) continue;
+        index = m * carrier_count(case_dl_enable) + carrier_rank(case_dl_enable, c);
+        beat = '{m: m, dest: c, data: (m < 4 * block) ? file_dl_out[index] : file_dl_out_b[index], known: 1'b1};
+        if (c == RESTART_CARRIER && m >= 4 * stop_block) begin
+          if (m < 4 * restart_block) continue;
+          beat.known = (m < 4 * restart_block + RESTART_OUTPUTS);
+          beat.data = file_dl_restart[RESTART_OUTPUTS * restart_block + m - 4 * restart_block];
+        end
+        expected.push_back(beat);
+      end
+    end
+    check_dl_beats(expected, dl_in_time[0], 1'b1, "downlink");
+    note($sformatf("downlink outputs match page 0 before output %0d and %s after", 4 * block, second));
+    note($sformatf("carrier %0d left no beat for outputs %0d to %0d and restarted with the model's outputs",
+                   RESTART_CARRIER, 4 * stop_block, 4 * restart_block - 1));
+    expect_applied_set("after the page switch and the enable changes");
     expect_core_status(STICKY_ERRORS, 32'h0, "pages");
   endtask
 
@@ -2042,7 +2111,10 @@ module senlis_ifmux_tb;
     bit got;
     int block;
     int frame_number;
-    watchdog_limit = 60000;
+    logic [31:0] flip;
+    longint functional_clear;
+    logic [31:0] bad_commands [4] = '{32'h0, 32'h4, 32'h5, 32'h101};
+    watchdog_limit = 80000;
 
     // Check reset values
     expect_reg(A_RING_STATUS, 32'h0, "RING_STATUS reset value");
@@ -2052,25 +2124,29 @@ module senlis_ifmux_tb;
     expect_core_status(32'h0000_07ff, 32'h0000_0001, "CORE_STATUS reset value");
     expect_reg(A_FRAME, 32'h0, "FRAME reset value");
 
-    // Write every staged register
-    write_reg(A_ENABLE, 32'h0000_0f0f);
-    write_reg(A_PAGE, 32'h0000_0a05);
-    write_reg(A_LMS_CONTROL, 32'h0000_031f);
-    for (int c = 0; c < 4; c++) begin
-      write_reg(A_UL_NCO + 12'(c), 32'h1357_9bd0 + 32'(c));
-      write_reg(A_DL_NCO + 12'(c), 32'hfedc_ba90 - 32'(c));
-    end
+    // Write every staged register, then its complement, so that every applied bit is read at 0 and 1
     for (int i = 0; i < 8; i++) write_reg(A_EQ_SHADOW + 12'(i), {16'(i * 1000), 16'(-i * 77)});
-    expect_staged_set("staged registers");
-    expect_taps("shadow taps");
-    for (int c = carriers; c < 4; c++) begin
-      expect_reg(A_UL_NCO + 12'(c), 32'h0, "UL_NCO beyond CARRIERS");
-      expect_reg(A_DL_NCO + 12'(c), 32'h0, "DL_NCO beyond CARRIERS");
+    for (int pass = 0; pass < 2; pass++) begin
+      flip = (pass == 0) ? 32'h0 : 32'hffff_ffff;
+      write_reg(A_ENABLE, 32'h0000_0f0f & ~flip);
+      write_reg(A_PAGE, 32'h0000_0a05 ^ (flip & 32'h0000_0f0f));
+      write_reg(A_LMS_CONTROL, 32'h0000_031f ^ (flip & 32'h0000_0f1f));
+      for (int c = 0; c < 4; c++) begin
+        write_reg(A_UL_NCO + 12'(c), (32'h1357_9bd0 + 32'(c)) ^ flip);
+        write_reg(A_DL_NCO + 12'(c), (32'hfedc_ba90 - 32'(c)) ^ flip);
+      end
+      expect_staged_set($sformatf("staged registers, pass %0d", pass));
+      expect_taps("shadow taps");
+      for (int c = carriers; c < 4; c++) begin
+        expect_reg(A_UL_NCO + 12'(c), 32'h0, "UL_NCO beyond CARRIERS");
+        expect_reg(A_DL_NCO + 12'(c), 32'h0, "DL_NCO beyond CARRIERS");
+      end
+      apply(block, frame_number);
+      if (block != 0 || frame_number != 0) fail("apply without traffic reported a block or frame");
+      expect_applied_set($sformatf("applied copies, pass %0d", pass));
+      expect_taps("active taps");
+      note($sformatf("staged and applied copies read back, pass %0d", pass));
     end
-    apply(block, frame_number);
-    if (block != 0 || frame_number != 0) fail("apply without traffic reported a block or frame");
-    expect_applied_set("applied copies");
-    expect_taps("active taps");
 
     // Write and read the memories
     write_reg(A_UL_COEF + 12'h0e7, 32'h0123_4567);
@@ -2105,9 +2181,12 @@ module senlis_ifmux_tb;
     expect_status(1, A_APPLIED + A_DL_NCO, 32'h0, 2, "write to applied DL_NCO");
     expect_status(1, A_EQ_ACTIVE + 12'd2, 32'h0, 2, "write to EQ_ACTIVE");
     expect_status(1, A_CAPTURE + 12'd5, 32'h0, 2, "write to CAPTURE");
-    expect_status(1, A_COMMAND, 32'h0, 2, "command 0");
-    expect_status(1, A_COMMAND, 32'h4, 2, "command 4");
+    foreach (bad_commands[i])
+      expect_status(1, A_COMMAND, bad_commands[i], 2, $sformatf("command 0x%0h", bad_commands[i]));
+    expect_staged_set("staged registers after bad requests");
     expect_applied_set("applied copies after bad requests");
+    expect_taps("taps after bad requests");
+    expect_core_status(32'h0000_07ff, 32'h0, "CORE_STATUS after bad requests");
 
     // Clear RING_STATUS
     ring_write(A_RING_STATUS, 32'h7, reply);
@@ -2138,6 +2217,69 @@ module senlis_ifmux_tb;
     if (reply[2:0] !== 3'(1 << DROPPED)) fail($sformatf("RING_STATUS after the busy frame was 0x%08h, expected DROPPED", reply));
     expect_reg(A_PAGE, staged_value(A_PAGE), "PAGE after a dropped frame");
     expect_reg(A_RING_STATUS, 32'h0, "RING_STATUS after W1C");
+
+    // Send bad commands while the core is in reset. They are answered in the
+    // ring domain, so they return bad and never refused.
+    assert_core_reset();
+    foreach (bad_commands[i])
+      expect_status(1, A_COMMAND, bad_commands[i], 2, $sformatf("command 0x%0h during the core reset", bad_commands[i]));
+    ring_write(A_RING_STATUS, 32'h7, reply);
+    if (reply[2:0] !== 3'(1 << BAD))
+      fail($sformatf("RING_STATUS after bad commands in the core reset was 0x%08h, expected BAD alone", reply));
+    expect_status(1, A_COMMAND, CMD_APPLY, 1, "apply during the core reset");
+    ring_write(A_RING_STATUS, 32'h7, reply);
+    if (reply[2:0] !== 3'(1 << REFUSED))
+      fail($sformatf("RING_STATUS after an apply in the core reset was 0x%08h, expected REFUSED alone", reply));
+    note("bad commands during the core reset returned bad, an apply was refused");
+    release_core_reset();
+    wait_clear_end();
+    functional_clear = clear_end_cycle - release_cycle;
+    expect_staged_set("staged registers after the core reset");
+    expect_applied_set("applied registers after the core reset");
+
+    // Reset the ring in test mode
+    test_mode = 1'b1;
+    assert_ring_reset();
+    ring_idle(2);
+    ring_send_frame(ring_frame(1'b0, 0, 1, 0, A_PAGE, 32'h0000_0d0c));
+    ring_wait_reply(40, answer, got);
+    if (got) fail("frame sent during a ring reset in test mode was answered");
+    release_ring_reset();
+
+    // Send the first byte at the second edge after the release
+    ring_idle(1);
+    ring_send_frame(ring_frame(1'b0, 0, 1, 0, A_PAGE, 32'h0000_0d0c));
+    ring_wait_reply(60, answer, got);
+    if (!got) fail("frame taken at the second edge after a ring reset in test mode was not answered");
+    if (answer[45:44] !== 2'd0 || answer[31:0] !== 32'h0000_0d0c)
+      fail($sformatf("frame taken at the second edge after a ring reset in test mode answered 0x%014h", answer));
+    ring_idle(1);
+    staged[A_PAGE] = 32'h0000_0d0c;
+    expect_reg(A_PAGE, 32'h0000_0d0c, "PAGE written at the second edge after a ring reset in test mode");
+    note("test mode: node held in the ring reset, then answered a frame at the second edge");
+
+    // Reset the core in test mode, which releases it two edges sooner
+    clear_minimum = CLEAR_CYCLES - 2;
+    assert_core_reset();
+    core_cycles(20);
+    expect_status(0, A_FRAME, 32'h0, 1, "core read during a core reset in test mode");
+    ring_write(A_RING_STATUS, 32'h7, reply);
+    if (reply[2:0] !== 3'(1 << REFUSED))
+      fail($sformatf("RING_STATUS after a core read in the test-mode reset was 0x%08h, expected REFUSED alone", reply));
+    release_core_reset();
+    wait_clear_end();
+    if (clear_end_cycle - release_cycle != functional_clear - 2)
+      fail($sformatf("clear ended %0d cycles after a core reset in test mode, %0d in functional mode",
+                     clear_end_cycle - release_cycle, functional_clear));
+    expect_applied_set("applied registers after a core reset in test mode");
+
+    // Return to functional mode
+    test_mode = 1'b0;
+    clear_minimum = CLEAR_CYCLES;
+    ring_reset_pulse(3);
+    expect_reg(A_RING_STATUS, 32'h0, "RING_STATUS back in functional mode");
+    expect_staged_set("staged registers back in functional mode");
+    expect_applied_set("applied registers back in functional mode");
   endtask
 
   // ---------------------------------------------------------------------------
