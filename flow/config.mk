@@ -1,0 +1,63 @@
+# Senlis-IFMUX flow settings
+
+export DESIGN_NAME = senlis_ifmux
+export DESIGN_NICKNAME = senlis_ifmux
+export PLATFORM = sky130hd
+
+export FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+# Read the sources that design.json lists, in its order
+export VERILOG_FILES ?= $(shell python3 -c "import json; print(' '.join('$(PROJECT_DIR)/' + name for name in json.load(open('$(PROJECT_DIR)/design.json'))['files']))")
+export SDC_FILE = $(PROJECT_DIR)/constraints/senlis_ifmux.sdc
+
+# Technology, generated from the kit by make technology
+include $(TECHNOLOGY_DIR)/technology.mk
+export CORNERS = slow fast
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth.tcl
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 13020
+# Leave adders to ABC: the full-adder cells form slow carry chains at the slow corner
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -booth -extra-map $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# Override the RTL's carrier count only for a trial synthesis
+ifneq ($(CARRIERS),)
+export VERILOG_TOP_PARAMS = CARRIERS $(CARRIERS)
+endif
+
+# Constraints
+# Leave test_mode and scan_en free in the flow, so that shift paths are repaired with the functional ones
+export TEST_PINS_FREE = 1
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export FLOORPLAN_UTILIZATION = 44
+export FLOORPLAN_ASPECT = 1.25
+export FLOORPLAN_MARGIN = 10
+export MACRO_HALO = 10
+export MACRO_CHANNEL = 60
+export MACRO_OUTER_GAP = 50
+export TAP_DISTANCE = 14
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export PWR_NETS_VOLTAGES = VPWR 1.8
+export GND_NETS_VOLTAGES = VGND 0.0
+export MAX_ROUTING_LAYER = met4
+export PIN_LAYER_SIDES = met3
+export PIN_LAYER_NORTH = met2
+
+# Placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/fanout_trees.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export FANOUT_TREE_LIMIT = 200
+export FANOUT_TREE_BUFFER = sky130_fd_sc_hd__buf_8
+export PLACE_DENSITY = 0.65
+export GPL_ROUTABILITY_DRIVEN = 1
+# Place without the timing-driven mode, whose repair stalls on the nets of some 9,000 loads;
+# the buffer trees and the repair after placement take its place.
+export GPL_TIMING_DRIVEN = 0

@@ -1,0 +1,66 @@
+# Physical flow targets
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK := $(CURDIR)/build/flow
+TECHNOLOGY_DIR := $(FLOW_WORK)/technology
+FLOW_VARIANT ?= base
+FLOW_CORES := 4
+
+ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) \
+	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+	TECHNOLOGY_DIR=$(TECHNOLOGY_DIR) NUM_CORES=$(FLOW_CORES) \
+	$(if $(CARRIERS),CARRIERS=$(CARRIERS)) $(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
+
+FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/senlis_ifmux/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_WORK)/logs/sky130hd/senlis_ifmux/$(FLOW_VARIANT)
+
+.PHONY: technology synth synth-carriers floorplan place place-report ci-place check-floorplan
+
+# Technology set-up
+technology: $(TECHNOLOGY_DIR)/technology.mk
+
+$(TECHNOLOGY_DIR)/technology.mk: flow/scripts/make_technology.py
+	python3 flow/scripts/make_technology.py $(TECHNOLOGY_DIR) --platform $(FLOW_HOME)/platforms/sky130hd
+	touch $@
+
+# Synthesis, with the cell count
+synth: technology
+	$(ORFS_MAKE) synth
+	python3 flow/scripts/count_cells.py $(FLOW_RESULTS)/1_2_yosys.v
+
+# Synthesize once for each carrier count, each in its own variant
+synth-carriers:
+	for count in 4 3 2; do \
+	  $(MAKE) --no-print-directory synth FLOW_VARIANT=carriers$$count CARRIERS=$$count || exit 1; \
+	done
+
+# Floorplan and placement
+floorplan: technology
+	$(ORFS_MAKE) floorplan
+
+place: technology
+	$(ORFS_MAKE) place
+	$(MAKE) --no-print-directory place-report
+
+place-report:
+	$(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
+	QT_QPA_PLATFORM=offscreen $(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/place_image.tcl \
+	  RUN_LOG_NAME_STEM=3_place_image FLOW_PICTURES=$(FLOW_WORK)/pictures
+
+# Continuous integration: through global placement, then the checks of each mode and the floorplan
+ci-place: technology
+	$(ORFS_MAKE) do-yosys-canonicalize do-yosys do-1_synth
+	python3 flow/scripts/count_cells.py $(FLOW_RESULTS)/1_2_yosys.v
+	$(ORFS_MAKE) floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	for mode in func shift; do \
+	  $(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_$$mode MODE=$$mode || exit 1; \
+	  grep -q "ci: $$mode: all checks passed" $(FLOW_LOGS)/ci_$$mode.log || exit 1; \
+	done
+	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=3_3_place_gp
+
+CHECK_STAGE ?= 3_place
+check-floorplan:
+	$(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_ODB=$(FLOW_RESULTS)/$(CHECK_STAGE).odb CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb
+	grep -q "check_floorplan: all checks passed" $(FLOW_LOGS)/check_floorplan.log
