@@ -8,7 +8,7 @@ one 15.36 Msps composite. In the downlink it equalizes the composite, mixes
 each carrier down and decimates it by four. A register ring on its own
 12.5 MHz clock configures it.
 
-![Placed layout](runs/images/place_carriers2.png)
+![Placed layout](runs/images/place_carriers2_small.png)
 
 The specification is in `doc/`: the design and its budgets in
 `doc/specification.rst`, ports and registers in `doc/interface.rst`, unit
@@ -16,21 +16,28 @@ interfaces in `doc/units.rst`, and the review table in `doc/design_review.rst`.
 
 ## Status
 
-The RTL, the testbench, the reference model and the flow through placement
-are in place at `CARRIERS` = 2. The block is not signed off: it has not been
-routed, and the clock tree, routing, GDS and the sign-off run in every mode
-are still open.
+The RTL, the testbench, the reference model, the constraints and the flow
+through detailed placement are in place at `CARRIERS` = 2. The block is not
+signed off. The clock tree, routing, GDS and the full sign-off run in every
+mode have not been run, and the cell count is about three times the plan's
+estimate (runs/first_synthesis.rst).
 
-| Target | Specification | Measured | Run |
+Figures are from commit 45f23b6: the bench through `signoff run --only
+bench,mutants`, and the placement run `head_c2` (runs/placement_trials.rst).
+
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| Uplink latency, every carrier | at most 240 cycles, equal | 141.5 cycles, spread 0 | bench `workload`, FIGURE lines |
+| Uplink latency, every carrier | at most 240 cycles, equal | 141.5 cycles, spread 0 | bench `workload` |
 | Downlink latency, every carrier | at most 240 cycles, equal | 213.5 cycles, spread 0 | bench `workload` |
 | Carrier interval, each direction | 20 cycles | 20 cycles | bench `workload` |
 | Composite interval | 5 cycles | 5 cycles | bench `workload` |
 | Stall cycles | 0 | 0 | bench `workload` |
-| Cell count | about 38,000 | see runs/README.md | first synthesis at `CARRIERS` 4, 3, 2 |
-| Placed setup WNS at ss_100C_1v60 | within about 5% of 13.02 ns | see runs/README.md | placement run |
-| Clock insertion delay, skew | 3.5 ns, 0.6 ns | estimate 3.34 ns, tree not built | `scripts/clock_tree_estimate.py` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | signoff `mutants` |
+| Cell count | about 38,000 | 113,944 at `CARRIERS` = 2 | synthesis `count_c2` |
+| Outline | 1.25:1 at 44% | core 2,805 x 2,244 um, die 2,825 x 2,266 um | floorplan of `head_c2` |
+| Setup at ss_100C_1v60, placed | within about 5% of 13.02 ns | WNS +0.314 ns, TNS 0 | `head_c2`, before the clock tree |
+| Hold at ff_n40C_1v95, placed | met | WNS +0.162 ns | `head_c2`, before the clock tree |
+| Clock insertion delay, skew | 3.5 ns, 0.6 ns | estimate 4.04 ns over this core, tree not built | `scripts/clock_tree_estimate.py` |
 | Static IR drop | 2.5% | not run | |
 | DRC, LVS, antenna | clean | not run | |
 

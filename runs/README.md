@@ -14,5 +14,6 @@ decided something are in this folder, one file each.
 | count_c4 | 6a3fb5a | synthesis | | | | | | 179,353 | 1.17 | [first synthesis](first_synthesis.rst) |
 | count_c3 | 6a3fb5a | synthesis | | | | | | 147,332 | 0.96 | [first synthesis](first_synthesis.rst) |
 | count_c2 | 6a3fb5a | synthesis | | | | | | 113,944 | 0.74 | [first synthesis](first_synthesis.rst) |
-| carriers2_adders | work tree, 17:50 | detailed placement | -7.05 | -5574 | 0.165 | | | 116,030 | 0.75 | [placement trials](placement_trials.rst) |
-| carriers2_nontd | work tree, 17:50 | detailed placement | -0.050 | -0.1 | 0.165 | | | 116,030 | 0.75 | [placement trials](placement_trials.rst) |
+| carriers2_adders | work tree before the area cuts | detailed placement | -7.05 | -5574 | 0.165 | | | 85,101 | | [placement trials](placement_trials.rst) |
+| carriers2_nontd | work tree during the area cuts | detailed placement | -0.050 | -0.1 | 0.165 | | | 116,030 | 0.75 | [placement trials](placement_trials.rst) |
+| head_c2 | 45f23b6 | detailed placement | +0.314 | 0.0 | 0.162 | | | 113,944 | 0.74 | [placement trials](placement_trials.rst) |
