@@ -48,7 +48,9 @@ model's vectors and compares them with the committed ones, runs the model's
 tests, runs the sign-off command's `lock`, `design`, `bench` and `mutants`
 checks, takes the flow through global placement with its checks, runs the
 sign-off command's early check on the placed database, and holds the placed
-design to the floorplan and scan targets.
+design to the floorplan and scan targets. It takes about an hour on 15
+cores: the mutation check about 8 minutes, synthesis and global placement
+about 15, and the floorplan check, which traces all 17 scan chains, about 25.
 
 | Target | What it does |
 |---|---|
