@@ -61,3 +61,15 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Place without the timing-driven mode, whose repair stalls on the nets of some 9,000 loads;
 # the buffer trees and the repair after placement take its place.
 export GPL_TIMING_DRIVEN = 0
+
+# Clock tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+# Repair only after the SDC is read again with the tree built (flow/scripts/cts_repair.tcl)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export SENLIS_SDC = $(PROJECT_DIR)/constraints/senlis_ifmux.sdc
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl

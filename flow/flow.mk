@@ -4,7 +4,9 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK := $(CURDIR)/build/flow
 TECHNOLOGY_DIR := $(FLOW_WORK)/technology
 FLOW_VARIANT ?= base
-FLOW_CORES := 4
+# Threads are pinned so that runs repeat exactly: four through placement, eight from the tree on
+FLOW_CORES = 4
+LATE_CORES := 8
 
 ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) \
@@ -15,7 +17,8 @@ ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/senlis_ifmux/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/sky130hd/senlis_ifmux/$(FLOW_VARIANT)
 
-.PHONY: technology synth synth-carriers floorplan place place-report ci-place check-floorplan
+.PHONY: technology synth synth-carriers floorplan place place-report ci-place check-floorplan \
+	cts grt route final stage-cts stage-grt stage-route stage-final
 
 # Technology set-up
 technology: $(TECHNOLOGY_DIR)/technology.mk
@@ -64,3 +67,33 @@ check-floorplan:
 	$(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_ODB=$(FLOW_RESULTS)/$(CHECK_STAGE).odb CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb
 	grep -q "check_floorplan: all checks passed" $(FLOW_LOGS)/check_floorplan.log
+
+# Clock tree, routing and the final database, each after the stage before it
+cts grt route final stage-cts stage-grt stage-route stage-final: FLOW_CORES = $(LATE_CORES)
+
+cts: place
+	$(ORFS_MAKE) cts
+
+grt: cts
+	$(ORFS_MAKE) $(FLOW_RESULTS)/5_1_grt.odb
+
+route: grt
+	$(ORFS_MAKE) route
+
+final: route
+	$(ORFS_MAKE) finish
+	$(ORFS_MAKE) $(FLOW_RESULTS)/6_final.gds
+
+# Restart at one stage from the saved database of the stage before it
+stage-cts:
+	$(ORFS_MAKE) do-cts
+
+stage-grt:
+	$(ORFS_MAKE) do-5_1_grt
+
+stage-route:
+	$(ORFS_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+stage-final:
+	$(ORFS_MAKE) do-finish
+	$(ORFS_MAKE) do-gds

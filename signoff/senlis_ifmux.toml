@@ -1,10 +1,14 @@
 include = "signoff/senlis_ifmux.limits.toml"
 design = "design.json"
 
+[vars]
+variant = "base"
+final = "6_final"
+
 [files]
-synth = "build/flow/results/sky130hd/senlis_ifmux/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/senlis_ifmux/base/6_final.odb"
-gds = "build/flow/results/sky130hd/senlis_ifmux/base/6_final.gds"
+synth = "build/flow/results/sky130hd/senlis_ifmux/$variant/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/senlis_ifmux/$variant/$final.odb"
+gds = "build/flow/results/sky130hd/senlis_ifmux/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -46,3 +50,36 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.1, 20.0]
 output_ns = [0.0, 20.0]
+
+# SRAM address and mask pins carry a 40 ps slew limit in the kit's Liberty
+[[timing.macro_pin]]
+name = ["u_*/macro/addr0", "u_*/macro/addr1", "u_*/macro/wmask0"]
+reason = "The SRAMs' Liberty limits address and mask slew to 40 ps, which no standard cell meets over a channel's wire; these pins are held to the SDC's 0.5 ns instead, as the macro's timing tables reach."
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.request", "u_config_sync.core_ack"]
+reason = "Four-phase request and acknowledge of the ring-to-core transfer, each through a two-stage synchronizer."
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+reason = "The ring reset is asserted asynchronously and released through the ring domain's reset synchronizer."
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+reason = "The core reset is released through the core domain's synchronizer, and through a second one into the ring domain, where it clears the transfer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.snap_*", "u_config_sync.held_*"]
+reason = "The apply snapshot and the held transfer stay unchanged from the request's rise until the acknowledge has returned; the core takes them only on its synchronized request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.resp_status", "u_config_sync.resp_data"]
+reason = "The core's response is written before it raises the acknowledge and held until the request falls; the ring side takes it on its synchronized acknowledge."

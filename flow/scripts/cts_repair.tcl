@@ -1,0 +1,18 @@
+# Timing repair once the clock tree is built
+
+# The flow has dropped its SDC by now. Read the project's again with the tree built, so that the
+# port budgets count from the registers' mean clock arrival through the tree.
+set ::clock_tree_built 1
+source $::env(SENLIS_SDC)
+estimate_parasitics -placement
+
+set ::env(SETUP_SLACK_MARGIN) $::env(SETUP_MARGIN_CTS)
+puts "cts: repairing setup to a margin of $::env(SETUP_MARGIN_CTS) ns and hold to $::env(HOLD_SLACK_MARGIN) ns"
+repair_timing_helper
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+puts [format "cts: setup WNS %.3f ns, TNS %.1f ns; hold WNS %.3f ns" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
