@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/senlis_ifmux.toml
 export TMPDIR := /tmp
 
-.PHONY: all cases cases-check model-test bench function early ci clean
+.PHONY: all cases cases-check model-test bench function early ci signoff signoff-run own-checks clean
 
 all: bench
 
@@ -32,7 +32,58 @@ early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j 4 --out build/signoff/early
 
 # Continuous integration
-ci: cases-check model-test function ci-place early
+ci: cases-check model-test xcheck function ci-place xcheck-gate early
+
+# Scan shift through every chain of the routed database
+SCAN_DB ?= $(FLOW_RESULTS)/6_final.odb
+.PHONY: scan-sim xcheck xcheck-gate
+scan-sim:
+	$(PYTHON) scripts/scan_sim.py --db $(SCAN_DB)
+
+# No unknown control output after reset, on the RTL and on the synthesized netlist
+xcheck:
+	$(PYTHON) scripts/xcheck.py
+
+xcheck-gate:
+	$(PYTHON) scripts/xcheck.py --netlist $(FLOW_RESULTS)/1_2_yosys.v
+
+# Parasitic correlation against sign-off's extraction of the slow corner
+SIGNOFF_RUN ?= build/signoff/senlis_ifmux
+CORRELATION_DIR = $(FLOW_WORK)/correlation
+CORRELATION_SPEF ?= $(SIGNOFF_RUN)/parasitics/ss_100C_1v60.spef
+CORRELATION_SIGNOFF ?= $(SIGNOFF_RUN)/report.json
+CORRELATION_RUN = $(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/correlation.tcl CORRELATION_DIR=$(CORRELATION_DIR)
+
+.PHONY: correlation
+correlation:
+	rm -rf $(CORRELATION_DIR)
+	$(CORRELATION_RUN) RUN_LOG_NAME_STEM=correlation_extracted CORRELATION_STEP=extracted \
+	  CORRELATION_ODB=$(FLOW_RESULTS)/6_final.odb CORRELATION_SPEF=$(abspath $(CORRELATION_SPEF))
+	$(CORRELATION_RUN) RUN_LOG_NAME_STEM=correlation_estimated CORRELATION_STEP=estimated \
+	  CORRELATION_ODB=$(FLOW_RESULTS)/5_1_grt.odb
+	$(PYTHON) scripts/correlation.py $(CORRELATION_DIR) --logs $(FLOW_LOGS) --technology $(TECHNOLOGY_DIR)/technology.mk \
+	  $(if $(CORRELATION_SIGNOFF),--signoff $(CORRELATION_SIGNOFF)) $(if $(CORRELATION_PATHS),--paths $(CORRELATION_PATHS))
+
+# Sign-off: the flow from a clean checkout to GDS, the sign-off command, then the project's own checks.
+# Every step runs even when one before it fails, and the target fails if any did.
+OWN_CHECKS = scan-sim xcheck xcheck-gate clock-tree check-final correlation
+
+signoff: final
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j 4
+
+own-checks:
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "own-checks: $$check"; \
+	  $(MAKE) --no-print-directory $$check || { echo "own-checks: $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -118,9 +118,10 @@ set_output_delay {*}$ring -min 0.0 $ring_scan_output
 # Resets
 # Bound the reset inputs, which are asynchronous to both clocks, and drop their hold check.
 # The bound covers the test-mode bypass, where a port reaches every register of its domain.
-# The zero input delay on each reset's own clock only anchors the bound.
-set_input_delay {*}$core 0.0 [get_ports core_rst_n]
-set_input_delay {*}$ring 0.0 [get_ports ring_rst_n]
+# The zero input delay on each reset's own clock only anchors the bound. It counts from the clock's
+# edge, not from the registers' mean arrival, so that the tree's latency stays out of the bound.
+set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
+set_input_delay -clock ring_clk 0.0 [get_ports ring_rst_n]
 set resets [get_ports {core_rst_n ring_rst_n}]
 set_max_delay -ignore_clock_latency 10.0 -from $resets
 set_false_path -hold -from $resets

@@ -325,6 +325,19 @@ over a channel's wire. They are driven from the nearest rows and listed as
 macro pins in the sign-off configuration, with a run-time copy of the
 Liberty view without that limit for the flow.
 
+The outline was fixed at RTL freeze from the frozen netlist. Synthesis gives
+113,944 cells of 796,119 um2 with every flip-flop counted at its scan
+equivalent, and the eight macros take 1,901,004 um2. Taps take 1.64% of the
+row area (a 0.46 um tap every 28 um of row). A core of area ``A`` then holds
+the cells, the macros and the taps at 44% when
+``A = (796,119 + 1,901,004 x (1 - 0.0164)) / (0.44 - 0.0164) = 6.29 mm2``.
+At 1.25:1 and snapped to the 0.46 um site and the 2.72 um row, the core is
+2,805.08 by 2,244.00 um (6,294,600 um2). A margin of 10.12 um at the sides
+and 10.88 um at the top and bottom, whole sites and rows, gives a die of
+2,825.32 by 2,265.76 um, or 6,401,497 um2. The flow takes these figures as
+fixed from then on and reports the utilization that its netlist gives on
+them.
+
 Signals route on met1 to met4. The grid uses met4 vertical and met5
 horizontal straps, with met5 straps over the macros to their met4 supply
 pins. Supply pins are the met5 strap ends on the west and east edges.

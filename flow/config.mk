@@ -36,6 +36,9 @@ export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export FLOORPLAN_UTILIZATION = 44
+# Outline fixed at RTL freeze, from the frozen netlist at 44% and 1.25:1
+export FROZEN_DIE_AREA = 0 0 2825.32 2265.76
+export FROZEN_CORE_AREA = 10.12 10.88 2815.20 2254.88
 export FLOORPLAN_ASPECT = 1.25
 export FLOORPLAN_MARGIN = 10
 export MACRO_HALO = 10

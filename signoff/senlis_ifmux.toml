@@ -51,6 +51,19 @@ modes = ["shift"]
 input_ns = [0.1, 20.0]
 output_ns = [0.0, 20.0]
 
+# Carrier tag at two carriers
+[[allow]]
+what = "constant_output"
+names = ["dl_m_axis_tdest[1]"]
+reason = "With CARRIERS = 2 the tag's upper bit is always 0; the port keeps the two bits that the interface gives for up to four carriers."
+
+# Scan chains, stitched in the flow between the ports that the RTL declares
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The flow swaps the flip-flops for scan flip-flops, stitches the chains after global placement and joins the test enable of the register-level clock gates that synthesis adds to test_mode; the RTL ties scan_out low. Both test inputs are 0 in func."
+
 # SRAM address and mask pins carry a 40 ps slew limit in the kit's Liberty
 [[timing.macro_pin]]
 name = ["u_*/macro/addr0", "u_*/macro/addr1", "u_*/macro/wmask0"]

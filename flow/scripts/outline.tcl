@@ -46,8 +46,19 @@ set ::env(CORE_AREA) [list $core_x $core_y [expr { $core_x + $core_width }] [exp
 
 puts [format "outline: %d cells of %.0f um2 with scan, %.0f um2 of macros, taps %.2f%% of the rows" \
   $cells $cell_area $macro_area [expr { 100 * $tap_share }]]
-puts [format "outline: core %.2f x %.2f um at %.0f%% utilization, die %.2f x %.2f um" \
+puts [format "outline: derived core %.2f x %.2f um at %.0f%% utilization, die %.2f x %.2f um" \
   $core_width $core_height [expr { 100 * $utilization }] $die_width $die_height]
+
+# Use the outline fixed at RTL freeze, and report the utilization that this netlist gives on it
+if { [info exists ::env(FROZEN_CORE_AREA)] } {
+  set ::env(DIE_AREA) $::env(FROZEN_DIE_AREA)
+  set ::env(CORE_AREA) $::env(FROZEN_CORE_AREA)
+  lassign $::env(FROZEN_CORE_AREA) x0 y0 x1 y1
+  set frozen_area [expr { ($x1 - $x0) * ($y1 - $y0) }]
+  set frozen_utilization [expr { ($cell_area + $macro_area * (1.0 - $tap_share)) / $frozen_area + $tap_share }]
+  puts [format "outline: frozen core %.2f x %.2f um, die %s, at %.2f%% utilization" \
+    [expr { $x1 - $x0 }] [expr { $y1 - $y0 }] $::env(FROZEN_DIE_AREA) [expr { 100 * $frozen_utilization }]]
+}
 
 # Skip the setup repair that follows, since it runs on wire-load estimates before the reset and
 # enable nets are buffered and only costs time; placement repairs with real wires.

@@ -1,0 +1,321 @@
+# Parasitic correlation tables
+
+# Read a setting from the environment
+proc setting {name {default ""}} {
+  if { [info exists ::env($name)] && $::env($name) ne "" } {
+    return $::env($name)
+  }
+  if { $default eq "" } {
+    error "correlation: $name is not set"
+  }
+  return $default
+}
+
+set step [setting CORRELATION_STEP]
+set database [setting CORRELATION_ODB]
+set folder [setting CORRELATION_DIR]
+set corner_name [setting CORRELATION_CORNER slow]
+set path_count [setting CORRELATION_PATHS 200]
+set min_length [setting CORRELATION_MIN_LENGTH 100]
+if { $step ni {extracted estimated} } {
+  error "correlation: CORRELATION_STEP is '$step', not extracted or estimated"
+}
+foreach file [list $database [setting LAYER_PARASITICS_FILE] [setting SDC_FILE]] {
+  if { ![file readable $file] } {
+    error "correlation: cannot read $file"
+  }
+}
+file mkdir $folder
+
+# Load the database
+puts "correlation: $step: reading $database"
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $database
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+set scene [sta::find_scene $corner_name]
+if { $scene eq "NULL" } {
+  error "correlation: no corner $corner_name among [sta::scenes]"
+}
+
+# Read the constraints as mode func reads them, with the tree built
+proc read_constraints {} {
+  unset -nocomplain ::env(TEST_PINS_FREE)
+  set ::clock_tree_built 1
+  source $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
+# Look up a layer's RC in ohm and fF per um, or a cut's ohm
+proc layer_rc {layer} {
+  set resistance [est::layer_resistance $layer $::scene]
+  set capacitance [est::layer_capacitance $layer $::scene]
+  if { [$layer getType] eq "CUT" } {
+    set values [list $resistance 0.0]
+  } else {
+    set values [list [expr { $resistance * 1e-6 }] [expr { $capacitance * 1e9 }]]
+  }
+  if { $resistance <= 0 || ([$layer getType] ne "CUT" && $capacitance <= 0) } {
+    error "correlation: [$layer getName] has no layer RC at corner $::corner_name"
+  }
+  return $values
+}
+
+# Sum one net's routed length by layer and its vias by cut layer
+proc route_shape {wire} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set lengths [dict create]
+  set cuts [dict create]
+  set points [dict create]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last {}
+  while { 1 } {
+    set opcode [$decoder next]
+    if { $opcode == $::odb::dbWireDecoder_END_DECODE } {
+      break
+    }
+    switch $opcode \
+      $::odb::dbWireDecoder_PATH {
+        set last {}
+      } \
+      $::odb::dbWireDecoder_JUNCTION - \
+      $::odb::dbWireDecoder_SHORT - \
+      $::odb::dbWireDecoder_VWIRE {
+        set junction [$decoder getJunctionValue]
+        if { ![dict exists $points $junction] } {
+          error "correlation: cannot follow the wire of [[$wire getNet] getName] at junction $junction"
+        }
+        set last [dict get $points $junction]
+      } \
+      $::odb::dbWireDecoder_POINT - \
+      $::odb::dbWireDecoder_POINT_EXT {
+        set point [lrange [$decoder getPoint] 0 1]
+        if { $last ne "" } {
+          set run [expr { abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1]) }]
+          dict incr lengths [[$decoder getLayer] getName] $run
+        }
+        set last $point
+        dict set points [$decoder getJunctionId] $point
+      } \
+      $::odb::dbWireDecoder_VIA - \
+      $::odb::dbWireDecoder_TECH_VIA {
+        if { $opcode == $::odb::dbWireDecoder_VIA } {
+          set via [$decoder getVia]
+        } else {
+          set via [$decoder getTechVia]
+        }
+        set cut [[$via getBottomLayer] getUpperLayer]
+        set count 0
+        foreach box [$via getBoxes] {
+          if { [$box getTechLayer] eq $cut } {
+            incr count
+          }
+        }
+        dict lappend cuts [$cut getName] [expr { max($count, 1) }]
+        dict set points [$decoder getJunctionId] $last
+      }
+  }
+  $decoder -delete
+  dict for {name run} $lengths {
+    dict set lengths $name [expr { double($run) / $dbu }]
+  }
+  return [list $lengths $cuts]
+}
+
+# Estimate each long net from its routed wires
+proc write_nets {file} {
+  set tech [ord::get_db_tech]
+  set stream [open $file w]
+  puts $stream "# design [$::block getName] corner $::corner_name min_length_um $::min_length"
+  puts $stream [join {net length_um layer layers vias r_ohm c_ff} "\t"]
+  set count 0
+  foreach net [$::block getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire eq "NULL" } {
+      continue
+    }
+    lassign [route_shape $wire] lengths cuts
+    if { [tcl::mathop::+ 0 {*}[dict values $lengths]] < $::min_length } {
+      continue
+    }
+    set resistance 0.0
+    set capacitance 0.0
+    set total 0.0
+    set main ""
+    set layers {}
+    dict for {name run} $lengths {
+      lassign [layer_rc [$tech findLayer $name]] r c
+      set resistance [expr { $resistance + $r * $run }]
+      set capacitance [expr { $capacitance + $c * $run }]
+      set total [expr { $total + $run }]
+      if { $main eq "" || $run > [dict get $lengths $main] } {
+        set main $name
+      }
+      lappend layers [format "%s:%.2f" $name $run]
+    }
+    set vias {}
+    dict for {name counts} $cuts {
+      set r [lindex [layer_rc [$tech findLayer $name]] 0]
+      foreach cut_count $counts {
+        set resistance [expr { $resistance + $r / $cut_count }]
+      }
+      lappend vias "$name:[llength $counts]"
+    }
+    puts $stream [join [list [$net getName] [format %.2f $total] $main [join $layers ,] [join $vias ,] \
+      [format %.3f $resistance] [format %.4f $capacitance]] "\t"]
+    incr count
+  }
+  puts $stream "# end"
+  close $stream
+  puts "correlation: $count nets over $::min_length um in $file"
+}
+
+# Extract with the kit's OpenRCX rules and its via resistance
+proc extract_with_kit {rules spef} {
+  set kit $::env(PDK_ROOT)/sky130A
+  set rule_file $kit/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+  set lef_file $kit/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__$rules.tlef
+  foreach file [list $rule_file $lef_file] {
+    if { ![file readable $file] } {
+      error "correlation: cannot read $file"
+    }
+  }
+
+  # Set each cut's resistance from the kit's LEF, because the database keeps the platform's nominal values
+  set stream [open $lef_file]
+  set text [read $stream]
+  close $stream
+  foreach section [lrange [split [string map [list "\nLAYER " \x01] $text] \x01] 1 end] {
+    if { [regexp {^(\w+)\s+TYPE CUT ;} $section -> name]
+         && [regexp {\n\s*RESISTANCE ([\d.]+) ;} $section -> value] } {
+      set layer [[ord::get_db_tech] findLayer $name]
+      if { $layer ne "NULL" } {
+        $layer setResistance $value
+        puts "correlation: extracted: $name at $value ohm a cut"
+      }
+    }
+  }
+
+  puts "correlation: extracted: extracting with $rule_file into $spef"
+  define_process_corner -ext_model_index 0 $::corner_name
+  extract_parasitics -ext_model_file $rule_file
+  write_spef $spef
+}
+
+# Find the worst setup endpoints at the corner, each once, over every path group
+proc worst_ends {count} {
+  set ends [find_timing_paths -path_delay max -scenes $::corner_name -group_path_count $count \
+              -endpoint_path_count 1 -sort_by_slack]
+  set worst {}
+  foreach entry [lsort -real -index 0 [lmap end $ends { list [sta::time_sta_ui [$end slack]] $end }]] {
+    set end [lindex $entry 1]
+    set name [get_full_name [$end pin]]
+    if { ![dict exists $worst $name] && [dict size $worst] < $count } {
+      dict set worst $name $end
+    }
+  }
+  return [dict values $worst]
+}
+
+# Format an endpoint with its startpoint, data arrival and slack
+proc path_line {end} {
+  set path [$end path]
+  return [join [list [get_full_name [$end pin]] [get_full_name [[$path start_path] pin]] \
+    [format %.4f [sta::time_sta_ui [$end data_arrival_time]]] [format %.4f [sta::time_sta_ui [$end slack]]]] "\t"]
+}
+
+if { $step eq "extracted" } {
+  set rules [setting CORRELATION_EXTRACT none]
+  if { $rules eq "none" } {
+    set spef [setting CORRELATION_SPEF]
+    set origin given
+    if { ![file readable $spef] } {
+      error "correlation: cannot read $spef"
+    }
+  }
+  write_nets $folder/nets.tsv
+
+  # Extract here only on request, for want of sign-off's SPEF
+  if { $rules ne "none" } {
+    set spef $folder/extracted_$rules.spef
+    set origin kit_$rules
+    extract_with_kit $rules $spef
+  }
+  set stream [open $spef]
+  set head [read $stream 4096]
+  close $stream
+  if { ![regexp -line {^\*DESIGN\s+"?([^"\s]+)} $head -> spef_design] || $spef_design ne [$block getName] } {
+    error "correlation: $spef is not a SPEF of [$block getName]"
+  }
+
+  # Time the slow corner with the extracted parasitics
+  # Read the SPEF again after the constraints, because set_load in them is timed wrongly until then.
+  read_spef -corner $corner_name $spef
+  read_constraints
+  read_spef -corner $corner_name $spef
+  report_parasitic_annotation
+  set ends [worst_ends $path_count]
+  if { [llength $ends] < $path_count } {
+    error "correlation: only [llength $ends] setup endpoints at $corner_name"
+  }
+  set stream [open $folder/paths_extracted.tsv w]
+  puts $stream "# design [$block getName] corner $corner_name spef [file normalize $spef] extraction $origin"
+  puts $stream [join {endpoint startpoint arrival_ns slack_ns} "\t"]
+  foreach end $ends {
+    puts $stream [path_line $end]
+  }
+  puts $stream "# end"
+  close $stream
+  puts [format "correlation: extracted: %s WNS %.3f ns over %d endpoints" $corner_name \
+    [sta::time_sta_ui [[lindex $ends 0] slack]] [llength $ends]]
+} else {
+  set listing $folder/paths_extracted.tsv
+  if { ![file readable $listing] } {
+    error "correlation: cannot read $listing; run the extracted step first"
+  }
+
+  # Time the same endpoints with the global-route estimate
+  if { ![grt::have_routes] } {
+    error "correlation: $database holds no global route"
+  }
+  estimate_parasitics -global_routing
+  read_constraints
+  estimate_parasitics -global_routing
+  set input [open $listing]
+  set stream [open $folder/paths_estimated.tsv w]
+  puts $stream "# design [$block getName] corner $corner_name"
+  puts $stream [join {endpoint startpoint arrival_ns slack_ns} "\t"]
+  set found 0
+  foreach line [split [read $input] \n] {
+    if { $line eq "" || [string match "#*" $line] || [string match "endpoint\t*" $line] } {
+      continue
+    }
+    set name [lindex [split $line \t] 0]
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } {
+      set pin [get_ports -quiet $name]
+    }
+    if { $pin eq "" } {
+      puts "correlation: estimated: endpoint $name is not in $database"
+      continue
+    }
+    set ends [find_timing_paths -path_delay max -scenes $corner_name -to $pin -endpoint_path_count 1]
+    if { [llength $ends] == 0 } {
+      puts "correlation: estimated: no setup path to $name"
+      continue
+    }
+    puts $stream [path_line [lindex $ends 0]]
+    incr found
+  }
+  close $input
+  puts $stream "# end"
+  close $stream
+  puts "correlation: estimated: $found endpoints timed"
+}
+
+puts "correlation: $step: done"
