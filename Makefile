@@ -23,7 +23,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
 include flow/flow.mk
 
@@ -35,7 +35,7 @@ early:
 ci: cases-check model-test xcheck function ci-place xcheck-gate early
 
 # Scan shift through every chain of the routed database
-SCAN_DB ?= $(FLOW_RESULTS)/6_final.odb
+SCAN_DB ?= $(FINAL_RESULTS)/6_final.odb
 .PHONY: scan-sim xcheck xcheck-gate
 scan-sim:
 	$(PYTHON) scripts/scan_sim.py --db $(SCAN_DB)
@@ -58,7 +58,7 @@ CORRELATION_RUN = $(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/correlation.tcl 
 correlation:
 	rm -rf $(CORRELATION_DIR)
 	$(CORRELATION_RUN) RUN_LOG_NAME_STEM=correlation_extracted CORRELATION_STEP=extracted \
-	  CORRELATION_ODB=$(FLOW_RESULTS)/6_final.odb CORRELATION_SPEF=$(abspath $(CORRELATION_SPEF))
+	  CORRELATION_ODB=$(FINAL_RESULTS)/6_final.odb CORRELATION_SPEF=$(abspath $(CORRELATION_SPEF))
 	$(CORRELATION_RUN) RUN_LOG_NAME_STEM=correlation_estimated CORRELATION_STEP=estimated \
 	  CORRELATION_ODB=$(FLOW_RESULTS)/5_1_grt.odb
 	$(PYTHON) scripts/correlation.py $(CORRELATION_DIR) --logs $(FLOW_LOGS) --technology $(TECHNOLOGY_DIR)/technology.mk \
@@ -68,7 +68,7 @@ correlation:
 # Every step runs even when one before it fails, and the target fails if any did.
 OWN_CHECKS = scan-sim xcheck xcheck-gate clock-tree check-final correlation
 
-signoff: final
+signoff: eco
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

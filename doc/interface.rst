@@ -536,6 +536,8 @@ Test modes
 ----------
 
 In functional operation ``test_mode`` and ``scan_en`` are 0. ``test_mode``
-enables every clock gate and bypasses the reset synchronizers, so both
-resets come straight from their ports. While ``scan_en`` is 1,
+enables every coarse clock gate and bypasses the reset synchronizers, so both
+resets come straight from their ports. Registers keep their function in test
+mode: the register-level clock gates that synthesis adds for register enables
+open only while ``scan_en`` is 1. While ``scan_en`` is 1,
 ``ring_out_valid`` and ``ring_out_data`` are held at 0.

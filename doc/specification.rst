@@ -279,7 +279,9 @@ node and the staged registers to their defaults and leaves the core and its
 traffic alone. The transfer between the two belongs to neither reset alone.
 
 In ``shift``, both clocks run at 25 MHz, chains never cross domains, and
-``test_mode`` opens every clock gate and bypasses the reset synchronizers.
+``test_mode`` opens every coarse clock gate and bypasses the reset
+synchronizers. The register-level gates that synthesis adds open with
+``scan_en``, so that their registers keep their enables in test mode.
 The specification's port budgets bind only in ``func``. The ring ports have a
 budget of their own in ``shift``, and ``ring_out_*`` is held at 0 while
 ``scan_en`` is 1.

@@ -74,5 +74,8 @@ export SENLIS_SDC = $(PROJECT_DIR)/constraints/senlis_ifmux.sdc
 export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
+# Skip the repair after global routing, whose incremental routing took about 3 minutes for every
+# 1,000 of the 130,000 nets; the ECO stage repairs what extraction shows instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl

@@ -17,8 +17,12 @@ ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/senlis_ifmux/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/sky130hd/senlis_ifmux/$(FLOW_VARIANT)
 
-.PHONY: technology synth synth-carriers floorplan place place-report ci-place check-floorplan \
-	cts grt route final stage-cts stage-grt stage-route stage-final
+# The ECO stage writes its own variant, which holds the final database
+ECO_VARIANT = eco
+FINAL_RESULTS = $(FLOW_WORK)/results/sky130hd/senlis_ifmux/$(ECO_VARIANT)
+
+.PHONY: technology synth synth-carriers floorplan place place-report ci-place check-floorplan check-final clock-tree \
+	cts grt route final eco stage-cts stage-grt stage-route stage-final stage-eco
 
 # Technology set-up
 technology: $(TECHNOLOGY_DIR)/technology.mk
@@ -63,13 +67,25 @@ ci-place: technology
 	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=3_3_place_gp
 
 CHECK_STAGE ?= 3_place
+CHECK_ODB ?= $(FLOW_RESULTS)/$(CHECK_STAGE).odb
 check-floorplan:
 	$(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-	  CHECK_ODB=$(FLOW_RESULTS)/$(CHECK_STAGE).odb CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb
+	  CHECK_ODB=$(CHECK_ODB) CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb
 	grep -q "check_floorplan: all checks passed" $(FLOW_LOGS)/check_floorplan.log
 
+# The same checks on the final database
+check-final:
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FINAL_RESULTS)/6_final.odb
+
+# Clock insertion delay and skew at the slow corner, from sign-off's extraction on the final database
+CLOCK_ODB ?= $(FINAL_RESULTS)/6_final.odb
+CLOCK_SPEF ?= $(CURDIR)/build/signoff/senlis_ifmux/parasitics/ss_100C_1v60.spef
+clock-tree:
+	$(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/clock_tree_report.tcl RUN_LOG_NAME_STEM=clock_tree_$(notdir $(basename $(CLOCK_ODB))) \
+	  CLOCK_ODB=$(CLOCK_ODB) $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF))
+
 # Clock tree, routing and the final database, each after the stage before it
-cts grt route final stage-cts stage-grt stage-route stage-final: FLOW_CORES = $(LATE_CORES)
+cts grt route final eco stage-cts stage-grt stage-route stage-final stage-eco: FLOW_CORES = $(LATE_CORES)
 
 cts: place
 	$(ORFS_MAKE) cts
@@ -97,3 +113,16 @@ stage-route:
 stage-final:
 	$(ORFS_MAKE) do-finish
 	$(ORFS_MAKE) do-gds
+
+# Engineering change on the routed database, then fill, the final database and the GDS in its own variant
+eco: route
+	$(MAKE) --no-print-directory stage-eco
+
+stage-eco:
+	rm -rf $(FINAL_RESULTS) $(FLOW_WORK)/logs/sky130hd/senlis_ifmux/$(ECO_VARIANT) $(FLOW_WORK)/reports/sky130hd/senlis_ifmux/$(ECO_VARIANT)
+	mkdir -p $(FINAL_RESULTS)
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/1_2_yosys.v $(FINAL_RESULTS)/
+	$(ORFS_MAKE) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(ORFS_MAKE) FLOW_VARIANT=$(ECO_VARIANT) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_MAKE) FLOW_VARIANT=$(ECO_VARIANT) do-finish
+	$(ORFS_MAKE) FLOW_VARIANT=$(ECO_VARIANT) do-gds

@@ -1,6 +1,7 @@
 # Floorplan and scan check
 
 set failures 0
+set started [clock milliseconds]
 
 proc check { condition text } {
   global failures
@@ -19,8 +20,20 @@ proc setting { name } {
   return $::env($name)
 }
 
+proc progress { text } {
+  puts [format "check_floorplan: %s (%.1f s)" $text [expr { ([clock milliseconds] - $::started) / 1000.0 }]]
+}
+
 proc microns { value } {
-  return [expr { $value / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
+  return [expr { $value / double($::dbu) }]
+}
+
+proc database { name } {
+  set path [setting $name]
+  if { ![file readable $path] } {
+    error "check_floorplan: cannot read $name $path"
+  }
+  return $path
 }
 
 # Flow settings
@@ -30,29 +43,55 @@ check { [setting FLOORPLAN_ASPECT] == 1.25 } "aspect set to 1.25 ([setting FLOOR
 check { [setting MACRO_CHANNEL] >= 60 } "channels set to at least 60 um ([setting MACRO_CHANNEL])"
 check { [setting CORNERS] eq "slow fast" } "flow corners slow and fast ([setting CORNERS])"
 
-read_db [setting CHECK_ODB]
-set block [ord::get_db_block]
-
 # Utilization of the floorplan, counted as sign-off counts it
+# The floorplan is read into a database of its own and dropped before the checked one is read,
+# so that only one copy of the design is held at a time.
+set floorplan_file [database CHECK_FLOORPLAN_ODB]
+progress "reading $floorplan_file"
 set floorplan_db [odb::dbDatabase_create]
-odb::read_db $floorplan_db [setting CHECK_FLOORPLAN_ODB]
+odb::read_db $floorplan_db $floorplan_file
 set floorplan [[$floorplan_db getChip] getBlock]
+set dbu [$floorplan getDbUnitsPerMicron]
 set area 0.0
 foreach inst [$floorplan getInsts] {
   set box [$inst getBBox]
-  set area [expr { $area + [microns [$box getDX]] * [microns [$box getDY]] }]
+  set area [expr { $area + double([$box getDX]) * [$box getDY] }]
 }
 set core [$floorplan getCoreArea]
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
-set utilization [expr { 100 * $area / ($core_width * $core_height) }]
+set utilization [expr { 100 * $area / (double([$core dx]) * [$core dy]) }]
+odb::dbDatabase_destroy $floorplan_db
 check { abs($utilization - 44) <= 0.5 } [format "floorplan utilization %.2f%% (cells, taps and macros over the core)" $utilization]
 check { abs($core_width / $core_height - 1.25) <= 0.005 } [format "core %.1f x %.1f um, aspect %.3f" $core_width $core_height [expr { $core_width / $core_height }]]
 
+set check_file [database CHECK_ODB]
+progress "reading $check_file"
+read_db $check_file
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set middle [expr { ([$die xMin] + [$die xMax]) / 2 }]
-set halo [expr { round([setting MACRO_HALO] * [$block getDbUnitsPerMicron]) }]
+set halo [expr { round([setting MACRO_HALO] * $dbu) }]
+
+# Sort the instances once
+set instances [$block getInsts]
+set blocks {}
+set scan_flops {}
+set plain 0
+foreach inst $instances {
+  set master [$inst getMaster]
+  if { [$master isBlock] } {
+    lappend blocks $inst
+    continue
+  }
+  switch -glob [$master getName] {
+    sky130_fd_sc_hd__sdf* { lappend scan_flops $inst }
+    sky130_fd_sc_hd__df* { incr plain }
+  }
+}
+progress "[llength $instances] instances, [llength $blocks] macros, [llength $scan_flops] scan flip-flops"
 
 # Macro columns
 set columns {
@@ -63,7 +102,7 @@ set macros {}
 dict for {side units} $columns {
   set previous_bottom [$core yMax]
   foreach unit $units {
-    set found [lmap inst [$block getInsts] { expr { [[$inst getMaster] isBlock] && [string match "$unit/*" [$inst getName]] ? $inst : [continue] } }]
+    set found [lmap inst $blocks { expr { [string match "$unit/*" [$inst getName]] ? $inst : [continue] } }]
     if { [llength $found] != 1 } {
       check 0 "one macro in $unit (found [llength $found])"
       continue
@@ -90,8 +129,11 @@ dict for {side units} $columns {
 
 # Keep-outs: a hard blockage over each macro and its halo, no legalized cell inside it
 set covered 0
+set keep_outs {}
 foreach macro $macros {
   set keep [$macro getBBox]
+  lappend keep_outs [list [expr { [$keep xMin] - $halo }] [expr { [$keep yMin] - $halo }] \
+    [expr { [$keep xMax] + $halo }] [expr { [$keep yMax] + $halo }]]
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     if { ![$blockage isSoft] && [$box xMin] <= [$keep xMin] - $halo && [$box xMax] >= [$keep xMax] + $halo
@@ -104,18 +146,18 @@ foreach macro $macros {
 check { $covered == [llength $macros] } "a hard blockage covers each macro and its [setting MACRO_HALO] um halo ($covered of [llength $macros])"
 
 # Global placement leaves cells unlegalized, so their places in the halos are judged only after legalization
-if { [string match "*place_gp*" [setting CHECK_ODB]] } {
+if { [string match "*place_gp*" $check_file] } {
   puts "check_floorplan: not judged  cells inside the halos, since global placement has not legalized them"
 } else {
   set intruders 0
-  foreach inst [$block getInsts] {
+  foreach inst $instances {
     if { [[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE" } continue
     set box [$inst getBBox]
     set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
     set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-    foreach macro $macros {
-      set keep [$macro getBBox]
-      if { $x > [$keep xMin] - $halo && $x < [$keep xMax] + $halo && $y > [$keep yMin] - $halo && $y < [$keep yMax] + $halo } {
+    foreach keep $keep_outs {
+      lassign $keep x_low y_low x_high y_high
+      if { $x > $x_low && $x < $x_high && $y > $y_low && $y < $y_high } {
         incr intruders
       }
     }
@@ -162,41 +204,75 @@ foreach bterm [$block getBTerms] {
 check { [llength $wrong] == 0 } "pins on their edges and layers[expr { [llength $wrong] ? ": [lrange $wrong 0 9]" : "" }]"
 
 # Signal routing stays on met4 and below
+progress "checking the routing layers"
+# The wires are walked path by path, because this OpenROAD's dbWire has no getShapes.
 set high 0
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set piece [odb::dbWirePathShape]
 foreach net [$block getNets] {
   if { [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" } continue
-  foreach shape [[$net getWire] getShapes] {
-    if { [$shape isVia] } continue
-    if { [[$shape getTechLayer] getRoutingLevel] > 4 } {
-      incr high
+  $paths begin [$net getWire]
+  while { [$paths getNextPath $path] } {
+    while { [$paths getNextShape $piece] } {
+      set shape [$piece cget -shape]
+      if { ![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 4 } {
+        incr high
+      }
     }
   }
 }
 check { $high == 0 } "no signal wire above met4 ($high found)"
 
 # Scan chains: trace each from its scan_in port to its scan_out port
-proc clock_root { inst } {
-  set net [[$inst findITerm CLK] getNet]
-  for { set depth 0 } { $depth < 64 } { incr depth } {
+progress "tracing the scan chains"
+
+# Name the port at the root of a clock net, through buffers, inverters and clock gates
+# Every net on the way is remembered, because the flip-flops of a chain share their tree.
+set roots {}
+proc clock_root { net } {
+  global roots
+  set visited {}
+  set root ""
+  while { $net ne "NULL" && [llength $visited] < 64 } {
+    if { [dict exists $roots $net] } {
+      set root [dict get $roots $net]
+      break
+    }
+    lappend visited $net
     if { [llength [$net getBTerms]] } {
-      return [[lindex [$net getBTerms] 0] getName]
+      set root [[lindex [$net getBTerms] 0] getName]
+      break
     }
     set driver {}
     foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] } {
         set driver [$iterm getInst]
+        break
       }
     }
-    if { $driver eq {} } {
-      return ""
-    }
+    if { $driver eq {} } break
     set input [$driver findITerm A]
     if { $input eq "NULL" } {
       set input [$driver findITerm CLK]
     }
+    if { $input eq "NULL" } break
     set net [$input getNet]
   }
-  return ""
+  foreach net $visited {
+    dict set roots $net $root
+  }
+  return $root
+}
+
+# Pass through buffers and the delay cells of hold repair, which keep the data's polarity
+set kinds {}
+proc passes_data { master } {
+  global kinds
+  if { ![dict exists $kinds $master] } {
+    dict set kinds $master [regexp {^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate\w+|dlymetal\w+|clkdlybuf\w+)_\d+$} [$master getName]]
+  }
+  return [dict get $kinds $master]
 }
 
 # Follow buffers from a net to the next scan input, or to the chain's scan_out port
@@ -205,8 +281,7 @@ proc scan_successors { net chain } {
   set seen {}
   set frontier [list $net]
   while { [llength $frontier] } {
-    set net [lindex $frontier 0]
-    set frontier [lrange $frontier 1 end]
+    set frontier [lassign $frontier net]
     if { $net eq "NULL" || [dict exists $seen $net] } continue
     dict set seen $net 1
     foreach bterm [$net getBTerms] {
@@ -216,12 +291,11 @@ proc scan_successors { net chain } {
     }
     foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] } continue
-      set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
       if { $pin eq "SCD" } {
-        lappend found $inst
-      } elseif { $pin eq "A" && [string match sky130_fd_sc_hd__*buf_* [[$inst getMaster] getName]] } {
-        lappend frontier [[$inst findITerm X] getNet]
+        lappend found [$iterm getInst]
+      } elseif { $pin eq "A" && [passes_data [[$iterm getInst] getMaster]] } {
+        lappend frontier [[[$iterm getInst] findITerm X] getNet]
       }
     }
   }
@@ -229,33 +303,44 @@ proc scan_successors { net chain } {
 }
 
 set chained {}
+set longest [expr { [llength $scan_flops] + 1 }]
 for { set chain 0 } { $chain < 17 } { incr chain } {
   set wanted [expr { $chain < 16 ? "core_clk" : "ring_clk" }]
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if { $port eq "NULL" || [$port getNet] eq "NULL" } {
+    check 0 "chain $chain has a connected scan_in port"
+    continue
+  }
+  set net [$port getNet]
   set flops 0
   set domains {}
   set ended 0
-  while { $flops <= [llength [$block getInsts]] } {
+  while { $flops <= $longest } {
     set next [scan_successors $net $chain]
     if { $next eq "port" } {
       set ended 1
       break
     }
     if { [llength $next] != 1 || $next eq "port" } break
+    set flop [lindex $next 0]
     incr flops
-    lappend chained [$next getName]
-    dict incr domains [clock_root $next]
-    set net [[$next findITerm Q] getNet]
+    lappend chained [$flop getName]
+    set clock_pin [$flop findITerm CLK]
+    if { $clock_pin eq "NULL" } {
+      set clock_pin [$flop findITerm CLK_N]
+    }
+    dict incr domains [clock_root [$clock_pin getNet]]
+    set net [[$flop findITerm Q] getNet]
   }
   check { $ended && [dict keys $domains] eq $wanted } "chain $chain runs scan_in to scan_out through $flops flip-flops, by clock: $domains"
 }
-set scan_flops [lmap inst [$block getInsts] { expr { [string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]] ? [$inst getName] : [continue] } }]
-set unchained [expr { [llength $scan_flops] - [llength [lsort -unique $chained]] }]
-check { $unchained == 0 && [llength $chained] == [llength [lsort -unique $chained]] } \
+set unique [llength [lsort -unique $chained]]
+set unchained [expr { [llength $scan_flops] - $unique }]
+check { $unchained == 0 && [llength $chained] == $unique } \
   "every scan flip-flop on exactly one chain ([llength $scan_flops] flip-flops, $unchained left out)"
-set plain [llength [lmap inst [$block getInsts] { expr { [string match sky130_fd_sc_hd__df* [[$inst getMaster] getName]] ? $inst : [continue] } }]]
 check { $plain == 0 } "no flip-flop without scan ($plain found)"
 
+progress "done"
 if { $failures } {
   puts "check_floorplan: $failures checks failed"
   exit 1
