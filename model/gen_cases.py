@@ -52,6 +52,14 @@ RESTART_OUTPUTS = 8
 SATURATION_FRAMES = 100
 SATURATION_OFFSET = 1.6e6
 
+# full scale
+FULLSCALE_FRAMES = 100
+FULLSCALE_SAMPLES = 512
+# Together these offsets reach every segment of the quarter-wave table within 256 samples.
+SWEEP_OFFSETS = (0.37e6, -2.93e6, 3.61e6, -5.17e6)
+# A main tap of about 1.4 drives full-scale input into the equalizer's limits.
+FULLSCALE_EQUALIZER = ((-2500, 1800), (21000, 9000), (3000, -2200), (0, 0), (0, 0), (0, 0), (0, 0), (-1200, -900))
+
 # LMS pilot and channel
 RESET_MU = 6
 LMS_MU = 1
@@ -59,6 +67,10 @@ LMS_PASSES = 2
 PILOT_BINS = (-97, -71, -43, -17, 13, 41, 67, 93)
 PILOT_AMPLITUDE = 4096
 CHANNEL = ((1638, 819), (14746, 0), (0, -2458))
+# A reference 8 + 8j times the pilot with mu = 0 drives the weights and the estimate into their limits.
+UNSTABLE_GAIN = (8, 8)
+UNSTABLE_MU = 0
+UNSTABLE_PASSES = 1
 
 
 class Case:
@@ -272,6 +284,46 @@ def saturation(carriers):
     return case
 
 
+def fullscale(carriers):
+    case = Case(carriers, "fullscale")
+    generator = random.Random(400 + carriers)
+    mask = (1 << carriers) - 1
+    words = tuple(model.frequency_word(SWEEP_OFFSETS[c], COMPOSITE_RATE) for c in range(carriers))
+    ul_taps = model.interpolation_prototype()
+    dl_taps = model.decimation_prototype()
+
+    # step the uplink from the positive to the negative limit
+    step = np.where(np.arange(FULLSCALE_FRAMES) < FULLSCALE_FRAMES // 2, 32767, -32768)
+    x_i = np.repeat(step[:, None], carriers, axis=1).astype(np.int64)
+    x_q = np.zeros((FULLSCALE_FRAMES, carriers), dtype=np.int64)
+    y_i, y_q = model.uplink(x_i, x_q, [model.Apply(0, mask, ul_taps, words)])
+
+    # drive the downlink with uniform full-scale samples
+    d_i = np.array([generator.getrandbits(16) - 32768 for _ in range(FULLSCALE_SAMPLES)], dtype=np.int64)
+    d_q = np.array([generator.getrandbits(16) - 32768 for _ in range(FULLSCALE_SAMPLES)], dtype=np.int64)
+    applies = [model.Apply(0, mask, dl_taps, words, FULLSCALE_EQUALIZER)]
+    outputs = model.due_order(*model.downlink(d_i, d_q, applies, carriers))
+
+    case.add_params(FULLSCALE_FRAMES, FULLSCALE_SAMPLES, len(outputs), mask, mask)
+    case.add_config(
+        page_writes(UL_COEF, 0, ul_taps)
+        + page_writes(DL_COEF, 0, dl_taps)
+        + nco_writes(words, words)
+        + [(EQ_SHADOW + i, model.sample_word(*w)) for i, w in enumerate(FULLSCALE_EQUALIZER)]
+        + [(ENABLE, mask << 8 | mask)]
+    )
+    case.add_samples("ul_in.hex", x_i.ravel(), x_q.ravel())
+    case.add_samples("ul_out.hex", y_i, y_q)
+    case.add_samples("dl_in.hex", d_i, d_q)
+    case.add_samples("dl_out.hex", *zip(*outputs))
+
+    e_i, e_q = model.equalize(d_i, d_q, FULLSCALE_EQUALIZER)
+    limited = int(np.sum(np.abs(e_i) >= 32767) + np.sum(np.abs(e_q) >= 32767))
+    print(f"  c{carriers} fullscale: {len(y_i)} composite words, {len(outputs)} downlink words, "
+          f"{limited} equalizer components at full scale")
+    return case
+
+
 def latency(carriers):
     case = Case(carriers, "latency")
     mask = (1 << carriers) - 1
@@ -289,26 +341,39 @@ def latency(carriers):
     return case
 
 
+def unstable_reference(p_i, p_q):
+    g_i, g_q = UNSTABLE_GAIN
+    return model.sat16(g_i * p_i - g_q * p_q), model.sat16(g_i * p_q + g_q * p_i)
+
+
 def lms_taps():
     p_i, p_q = pilot()
     d_i, d_q = apply_channel(p_i, p_q)
+    u_i, u_q = unstable_reference(p_i, p_q)
     rotations = np.arange(model.RECORD)
     index = (rotations[:, None] + np.arange(model.RECORD)[None, :]) % model.RECORD
-    taps_i, taps_q = model.train(d_i[index], d_q[index], p_i[(index - 1) % model.RECORD], p_q[(index - 1) % model.RECORD], LMS_MU, LMS_PASSES)
-    return (p_i, p_q), (d_i, d_q), (taps_i.ravel(), taps_q.ravel())
+    aligned = (index - 1) % model.RECORD
+    taps_i, taps_q = model.train(d_i[index], d_q[index], p_i[aligned], p_q[aligned], LMS_MU, LMS_PASSES)
+    unstable_i, unstable_q = model.train(d_i[index], d_q[index], u_i[aligned], u_q[aligned], UNSTABLE_MU, UNSTABLE_PASSES)
+    return (p_i, p_q), (d_i, d_q), (taps_i.ravel(), taps_q.ravel()), (u_i, u_q), (unstable_i.ravel(), unstable_q.ravel())
 
 
 def lms(carriers, trained):
     case = Case(carriers, "lms")
-    (p_i, p_q), (d_i, d_q), (taps_i, taps_q) = trained
+    (p_i, p_q), (d_i, d_q), (taps_i, taps_q), (u_i, u_q), (unstable_i, unstable_q) = trained
 
     case.add_params(0, model.RECORD, 0, 0, 0, mu=LMS_MU, passes=LMS_PASSES)
     case.add_config([(LMS_CONTROL, (LMS_PASSES - 1) << 8 | LMS_MU)])
     case.add_samples("pilot.hex", p_i, p_q)
     case.add_samples("dl_in.hex", d_i, d_q)
     case.add_samples("taps.hex", taps_i, taps_q)
+    case.add_samples("unstable_reference.hex", u_i, u_q)
+    case.add_samples("unstable_taps.hex", unstable_i, unstable_q)
+    case.add("unstable_params.hex", 8, [UNSTABLE_MU, UNSTABLE_PASSES - 1])
 
-    print(f"  c{carriers} lms: mu {LMS_MU}, {LMS_PASSES} passes, {len(taps_i)} trained taps")
+    limits = int(np.sum(np.abs(unstable_i) >= 32767) + np.sum(np.abs(unstable_q) >= 32767))
+    print(f"  c{carriers} lms: mu {LMS_MU}, {LMS_PASSES} passes, {len(taps_i)} trained taps; "
+          f"unstable mu {UNSTABLE_MU}, {UNSTABLE_PASSES} pass, {limits} tap components at a limit")
     return case
 
 
@@ -318,7 +383,8 @@ def generate(root):
 
     for carriers in CARRIER_COUNTS:
         print(f"CARRIERS = {carriers}")
-        for case in (workload(carriers), pages(carriers), saturation(carriers), latency(carriers), lms(carriers, trained)):
+        for case in (workload(carriers), pages(carriers), saturation(carriers), fullscale(carriers), latency(carriers),
+                     lms(carriers, trained)):
             case.write(root)
 
 

@@ -196,6 +196,9 @@ module senlis_ifmux_tb;
   // Downlink carrier sink
   longint     dl_stall_from = 0;
   longint     dl_stall_to = 0;
+  longint     dl_toggle_from = 0;
+  longint     dl_toggle_to = 0;
+  logic [15:0] dl_toggle_lfsr = 16'hace1;
   bit         dl_low [longint];
   bit         dl_hold = 1'b0;
   logic [31:0] dl_hold_data = 32'h0;
@@ -228,6 +231,7 @@ module senlis_ifmux_tb;
   logic [31:0] file_dl_restart [0:FILE_WORDS-1];
   logic [31:0] file_pilot [0:255];
   logic [31:0] file_taps [0:2047];
+  logic [31:0] unstable_params [0:1];
   int          case_frames = 0;
   int          case_dl_samples = 0;
   int          case_dl_outputs = 0;
@@ -243,7 +247,7 @@ module senlis_ifmux_tb;
     if (!failed) begin
       failed = 1'b1;
       $display("BENCH FAIL: %s (cycle %0d)", reason, cycle);
-      $finish;
+      $fatal(1, "testbench check failed");
     end
   endtask
 
@@ -793,6 +797,12 @@ module senlis_ifmux_tb;
   task automatic dl_sink;
     bit ready;
     ready = !(cycle >= dl_stall_from && cycle < dl_stall_to);
+
+    // Toggle ready in periods of 100 cycles, low for 60 so that beats wait, then random for 40
+    if (cycle >= dl_toggle_from && cycle < dl_toggle_to) begin
+      dl_toggle_lfsr = {dl_toggle_lfsr[14:0], dl_toggle_lfsr[15] ^ dl_toggle_lfsr[13] ^ dl_toggle_lfsr[12] ^ dl_toggle_lfsr[10]};
+      if ((cycle - dl_toggle_from) % 100 < 60 || dl_toggle_lfsr[0]) ready = 1'b0;
+    end
     dl_m_axis_tready = ready;
     if (!ready) dl_low[cycle] = 1'b1;
     if (port_state != PORT_UP) begin
@@ -1408,7 +1418,7 @@ module senlis_ifmux_tb;
   endtask
 
   task automatic run_saturation;
-    watchdog_limit = 40000;
+    watchdog_limit = 60000;
     load_case("saturation");
     load_file(F_UL_IN, "ul_in");
     load_file(F_UL_OUT, "ul_out");
@@ -1417,6 +1427,36 @@ module senlis_ifmux_tb;
     wait_file_outputs();
     check_file_epoch("saturation");
     check_ul_zero(4 * case_frames + 44, composite_done(), "saturation tail");
+
+    // Start the full-scale case from a core reset
+    traffic_stop();
+    assert_core_reset();
+    core_cycles(20);
+    release_core_reset();
+    wait_clear_end();
+    load_case("fullscale");
+    load_file(F_UL_IN, "ul_in");
+    load_file(F_UL_OUT, "ul_out");
+    load_file(F_DL_IN, "dl_in");
+    load_file(F_DL_OUT, "dl_out");
+    configure_case();
+    traffic_start_file();
+    wait_until(ul_t0 + 20 * 60);
+    check_epoch_so_far("full scale before a core reset");
+
+    // Reset the core while full-scale samples fill the pipelines, then start again from frame 0
+    traffic_stop();
+    assert_core_reset();
+    core_cycles(20);
+    release_core_reset();
+    wait_clear_end();
+    configure_case();
+    traffic_start_file();
+    wait_file_outputs();
+    check_file_epoch("full scale after the core reset");
+    core_cycles(400);
+    check_epoch_so_far("full scale with its tail");
+    expect_core_status(STICKY_ERRORS, 32'h0, "full scale");
   endtask
 
   task automatic run_pages;
@@ -1454,8 +1494,16 @@ module senlis_ifmux_tb;
     // Disable one downlink carrier, then enable it again
     restart_enable = 32'h100 << RESTART_CARRIER;
     while (dl_k < 16 * (block + 4)) @(posedge core_clk);
+
+    // Hold ready low across the block that disables it, so that its last beats wait
+    dl_stall_from = cycle;
+    dl_stall_to = cycle + 700;
     write_reg(A_ENABLE, staged_value(A_ENABLE) & ~restart_enable);
     apply(stop_block, later_frame);
+    if (dl_due(dl_in_time[0], 4 * stop_block - 1, RESTART_CARRIER) >= dl_stall_to)
+      fail("the last output of the disabled carrier fell due after the stall");
+
+    // Enable it again
     while (dl_k < 16 * (stop_block + RESTART_GAP + 1)) @(posedge core_clk);
     write_reg(A_ENABLE, staged_value(A_ENABLE) | restart_enable);
     apply(restart_block, later_frame);
@@ -1489,6 +1537,8 @@ module senlis_ifmux_tb;
     note($sformatf("downlink outputs match page 0 before output %0d and %s after", 4 * block, second));
     note($sformatf("carrier %0d left no beat for outputs %0d to %0d and restarted with the model's outputs",
                    RESTART_CARRIER, 4 * stop_block, 4 * restart_block - 1));
+    note($sformatf("beats of both carriers waited from cycle %0d to %0d, across the block that disabled carrier %0d",
+                   dl_stall_from, dl_stall_to, RESTART_CARRIER));
     expect_applied_set("after the page switch and the enable changes");
     expect_core_status(STICKY_ERRORS, 32'h0, "pages");
   endtask
@@ -1769,6 +1819,33 @@ module senlis_ifmux_tb;
     wait_until(ul_t0 + 20 * 130);
     check_epoch_so_far("after the repeated load");
 
+    // Reset the ring while an apply waits for a downlink block, then read through the node
+    @(posedge core_clk);
+    dl_on = 1'b0;
+    address = A_DL_NCO + 12'(carriers - 1);
+    write_reg(address, staged_value(address) ^ 32'h0010_0000);
+    applied = staged;
+    ring_send_frame(ring_frame(1'b0, 0, 1, 0, A_COMMAND, CMD_APPLY));
+    ring_wait_reply(40, reply, got);
+    if (got) fail("apply answered while no downlink block could start");
+    ring_reset_pulse(3);
+    ring_send_frame(ring_frame(1'b0, 0, 0, 0, A_APPLIED + address, 32'h0));
+    ring_wait_reply(60, reply, got);
+    if (got) fail("read answered while the apply still held the transfer");
+
+    // Resume the strobes so that the apply completes, and expect the read answered after it
+    @(posedge core_clk);
+    dl_next = cycle + 1;
+    dl_on = 1'b1;
+    ring_wait_reply(RING_TIMEOUT, reply, got);
+    if (!got) fail("read not answered after the held apply completed");
+    if (reply[55:48] !== 8'h80 || reply[47:44] !== 4'h0 || reply[43:32] !== A_APPLIED + address
+        || reply[31:0] !== applied_value(address))
+      fail($sformatf("read after the held apply answered 0x%014h", reply));
+    ring_idle(1);
+    expect_applied_set("applied registers after an apply held across a ring reset");
+    note("an apply held across a ring reset took effect, and the next read waited for it");
+
     // Reset the core while an apply waits
     @(posedge core_clk);
     dl_on = 1'b0;
@@ -1802,7 +1879,7 @@ module senlis_ifmux_tb;
     int frame;
     logic [31:0] value;
     logic [31:0] reply;
-    watchdog_limit = 220000;
+    watchdog_limit = 320000;
     load_case("lms");
     load_file(F_DL_IN, "dl_in");
     load_file(F_PILOT, "pilot");
@@ -1860,6 +1937,22 @@ module senlis_ifmux_tb;
     for (int i = 0; i < 8; i++) write_reg(A_EQ_SHADOW + 12'(i), file_taps[8 * q + i]);
     apply_at_once();
     expect_taps("rewritten taps");
+
+    // Train again on the record kept across the core reset, with a reference far beyond the taps' reach
+    load_file(F_PILOT, "unstable_reference");
+    load_file(F_TAPS, "unstable_taps");
+    require_file("unstable_params");
+    $readmemh(case_path("unstable_params"), unstable_params);
+    write_reg(A_LMS_CONTROL, {20'h0, unstable_params[1][3:0], 3'h0, unstable_params[0][4:0]});
+    write_flat_shadow();
+    apply_at_once();
+    expect_reg(A_APPLIED + A_LMS_CONTROL, staged_value(A_LMS_CONTROL), "applied LMS_CONTROL for the second training");
+    for (int i = 0; i < 256; i++) write_reg(A_REFERENCE + 12'(i), file_pilot[(k_first + i + 255) % 256]);
+    ring_write(A_COMMAND, CMD_TRAIN, reply);
+    wait_core_status(TRAIN_DONE, 400, "second training");
+    for (int i = 0; i < 8; i++) staged[A_EQ_SHADOW + 12'(i)] = file_taps[8 * q + i];
+    for (int i = 0; i < 8; i++) expect_reg(A_EQ_SHADOW + 12'(i), file_taps[8 * q + i], "tap of the second training");
+    note($sformatf("taps of the second training match rotation %0d, with the weights driven into their limits", q));
   endtask
 
   // Index of the output whose file word matches a beat
@@ -1911,6 +2004,14 @@ module senlis_ifmux_tb;
     note($sformatf("%0d beats left back to back after the stall, then on schedule (latency 213.5)", back_to_back + 1));
     if (back_to_back < 1) fail("waiting beats did not leave back to back");
     expect_core_status(32'h1 << DL_OVERFLOW, 32'h0, "short stall");
+
+    // Toggle ready, so that waiting beats leave in broken runs
+    stall_start = dl_due(grid, outputs_done(grid) + 4, first_carrier(mask));
+    dl_toggle_from = stall_start;
+    dl_toggle_to = stall_start + 1000;
+    wait_until(stall_start + 1000 + 600);
+    check_dl(F_DL_OUT, 0, outputs_done(grid), grid, mask, "ready toggled");
+    expect_core_status(32'h1 << DL_OVERFLOW, 32'h0, "ready toggled");
 
     // Stall until the egress overflows
     stall_start = dl_due(grid, outputs_done(grid) + 10, first_carrier(mask)) - 3;
@@ -1975,8 +2076,10 @@ module senlis_ifmux_tb;
   endtask
 
   task automatic run_offgrid;
-    int relock [0:1];
-    longint grid [0:2];
+    int relock [0:2];
+    int gap [0:2];
+    longint grid [0:3];
+    int m_from;
     int m_end;
     int outputs;
     logic [3:0] mask;
@@ -1987,36 +2090,38 @@ module senlis_ifmux_tb;
     mask = case_dl_enable;
     outputs = case_dl_outputs / carrier_count(mask);
 
-    // Send one late and one early strobe
-    relock[0] = 16 * 20 + 7;
-    relock[1] = 16 * 55 + 3;
-    dl_gap_k = relock[0];
-    dl_gap = 7;
+    // Send a late strobe, an early one and one in the cycle after the previous strobe
+    relock = '{16 * 20 + 7, 16 * 55 + 3, 16 * 80 + 3};
+    gap = '{7, 3, 1};
     traffic_start_file();
-    while (!dl_in_time.exists(relock[0] + 2)) @(posedge core_clk);
-    note($sformatf("strobe of sample %0d came 7 cycles after the previous one", relock[0]));
-    expect_core_status(32'h1 << DL_GRID, 32'h1 << DL_GRID, "late strobe");
-    clear_core_status();
-    expect_core_status(32'h1 << DL_GRID, 32'h0, "DL_GRID cleared");
-    @(posedge core_clk);
-    dl_gap_k = relock[1];
-    dl_gap = 3;
-    while (!dl_in_time.exists(relock[1] + 2)) @(posedge core_clk);
-    note($sformatf("strobe of sample %0d came 3 cycles after the previous one", relock[1]));
-    expect_core_status(32'h1 << DL_GRID, 32'h1 << DL_GRID, "early strobe");
+    for (int r = 0; r < 3; r++) begin
+      @(posedge core_clk);
+      dl_gap_k = relock[r];
+      dl_gap = gap[r];
+      while (!dl_in_time.exists(relock[r] + 2)) @(posedge core_clk);
+      note($sformatf("strobe of sample %0d came %0d cycles after the previous one", relock[r], gap[r]));
+      expect_core_status(32'h1 << DL_GRID, 32'h1 << DL_GRID, $sformatf("strobe after %0d cycles", gap[r]));
+      clear_core_status();
+      expect_core_status(32'h1 << DL_GRID, 32'h0, "DL_GRID cleared");
+    end
     wait_file_outputs();
 
-    // Check outputs around each relock
+    // Check outputs between the relocks, from the third block after each on its new grid
     grid[0] = dl_in_time[0];
-    grid[1] = dl_in_time[relock[0]] - 5 * relock[0];
-    grid[2] = dl_in_time[relock[1]] - 5 * relock[1];
+    for (int r = 0; r < 3; r++) grid[r + 1] = dl_in_time[relock[r]] - 5 * relock[r];
     m_end = 0;
     while (dl_due(grid[0], m_end, last_carrier(mask)) <= dl_in_time[relock[0] - 1] + 1) m_end++;
     check_dl(F_DL_OUT, 0, m_end, grid[0], mask, "before the late strobe");
-    m_end = 4 * (relock[0] / 16 + 3);
-    while (dl_due(grid[1], m_end, last_carrier(mask)) <= dl_in_time[relock[1] - 1] + 1) m_end++;
-    check_dl(F_DL_OUT, 4 * (relock[0] / 16 + 3), m_end, grid[1], mask, "after the late strobe");
-    check_dl(F_DL_OUT, 4 * (relock[1] / 16 + 3), outputs, grid[2], mask, "after the early strobe");
+    for (int r = 0; r < 3; r++) begin
+      m_from = 4 * (relock[r] / 16 + 3);
+      m_end = outputs;
+      if (r < 2) begin
+        m_end = m_from;
+        while (dl_due(grid[r + 1], m_end, last_carrier(mask)) <= dl_in_time[relock[r + 1] - 1] + 1) m_end++;
+      end
+      check_dl(F_DL_OUT, m_from, m_end, grid[r + 1], mask,
+               $sformatf("after the strobe %0d cycles after the previous one", gap[r]));
+    end
     check_ul(F_UL_OUT, 0, 4 * case_frames, 0, "uplink across the relocks");
   endtask
 
