@@ -2125,6 +2125,103 @@ module senlis_ifmux_tb;
     check_ul(F_UL_OUT, 0, 4 * case_frames, 0, "uplink across the relocks");
   endtask
 
+  // Early strobes, checked on the outputs that the specification defines around a relock
+  task automatic run_early_strobe;
+    int relock [0:1];
+    longint grid [0:2];
+    int m_from [0:2];
+    int newest [0:2];
+    longint timed_to [0:2];
+    string segment [0:2];
+    int beats [$];
+    int outputs;
+    int checked;
+    int wrong;
+    int j;
+    longint due;
+    longint seen;
+    longint first_cycle;
+    logic [31:0] expected;
+    string text;
+    string first_wrong;
+    logic [3:0] mask;
+    watchdog_limit = 40000;
+    load_workload();
+    configure_case();
+    mask = case_dl_enable;
+    outputs = case_dl_outputs / carrier_count(mask);
+
+    // Send strobes 3 cycles early at samples 9 and 3 of their blocks
+    relock = '{16 * 40 + 9, 16 * 55 + 3};
+    traffic_start_file();
+    for (int r = 0; r < 2; r++) begin
+      @(posedge core_clk);
+      dl_gap_k = relock[r];
+      dl_gap = 3;
+      while (!dl_in_time.exists(relock[r] + 2)) @(posedge core_clk);
+      note($sformatf("strobe of sample %0d (sample %0d of block %0d) came %0d cycles after the previous one",
+                     relock[r], relock[r] % 16, relock[r] / 16, dl_in_time[relock[r]] - dl_in_time[relock[r] - 1]));
+      expect_core_status(32'h1 << DL_GRID, 32'h1 << DL_GRID, $sformatf("early strobe of sample %0d", relock[r]));
+      clear_core_status();
+    end
+    wait_file_outputs();
+
+    // List the defined outputs: newest input before the next relock, from the third block after the last one
+    grid[0] = dl_in_time[0];
+    m_from[0] = 0;
+    segment[0] = $sformatf("before the strobe of sample %0d", relock[0]);
+    for (int r = 0; r < 2; r++) begin
+      grid[r + 1] = dl_in_time[relock[r]] - 5 * relock[r];
+      m_from[r + 1] = 4 * (relock[r] / 16 + 3);
+      newest[r] = relock[r] - 1;
+      timed_to[r] = dl_in_time[relock[r] - 1] + 1;
+    end
+    newest[2] = case_dl_samples - 1;
+    timed_to[2] = cycle;
+    segment[1] = $sformatf("from block %0d to the strobe of sample %0d", m_from[1] / 4, relock[1]);
+    segment[2] = $sformatf("from block %0d", m_from[2] / 4);
+
+    // Take each carrier's beats in order from its first defined output and compare them with the model.
+    // Compare times only for outputs due before the next relock, since the new grid moves the others.
+    wrong = 0;
+    first_cycle = -1;
+    for (int s = 0; s < 3; s++) begin
+      checked = 0;
+      for (int c = 0; c < carriers; c++) begin
+        if (!mask[c]) continue;
+        beats.delete();
+        foreach (dl_beats[i])
+          if (dl_beats[i].dest == c && (s == 0 || dl_beats[i].t >= dl_due(grid[s], m_from[s], c))) beats.push_back(i);
+        j = 0;
+        for (int m = m_from[s]; m < outputs && 4 * m + c <= newest[s]; m++) begin
+          due = dl_due(grid[s], m, c);
+          expected = file_word(F_DL_OUT, m * carrier_count(mask) + carrier_rank(mask, c));
+          seen = (j < beats.size()) ? dl_beats[beats[j]].t : due;
+          text = "";
+          if (j >= beats.size())
+            text = $sformatf("output %0d of carrier %0d never left, model 0x%08h", m, c, expected);
+          else if (dl_beats[beats[j]].data !== expected)
+            text = $sformatf("output %0d of carrier %0d in cycle %0d is 0x%08h, model 0x%08h",
+                             m, c, seen, dl_beats[beats[j]].data, expected);
+          else if (due <= timed_to[s] && seen != due)
+            text = $sformatf("output %0d of carrier %0d left in cycle %0d, due in %0d", m, c, seen, due);
+          if (text != "") begin
+            if (wrong < 20) note({segment[s], ": ", text});
+            wrong++;
+            if (first_cycle < 0 || seen < first_cycle) begin
+              first_cycle = seen;
+              first_wrong = {text, ", ", segment[s]};
+            end
+          end
+          checked++;
+          j++;
+        end
+      end
+      note($sformatf("%s: %0d outputs compared", segment[s], checked));
+    end
+    if (wrong > 0) fail($sformatf("%0d defined outputs differ from the model, first %s", wrong, first_wrong));
+  endtask
+
   // Place an uplink impulse and expect no trace of it
   task automatic ul_impulse_silent(input int c, input bit wrong_dest, input string what);
     int frame;
@@ -2398,7 +2495,7 @@ module senlis_ifmux_tb;
     $display("senlis_ifmux_tb: run %s, core clock %0.2f ns", test_name, core_period);
     case (test_name)
       "workload", "latency", "core_reset", "ring_reset", "apply_reset", "pages", "lms", "backpressure",
-      "offgrid", "saturation", "ul_source", "registers": ;
+      "offgrid", "early_strobe", "saturation", "ul_source", "registers": ;
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase
     watchdog_limit = 20000;
@@ -2482,6 +2579,14 @@ module senlis_ifmux_tb;
     wait (run_go);
     if (test_name == "offgrid") begin
       run_offgrid();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "early_strobe") begin
+      run_early_strobe();
       run_done = 1'b1;
     end
   end
