@@ -80,7 +80,7 @@ correlation:
 # Every step runs even when one before it fails, and the target fails if any did.
 OWN_CHECKS = early-strobe scan-sim xcheck xcheck-gate clock-tree check-final correlation
 
-signoff: eco
+signoff: final
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

@@ -79,3 +79,5 @@ export HOLD_SLACK_MARGIN = 0.1
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl
+# Repair antennas once, in the hook, with a ratio margin
+export MAX_REPAIR_ANTENNAS_ITER_GRT =

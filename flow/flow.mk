@@ -4,9 +4,11 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK := $(CURDIR)/build/flow
 TECHNOLOGY_DIR := $(FLOW_WORK)/technology
 FLOW_VARIANT ?= base
-# Threads are pinned so that runs repeat exactly: four through placement, eight from the tree on
+# Threads are pinned so that runs repeat exactly: four through placement, eight for the tree and
+# global routing, twelve for detailed routing
 FLOW_CORES = 4
 LATE_CORES := 8
+ROUTE_CORES := 12
 
 ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) \
@@ -16,13 +18,10 @@ ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/senlis_ifmux/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/sky130hd/senlis_ifmux/$(FLOW_VARIANT)
-
-# The ECO stage writes its own variant, which holds the final database
-ECO_VARIANT = eco
-FINAL_RESULTS = $(FLOW_WORK)/results/sky130hd/senlis_ifmux/$(ECO_VARIANT)
+FINAL_RESULTS = $(FLOW_RESULTS)
 
 .PHONY: technology synth synth-carriers floorplan place place-report ci-place check-floorplan check-final clock-tree \
-	cts grt route final eco stage-cts stage-grt stage-route stage-final stage-eco
+	cts grt route final stage-cts stage-grt stage-route stage-final
 
 # Technology set-up
 technology: $(TECHNOLOGY_DIR)/technology.mk
@@ -85,44 +84,30 @@ clock-tree:
 	  CLOCK_ODB=$(CLOCK_ODB) $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF))
 
 # Clock tree, routing and the final database, each after the stage before it
-cts grt route final eco stage-cts stage-grt stage-route stage-final stage-eco: FLOW_CORES = $(LATE_CORES)
 
 cts: place
-	$(ORFS_MAKE) cts
+	$(ORFS_MAKE) NUM_CORES=$(LATE_CORES) cts
 
 grt: cts
-	$(ORFS_MAKE) $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS_MAKE) NUM_CORES=$(LATE_CORES) $(FLOW_RESULTS)/5_1_grt.odb
 
 route: grt
-	$(ORFS_MAKE) route
+	$(ORFS_MAKE) NUM_CORES=$(ROUTE_CORES) route
 
 final: route
-	$(ORFS_MAKE) finish
-	$(ORFS_MAKE) $(FLOW_RESULTS)/6_final.gds
+	$(ORFS_MAKE) NUM_CORES=$(LATE_CORES) finish
+	$(ORFS_MAKE) NUM_CORES=$(LATE_CORES) $(FLOW_RESULTS)/6_final.gds
 
 # Restart at one stage from the saved database of the stage before it
 stage-cts:
-	$(ORFS_MAKE) do-cts
+	$(ORFS_MAKE) NUM_CORES=$(LATE_CORES) do-cts
 
 stage-grt:
-	$(ORFS_MAKE) do-5_1_grt
+	$(ORFS_MAKE) NUM_CORES=$(LATE_CORES) do-5_1_grt
 
 stage-route:
-	$(ORFS_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_MAKE) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 stage-final:
-	$(ORFS_MAKE) do-finish
-	$(ORFS_MAKE) do-gds
-
-# Engineering change on the routed database, then fill, the final database and the GDS in its own variant
-eco: route
-	$(MAKE) --no-print-directory stage-eco
-
-stage-eco:
-	rm -rf $(FINAL_RESULTS) $(FLOW_WORK)/logs/sky130hd/senlis_ifmux/$(ECO_VARIANT) $(FLOW_WORK)/reports/sky130hd/senlis_ifmux/$(ECO_VARIANT)
-	mkdir -p $(FINAL_RESULTS)
-	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/1_2_yosys.v $(FINAL_RESULTS)/
-	$(ORFS_MAKE) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
-	$(ORFS_MAKE) FLOW_VARIANT=$(ECO_VARIANT) do-5_3_fillcell do-5_route do-5_route.sdc
-	$(ORFS_MAKE) FLOW_VARIANT=$(ECO_VARIANT) do-finish
-	$(ORFS_MAKE) FLOW_VARIANT=$(ECO_VARIANT) do-gds
+	$(ORFS_MAKE) NUM_CORES=$(LATE_CORES) do-finish
+	$(ORFS_MAKE) NUM_CORES=$(LATE_CORES) do-gds

@@ -2,11 +2,11 @@ include = "signoff/senlis_ifmux.limits.toml"
 design = "design.json"
 
 [vars]
-variant = "eco"
+variant = "base"
 final = "6_final"
 
 [files]
-synth = "build/flow/results/sky130hd/senlis_ifmux/base/1_2_yosys.v"
+synth = "build/flow/results/sky130hd/senlis_ifmux/$variant/1_2_yosys.v"
 odb = "build/flow/results/sky130hd/senlis_ifmux/$variant/$final.odb"
 gds = "build/flow/results/sky130hd/senlis_ifmux/$variant/6_final.gds"
 
