@@ -66,10 +66,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 0
 
 # Clock tree
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
-# Repair only after the SDC is read again with the tree built (flow/scripts/cts_repair.tcl)
+# The fishbone hook builds the trunk, spine, ribs and taps, and leaves the leaf trees to the tree
+# builder. The post-step balances the branches and repairs only after the SDC is read again with
+# the tree built (cts_repair.tcl).
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_fishbone.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST)
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_fishbone_balance.tcl
 export SENLIS_SDC = $(PROJECT_DIR)/constraints/senlis_ifmux.sdc
 export HOLD_SLACK_MARGIN = 0.1
 

@@ -4,8 +4,8 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK := $(CURDIR)/build/flow
 TECHNOLOGY_DIR := $(FLOW_WORK)/technology
 FLOW_VARIANT ?= base
-# Threads are pinned so that runs repeat exactly: four through placement, eight for the tree and
-# global routing, twelve for detailed routing
+# Threads are pinned so that runs repeat exactly: four through the tree, eight for global routing
+# and the final stages, twelve for detailed routing
 FLOW_CORES = 4
 LATE_CORES := 8
 ROUTE_CORES := 12
@@ -86,7 +86,7 @@ clock-tree:
 # Clock tree, routing and the final database, each after the stage before it
 
 cts: place
-	$(ORFS_MAKE) NUM_CORES=$(LATE_CORES) cts
+	$(ORFS_MAKE) cts
 
 grt: cts
 	$(ORFS_MAKE) NUM_CORES=$(LATE_CORES) $(FLOW_RESULTS)/5_1_grt.odb
@@ -100,7 +100,7 @@ final: route
 
 # Restart at one stage from the saved database of the stage before it
 stage-cts:
-	$(ORFS_MAKE) NUM_CORES=$(LATE_CORES) do-cts
+	$(ORFS_MAKE) do-cts
 
 stage-grt:
 	$(ORFS_MAKE) NUM_CORES=$(LATE_CORES) do-5_1_grt

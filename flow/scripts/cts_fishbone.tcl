@@ -1,50 +1,93 @@
 # Fishbone clock tree for core_clk
 
-# Keep the tie cells a site from their neighbours, which otherwise breaks the kit's npc.2 rule
+# Pad the tie cells by a site, since conb_1 beside some cells breaks the kit's npc.2 rule
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-proc fishbone_env { name default } {
+proc fishbone_setting { name default } {
   if { [info exists ::env($name)] && $::env($name) ne "" } {
     return $::env($name)
   }
   return $default
 }
 
-# Snap a point to the nearest row site that is free of macros
-proc fishbone_site { block x y width } {
+# Find the nearest free row site, clear of macros, fixed cells and the cells placed here
+proc fishbone_place { block inst x y } {
+  global fishbone_rows fishbone_taken
+  set width [[$inst getMaster] getWidth]
+  set x [expr { round($x - $width / 2.0) }]
   set best ""
-  set best_distance 0
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if { $x < [$box xMin] || $x + $width > [$box xMax] } {
-      continue
+  set nearest {}
+  foreach entry $fishbone_rows {
+    lappend nearest [list [expr { abs([lindex $entry 0] - $y) }] {*}$entry]
+  }
+  foreach entry [lsort -integer -index 0 $nearest] {
+    lassign $entry row_distance row_y row_x_min row_x_max pitch orient
+    if { $best ne "" && $row_distance >= [lindex $best 0] } {
+      break
     }
-    set distance [expr { abs([$box yMin] - $y) }]
-    if { $best eq "" || $distance < $best_distance } {
-      set best $row
-      set best_distance $distance
+    set last [expr { ($row_x_max - $row_x_min - $width) / $pitch }]
+    set column [expr { max(0, min($last, round(double($x - $row_x_min) / $pitch))) }]
+    for { set step 0 } { $step <= $last } { incr step } {
+      set found ""
+      foreach candidate [list [expr { $column - $step }] [expr { $column + $step }]] {
+        if { $candidate < 0 || $candidate > $last } {
+          continue
+        }
+        set site_x [expr { $row_x_min + $candidate * $pitch }]
+        set distance [expr { $row_distance + abs($site_x - $x) }]
+        if { $best ne "" && $distance >= [lindex $best 0] } {
+          continue
+        }
+        set free 1
+        if { [info exists fishbone_taken($row_y)] } {
+          foreach span $fishbone_taken($row_y) {
+            if { $site_x < [lindex $span 1] && $site_x + $width > [lindex $span 0] } {
+              set free 0
+              break
+            }
+          }
+        }
+        if { $free } {
+          set found [list $distance $site_x $row_y $orient]
+          break
+        }
+      }
+      if { $found ne "" } {
+        set best $found
+        break
+      }
+      if { $best ne "" && $row_distance + $step * $pitch >= [lindex $best 0] } {
+        break
+      }
     }
   }
   if { $best eq "" } {
-    error "cts_fishbone: no row holds a site at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) um"
+    error "cts_fishbone: no free site for [$inst getName]"
   }
-  set box [$best getBBox]
-  set pitch [[$best getSite] getWidth]
-  set column [expr { round(double($x - [$box xMin]) / $pitch) }]
-  set last [expr { ([$box xMax] - [$box xMin] - $width) / $pitch }]
-  set column [expr { max(0, min($column, $last)) }]
-  return [list [expr { [$box xMin] + $column * $pitch }] [$box yMin] [$best getOrient]]
-}
-
-# Add a clock buffer at a legal site, from one net to a new one
-proc fishbone_buffer { block master name x y input_net } {
-  lassign [fishbone_site $block $x $y [$master getWidth]] site_x site_y orient
-  set inst [odb::dbInst_create $block $master $name]
+  lassign $best distance site_x site_y orient
+  lappend fishbone_taken($site_y) [list $site_x [expr { $site_x + $width }]]
   $inst setOrient $orient
   $inst setLocation $site_x $site_y
-  $inst setPlacementStatus PLACED
-  set output_net [odb::dbNet_create $block "${name}_clk"]
-  $output_net setSigType CLOCK
+  $inst setPlacementStatus FIRM
+}
+
+proc fishbone_net { block name } {
+  set net [odb::dbNet_create $block $name]
+  if { $net eq "NULL" } {
+    error "cts_fishbone: net $name exists already"
+  }
+  $net setSigType CLOCK
+  return $net
+}
+
+# Add a clock buffer between a net and a new one of the same name
+proc fishbone_buffer { block master name x y input_net } {
+  set inst [odb::dbInst_create $block $master $name]
+  if { $inst eq "NULL" } {
+    error "cts_fishbone: instance $name exists already"
+  }
+  fishbone_place $block $inst $x $y
+  set output_net [fishbone_net $block $name]
   foreach iterm [$inst getITerms] {
     if { [$iterm isInputSignal] } {
       $iterm connect $input_net
@@ -55,98 +98,247 @@ proc fishbone_buffer { block master name x y input_net } {
   return $output_net
 }
 
+proc fishbone_pin_point { iterm } {
+  set box [$iterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc fishbone_is_gate { inst } {
+  return [string match *dlclkp* [[$inst getMaster] getName]]
+}
+
+proc fishbone_gate_output { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  error "cts_fishbone: clock gate [$inst getName] has no output"
+}
+
 # Gather the nets that clock gates drive from a clock net
 proc fishbone_gated_nets { net } {
   set gated {}
   foreach iterm [$net getITerms] {
-    if { ![$iterm isInputSignal] } {
-      continue
-    }
-    set inst [$iterm getInst]
-    if { ![string match *dlclkp* [[$inst getMaster] getName]] } {
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
-        lappend gated [[$output getNet] getName]
+    if { [$iterm isInputSignal] && [fishbone_is_gate [$iterm getInst]] } {
+      set output_net [[fishbone_gate_output [$iterm getInst]] getNet]
+      if { $output_net ne "NULL" } {
+        lappend gated [$output_net getName]
       }
     }
   }
   return $gated
 }
 
-proc fishbone_pin_centre { iterm } {
-  set box [$iterm getBBox]
-  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+# Cut a list of {iterm x y} into runs along y of at most a given size
+proc fishbone_chunks { points size } {
+  set sorted [lsort -integer -index 2 $points]
+  set count [expr { int(ceil(double([llength $sorted]) / $size)) }]
+  set chunks {}
+  for { set index 0 } { $index < $count } { incr index } {
+    set first [expr { $index * [llength $sorted] / $count }]
+    set last [expr { ($index + 1) * [llength $sorted] / $count - 1 }]
+    lappend chunks [lrange $sorted $first $last]
+  }
+  return $chunks
+}
+
+proc fishbone_mean_y { points } {
+  set sum 0
+  foreach point $points {
+    incr sum [lindex $point 2]
+  }
+  return [expr { $sum / [llength $points] }]
+}
+
+# Rib and half of the core that a point falls in
+proc fishbone_zone { x y core pitch count centre_y } {
+  set rib [expr { min($count - 1, max(0, int(($x - [$core xMin]) / $pitch))) }]
+  return "$rib,[expr { $y >= $centre_y ? "north" : "south" }]"
 }
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set tap_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
 set port [$block findBTerm core_clk]
 if { $port eq "NULL" || [$port getNet] eq "NULL" } {
   error "cts_fishbone: no core_clk port with a net"
 }
 set root_net [$port getNet]
 
-# Collect the sinks before any net changes
-set sinks {}
-foreach iterm [$root_net getITerms] {
-  if { [$iterm isInputSignal] } {
-    lappend sinks $iterm
+# Map the rows and the fixed cells on them
+set ::fishbone_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend ::fishbone_rows [list [$box yMin] [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
+}
+array unset ::fishbone_taken
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] in {FIRM LOCKED COVER} && ![[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend ::fishbone_taken([$box yMin]) [list [$box xMin] [$box xMax]]
   }
 }
-set gated_nets [fishbone_gated_nets $root_net]
-puts "cts_fishbone: core_clk has [llength $sinks] sinks, [llength $gated_nets] of them clock gates"
-if { [llength $sinks] == 0 } {
+
+# Zones: ribs evenly across the core, each split at the spine
+set rib_count [fishbone_setting FISHBONE_RIBS 8]
+set group_size [fishbone_setting FISHBONE_GROUP 100]
+set centre_x [expr { ([$die xMin] + [$die xMax]) / 2 }]
+set centre_y [expr { ([$die yMin] + [$die yMax]) / 2 }]
+set pitch [expr { double([$core dx]) / $rib_count }]
+
+# Sort the sinks by zone: direct sinks, macro pins, and the loads of each clock gate
+array set direct {}
+array set macros {}
+array set gated {}
+set gates {}
+set sink_count 0
+foreach iterm [$root_net getITerms] {
+  if { ![$iterm isInputSignal] } {
+    continue
+  }
+  incr sink_count
+  set inst [$iterm getInst]
+  set gate_net "NULL"
+  if { [fishbone_is_gate $inst] } {
+    set gate_net [[fishbone_gate_output $inst] getNet]
+  }
+  if { $gate_net ne "NULL" && [llength [$gate_net getITerms]] > 1 } {
+    lappend gates $inst
+    foreach load [$gate_net getITerms] {
+      if { [$load isInputSignal] } {
+        lassign [fishbone_pin_point $load] x y
+        lappend gated($inst,[fishbone_zone $x $y $core $pitch $rib_count $centre_y]) [list $load $x $y]
+      }
+    }
+  } else {
+    lassign [fishbone_pin_point $iterm] x y
+    set zone [fishbone_zone $x $y $core $pitch $rib_count $centre_y]
+    if { [[$inst getMaster] isBlock] } {
+      lappend macros($zone) [list $iterm $x $y]
+    } else {
+      lappend direct($zone) [list $iterm $x $y]
+    }
+  }
+}
+puts "cts_fishbone: core_clk has $sink_count sinks, [llength $gates] of them clock gates"
+if { $sink_count == 0 } {
   error "cts_fishbone: core_clk drives no sinks"
 }
 
 # Trunk from the pin down to the die centre
-set centre_x [expr { ([$die xMin] + [$die xMax]) / 2 }]
-set centre_y [expr { ([$die yMin] + [$die yMax]) / 2 }]
 set port_box [$port getBBox]
 set port_x [expr { ([$port_box xMin] + [$port_box xMax]) / 2 }]
-set trunk_net [fishbone_buffer $block $buffer_master fishbone_trunk $port_x [$core yMax] $root_net]
+set trunk_net [fishbone_buffer $block $buffer_master clk_fishbone_trunk $port_x [$core yMax] $root_net]
 
-# Spine halves from the centre, one buffer each way
-set spine_net(west) [fishbone_buffer $block $buffer_master fishbone_spine_west \
-  [expr { $centre_x - [$buffer_master getWidth] }] $centre_y $trunk_net]
-set spine_net(east) [fishbone_buffer $block $buffer_master fishbone_spine_east \
-  $centre_x $centre_y $trunk_net]
-
-# Ribs evenly across the core, split at the spine
-set rib_count [fishbone_env FISHBONE_RIBS 8]
-set split_ribs [fishbone_env FISHBONE_SPLIT_RIBS 1]
-set pitch [expr { double([$core dx]) / $rib_count }]
-array set rib_sinks {}
-foreach iterm $sinks {
-  lassign [fishbone_pin_centre $iterm] x y
-  set rib [expr { min($rib_count - 1, max(0, int(($x - [$core xMin]) / $pitch))) }]
-  set half both
-  if { $split_ribs } {
-    set half [expr { $y >= $centre_y ? "north" : "south" }]
-  }
-  lappend rib_sinks($rib,$half) $iterm
+# Spine from the centre: per side, one buffer for the inner ribs and one for the outer ribs.
+# The inner ribs carry most of the logic, so they get the shorter, lighter spine net.
+set zones {}
+foreach name [concat [array names direct] [array names macros] [array names gated]] {
+  lappend zones [join [lrange [split $name ,] end-1 end] ,]
 }
-
-# Rib drivers on the spine, each taking its own sinks off the root net
-set rib_nets {}
-foreach key [lsort -dictionary [array names rib_sinks]] {
-  lassign [split $key ,] rib half
+set zones [lsort -unique -dictionary $zones]
+array set spine_net {}
+array set rib_net {}
+array set rib_x {}
+foreach zone $zones {
+  lassign [split $zone ,] rib half
   set x [expr { round([$core xMin] + ($rib + 0.5) * $pitch) }]
   set side [expr { $x < $centre_x ? "west" : "east" }]
-  set rib_net [fishbone_buffer $block $buffer_master fishbone_rib_${rib}_$half $x $centre_y $spine_net($side)]
-  foreach iterm $rib_sinks($key) {
-    $iterm disconnect
-    $iterm connect $rib_net
+  set reach [expr { abs($x - $centre_x) <= [$core dx] / 4 ? "inner" : "outer" }]
+  if { ![info exists spine_net($side,$reach)] } {
+    set offset [expr { ($side eq "west" ? -1 : 1) * ($reach eq "inner" ? 1 : 2) * [$buffer_master getWidth] }]
+    set spine_net($side,$reach) [fishbone_buffer $block $buffer_master clk_fishbone_spine_${side}_$reach \
+      [expr { $centre_x + $offset }] $centre_y $trunk_net]
   }
-  lappend rib_nets [$rib_net getName]
-  puts "cts_fishbone: rib $rib $half at x [ord::dbu_to_microns $x] um has [llength $rib_sinks($key)] sinks"
+
+  # Rib driver on the spine
+  set rib_net($zone) [fishbone_buffer $block $buffer_master clk_fishbone_rib${rib}_$half $x $centre_y \
+    $spine_net($side,$reach)]
+  set rib_x($zone) $x
+}
+
+# Taps on each rib for the flops and macro pins, in runs along the rib
+set leaf_nets {}
+foreach {kind limit} [list direct $group_size macros $group_size] {
+  foreach zone [array names $kind] {
+    lassign [split $zone ,] rib half
+    set index 0
+    foreach chunk [fishbone_chunks [set ${kind}($zone)] $limit] {
+      set name clk_fishbone_rib${rib}_${half}_[expr { $kind eq "macros" ? "macro" : "tap" }]$index
+      set tap_net [fishbone_buffer $block $tap_master $name $rib_x($zone) [fishbone_mean_y $chunk] $rib_net($zone)]
+      foreach point $chunk {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $tap_net
+      }
+      lappend leaf_nets [$tap_net getName]
+      incr index
+    }
+  }
+}
+
+# Clone each clock gate for every run of its loads along a rib, and hang the copy on that rib.
+# The original gate takes the first run, so the tree keeps a single gate level.
+set gated_nets {}
+set clone_count 0
+foreach gate $gates {
+  set output [fishbone_gate_output $gate]
+  set first 1
+  foreach key [lsort -dictionary [array names gated "$gate,*"]] {
+    set zone [join [lrange [split $key ,] end-1 end] ,]
+    lassign [split $zone ,] rib half
+    set index 0
+    foreach chunk [fishbone_chunks $gated($key) $group_size] {
+      if { $first } {
+        set inst $gate
+        set gate_net [$output getNet]
+        set first 0
+      } else {
+        set name "[$gate getName]_rib${rib}_${half}_$index"
+        set inst [odb::dbInst_create $block [$gate getMaster] $name]
+        if { $inst eq "NULL" } {
+          error "cts_fishbone: instance $name exists already"
+        }
+        foreach iterm [$gate getITerms] {
+          set pin [[$iterm getMTerm] getName]
+          if { [$iterm isInputSignal] && $pin ne "CLK" && [$iterm getNet] ne "NULL" } {
+            [$inst findITerm $pin] connect [$iterm getNet]
+          }
+        }
+        set gate_net [fishbone_net $block "[[$output getNet] getName]_rib${rib}_${half}_$index"]
+        [fishbone_gate_output $inst] connect $gate_net
+        foreach point $chunk {
+          set iterm [lindex $point 0]
+          $iterm disconnect
+          $iterm connect $gate_net
+        }
+        incr clone_count
+      }
+      fishbone_place $block $inst $rib_x($zone) [fishbone_mean_y $chunk]
+      set clock [$inst findITerm CLK]
+      $clock disconnect
+      $clock connect $rib_net($zone)
+      lappend gated_nets [$gate_net getName]
+      incr index
+    }
+  }
+}
+puts "cts_fishbone: [array size rib_net] rib drivers, [llength $leaf_nets] taps, $clone_count clock gate clones"
+
+# Check that only the trunk is left on the port
+set left [expr { [llength [$root_net getITerms]] - 1 }]
+if { $left != 0 } {
+  error "cts_fishbone: $left sinks of core_clk were left off the ribs"
 }
 
 global_connect
+
+# Buffer the enable and test nets, which now reach every clone of their gate across the core
+estimate_parasitics -placement
+repair_design
 
 # The ring clock keeps the stock tree, so its nets are listed too
 set ring_nets {}
@@ -157,17 +349,27 @@ if { $ring_port ne "NULL" && [$ring_port getNet] ne "NULL" } {
 }
 
 # Hand the leaf trees to the tree builder. Every net behind a gate must be listed, since the
-# builder gives an unlisted net no tree, and the trunk and spine nets must not be, or it buffers
-# them again.
-set clock_nets [concat $rib_nets $gated_nets $ring_nets]
+# builder gives an unlisted net no tree, and the trunk, spine and rib nets must not be, or it
+# buffers them again.
+set clock_nets [concat $leaf_nets $gated_nets $ring_nets]
 if { [env_var_exists_and_non_empty CTS_ARGS] } {
   if { [lsearch -exact $::env(CTS_ARGS) -clk_nets] >= 0 } {
     error "cts_fishbone: CTS_ARGS must not name -clk_nets, which this script sets"
   }
-  set cts_args $::env(CTS_ARGS)
+
+  # Regroup the words after each option, since the flow's sub-make strips the quotes
+  # around a value such as the -buf_list
+  set cts_args {}
+  foreach word $::env(CTS_ARGS) {
+    if { [string match -* $word] || ![llength $cts_args] || [string match -* [lindex $cts_args end]] } {
+      lappend cts_args $word
+    } else {
+      lset cts_args end "[lindex $cts_args end] $word"
+    }
+  }
 } else {
   set cts_args [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST)]
 }
 lappend cts_args -clk_nets [join $clock_nets]
 set ::env(CTS_ARGS) $cts_args
-puts "cts_fishbone: [llength $rib_nets] rib nets, [llength $gated_nets] gated nets and [llength $ring_nets] ring nets go to the tree builder"
+puts "cts_fishbone: [llength $leaf_nets] tap nets, [llength $gated_nets] gated nets and [llength $ring_nets] ring nets go to the tree builder"

@@ -1,0 +1,169 @@
+# Fishbone branch balance
+
+# Clock input of a tree cell: CLK on a clock gate, the only input on a buffer
+proc fishbone_clock_pin { inst } {
+  if { [string match *dlclkp* [[$inst getMaster] getName]] } {
+    return [$inst findITerm CLK]
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend inputs $iterm
+    }
+  }
+  return [expr { [llength $inputs] == 1 ? [lindex $inputs 0] : "" }]
+}
+
+proc fishbone_is_rib_net { net } {
+  return [regexp {^clk_fishbone_rib\d+_(north|south)$} [$net getName]]
+}
+
+# Branch above a clock pin: the first cell up the tree whose clock input sits on a rib net
+proc fishbone_branch { iterm } {
+  global fishbone_branch_of
+  set net [$iterm getNet]
+  set visited {}
+  set branch ""
+  while { $net ne "NULL" } {
+    if { [info exists fishbone_branch_of($net)] } {
+      set branch $fishbone_branch_of($net)
+      break
+    }
+    lappend visited $net
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver $candidate
+        break
+      }
+    }
+    if { $driver eq "" } {
+      break
+    }
+    set inst [$driver getInst]
+    set input [fishbone_clock_pin $inst]
+    if { $input eq "" || [$input getNet] eq "NULL" } {
+      break
+    }
+    if { [fishbone_is_rib_net [$input getNet]] } {
+      set branch $inst
+      break
+    }
+    set net [$input getNet]
+  }
+  foreach net $visited {
+    set fishbone_branch_of($net) $branch
+  }
+  return $branch
+}
+
+# Earliest and latest slow-corner arrival on each branch
+proc fishbone_branch_arrivals { } {
+  global fishbone_branch_of
+  array unset fishbone_branch_of
+  set arrivals {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if { ![string is double -strict $arrival] || abs($arrival) > 1e6 } {
+      error "cts_fishbone_balance: [get_full_name $pin] has no clock arrival"
+    }
+    set branch [fishbone_branch [sta::sta_to_db_pin $pin]]
+    if { $branch eq "" } {
+      error "cts_fishbone_balance: [get_full_name $pin] hangs on no fishbone rib"
+    }
+    if { [dict exists $arrivals $branch] } {
+      lassign [dict get $arrivals $branch] earliest latest
+      dict set arrivals $branch [list [expr { min($earliest, $arrival) }] [expr { max($latest, $arrival) }]]
+    } else {
+      dict set arrivals $branch [list $arrival $arrival]
+    }
+  }
+  return $arrivals
+}
+
+proc fishbone_span { arrivals } {
+  set earliest 1e9
+  set latest -1e9
+  dict for {branch span} $arrivals {
+    set earliest [expr { min($earliest, [lindex $span 0]) }]
+    set latest [expr { max($latest, [lindex $span 1]) }]
+  }
+  return [list $earliest $latest]
+}
+
+# Put a clkbuf_2 in front of a branch, beside it
+proc fishbone_delay_buffer { branch } {
+  set block [ord::get_db_block]
+  set name clk_fishbone_delay_[incr ::fishbone_delay_count]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2] $name]
+  if { $buffer eq "NULL" } {
+    error "cts_fishbone_balance: instance $name exists already"
+  }
+  lassign [$branch getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setOrient [$branch getOrient]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  set pin [fishbone_clock_pin $branch]
+  set rib [$pin getNet]
+  $pin disconnect
+  $pin connect $net
+  [$buffer findITerm A] connect $rib
+  [$buffer findITerm X] connect $net
+}
+
+set ::fishbone_delay_count 0
+set_propagated_clock [all_clocks]
+
+# Delay the early branches, since the tree builder balances no branch below a rib against
+# another. Each round puts a clkbuf_2 (about 0.3 ns) in front of a branch that starts more than
+# the window below the latest arrival, or a smaller tap or gate where a buffer would pass it.
+set step 0.3
+set window 0.35
+set smaller {
+  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
+  sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1
+  sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2
+  sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1
+}
+for { set round 1 } { $round <= 8 } { incr round } {
+  estimate_parasitics -placement
+  set arrivals [fishbone_branch_arrivals]
+  lassign [fishbone_span $arrivals] earliest target
+  puts [format "cts_fishbone_balance: round %d: %d branches, arrivals %.3f to %.3f ns" \
+    $round [dict size $arrivals] $earliest $target]
+
+  set buffered 0
+  set resized 0
+  dict for {branch span} $arrivals {
+    lassign $span first last
+    set short [expr { $target - $window - $first }]
+    set room [expr { $target - $last }]
+    if { $short <= 0 } {
+      continue
+    }
+    set master [[$branch getMaster] getName]
+    if { $short >= $step / 2 && $room >= $step } {
+      fishbone_delay_buffer $branch
+      incr buffered
+    } elseif { [dict exists $smaller $master] && $room >= $step / 3 } {
+      $branch swapMaster [[ord::get_db] findMaster [dict get $smaller $master]]
+      incr resized
+    }
+  }
+  puts "cts_fishbone_balance: round $round: $buffered branches delayed by a buffer, $resized by a smaller cell"
+  if { $buffered + $resized == 0 } {
+    break
+  }
+}
+
+# Report the balanced tree
+estimate_parasitics -placement
+lassign [fishbone_span [fishbone_branch_arrivals]] earliest latest
+puts [format "cts_fishbone_balance: core_clk arrivals %.3f to %.3f ns, skew %.3f ns, %d delay buffers" \
+  $earliest $latest [expr { $latest - $earliest }] $::fishbone_delay_count]
+
+# Repair timing on the balanced tree
+source [file join [file dirname [info script]] cts_repair.tcl]
