@@ -80,14 +80,14 @@ proc fishbone_net { block name } {
   return $net
 }
 
-# Add a clock buffer between a net and a new one of the same name
+# Add a clock buffer between a net and a new one named after it, apart from it as Verilog needs
 proc fishbone_buffer { block master name x y input_net } {
   set inst [odb::dbInst_create $block $master $name]
   if { $inst eq "NULL" } {
     error "cts_fishbone: instance $name exists already"
   }
   fishbone_place $block $inst $x $y
-  set output_net [fishbone_net $block $name]
+  set output_net [fishbone_net $block ${name}_out]
   foreach iterm [$inst getITerms] {
     if { [$iterm isInputSignal] } {
       $iterm connect $input_net
@@ -337,6 +337,9 @@ if { $left != 0 } {
 global_connect
 
 # Buffer the enable and test nets, which now reach every clone of their gate across the core
+# The flow applies its don't-use list only after this hook, and the repair otherwise takes the
+# probe cells, whose pins lie on met5, for buffers.
+set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design
 

@@ -103,7 +103,7 @@ proc fishbone_delay_buffer { branch } {
   $buffer setLocation $x $y
   $buffer setOrient [$branch getOrient]
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   set pin [fishbone_clock_pin $branch]
   set rib [$pin getNet]
