@@ -52,7 +52,7 @@ slew, so the hook now runs ``repair_design`` after building the tree.
    cts_fishbone: core_clk has 566 sinks, 44 of them clock gates
    cts_fishbone: 15 rib drivers, 19 taps, 95 clock gate clones
    cts_fishbone_balance: core_clk arrivals 2.749 to 3.235 ns, skew 0.485 ns, 21 delay buffers
-   cts: setup WNS 0.245 ns, TNS 0.0 ns; hold WNS 0.100 ns
+   cts: setup WNS 0.225 ns, TNS 0.0 ns; hold WNS 0.100 ns
    clock_tree_report: core_clk all      8014 sinks, arrival min 2.783 mean 2.972 max 3.235 ns, skew 0.452 ns
    clock_tree_report: core_clk macros     16 sinks, arrival min 2.789 mean 2.871 max 2.961 ns, skew 0.172 ns
 
@@ -74,7 +74,7 @@ slew, so the hook now runs ``repair_design`` after building the tree.
    * - fishbone
      - 3.235
      - 0.452
-     - +0.245
+     - +0.225
      - +0.100
      - 143
 

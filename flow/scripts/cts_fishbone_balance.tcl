@@ -15,7 +15,7 @@ proc fishbone_clock_pin { inst } {
 }
 
 proc fishbone_is_rib_net { net } {
-  return [regexp {^clk_fishbone_rib\d+_(north|south)$} [$net getName]]
+  return [regexp {^clk_fishbone_rib\d+_(north|south)_out$} [$net getName]]
 }
 
 # Branch above a clock pin: the first cell up the tree whose clock input sits on a rib net
