@@ -16,14 +16,24 @@ interfaces in `doc/units.rst`, and the review table in `doc/design_review.rst`.
 
 ## Status
 
-The RTL, the testbench, the reference model, the constraints and the flow
-through detailed placement are in place at `CARRIERS` = 2. The block is not
-signed off. The clock tree, routing, GDS and the full sign-off run in every
-mode have not been run, and the cell count is about three times the plan's
-estimate (runs/first_synthesis.rst).
+The block is not signed off. The RTL, the testbench, the reference model, the
+constraints and the flow through global routing are in place at `CARRIERS` =
+2, with scan, the fishbone clock tree and antenna repair. Detailed routing of
+the run of record had not converged when these figures were taken, so the
+GDS, the extracted timing and the full sign-off run are still open
+(runs/routing.rst). Items that do not pass stand in `signoff/pending`.
 
-Figures are from commit 45f23b6: the bench through `signoff run --only
-bench,mutants`, and the placement run `head_c2` (runs/placement_trials.rst).
+The RTL is frozen at commit 4244f9b: nothing under `rtl/` has changed since.
+The outline was fixed from that netlist at 1.25:1 and 44% utilization (cells,
+taps and macros over the core): a core of 2,805.08 by 2,244.00 um in a die of
+2,825.32 by 2,265.76 um, 6,401,497 um2. The derivation is in the
+specification's Floorplan section. Later RTL changes need a reason from a
+report, a review or a failing test.
+
+Bench figures are from the sign-off command's `bench`, `coverage` and
+`mutants` checks on commit 55f30c0, placement figures from run `head_c2`
+(runs/placement_trials.rst), and clock tree and routing figures from run
+`base` on commit 65d5da9 (runs/clock_tree.rst, runs/routing.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -32,12 +42,15 @@ bench,mutants`, and the placement run `head_c2` (runs/placement_trials.rst).
 | Carrier interval, each direction | 20 cycles | 20 cycles | bench `workload` |
 | Composite interval | 5 cycles | 5 cycles | bench `workload` |
 | Stall cycles | 0 | 0 | bench `workload` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | signoff `mutants` |
+| Relock after an early strobe | outputs before it and from the third block after it match | 3 outputs differ | `make early-strobe`, fails |
+| Coverage | 90% of lines and branches | 99.9%, 99.9% | signoff `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 90% | signoff `mutants` |
 | Cell count | about 38,000 | 113,944 at `CARRIERS` = 2 | synthesis `count_c2` |
-| Outline | 1.25:1 at 44% | core 2,805 x 2,244 um, die 2,825 x 2,266 um | floorplan of `head_c2` |
-| Setup at ss_100C_1v60, placed | within about 5% of 13.02 ns | WNS +0.314 ns, TNS 0 | `head_c2`, before the clock tree |
-| Hold at ff_n40C_1v95, placed | met | WNS +0.162 ns | `head_c2`, before the clock tree |
-| Clock insertion delay, skew | 3.5 ns, 0.6 ns | estimate 4.04 ns over this core, tree not built | `scripts/clock_tree_estimate.py` |
+| Outline | 1.25:1 at 44% | core 2,805 x 2,244 um, die 2,825 x 2,266 um | floorplan, frozen |
+| Setup at ss_100C_1v60 | 13.02 ns met | +0.225 ns after the tree, -1.407 ns after global routing | `base` |
+| Hold at ff_n40C_1v95 and ss | met | +0.100 ns after the tree, -0.729 ns after global routing | `base` |
+| Clock insertion delay, skew | 3.5 ns, 0.6 ns | 3.235 ns, 0.452 ns after the tree; 4.477 ns, 1.593 ns after global routing | `make clock-tree` on `base` |
+| Routing overflow | none | none after global routing | `base` |
 | Static IR drop | 2.5% | not run | |
 | DRC, LVS, antenna | clean | not run | |
 
@@ -45,21 +58,34 @@ bench,mutants`, and the placement run `head_c2` (runs/placement_trials.rst).
 
 The test command is `make ci`, which `.ci/run` calls. It regenerates the
 model's vectors and compares them with the committed ones, runs the model's
-tests, runs the sign-off command's `lock`, `design`, `bench` and `mutants`
-checks, takes the flow through global placement with its checks, runs the
-sign-off command's early check on the placed database, and holds the placed
-design to the floorplan and scan targets. It takes about an hour on 15
-cores: the mutation check about 8 minutes, synthesis and global placement
-about 15, and the floorplan check, which traces all 17 scan chains, about 25.
+tests and the four-state reset check on the RTL, runs the sign-off command's
+`lock`, `design`, `bench`, `coverage` and `mutants` checks, takes the flow
+through global placement with its checks in both modes, runs the reset check
+on the synthesized netlist and the sign-off command's early check on the
+placed database, and holds the placed design to the floorplan and scan
+targets. It took 30 minutes on 15 cores in a clean clone: the mutation check
+about 10, synthesis and global placement about 15.
+
+`make signoff` rebuilds the block from a clean checkout to GDS, runs the
+sign-off command on it, and then runs the project's own checks, each even
+when one before it fails. It takes several hours and runs outside CI.
 
 | Target | What it does |
 |---|---|
 | `make cases`, `make cases-check` | Write the model's vectors into `tests/cases/`, or compare them |
 | `make model-test` | The model's own tests |
 | `make bench` | The testbench through the sign-off command |
+| `make early-strobe` | The early-strobe relock run, which fails on this RTL |
+| `make xcheck`, `make xcheck-gate` | No unknown control output after reset, on the RTL or the synthesized netlist (Icarus) |
 | `make synth`, `make synth-carriers` | Synthesis with the cell count, at one or at every `CARRIERS` |
-| `make place` | The flow through detailed placement, with the timing report and the picture |
-| `make ci` | Everything above that CI runs |
+| `make place`, `make cts`, `make grt`, `make route`, `make final` | The flow up to and through each stage |
+| `make stage-cts`, `make stage-grt`, `make stage-route`, `make stage-final` | One stage again, from the saved database of the stage before it |
+| `make scan-sim` | Scan shift through all 17 chains of the final netlist (Icarus) |
+| `make clock-tree` | Insertion delay and skew of `core_clk` at ss over every flop and macro clock pin |
+| `make check-final` | Utilization, macro places and orientation, pin sides, layers and scan chains of the final database |
+| `make correlation` | Pre-route against extracted R, C and path delay, and each stage's WNS against the extracted one |
+| `make signoff` | All of the above from a clean checkout, then the sign-off command |
+| `make ci` | Everything that CI runs |
 
 ## Tools
 

@@ -2,8 +2,9 @@
 
 Each row is one run of the flow. WNS and TNS are setup at ss_100C_1v60 with
 the functional SDC (0.4 ns uncertainty, 5% derates, 10% on the SRAMs), read
-after the stage named. Hold is at ff_n40C_1v95 before the clock tree. Area is
-the synthesized cell area without the macros. Records of the runs that
+after the stage named, and hold is at ff_n40C_1v95. Through placement, hold is
+read before the clock tree. Area is the synthesized cell area without the
+macros. Records of the runs that
 decided something are in this folder, one file each.
 
 | Run | RTL | Stage reached | WNS (ns) | TNS (ns) | Hold (ns) | Overflow | DRC | Cells | Cell area (mm2) | Record |
@@ -17,3 +18,5 @@ decided something are in this folder, one file each.
 | carriers2_adders | work tree before the area cuts | detailed placement | -7.05 | -5574 | 0.165 | | | 85,101 | | [placement trials](placement_trials.rst) |
 | carriers2_nontd | work tree during the area cuts | detailed placement | -0.050 | -0.1 | 0.165 | | | 116,030 | 0.75 | [placement trials](placement_trials.rst) |
 | head_c2 | 45f23b6 | detailed placement | +0.314 | 0.0 | 0.162 | | | 113,944 | 0.74 | [placement trials](placement_trials.rst) |
+| stock_tree | 1099570 | clock tree | +0.246 | 0.0 | 0.100 | | | 113,944 | 0.74 | [clock tree](clock_tree.rst) |
+| base (fishbone) | 65d5da9 | clock tree | +0.225 | 0.0 | 0.100 | | | 113,944 | 0.74 | [clock tree](clock_tree.rst) |
