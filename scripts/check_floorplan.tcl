@@ -207,6 +207,7 @@ check { [llength $wrong] == 0 } "pins on their edges and layers[expr { [llength 
 progress "checking the routing layers"
 # The wires are walked path by path, because this OpenROAD's dbWire has no getShapes.
 set high 0
+set top_level [[[$block getTech] findLayer met4] getRoutingLevel]
 set paths [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set piece [odb::dbWirePathShape]
@@ -216,7 +217,7 @@ foreach net [$block getNets] {
   while { [$paths getNextPath $path] } {
     while { [$paths getNextShape $piece] } {
       set shape [$piece cget -shape]
-      if { ![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 4 } {
+      if { ![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level } {
         incr high
       }
     }
