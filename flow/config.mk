@@ -76,6 +76,10 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_fishbone_balance.tcl
 export SENLIS_SDC = $(PROJECT_DIR)/constraints/senlis_ifmux.sdc
 export HOLD_SLACK_MARGIN = 0.1
 
+# Layout of the SRAMs for the GDS
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+
 # Routing
 # Skip the repair after global routing, whose incremental routing took about 3 minutes for every
 # 1,000 of the 130,000 nets; the ECO stage repairs what extraction shows instead.

@@ -21,7 +21,7 @@ FLOW_LOGS = $(FLOW_WORK)/logs/sky130hd/senlis_ifmux/$(FLOW_VARIANT)
 FINAL_RESULTS = $(FLOW_RESULTS)
 
 .PHONY: technology synth synth-carriers floorplan place place-report ci-place check-floorplan check-final clock-tree \
-	cts grt route final stage-cts stage-grt stage-route stage-final
+	cts grt route final final-image stage-cts stage-grt stage-route stage-final
 
 # Technology set-up
 technology: $(TECHNOLOGY_DIR)/technology.mk
@@ -97,6 +97,12 @@ route: grt
 final: route
 	$(ORFS_MAKE) NUM_CORES=$(LATE_CORES) finish
 	$(ORFS_MAKE) NUM_CORES=$(LATE_CORES) $(FLOW_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory final-image
+
+# Picture of the final layout
+final-image:
+	QT_QPA_PLATFORM=offscreen $(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_image.tcl \
+	  RUN_LOG_NAME_STEM=6_final_image IMAGE_STAGE=6_final FLOW_PICTURES=$(FLOW_WORK)/pictures
 
 # Restart at one stage from the saved database of the stage before it
 stage-cts:

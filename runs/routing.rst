@@ -52,6 +52,34 @@ non-default rules had been taken off. The worst hold path (-0.729 ns, shift
 path between two uplink filter history registers) and the worst setup paths
 (-1.41 ns into the uplink multiply array) follow from that skew.
 
+Detailed routing
+----------------
+
+Detailed routing started from the global route of record and ended with no
+violation and no antenna fault after 2 hours 6 minutes on twelve threads
+(9.5 GB at its peak). Its first pass left 69,743 violations, most of them
+met1 shorts in the middle of the logic, and the count fell to 36,239, 34,151
+and then fast to 0 by the ninth pass. Two rounds of antenna repair followed,
+each with a full pin access and an incremental route.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 69743.
+   [INFO DRT-0199]   Number of violations = 36239.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   Total wire length = 6139720 um.
+   Total wire length on LAYER met1 = 1962058 um.
+   Total wire length on LAYER met2 = 1980063 um.
+   Total wire length on LAYER met3 = 1448350 um.
+   Total wire length on LAYER met4 = 749246 um.
+   Total number of vias = 937819.
+
+The GDS is streamed with the kit's SRAM layouts (``ADDITIONAL_GDS``). The
+picture below shows the routed block without its supply grid.
+
+.. image:: images/route_carriers2.png
+
 Clock nets on met3 and met4
 ---------------------------
 
