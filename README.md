@@ -17,11 +17,12 @@ interfaces in `doc/units.rst`, and the review table in `doc/design_review.rst`.
 ## Status
 
 The block is not signed off. The RTL, the testbench, the reference model, the
-constraints and the flow through global routing are in place at `CARRIERS` =
-2, with scan, the fishbone clock tree and antenna repair. Detailed routing of
-the run of record had not converged when these figures were taken, so the
-GDS, the extracted timing and the full sign-off run are still open
-(runs/routing.rst). Items that do not pass stand in `signoff/pending`.
+constraints and the flow to GDS are in place at `CARRIERS` = 2, with scan,
+the fishbone clock tree, antenna repair and fill. The first sign-off run on
+the routed database misses setup, hold, slew, capacitance, clock skew at the
+ports and the RTL register check (runs/signoff.rst), and the project's own
+clock tree and correlation checks fail. Every miss stands in
+`signoff/pending` with its figure.
 
 The RTL is frozen at commit 4244f9b: nothing under `rtl/` has changed since.
 The outline was fixed from that netlist at 1.25:1 and 44% utilization (cells,
@@ -30,10 +31,10 @@ taps and macros over the core): a core of 2,805.08 by 2,244.00 um in a die of
 specification's Floorplan section. Later RTL changes need a reason from a
 report, a review or a failing test.
 
-Bench figures are from the sign-off command's `bench`, `coverage` and
-`mutants` checks on commit 55f30c0, placement figures from run `head_c2`
-(runs/placement_trials.rst), and clock tree and routing figures from run
-`base` on commit 65d5da9 (runs/clock_tree.rst, runs/routing.rst).
+Bench figures come from the sign-off command's `bench`, `coverage` and
+`mutants` checks, and layout figures from run `base`: the flow of commit
+65d5da9 to GDS, the sign-off command on it and the project's checks
+(runs/clock_tree.rst, runs/routing.rst, runs/signoff.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -45,14 +46,18 @@ Bench figures are from the sign-off command's `bench`, `coverage` and
 | Relock after an early strobe | outputs before it and from the third block after it match | 3 outputs differ | `make early-strobe`, fails |
 | Coverage | 90% of lines and branches | 99.9%, 99.9% | signoff `coverage` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 90%, 90% | signoff `mutants` |
+| Gate-level bench | every run on both netlists | 24 of 24 | signoff `gatesim` |
+| Scan shift | all 17 chains | 17 pass, 8,509 flip-flops | `make scan-sim` |
 | Cell count | about 38,000 | 113,944 at `CARRIERS` = 2 | synthesis `count_c2` |
-| Outline | 1.25:1 at 44% | core 2,805 x 2,244 um, die 2,825 x 2,266 um | floorplan, frozen |
-| Setup at ss_100C_1v60 | 13.02 ns met | +0.225 ns after the tree, -1.407 ns after global routing | `base` |
-| Hold at ff_n40C_1v95 and ss | met | +0.100 ns after the tree, -0.729 ns after global routing | `base` |
-| Clock insertion delay, skew | 3.5 ns, 0.6 ns | 3.235 ns, 0.452 ns after the tree; 4.477 ns, 1.593 ns after global routing | `make clock-tree` on `base` |
-| Routing overflow | none | none after global routing | `base` |
-| Static IR drop | 2.5% | not run | |
-| DRC, LVS, antenna | clean | not run | |
+| Outline | 1.25:1 at 44% | core 2,805 x 2,244 um, die 2,825 x 2,266 um, 43.97% | `make check-final` |
+| Setup at ss_100C_1v60 | met at 13.02 ns | WNS -0.779 ns, 43 endpoints | signoff `slack` |
+| Hold at ss, tt and ff | met | WNS -0.350, -0.323, -0.187 ns, about 20 endpoints | signoff `slack` |
+| Clock insertion delay, skew | 3.5 ns, 0.6 ns | 4.036 ns, 1.344 ns | `make clock-tree` |
+| Port register skew | 0.5 ns | 0.571 ns | signoff `clocks` |
+| Static IR drop | 2.5% | 0.05% | signoff `ir` |
+| Antenna | clean | clean | signoff `antenna` |
+| Correlation, R and C | within 5% | R 1.52 to 1.73, C 0.89 to 1.02 | `make correlation` |
+| Correlation, 200 worst paths | within 3% | 4.20% | `make correlation` |
 
 ## Running
 

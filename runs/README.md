@@ -20,3 +20,6 @@ decided something are in this folder, one file each.
 | head_c2 | 45f23b6 | detailed placement | +0.314 | 0.0 | 0.162 | | | 113,944 | 0.74 | [placement trials](placement_trials.rst) |
 | stock_tree | 1099570 | clock tree | +0.246 | 0.0 | 0.100 | | | 113,944 | 0.74 | [clock tree](clock_tree.rst) |
 | base (fishbone) | 65d5da9 | clock tree | +0.225 | 0.0 | 0.100 | | | 113,944 | 0.74 | [clock tree](clock_tree.rst) |
+| base | 65d5da9 | global route | -1.407 | -76.9 | -0.729 | 0 | | 113,944 | 0.74 | [routing](routing.rst) |
+| grt_clock | 65d5da9, clock nets on met3 and met4 | global route | -1.019 | -45.7 | -0.036 | 0 | | 113,944 | 0.74 | [routing](routing.rst) |
+| base | 65d5da9 | detailed route | | | | | 0 | 113,944 | 0.74 | [routing](routing.rst) |
