@@ -5,8 +5,8 @@ The sign-off command ran on the routed run ``base`` (flow of commit 65d5da9,
 RTL of 4244f9b, GDS with the kit's SRAM layouts) with
 ``signoff run signoff/senlis_ifmux.toml -j 12 --record``, in both modes
 (``func`` and ``shift``) at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with
-parasitics extracted from the layout. It took about 31 minutes up to the
-decks. Every miss stands in ``signoff/pending`` with its figure.
+parasitics extracted from the layout. It took 44 minutes up to LVS; the
+KLayout DRC deck was still running when this record was written. Every miss stands in ``signoff/pending`` with its figure.
 
 Passed
 ------
@@ -14,7 +14,9 @@ Passed
 lock, design, size, bench, coverage, mutants, gatesim (24 items on the
 synthesized and the final netlist), structure, equiv, crossings, antenna,
 grid, placement, power, macros, parasitics, corners, exceptions, constrained,
-sdc and ir. The workload gives 153 mW, and the static drop is 0.05% on VPWR
+sdc, ir, routing (no marker of the router's checker, no open or short) and
+lvs (Magic's extraction of the GDS against the database, the SRAMs as black
+boxes). The workload gives 153 mW, and the static drop is 0.05% on VPWR
 and 0.04% on VGND, fed at the met5 pins of the west and east edges.
 
 Missed
