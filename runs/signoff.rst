@@ -5,8 +5,12 @@ The sign-off command ran on the routed run ``base`` (flow of commit 65d5da9,
 RTL of 4244f9b, GDS with the kit's SRAM layouts) with
 ``signoff run signoff/senlis_ifmux.toml -j 12 --record``, in both modes
 (``func`` and ``shift``) at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with
-parasitics extracted from the layout. It took 44 minutes up to LVS; the
-KLayout DRC deck was still running when this record was written. Every miss stands in ``signoff/pending`` with its figure.
+parasitics extracted from the layout. It took 80 minutes, 79 of them
+until the KLayout DRC deck had finished, and wrote ``runs/signoff.csv``.
+The run printed ``SIGNOFF FAIL`` (25 passed; failed: rtl, slack, clocks,
+electrical) because it read ``signoff/pending`` before the rows for its
+misses were added; each failed item now has a row there, and the run was not
+repeated. Every miss stands in ``signoff/pending`` with its figure.
 
 Passed
 ------
@@ -14,9 +18,9 @@ Passed
 lock, design, size, bench, coverage, mutants, gatesim (24 items on the
 synthesized and the final netlist), structure, equiv, crossings, antenna,
 grid, placement, power, macros, parasitics, corners, exceptions, constrained,
-sdc, ir, routing (no marker of the router's checker, no open or short) and
+sdc, ir, routing (no marker of the router's checker, no open or short),
 lvs (Magic's extraction of the GDS against the database, the SRAMs as black
-boxes). The workload gives 153 mW, and the static drop is 0.05% on VPWR
+boxes), drc (the kit's KLayout deck, density not checked) and goals. The workload gives 153 mW, and the static drop is 0.05% on VPWR
 and 0.04% on VGND, fed at the met5 pins of the west and east edges.
 
 Missed
@@ -45,6 +49,9 @@ The project's own checks on the same database:
    correlation: FAIL met1: 3753 nets, estimate over extraction R 1.515, C 1.015
    correlation: FAIL met4: 2734 nets, estimate over extraction R 1.734, C 0.890
    correlation: FAIL paths: 200 endpoints, estimated arrival +4.20% in mean
+   correlation: FAIL place: WNS 0.314 ns less margin 0.50 ns is -0.186 ns, extracted -0.779 ns
+   correlation: FAIL cts: WNS 0.225 ns less margin 0.30 ns is -0.075 ns, extracted -0.779 ns
+   correlation: PASS grt: WNS -1.407 ns less margin 0.10 ns is -1.507 ns, extracted -0.779 ns
 
 Causes and next steps
 ---------------------

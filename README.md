@@ -57,9 +57,10 @@ Bench figures come from the sign-off command's `bench`, `coverage` and
 | Static IR drop | 2.5% | 0.05% | signoff `ir` |
 | Antenna | clean | clean | signoff `antenna` |
 | Routing, LVS | clean | clean | signoff `routing`, `lvs` |
-| DRC | clean | not finished | signoff `drc` |
+| DRC | clean | clean | signoff `drc` |
 | Correlation, R and C | within 5% | R 1.52 to 1.73, C 0.89 to 1.02 | `make correlation` |
 | Correlation, 200 worst paths | within 3% | 4.20% | `make correlation` |
+| Stage WNS less margin against extracted | no better | placement and tree better, global route no better | `make correlation` |
 
 ## Running
 
