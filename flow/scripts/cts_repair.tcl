@@ -1,10 +1,18 @@
 # Timing repair once the clock tree is built
 
+# Buffer clock ports that run far to their tree's root
+source [file join [file dirname [info script]] clock_port_buffers.tcl]
+
 # The flow has dropped its SDC by now. Read the project's again with the tree built, so that the
-# port budgets count from the registers' mean clock arrival through the tree.
+# port budgets count from the registers' mean clock arrival through the tree and port buffers.
 set ::clock_tree_built 1
 source $::env(SENLIS_SDC)
 estimate_parasitics -placement
+
+# Slew and capacitance first: the tree moved clock gates away from their enable drivers, and in
+# run base 6,986 pins broke the 0.5 ns slew limit at sign-off with no repair after placement
+puts "cts: repairing slew and capacitance"
+repair_design_helper
 
 set ::env(SETUP_SLACK_MARGIN) $::env(SETUP_MARGIN_CTS)
 puts "cts: repairing setup to a margin of $::env(SETUP_MARGIN_CTS) ns and hold to $::env(HOLD_SLACK_MARGIN) ns"

@@ -28,6 +28,18 @@ STAGE_MARGINS = {"place": 0.50, "cts": 0.30, "grt": 0.10}
 TRACK_FILL = 0.5
 PLANE_FILL = 0.5
 
+# Calibration of each layer's estimate to the extraction, as estimate over extraction (R, C) in
+# the mean over nets longer than 100 um, read by make correlation on run base (sign-off's
+# extraction of the routed block at the slow corner, max rules). The extraction gives less
+# resistance than the first row of the rules' RESOVER table; each estimate is divided by its
+# ratio. met5 carries no signal wires and keeps the table's values.
+CALIBRATION = {
+    "met1": (1.515, 1.015),
+    "met2": (1.519, 0.980),
+    "met3": (1.678, 0.907),
+    "met4": (1.734, 0.890),
+}
+
 EXCLUDED = [
     ("probe", r"probec?_p_\d+"),
     ("low-power flow, isolation and level shifter", r"lpflow_\w+"),
@@ -155,18 +167,25 @@ def layer_rc(rc, layers):
             fail(f"no table for Metal {metal} between its neighbours in the {rc} rules")
         covered_side = side_capacitance(covered, spacing)
         side = PLANE_FILL * covered_side + (1 - PLANE_FILL) * open_side
-        values[name] = (resistance, 2 * side)
+        r_ratio, c_ratio = CALIBRATION.get(name, (1.0, 1.0))
+        values[name] = (resistance / r_ratio, 2 * side / c_ratio)
     return values
 
 
-def cut_resistance(rc):
-    text = (CELLS / f"techlef/{PREFIX}{rc}.tlef").read_text()
+# Per-cut resistance in ohms from the kit's typical SPICE parameters, the values that sign-off's
+# extraction sets on the cut layers at every corner (the technology LEF's slow values are two to
+# three times higher)
+CUT_PARAMETERS = {"mcon": "rcl1", "via": "rcvia", "via2": "rcvia2", "via3": "rcvia3", "via4": "rcvia4"}
+SPICE_RC = KIT / "libs.tech/ngspice/r+c/res_typical__cap_typical.spice"
+
+
+def cut_resistance():
+    text = SPICE_RC.read_text()
     values = {}
-    for name in CUT_LAYERS:
-        block = re.search(rf"LAYER {name}\b(.*?)END {name}", text, re.S)
-        found = block and re.search(r"RESISTANCE ([\d.]+) ;", block[1])
+    for name, parameter in CUT_PARAMETERS.items():
+        found = re.search(rf"^\+\s*{parameter}\s*=\s*([\d.]+)", text, re.M)
         if not found:
-            fail(f"no resistance for {name} in the {rc} technology LEF")
+            fail(f"no {parameter} for {name} in {SPICE_RC}")
         values[name] = float(found[1]) / 1000.0
     return values
 
@@ -184,7 +203,7 @@ def write_layer_rc(out, layers):
         tcl.append(f"# {corner} corner, {setting['rc']} rules")
         for name, (r, c) in layer_rc(setting["rc"], layers).items():
             tcl.append(f"set_layer_rc -corner {corner} -layer {name} -resistance {r:.6e} -capacitance {c:.6e}")
-        for name, r in cut_resistance(setting["rc"]).items():
+        for name, r in cut_resistance().items():
             tcl.append(f"set_layer_rc -corner {corner} -via {name} -resistance {r:.6e}")
         tcl.append(f"set_wire_rc -corner {corner} -signal -layers {{met2 met3}}")
         tcl.append(f"set_wire_rc -corner {corner} -clock -layers {{met3 met4}}")
