@@ -18,9 +18,10 @@ ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/senlis_ifmux/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/sky130hd/senlis_ifmux/$(FLOW_VARIANT)
-FINAL_RESULTS = $(FLOW_RESULTS)
+FINAL_VARIANT ?= base
+FINAL_RESULTS = $(FLOW_WORK)/results/sky130hd/senlis_ifmux/$(FINAL_VARIANT)
 
-.PHONY: technology synth synth-carriers floorplan place place-report ci-place check-floorplan check-final clock-tree \
+.PHONY: eco stage-eco eco-extract eco-finish technology synth synth-carriers floorplan place place-report ci-place check-floorplan check-final clock-tree \
 	cts grt route final final-image stage-cts stage-grt stage-route stage-final
 
 # Technology set-up
@@ -117,3 +118,37 @@ stage-route:
 stage-final:
 	$(ORFS_MAKE) NUM_CORES=$(LATE_CORES) do-finish
 	$(ORFS_MAKE) NUM_CORES=$(LATE_CORES) do-gds
+
+# Timing ECO on the routed database: extraction at both corners, repair and incremental routing in
+# a variant of its own, then the final stages there
+ECO_SOURCE ?= base
+ECO_VARIANT ?= eco
+ECO_SOURCE_RESULTS = $(FLOW_WORK)/results/sky130hd/senlis_ifmux/$(ECO_SOURCE)
+ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/senlis_ifmux/$(ECO_VARIANT)
+ECO_DIR = $(FLOW_WORK)/eco/$(ECO_VARIANT)
+ECO_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+
+eco-extract: technology
+	mkdir -p $(ECO_DIR)
+	$(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
+	  RUN_LOG_NAME_STEM=eco_extract_slow ECO_ODB=$(ECO_SOURCE_RESULTS)/6_final.odb \
+	  ECO_RULES=$(ECO_RULES).max.calibre ECO_SPEF=$(ECO_DIR)/slow.spef
+	$(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
+	  RUN_LOG_NAME_STEM=eco_extract_fast ECO_ODB=$(ECO_SOURCE_RESULTS)/6_final.odb \
+	  ECO_RULES=$(ECO_RULES).min.calibre ECO_SPEF=$(ECO_DIR)/fast.spef
+
+eco: final
+	$(MAKE) --no-print-directory stage-eco
+
+stage-eco: eco-extract
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_SOURCE_RESULTS)/1_2_yosys.v $(ECO_SOURCE_RESULTS)/5_route.sdc $(ECO_RESULTS)/
+	$(MAKE) --no-print-directory eco-finish FLOW_VARIANT=$(ECO_VARIANT)
+
+eco-finish:
+	$(ORFS_MAKE) NUM_CORES=$(LATE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_ODB=$(ECO_SOURCE_RESULTS)/6_final.odb ECO_OUT=$(FLOW_RESULTS)/5_route.odb \
+	  ECO_SPEF_SLOW=$(ECO_DIR)/slow.spef ECO_SPEF_FAST=$(ECO_DIR)/fast.spef
+	$(ORFS_MAKE) NUM_CORES=$(LATE_CORES) do-finish
+	$(ORFS_MAKE) NUM_CORES=$(LATE_CORES) do-gds
+	$(MAKE) --no-print-directory final-image FLOW_VARIANT=$(FLOW_VARIANT)
