@@ -59,10 +59,6 @@ export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/fanout_trees.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export FANOUT_TREE_LIMIT = 200
 export FANOUT_TREE_BUFFER = sky130_fd_sc_hd__buf_8
-# Slew and capacitance repair keeps 20% below the limits: in run base half of the 6,986 pins that
-# broke the 0.5 ns slew limit at sign-off missed it by less than 42 ps, the estimate's error
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
 export PLACE_DENSITY = 0.65
 export GPL_ROUTABILITY_DRIVEN = 1
 # Place without the timing-driven mode, whose repair stalls on the nets of some 9,000 loads;

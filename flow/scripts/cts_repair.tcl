@@ -21,6 +21,11 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+puts [format "cts: setup WNS %.3f ns after legalization" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+
+# Remove buffer chains left by setup repair, then repair again
+source [file join [file dirname [info script]] buffer_chains.tcl]
+
 puts [format "cts: setup WNS %.3f ns, TNS %.1f ns; hold WNS %.3f ns" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]
