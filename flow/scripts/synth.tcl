@@ -5,12 +5,13 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 set top $::env(DESIGN_NAME)
 
-# Map written register arrays to flip-flops ahead of the memory passes. opt_mem drops an array's
-# always-zero bit and renumbers the bits above it, so that sign-off's rtl check, which pairs
-# registers by name, compared 1,912 multiply-array bits with their neighbours.
+# Map the multiply arrays' carry registers to flip-flops ahead of the memory passes. opt_mem
+# drops the always-zero bit 0 of each product_carry word and renumbers the bits above it, so
+# that sign-off's rtl check, which pairs registers by name, compared 1,912 multiply-array bits
+# with their neighbours.
 yosys proc
-memory_collect
-memory_map t:\$mem_v2 r:WR_PORTS>0 %i
+memory_collect */product_carry
+memory_map */product_carry
 opt_clean
 
 # Map for the slow corner
