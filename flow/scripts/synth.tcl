@@ -5,15 +5,6 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 set top $::env(DESIGN_NAME)
 
-# Map the multiply arrays' carry registers to flip-flops ahead of the memory passes. opt_mem
-# drops the always-zero bit 0 of each product_carry word and renumbers the bits above it, so
-# that sign-off's rtl check, which pairs registers by name, compared 1,912 multiply-array bits
-# with their neighbours.
-yosys proc
-memory_collect */product_carry
-memory_map */product_carry
-opt_clean
-
 # Map for the slow corner
 set liberty_args {}
 foreach lib $::env(SYNTH_LIB_FILES) {
