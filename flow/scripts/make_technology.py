@@ -29,15 +29,18 @@ TRACK_FILL = 0.5
 PLANE_FILL = 0.5
 
 # Calibration of each layer's estimate to the extraction, as estimate over extraction (R, C) in
-# the mean over nets longer than 100 um, read by make correlation on run base (sign-off's
-# extraction of the routed block at the slow corner, max rules). The extraction gives less
-# resistance than the first row of the rules' RESOVER table; each estimate is divided by its
-# ratio. met5 carries no signal wires and keeps the table's values.
+# the mean over nets longer than 100 um, from make correlation on run base (sign-off's extraction
+# of the routed block at the slow corner, max rules). A net's estimated R is a/f + b for a layer
+# factor f, since its vias do not scale. Dividing by 1.515 and 1.133 on met1 read 0.748 and 0.903
+# there (1.519, 1.136: 0.748, 0.901 on met2; 1.678, 1.302: 0.776, 0.892 on met3; 1.734, 1.361:
+# 0.785, 0.888 on met4), and these factors solve for 1. Most of the excess had been in the cut
+# resistance. C was read at 1.008, 1.000, 0.994 and 0.993. met5 carries no signal wires and
+# keeps the rules' values.
 CALIBRATION = {
-    "met1": (1.515, 1.015),
-    "met2": (1.519, 0.980),
-    "met3": (1.678, 0.907),
-    "met4": (1.734, 0.890),
+    "met1": (0.978, 1.034),
+    "met2": (0.977, 0.984),
+    "met3": (1.077, 0.891),
+    "met4": (1.103, 0.870),
 }
 
 EXCLUDED = [
