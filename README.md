@@ -36,6 +36,16 @@ Bench figures come from the sign-off command's `bench`, `coverage` and
 65d5da9 to GDS, the sign-off command on it and the project's checks
 (runs/clock_tree.rst, runs/routing.rst, runs/signoff.rst).
 
+Since that run, the layer RC estimates are calibrated to the extraction,
+`ring_clk` gets buffers from its pin to its root, and the tree stage repairs
+slew and removes buffer chains left by its setup repair (runs/second_pass.rst).
+`make eco` repairs a routed database on extracted parasitics, but its detailed
+route from the saved database did not converge in three hours on run `base`,
+so the stage is not part of `make signoff` yet. `make signoff` from a clean
+checkout of commit e9ac90e stopped in global routing with an overflow of 69,
+caused by a slew margin that has since been dropped. No full `make signoff`
+of the current flow has run yet.
+
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Uplink latency, every carrier | at most 240 cycles, equal | 141.5 cycles, spread 0 | bench `workload` |
@@ -58,8 +68,8 @@ Bench figures come from the sign-off command's `bench`, `coverage` and
 | Antenna | clean | clean | signoff `antenna` |
 | Routing, LVS | clean | clean | signoff `routing`, `lvs` |
 | DRC | clean | clean | signoff `drc` |
-| Correlation, R and C | within 5% | R 1.52 to 1.73, C 0.89 to 1.02 | `make correlation` |
-| Correlation, 200 worst paths | within 3% | 4.20% | `make correlation` |
+| Correlation, R and C | within 5% | R 1.52 to 1.73, C 0.89 to 1.02; with the technology of commit b0a77a5, calibrated on the same run, R 0.97 to 1.00, C 0.99 to 1.01 | `make correlation` |
+| Correlation, 200 worst paths | within 3% | 4.20%; 5.53% with the technology of commit b0a77a5 | `make correlation` |
 | Stage WNS less margin against extracted | no better | placement and tree better, global route no better | `make correlation` |
 
 ## Running
@@ -92,6 +102,7 @@ when one before it fails. It takes several hours and runs outside CI.
 | `make clock-tree` | Insertion delay and skew of `core_clk` at ss over every flop and macro clock pin |
 | `make check-final` | Utilization, macro places and orientation, pin sides, layers and scan chains of the final database |
 | `make correlation` | Pre-route against extracted R, C and path delay, and each stage's WNS against the extracted one |
+| `make eco`, `make stage-eco` | Extraction at both corners, repair and incremental routing of the final database in variant `eco`, after the flow or from its saved result |
 | `make signoff` | All of the above from a clean checkout, then the sign-off command |
 | `make ci` | Everything that CI runs |
 

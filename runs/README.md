@@ -23,3 +23,13 @@ decided something are in this folder, one file each.
 | base | 65d5da9 | global route | -1.407 | -76.9 | -0.729 | 0 | | 113,944 | 0.74 | [routing](routing.rst) |
 | grt_clock | 65d5da9, clock nets on met3 and met4 | global route | -1.019 | -45.7 | -0.036 | 0 | | 113,944 | 0.74 | [routing](routing.rst) |
 | base | 65d5da9 | detailed route | | | | | 0 | 113,944 | 0.74 | [routing](routing.rst) |
+| clean_e9ac90e | 4244f9b, flow e9ac90e from a clean clone | placement | -0.174 | -0.6 | 0.162 | | | 113,944 | 0.74 | [second pass](second_pass.rst) |
+| clean_e9ac90e | 4244f9b, flow e9ac90e from a clean clone | clock tree | -2.468 | -55.7 | 0.095 | | | 113,944 | 0.74 | [second pass](second_pass.rst) |
+| clean_e9ac90e | 4244f9b, flow e9ac90e from a clean clone | global route, stopped | | | | 69 | | 113,944 | 0.74 | [second pass](second_pass.rst) |
+| trial_cts | clean_e9ac90e's tree database, chains removed | clock tree | -0.52 | | 0.10 | | | 113,944 | 0.74 | [second pass](second_pass.rst) |
+| trial | every written array mapped first | placement, stopped | -5.40 | | | | | 113,097 | | [second pass](second_pass.rst) |
+| trial2 | product_carry mapped first | placement, stopped | -5.40 | -743 | | | | 114,100 | | [second pass](second_pass.rst) |
+| trial3 | 4244f9b, flow 26792e2 | placement | +0.442 | 0.0 | 0.163 | | | 113,944 | 0.74 | [second pass](second_pass.rst) |
+| trial3 | 4244f9b, flow 26792e2 | clock tree | +0.300 | 0.0 | 0.100 | | | 113,944 | 0.74 | [second pass](second_pass.rst) |
+| eco | ECO on base's final database | repair on extracted parasitics, route stopped | +0.050 | 0.0 | +0.055 | | | 113,944 | 0.74 | [second pass](second_pass.rst) |
+| trial3 | 4244f9b, flow 26792e2 | global route | -1.074 | -35.0 | -1.673 | 0 | | 113,944 | 0.74 | [second pass](second_pass.rst) |
