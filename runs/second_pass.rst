@@ -146,9 +146,12 @@ One gated branch sets the insertion delay and the worst hold miss. The clone
 of a ``u_ul_mixer`` clock gate on rib 3 south (``_14285__rib3_south_0``, an
 ``sdlclkp_2``) drives 0.32 pF to its branch's root buffer, with 2.48 ns of
 slew and 2.19 ns of delay, so its registers are clocked 2.6 ns after their
-neighbours (hold -1.67 ns from ``frame_word[26]`` to ``nco_word[26]``). The
-tree stage must buffer or upsize such gate outputs, as it now does for clock
-ports, before a full run is worth routing.
+neighbours (hold -1.67 ns from ``frame_word[26]`` to ``nco_word[26]``). The gate
+and that root buffer stand only 118 um apart (105 um east-west, 14 um
+north-south) in both the tree and the global-route databases, so the 0.32 pF
+comes from the global route of that net, which keeps clock nets on met3 and
+met4, and not from the placement. The next step is to find why the router
+lengthened it, before a full run is worth routing.
 
 The rtl check
 -------------
