@@ -150,7 +150,8 @@ neighbours (hold -1.67 ns from ``frame_word[26]`` to ``nco_word[26]``). The gate
 and that root buffer stand only 118 um apart (105 um east-west, 14 um
 north-south) in both the tree and the global-route databases, so the 0.32 pF
 comes from the global route of that net, which keeps clock nets on met3 and
-met4, and not from the placement. The next step is to find why the router
+met4, and not from the placement. Its 106 route guides span 1,104 to
+1,566 um east and 876 to 1,166 um north, a detour of over a millimetre. The next step is to find why the router
 lengthened it, before a full run is worth routing.
 
 The rtl check
