@@ -191,6 +191,10 @@ module senlis_ifmux_tb;
   int         dl_imp_k = -1;
   int         dl_gap_k = -1;
   int         dl_gap = 5;
+  int         dl_burst_from = -1;
+  int         dl_burst_to = -1;
+  int         dl_burst_gap = 5;
+  int         burst_gap = 2;
   longint     dl_in_time [int];
 
   // Downlink carrier sink
@@ -786,7 +790,9 @@ module senlis_ifmux_tb;
       ifc_dl_data = dl_sample(dl_k);
       dl_in_time[dl_k] = cycle;
       dl_k++;
-      dl_next = cycle + ((dl_k == dl_gap_k) ? dl_gap : 5);
+      if (dl_k == dl_gap_k) dl_next = cycle + dl_gap;
+      else if (dl_k >= dl_burst_from && dl_k < dl_burst_to) dl_next = cycle + dl_burst_gap;
+      else dl_next = cycle + 5;
     end else begin
       ifc_dl_valid = 1'b0;
       ifc_dl_data = 32'hbeef_0000 | 32'(cycle[15:0]);
@@ -2078,10 +2084,17 @@ module senlis_ifmux_tb;
   task automatic run_offgrid;
     int relock [0:2];
     int gap [0:2];
-    longint grid [0:3];
+    longint grid [0:4];
     int m_from;
     int m_end;
     int outputs;
+    int hold_k;
+    int m;
+    longint t_last;
+    logic [31:0] expected;
+    logic [55:0] reply;
+    bit got;
+    due_beat_t after_burst [$];
     logic [3:0] mask;
     watchdog_limit = 100000;
     stall_fatal = 1'b1;
@@ -2104,24 +2117,81 @@ module senlis_ifmux_tb;
       clear_core_status();
       expect_core_status(32'h1 << DL_GRID, 32'h0, "DL_GRID cleared");
     end
+
+    // Pause the strobes after the first sample of block 90 and send an apply that disables
+    // carrier 0, which waits for the next block. Then release it with a late strobe and 15
+    // strobes burst_gap cycles apart (2 by default), so that block 91 starts while block 90 is
+    // still being filtered.
+    hold_k = 16 * 90 + 1;
+    while (dl_k < hold_k) @(posedge core_clk);
+    dl_on = 1'b0;
+    write_reg(A_ENABLE, staged_value(A_ENABLE) & ~32'h0000_0100);
+    applied = staged;
+    ring_send_frame(ring_frame(1'b0, 0, 1, 0, A_COMMAND, CMD_APPLY));
+    ring_wait_reply(40, reply, got);
+    if (got) fail("apply answered while the downlink strobes paused");
+    @(posedge core_clk);
+    dl_burst_from = hold_k + 1;
+    dl_burst_to = hold_k + 16;
+    dl_burst_gap = burst_gap;
+    dl_next = cycle + 1;
+    dl_on = 1'b1;
+    ring_wait_reply(RING_TIMEOUT, reply, got);
+    if (!got) fail("apply held by the pause not answered after the strobes resumed");
+    if (reply[55:48] !== 8'h80 || reply[45:44] !== 2'd0 || int'(reply[31:16]) != hold_k / 16 + 1)
+      fail($sformatf("apply held by the pause answered 0x%014h, expected block %0d", reply, hold_k / 16 + 1));
+    ring_idle(1);
+    note($sformatf("strobes paused after sample %0d, then sample %0d late and samples %0d to %0d %0d cycles apart; the apply took effect at block %0d",
+                   hold_k - 1, hold_k, hold_k + 1, hold_k + 15, burst_gap, reply[31:16]));
+    expect_core_status(32'h1 << DL_GRID, 32'h1 << DL_GRID, "strobes after the pause");
+    clear_core_status();
     wait_file_outputs();
 
     // Check outputs between the relocks, from the third block after each on its new grid
     grid[0] = dl_in_time[0];
     for (int r = 0; r < 3; r++) grid[r + 1] = dl_in_time[relock[r]] - 5 * relock[r];
+    grid[4] = dl_in_time[hold_k + 15] - 5 * (hold_k + 15);
+    wait_until(dl_due(grid[4], outputs, last_carrier(mask)) + 20);
     m_end = 0;
     while (dl_due(grid[0], m_end, last_carrier(mask)) <= dl_in_time[relock[0] - 1] + 1) m_end++;
     check_dl(F_DL_OUT, 0, m_end, grid[0], mask, "before the late strobe");
     for (int r = 0; r < 3; r++) begin
       m_from = 4 * (relock[r] / 16 + 3);
-      m_end = outputs;
-      if (r < 2) begin
-        m_end = m_from;
-        while (dl_due(grid[r + 1], m_end, last_carrier(mask)) <= dl_in_time[relock[r + 1] - 1] + 1) m_end++;
-      end
+      m_end = m_from;
+      while (dl_due(grid[r + 1], m_end, last_carrier(mask))
+             <= dl_in_time[((r < 2) ? relock[r + 1] : hold_k) - 1] + 1) m_end++;
       check_dl(F_DL_OUT, m_from, m_end, grid[r + 1], mask,
                $sformatf("after the strobe %0d cycles after the previous one", gap[r]));
     end
+
+    // The outputs whose inputs all came before the pause fall due after it. Each carrier's
+    // next beats must still be those outputs, in order, with the model's data, up to output
+    // 360 of carrier 0, the first of block 90, which stays enabled until block 91.
+    for (int c = 0; c < carriers; c++) begin
+      if (!mask[c]) continue;
+      t_last = dl_due(grid[3], m_end - 1, c);
+      m = m_end;
+      foreach (dl_beats[i]) begin
+        if (dl_beats[i].dest != c || dl_beats[i].t <= t_last || 4 * m + c >= hold_k) continue;
+        expected = file_word(F_DL_OUT, m * carrier_count(mask) + carrier_rank(mask, c));
+        if (dl_beats[i].data !== expected)
+          fail($sformatf("after the pause: beat of carrier %0d in cycle %0d is 0x%08h, expected output %0d, 0x%08h",
+                         c, dl_beats[i].t, dl_beats[i].data, m, expected));
+        m++;
+      end
+      if (4 * m + c < hold_k) fail($sformatf("after the pause: output %0d of carrier %0d never left", m, c));
+      note($sformatf("after the pause: carrier %0d sent outputs %0d to %0d, whose inputs came before it", c, m_end, m - 1));
+    end
+
+    // From the third block after the last early strobe, every carrier but 0, on the new grid
+    m_from = 4 * ((hold_k + 15) / 16 + 3);
+    for (m = m_from; m < outputs; m++)
+      for (int c = 0; c < carriers; c++)
+        if (mask[c] && c != 0)
+          after_burst.push_back('{m: m, dest: c, data: file_word(F_DL_OUT, m * carrier_count(mask) + carrier_rank(mask, c)),
+                                  known: 1'b1});
+    check_dl_beats(after_burst, grid[4], 1'b0, $sformatf("after the strobes %0d cycles apart, carrier 0 disabled", burst_gap));
+    note($sformatf("after the strobes %0d cycles apart: outputs %0d to %0d match, carrier 0 disabled", burst_gap, m_from, outputs - 1));
     check_ul(F_UL_OUT, 0, 4 * case_frames, 0, "uplink across the relocks");
   endtask
 
@@ -2492,6 +2562,7 @@ module senlis_ifmux_tb;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    if (!$value$plusargs("burst_gap=%d", burst_gap)) burst_gap = 2;
     $display("senlis_ifmux_tb: run %s, core clock %0.2f ns", test_name, core_period);
     case (test_name)
       "workload", "latency", "core_reset", "ring_reset", "apply_reset", "pages", "lms", "backpressure",

@@ -54,8 +54,9 @@ of the current flow has run yet.
 | Composite interval | 5 cycles | 5 cycles | bench `workload` |
 | Stall cycles | 0 | 0 | bench `workload` |
 | Relock after an early strobe | outputs before it and from the third block after it match | 3 outputs differ | `make early-strobe`, fails |
+| Relock after a strobe burst | outputs from the third block after it match | 24 of 24 outputs of carrier 1 differ | `make strobe-burst`, fails |
 | Coverage | 90% of lines and branches | 99.9%, 99.9% | signoff `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 90% | signoff `mutants` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 95% | signoff `mutants` |
 | Gate-level bench | every run on both netlists | 24 of 24 | signoff `gatesim` |
 | Scan shift | all 17 chains | 17 pass, 8,509 flip-flops | `make scan-sim` |
 | Cell count | about 38,000 | 113,944 at `CARRIERS` = 2 | synthesis `count_c2` |
@@ -94,6 +95,7 @@ when one before it fails. It takes several hours and runs outside CI.
 | `make model-test` | The model's own tests |
 | `make bench` | The testbench through the sign-off command |
 | `make early-strobe` | The early-strobe relock run, which fails on this RTL |
+| `make strobe-burst` | The offgrid run with its strobe burst one cycle apart, which fails on this RTL |
 | `make xcheck`, `make xcheck-gate` | No unknown control output after reset, on the RTL or the synthesized netlist (Icarus) |
 | `make synth`, `make synth-carriers` | Synthesis with the cell count, at one or at every `CARRIERS` |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | The flow up to and through each stage |
