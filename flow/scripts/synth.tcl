@@ -5,6 +5,27 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 set top $::env(DESIGN_NAME)
 
+# Replay the memory passes in a Yosys process of its own
+# Running any extra Yosys command here, even a select of the memories, changes the gates that ABC
+# picks later, so the lane numbers of the narrowed memories come from the replay's log instead.
+source $::env(FLOW_SCRIPTS)/memory_lanes.tcl
+set memory_shapes [memory_shapes $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil]
+
+# The replay, in the background; keep its passes those of the synthesis below
+set memory_log $::env(OBJECTS_DIR)/synth_memory_replay.log
+set channel [open $::env(OBJECTS_DIR)/synth_memory_replay.ys w]
+puts $channel [join [list \
+  "read_rtlil $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil" \
+  "hierarchy -check -top $top" \
+  "synth -run :fine" \
+  "keep_hierarchy" \
+  "synth -flatten -run coarse:fine $::env(SYNTH_ARGS)" \
+  "opt -fast -full" \
+  "memory_map"] \n]
+close $channel
+set memory_replay [open [list | [expr { [info exists ::env(YOSYS_EXE)] ? $::env(YOSYS_EXE) : "yosys" }] -q \
+  -l $memory_log -s $::env(OBJECTS_DIR)/synth_memory_replay.ys >& $::env(OBJECTS_DIR)/synth_memory_replay.out] w]
+
 # Map for the slow corner
 set liberty_args {}
 foreach lib $::env(SYNTH_LIB_FILES) {
@@ -93,6 +114,15 @@ hilomap -singleton \
   -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
   -locell {*}$::env(TIELO_CELL_AND_PORT)
 insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# Number the flip-flops of narrowed memories as the RTL does
+# opt_mem drops the always-zero bit 0 of each product_carry word and renumbers the bits above it,
+# and the rtl check pairs registers by name.
+close $memory_replay
+set lane_report [rename_memory_lanes $memory_shapes [memory_lanes $memory_shapes $memory_log] [mapped_shapes $memory_log]]
+set channel [open $::env(REPORTS_DIR)/synth_memory_lanes.txt w]
+puts $channel [join $lane_report \n]
+close $channel
 
 # Report and write
 tee -o $::env(REPORTS_DIR)/synth_check.txt check
