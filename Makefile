@@ -86,13 +86,20 @@ correlation:
 	  $(if $(CORRELATION_SIGNOFF),--signoff $(CORRELATION_SIGNOFF)) $(if $(CORRELATION_PATHS),--paths $(CORRELATION_PATHS))
 
 # Sign-off: the flow from a clean checkout to GDS, the sign-off command, then the project's own checks.
+# The checks that read none of sign-off's results run beside it, their output kept in build/own_checks_beside.log;
+# the clock tree and correlation reports read its extraction and run after it.
 # Every step runs even when one before it fails, and the target fails if any did.
-OWN_CHECKS = early-strobe strobe-burst scan-sim xcheck xcheck-gate clock-tree check-final correlation
+OWN_CHECKS_BESIDE = early-strobe strobe-burst scan-sim xcheck xcheck-gate check-final
+OWN_CHECKS_AFTER = clock-tree correlation
+OWN_CHECKS = $(OWN_CHECKS_BESIDE) $(OWN_CHECKS_AFTER)
 
 signoff: final
 	status=0; \
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(OWN_CHECKS_BESIDE)" > build/own_checks_beside.log 2>&1 & beside=$$!; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	wait $$beside || status=1; \
+	cat build/own_checks_beside.log; \
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(OWN_CHECKS_AFTER)" || status=1; \
 	exit $$status
 
 signoff-run:

@@ -88,3 +88,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl
 # Repair antennas once, in the hook, with a ratio margin
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
+# Three rounds of antenna repair after detailed routing: in the clean run of bf90b00 the checks before
+# rounds one to five found 80, 2, 2, 1 and 1 violations, each round a full detailed route of 8 to 10 minutes
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

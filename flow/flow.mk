@@ -147,7 +147,8 @@ stage-eco: eco-extract
 
 eco-finish:
 	$(ORFS_MAKE) NUM_CORES=$(LATE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_ODB=$(ECO_SOURCE_RESULTS)/6_final.odb ECO_OUT=$(FLOW_RESULTS)/5_route.odb \
+	  ECO_ODB=$(ECO_SOURCE_RESULTS)/6_final.odb ECO_GUIDES=$(ECO_SOURCE_RESULTS)/route.guide \
+	  ECO_OUT=$(FLOW_RESULTS)/5_route.odb \
 	  ECO_SPEF_SLOW=$(ECO_DIR)/slow.spef ECO_SPEF_FAST=$(ECO_DIR)/fast.spef
 	$(ORFS_MAKE) NUM_CORES=$(LATE_CORES) do-finish
 	$(ORFS_MAKE) NUM_CORES=$(LATE_CORES) do-gds

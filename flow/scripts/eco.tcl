@@ -1,11 +1,11 @@
 # Timing ECO on the routed database
 
-foreach name {ECO_ODB ECO_OUT ECO_SPEF_SLOW ECO_SPEF_FAST SENLIS_SDC} {
+foreach name {ECO_ODB ECO_GUIDES ECO_OUT ECO_SPEF_SLOW ECO_SPEF_FAST SENLIS_SDC} {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
     error "eco: $name is not set"
   }
 }
-foreach file [list $::env(ECO_ODB) $::env(ECO_SPEF_SLOW) $::env(ECO_SPEF_FAST)] {
+foreach file [list $::env(ECO_ODB) $::env(ECO_GUIDES) $::env(ECO_SPEF_SLOW) $::env(ECO_SPEF_FAST)] {
   if { ![file readable $file] } {
     error "eco: cannot read $file"
   }
@@ -44,6 +44,11 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Load the flow's global routes, so that the incremental route takes only the changed nets
+# Without them the router routes every net again from a saved database.
+read_guides $::env(ECO_GUIDES)
+source $::env(FLOW_SCRIPTS)/grt_layers.tcl
+
 # Repair slew, capacitance, setup and hold on the extracted parasitics
 remove_fillers
 global_route -start_incremental
@@ -55,9 +60,13 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
 eco_report "after hold repair"
 
 # Legalize new and resized cells around the locked rest
+# Tie cells stay free, so that the legalizer can keep their padding from new neighbours.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if { [[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1" } {
+    continue
+  }
   if { [info exists before($name)] && [$inst getPlacementStatus] eq "PLACED" \
        && $before($name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
     $inst setPlacementStatus LOCKED
