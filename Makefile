@@ -102,8 +102,9 @@ signoff: final
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(OWN_CHECKS_AFTER)" || status=1; \
 	exit $$status
 
+# Write the main figures into runs/signoff.csv, against which the command's record check holds later runs
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j 4
+	signoff run $(SIGNOFF_CONFIG) -j 4 --record
 
 own-checks:
 	status=0; \
