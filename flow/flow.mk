@@ -21,7 +21,7 @@ FLOW_LOGS = $(FLOW_WORK)/logs/sky130hd/senlis_ifmux/$(FLOW_VARIANT)
 FINAL_VARIANT ?= base
 FINAL_RESULTS = $(FLOW_WORK)/results/sky130hd/senlis_ifmux/$(FINAL_VARIANT)
 
-.PHONY: eco stage-eco eco-extract eco-finish technology synth synth-carriers floorplan place place-report ci-place check-floorplan check-final clock-tree \
+.PHONY: eco stage-eco eco-extract eco-finish views views-corner technology synth synth-carriers floorplan place place-report ci-place check-floorplan check-final clock-tree \
 	cts grt route final final-image stage-cts stage-grt stage-route stage-final
 
 # Technology set-up
@@ -153,3 +153,48 @@ eco-finish:
 	$(ORFS_MAKE) NUM_CORES=$(LATE_CORES) do-finish
 	$(ORFS_MAKE) NUM_CORES=$(LATE_CORES) do-gds
 	$(MAKE) --no-print-directory final-image FLOW_VARIANT=$(FLOW_VARIANT)
+
+# Hand-off views of the final database
+VIEWS_DIR = $(CURDIR)/build/views
+VIEWS_WORK = $(FLOW_WORK)/views
+VIEWS_ODB ?= $(FINAL_RESULTS)/6_final.odb
+VIEWS_GDS ?= $(FINAL_RESULTS)/6_final.gds
+VIEWS_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+VIEWS_CHECK_OUTPUT ?= ifc_ul_valid
+VIEWS_CHECK_INPUT ?= ifc_dl_valid
+
+# Sign-off's slow and fast corners, each with the Liberty of its role in the technology set-up and
+# its extraction rules
+VIEWS_SLOW = ss_100C_1v60
+VIEWS_FAST = ff_n40C_1v95
+VIEWS_ROLE_$(VIEWS_SLOW) = slow
+VIEWS_RC_$(VIEWS_SLOW) = max
+VIEWS_ROLE_$(VIEWS_FAST) = fast
+VIEWS_RC_$(VIEWS_FAST) = min
+
+# The SDC of the views is written from the slow corner's session, which reads the project's constraints
+# in func as sign-off does. The flow's copy was written with the test controls free, so it lacks their case
+# analysis, and the project's file sources a helper of the sign-off command for its port budgets.
+views: technology
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	cp $(VIEWS_GDS) $(VIEWS_DIR)/senlis_ifmux.gds
+	$(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_layout.tcl RUN_LOG_NAME_STEM=views_layout \
+	  VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_DIR=$(VIEWS_DIR)
+	$(PYTHON) flow/scripts/views_sdc.py constraints/senlis_ifmux.sdc $(VIEWS_WORK)/timing.sdc
+	for corner in $(VIEWS_SLOW) $(VIEWS_FAST); do \
+	  $(MAKE) --no-print-directory views-corner VIEWS_CORNER=$$corner || exit 1; \
+	done
+	$(PYTHON) scripts/check_views.py $(VIEWS_DIR) --slow $(VIEWS_SLOW) --fast $(VIEWS_FAST) \
+	  --output $(VIEWS_CHECK_OUTPUT) --input $(VIEWS_CHECK_INPUT)
+
+# Extraction and Liberty of one corner, each in a session of its own
+views-corner:
+	$(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_extract.tcl RUN_LOG_NAME_STEM=views_extract_$(VIEWS_CORNER) \
+	  VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_RULES=$(VIEWS_RULES).$(VIEWS_RC_$(VIEWS_CORNER)).calibre \
+	  VIEWS_SPEF=$(VIEWS_DIR)/senlis_ifmux_$(VIEWS_CORNER).spef
+	$(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_timing.tcl RUN_LOG_NAME_STEM=views_timing_$(VIEWS_CORNER) \
+	  VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_CORNER=$(VIEWS_CORNER) VIEWS_ROLE=$(VIEWS_ROLE_$(VIEWS_CORNER)) \
+	  VIEWS_SDC=$(VIEWS_WORK)/timing.sdc VIEWS_SPEF=$(VIEWS_DIR)/senlis_ifmux_$(VIEWS_CORNER).spef \
+	  VIEWS_LIB=$(VIEWS_DIR)/senlis_ifmux_$(VIEWS_CORNER).lib \
+	  $(if $(filter $(VIEWS_SLOW),$(VIEWS_CORNER)),VIEWS_SDC_OUT=$(VIEWS_DIR)/senlis_ifmux.sdc)

@@ -1,0 +1,68 @@
+# Abstract LEF and netlist for the hand-off views
+
+foreach name {VIEWS_ODB VIEWS_DIR DESIGN_NAME} {
+  if { ![info exists ::env($name)] || $::env($name) eq "" } {
+    error "views_layout: $name is not set"
+  }
+}
+if { ![file readable $::env(VIEWS_ODB)] } {
+  error "views_layout: cannot read $::env(VIEWS_ODB)"
+}
+
+puts "views_layout: reading $::env(VIEWS_ODB)"
+read_db $::env(VIEWS_ODB)
+set stem [file join $::env(VIEWS_DIR) $::env(DESIGN_NAME)]
+
+# Cover every layer that the block uses with one obstruction
+write_abstract_lef -bloat_occupied_layers $stem.lef
+
+# Drop the obstruction on met5
+# met5 holds only the grid's straps, which are the supply pins, so the top joins them there and
+# can route between them.
+set file [open $stem.lef]
+set lines [split [read -nonewline $file] \n]
+close $file
+set kept {}
+set obstruction 0
+set dropping 0
+set dropped 0
+foreach line $lines {
+  set words [regexp -all -inline {\S+} $line]
+  if { [lindex $words 0] eq "OBS" } {
+    set obstruction 1
+  } elseif { $obstruction && [lindex $words 0] eq "END" } {
+    set obstruction 0
+    set dropping 0
+  } elseif { $obstruction && [lindex $words 0] eq "LAYER" } {
+    set dropping [expr { [lindex $words 1] eq "met5" }]
+  }
+  if { $dropping } {
+    incr dropped
+  } else {
+    lappend kept $line
+  }
+}
+set file [open $stem.lef w]
+puts $file [join $kept \n]
+close $file
+puts "views_layout: wrote $stem.lef, $dropped lines of met5 obstruction dropped"
+
+# Leave out the cells without a signal pin (taps, decaps, fill)
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    set signal 0
+    foreach mterm [$master getMTerms] {
+      if { [$mterm getSigType] ni {POWER GROUND} } {
+        set signal 1
+        break
+      }
+    }
+    if { !$signal } {
+      lappend physical [$master getName]
+    }
+  }
+}
+puts "views_layout: leaving [llength $physical] physical-only masters out of the netlist"
+write_verilog -remove_cells $physical $stem.v
+puts "views_layout: wrote $stem.v"

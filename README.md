@@ -106,6 +106,7 @@ when one before it fails. It takes several hours and runs outside CI.
 | `make correlation` | Pre-route against extracted R, C and path delay, and each stage's WNS against the extracted one |
 | `make eco`, `make stage-eco` | Extraction at both corners, repair and incremental routing of the final database in variant `eco`, after the flow or from its saved result |
 | `make signoff` | All of the above from a clean checkout, then the sign-off command |
+| `make views` | The hand-off views of the final database in `build/views/`: GDS, abstract LEF, netlist and SDC, and SPEF and Liberty at ss_100C_1v60 and ff_n40C_1v95, then their check |
 | `make ci` | Everything that CI runs |
 
 ## Tools
