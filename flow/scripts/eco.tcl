@@ -80,33 +80,32 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Clear the wires of every net on a new, resized or moved cell
-set touched {}
+# Count the new, resized and moved cells
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } {
-      dict set touched [$net getName] $net
-    }
+  if { ![info exists before($name)] || $before($name) ne [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
+    incr changed
   }
 }
+
+# Clear every signal wire, so that the router starts again from the guides
+# With only the changed nets cleared, detailed routing stopped on DRT-1231 at a pin of a net that the
+# ECO had not touched.
 set cleared 0
-dict for {name net} $touched {
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
   set wire [$net getWire]
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
     incr cleared
   }
 }
-puts "eco: $changed cells new, resized or moved; wires cleared on $cleared of [dict size $touched] nets"
+puts "eco: $changed cells new, resized or moved; wires cleared on $cleared nets"
 
-# Route the changed nets
+# Route every net from its guide
 global_route -end_incremental
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args

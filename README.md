@@ -8,7 +8,7 @@ one 15.36 Msps composite. In the downlink it equalizes the composite, mixes
 each carrier down and decimates it by four. A register ring on its own
 12.5 MHz clock configures it.
 
-![Routed layout](runs/images/route_carriers2_small.png)
+![Routed layout](runs/images/route_clean_588489a_small.png)
 
 The specification is in `doc/`: the design and its budgets in
 `doc/specification.rst`, ports and registers in `doc/interface.rst`, unit
@@ -17,12 +17,13 @@ interfaces in `doc/units.rst`, and the review table in `doc/design_review.rst`.
 ## Status
 
 The block is not signed off. The RTL, the testbench, the reference model, the
-constraints and the flow to GDS are in place at `CARRIERS` = 2, with scan,
-the fishbone clock tree, antenna repair and fill. The first sign-off run on
-the routed database misses setup, hold, slew, capacitance, clock skew at the
-ports and the RTL register check (runs/signoff.rst), and the project's own
-clock tree and correlation checks fail. Every miss stands in
-`signoff/pending` with its figure.
+constraints, the flow to GDS and the hand-off views are in place at
+`CARRIERS` = 2, with scan, the fishbone clock tree, antenna repair and fill.
+`make signoff` from a clean checkout of commit 588489a (run `clean_588489a`)
+reached GDS and the verdict SIGNOFF OPEN. Setup, hold, slew, capacitance and
+clock slew stay open in sign-off, and the project's clock tree, path
+correlation and relock checks fail (runs/third_pass.rst). Every miss stands
+in `signoff/pending` with its figure.
 
 The RTL is frozen at commit 4244f9b: nothing under `rtl/` has changed since.
 The outline was fixed from that netlist at 1.25:1 and 44% utilization (cells,
@@ -32,19 +33,10 @@ specification's Floorplan section. Later RTL changes need a reason from a
 report, a review or a failing test.
 
 Bench figures come from the sign-off command's `bench`, `coverage` and
-`mutants` checks, and layout figures from run `base`: the flow of commit
-65d5da9 to GDS, the sign-off command on it and the project's checks
-(runs/clock_tree.rst, runs/routing.rst, runs/signoff.rst).
-
-Since that run, the layer RC estimates are calibrated to the extraction,
-`ring_clk` gets buffers from its pin to its root, and the tree stage repairs
-slew and removes buffer chains left by its setup repair (runs/second_pass.rst).
-`make eco` repairs a routed database on extracted parasitics, but its detailed
-route from the saved database did not converge in three hours on run `base`,
-so the stage is not part of `make signoff` yet. `make signoff` from a clean
-checkout of commit e9ac90e stopped in global routing with an overflow of 69,
-caused by a slew margin that has since been dropped. No full `make signoff`
-of the current flow has run yet.
+`mutants` checks, and layout figures from run `clean_588489a`, through the
+sign-off command and the project's checks. `make eco` repairs the routed
+database on extracted parasitics (runs/third_pass.rst), and is not yet part of
+`make signoff`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -61,17 +53,19 @@ of the current flow has run yet.
 | Scan shift | all 17 chains | 17 pass, 8,509 flip-flops | `make scan-sim` |
 | Cell count | about 38,000 | 113,944 at `CARRIERS` = 2 | synthesis `count_c2` |
 | Outline | 1.25:1 at 44% | core 2,805 x 2,244 um, die 2,825 x 2,266 um, 43.97% | `make check-final` |
-| Setup at ss_100C_1v60 | met at 13.02 ns | WNS -0.779 ns, 43 endpoints | signoff `slack` |
-| Hold at ss, tt and ff | met | WNS -0.350, -0.323, -0.187 ns, about 20 endpoints | signoff `slack` |
-| Clock insertion delay, skew | 3.5 ns, 0.6 ns | 4.036 ns, 1.344 ns | `make clock-tree` |
-| Port register skew | 0.5 ns | 0.571 ns | signoff `clocks` |
+| Setup at ss_100C_1v60 | met at 13.02 ns | WNS -0.255 ns, 7 endpoints | signoff `slack` |
+| Hold at ss, tt and ff | met | WNS +0.042, -0.089, -0.055 ns; 5 endpoints at tt, 7 at ff | signoff `slack` |
+| Clock insertion delay, skew | 3.5 ns, 0.6 ns | 3.926 ns, 1.056 ns | `make clock-tree` |
+| Clock slew | 150 ps | 572 ps at tt on 64 of 8,509 clock pins | signoff `clocks` |
+| Port register skew | 0.5 ns | 0.215 ns | signoff `clocks` |
 | Static IR drop | 2.5% | 0.05% | signoff `ir` |
 | Antenna | clean | clean | signoff `antenna` |
 | Routing, LVS | clean | clean | signoff `routing`, `lvs` |
 | DRC | clean | clean | signoff `drc` |
-| Correlation, R and C | within 5% | R 1.52 to 1.73, C 0.89 to 1.02; with the technology of commit b0a77a5, calibrated on the same run, R 0.97 to 1.00, C 0.99 to 1.01 | `make correlation` |
-| Correlation, 200 worst paths | within 3% | 4.20%; 5.53% with the technology of commit b0a77a5 | `make correlation` |
-| Stage WNS less margin against extracted | no better | placement and tree better, global route no better | `make correlation` |
+| Correlation, R and C | within 5% | R 0.971 to 1.001, C 0.993 to 1.014 on met1 to met4 | `make correlation` |
+| Correlation, 200 worst paths | within 3% | 5.21% | `make correlation` |
+| Stage WNS less margin against extracted | no better | no better at placement, tree and global route | `make correlation` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written, Liberty and SPEF at ss and ff only | `make views` |
 
 ## Running
 
@@ -82,12 +76,14 @@ tests and the four-state reset check on the RTL, runs the sign-off command's
 through global placement with its checks in both modes, runs the reset check
 on the synthesized netlist and the sign-off command's early check on the
 placed database, and holds the placed design to the floorplan and scan
-targets. It took 30 minutes on 15 cores in a clean clone: the mutation check
+targets. It took 35 minutes on 15 cores in a clean clone: the mutation check
 about 10, synthesis and global placement about 15.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the
 sign-off command on it, and then runs the project's own checks, each even
-when one before it fails. It takes several hours and runs outside CI.
+when one before it fails. The checks that read none of the sign-off
+command's results run beside it. It took 3 h 15 min for run `clean_588489a`
+and runs outside CI.
 
 | Target | What it does |
 |---|---|

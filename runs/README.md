@@ -33,3 +33,14 @@ decided something are in this folder, one file each.
 | trial3 | 4244f9b, flow 26792e2 | clock tree | +0.300 | 0.0 | 0.100 | | | 113,944 | 0.74 | [second pass](second_pass.rst) |
 | eco | ECO on base's final database | repair on extracted parasitics, route stopped | +0.050 | 0.0 | +0.055 | | | 113,944 | 0.74 | [second pass](second_pass.rst) |
 | trial3 | 4244f9b, flow 26792e2 | global route | -1.074 | -35.0 | -1.673 | 0 | | 113,944 | 0.74 | [second pass](second_pass.rst) |
+| clean_bf90b00 | 4244f9b, flow bf90b00 from a clean clone | placement | +0.388 | 0.0 | 0.163 | | | 113,944 | 0.74 | [third pass](third_pass.rst) |
+| clean_bf90b00 | 4244f9b, flow bf90b00 from a clean clone | clock tree | +0.286 | 0.0 | 0.101 | | | 113,944 | 0.74 | [third pass](third_pass.rst) |
+| clean_bf90b00 | 4244f9b, flow bf90b00 from a clean clone | global route | -1.136 | -39.8 | -0.017 | 0 | | 113,944 | 0.74 | [third pass](third_pass.rst) |
+| clean_bf90b00 | 4244f9b, flow bf90b00 from a clean clone | final, sign-off stopped by a machine restart | -0.09 | -0.1 | | | 0 | 113,944 | 0.74 | [third pass](third_pass.rst) |
+| ribfix | clean_bf90b00's placement, ribs moved off the macros | global route | -1.022 | -47.7 | -0.004 | 0 | | 113,944 | 0.74 | [third pass](third_pass.rst) |
+| rtlfix3 | 4244f9b, synthesis of d10a32e | floorplan, rtl check | | | | | | 113,944 | 0.74 | [third pass](third_pass.rst) |
+| clean_588489a | 4244f9b, flow 588489a from a clean clone | placement | +0.042 | 0.0 | 0.163 | | | 113,944 | 0.74 | [third pass](third_pass.rst) |
+| clean_588489a | 4244f9b, flow 588489a from a clean clone | clock tree | -0.211 | -0.6 | 0.101 | | | 113,944 | 0.74 | [third pass](third_pass.rst) |
+| clean_588489a | 4244f9b, flow 588489a from a clean clone | global route | -0.931 | -31.4 | -0.174 | 0 | | 113,944 | 0.74 | [third pass](third_pass.rst) |
+| clean_588489a | 4244f9b, flow 588489a from a clean clone | final, flow's extraction | -0.10 | -0.2 | | | 0 | 113,944 | 0.74 | [third pass](third_pass.rst) |
+| clean_588489a | 4244f9b, flow 588489a from a clean clone | sign-off | -0.255 | -1.0 | -0.055 | | 0 | 113,944 | 0.74 | [third pass](third_pass.rst) |
