@@ -22,7 +22,7 @@ FINAL_VARIANT ?= base
 FINAL_RESULTS = $(FLOW_WORK)/results/sky130hd/senlis_ifmux/$(FINAL_VARIANT)
 
 .PHONY: eco stage-eco eco-extract eco-finish views views-corner technology synth synth-carriers floorplan place place-report ci-place check-floorplan check-final clock-tree \
-	cts grt route final final-image stage-cts stage-grt stage-route stage-final
+	clock-branches cts grt route final final-image stage-cts stage-grt stage-route stage-final
 
 # Technology set-up
 technology: $(TECHNOLOGY_DIR)/technology.mk
@@ -83,6 +83,12 @@ CLOCK_SPEF ?= $(CURDIR)/build/signoff/senlis_ifmux/parasitics/ss_100C_1v60.spef
 clock-tree:
 	$(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/clock_tree_report.tcl RUN_LOG_NAME_STEM=clock_tree_$(notdir $(basename $(CLOCK_ODB))) \
 	  CLOCK_ODB=$(CLOCK_ODB) $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF))
+
+# Arrival of each fishbone branch and route length of each clock net, with placement and, once
+# routed, global-route parasitics
+clock-branches:
+	$(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/clock_branches.tcl RUN_LOG_NAME_STEM=clock_branches_$(notdir $(basename $(CLOCK_ODB))) \
+	  CLOCK_ODB=$(CLOCK_ODB)
 
 # Clock tree, routing and the final database, each after the stage before it
 

@@ -5,7 +5,8 @@ Third pass: first full make signoff
 ``clean_588489a``): the flow to GDS on 4 threads through the tree, 8 for
 global routing and the last stages and 12 for detailed routing, then the
 sign-off command and the project's own checks. It is the first run of the
-whole target to reach a verdict. An earlier clean run of commit bf90b00 (run
+whole target to reach a verdict. Before its sign-off step the clone was
+moved to commit fa7db79, which only adds ``--record`` to that step. An earlier clean run of commit bf90b00 (run
 ``clean_bf90b00``) reached GDS, but a restart of the machine stopped it during
 sign-off, and its files were lost. Its figures below were read from its logs
 before that.
@@ -115,12 +116,14 @@ The project's own checks on the same databases:
    correlation: PASS cts: WNS -0.211 ns less margin 0.30 ns is -0.511 ns, extracted -0.255 ns
    correlation: PASS grt: WNS -0.931 ns less margin 0.10 ns is -1.031 ns, extracted -0.255 ns
    scan_sim: PASS: 17 chains, 8509 flip-flops, longest 511, 1629 shift cycles
-   xcheck: PASS: no control output unknown from reset through the run   (RTL and synthesized netlist)
+   xcheck: PASS: no control output unknown from reset through the run
+   xcheck: PASS: no control output unknown from reset through the run
    check_floorplan: all checks passed
    own-checks: early-strobe FAILED
    own-checks: strobe-burst FAILED
 
-The layer R and C factors, solved on run ``base``, now agree within 3% on a
+The two ``xcheck`` lines are the RTL and the synthesized netlist. The layer
+R and C factors, solved on run ``base``, now agree within 3% on a
 second routed run, and every stage's WNS less its margin lies below the
 extracted one, so those two pending rows are gone. The two relock runs fail
 as listed.
@@ -158,7 +161,8 @@ ECO on the clean run
    eco: after hold repair: setup WNS -0.196 ns, TNS -0.6 ns, hold WNS 0.057 ns, TNS 0.0 ns, 772 slew and 5 capacitance misses
 
 The slew repair resized 851 cells and added 102 buffers, and the hold repair
-added 13 buffers, so 978 cells were new, resized or moved. The setup repair
+added 13 buffers. With the cells that legalization moved, 978 cells were
+new, resized or moved. The setup repair
 could not buffer the ``ul_s_axis_tdest`` nets (RSZ-0075 on each of their
 wire buffers), so the port path stays at -0.196 ns.
 
@@ -171,6 +175,105 @@ touched. The ECO now clears every signal wire and routes again from the
 guides.
 
 ECO_RESULT
+
+Tree trials at global route
+---------------------------
+
+The tree of ``clean_588489a`` was taken apart at global route with a new
+report, ``make clock-branches``, which gives each branch's arrival at
+placement and at global-route parasitics and each clock net's routed length
+from its guides. Its insertion delay at global route is 4.233 ns and its
+skew 1.094 ns, against 2.985 to 3.465 ns after the tree stage. Most
+branches gain 0.11 to 0.21 ns, ribs 6 and 7 about 0.42 ns and rib 6 south
+0.92 ns:
+
+.. code-block:: text
+
+   Net                                 HPWL  Route  placement: out wire slew   global_routing: out wire slew
+   clk_fishbone_spine_east_outer_out   1209   1911  1.379 0.053 0.502          1.467 0.242 0.844
+   clk_fishbone_rib6_south_out          465   1028  1.958 0.007 0.184          2.463 0.063 0.373
+
+The causes, largest first:
+
+* The east outer spine climbs round the crowded met3 rows at y = 900 to
+  1,290 um (7 to 8 of about 9 tracks in use), which puts about 0.5 ns on
+  every rib 6 and rib 7 branch.
+* Rib 6 south has one clock gate for flip-flops on both sides of
+  ``u_ul_hist1`` (y = 575 to 1,095 um). Its leaf net runs 1,511 um round the
+  macro for 814 um of HPWL, on met1 and met2.
+* Leaf clock nets route on the signal layers (54 mm on met1 and 49 mm on met2
+  against 19 mm on met3 and met4), while the tree stage estimates every
+  clock net at met3 and met4 RC. The clock layer range binds only the nets
+  above the leaves.
+* Balancing sizes some branch heads down to ``sdlclkp_1`` and ``clkbuf_1``,
+  which turn any later growth of their nets into more delay.
+
+Each trial started from the placement of ``clean_588489a`` and ran the tree
+stage and global routing on 4 threads. Insertion delay and skew are from
+``make clock-tree`` on global-route estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Delay buffers
+     - Tree setup (ns)
+     - Setup at global route (ns)
+     - Hold at global route (ns)
+     - Insertion delay (ns)
+     - Skew (ns)
+   * - clean_588489a
+     - 83
+     - -0.211
+     - -0.931
+     - -0.174
+     - 4.233
+     - 1.094
+   * - bands: a gate or tap for each run of sinks between macros
+     - 159
+     - -0.287
+     - -1.047
+     - -0.154
+     - 3.964
+     - 0.834
+   * - bands, east outer spine buffer 270 um up the trunk
+     - 166
+     - -0.164
+     - -1.056
+     - +0.035
+     - 3.797
+     - 0.663
+   * - the same, balanced on a trial global route
+     - 222
+     - -0.230
+     - -0.838
+     - +0.038
+     - 3.898
+     - 0.648
+   * - gates and taps driving their flip-flops, no tree builder below them
+     - 820
+     - -0.133
+     - -0.809
+     - +0.061
+     - 3.524
+     - 0.624
+   * - the same, with a clkbuf_16 after each gate
+     - 777
+     - -0.203
+     - -0.910
+     - +0.011
+     - 3.718
+     - 0.759
+
+The spine move and the bands cure the first two causes and clear hold at
+global route, but no trial meets both targets. Setup at global route lies
+between -0.809 and -1.056 ns, against -0.931 ns in the clean run. The direct
+drive comes closest to the targets, but leaves a median sink slew of 0.5 ns
+at ss, over the clock slew limit. A balance on
+a trial route predicted 0.3 to 0.4 ns less than the final global route,
+because the new rib drivers' long nets detoured again. None of these
+changes is in the flow. The next step is to keep the long clock nets from
+detouring and the leaf nets on met3 and met4.
 
 Hand-off views
 --------------

@@ -89,9 +89,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Clear every signal wire, so that the router starts again from the guides
+# Route the changed nets globally
+global_route -end_incremental
+
+# Clear every signal wire, so that the detailed router starts again from the guides
 # With only the changed nets cleared, detailed routing stopped on DRT-1231 at a pin of a net that the
-# ECO had not touched.
+# ECO had not touched. Cleared before the incremental global route ended, that route had not finished
+# after 20 minutes on one thread.
 set cleared 0
 foreach net [$block getNets] {
   if { [$net isSpecial] } {
@@ -106,7 +110,6 @@ foreach net [$block getNets] {
 puts "eco: $changed cells new, resized or moved; wires cleared on $cleared nets"
 
 # Route every net from its guide
-global_route -end_incremental
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 if { [check_antennas] } {

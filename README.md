@@ -76,8 +76,8 @@ tests and the four-state reset check on the RTL, runs the sign-off command's
 through global placement with its checks in both modes, runs the reset check
 on the synthesized netlist and the sign-off command's early check on the
 placed database, and holds the placed design to the floorplan and scan
-targets. It took 35 minutes on 15 cores in a clean clone: the mutation check
-about 10, synthesis and global placement about 15.
+targets. It took 21 minutes on 15 cores in a clean clone of commit 7eb7e5c,
+beside other runs.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the
 sign-off command on it, and then runs the project's own checks, each even
@@ -98,6 +98,7 @@ and runs outside CI.
 | `make stage-cts`, `make stage-grt`, `make stage-route`, `make stage-final` | One stage again, from the saved database of the stage before it |
 | `make scan-sim` | Scan shift through all 17 chains of the final netlist (Icarus) |
 | `make clock-tree` | Insertion delay and skew of `core_clk` at ss over every flop and macro clock pin |
+| `make clock-branches` | Arrival of each branch of the fishbone and route length of each clock net, at placement and global-route parasitics |
 | `make check-final` | Utilization, macro places and orientation, pin sides, layers and scan chains of the final database |
 | `make correlation` | Pre-route against extracted R, C and path delay, and each stage's WNS against the extracted one |
 | `make eco`, `make stage-eco` | Extraction at both corners, repair and incremental routing of the final database in variant `eco`, after the flow or from its saved result |
