@@ -174,7 +174,47 @@ DRT-1231, a pin without an access point (``RESET_B`` of
 touched. The ECO now clears every signal wire and routes again from the
 guides.
 
-ECO_RESULT
+With that change, the ECO's detailed route reached no violation in 14
+iterations (75,008 at the first), and one round of antenna repair left 4
+nets of 96. The stage took 1 h 6 min on 8 threads from reading the
+database to writing it. The flow's final report then read setup WNS
+-0.08 ns and 862 slew violations (2,986 before). The sign-off command ran on
+the ECO's database (variant ``eco``) with only ``lock``, ``design``,
+``equiv``, ``antenna``, ``placement``, ``routing``, ``parasitics``,
+``slack``, ``electrical``, ``clocks``, ``lvs`` and ``drc``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - clean_588489a
+     - eco
+   * - Setup WNS at ss (ns)
+     - -0.255, 7 endpoints
+     - -0.222, 10 endpoints
+   * - Hold WNS at ss, tt, ff (ns)
+     - +0.042, -0.089, -0.055
+     - +0.274, +0.124, +0.063
+   * - Slew misses at ss, tt, ff (pins)
+     - 4,408, 536, 98
+     - 1,540, 123, 37
+   * - Capacitance misses at ss (pins)
+     - 5
+     - 4
+   * - Antenna
+     - clean
+     - 4 nets over (net5333 on met4 at a ``u_pilot_capture`` ``pilot_p0_wdata`` input, ratio 4,214 against 3,843)
+
+Clock slew is 561.2 ps at tt on the same 64 clock pins (572 ps before),
+because the ECO leaves the clock tree as it is. Placement, parasitics and
+equivalence pass, and routing, LVS and DRC were still running when this
+record was written.
+
+The ECO clears hold and most slew misses, but the full reroute moved
+other paths (``u_dl_filter`` ``mul_lane_acc[0]`` to ``u_mul_dl``
+``product_sum`` now misses by 0.217 ns), and one round of antenna repair is
+not enough. It is therefore not part of ``make signoff`` yet. It needs the
+flow's rounds of antenna repair and a setup repair after its route.
 
 Tree trials at global route
 ---------------------------

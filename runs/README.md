@@ -44,3 +44,9 @@ decided something are in this folder, one file each.
 | clean_588489a | 4244f9b, flow 588489a from a clean clone | global route | -0.931 | -31.4 | -0.174 | 0 | | 113,944 | 0.74 | [third pass](third_pass.rst) |
 | clean_588489a | 4244f9b, flow 588489a from a clean clone | final, flow's extraction | -0.10 | -0.2 | | | 0 | 113,944 | 0.74 | [third pass](third_pass.rst) |
 | clean_588489a | 4244f9b, flow 588489a from a clean clone | sign-off | -0.255 | -1.0 | -0.055 | | 0 | 113,944 | 0.74 | [third pass](third_pass.rst) |
+| tree_bands | clean_588489a's placement, a gate or tap for each run of sinks between macros | global route | -1.047 | -29.9 | -0.154 | | | 113,944 | 0.74 | [third pass](third_pass.rst) |
+| tree_spine | tree_bands with the east outer spine buffer 270 um up the trunk | global route | -1.056 | -28.4 | +0.035 | | | 113,944 | 0.74 | [third pass](third_pass.rst) |
+| tree_routed | tree_spine balanced on a trial global route | global route | -0.838 | -29.7 | +0.038 | | | 113,944 | 0.74 | [third pass](third_pass.rst) |
+| tree_direct | gates and taps drive their flip-flops | global route | -0.809 | -24.6 | +0.061 | | | 113,944 | 0.74 | [third pass](third_pass.rst) |
+| tree_buffered | tree_direct with a clkbuf_16 after each gate | global route | -0.910 | -27.5 | +0.011 | | | 113,944 | 0.74 | [third pass](third_pass.rst) |
+| eco | ECO on clean_588489a's final database, flow 0387085 | sign-off, partial | -0.222 | -1.2 | +0.063 | | 0 | 113,944 | 0.74 | [third pass](third_pass.rst) |
