@@ -180,7 +180,7 @@ VIEWS_RC_$(VIEWS_FAST) = min
 
 # The SDC of the views is written from the slow corner's session, which reads the project's constraints
 # in func as sign-off does. The flow's copy was written with the test controls free, so it lacks their case
-# analysis, and the project's file sources a helper of the sign-off command for its port budgets.
+# analysis, and the project's file sources the sign-off command's sdc.tcl for its port budgets.
 views: technology
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
