@@ -206,9 +206,9 @@ the ECO's database (variant ``eco``) with only ``lock``, ``design``,
      - 4 nets over (net5333 on met4 at a ``u_pilot_capture`` ``pilot_p0_wdata`` input, ratio 4,214 against 3,843)
 
 Clock slew is 561.2 ps at tt on the same 64 clock pins (572 ps before),
-because the ECO leaves the clock tree as it is. Placement, parasitics and
-equivalence pass, and routing, LVS and DRC were still running when this
-record was written.
+because the ECO leaves the clock tree as it is. Placement, parasitics,
+equivalence, routing and LVS pass. DRC was still running when this record
+was written.
 
 The ECO clears hold and most slew misses, but the full reroute moved
 other paths (``u_dl_filter`` ``mul_lane_acc[0]`` to ``u_mul_dl``
