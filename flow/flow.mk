@@ -21,7 +21,7 @@ FLOW_LOGS = $(FLOW_WORK)/logs/sky130hd/senlis_ifmux/$(FLOW_VARIANT)
 FINAL_VARIANT ?= base
 FINAL_RESULTS = $(FLOW_WORK)/results/sky130hd/senlis_ifmux/$(FINAL_VARIANT)
 
-.PHONY: eco stage-eco eco-extract eco-finish views views-corner technology synth synth-carriers floorplan place place-report ci-place check-floorplan check-final clock-tree \
+.PHONY: pin-map eco stage-eco eco-extract eco-finish views views-corner technology synth synth-carriers floorplan place place-report ci-place check-floorplan check-final clock-tree \
 	clock-branches cts grt route final final-image stage-cts stage-grt stage-route stage-final
 
 # Technology set-up
@@ -204,3 +204,9 @@ views-corner:
 	  VIEWS_SDC=$(VIEWS_WORK)/timing.sdc VIEWS_SPEF=$(VIEWS_DIR)/senlis_ifmux_$(VIEWS_CORNER).spef \
 	  VIEWS_LIB=$(VIEWS_DIR)/senlis_ifmux_$(VIEWS_CORNER).lib \
 	  $(if $(filter $(VIEWS_SLOW),$(VIEWS_CORNER)),VIEWS_SDC_OUT=$(VIEWS_DIR)/senlis_ifmux.sdc)
+
+# Pin map of the integration notes, from the views' pin list
+PIN_MAP = doc/integration_pins.rst
+pin-map:
+	test -n "$(RUN_NAME)" || { echo "pin-map: set RUN_NAME to the run that made the views"; exit 1; }
+	$(PYTHON) scripts/pin_table.py $(VIEWS_DIR)/senlis_ifmux.pins.csv $(PIN_MAP) --run $(RUN_NAME)

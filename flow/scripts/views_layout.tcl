@@ -66,3 +66,26 @@ foreach library [[ord::get_db] getLibs] {
 puts "views_layout: leaving [llength $physical] physical-only masters out of the netlist"
 write_verilog -remove_cells $physical $stem.v
 puts "views_layout: wrote $stem.v"
+
+# Write the pin map: name, edge, layer and centre of every pin
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set file [open $stem.pins.csv w]
+puts $file "pin,direction,edge,layer,x_um,y_um"
+set pins 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set x [expr { ([$box xMin] + [$box xMax]) / 2.0 }]
+      set y [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
+      set distances [list [expr { $x - [$die xMin] }] west [expr { [$die xMax] - $x }] east \
+        [expr { $y - [$die yMin] }] south [expr { [$die yMax] - $y }] north]
+      set edge [lindex [lsort -real -stride 2 -index 0 $distances] 1]
+      puts $file [format "%s,%s,%s,%s,%.3f,%.3f" [$bterm getName] [string tolower [$bterm getIoType]] $edge \
+        [[$box getTechLayer] getName] [expr { $x / $dbu }] [expr { $y / $dbu }]]
+      incr pins
+    }
+  }
+}
+close $file
+puts "views_layout: wrote $stem.pins.csv, $pins pin shapes"
