@@ -6,6 +6,8 @@ module dl_equalizer (
   input  logic         dl_strobe,
   input  logic [31:0]  dl_data,
   input  logic [255:0] eq_taps,
+  output logic         eq_launch,
+  output logic [2:0]   eq_steps,
   output logic         eq_valid,
   output logic [31:0]  eq_data
 );
@@ -22,7 +24,9 @@ module dl_equalizer (
 
   logic               issue_active;
   logic [1:0]         issue_index;
-  logic [31:0]        history [7];
+  logic               waiting;
+  logic [1:0]         skipped;
+  logic [31:0]        history [8];
   logic [31:0]        sample [2];
   logic [31:0]        tap [2];
 
@@ -69,12 +73,36 @@ module dl_equalizer (
     return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
   endfunction
 
-  // Step through the four issue cycles after each strobe
+  // Take a sample when the issue is free
+  // A strobe that comes during the four issue cycles of the previous sample waits, and the sample
+  // starts when the previous one has issued its last step. A further strobe replaces the waiting
+  // sample, which is then skipped. eq_steps counts the skipped samples with the one taken, so that
+  // the mixer still steps each carrier phase once per sample.
+  assign eq_launch = (dl_strobe || waiting) && (!issue_active || issue_index == 2'd3);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting <= 1'b0;
+      skipped <= 2'd0;
+      eq_steps <= 3'd1;
+    end else if (eq_launch) begin
+      waiting <= 1'b0;
+      skipped <= 2'd0;
+      eq_steps <= 3'd1 + 3'(skipped) + 3'(dl_strobe && waiting);
+    end else if (dl_strobe) begin
+      waiting <= 1'b1;
+      if (waiting) begin
+        skipped <= skipped + 2'd1;
+      end
+    end
+  end
+
+  // Step through the four issue cycles of each sample
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_active <= 1'b0;
       issue_index <= 2'd0;
-    end else if (dl_strobe) begin
+    end else if (eq_launch) begin
       issue_active <= 1'b1;
       issue_index <= 2'd0;
     end else if (issue_active) begin
@@ -85,16 +113,16 @@ module dl_equalizer (
     end
   end
 
-  // Shift the delay line after the last issue
-  // d[k] stays on dl_data until the next strobe, so the line holds only d[k-1] to d[k-7].
+  // Shift the delay line as a sample starts
+  // dl_data still holds the taken sample in that cycle, since a waiting sample is always the newest.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 7; i++) begin
+      for (int i = 0; i < 8; i++) begin
         history[i] <= '0;
       end
-    end else if (issue_active && issue_index == 2'd3) begin
+    end else if (eq_launch) begin
       history[0] <= dl_data;
-      for (int i = 1; i < 7; i++) begin
+      for (int i = 1; i < 8; i++) begin
         history[i] <= history[i-1];
       end
     end
@@ -104,13 +132,8 @@ module dl_equalizer (
   // The near multiplier takes taps 0 to 3 and the far one taps 4 to 7. Taps are read live in the
   // issue cycles, which all fall after a block start, so a new tap set governs the whole output.
   always_comb begin
-    case (issue_index)
-      2'd0: sample[0] = dl_data;
-      2'd1: sample[0] = history[0];
-      2'd2: sample[0] = history[1];
-      default: sample[0] = history[2];
-    endcase
-    sample[1] = history[{1'b0, issue_index} + 3'd3];
+    sample[0] = history[issue_index];
+    sample[1] = history[{1'b0, issue_index} + 3'd4];
     tap[0] = eq_taps[32*issue_index +: 32];
     tap[1] = eq_taps[32*issue_index + 128 +: 32];
   end

@@ -9,6 +9,8 @@ module dl_mixer
   input  logic                    rst_n,
   input  logic                    dl_strobe,
   input  logic [15:0]             dl_k,
+  input  logic                    eq_launch,
+  input  logic [2:0]              eq_steps,
   input  logic                    eq_valid,
   input  logic [31:0]             eq_data,
   input  logic                    dl_apply,
@@ -33,7 +35,8 @@ module dl_mixer
   logic [3:0]          strobe_delay;
   logic                run_due;
   logic                run_start;
-  logic [2:0]          runs_waiting;
+  logic [15:0]         launch_k;
+  logic                run_crosses;
   logic [15:0]         sample_k;
 
   // Carry four carriers' flags whatever CARRIERS is, so that a 2-bit carrier number stays in range
@@ -73,26 +76,34 @@ module dl_mixer
   logic [15:0]         mixed_i;
   logic [15:0]         mixed_q;
 
-  // Start a run of requests four cycles after each strobe
-  // The run latches the sample's settings as it starts. A block start changes the applied values
-  // at the end of the strobe cycle, and the run ends before the next strobe's run begins, so every
-  // request of one sample sees the same settings. An early strobe after a relock queues its run
-  // behind the current one, which keeps the phases stepping once per sample.
+  // Scale a frequency word by one to four steps
+  function automatic logic [31:0] scaled_word(logic [31:0] word, logic [2:0] steps);
+    return (steps[0] ? word : 32'd0) + (steps[1] ? word << 1 : 32'd0) + (steps[2] ? word << 2 : 32'd0);
+  endfunction
+
+  // Start a run of requests four cycles after the equalizer takes a sample
+  // The equalizer takes samples at least four cycles apart, so a run never waits for the one
+  // before. The run latches the sample's settings as it starts. A block start changes the applied
+  // values at the end of the strobe cycle, and without an early strobe the run of the sample before
+  // it has ended by then, so every request of one sample sees the same settings.
   assign run_due = strobe_delay[3];
-  assign run_start = (run_due || runs_waiting != 3'd0) && (!nco_req || nco_req_carrier == LAST_CARRIER);
+  assign run_start = run_due;
   assign restart_now = restart_pending | (dl_apply ? dl_restart : '0);
   assign nco_req_restart = sample_restart[nco_req_carrier];
+
+  // Find the block start among the samples that the run closes
+  // A run stands for eq_steps samples up to launch_k. A restart belongs to the first sample of a
+  // block, so it waits for the run that holds that sample and then steps only the samples after it.
+  assign run_crosses = {1'b0, launch_k[3:0]} < {2'b0, eq_steps};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       strobe_delay <= 4'd0;
-      runs_waiting <= 3'd0;
+      launch_k <= 16'd0;
     end else begin
-      strobe_delay <= {strobe_delay[2:0], dl_strobe};
-      if (run_due && !run_start && runs_waiting != 3'd7) begin
-        runs_waiting <= runs_waiting + 3'd1;
-      end else if (!run_due && run_start) begin
-        runs_waiting <= runs_waiting - 3'd1;
+      strobe_delay <= {strobe_delay[2:0], eq_launch};
+      if (eq_launch) begin
+        launch_k <= dl_k;
       end
     end
   end
@@ -105,12 +116,15 @@ module dl_mixer
       sample_k <= 16'd0;
       nco_word <= '0;
     end else begin
-      restart_pending <= run_start ? '0 : restart_now;
+      restart_pending <= (run_start && run_crosses) ? '0 : restart_now;
       if (run_start) begin
-        sample_restart <= 4'(restart_now);
+        sample_restart <= run_crosses ? 4'(restart_now) : 4'd0;
         sample_enable <= 4'(dl_enable);
-        sample_k <= dl_k;
-        nco_word <= dl_nco_word;
+        sample_k <= launch_k;
+        for (int c = 0; c < CARRIERS; c++) begin
+          nco_word[32*c +: 32] <= scaled_word(dl_nco_word[32*c +: 32],
+                                              (run_crosses && restart_now[c]) ? 3'(launch_k[3:0]) + 3'd1 : eq_steps);
+        end
       end
     end
   end

@@ -166,6 +166,8 @@ module senlis_ifmux #(
   logic [15:0]             dl_block;
   logic                    dl_grid_evt;
 
+  logic                    eq_launch;
+  logic [2:0]              eq_steps;
   logic                    eq_valid;
   logic [31:0]             eq_data;
 
@@ -640,6 +642,8 @@ module senlis_ifmux #(
     .dl_strobe (dl_strobe),
     .dl_data   (dl_data),
     .eq_taps   (eq_taps),
+    .eq_launch (eq_launch),
+    .eq_steps  (eq_steps),
     .eq_valid  (eq_valid),
     .eq_data   (eq_data)
   );
@@ -651,6 +655,8 @@ module senlis_ifmux #(
     .rst_n           (core_rst_n_sync),
     .dl_strobe       (dl_strobe),
     .dl_k            (dl_k),
+    .eq_launch       (eq_launch),
+    .eq_steps        (eq_steps),
     .eq_valid        (eq_valid),
     .eq_data         (eq_data),
     .dl_apply        (dl_apply),
