@@ -58,6 +58,7 @@ module ring_node (
   logic        out_valid;
 
   logic        busy;
+  logic        xfer_idle;
   logic        frame_start;
   logic        keep_byte;
   logic        frame_end;
@@ -80,6 +81,19 @@ module ring_node (
   assign ring_out_valid = out_valid & ~scan_en;
   assign ring_out_data = out_data & {8{~scan_en}};
 
+  // Synchronize the transfer's busy flag
+  // The core reset clears xfer_busy asynchronously to ring_clk, so the flag passes two stages
+  // before the node acts on it. The chain carries the inverse, so that after a ring reset the node
+  // reads busy until the chain has refilled, which waits out a transfer left running.
+  sync_cell #(
+    .STAGES (2)
+  ) u_idle_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (!xfer_busy),
+    .q     (xfer_idle)
+  );
+
   // Pick the result of an executed frame
   always_comb begin
     finish = 1'b0;
@@ -94,7 +108,7 @@ module ring_node (
           finish = 1'b1;
           finish_status = xfer_status;
           finish_data = xfer_rdata;
-        end else if (!xfer_busy) begin
+        end else if (xfer_idle) begin
           finish = 1'b1;
           finish_status = STATUS_REFUSED;
           finish_data = frame_data;
@@ -180,13 +194,20 @@ module ring_node (
         end
         CORE_WAIT: begin
           // Wait out a transfer left running by a ring reset
-          if (!xfer_busy) begin
+          if (xfer_idle) begin
             xfer_start <= 1'b1;
             state <= CORE_START;
           end
         end
+        // Wait three cycles for the started transfer to show through the synchronizer
+        // out_count is free outside SEND and returns to 0 here.
         CORE_START: begin
-          state <= CORE_RUN;
+          if (out_count == 3'd2) begin
+            out_count <= 3'd0;
+            state <= CORE_RUN;
+          end else begin
+            out_count <= out_count + 3'd1;
+          end
         end
         SEND: begin
           out_valid <= 1'b1;
