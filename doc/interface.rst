@@ -162,6 +162,17 @@ defined. From the third block after a relock, outputs match the reference model
 for the same input sequence, and latency counts from the new grid.
 ``ifc_dl_valid`` is ignored during a core reset and the clear.
 
+The equalizer takes a sample at most every 4 cycles and holds one more that
+waits, so a single early strobe delays the following samples by up to 3
+cycles and loses nothing. When strobes come faster for longer, a waiting
+sample that a newer strobe replaces is skipped. The carrier phases still
+advance once for every sample, skipped or not, so a burst of early strobes of
+any length leaves no lasting error. Outputs that use a skipped sample, or the
+equalized value of one of the seven samples after it, are not defined, even
+from the third block after the relock. If an apply takes effect at block
+``b`` and the strobe of sample ``16b`` comes 1 to 3 cycles after the previous
+one, the outputs that use sample ``16b - 1`` are not defined either.
+
 Downlink carrier port
 ---------------------
 
@@ -461,6 +472,12 @@ A core reset cancels a transfer in flight. The ring side sees the
 cancellation through the core reset, synchronized into the ring domain, and
 the frame returns refused. The core accepts no request until the ring side
 has returned to idle, so a cancelled request is never carried out later.
+Because that reset clears the transfer at any moment of ``ring_clk``, the node
+reads the transfer's busy flag through a two-stage synchronizer of its own. A
+refused frame and the start of the next transfer each come up to two ring
+cycles later than the handshake alone would allow. After a ring reset the
+node waits until the synchronizer shows the transfer idle before it starts
+one.
 
 Apply and pages
 ---------------

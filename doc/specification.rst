@@ -71,7 +71,9 @@ while the request is high, so they need no synchronizer of their own.
 Both resets assert asynchronously and release through two-stage reset
 synchronizers. The core reset is also synchronized into the ring domain,
 where it clears the transfer, so that a core reset cancels a request instead
-of leaving it to be carried out later.
+of leaving it to be carried out later. The ring node is on the ring reset, so
+it reads the transfer's busy flag, which the core reset clears, through a
+two-stage synchronizer.
 
 Units
 -----
@@ -277,6 +279,11 @@ core reset returns the core to its defaults and clears the histories, and
 nothing is reloaded until you send apply again. A ring reset returns the ring
 node and the staged registers to their defaults and leaves the core and its
 traffic alone. The transfer between the two belongs to neither reset alone.
+Its registers (the request, the held access and the apply snapshot) are
+cleared only by the core reset, synchronized into the ring domain. The ring
+node takes their busy flag through its own two-stage synchronizer, so a core
+reset at any moment cancels the transfer, the core waits for the request to
+fall, and the frame returns refused.
 
 In ``shift``, both clocks run at 25 MHz, chains never cross domains, and
 ``test_mode`` opens every coarse clock gate and bypasses the reset

@@ -269,11 +269,20 @@ per accepted sample, the cycle after the port strobe), ``dl_data`` and
 ``dl_k`` (16-bit sample number). Off-grid strobes are passed on like any
 other, so the numbering continues.
 
-``dl_mixer`` writes one beat per carrier and composite sample to
-``dl_filter``: ``mix_valid``, ``mix_carrier`` (2 bits), ``mix_k`` (16 bits)
-and ``mix_data``. Disabled carriers send zero data. The beats of sample
-``k`` leave within 15 cycles of the strobe of sample ``k``, which is
-before the strobe of sample ``k + 3``.
+``dl_equalizer`` pulses ``eq_launch`` in the cycle it takes a sample, which
+is the strobe cycle unless the previous sample is still in its four issue
+cycles, and ``eq_steps`` (3 bits) then holds the number of samples that the
+taken one closes, 1 plus those skipped before it. ``dl_mixer`` starts a run
+of one NCO request per carrier four cycles after ``eq_launch`` and steps each
+phase by ``eq_steps`` words, or from the block's first sample when a restart
+falls among them.
+
+``dl_mixer`` writes one beat per carrier and taken sample to ``dl_filter``:
+``mix_valid``, ``mix_carrier`` (2 bits), ``mix_k`` (16 bits) and
+``mix_data``. Disabled carriers send zero data. On the 5-cycle grid the beats
+of sample ``k`` leave within 15 cycles of the strobe of sample ``k``, which is
+before the strobe of sample ``k + 3``. An early strobe delays them by up to 3
+cycles.
 
 ``dl_filter`` hands each block's four outputs per enabled carrier to
 ``dl_egress``: ``blk_valid`` (one cycle per output), ``blk_carrier``,
