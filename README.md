@@ -30,7 +30,10 @@ The outline was fixed from that netlist at 1.25:1 and 44% utilization (cells,
 taps and macros over the core): a core of 2,805.08 by 2,244.00 um in a die of
 2,825.32 by 2,265.76 um, 6,401,497 um2. The derivation is in the
 specification's Floorplan section. Later RTL changes need a reason from a
-report, a review or a failing test.
+report, a review or a failing test. Commits e79217e and 606e9ab changed the
+equalizer, the downlink mixer and the ring node for the two relock runs and
+a reset-domain crossing (runs/rtl_fixes.rst). No layout of that RTL has been
+made yet, so the layout figures below are still those of commit 4244f9b.
 
 Bench figures come from the sign-off command's `bench`, `coverage` and
 `mutants` checks, and layout figures from run `clean_588489a`, through the
@@ -45,8 +48,8 @@ database on extracted parasitics (runs/third_pass.rst), and is not yet part of
 | Carrier interval, each direction | 20 cycles | 20 cycles | bench `workload` |
 | Composite interval | 5 cycles | 5 cycles | bench `workload` |
 | Stall cycles | 0 | 0 | bench `workload` |
-| Relock after an early strobe | outputs before it and from the third block after it match | 3 outputs differ | `make early-strobe`, fails |
-| Relock after a strobe burst | outputs from the third block after it match | 24 of 24 outputs of carrier 1 differ | `make strobe-burst`, fails |
+| Relock after an early strobe | outputs before it and from the third block after it match | every compared output matches at 606e9ab | `make early-strobe` |
+| Relock after a strobe burst | outputs from the third block after it match | 24 of 24 outputs of carrier 1 match at 606e9ab | `make strobe-burst` |
 | Coverage | 90% of lines and branches | 99.9%, 99.9% | signoff `coverage` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 90%, 95% | signoff `mutants` |
 | Gate-level bench | every run on both netlists | 24 of 24 | signoff `gatesim` |
