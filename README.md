@@ -50,11 +50,11 @@ database on extracted parasitics (runs/third_pass.rst), and is not yet part of
 | Stall cycles | 0 | 0 | bench `workload` |
 | Relock after an early strobe | outputs before it and from the third block after it match | every compared output matches at 606e9ab | `make early-strobe` |
 | Relock after a strobe burst | outputs from the third block after it match | 24 of 24 outputs of carrier 1 match at 606e9ab | `make strobe-burst` |
-| Coverage | 90% of lines and branches | 99.9%, 99.9% | signoff `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 95% | signoff `mutants` |
+| Coverage | 90% of lines and branches | 99.8%, 99.8% at 606e9ab | signoff `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 87%, 90% at 606e9ab | signoff `mutants` |
 | Gate-level bench | every run on both netlists | 24 of 24 | signoff `gatesim` |
 | Scan shift | all 17 chains | 17 pass, 8,509 flip-flops | `make scan-sim` |
-| Cell count | about 38,000 | 113,944 at `CARRIERS` = 2 | synthesis `count_c2` |
+| Cell count | about 38,000 | 114,919 at `CARRIERS` = 2, 606e9ab | synthesis `rtl_fixes` |
 | Outline | 1.25:1 at 44% | core 2,805 x 2,244 um, die 2,825 x 2,266 um, 43.97% | `make check-final` |
 | Setup at ss_100C_1v60 | met at 13.02 ns | WNS -0.255 ns, 7 endpoints | signoff `slack` |
 | Hold at ss, tt and ff | met | WNS +0.042, -0.089, -0.055 ns; 5 endpoints at tt, 7 at ff | signoff `slack` |
