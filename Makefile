@@ -73,6 +73,8 @@ SIGNOFF_RUN ?= build/signoff/senlis_ifmux
 CORRELATION_DIR = $(FLOW_WORK)/correlation
 CORRELATION_SPEF ?= $(SIGNOFF_RUN)/parasitics/ss_100C_1v60.spef
 CORRELATION_SIGNOFF ?= $(SIGNOFF_RUN)/report.json
+# The estimate is made on the final database from the guides it keeps, so that both sides time one netlist
+CORRELATION_ESTIMATED_ODB ?= $(FINAL_RESULTS)/6_final.odb
 CORRELATION_RUN = $(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/correlation.tcl CORRELATION_DIR=$(CORRELATION_DIR)
 
 .PHONY: correlation
@@ -81,7 +83,7 @@ correlation:
 	$(CORRELATION_RUN) RUN_LOG_NAME_STEM=correlation_extracted CORRELATION_STEP=extracted \
 	  CORRELATION_ODB=$(FINAL_RESULTS)/6_final.odb CORRELATION_SPEF=$(abspath $(CORRELATION_SPEF))
 	$(CORRELATION_RUN) RUN_LOG_NAME_STEM=correlation_estimated CORRELATION_STEP=estimated \
-	  CORRELATION_ODB=$(FLOW_RESULTS)/5_1_grt.odb
+	  CORRELATION_ODB=$(CORRELATION_ESTIMATED_ODB)
 	$(PYTHON) scripts/correlation.py $(CORRELATION_DIR) --logs $(FLOW_LOGS) --technology $(TECHNOLOGY_DIR)/technology.mk \
 	  $(if $(CORRELATION_SIGNOFF),--signoff $(CORRELATION_SIGNOFF)) $(if $(CORRELATION_PATHS),--paths $(CORRELATION_PATHS))
 

@@ -15,6 +15,7 @@ STAGES = [
     ("cts", "4_1_cts.log", r"cts: setup WNS (-?\d+\.\d+) ns"),
     ("grt", "5_1_grt.log", r"grt: setup WNS (-?\d+\.\d+) ns"),
 ]
+NET_BINS = [(0, 5), (5, 10), (10, 20), (20, 50), (50, None)]
 UNITS = {"OHM": 1.0, "KOHM": 1e3, "MOHM": 1e6, "FF": 1.0, "PF": 1e3, "NF": 1e6, "F": 1e15}
 
 
@@ -49,8 +50,8 @@ def read_table(path, expected=None):
     return header, rows
 
 
-def read_spef(path, wanted):
-    """Total capacitance (fF) and summed resistance (ohm) of each wanted net."""
+def read_spef(path, wanted=None):
+    """Total capacitance (fF) and summed resistance (ohm) of each wanted net, or of every net."""
     if not path.is_file():
         raise InputError(f"{path} is missing")
     design = None
@@ -75,7 +76,7 @@ def read_spef(path, wanted):
                 section = "map"
             elif key == "*D_NET":
                 name = plain(names.get(words[1], words[1]))
-                net = name if name in wanted else None
+                net = name if wanted is None or name in wanted else None
                 if net:
                     nets[net] = [float(words[2]), 0.0]
                 section = None
@@ -93,6 +94,44 @@ def read_spef(path, wanted):
         values[0] *= units["*C_UNIT"]
         values[1] *= units["*R_UNIT"]
     return design, nets
+
+
+def read_paths(path):
+    """Pins of each endpoint's worst path from the report_checks JSON reports, by endpoint."""
+    if not path.is_file():
+        raise InputError(f"{path} is missing")
+    lines = [line for line in path.read_text().splitlines() if not re.match(r"\[(WARNING|INFO) ", line)]
+    text = "\n".join(lines)
+    decoder = json.JSONDecoder()
+    paths = {}
+    position = 0
+    while True:
+        match = re.compile(r"\S").search(text, position)
+        if not match:
+            break
+        try:
+            report, position = decoder.raw_decode(text, match.start())
+        except json.JSONDecodeError as error:
+            raise InputError(f"{path}: cannot parse the report near line {error.lineno}")
+        for check in report.get("checks", []):
+            paths[check["endpoint"]] = check["source_path"]
+    return paths
+
+
+def path_split(row, pins):
+    """Launch clock latency, launch arc, cell and net delay of one path, in ns."""
+    if not pins:
+        raise InputError(f"endpoint {row['endpoint']} has no pins in its report")
+    clock = float(row["clock_ns"])
+    launch = pins[0]["arrival"] * 1e9 - clock
+    cells = nets = 0.0
+    for before, after in zip(pins, pins[1:]):
+        delay = (after["arrival"] - before["arrival"]) * 1e9
+        if before.get("instance") and before["instance"] == after.get("instance"):
+            cells += delay
+        else:
+            nets += delay
+    return {"clock": clock, "launch": launch, "cells": cells, "nets": nets}
 
 
 def stage_wns(logs):
@@ -200,6 +239,47 @@ def main():
             raise InputError(f"endpoint {row['endpoint']} has a data arrival of {reference} ns")
         differences.append((arrivals[row["endpoint"]] - reference) / reference)
     path_mean = mean(differences)
+
+    # Split each path's difference into launch clock, launch arc, cells and nets
+    estimated_pins = read_paths(args.folder / "paths_estimated.json")
+    extracted_pins = read_paths(args.folder / "paths_extracted.json")
+    estimated_rows = {row["endpoint"]: row for row in estimated}
+    parts = {"clock": [], "launch": [], "cells": [], "nets": []}
+    same = 0
+    for row in extracted:
+        name = row["endpoint"]
+        if name not in estimated_pins or name not in extracted_pins:
+            raise InputError(f"endpoint {name} is missing from a path report")
+        ours = path_split(estimated_rows[name], estimated_pins[name])
+        theirs = path_split(row, extracted_pins[name])
+        for part in parts:
+            parts[part].append((ours[part] - theirs[part]) / float(row["arrival_ns"]))
+        same += [pin["pin"] for pin in estimated_pins[name]] == [pin["pin"] for pin in extracted_pins[name]]
+    split_lines = []
+    for part, label in [("clock", "Launch clock latency"), ("launch", "Launch arc (clock to output, or input delay)"),
+                        ("cells", "Cells after the launch"), ("nets", "Nets after the launch")]:
+        say(f"paths: {label.lower()} {100 * mean(parts[part]):+.2f}% of the extracted arrival in mean")
+        split_lines.append(f"| {label} | {100 * mean(parts[part]):+.2f}% |")
+
+    # Compare every net's estimated C with the extraction, by size
+    estimated_spef = args.folder / f"estimated_{header['corner']}.spef"
+    say(f"reading {estimated_spef} and every net of {spef}")
+    _, estimated_nets = read_spef(estimated_spef)
+    _, extracted_nets = read_spef(spef)
+    common = [name for name in extracted_nets if name in estimated_nets and extracted_nets[name][0] > 0]
+    if len(common) < 0.99 * len(extracted_nets):
+        raise InputError(f"only {len(common)} of {len(extracted_nets)} extracted nets are in {estimated_spef}")
+    size_lines = []
+    for low, high in NET_BINS:
+        group = [name for name in common if extracted_nets[name][0] >= low and (high is None or extracted_nets[name][0] < high)]
+        if not group:
+            continue
+        ours = sum(estimated_nets[name][0] for name in group)
+        theirs = sum(extracted_nets[name][0] for name in group)
+        span = f"{low} to {high} fF" if high is not None else f"over {low} fF"
+        say(f"nets {span}: {len(group)}, estimated C over extracted {ours / theirs:.3f}, "
+            f"{(ours - theirs) / len(group):+.2f} fF a net")
+        size_lines.append(f"| {span} | {len(group)} | {ours / theirs:.3f} | {(ours - theirs) / len(group):+.2f} |")
     path_verdict = "PASS" if abs(path_mean) <= PATH_TOLERANCE else "FAIL"
     if path_verdict == "FAIL":
         failures.append("path delay")
@@ -234,7 +314,8 @@ def main():
         "",
         "## Net R and C",
         "",
-        f"Nets longer than {header['min_length_um']} um are grouped by the layer that carries most of their length. "
+        f"Each net longer than {header['min_length_um']} um is estimated from its routed wires with the layer RC "
+        f"and grouped by the layer that carries most of its length. "
         f"The mean ratio of estimate to extraction must lie within {100 * RC_TOLERANCE:.0f}% of 1.",
         "",
         "| Layer | Nets | R ratio | C ratio | Result |",
@@ -246,6 +327,21 @@ def main():
         f"The data arrival at the {len(differences)} worst setup endpoints differs from the extracted one by "
         f"{100 * path_mean:+.2f}% in mean ({100 * min(differences):+.2f}% to {100 * max(differences):+.2f}%), "
         f"against a limit of {100 * PATH_TOLERANCE:.0f}%: {path_verdict}.",
+        "",
+        f"The {len(differences)} paths split as below, each part's estimate less its extraction over the "
+        f"extracted arrival. {same} of the paths run through the same pins on both sides.",
+        "",
+        "| Part | Difference |",
+        "| --- | --- |",
+        *split_lines,
+        "",
+        "## Net capacitance of the global-route estimate",
+        "",
+        f"Every net's total C in {estimated_spef.name} is compared with the extraction, grouped by its extracted C.",
+        "",
+        "| Extracted C | Nets | Estimate over extraction | Difference a net (fF) |",
+        "| --- | --- | --- | --- |",
+        *size_lines,
         "",
         "## Stage margins",
         "",

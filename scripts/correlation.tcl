@@ -20,7 +20,8 @@ set min_length [setting CORRELATION_MIN_LENGTH 100]
 if { $step ni {extracted estimated} } {
   error "correlation: CORRELATION_STEP is '$step', not extracted or estimated"
 }
-foreach file [list $database [setting LAYER_PARASITICS_FILE] [setting SDC_FILE]] {
+set rc_file [setting LAYER_PARASITICS_FILE]
+foreach file [list $database $rc_file [setting SDC_FILE]] {
   if { ![file readable $file] } {
     error "correlation: cannot read $file"
   }
@@ -32,7 +33,7 @@ puts "correlation: $step: reading $database"
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $database
-source $::env(LAYER_PARASITICS_FILE)
+source $rc_file
 set block [ord::get_db_block]
 set scene [sta::find_scene $corner_name]
 if { $scene eq "NULL" } {
@@ -222,11 +223,56 @@ proc worst_ends {count} {
   return [dict values $worst]
 }
 
-# Format an endpoint with its startpoint, data arrival and slack
+# Find the clock arrival at the launching register, or 0 for a port
+# Of the clock pin's rise and fall arrivals, the latest one before the launch is taken, because the
+# path keeps no transition for its clock pin.
+proc launch_latency {path} {
+  set start [$path start_path]
+  set pins [$path pins]
+  set clock_pin [lindex $pins [expr { [lsearch -exact $pins [$start pin]] + 1 }]]
+  if { $clock_pin eq "" || [$clock_pin instance] ne [[$start pin] instance] } {
+    return 0.0
+  }
+  set latency ""
+  set vertex [lindex [$clock_pin vertices] 0]
+  foreach transition {rise fall} {
+    set worst [sta::vertex_worst_arrival_path_rf $vertex $transition max]
+    if { $worst eq "NULL" } {
+      continue
+    }
+    set arrival [$worst arrival]
+    if { $arrival <= [$start arrival] && ($latency eq "" || $arrival > $latency) } {
+      set latency $arrival
+    }
+  }
+  if { $latency eq "" } {
+    error "correlation: no clock arrival at [get_full_name $clock_pin]"
+  }
+  return [sta::time_sta_ui $latency]
+}
+
+# Format an endpoint with its startpoint, data arrival, slack and launch clock latency
 proc path_line {end} {
   set path [$end path]
   return [join [list [get_full_name [$end pin]] [get_full_name [[$path start_path] pin]] \
-    [format %.4f [sta::time_sta_ui [$end data_arrival_time]]] [format %.4f [sta::time_sta_ui [$end slack]]]] "\t"]
+    [format %.4f [sta::time_sta_ui [$end data_arrival_time]]] [format %.4f [sta::time_sta_ui [$end slack]]] \
+    [format %.4f [launch_latency $path]]] "\t"]
+}
+
+# Report each endpoint's worst path pin by pin, for the split into clock, cell and net delay
+proc write_path_pins {pins file} {
+  file delete $file
+  sta::redirect_file_append_begin $file
+  foreach pin $pins {
+    report_checks -path_delay max -scenes $::corner_name -to $pin -format json
+  }
+  sta::redirect_file_end
+  puts "correlation: $::step: [llength $pins] paths pin by pin in $file"
+}
+
+# Write the header line of a path table
+proc path_header {stream} {
+  puts $stream [join {endpoint startpoint arrival_ns slack_ns clock_ns} "\t"]
 }
 
 if { $step eq "extracted" } {
@@ -265,7 +311,7 @@ if { $step eq "extracted" } {
   }
   set stream [open $folder/paths_extracted.tsv w]
   puts $stream "# design [$block getName] corner $corner_name spef [file normalize $spef] extraction $origin"
-  puts $stream [join {endpoint startpoint arrival_ns slack_ns} "\t"]
+  path_header $stream
   foreach end $ends {
     puts $stream [path_line $end]
   }
@@ -273,6 +319,9 @@ if { $step eq "extracted" } {
   close $stream
   puts [format "correlation: extracted: %s WNS %.3f ns over %d endpoints" $corner_name \
     [sta::time_sta_ui [[lindex $ends 0] slack]] [llength $ends]]
+
+  # Take the pins first, because a report deletes the path ends found before it
+  write_path_pins [lmap end $ends { $end pin }] $folder/paths_extracted.json
 } else {
   set listing $folder/paths_extracted.tsv
   if { ![file readable $listing] } {
@@ -280,17 +329,22 @@ if { $step eq "extracted" } {
   }
 
   # Time the same endpoints with the global-route estimate
+  # A routed database keeps the guides of its global route, so the estimate can be made on the
+  # netlist that was extracted.
   if { ![grt::have_routes] } {
     error "correlation: $database holds no global route"
   }
   estimate_parasitics -global_routing
   read_constraints
-  estimate_parasitics -global_routing
+  estimate_parasitics -global_routing -spef_file $folder/estimated.spef
+  puts [format "correlation: estimated: %s WNS %.3f ns" $corner_name \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   set input [open $listing]
   set stream [open $folder/paths_estimated.tsv w]
-  puts $stream "# design [$block getName] corner $corner_name"
-  puts $stream [join {endpoint startpoint arrival_ns slack_ns} "\t"]
+  puts $stream "# design [$block getName] corner $corner_name database [file normalize $database]"
+  path_header $stream
   set found 0
+  set pins {}
   foreach line [split [read $input] \n] {
     if { $line eq "" || [string match "#*" $line] || [string match "endpoint\t*" $line] } {
       continue
@@ -310,11 +364,13 @@ if { $step eq "extracted" } {
       continue
     }
     puts $stream [path_line [lindex $ends 0]]
+    lappend pins $pin
     incr found
   }
   close $input
   puts $stream "# end"
   close $stream
+  write_path_pins $pins $folder/paths_estimated.json
   puts "correlation: estimated: $found endpoints timed"
 }
 
