@@ -314,8 +314,9 @@ def main():
         "",
         "## Net R and C",
         "",
-        f"Each net longer than {header['min_length_um']} um is estimated from its routed wires with the layer RC "
-        f"and grouped by the layer that carries most of its length. "
+        f"Each net longer than {header['min_length_um']} um is estimated from its routed wires with the routed-wire "
+        f"layer RC, which leaves out the pin-access factor of the global-route estimate, and grouped by the layer "
+        f"that carries most of its length. "
         f"The mean ratio of estimate to extraction must lie within {100 * RC_TOLERANCE:.0f}% of 1.",
         "",
         "| Layer | Nets | R ratio | C ratio | Result |",

@@ -20,7 +20,12 @@ set min_length [setting CORRELATION_MIN_LENGTH 100]
 if { $step ni {extracted estimated} } {
   error "correlation: CORRELATION_STEP is '$step', not extracted or estimated"
 }
-set rc_file [setting LAYER_PARASITICS_FILE]
+# The net table takes the routed-wire RC, the estimate its own
+if { $step eq "extracted" } {
+  set rc_file [setting WIRE_PARASITICS_FILE]
+} else {
+  set rc_file [setting LAYER_PARASITICS_FILE]
+}
 foreach file [list $database $rc_file [setting SDC_FILE]] {
   if { ![file readable $file] } {
     error "correlation: cannot read $file"
