@@ -26,7 +26,7 @@ and the slews were 8% higher.
 
 Every net's total C in the estimate was then compared with the extraction.
 The excess is about 2 fF a net at every size, so it doubles the smallest
-nets and hardly shows over 100 um:
+nets and adds about 6% over 50 fF:
 
 .. list-table::
    :header-rows: 1
