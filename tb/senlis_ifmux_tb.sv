@@ -194,7 +194,7 @@ module senlis_ifmux_tb;
   int         dl_burst_from = -1;
   int         dl_burst_to = -1;
   int         dl_burst_gap = 5;
-  int         burst_gap = 2;
+  int         burst_gap = 1;
   longint     dl_in_time [int];
 
   // Downlink carrier sink
@@ -861,9 +861,7 @@ module senlis_ifmux_tb;
   endtask
 
   // Change resets 1 ns after a clock edge, so that the monitors see them in that cycle
-  task automatic assert_core_reset;
-    @(posedge core_clk);
-    #1;
+  task automatic core_reset_low;
     core_rst_n = 1'b0;
     reset_cycle = cycle;
     port_state = PORT_RESET;
@@ -873,13 +871,23 @@ module senlis_ifmux_tb;
     note("core reset asserted");
   endtask
 
-  task automatic release_core_reset;
-    @(posedge core_clk);
-    #1;
+  task automatic core_reset_high;
     core_rst_n = 1'b1;
     release_cycle = cycle;
     port_state = PORT_CLEAR;
     note("core reset released");
+  endtask
+
+  task automatic assert_core_reset;
+    @(posedge core_clk);
+    #1;
+    core_reset_low();
+  endtask
+
+  task automatic release_core_reset;
+    @(posedge core_clk);
+    #1;
+    core_reset_high();
   endtask
 
   task automatic wait_clear_end;
@@ -2081,20 +2089,73 @@ module senlis_ifmux_tb;
     expect_core_status(32'h1 << DL_OVERFLOW, 32'h1 << DL_OVERFLOW, "long stall");
   endtask
 
-  task automatic run_offgrid;
-    int relock [0:2];
-    int gap [0:2];
-    longint grid [0:4];
-    int m_from;
-    int m_end;
+  // Outputs that differ from the model in the relock runs
+  int          relock_wrong = 0;
+  longint      relock_first_cycle = -1;
+  string       relock_first_text = "";
+
+  // Compare the outputs of one grid: outputs m_from on whose newest input is at most sample
+  // newest, with the model's data and in order. Only outputs due by cycle timed_to are timed,
+  // since a later relock moves the due cycles of the rest.
+  task automatic check_grid(input longint grid, input int m_from, input int newest, input longint timed_to,
+                            input logic [3:0] mask, input string what);
+    int beats [$];
+    int outputs;
+    int checked;
+    int j;
+    longint due;
+    longint seen;
+    logic [31:0] expected;
+    string text;
+    outputs = case_dl_outputs / carrier_count(case_dl_enable);
+    checked = 0;
+    for (int c = 0; c < carriers; c++) begin
+      if (!mask[c]) continue;
+      beats.delete();
+      foreach (dl_beats[i])
+        if (dl_beats[i].dest == c && (m_from == 0 || dl_beats[i].t >= dl_due(grid, m_from, c))) beats.push_back(i);
+      j = 0;
+      for (int m = m_from; m < outputs && 4 * m + c <= newest; m++) begin
+        due = dl_due(grid, m, c);
+        expected = file_word(F_DL_OUT, m * carrier_count(case_dl_enable) + carrier_rank(case_dl_enable, c));
+        seen = (j < beats.size()) ? dl_beats[beats[j]].t : due;
+        text = "";
+        if (j >= beats.size())
+          text = $sformatf("output %0d of carrier %0d never left, model 0x%08h", m, c, expected);
+        else if (dl_beats[beats[j]].data !== expected)
+          text = $sformatf("output %0d of carrier %0d (newest input %0d) in cycle %0d is 0x%08h, model 0x%08h",
+                           m, c, 4 * m + c, seen, dl_beats[beats[j]].data, expected);
+        else if (due <= timed_to && seen != due)
+          text = $sformatf("output %0d of carrier %0d left in cycle %0d, due in %0d", m, c, seen, due);
+        if (text != "") begin
+          if (relock_wrong < 20) note({what, ": ", text});
+          relock_wrong++;
+          if (relock_first_cycle < 0 || seen < relock_first_cycle) begin
+            relock_first_cycle = seen;
+            relock_first_text = {text, ", ", what};
+          end
+        end
+        checked++;
+        j++;
+      end
+    end
+    note($sformatf("%s: %0d outputs compared", what, checked));
+  endtask
+
+  // Strobes off the grid: single relocks, then a pause and a burst of strobes in consecutive cycles
+  task automatic run_offgrid(input bit relocks, input bit burst);
+    int start_k [$];
+    int newest_k [$];
+    string what [$];
+    longint grid;
+    longint timed_to;
+    int gap [$];
+    int relock [$];
     int outputs;
     int hold_k;
-    int m;
-    longint t_last;
-    logic [31:0] expected;
+    int last_k;
     logic [55:0] reply;
     bit got;
-    due_beat_t after_burst [$];
     logic [3:0] mask;
     watchdog_limit = 100000;
     stall_fatal = 1'b1;
@@ -2102,194 +2163,88 @@ module senlis_ifmux_tb;
     configure_case();
     mask = case_dl_enable;
     outputs = case_dl_outputs / carrier_count(mask);
-
-    // Send a late strobe, an early one and one in the cycle after the previous strobe
-    relock = '{16 * 20 + 7, 16 * 55 + 3, 16 * 80 + 3};
-    gap = '{7, 3, 1};
     traffic_start_file();
-    for (int r = 0; r < 3; r++) begin
-      @(posedge core_clk);
-      dl_gap_k = relock[r];
-      dl_gap = gap[r];
-      while (!dl_in_time.exists(relock[r] + 2)) @(posedge core_clk);
-      note($sformatf("strobe of sample %0d came %0d cycles after the previous one", relock[r], gap[r]));
-      expect_core_status(32'h1 << DL_GRID, 32'h1 << DL_GRID, $sformatf("strobe after %0d cycles", gap[r]));
-      clear_core_status();
-      expect_core_status(32'h1 << DL_GRID, 32'h0, "DL_GRID cleared");
+    start_k.push_back(0);
+    what.push_back("from sample 0");
+
+    // Send a late strobe, two early ones and one in the cycle after the previous strobe
+    if (relocks) begin
+      relock = '{16 * 20 + 7, 16 * 40 + 9, 16 * 55 + 3, 16 * 80 + 3};
+      gap = '{7, 3, 3, 1};
+      foreach (relock[r]) begin
+        @(posedge core_clk);
+        dl_gap_k = relock[r];
+        dl_gap = gap[r];
+        while (!dl_in_time.exists(relock[r] + 2)) @(posedge core_clk);
+        note($sformatf("strobe of sample %0d (sample %0d of block %0d) came %0d cycles after the previous one",
+                       relock[r], relock[r] % 16, relock[r] / 16, dl_in_time[relock[r]] - dl_in_time[relock[r] - 1]));
+        expect_core_status(32'h1 << DL_GRID, 32'h1 << DL_GRID, $sformatf("strobe after %0d cycles", gap[r]));
+        clear_core_status();
+        expect_core_status(32'h1 << DL_GRID, 32'h0, "DL_GRID cleared");
+        newest_k.push_back(relock[r] - 1);
+        start_k.push_back(relock[r]);
+        what.push_back($sformatf("grid of sample %0d, gap %0d", relock[r], gap[r]));
+      end
     end
 
     // Pause the strobes after the first sample of block 90 and send an apply that disables
-    // carrier 0, which waits for the next block. Then release it with a late strobe and 15
-    // strobes burst_gap cycles apart (2 by default), so that block 91 starts while block 90 is
-    // still being filtered.
-    hold_k = 16 * 90 + 1;
-    while (dl_k < hold_k) @(posedge core_clk);
-    dl_on = 1'b0;
-    write_reg(A_ENABLE, staged_value(A_ENABLE) & ~32'h0000_0100);
-    applied = staged;
-    ring_send_frame(ring_frame(1'b0, 0, 1, 0, A_COMMAND, CMD_APPLY));
-    ring_wait_reply(40, reply, got);
-    if (got) fail("apply answered while the downlink strobes paused");
-    @(posedge core_clk);
-    dl_burst_from = hold_k + 1;
-    dl_burst_to = hold_k + 16;
-    dl_burst_gap = burst_gap;
-    dl_next = cycle + 1;
-    dl_on = 1'b1;
-    ring_wait_reply(RING_TIMEOUT, reply, got);
-    if (!got) fail("apply held by the pause not answered after the strobes resumed");
-    if (reply[55:48] !== 8'h80 || reply[45:44] !== 2'd0 || int'(reply[31:16]) != hold_k / 16 + 1)
-      fail($sformatf("apply held by the pause answered 0x%014h, expected block %0d", reply, hold_k / 16 + 1));
-    ring_idle(1);
-    note($sformatf("strobes paused after sample %0d, then sample %0d late and samples %0d to %0d %0d cycles apart; the apply took effect at block %0d",
-                   hold_k - 1, hold_k, hold_k + 1, hold_k + 15, burst_gap, reply[31:16]));
-    expect_core_status(32'h1 << DL_GRID, 32'h1 << DL_GRID, "strobes after the pause");
-    clear_core_status();
-    wait_file_outputs();
-
-    // Check outputs between the relocks, from the third block after each on its new grid
-    grid[0] = dl_in_time[0];
-    for (int r = 0; r < 3; r++) grid[r + 1] = dl_in_time[relock[r]] - 5 * relock[r];
-    grid[4] = dl_in_time[hold_k + 15] - 5 * (hold_k + 15);
-    wait_until(dl_due(grid[4], outputs, last_carrier(mask)) + 20);
-    m_end = 0;
-    while (dl_due(grid[0], m_end, last_carrier(mask)) <= dl_in_time[relock[0] - 1] + 1) m_end++;
-    check_dl(F_DL_OUT, 0, m_end, grid[0], mask, "before the late strobe");
-    for (int r = 0; r < 3; r++) begin
-      m_from = 4 * (relock[r] / 16 + 3);
-      m_end = m_from;
-      while (dl_due(grid[r + 1], m_end, last_carrier(mask))
-             <= dl_in_time[((r < 2) ? relock[r + 1] : hold_k) - 1] + 1) m_end++;
-      check_dl(F_DL_OUT, m_from, m_end, grid[r + 1], mask,
-               $sformatf("after the strobe %0d cycles after the previous one", gap[r]));
-    end
-
-    // The outputs whose inputs all came before the pause fall due after it. Each carrier's
-    // next beats must still be those outputs, in order, with the model's data, up to output
-    // 360 of carrier 0, the first of block 90, which stays enabled until block 91.
-    for (int c = 0; c < carriers; c++) begin
-      if (!mask[c]) continue;
-      t_last = dl_due(grid[3], m_end - 1, c);
-      m = m_end;
-      foreach (dl_beats[i]) begin
-        if (dl_beats[i].dest != c || dl_beats[i].t <= t_last || 4 * m + c >= hold_k) continue;
-        expected = file_word(F_DL_OUT, m * carrier_count(mask) + carrier_rank(mask, c));
-        if (dl_beats[i].data !== expected)
-          fail($sformatf("after the pause: beat of carrier %0d in cycle %0d is 0x%08h, expected output %0d, 0x%08h",
-                         c, dl_beats[i].t, dl_beats[i].data, m, expected));
-        m++;
-      end
-      if (4 * m + c < hold_k) fail($sformatf("after the pause: output %0d of carrier %0d never left", m, c));
-      note($sformatf("after the pause: carrier %0d sent outputs %0d to %0d, whose inputs came before it", c, m_end, m - 1));
-    end
-
-    // From the third block after the last early strobe, every carrier but 0, on the new grid
-    m_from = 4 * ((hold_k + 15) / 16 + 3);
-    for (m = m_from; m < outputs; m++)
-      for (int c = 0; c < carriers; c++)
-        if (mask[c] && c != 0)
-          after_burst.push_back('{m: m, dest: c, data: file_word(F_DL_OUT, m * carrier_count(mask) + carrier_rank(mask, c)),
-                                  known: 1'b1});
-    check_dl_beats(after_burst, grid[4], 1'b0, $sformatf("after the strobes %0d cycles apart, carrier 0 disabled", burst_gap));
-    note($sformatf("after the strobes %0d cycles apart: outputs %0d to %0d match, carrier 0 disabled", burst_gap, m_from, outputs - 1));
-    check_ul(F_UL_OUT, 0, 4 * case_frames, 0, "uplink across the relocks");
-  endtask
-
-  // Early strobes, checked on the outputs that the specification defines around a relock
-  task automatic run_early_strobe;
-    int relock [0:1];
-    longint grid [0:2];
-    int m_from [0:2];
-    int newest [0:2];
-    longint timed_to [0:2];
-    string segment [0:2];
-    int beats [$];
-    int outputs;
-    int checked;
-    int wrong;
-    int j;
-    longint due;
-    longint seen;
-    longint first_cycle;
-    logic [31:0] expected;
-    string text;
-    string first_wrong;
-    logic [3:0] mask;
-    watchdog_limit = 40000;
-    load_workload();
-    configure_case();
-    mask = case_dl_enable;
-    outputs = case_dl_outputs / carrier_count(mask);
-
-    // Send strobes 3 cycles early at samples 9 and 3 of their blocks
-    relock = '{16 * 40 + 9, 16 * 55 + 3};
-    traffic_start_file();
-    for (int r = 0; r < 2; r++) begin
+    // carrier 0, which waits for the next block. Then release it with a late strobe and strobes
+    // in consecutive cycles up to the end of block 92, so that blocks 91 and 92 start while
+    // block 90 is still filtered.
+    if (burst) begin
+      hold_k = 16 * 90 + 1;
+      last_k = 16 * 93 - 1;
+      while (dl_k < hold_k) @(posedge core_clk);
+      dl_on = 1'b0;
+      write_reg(A_ENABLE, staged_value(A_ENABLE) & ~32'h0000_0100);
+      applied = staged;
+      ring_send_frame(ring_frame(1'b0, 0, 1, 0, A_COMMAND, CMD_APPLY));
+      ring_wait_reply(40, reply, got);
+      if (got) fail("apply answered while the downlink strobes paused");
       @(posedge core_clk);
-      dl_gap_k = relock[r];
-      dl_gap = 3;
-      while (!dl_in_time.exists(relock[r] + 2)) @(posedge core_clk);
-      note($sformatf("strobe of sample %0d (sample %0d of block %0d) came %0d cycles after the previous one",
-                     relock[r], relock[r] % 16, relock[r] / 16, dl_in_time[relock[r]] - dl_in_time[relock[r] - 1]));
-      expect_core_status(32'h1 << DL_GRID, 32'h1 << DL_GRID, $sformatf("early strobe of sample %0d", relock[r]));
+      dl_burst_from = hold_k + 1;
+      dl_burst_to = last_k + 1;
+      dl_burst_gap = burst_gap;
+      dl_next = cycle + 1;
+      dl_on = 1'b1;
+      ring_wait_reply(RING_TIMEOUT, reply, got);
+      if (!got) fail("apply held by the pause not answered after the strobes resumed");
+      if (reply[55:48] !== 8'h80 || reply[45:44] !== 2'd0 || int'(reply[31:16]) != hold_k / 16 + 1)
+        fail($sformatf("apply held by the pause answered 0x%014h, expected block %0d", reply, hold_k / 16 + 1));
+      ring_idle(1);
+      note($sformatf("strobes paused after sample %0d, then sample %0d late and samples %0d to %0d %0d cycles apart; the apply took effect at block %0d",
+                     hold_k - 1, hold_k, hold_k + 1, last_k, burst_gap, reply[31:16]));
+      expect_core_status(32'h1 << DL_GRID, 32'h1 << DL_GRID, "strobes after the pause");
       clear_core_status();
+      newest_k.push_back(hold_k - 1);
+      start_k.push_back(last_k);
+      what.push_back($sformatf("grid of sample %0d after the burst, carrier 0 disabled", last_k));
     end
+    newest_k.push_back(case_dl_samples - 1);
     wait_file_outputs();
+    grid = dl_in_time[start_k[$]] - 5 * start_k[$];
+    wait_until(dl_due(grid, outputs, last_carrier(mask)) + 20);
 
-    // List the defined outputs: newest input before the next relock, from the third block after the last one
-    grid[0] = dl_in_time[0];
-    m_from[0] = 0;
-    segment[0] = $sformatf("before the strobe of sample %0d", relock[0]);
-    for (int r = 0; r < 2; r++) begin
-      grid[r + 1] = dl_in_time[relock[r]] - 5 * relock[r];
-      m_from[r + 1] = 4 * (relock[r] / 16 + 3);
-      newest[r] = relock[r] - 1;
-      timed_to[r] = dl_in_time[relock[r] - 1] + 1;
+    // Compare every output whose inputs all came on one grid, before the next relock and from the
+    // third block after the previous one
+    what[0] = $sformatf("up to sample %0d", newest_k[0]);
+    foreach (start_k[s]) begin
+      grid = dl_in_time[start_k[s]] - 5 * start_k[s];
+      timed_to = (s + 1 < start_k.size()) ? dl_in_time[newest_k[s]] + 1 : cycle;
+      check_grid(grid, (s == 0) ? 0 : 4 * (start_k[s] / 16 + 3), newest_k[s], timed_to,
+                 (burst && s + 1 == start_k.size()) ? mask & ~4'b0001 : mask, what[s]);
     end
-    newest[2] = case_dl_samples - 1;
-    timed_to[2] = cycle;
-    segment[1] = $sformatf("from block %0d to the strobe of sample %0d", m_from[1] / 4, relock[1]);
-    segment[2] = $sformatf("from block %0d", m_from[2] / 4);
 
-    // Take each carrier's beats in order from its first defined output and compare them with the model.
-    // Compare times only for outputs due before the next relock, since the new grid moves the others.
-    wrong = 0;
-    first_cycle = -1;
-    for (int s = 0; s < 3; s++) begin
-      checked = 0;
-      for (int c = 0; c < carriers; c++) begin
-        if (!mask[c]) continue;
-        beats.delete();
-        foreach (dl_beats[i])
-          if (dl_beats[i].dest == c && (s == 0 || dl_beats[i].t >= dl_due(grid[s], m_from[s], c))) beats.push_back(i);
-        j = 0;
-        for (int m = m_from[s]; m < outputs && 4 * m + c <= newest[s]; m++) begin
-          due = dl_due(grid[s], m, c);
-          expected = file_word(F_DL_OUT, m * carrier_count(mask) + carrier_rank(mask, c));
-          seen = (j < beats.size()) ? dl_beats[beats[j]].t : due;
-          text = "";
-          if (j >= beats.size())
-            text = $sformatf("output %0d of carrier %0d never left, model 0x%08h", m, c, expected);
-          else if (dl_beats[beats[j]].data !== expected)
-            text = $sformatf("output %0d of carrier %0d in cycle %0d is 0x%08h, model 0x%08h",
-                             m, c, seen, dl_beats[beats[j]].data, expected);
-          else if (due <= timed_to[s] && seen != due)
-            text = $sformatf("output %0d of carrier %0d left in cycle %0d, due in %0d", m, c, seen, due);
-          if (text != "") begin
-            if (wrong < 20) note({segment[s], ": ", text});
-            wrong++;
-            if (first_cycle < 0 || seen < first_cycle) begin
-              first_cycle = seen;
-              first_wrong = {text, ", ", segment[s]};
-            end
-          end
-          checked++;
-          j++;
-        end
-      end
-      note($sformatf("%s: %0d outputs compared", segment[s], checked));
+    // Expect no beat of carrier 0 once its last block before the apply has left
+    if (burst) begin
+      grid = dl_in_time[start_k[$]] - 5 * start_k[$];
+      foreach (dl_beats[i])
+        if (dl_beats[i].dest == 0 && dl_beats[i].t >= dl_due(grid, 4 * (start_k[$] / 16 + 3), 0))
+          fail($sformatf("beat of disabled carrier 0 in cycle %0d", dl_beats[i].t));
     end
-    if (wrong > 0) fail($sformatf("%0d defined outputs differ from the model, first %s", wrong, first_wrong));
+    if (relock_wrong > 0)
+      fail($sformatf("%0d defined outputs differ from the model, first %s", relock_wrong, relock_first_text));
+    check_ul(F_UL_OUT, 0, 4 * case_frames, 0, "uplink across the relocks");
   endtask
 
   // Place an uplink impulse and expect no trace of it
@@ -2562,11 +2517,11 @@ module senlis_ifmux_tb;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
-    if (!$value$plusargs("burst_gap=%d", burst_gap)) burst_gap = 2;
+    if (!$value$plusargs("burst_gap=%d", burst_gap)) burst_gap = 1;
     $display("senlis_ifmux_tb: run %s, core clock %0.2f ns", test_name, core_period);
     case (test_name)
       "workload", "latency", "core_reset", "ring_reset", "apply_reset", "pages", "lms", "backpressure",
-      "offgrid", "early_strobe", "saturation", "ul_source", "registers": ;
+      "offgrid", "early_strobe", "strobe_burst", "saturation", "ul_source", "registers": ;
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase
     watchdog_limit = 20000;
@@ -2649,7 +2604,7 @@ module senlis_ifmux_tb;
   initial begin
     wait (run_go);
     if (test_name == "offgrid") begin
-      run_offgrid();
+      run_offgrid(1'b1, 1'b1);
       run_done = 1'b1;
     end
   end
@@ -2657,7 +2612,15 @@ module senlis_ifmux_tb;
   initial begin
     wait (run_go);
     if (test_name == "early_strobe") begin
-      run_early_strobe();
+      run_offgrid(1'b1, 1'b0);
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "strobe_burst") begin
+      run_offgrid(1'b0, 1'b1);
       run_done = 1'b1;
     end
   end
