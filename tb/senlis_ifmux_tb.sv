@@ -66,6 +66,9 @@ module senlis_ifmux_tb;
   localparam int RESTART_GAP = 3;
   localparam int RESTART_OUTPUTS = 8;
 
+  // Core reset pulses over one ring period
+  localparam int RESET_PHASES = 8;
+
   typedef enum int {DATA_ZERO, DATA_FILE, DATA_IMPULSE, DATA_CYCLIC} data_mode_t;
   typedef enum int {PORT_RESET, PORT_CLEAR, PORT_UP} port_state_t;
   typedef enum int {F_ZERO, F_UL_IN, F_UL_OUT, F_UL_OUT_B, F_DL_IN, F_DL_OUT, F_DL_OUT_B, F_DL_RESTART, F_PILOT, F_TAPS} file_t;
@@ -1762,14 +1765,71 @@ module senlis_ifmux_tb;
     expect_core_status(STICKY_ERRORS, 32'h0, "ring resets");
   endtask
 
+  // Core reset while an apply waits for a downlink block, asserted and released at a given
+  // phase of the ring clock. The transfer is cleared on the ring side through the core reset
+  // synchronized into the ring domain, and a frame sent in the first ring cycle after the
+  // release must be refused while the core clears.
+  task automatic core_reset_in_transfer(input int phase);
+    real offset;
+    logic [55:0] reply;
+    logic [31:0] reply_data;
+    bit got;
+
+    // Start the downlink timer, then hold the strobes so that the apply waits
+    offset = 80.0 * real'(phase) / real'(RESET_PHASES) + 0.37;
+    dl_start(DATA_ZERO);
+    core_cycles(40);
+    @(posedge core_clk);
+    dl_on = 1'b0;
+    write_reg(A_DL_NCO, staged_value(A_DL_NCO) + 32'h0001_0000);
+    ring_send_frame(ring_frame(1'b0, 0, 1, 0, A_COMMAND, CMD_APPLY));
+    ring_wait_reply(40, reply, got);
+    if (got) fail("apply answered while no downlink block could start");
+
+    // Assert the reset off the core clock's edges and expect the apply refused
+    @(posedge ring_clk);
+    #(offset);
+    core_reset_low();
+    ring_wait_reply(RING_TIMEOUT, reply, got);
+    if (!got) fail($sformatf("reset at phase %0d: waiting apply not answered", phase));
+    if (reply[55:48] !== 8'h80 || reply[47:44] !== 4'h5 || reply[43:32] !== A_COMMAND)
+      fail($sformatf("reset at phase %0d: waiting apply answered 0x%014h, expected refused", phase, reply));
+    ring_idle(1);
+
+    // Release it at the same phase and read a core register in the first ring cycle after
+    @(posedge ring_clk);
+    #(offset);
+    core_reset_high();
+    expect_status(0, A_APPLIED + A_DL_NCO, 32'h0, 1, $sformatf("read in the first ring cycle after the reset at phase %0d", phase));
+    wait_clear_end();
+
+    // Check the state after the reset
+    ring_write(A_RING_STATUS, 32'h7, reply_data);
+    if (reply_data[2:0] !== 3'(1 << REFUSED))
+      fail($sformatf("reset at phase %0d: RING_STATUS was 0x%08h, expected REFUSED alone", phase, reply_data));
+    expect_core_status(32'h0000_00ff | (32'h1 << CLEARING), 32'h1 << CORE_RESET, "after the reset in a transfer");
+    expect_applied_set($sformatf("applied registers after the reset at phase %0d", phase));
+    expect_staged_set($sformatf("staged registers after the reset at phase %0d", phase));
+
+    // Run the strobes, so that an apply left in the transfer would now take effect
+    dl_start(DATA_ZERO);
+    core_cycles(200);
+    if (ring_replies.size() != 0) fail($sformatf("reset at phase %0d: a stray ring frame came back", phase));
+    expect_applied_set($sformatf("applied registers with the strobes running after the reset at phase %0d", phase));
+    ring_write(A_CORE_STATUS, 32'h0000_007f, reply_data);
+    note($sformatf("core reset %0.2f ns after a ring edge: apply refused, read refused, nothing applied", offset));
+  endtask
+
   task automatic run_apply_reset;
+    int block;
+    int frame;
     int status;
     int refused;
     logic [31:0] reply_data;
     logic [55:0] reply;
     bit got;
     logic [11:0] address;
-    watchdog_limit = 150000;
+    watchdog_limit = 200000;
     load_workload();
     configure_case();
     traffic_start_file();
@@ -1883,6 +1943,15 @@ module senlis_ifmux_tb;
     core_cycles(600);
     expect_applied_set("applied registers later");
     expect_taps("taps after the cancelled apply");
+
+    // Pulse the core reset at every eighth of a ring period while an apply waits
+    for (int phase = 0; phase < RESET_PHASES; phase++) core_reset_in_transfer(phase);
+
+    // Expect an apply carried out once the strobes run
+    write_config();
+    apply(block, frame);
+    expect_applied_set("applied registers after the reset pulses");
+    expect_taps("taps after the reset pulses");
   endtask
 
   task automatic run_lms;
