@@ -2262,7 +2262,7 @@ module senlis_ifmux_tb;
     // block 90 is still filtered.
     if (burst) begin
       hold_k = 16 * 90 + 1;
-      last_k = 16 * 93 - 1;
+      if (!$value$plusargs("burst_last=%d", last_k)) last_k = 16 * 93 - 1;
       while (dl_k < hold_k) @(posedge core_clk);
       dl_on = 1'b0;
       write_reg(A_ENABLE, staged_value(A_ENABLE) & ~32'h0000_0100);
