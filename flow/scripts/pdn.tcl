@@ -6,11 +6,27 @@ add_global_connection -net VGND -pin_pattern {^(VGND|VNB|vssd1)$} -ground
 global_connect
 set_voltage_domain -name CORE -power VPWR -ground VGND
 
-# Rails on met1, straps on met4 and met5
-# Run the met5 straps to the die edge, so that their ends on the west and east edges are the supply pins.
-define_pdn_grid -name core -voltage_domains CORE -pins met5
+# Rails on met1
+# The supply pins are made after pdngen (pdn_pins.tcl): pdngen's -pins would make whole met5 straps pins.
+define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
-add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
+
+# Space met4 pairs evenly across the core
+# The outer pairs stand 15 um inside the core edges, in the strips beside the outer macros, whose
+# row segments no other strap reaches. The pitch is the largest that divides the span under 140 um.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set core [[ord::get_db_block] getCoreArea]
+set core_width [expr { ([$core xMax] - [$core xMin]) / double($dbu) }]
+set met4_width 1.6
+set met4_spacing 1.7
+set met4_edge 15.0
+set met4_span [expr { $core_width - 2 * $met4_edge - 2 * $met4_width - $met4_spacing }]
+set met4_pitch [expr { floor(100.0 * $met4_span / ceil($met4_span / 140.0)) / 100.0 }]
+puts "pdn: met4 pairs at a pitch of $met4_pitch um"
+add_pdn_stripe -grid core -layer met4 -width $met4_width -spacing $met4_spacing \
+  -pitch $met4_pitch -offset $met4_edge
+
+# Straps on met5, out to the die edge
 add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch 27.2 -offset 13.6 -extend_to_boundary
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
