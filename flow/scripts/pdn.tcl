@@ -27,7 +27,7 @@ add_pdn_stripe -grid core -layer met4 -width $met4_width -spacing $met4_spacing 
   -pitch $met4_pitch -offset $met4_edge
 
 # Straps on met5, out to the die edge
-add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch 27.2 -offset 13.6 -extend_to_boundary
+add_pdn_stripe -grid core -layer met5 -width 3.2 -pitch 27.2 -offset 13.6 -extend_to_boundary
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
