@@ -350,3 +350,148 @@ them.
 Signals route on met1 to met4. The grid uses met4 vertical and met5
 horizontal straps, with met5 straps over the macros to their met4 supply
 pins. Supply pins are the met5 strap ends on the west and east edges.
+
+Power grid
+----------
+
+Each supply has a met1 rail on every row edge, met4 straps in VPWR and VGND
+pairs, and met5 straps that run from the west to the east die edge. The
+supply pins are squares at the met5 strap ends on those two edges, so all
+current enters there and crosses up to half the die on met5 before it turns
+down. Each met4 strap connects to every met5 strap of its net, and through a
+via stack to every met1 rail of its net that it crosses. The SRAMs' met4
+supply pins connect to the met5 straps that cross them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strap
+     - Width
+     - Pitch
+   * - met1 rail
+     - 0.48 um
+     - every row edge
+   * - met4 pair
+     - 1.6 um, 1.7 um apart
+     - 138.5 um (21 pairs)
+   * - met5
+     - 3.2 um
+     - 27.2 um, over the macros too
+
+Current
+~~~~~~~
+
+The specification sets no power limit, so the grid is sized for 1.5 times
+the power that sign-off measured on run ``clean_588489a`` (154.9 mW, with
+6 mW for each SRAM), which leaves room for a busier workload and later
+netlist changes. At 1.8 V, 232 mW gives 129 mA in each rail. Half of it is
+drawn by the eight SRAMs, about 8 mA each. The logic takes 117 mW over the
+4.39 mm2 of core outside the macros, which is 14.8 nA/um2 on average. In the
+same run the densest 50 um tile drew 7.3 times the average, and the largest
+single cell drew 250 uW (139 uA) after the same scaling.
+
+Resistance and current limits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures are those of the kit's technology LEF for sky130_fd_sc_hd at the
+nominal corner. Current limits are averages at 90 C.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Resistance
+     - Current limit
+   * - met1
+     - 0.125 ohm/sq
+     - 2.8 mA/um
+   * - via, via2, via3
+     - 4.5, 3.41, 3.41 ohm a cut
+     - 0.29, 0.48, 0.48 mA a cut
+   * - met4
+     - 0.047 ohm/sq
+     - 6.8 mA/um
+   * - via4
+     - 0.38 ohm a cut
+     - 2.49 mA a cut
+   * - met5
+     - 0.0285 ohm/sq
+     - 10.17 mA/um
+
+Drop budget
+~~~~~~~~~~~
+
+The limit of 2.5% is 45 mV in each rail at 1.8 V. It is shared out as
+below, and each estimate is for 232 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Share
+     - Estimate
+   * - met5 straps, edge to load
+     - 30 mV
+     - 6.7 mV
+   * - met4 straps and via4
+     - 2 mV
+     - 0.2 mV
+   * - met1 rails and via stacks
+     - 4.5 mV
+     - 1.9 mV
+   * - Reserve
+     - 8.5 mV
+     -
+
+met5
+  A strap of width ``w`` at pitch ``p`` carries the current of a band ``p``
+  high over the die's length ``L`` of 2,825 um and is fed at both ends, so
+  the logic alone drops ``J p (0.0285 / w) L^2 / 8`` at its middle, 3.6 mV at
+  3.2 um and 27.2 um. A strap that crosses a macro in each column also
+  carries about 0.52 mA into each, about 500 um in from its edge, which adds
+  2.3 mV at the middle, and a hot tile midway adds 0.8 mV.
+
+  The width is set by via4 rather than by the drop. Where a strap first
+  meets the ring of an outer SRAM, next to the feed, much of its current
+  drops into the ring, which joins the straps over the macro. With 1.6 um
+  straps that via has a single cut, and in the drop analysis of run ``grid``
+  (clean_588489a's final database with 1.6 um straps) it carried 2.06 mA at
+  154.9 mW, which is 3.1 mA at 232 mW, over the 2.49 mA limit. A 3.2 um
+  strap gives two cuts at every crossing (run ``grid_met5``: 2.51 mA, so
+  1.26 mA a cut, and 1.9 mA at 232 mW). met5 carries no signals, so the
+  width costs no routing. The busiest strap end carried 2.6 mA in run
+  ``grid_met5``, against 32.5 mA.
+
+met4
+  A met4 strap carries current only between two met5 straps of its net,
+  27.2 um apart. Even in the hot tile it drops under 0.1 mV and carries
+  0.2 mA, against 10.9 mA. Its width of 1.6 um is set by the via4 and the
+  via stack, not by the current.
+
+met1
+  A rail feeds two rows (5.44 um of height) and is fed by the via stacks at
+  the met4 straps of its net, a pitch ``P`` apart. It drops ``i r P^2 / 8``
+  under a spread load of ``i`` per um and ``I r P / 4`` under a single cell
+  of ``I`` midway, with ``r`` = 0.26 ohm/um. Its share of 4.5 mV allows
+  ``P`` up to about 480 um in either case. The pitch is held under 140 um,
+  which keeps the rail at about a quarter of its share (1.3 mV under the
+  largest cell, 0.4 mV in the hot tile) and puts at least two pairs on
+  every row beside the 1 kbyte SRAMs. A via stack (5, 4 and 4 cuts, 2.6 ohm)
+  then carries at most 0.11 mA and drops 0.3 mV. The rail carries 0.11 mA
+  at most, against 1.3 mA.
+
+Every crossing of a met4 strap with a rail of its net keeps its via stack.
+Leaving out every other stack would double the rail's span, as a wider
+pitch does, but it would still block met4, and the strips beside the 2 kbyte
+SRAMs are crossed by one pair only. The saving comes from the pitch instead.
+
+Strap placement
+~~~~~~~~~~~~~~~
+
+The met4 pairs are placed by rule rather than at a fixed pitch. The outer
+pairs stand 15 um inside the core's west and east edges, in the 42 um strips
+between the core edge and the outer macros, and the pitch is the largest
+that divides the span between them evenly and stays under 140 um. On the
+frozen outline that gives 138.5 um and 21 pairs. If an outer macro's halo comes
+within 20 um of the core edge, the outer pairs no longer reach the rows
+beside it.
