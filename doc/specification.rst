@@ -349,16 +349,17 @@ them.
 
 Signals route on met1 to met4. The grid uses met4 vertical and met5
 horizontal straps, with met5 straps over the macros to their met4 supply
-pins. Supply pins are the met5 strap ends on the west and east edges.
+pins. The supply enters at the met5 strap ends on the west and east edges.
 
 Power grid
 ----------
 
 Each supply has a met1 rail on every row edge, met4 straps in VPWR and VGND
 pairs, and met5 straps that run from the west to the east die edge. The
-supply pins are squares at the met5 strap ends on those two edges, so all
-current enters there and crosses up to half the die on met5 before it turns
-down. Each met4 strap connects to every met5 strap of its net, and through a
+supply enters at the met5 strap ends on those two edges and crosses up to
+half the die on met5 before it turns down. The straps are pins over their
+whole length, so that the block's abstract shows them to the top's router.
+Each met4 strap connects to every met5 strap of its net, and through a
 via stack to every met1 rail of its net that it crosses. The SRAMs' met4
 supply pins connect to the met5 straps that cross them.
 
@@ -422,7 +423,10 @@ Drop budget
 ~~~~~~~~~~~
 
 The limit of 2.5% is 45 mV in each rail at 1.8 V. It is shared out as
-below, and each estimate is for 232 mW.
+below, and each estimate is for 232 mW. Sign-off feeds a net over all of its
+pins, which with whole straps as pins leaves met5 out of the drop. The grid
+is therefore also judged on a copy of the database pinned only at the strap
+ends, as the run record Power grid describes.
 
 .. list-table::
    :header-rows: 1

@@ -47,7 +47,6 @@ export MACRO_OUTER_GAP = 50
 export TAP_DISTANCE = 14
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
-export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_pins.tcl
 export PWR_NETS_VOLTAGES = VPWR 1.8
 export GND_NETS_VOLTAGES = VGND 0.0
 export MAX_ROUTING_LAYER = met4

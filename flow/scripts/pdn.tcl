@@ -7,8 +7,9 @@ global_connect
 set_voltage_domain -name CORE -power VPWR -ground VGND
 
 # Rails on met1
-# The supply pins are made after pdngen (pdn_pins.tcl): pdngen's -pins would make whole met5 straps pins.
-define_pdn_grid -name core -voltage_domains CORE
+# Keep whole met5 straps as the supply pins, so that the hand-off abstract shows them to the top's
+# router. The supply enters at their west and east ends.
+define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 
 # Space met4 pairs evenly across the core

@@ -6,7 +6,11 @@ read_db $::env(REGRID_IN)
 source $::env(FLOW_SCRIPTS)/pdn.tcl
 pdngen -ripup
 pdngen
-source $::env(FLOW_SCRIPTS)/pdn_pins.tcl
+
+# Pin only the strap ends for a drop analysis fed there
+if { [info exists ::env(REGRID_END_PINS)] && $::env(REGRID_END_PINS) } {
+  source $::env(FLOW_SCRIPTS)/pdn_end_pins.tcl
+}
 
 # Report the shapes that the grid is made of
 foreach name {VPWR VGND} {

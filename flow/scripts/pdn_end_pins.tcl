@@ -1,4 +1,7 @@
-# Supply pins
+# Supply pins at the strap ends
+
+# Sign-off feeds a net over all of its pins, so a drop analysis with whole met5 straps as pins
+# leaves met5 out. Only databases for that analysis are pinned this way.
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
