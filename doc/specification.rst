@@ -493,9 +493,9 @@ Strap placement
 ~~~~~~~~~~~~~~~
 
 The met4 pairs are placed by rule rather than at a fixed pitch. The outer
-pairs stand 15 um inside the core's west and east edges, in the 42 um strips
-between the core edge and the outer macros, and the pitch is the largest
-that divides the span between them evenly and stays under 140 um. On the
-frozen outline that gives 138.5 um and 21 pairs. If an outer macro's halo comes
-within 20 um of the core edge, the outer pairs no longer reach the rows
-beside it.
+pairs stand about 15 um inside the core's west and east edges, in the 42 um
+strips between the core edge and the outer macros' halos, and the pitch is
+the largest that divides the span between them evenly and stays under
+140 um. On the frozen outline that gives 138.5 um and 21 pairs, the first
+from 24.3 to 29.2 um east. If an outer macro's halo comes within 20 um of
+the core edge, the outer pairs no longer reach the rows beside it.

@@ -13,7 +13,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 
 # Space met4 pairs evenly across the core
-# The outer pairs stand 15 um inside the core edges, in the strips beside the outer macros, whose
+# The outer pairs stand about 15 um inside the core edges, in the strips beside the outer macros, whose
 # row segments no other strap reaches. The pitch is the largest that divides the span under 140 um.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set core [[ord::get_db_block] getCoreArea]
