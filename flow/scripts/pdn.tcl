@@ -28,6 +28,8 @@ add_pdn_stripe -grid core -layer met4 -width $met4_width -spacing $met4_spacing 
   -pitch $met4_pitch -offset $met4_edge
 
 # Straps on met5, out to the die edge
+# The straps are 3.2 um wide so that each via4 onto an SRAM ring has two cuts. With one cut, the
+# via where a strap first meets an outer SRAM, next to the feed, was at its current limit.
 add_pdn_stripe -grid core -layer met5 -width 3.2 -pitch 27.2 -offset 13.6 -extend_to_boundary
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
