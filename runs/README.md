@@ -52,3 +52,4 @@ decided something are in this folder, one file each.
 | eco | ECO on clean_588489a's final database, flow 0387085 | sign-off, partial | -0.222 | -1.2 | +0.063 | | 0 | 113,944 | 0.74 | [third pass](third_pass.rst) |
 | rtl_fixes | 606e9ab | synthesis | | | | | | 114,919 | 0.74 | [RTL fixes](rtl_fixes.rst) |
 | corr_pin_access | clean_588489a's final database, met1 pin access 0.593 in the estimate (196db7c) | global-route estimate, 200 worst paths +0.73% over extraction (was +5.21%) | -0.312 | | | | | 113,944 | 0.74 | [correlation paths](correlation_paths.rst) |
+| grid_met5 | clean_588489a's tree database with the grid of c1523d4 (met4 pairs at 138.5 um, met5 3.2 um) | global route | -0.888 | -30.2 | -0.148 | 0 | | 113,944 | 0.74 | [power grid](power_grid.rst) |
