@@ -102,6 +102,7 @@ module dl_filter #(
   // Coefficient stream
   logic [11:0]         open_block;
   logic [11:0]         coef_block;
+  logic [11:0]         block_lag;
   logic                coef_ready;
   logic                coef_open;
   logic [4:0]          coef_pair;
@@ -266,7 +267,9 @@ module dl_filter #(
   end
 
   // Step the read pointers
-  // After step 51 a reader moves on to step 0 of the next block, 35 samples back.
+  // After step 51 a reader moves on to step 0 of the next block, 35 samples back. A sweep that
+  // skips blocks moves the pointers by as many blocks, and the words already queued for the
+  // first steps are used as they are.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < CARRIERS; c++) begin
@@ -277,17 +280,23 @@ module dl_filter #(
       end
     end else begin
       for (int c = 0; c < CARRIERS; c++) begin
+        logic [15:0] next_ptr;
+        next_ptr = read_ptr[c];
         land_valid[c] <= grant0[c] || grant1[c];
         land_port1[c] <= grant1[c];
         if (grant0[c] || grant1[c]) begin
           if (read_step[c] == LAST_STEP) begin
-            read_ptr[c] <= read_ptr[c] - BLOCK_REWIND;
+            next_ptr = read_ptr[c] - BLOCK_REWIND;
             read_step[c] <= 6'd0;
           end else begin
-            read_ptr[c] <= read_ptr[c] + 16'd1;
+            next_ptr = read_ptr[c] + 16'd1;
             read_step[c] <= read_step[c] + 6'd1;
           end
         end
+        if (sweep_launch) begin
+          next_ptr = next_ptr + {block_lag, 4'd0};
+        end
+        read_ptr[c] <= next_ptr;
       end
     end
   end
@@ -345,6 +354,12 @@ module dl_filter #(
 
   assign coef_ready = $signed(open_block - coef_block) >= 0;
 
+  // Measure how far the sweep lags the strobes
+  // On the 5-cycle grid a sweep starts before the next block opens. When early strobes have
+  // already opened a later block, the sweep skips to it, because the filter is only 7 cycles a
+  // block faster than the grid and would otherwise stay late for many blocks.
+  assign block_lag = open_block - coef_block;
+
   // Fetch coefficient pairs
   // Pairs 0 to 19 are words 19 down to 0 of the page, low half first. Pairs 20 to 25 are the
   // zero taps that close the sweep.
@@ -374,6 +389,11 @@ module dl_filter #(
         end else begin
           coef_pair <= coef_pair + 5'd1;
         end
+      end
+
+      // Carry on the stream under the skipped-to block
+      if (sweep_launch) begin
+        coef_block <= open_block;
       end
     end
   end
@@ -488,7 +508,7 @@ module dl_filter #(
         step <= 6'd0;
         phase <= 2'd0;
         last_step <= 1'b0;
-        sweep_block <= sweep_block + 14'd1;
+        sweep_block <= sweep_block + 14'd1 + 14'(block_lag);
         sweep_enable <= dl_enable;
       end else if (sweep_go) begin
         phase <= phase - 2'd1;
