@@ -102,6 +102,8 @@ module dl_filter #(
   // Coefficient stream
   logic [11:0]         open_block;
   logic [11:0]         coef_block;
+  logic [11:0]         target_block;
+  logic [11:0]         target_lag;
   logic [11:0]         block_lag;
   logic                coef_ready;
   logic                coef_open;
@@ -355,10 +357,13 @@ module dl_filter #(
   assign coef_ready = $signed(open_block - coef_block) >= 0;
 
   // Measure how far the sweep lags the strobes
-  // On the 5-cycle grid a sweep starts before the next block opens. When early strobes have
-  // already opened a later block, the sweep skips to it, because the filter is only 7 cycles a
-  // block faster than the grid and would otherwise stay late for many blocks.
-  assign block_lag = open_block - coef_block;
+  // On the 5-cycle grid a sweep starts within two samples of its block's first strobe. When early
+  // strobes have brought sample 8 of the block or later first, the sweep skips to the block after
+  // the newest sample's, because it is only 7 cycles a block faster than the grid and its outputs
+  // would otherwise stay late for many blocks.
+  assign target_block = dl_k[15:4] + {11'd0, dl_k[3]};
+  assign target_lag = target_block - coef_block;
+  assign block_lag = target_lag[11] ? 12'd0 : target_lag;
 
   // Fetch coefficient pairs
   // Pairs 0 to 19 are words 19 down to 0 of the page, low half first. Pairs 20 to 25 are the
@@ -393,7 +398,7 @@ module dl_filter #(
 
       // Carry on the stream under the skipped-to block
       if (sweep_launch) begin
-        coef_block <= open_block;
+        coef_block <= coef_block + block_lag;
       end
     end
   end
