@@ -173,6 +173,15 @@ from the third block after the relock. If an apply takes effect at block
 ``b`` and the strobe of sample ``16b`` comes 1 to 3 cycles after the previous
 one, the outputs that use sample ``16b - 1`` are not defined either.
 
+The downlink filter needs 73 cycles for a block whose samples have all come,
+which is only 7 cycles less than a block takes on the grid. After a run of
+early strobes it can therefore be up to a block behind the new grid. When the
+strobe of sample 8 of a block, or of a later sample, has come before the filter
+starts that block, the filter skips to the block after the one that holds the
+newest sample, and the outputs of the skipped blocks are never sent. Only
+blocks before the third block after the last relock are skipped, so the
+outputs from that block on still leave at their due cycles.
+
 Downlink carrier port
 ---------------------
 
