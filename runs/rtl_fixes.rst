@@ -227,3 +227,165 @@ waiting sample by a strobe while another strobe already waits
 Not run: gate-level simulation, equivalence, the ``rtl`` check and any stage
 after synthesis. The outline is unchanged. The synthesized cell area grew by
 1,230 um2 (``synth_stat.txt``), which is 0.02% of the core.
+
+Burst recovery in the downlink filter
+-------------------------------------
+
+The signed-off ``offgrid`` run failed in its burst phase on commit d507b19,
+and ``make strobe-burst`` runs that phase alone. After the 46 strobes in
+consecutive cycles (samples 1442 to 1487), carrier 1 left a block late for the
+rest of the run.
+
+.. code-block:: text
+
+   [17542] strobe_burst: grid of sample 1487 after the burst, carrier 0 disabled: output 386 of carrier 1 (newest input 1545) in cycle 17204 is 0x02b70c6f, model 0xfd6ff3a0
+
+The data were not a block behind, the beats were. Output ``m`` of carrier 1
+left close to the due cycle of output ``m + 4``, and the testbench, which takes
+the beats in order from the due cycle of output 380, paired each with the
+output four later. A sweep of the downlink filter takes 73 cycles once a
+block's samples have all come, 7 cycles less than a block on the grid. The
+samples of blocks 91 and 92 came within 46 cycles, and the new grid counts
+the due cycles from the last of them, about 180 cycles sooner than a regular
+grid would. The sweeps then ran back to back (blocks 91 to 97 started 73
+cycles apart), and each block's outputs reached the egress 60 to 75 cycles
+after their due events, so the egress released them with a later event. At 7
+cycles a block the filter would have needed about ten more blocks to catch
+up, and the lag grows with the length of the burst. The equalizer, the mixer's restart
+handling and the block numbers were correct throughout.
+
+The filter now skips blocks when it lags (``block_lag`` in ``dl_filter``).
+When a sweep starts and the strobe of sample 8 of its block or of a later
+sample has already come, the sweep takes the number of the block after the
+one that holds the newest sample. The read pointers move on by as many
+blocks, and the coefficient stream already opened is used for that block.
+On the 5-cycle grid a sweep starts 4 cycles after its block's first strobe
+in the testbench's runs, so the test never fires there. The skipped blocks send no outputs.
+The interface specification, Downlink composite port, now gives this rule.
+
+.. code-block:: text
+
+   [17542] strobe_burst: grid of sample 1487 after the burst, carrier 0 disabled: output 380 of carrier 1 (newest input 1521) in cycle 17122 is 0x1db4134e, model 0x1d851340
+   [17542] strobe_burst: grid of sample 1487 after the burst, carrier 0 disabled: output 381 of carrier 1 (newest input 1525) in cycle 17142 is 0x0d1d116d, model 0x0d25116f
+   [17542] strobe_burst: grid of sample 1487 after the burst, carrier 0 disabled: 20 outputs compared
+
+Every output of carrier 1 now leaves at its due cycle, and from output 382 on
+each matches the model. Outputs 380 and 381 still differ, and the interface
+specification leaves them undefined. The equalizer skipped samples 1482 to
+1484 and 1486, and output 380 of carrier 1 reads samples 1482 to 1521 and
+output 381 reads samples 1486 to 1525. Output 382 (samples 1490 to 1529) uses
+the equalized values of samples 1490 to 1493, so it is undefined too, but it
+happens to match. The testbench compares every output from block 95, the third
+after the burst, so the ``offgrid`` run still fails on these two outputs.
+
+A burst that ends at sample 16B + 11 or later leaves samples skipped within
+the inputs of block B + 3. Those outputs cannot match the model while the
+equalizer skips samples, and the skip is what bounds the recovery for bursts
+of any length. The testbench would have to leave them out, or the rule of the
+third block would have to count from a later block.
+
+Runs on the burst
+-----------------
+
+The burst phase was run on the binary that ``make early-strobe`` builds, for
+every last strobe from sample 1443 to 1500 and for strobe spacings of 1 to 4
+cycles (232 runs, ``+test=strobe_burst +burst_gap=N +burst_last=K``). Each
+output that a failed run reported was then checked against the skipped
+samples, which were found by stepping the equalizer's take and replace rule
+over the strobe times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Last strobe
+     - d507b19
+     - 63b2e93
+   * - 1464
+     - passes
+     - passes
+   * - 1471
+     - fails, outputs 376 and 377 of carrier 1 differ, 380 and 381 late
+     - outputs 376 and 377 differ (undefined), none late
+   * - 1472
+     - fails, outputs 380, 381, 384 and 385 of carrier 1 late
+     - passes
+   * - 1480
+     - fails, every output of carrier 1 from 380 on paired with the one before
+     - passes
+   * - 1487
+     - fails, every output of carrier 1 from 380 on paired with the one four
+       before
+     - outputs 380 and 381 differ (undefined), none late
+   * - 1443 to 1500, spacings 1 to 4
+     - not run
+     - 189 of 232 pass, the other 43 fail only on undefined outputs, one or
+       two each, none late
+
+The failing runs on 63b2e93 are those whose last strobe falls at sample 11 to
+15 of its block, for spacings of 1 to 3 cycles. With a spacing of 4 cycles the
+equalizer skips nothing and every run passes. An intermediate form of the
+change, which skipped only once the next block had opened, still sent outputs
+384, 385, 388 and 389 of carrier 1 late when the burst ended at sample 1492.
+
+Checks after the change
+-----------------------
+
+Every run below is on commit 63b2e93, whose RTL is that of c9fb8fa.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Result
+   * - Relocks
+     - ``make early-strobe``
+     - passes
+   * - Burst
+     - ``make strobe-burst``
+     - fails on outputs 380 and 381 of carrier 1, both undefined
+   * - Signed-off bench
+     - ``make bench``
+     - 15 of 16, ``offgrid`` fails on the same two outputs, latency 141.5 and
+       213.5 cycles
+   * - Reset check
+     - ``make xcheck``
+     - passes
+   * - Coverage and mutants
+     - ``make function``
+     - both open, since neither runs while ``offgrid`` fails
+
+``make synth FLOW_CORES=4``, counted by ``flow/scripts/count_cells.py``,
+against the count of commit 606e9ab above. The logic cells stay below the
+sign-off ``size`` bar of 114,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - 606e9ab
+     - 63b2e93
+   * - All cells
+     - 114,919
+     - 115,464
+   * - Logic cells (buffers and ties aside)
+     - 109,853
+     - 110,379
+   * - Flip-flops
+     - 8,571
+     - 8,571
+   * - Clock gates
+     - 59
+     - 59
+
+The 526 logic cells are the block arithmetic of the skip test and the
+12-bit and 16-bit adders it puts on the coefficient block, the sweep block
+and the four read pointers. No register was added.
+
+Not checked: whether a skip can fall in a block whose outputs the
+interface specification defines. It never did in the 232 burst runs or in
+the relock runs, but it was not shown in general. When a skip comes while the
+egress still holds outputs that are not yet due, the egress numbers the first
+outputs after the skip as if no block had been skipped. No run provoked that
+case. Coverage, mutants, gate-level simulation, equivalence and every stage
+after synthesis were not run on the change.
