@@ -378,9 +378,10 @@ sign-off ``size`` bar of 114,000.
      - 59
      - 59
 
-The 526 logic cells are the block arithmetic of the skip test and the
-12-bit and 16-bit adders it puts on the coefficient block, the sweep block
-and the four read pointers. No register was added.
+The RTL differs from that of 606e9ab in ``dl_filter`` alone, so the 526
+added logic cells belong to the skip test and the adders that move the
+coefficient block, the sweep block and the read pointers. No register was
+added. The cells were not traced one by one.
 
 Not checked: whether a skip can fall in a block whose outputs the
 interface specification defines. It never did in the 232 burst runs or in
