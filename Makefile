@@ -38,7 +38,7 @@ ci: cases-check model-test xcheck function ci-place xcheck-gate early
 BENCH_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SRAM_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
-.PHONY: early-strobe early-strobe-build strobe-burst
+.PHONY: early-strobe early-strobe-build strobe-burst burst-sweep
 early-strobe-build:
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module senlis_ifmux_tb -Irtl -Itb \
 	  --Mdir build/early_strobe $(BENCH_FILES) tb/senlis_ifmux_tb.sv $(SRAM_MODELS) tb/sdlclkp_model.v > build/early_strobe.log 2>&1
@@ -52,6 +52,11 @@ strobe-burst: early-strobe-build
 	build/early_strobe/Vsenlis_ifmux_tb +test=strobe_burst +period_ns=13.02 > build/strobe_burst_run.log 2>&1; \
 	status=$$?; grep "strobe_burst\|BENCH" build/strobe_burst_run.log; \
 	test $$status -eq 0 && grep -q "BENCH PASS" build/strobe_burst_run.log
+
+# The burst phase for every last strobe from sample 1443 to 1500 and spacings of 1 to 4 cycles,
+# judged against the outputs that the skipped samples leave undefined
+burst-sweep: early-strobe-build
+	$(PYTHON) scripts/burst_sweep.py
 
 # Scan shift through every chain of the routed database
 SCAN_DB ?= $(FINAL_RESULTS)/6_final.odb

@@ -287,12 +287,15 @@ third block would have to count from a later block.
 Runs on the burst
 -----------------
 
-The burst phase was run on the binary that ``make early-strobe`` builds, for
-every last strobe from sample 1443 to 1500 and for strobe spacings of 1 to 4
-cycles (232 runs, ``+test=strobe_burst +burst_gap=N +burst_last=K``). Each
-output that a failed run reported was then checked against the skipped
-samples, which were found by stepping the equalizer's take and replace rule
-over the strobe times.
+``make burst-sweep`` (``scripts/burst_sweep.py``) runs the burst phase on the
+binary that ``make early-strobe`` builds, for every last strobe from sample
+1443 to 1500 and for strobe spacings of 1 to 4 cycles (232 runs,
+``+test=strobe_burst +burst_gap=N +burst_last=K``). It finds the skipped
+samples by stepping the equalizer's take and replace rule over the strobe
+times, and it fails on any reported output that the interface specification
+defines, and on any failed run that reports no output. On the RTL of
+commit c14d5c0, the intermediate form named below, run with a spacing of 1 and last strobes 1486 to 1493, it fails for the
+last strobes 1491 and 1492 on five late outputs.
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +319,7 @@ over the strobe times.
      - fails, every output of carrier 1 from 380 on paired with the one four
        before
      - outputs 380 and 381 differ (undefined), none late
-   * - 1443 to 1500, spacings 1 to 4
+   * - 1443 to 1500, spacings 1 to 4 (``make burst-sweep``)
      - not run
      - 189 of 232 pass, the other 43 fail only on undefined outputs, one or
        two each, none late
