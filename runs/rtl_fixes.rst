@@ -390,6 +390,10 @@ Not checked: whether a skip can fall in a block whose outputs the
 interface specification defines. It never did in the 232 burst runs or in
 the relock runs, but it was not shown in general. When a skip comes while the
 egress still holds outputs that are not yet due, the egress numbers the first
-outputs after the skip as if no block had been skipped. No run provoked that
-case. Coverage, mutants, gate-level simulation, equivalence and every stage
+outputs after the skip as if no block had been skipped, and would send them
+early. A run-time copy of the RTL under the build folder, with a message at
+each skip and at each such write (not committed), showed 120 skips in the 232
+burst runs and 2 in ``offgrid`` (to blocks 92 and 94), and not one such
+write. The testbench has two carriers, and the case was not tried with
+four. Coverage, mutants, gate-level simulation, equivalence and every stage
 after synthesis were not run on the change.
