@@ -157,9 +157,13 @@ Downlink composite port
 strobe must come every 5 cycles. The first strobe after the clear locks the
 slot timer. A strobe at any other distance from the previous one (early or
 late) sets ``DL_GRID`` and locks the timer again to the new strobe. Sample
-numbering continues across a relock. Outputs whose inputs span a relock are not
-defined. From the third block after a relock, outputs match the reference model
-for the same input sequence, and latency counts from the new grid.
+numbering continues across a relock. Output ``m`` of a carrier uses composite
+samples ``4m - 45`` to ``4m + 1``, through the equalizer's eight taps and the
+filter's forty. An output whose samples all come after the last relock matches
+the reference model for the same input sequence, and latency counts from the
+new grid. For a relock at one of the first three samples of its block that
+holds from the third block after it, and for a later sample from the fourth
+block. Outputs whose samples span a relock are not defined.
 ``ifc_dl_valid`` is ignored during a core reset and the clear.
 
 The equalizer takes a sample at most every 4 cycles and holds one more that
@@ -167,9 +171,8 @@ waits, so a single early strobe delays the following samples by up to 3
 cycles and loses nothing. When strobes come faster for longer, a waiting
 sample that a newer strobe replaces is skipped. The carrier phases still
 advance once for every sample, skipped or not, so a burst of early strobes of
-any length leaves no lasting error. Outputs that use a skipped sample, or the
-equalized value of one of the seven samples after it, are not defined, even
-from the third block after the relock. If an apply takes effect at block
+any length leaves no lasting error. A skipped sample lies inside the burst, so
+only outputs that span the last relock use it. If an apply takes effect at block
 ``b`` and the strobe of sample ``16b`` comes 1 to 3 cycles after the previous
 one, the outputs that use sample ``16b - 1`` are not defined either.
 
@@ -179,8 +182,8 @@ early strobes it can therefore be up to a block behind the new grid. When the
 strobe of sample 8 of a block, or of a later sample, has come before the filter
 starts that block, the filter skips to the block after the one that holds the
 newest sample, and the outputs of the skipped blocks are never sent. Only
-blocks before the third block after the last relock are skipped, so the
-outputs from that block on still leave at their due cycles.
+blocks before the first block of defined outputs are skipped, so the outputs
+from that block on still leave at their due cycles.
 
 Downlink carrier port
 ---------------------
