@@ -210,3 +210,13 @@ PIN_MAP = doc/integration_pins.rst
 pin-map:
 	test -n "$(RUN_NAME)" || { echo "pin-map: set RUN_NAME to the run that made the views"; exit 1; }
 	$(PYTHON) scripts/pin_table.py $(VIEWS_DIR)/senlis_ifmux.pins.csv $(PIN_MAP) --run $(RUN_NAME)
+# Slew, capacitance and hold at each corner of one database, on placement or global-route
+# parasitics, or on SPEF files given as CORNER=FILE pairs
+REPORT_ODB ?= $(FLOW_RESULTS)/4_cts.odb
+REPORT_PARASITICS ?= placement
+REPORT_LABEL ?= $(firstword $(subst =, ,$(REPORT_PARASITICS)))
+.PHONY: repair-report
+repair-report: technology
+	$(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/repair_report.tcl \
+	  RUN_LOG_NAME_STEM=repair_report_$(notdir $(basename $(REPORT_ODB)))_$(REPORT_LABEL) \
+	  REPORT_ODB=$(abspath $(REPORT_ODB)) REPORT_PARASITICS=$(REPORT_PARASITICS) REPORT_LABEL=$(REPORT_LABEL) REPORT_PINS=$(REPORT_PINS)
