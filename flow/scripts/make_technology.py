@@ -17,6 +17,10 @@ CORNERS = {
     "slow": {"lib": "ss_100C_1v60", "rc": "max"},
     "fast": {"lib": "ff_n40C_1v95", "rc": "min"},
 }
+
+# Typical corner with the nominal rules, since sign-off checks hold at tt too and the flow must
+# repair it. The SRAMs' only view is typical, so they take the same copy as at the other corners.
+CORNERS["typical"] = {"lib": "tt_025C_1v80", "rc": "nom"}
 MACROS = ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"]
 ROUTING_LAYERS = ["met1", "met2", "met3", "met4", "met5"]
 CUT_LAYERS = ["mcon", "via", "via2", "via3", "via4"]
