@@ -9,6 +9,12 @@ set ::clock_tree_built 1
 source $::env(SENLIS_SDC)
 estimate_parasitics -placement
 
+# Buffer the SRAMs' read data
+set start [clock seconds]
+source [file join [file dirname [info script]] sram_read_buffers.tcl]
+puts "cts: SRAM read buffers took [expr { [clock seconds] - $start }] seconds"
+estimate_parasitics -placement
+
 # Slew and capacitance first: the tree moved clock gates away from their enable drivers, and in
 # run base 6,986 pins broke the 0.5 ns slew limit at sign-off with no repair after placement
 puts "cts: repairing slew and capacitance"
