@@ -11,7 +11,7 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/senlis_ifmux.sdc
 
 # Technology, generated from the kit by make technology
 include $(TECHNOLOGY_DIR)/technology.mk
-export CORNERS = slow fast
+export CORNERS = slow fast typical
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -74,7 +74,16 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_fishbone_balance.tcl
 export SENLIS_SDC = $(PROJECT_DIR)/constraints/senlis_ifmux.sdc
+# Hold margin, from the loss of hold slack between the tree and sign-off's extraction in run
+# clean_588489a, leaving out the scan paths behind the late clock leaf of u_ul_filter history_now:
+# 8 endpoints at ff and 6 at tt lost more than 0.1 ns (0.184 at most), and global routing repairs
+# them again
 export HOLD_SLACK_MARGIN = 0.1
+# Slew and capacitance margins in percent. In that run half of sign-off's slew misses were within
+# 1.20 times the tree's placement estimate and a quarter within 1.11, but the worst were 3 to 6 times
+# it, where routing detours round the SRAMs or through congestion, so only global routing sees them.
+export SLEW_MARGIN_CTS = 10
+export CAP_MARGIN_CTS = 10
 
 # Layout of the SRAMs for the GDS
 export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \

@@ -17,7 +17,9 @@ estimate_parasitics -placement
 
 # Slew and capacitance first: the tree moved clock gates away from their enable drivers, and in
 # run base 6,986 pins broke the 0.5 ns slew limit at sign-off with no repair after placement
-puts "cts: repairing slew and capacitance"
+set ::env(SLEW_MARGIN) $::env(SLEW_MARGIN_CTS)
+set ::env(CAP_MARGIN) $::env(CAP_MARGIN_CTS)
+puts "cts: repairing slew and capacitance to margins of $::env(SLEW_MARGIN)% and $::env(CAP_MARGIN)%"
 repair_design_helper
 
 set ::env(SETUP_SLACK_MARGIN) $::env(SETUP_MARGIN_CTS)
@@ -31,6 +33,17 @@ puts [format "cts: setup WNS %.3f ns after legalization" [sta::time_sta_ui [sta:
 
 # Remove buffer chains left by setup repair, then repair again
 source [file join [file dirname [info script]] buffer_chains.tcl]
+
+# Repair slew again, since removing buffers leaves long wires behind
+# In run clean_588489a, 100 pins were over 0.5 ns on this stage's own estimate once the chains
+# and setup repair's unbuffering had run.
+puts "cts: repairing slew and capacitance after the timing repair"
+repair_design_helper
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+puts [format "cts: %d slew and %d capacitance misses" [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 
 puts [format "cts: setup WNS %.3f ns, TNS %.1f ns; hold WNS %.3f ns" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
