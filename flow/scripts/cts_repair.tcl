@@ -39,6 +39,7 @@ source [file join [file dirname [info script]] buffer_chains.tcl]
 # and setup repair's unbuffering had run.
 puts "cts: repairing slew and capacitance after the timing repair"
 repair_design_helper
+source [file join [file dirname [info script]] constant_nets.tcl]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
