@@ -90,11 +90,17 @@ export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky1
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 
 # Routing
-# Skip the repair after global routing, whose incremental routing took about 3 minutes for every
-# 1,000 of the 130,000 nets; the ECO stage repairs what extraction shows instead.
+# Skip the stock repair after global routing, whose incremental routing took about 3 minutes for
+# every 1,000 of the 130,000 nets. The hook repairs slew, capacitance and hold there instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl
+# Margins of the hook's repair. From global routing to sign-off in clean_588489a the worst loss of
+# hold slack was 0.090 ns (tt), and the extraction was within 1.115 times the estimate for 99% of the
+# pins over the slew limit.
+export HOLD_SLACK_MARGIN_GRT = 0.1
+export SLEW_MARGIN_GRT = 10
+export CAP_MARGIN_GRT = 10
 # Repair antennas once, in the hook, with a ratio margin
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # Three rounds of antenna repair after detailed routing: in the clean run of bf90b00 the checks before
