@@ -53,3 +53,5 @@ decided something are in this folder, one file each.
 | rtl_fixes | 606e9ab | synthesis | | | | | | 114,919 | 0.74 | [RTL fixes](rtl_fixes.rst) |
 | corr_pin_access | clean_588489a's final database, met1 pin access 0.593 in the estimate (196db7c) | global-route estimate, 200 worst paths +0.73% over extraction (was +5.21%) | -0.312 | | | | | 113,944 | 0.74 | [correlation paths](correlation_paths.rst) |
 | grid_met5 | clean_588489a's tree database with the grid of c1523d4 (met4 pairs at 138.5 um, met5 3.2 um) | global route | -0.888 | -30.2 | -0.148 | 0 | | 113,944 | 0.74 | [power grid](power_grid.rst) |
+| repair_588489a | 4244f9b, flow 57dfaeb on clean_588489a's placement | clock tree | -0.214 | -0.6 | +0.099 | | | | | [repair closure](repair_closure.rst) |
+| repair_588489a | 4244f9b, flow 57dfaeb and the repair of 03c8542 | global route, stopped in antenna repair | | | -0.223 (any corner) | | | | | [repair closure](repair_closure.rst) |
