@@ -115,55 +115,72 @@ proc fishbone_delay_buffer { branch } {
 
 set ::fishbone_delay_count 0
 set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Take the tree builder's rules off and keep the backbone's, as the global route stage does
+set stripped 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if { $rule ne "NULL" && [$rule getName] ne "clock_backbone" } {
+    $net setNonDefaultRule NULL
+    incr stripped
+  }
+}
+puts "cts_fishbone_balance: non-default rules taken off $stripped nets of the tree builder"
+
+# Route a trial, so that the branches are balanced on the backbone as it routes
+# Placement parasitics miss the backbone's detours and the leaf nets' signal layers.
+source [file join [file dirname [info script]] grt_layers.tcl]
+puts "cts_fishbone_balance: routing a trial"
+global_route -allow_congestion -congestion_iterations 10
+estimate_parasitics -global_routing
 
 # Delay the early branches, since the tree builder balances no branch below a rib against
-# another. Each round puts a clkbuf_2 (about 0.3 ns) in front of a branch that starts more than
-# the window below the latest arrival, or a smaller tap or gate where a buffer would pass it.
+# another. Each round puts a clkbuf_2 (about 0.3 ns at the slow corner) in front of every branch
+# whose earliest sink lies more than the window below the latest arrival, where the branch has
+# room for it. Drive-1 cells are barred from clock nets, so no branch head is made smaller.
 set step 0.3
-set window 0.35
-set smaller {
-  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
-  sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
-  sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1
-  sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2
-  sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1
-}
-for { set round 1 } { $round <= 8 } { incr round } {
-  estimate_parasitics -placement
+set window 0.3
+for { set round 1 } { $round <= 12 } { incr round } {
   set arrivals [fishbone_branch_arrivals]
   lassign [fishbone_span $arrivals] earliest target
   puts [format "cts_fishbone_balance: round %d: %d branches, arrivals %.3f to %.3f ns" \
     $round [dict size $arrivals] $earliest $target]
 
+  global_route -start_incremental
   set buffered 0
-  set resized 0
   dict for {branch span} $arrivals {
     lassign $span first last
-    set short [expr { $target - $window - $first }]
-    set room [expr { $target - $last }]
-    if { $short <= 0 } {
-      continue
-    }
-    set master [[$branch getMaster] getName]
-    if { $short >= $step / 2 && $room >= $step } {
+    if { $target - $window - $first >= $step / 2 && $target - $last >= $step } {
       fishbone_delay_buffer $branch
       incr buffered
-    } elseif { [dict exists $smaller $master] && $room >= $step / 3 } {
-      $branch swapMaster [[ord::get_db] findMaster [dict get $smaller $master]]
-      incr resized
     }
   }
-  puts "cts_fishbone_balance: round $round: $buffered branches delayed by a buffer, $resized by a smaller cell"
-  if { $buffered + $resized == 0 } {
+  puts "cts_fishbone_balance: round $round: $buffered branches delayed by a buffer"
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  if { $buffered == 0 } {
     break
   }
 }
+lassign [fishbone_span [fishbone_branch_arrivals]] earliest latest
+puts [format "cts_fishbone_balance: core_clk arrivals %.3f to %.3f ns on the trial route, skew %.3f ns, %d delay buffers" \
+  $earliest $latest [expr { $latest - $earliest }] $::fishbone_delay_count]
 
-# Report the balanced tree
+# Drop the trial route, which the global route stage makes again
+grt::clear_route_guides
+foreach net [$block getNets] {
+  $net clearGuides
+}
+
+# Estimate clock wires on met3 and met4 again for the repair
+# The tree hook set met1 and met2 for the leaf trees, which would overstate the backbone.
+foreach corner $::env(CORNERS) {
+  set_wire_rc -corner $corner -clock -layers {met3 met4}
+}
 estimate_parasitics -placement
 lassign [fishbone_span [fishbone_branch_arrivals]] earliest latest
-puts [format "cts_fishbone_balance: core_clk arrivals %.3f to %.3f ns, skew %.3f ns, %d delay buffers" \
-  $earliest $latest [expr { $latest - $earliest }] $::fishbone_delay_count]
+puts [format "cts_fishbone_balance: core_clk arrivals %.3f to %.3f ns with placement parasitics" $earliest $latest]
 
 # Repair timing on the balanced tree
 source [file join [file dirname [info script]] cts_repair.tcl]
