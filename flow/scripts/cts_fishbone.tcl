@@ -130,8 +130,43 @@ proc fishbone_gated_nets { net } {
   return $gated
 }
 
-# Cut a list of {iterm x y} into runs along y of at most a given size
+# Count the macros that stand below a point in its own column
+proc fishbone_band { x y } {
+  set band 0
+  foreach box $::fishbone_macros {
+    lassign $box x_min y_min x_max y_max
+    if { $x >= $x_min && $x <= $x_max && $y_max <= $y } {
+      incr band
+    }
+  }
+  return $band
+}
+
+# Cut a list of {iterm x y} into runs along y of at most a given size and height.
+# Points with a macro between them go to separate runs, because a leaf net that serves both
+# sides of a macro routes round it on the signal layers.
 proc fishbone_chunks { points size } {
+  set bands {}
+  foreach point $points {
+    dict lappend bands [fishbone_band [lindex $point 1] [lindex $point 2]] $point
+  }
+  set chunks {}
+  foreach band [lsort -integer [dict keys $bands]] {
+    set part {}
+    foreach point [lsort -integer -index 2 [dict get $bands $band]] {
+      if { [llength $part] && [lindex $point 2] - [lindex $part 0 2] > $::fishbone_span } {
+        lappend chunks {*}[fishbone_even_chunks $part $size]
+        set part {}
+      }
+      lappend part $point
+    }
+    lappend chunks {*}[fishbone_even_chunks $part $size]
+  }
+  return $chunks
+}
+
+# Share a run out evenly into pieces of at most a given size
+proc fishbone_even_chunks { points size } {
   set sorted [lsort -integer -index 2 $points]
   set count [expr { int(ceil(double([llength $sorted]) / $size)) }]
   set chunks {}
@@ -168,6 +203,15 @@ if { $port eq "NULL" || [$port getNet] eq "NULL" } {
 }
 set root_net [$port getNet]
 
+# List the macro outlines
+set ::fishbone_macros {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend ::fishbone_macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
 # Map the rows and the fixed cells on them
 set ::fishbone_rows {}
 foreach row [$block getRows] {
@@ -185,6 +229,7 @@ foreach inst [$block getInsts] {
 # Zones: ribs evenly across the core, each split at the spine
 set rib_count [fishbone_setting FISHBONE_RIBS 8]
 set group_size [fishbone_setting FISHBONE_GROUP 100]
+set ::fishbone_span [expr { round([fishbone_setting FISHBONE_SPAN 300] * [$block getDbUnitsPerMicron]) }]
 set centre_x [expr { ([$die xMin] + [$die xMax]) / 2 }]
 set centre_y [expr { ([$die yMin] + [$die yMax]) / 2 }]
 set pitch [expr { double([$core dx]) / $rib_count }]
@@ -282,8 +327,14 @@ foreach {kind limit} [list direct $group_size macros $group_size] {
 
 # Clone each clock gate for every run of its loads along a rib, and hang the copy on that rib.
 # The original gate takes the first run, so the tree keeps a single gate level.
+# Every gate is set to drive 4 first, since the clones copy its master and drive-1 cells are
+# barred from clock nets.
 set gated_nets {}
 set clone_count 0
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+foreach gate $gates {
+  $gate swapMaster $gate_master
+}
 foreach gate $gates {
   set output [fishbone_gate_output $gate]
   set first 1
@@ -336,6 +387,19 @@ if { $left != 0 } {
 
 global_connect
 
+# Give the trunk, spine and rib nets twice the width and spacing on met3 and met4
+# The router takes nets with a non-default rule first, which keeps these long nets off the
+# detours round crowded met3 that the signal nets take.
+create_ndr -name clock_backbone -width {li1:met2 *1 met3:met4 *2 met5 *1} -spacing {met3:met4 *2}
+set backbone_nets [list $trunk_net]
+foreach name [concat [array names spine_net] [array names rib_net]] {
+  lappend backbone_nets [expr { [info exists spine_net($name)] ? $spine_net($name) : $rib_net($name) }]
+}
+foreach net $backbone_nets {
+  assign_ndr -ndr clock_backbone -net [$net getName]
+}
+puts "cts_fishbone: clock_backbone rule on [llength $backbone_nets] trunk, spine and rib nets"
+
 # Buffer the enable and test nets, which now reach every clone of their gate across the core
 # The flow applies its don't-use list only after this hook, and the repair otherwise takes the
 # probe cells, whose pins lie on met5, for buffers.
@@ -349,6 +413,12 @@ set ring_port [$block findBTerm ring_clk]
 if { $ring_port ne "NULL" && [$ring_port getNet] ne "NULL" } {
   set ring_net [$ring_port getNet]
   set ring_nets [concat [list [$ring_net getName]] [fishbone_gated_nets $ring_net]]
+}
+
+# Size the leaf trees for met1 and met2, where the router puts leaf clock nets
+# The clock layer range of global routing binds only the nets above the leaves.
+foreach corner $::env(CORNERS) {
+  set_wire_rc -corner $corner -clock -layers {met1 met2}
 }
 
 # Hand the leaf trees to the tree builder. Every net behind a gate must be listed, since the
