@@ -341,6 +341,52 @@ check { $unchained == 0 && [llength $chained] == $unique } \
   "every scan flip-flop on exactly one chain ([llength $scan_flops] flip-flops, $unchained left out)"
 check { $plain == 0 } "no flip-flop without scan ($plain found)"
 
+# Clock nets: no drive-1 cell and no delay cell in either tree
+# Every cell that a clock reaches is judged, except registers and macros, which end the tree.
+progress "tracing the clock trees"
+set tree_masters {}
+set barred {}
+foreach clock {core_clk ring_clk} {
+  set port [$block findBTerm $clock]
+  if { $port eq "NULL" || [$port getNet] eq "NULL" } {
+    check 0 "$clock has a connected port"
+    continue
+  }
+  set frontier [list [$port getNet]]
+  set seen {}
+  set cells 0
+  set sinks 0
+  while { [llength $frontier] } {
+    set frontier [lassign $frontier net]
+    if { [dict exists $seen $net] } continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] || [$iterm getSigType] in {POWER GROUND} } continue
+      if { [[$iterm getMTerm] getName] eq "DIODE" } continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [[$inst getMaster] isBlock] || [regexp {^sky130_fd_sc_hd__(s?e?df|dlx|dlr)} $master] } {
+        incr sinks
+        continue
+      }
+      incr cells
+      dict incr tree_masters $master
+      if { [regexp {^sky130_fd_sc_hd__(\w+_1|dlygate\w+|dlymetal\w+|clkdlybuf\w+)$} $master] } {
+        lappend barred "[$inst getName] ($master)"
+      }
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          lappend frontier [$output getNet]
+        }
+      }
+    }
+  }
+  check { $cells > 0 && $sinks > 0 } "$clock reaches $sinks registers and macro pins through $cells cells"
+}
+progress "clock tree cells: [join [lmap {master count} [lsort -stride 2 -index 0 $tree_masters] { string cat [string map {sky130_fd_sc_hd__ {}} $master] " " $count }] {, }]"
+set shown [join [lrange [lsort -unique $barred] 0 9] {, }]
+check { [llength $barred] == 0 } "no drive-1 or delay cell on a clock net ([llength $barred] found[expr { [llength $barred] ? ", e.g. $shown" : "" }])"
+
 progress "done"
 if { $failures } {
   puts "check_floorplan: $failures checks failed"
