@@ -67,9 +67,14 @@ export GPL_TIMING_DRIVEN = 0
 
 # Clock tree
 # The fishbone hook builds the trunk, spine, ribs and taps, and leaves the leaf trees to the tree
-# builder. The post-step balances the branches and repairs only after the SDC is read again with
-# the tree built (cts_repair.tcl).
+# builder. The post-step balances the branches on a trial global route and repairs only after the
+# SDC is read again with the tree built (cts_repair.tcl).
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_fishbone.tcl
+# Each run takes at most 32 sinks within 300 um along its rib, on one side of the rib and of any
+# macro, and each rib driver at most 24 taps and gates
+export FISHBONE_GROUP = 32
+export FISHBONE_SPAN = 300
+export FISHBONE_RIB_LOADS = 24
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_fishbone_balance.tcl

@@ -142,16 +142,17 @@ proc fishbone_band { x y } {
   return $band
 }
 
-# Cut a list of {iterm x y} into runs along y of at most a given size and height.
-# Points with a macro between them go to separate runs, because a leaf net that serves both
+# Cut a list of {iterm x y} into runs along y of at most a given size and height, on one side
+# of the rib. Points with a macro between them go to separate runs, because a leaf net that serves both
 # sides of a macro routes round it on the signal layers.
-proc fishbone_chunks { points size } {
+proc fishbone_chunks { points size rib_x } {
   set bands {}
   foreach point $points {
-    dict lappend bands [fishbone_band [lindex $point 1] [lindex $point 2]] $point
+    set side [expr { [lindex $point 1] >= $rib_x }]
+    dict lappend bands "$side,[fishbone_band [lindex $point 1] [lindex $point 2]]" $point
   }
   set chunks {}
-  foreach band [lsort -integer [dict keys $bands]] {
+  foreach band [lsort -dictionary [dict keys $bands]] {
     set part {}
     foreach point [lsort -integer -index 2 [dict get $bands $band]] {
       if { [llength $part] && [lindex $point 2] - [lindex $part 0 2] > $::fishbone_span } {
@@ -176,6 +177,26 @@ proc fishbone_even_chunks { points size } {
     lappend chunks [lrange $sorted $first $last]
   }
   return $chunks
+}
+
+proc fishbone_mean_x { points } {
+  set sum 0
+  foreach point $points {
+    incr sum [lindex $point 1]
+  }
+  return [expr { $sum / [llength $points] }]
+}
+
+# Drive a run of sinks from a clkbuf_16 at its centre, fed from a net at the rib
+proc fishbone_run_driver { block name input_net chunk } {
+  set net [fishbone_buffer $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] $name \
+    [fishbone_mean_x $chunk] [fishbone_mean_y $chunk] $input_net]
+  foreach point $chunk {
+    set iterm [lindex $point 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $net
 }
 
 proc fishbone_mean_y { points } {
@@ -306,20 +327,19 @@ foreach zone $zones {
 }
 
 # Taps on each rib for the flops and macro pins, in runs along the rib
-set leaf_nets {}
+# Each run has a clkbuf_8 tap at the rib and a clkbuf_16 at its centre that drives its sinks,
+# the same two stages as a gated run, so that free and gated runs arrive together.
+set run_nets {}
+set tap_count 0
 foreach {kind limit} [list direct $group_size macros $group_size] {
   foreach zone [array names $kind] {
     lassign [split $zone ,] rib half
     set index 0
-    foreach chunk [fishbone_chunks [set ${kind}($zone)] $limit] {
+    foreach chunk [fishbone_chunks [set ${kind}($zone)] $limit $rib_x($zone)] {
       set name clk_fishbone_rib${rib}_${half}_[expr { $kind eq "macros" ? "macro" : "tap" }]$index
       set tap_net [fishbone_buffer $block $tap_master $name $rib_x($zone) [fishbone_mean_y $chunk] $rib_net($zone)]
-      foreach point $chunk {
-        set iterm [lindex $point 0]
-        $iterm disconnect
-        $iterm connect $tap_net
-      }
-      lappend leaf_nets [$tap_net getName]
+      lappend run_nets [fishbone_run_driver $block ${name}_run $tap_net $chunk]
+      incr tap_count
       incr index
     }
   }
@@ -329,7 +349,6 @@ foreach {kind limit} [list direct $group_size macros $group_size] {
 # The original gate takes the first run, so the tree keeps a single gate level.
 # Every gate is set to drive 4 first, since the clones copy its master and drive-1 cells are
 # barred from clock nets.
-set gated_nets {}
 set clone_count 0
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 foreach gate $gates {
@@ -342,7 +361,7 @@ foreach gate $gates {
     set zone [join [lrange [split $key ,] end-1 end] ,]
     lassign [split $zone ,] rib half
     set index 0
-    foreach chunk [fishbone_chunks $gated($key) $group_size] {
+    foreach chunk [fishbone_chunks $gated($key) $group_size $rib_x($zone)] {
       if { $first } {
         set inst $gate
         set gate_net [$output getNet]
@@ -361,23 +380,55 @@ foreach gate $gates {
         }
         set gate_net [fishbone_net $block "[[$output getNet] getName]_rib${rib}_${half}_$index"]
         [fishbone_gate_output $inst] connect $gate_net
-        foreach point $chunk {
-          set iterm [lindex $point 0]
-          $iterm disconnect
-          $iterm connect $gate_net
-        }
         incr clone_count
       }
       fishbone_place $block $inst $rib_x($zone) [fishbone_mean_y $chunk]
       set clock [$inst findITerm CLK]
       $clock disconnect
       $clock connect $rib_net($zone)
-      lappend gated_nets [$gate_net getName]
+      lappend run_nets [fishbone_run_driver $block "[$inst getName]_run" $gate_net $chunk]
       incr index
     }
   }
 }
-puts "cts_fishbone: [array size rib_net] rib drivers, [llength $leaf_nets] taps, $clone_count clock gate clones"
+puts "cts_fishbone: [array size rib_net] ribs, $tap_count taps, $clone_count clock gate clones, [llength $run_nets] runs"
+
+# Share a crowded rib among more drivers on the spine, each taking a run of the taps and gates,
+# nearest to the spine first, since one clkbuf_16 gives a long rib of many loads a slow slew
+set rib_loads [fishbone_setting FISHBONE_RIB_LOADS 24]
+array set spine_of {}
+foreach zone [array names rib_net] {
+  set driver [[$rib_net($zone) getFirstOutput] getInst]
+  foreach iterm [$driver getITerms] {
+    if { [$iterm isInputSignal] } {
+      set spine_of($zone) [$iterm getNet]
+    }
+  }
+}
+set rib_nets {}
+foreach zone [lsort -dictionary [array names rib_net]] {
+  lassign [split $zone ,] rib half
+  lappend rib_nets $rib_net($zone)
+  set loads {}
+  foreach iterm [$rib_net($zone) getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [fishbone_pin_point $iterm] x y
+      lappend loads [list $iterm $x [expr { abs($y - $centre_y) }]]
+    }
+  }
+  set chunks [fishbone_even_chunks $loads $rib_loads]
+  for { set index 1 } { $index < [llength $chunks] } { incr index } {
+    set net [fishbone_buffer $block $buffer_master clk_fishbone_rib${rib}_${half}_$index $rib_x($zone) $centre_y \
+      $spine_of($zone)]
+    foreach point [lindex $chunks $index] {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend rib_nets $net
+  }
+}
+puts "cts_fishbone: [llength $rib_nets] rib drivers for at most $rib_loads taps and gates each"
 
 # Check that only the trunk is left on the port
 set left [expr { [llength [$root_net getITerms]] - 1 }]
@@ -392,9 +443,10 @@ global_connect
 # detours round crowded met3 that the signal nets take.
 create_ndr -name clock_backbone -width {li1:met2 *1 met3:met4 *2 met5 *1} -spacing {met3:met4 *2}
 set backbone_nets [list $trunk_net]
-foreach name [concat [array names spine_net] [array names rib_net]] {
-  lappend backbone_nets [expr { [info exists spine_net($name)] ? $spine_net($name) : $rib_net($name) }]
+foreach name [array names spine_net] {
+  lappend backbone_nets $spine_net($name)
 }
+lappend backbone_nets {*}$rib_nets
 foreach net $backbone_nets {
   assign_ndr -ndr clock_backbone -net [$net getName]
 }
@@ -415,16 +467,20 @@ if { $ring_port ne "NULL" && [$ring_port getNet] ne "NULL" } {
   set ring_nets [concat [list [$ring_net getName]] [fishbone_gated_nets $ring_net]]
 }
 
-# Size the leaf trees for met1 and met2, where the router puts leaf clock nets
+# Bar the drive-1 inverters and buffers from the tree builder, which otherwise takes them as
+# dummy loads on the ring clock's leaf nets. The balance step frees them again for the repair.
+set_dont_use {sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__clkbuf_1}
+
+# Size the ring clock's leaf nets for met1 and met2, where the router puts leaf clock nets
 # The clock layer range of global routing binds only the nets above the leaves.
 foreach corner $::env(CORNERS) {
   set_wire_rc -corner $corner -clock -layers {met1 met2}
 }
 
-# Hand the leaf trees to the tree builder. Every net behind a gate must be listed, since the
-# builder gives an unlisted net no tree, and the trunk, spine and rib nets must not be, or it
-# buffers them again.
-set clock_nets [concat $leaf_nets $gated_nets $ring_nets]
+# Hand only the ring clock to the tree builder
+# The core clock's runs are driven already, and a net left off the list gets no tree. The
+# builder would put two more buffer levels under every run.
+set clock_nets $ring_nets
 if { [env_var_exists_and_non_empty CTS_ARGS] } {
   if { [lsearch -exact $::env(CTS_ARGS) -clk_nets] >= 0 } {
     error "cts_fishbone: CTS_ARGS must not name -clk_nets, which this script sets"
@@ -445,4 +501,4 @@ if { [env_var_exists_and_non_empty CTS_ARGS] } {
 }
 lappend cts_args -clk_nets [join $clock_nets]
 set ::env(CTS_ARGS) $cts_args
-puts "cts_fishbone: [llength $leaf_nets] tap nets, [llength $gated_nets] gated nets and [llength $ring_nets] ring nets go to the tree builder"
+puts "cts_fishbone: [llength $ring_nets] ring nets go to the tree builder"

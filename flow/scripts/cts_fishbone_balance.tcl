@@ -15,7 +15,7 @@ proc fishbone_clock_pin { inst } {
 }
 
 proc fishbone_is_rib_net { net } {
-  return [regexp {^clk_fishbone_rib\d+_(north|south)_out$} [$net getName]]
+  return [regexp {^clk_fishbone_rib\d+_(north|south)(_\d+)?_out$} [$net getName]]
 }
 
 # Branch above a clock pin: the first cell up the tree whose clock input sits on a rib net
@@ -136,11 +136,12 @@ global_route -allow_congestion -congestion_iterations 10
 estimate_parasitics -global_routing
 
 # Delay the early branches, since the tree builder balances no branch below a rib against
-# another. Each round puts a clkbuf_2 (about 0.3 ns at the slow corner) in front of every branch
-# whose earliest sink lies more than the window below the latest arrival, where the branch has
-# room for it. Drive-1 cells are barred from clock nets, so no branch head is made smaller.
-set step 0.3
-set window 0.3
+# another. Each round puts a clkbuf_2 (about 0.17 ns at the slow corner on the trial route) in
+# front of every branch whose earliest sink lies more than the window below the latest arrival,
+# where the branch has room for it. Drive-1 cells are barred from clock nets, so no branch head
+# is made smaller.
+set step 0.17
+set window 0.2
 for { set round 1 } { $round <= 12 } { incr round } {
   set arrivals [fishbone_branch_arrivals]
   lassign [fishbone_span $arrivals] earliest target
@@ -163,15 +164,25 @@ for { set round 1 } { $round <= 12 } { incr round } {
     break
   }
 }
-lassign [fishbone_span [fishbone_branch_arrivals]] earliest latest
+set arrivals [fishbone_branch_arrivals]
+lassign [fishbone_span $arrivals] earliest latest
 puts [format "cts_fishbone_balance: core_clk arrivals %.3f to %.3f ns on the trial route, skew %.3f ns, %d delay buffers" \
   $earliest $latest [expr { $latest - $earliest }] $::fishbone_delay_count]
+
+# Name the latest branches
+foreach {branch span} [lrange [lsort -stride 2 -index {1 1} -real -decreasing $arrivals] 0 19] {
+  puts [format "cts_fishbone_balance: late branch %s (%s): %.3f to %.3f ns" [$branch getName] \
+    [[$branch getMaster] getName] {*}$span]
+}
 
 # Drop the trial route, which the global route stage makes again
 grt::clear_route_guides
 foreach net [$block getNets] {
   $net clearGuides
 }
+
+# Free the drive-1 cells that the tree hook barred, for the repair of data paths
+unset_dont_use {sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__clkbuf_1}
 
 # Estimate clock wires on met3 and met4 again for the repair
 # The tree hook set met1 and met2 for the leaf trees, which would overstate the backbone.
