@@ -137,32 +137,48 @@ estimate_parasitics -global_routing
 
 # Delay the early branches, since the tree builder balances no branch below a rib against
 # another. Each round puts a clkbuf_2 (about 0.17 ns at the slow corner on the trial route) in
-# front of every branch whose earliest sink lies more than the window below the latest arrival,
-# where the branch has room for it. Drive-1 cells are barred from clock nets, so no branch head
-# is made smaller.
+# front of a rib driver whose latest branch has room for it, or else in front of every branch of
+# that rib whose earliest sink lies more than the window below the latest arrival and which has
+# room for it. Drive-1 cells are barred from clock nets, so no branch head is made smaller.
+# The trial route is kept as it is: the new buffers sit on the pins that they take over, and
+# rerouting the ribs in congestion moved the latest arrival by 0.4 ns between rounds.
 set step 0.17
 set window 0.2
-for { set round 1 } { $round <= 12 } { incr round } {
+for { set round 1 } { $round <= 16 } { incr round } {
   set arrivals [fishbone_branch_arrivals]
   lassign [fishbone_span $arrivals] earliest target
   puts [format "cts_fishbone_balance: round %d: %d branches, arrivals %.3f to %.3f ns" \
     $round [dict size $arrivals] $earliest $target]
 
-  global_route -start_incremental
-  set buffered 0
+  # Group the branches by rib driver
+  set ribs {}
   dict for {branch span} $arrivals {
-    lassign $span first last
-    if { $target - $window - $first >= $step / 2 && $target - $last >= $step } {
-      fishbone_delay_buffer $branch
-      incr buffered
+    set rib [[[fishbone_clock_pin $branch] getNet] getFirstOutput]
+    dict lappend ribs [$rib getInst] $branch
+  }
+
+  set delayed_ribs 0
+  set buffered 0
+  dict for {rib branches} $ribs {
+    set latest [tcl::mathfunc::max {*}[lmap branch $branches { lindex [dict get $arrivals $branch] 1 }]]
+    if { $target - $latest >= $step } {
+      fishbone_delay_buffer $rib
+      incr delayed_ribs
+      continue
+    }
+    foreach branch $branches {
+      lassign [dict get $arrivals $branch] first last
+      if { $target - $window - $first >= $step / 2 && $target - $last >= $step } {
+        fishbone_delay_buffer $branch
+        incr buffered
+      }
     }
   }
-  puts "cts_fishbone_balance: round $round: $buffered branches delayed by a buffer"
-  global_route -end_incremental -allow_congestion
-  estimate_parasitics -global_routing
-  if { $buffered == 0 } {
+  puts "cts_fishbone_balance: round $round: $delayed_ribs rib drivers and $buffered branches delayed by a buffer"
+  if { $delayed_ribs + $buffered == 0 } {
     break
   }
+  estimate_parasitics -global_routing
 }
 set arrivals [fishbone_branch_arrivals]
 lassign [fishbone_span $arrivals] earliest latest
