@@ -496,8 +496,8 @@ if { $left != 0 } {
 global_connect
 
 # Give the trunk, spine and rib nets twice the width and spacing on met3 and met4
-# The router takes nets with a non-default rule first, which keeps these long nets off the
-# detours round crowded met3 that the signal nets take.
+# The rule binds only on the balance step's trial route. The global route stage takes it off,
+# because antenna repair stopped with a heap underflow (GRT-0183) on a rib net that kept it.
 create_ndr -name clock_backbone -width {li1:met2 *1 met3:met4 *2 met5 *1} -spacing {met3:met4 *2}
 set backbone_nets [list $trunk_net]
 foreach name [array names spine_net] {

@@ -117,7 +117,8 @@ set ::fishbone_delay_count 0
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Take the tree builder's rules off and keep the backbone's, as the global route stage does
+# Take the tree builder's rules off, as the global route stage does, and keep the backbone's for
+# the trial route
 set stripped 0
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
