@@ -309,56 +309,6 @@ set zones [lsort -unique -dictionary $zones]
 array set spine_net {}
 array set rib_net {}
 array set rib_x {}
-# Reach of each zone from the spine
-array set reach_y {}
-foreach name [concat [array names direct] [array names macros] [array names gated]] {
-  set zone [join [lrange [split $name ,] end-1 end] ,]
-  foreach kind {direct macros gated} {
-    if { [info exists ${kind}($name)] } {
-      foreach point [set ${kind}($name)] {
-        set distance [expr { abs([lindex $point 2] - $centre_y) }]
-        if { ![info exists reach_y($zone)] || $distance > $reach_y($zone) } {
-          set reach_y($zone) $distance
-        }
-      }
-    }
-  }
-}
-
-# Move a rib that would cross a macro between the spine and its farthest sink to the nearer
-# free column beside the macros, because the macros block met1 to met4 and the router takes
-# such a rib round them
-set halo [expr { round(2 * [fishbone_setting MACRO_HALO 10] * [$block getDbUnitsPerMicron]) }]
-proc fishbone_rib_column { x low high halo core_left core_right } {
-  set left $x
-  set right $x
-  set moved 1
-  while { $moved } {
-    set moved 0
-    foreach box $::fishbone_macros {
-      lassign $box x_min y_min x_max y_max
-      if { $y_max < $low || $y_min > $high || $right < $x_min - $halo || $left > $x_max + $halo } continue
-      if { $x_min - $halo < $left } {
-        set left [expr { $x_min - $halo }]
-        set moved 1
-      }
-      if { $x_max + $halo > $right } {
-        set right [expr { $x_max + $halo }]
-        set moved 1
-      }
-    }
-  }
-  set best $x
-  foreach candidate [list $left $right] {
-    if { $candidate <= $core_left || $candidate >= $core_right } continue
-    if { $best == $x || abs($candidate - $x) < abs($best - $x) } {
-      set best $candidate
-    }
-  }
-  return $best
-}
-
-set moved_ribs {}
 foreach zone $zones {
   lassign [split $zone ,] rib half
   set x [expr { round([$core xMin] + ($rib + 0.5) * $pitch) }]
@@ -371,17 +321,10 @@ foreach zone $zones {
   }
 
   # Rib driver on the spine
-  set low [expr { $half eq "north" ? $centre_y : $centre_y - $reach_y($zone) }]
-  set high [expr { $half eq "north" ? $centre_y + $reach_y($zone) : $centre_y }]
-  set column [fishbone_rib_column $x $low $high $halo [$core xMin] [$core xMax]]
-  if { $column != $x } {
-    lappend moved_ribs [format "%s by %.0f um" $zone [expr { double($column - $x) / [$block getDbUnitsPerMicron] }]]
-  }
-  set rib_net($zone) [fishbone_buffer $block $buffer_master clk_fishbone_rib${rib}_$half $column $centre_y \
+  set rib_net($zone) [fishbone_buffer $block $buffer_master clk_fishbone_rib${rib}_$half $x $centre_y \
     $spine_net($side,$reach)]
-  set rib_x($zone) $column
+  set rib_x($zone) $x
 }
-puts "cts_fishbone: ribs moved off the macros: [expr { [llength $moved_ribs] ? [join $moved_ribs {, }] : "none" }]"
 
 # Taps on each rib for the flops and macro pins, in runs along the rib
 # Each run has a clkbuf_8 tap at the rib and a clkbuf_16 at its centre that drives its sinks,
