@@ -305,6 +305,18 @@ filter half, the equalizer, the LMS trainer and each NCO, and synthesis adds
 register-level gates only where no coarse gate drives, so no path crosses two
 gates.
 
+The sinks of each rib are cut into runs of at most 32 sinks within 300 um
+along the rib. A run lies on one side of the rib and on one side of any macro
+in its column, so that no leaf net is routed round a macro. Each run has its
+own copy of its clock gate on the rib, or a clkbuf_8 tap where it has no gate,
+and a clkbuf_16 at its centre that drives its sinks. Before balancing, every
+sink is therefore reached through the same five stages: trunk, spine, rib,
+gate or tap, and run driver. A rib driver serves at most 24 gates and taps,
+so a crowded rib gets more drivers beside it on the spine. Early branches are
+delayed by clkbuf_2 cells ahead of their rib driver or their gate or tap,
+chosen on a trial global route. No drive-1 cell and no delay cell is used on a
+clock net.
+
 Floorplan
 ---------
 
