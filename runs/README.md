@@ -55,3 +55,6 @@ decided something are in this folder, one file each.
 | grid_met5 | clean_588489a's tree database with the grid of c1523d4 (met4 pairs at 138.5 um, met5 3.2 um) | global route | -0.888 | -30.2 | -0.148 | 0 | | 113,944 | 0.74 | [power grid](power_grid.rst) |
 | repair_588489a | 4244f9b, flow 57dfaeb on clean_588489a's placement | clock tree | -0.214 | -0.6 | +0.099 | | | | | [repair closure](repair_closure.rst) |
 | repair_588489a | 4244f9b, flow 57dfaeb and the repair of 03c8542 | global route, stopped in antenna repair | | | -0.223 (any corner) | | | | | [repair closure](repair_closure.rst) |
+| tree_rebuild1 | clean_588489a's placement, flow 6f84bf0 | global route | -0.983 | -25.2 | -0.003 | 0 | | 113,944 | 0.74 | [clock tree rebuild](clock_tree_rebuild.rst) |
+| tree_rebuild3 | clean_588489a's placement, flow fecb6a2 | global route | -1.138 | -31.5 | +0.062 | 0 | | 113,944 | 0.74 | [clock tree rebuild](clock_tree_rebuild.rst) |
+| tree_rebuild4 | tree_rebuild3 with ribs moved off the macros, flow 43d4565 | global route | -1.035 | -49.3 | +0.016 | 0 | | 113,944 | 0.74 | [clock tree rebuild](clock_tree_rebuild.rst) |
