@@ -66,14 +66,16 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 0
 
 # Clock tree
-# The fishbone hook builds the trunk, spine, ribs and taps, and leaves the leaf trees to the tree
-# builder. The post-step balances the branches on a trial global route and repairs only after the
-# SDC is read again with the tree built (cts_repair.tcl).
+# The fishbone hook builds the trunk, spine, ribs, taps and runs of core_clk, and leaves only the
+# ring clock to the tree builder. The post-step balances the branches on a trial global route and
+# repairs only after the SDC is read again with the tree built (cts_repair.tcl).
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_fishbone.tcl
-# Each run takes at most 32 sinks within 300 um along its rib, on one side of the rib and of any
-# macro, and each rib driver at most 24 taps and gates
-export FISHBONE_GROUP = 32
-export FISHBONE_SPAN = 300
+# Each run takes at most 16 sinks within 200 um along its rib, on one side of the rib and of any
+# macro, and each rib driver at most 24 taps and gates. With 32 sinks over 300 um (run
+# tree_rebuild3) the median sink slew was 0.223 ns at ss and 7,265 sinks were over 0.150 ns, on leaf
+# nets of up to 590 um on met1 and met2, against the clock slew limit of 150 ps at tt.
+export FISHBONE_GROUP = 16
+export FISHBONE_SPAN = 200
 export FISHBONE_RIB_LOADS = 24
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST)
 export SKIP_CTS_REPAIR_TIMING = 1
