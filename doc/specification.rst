@@ -305,7 +305,7 @@ filter half, the equalizer, the LMS trainer and each NCO, and synthesis adds
 register-level gates only where no coarse gate drives, so no path crosses two
 gates.
 
-The sinks of each rib are cut into runs of at most 32 sinks within 300 um
+The sinks of each rib are cut into runs of at most 16 sinks within 200 um
 along the rib. A run lies on one side of the rib and on one side of any macro
 in its column, so that no leaf net is routed round a macro. Each run has its
 own copy of its clock gate on the rib, or a clkbuf_8 tap where it has no gate,
