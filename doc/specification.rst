@@ -308,7 +308,7 @@ gates.
 The sinks of each rib are cut into runs of at most 16 sinks within 200 um
 along the rib. A run lies on one side of the rib and on one side of any macro
 in its column, so that no leaf net is routed round a macro. Each run has its
-own copy of its clock gate on the rib, or a clkbuf_8 tap where it has no gate,
+own copy of its clock gate on the rib, or a clkbuf_4 tap where it has no gate, whose delay matches the gate's,
 and a clkbuf_16 at its centre that drives its sinks. Before balancing, every
 sink is therefore reached through the same five stages: trunk, spine, rib,
 gate or tap, and run driver. A rib driver serves at most 24 gates and taps,

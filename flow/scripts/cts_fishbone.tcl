@@ -217,7 +217,9 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set tap_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+# Match the tap to the sdlclkp_4 gates: at 22 fF clkbuf_4 is within 53 ps of the gate at ss and 11 ps
+# at ff, where clkbuf_8 was 84 ps faster at ss
+set tap_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
 set port [$block findBTerm core_clk]
 if { $port eq "NULL" || [$port getNet] eq "NULL" } {
   error "cts_fishbone: no core_clk port with a net"
@@ -327,7 +329,7 @@ foreach zone $zones {
 }
 
 # Taps on each rib for the flops and macro pins, in runs along the rib
-# Each run has a clkbuf_8 tap at the rib and a clkbuf_16 at its centre that drives its sinks,
+# Each run has a clkbuf_4 tap at the rib and a clkbuf_16 at its centre that drives its sinks,
 # the same two stages as a gated run, so that free and gated runs arrive together.
 set run_nets {}
 set tap_count 0
