@@ -21,7 +21,7 @@ FLOW_LOGS = $(FLOW_WORK)/logs/sky130hd/senlis_ifmux/$(FLOW_VARIANT)
 FINAL_VARIANT ?= base
 FINAL_RESULTS = $(FLOW_WORK)/results/sky130hd/senlis_ifmux/$(FINAL_VARIANT)
 
-.PHONY: pin-map eco stage-eco eco-extract eco-finish views views-corner technology synth synth-carriers floorplan place place-report ci-place check-floorplan check-final clock-tree \
+.PHONY: pin-map eco stage-eco eco-extract eco-finish views views-check views-corner technology synth synth-carriers floorplan place place-report ci-place check-floorplan check-final clock-tree \
 	clock-branches cts grt route final final-image stage-cts stage-grt stage-route stage-final
 
 # Technology set-up
@@ -165,34 +165,61 @@ VIEWS_DIR = $(CURDIR)/build/views
 VIEWS_WORK = $(FLOW_WORK)/views
 VIEWS_ODB ?= $(FINAL_RESULTS)/6_final.odb
 VIEWS_GDS ?= $(FINAL_RESULTS)/6_final.gds
+VIEWS_RUN ?=
 VIEWS_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+VIEWS_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
+VIEWS_MACROS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 VIEWS_CHECK_OUTPUT ?= ifc_ul_valid
 VIEWS_CHECK_INPUT ?= ifc_dl_valid
 
-# Sign-off's slow and fast corners, each with the Liberty of its role in the technology set-up and
-# its extraction rules
+# Sign-off's slow and fast corners take the Liberty of their role in the technology set-up, and the
+# typical corner the kit's typical cells with the set-up's SRAM copies
 VIEWS_SLOW = ss_100C_1v60
 VIEWS_FAST = ff_n40C_1v95
+VIEWS_TYPICAL = tt_025C_1v80
+VIEWS_CORNERS = $(VIEWS_SLOW) $(VIEWS_FAST) $(VIEWS_TYPICAL)
 VIEWS_ROLE_$(VIEWS_SLOW) = slow
 VIEWS_RC_$(VIEWS_SLOW) = max
 VIEWS_ROLE_$(VIEWS_FAST) = fast
 VIEWS_RC_$(VIEWS_FAST) = min
+VIEWS_ROLE_$(VIEWS_TYPICAL) = typical
+VIEWS_RC_$(VIEWS_TYPICAL) = nom
 
-# The SDC of the views is written from the slow corner's session, which reads the project's constraints
-# in func as sign-off does. The flow's copy was written with the test controls free, so it lacks their case
-# analysis, and the project's file sources the sign-off command's sdc.tcl for its port budgets.
+# The set-up writes the SRAMs' typical model once for each of its corners under its own library name.
+# A session reads one corner alone, so the slow copy serves the typical corner too.
+VIEWS_TYPICAL_LIB_FILES = $(VIEWS_CELLS)$(VIEWS_TYPICAL).lib \
+	$(foreach macro,$(VIEWS_MACROS),$(TECHNOLOGY_DIR)/macros/$(macro)_TT_1p8V_25C_slow.lib)
+
+# The views' timing is read from the project's constraints in func, as sign-off reads them. The flow's
+# copy was written with the test controls free, so it lacks their case analysis, and the project's file
+# sources the sign-off command's sdc.tcl for its port budgets. Each mode's SDC is written resolved from
+# a session of its own, so that it stands alone.
+VIEWS_MODES = func shift
+
 views: technology
-	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)
+	test -n "$(VIEWS_RUN)" || { echo "views: set VIEWS_RUN to the run that made $(VIEWS_ODB)"; exit 1; }
+	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	cp $(VIEWS_GDS) $(VIEWS_DIR)/senlis_ifmux.gds
 	$(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_layout.tcl RUN_LOG_NAME_STEM=views_layout \
 	  VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_DIR=$(VIEWS_DIR)
 	$(PYTHON) flow/scripts/views_sdc.py constraints/senlis_ifmux.sdc $(VIEWS_WORK)/timing.sdc
-	for corner in $(VIEWS_SLOW) $(VIEWS_FAST); do \
+	for mode in $(VIEWS_MODES); do \
+	  $(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_constraints.tcl RUN_LOG_NAME_STEM=views_constraints_$$mode \
+	    VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_MODE=$$mode VIEWS_SDC=$(CURDIR)/constraints/senlis_ifmux.sdc \
+	    VIEWS_SDC_OUT=$(VIEWS_DIR)/senlis_ifmux_$$mode.sdc || exit 1; \
+	done
+	for corner in $(VIEWS_CORNERS); do \
 	  $(MAKE) --no-print-directory views-corner VIEWS_CORNER=$$corner || exit 1; \
 	done
-	$(PYTHON) scripts/check_views.py $(VIEWS_DIR) --slow $(VIEWS_SLOW) --fast $(VIEWS_FAST) \
-	  --output $(VIEWS_CHECK_OUTPUT) --input $(VIEWS_CHECK_INPUT)
+	mkdir -p $(VIEWS_DIR)/technology
+	cp -r $(TECHNOLOGY_DIR)/. flow/scripts/make_technology.py $(VIEWS_DIR)/technology/
+	$(PYTHON) flow/scripts/views_manifest.py $(VIEWS_DIR) --run $(VIEWS_RUN) --database $(abspath $(VIEWS_ODB))
+	$(MAKE) --no-print-directory views-check
+
+views-check:
+	$(PYTHON) scripts/check_views.py $(VIEWS_DIR) --slow $(VIEWS_SLOW) --fast $(VIEWS_FAST) --typical $(VIEWS_TYPICAL) \
+	  --work $(VIEWS_WORK) --output $(VIEWS_CHECK_OUTPUT) --input $(VIEWS_CHECK_INPUT)
 
 # Extraction and Liberty of one corner, each in a session of its own
 views-corner:
@@ -201,9 +228,12 @@ views-corner:
 	  VIEWS_SPEF=$(VIEWS_DIR)/senlis_ifmux_$(VIEWS_CORNER).spef
 	$(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_timing.tcl RUN_LOG_NAME_STEM=views_timing_$(VIEWS_CORNER) \
 	  VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_CORNER=$(VIEWS_CORNER) VIEWS_ROLE=$(VIEWS_ROLE_$(VIEWS_CORNER)) \
+	  TYPICAL_LIB_FILES="$(VIEWS_TYPICAL_LIB_FILES)" \
 	  VIEWS_SDC=$(VIEWS_WORK)/timing.sdc VIEWS_SPEF=$(VIEWS_DIR)/senlis_ifmux_$(VIEWS_CORNER).spef \
-	  VIEWS_LIB=$(VIEWS_DIR)/senlis_ifmux_$(VIEWS_CORNER).lib \
-	  $(if $(filter $(VIEWS_SLOW),$(VIEWS_CORNER)),VIEWS_SDC_OUT=$(VIEWS_DIR)/senlis_ifmux.sdc)
+	  VIEWS_LIB=$(VIEWS_WORK)/senlis_ifmux_$(VIEWS_CORNER).lib VIEWS_SRAM_PORTS=$(VIEWS_WORK)/sram_ports_$(VIEWS_CORNER).txt
+	$(PYTHON) flow/scripts/views_liberty.py $(VIEWS_WORK)/senlis_ifmux_$(VIEWS_CORNER).lib $(VIEWS_DIR)/senlis_ifmux_$(VIEWS_CORNER).lib \
+	  --corner $(VIEWS_CORNER) --cells $(VIEWS_CELLS)$(VIEWS_CORNER).lib --sram-ports $(VIEWS_WORK)/sram_ports_$(VIEWS_CORNER).txt \
+	  --run $(VIEWS_RUN)
 
 # Pin map of the integration notes, from the views' pin list
 PIN_MAP = doc/integration_pins.rst
