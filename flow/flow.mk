@@ -206,7 +206,7 @@ views: technology
 	$(PYTHON) flow/scripts/views_sdc.py constraints/senlis_ifmux.sdc $(VIEWS_WORK)/timing.sdc
 	for mode in $(VIEWS_MODES); do \
 	  $(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_constraints.tcl RUN_LOG_NAME_STEM=views_constraints_$$mode \
-	    VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_MODE=$$mode VIEWS_SDC=$(CURDIR)/constraints/senlis_ifmux.sdc \
+	    VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_MODE=$$mode VIEWS_RUN=$(VIEWS_RUN) VIEWS_SDC=$(CURDIR)/constraints/senlis_ifmux.sdc \
 	    VIEWS_SDC_OUT=$(VIEWS_DIR)/senlis_ifmux_$$mode.sdc || exit 1; \
 	done
 	for corner in $(VIEWS_CORNERS); do \

@@ -38,37 +38,63 @@ read_spef $::env(VIEWS_SPEF)
 report_worst_slack -max
 report_worst_slack -min
 
-# List the ports whose cone holds an SRAM
-# An input's cone runs forward to the registers and macro pins that it reaches, and an output's back to
-# the registers that launch it. The clock ports are left out, since their arcs sit on the data pins.
+# Report each tree's insertion delay at this corner, which the top's trees must match
+puts "views_timing: $corner clock latency"
+report_clock_latency -clocks [all_clocks] -digits 3
+
+# List the ports whose paths to or from the first register pass an SRAM
+# An input is traced forward and an output back through the logic, and each trace stops at a register,
+# a clock gate or a macro. The clock ports are left out, since their arcs sit on the data pins.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     lappend clock_ports [get_full_name $source]
   }
 }
+set stops {}
+foreach cell [all_registers -cells] {
+  dict set stops [[sta::sta_to_db_inst $cell] getName] 1
+}
 set sram_ports {}
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  if { $name in $clock_ports } {
-    continue
-  }
-  set direction [get_property $port direction]
-  if { $direction eq "input" } {
-    set cone [all_fanout -from $port -flat -only_cells]
-  } elseif { $direction eq "output" } {
-    set cone [all_fanin -to $port -flat -only_cells]
-  } else {
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set name [$bterm getName]
+  set direction [string tolower [$bterm getIoType]]
+  if { $name in $clock_ports || [$bterm getSigType] in {POWER GROUND} || $direction ni {input output}
+       || [$bterm getNet] eq "NULL" } {
     continue
   }
   set macros {}
-  foreach cell $cone {
-    if { [string match sky130_sram_* [get_property $cell ref_name]] } {
-      lappend macros [get_full_name $cell]
+  set seen {}
+  set frontier [list [$bterm getNet]]
+  for { set index 0 } { $index < [llength $frontier] } { incr index } {
+    set net [lindex $frontier $index]
+    if { [dict exists $seen $net] } {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if { [$iterm getSigType] in {POWER GROUND} || [$iterm isOutputSignal] != ($direction eq "output") } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [string match sky130_sram_* $master] } {
+        lappend macros [$inst getName]
+        continue
+      }
+      if { [dict exists $stops [$inst getName]] || [string match *dlclkp_* $master] } {
+        continue
+      }
+      foreach next [$inst getITerms] {
+        if { [$next getSigType] ni {POWER GROUND} && [$next isOutputSignal] != ($direction eq "output")
+             && [$next getNet] ne "NULL" } {
+          lappend frontier [$next getNet]
+        }
+      }
     }
   }
   if { [llength $macros] > 0 } {
-    lappend sram_ports [list $name $direction [lsort $macros]]
+    lappend sram_ports [list $name $direction [lsort -unique $macros]]
   }
 }
 set file [open $::env(VIEWS_SRAM_PORTS) w]
@@ -76,7 +102,7 @@ foreach entry $sram_ports {
   puts $file [join [list [lindex $entry 0] [lindex $entry 1] {*}[lindex $entry 2]] " "]
 }
 close $file
-puts "views_timing: [llength $sram_ports] ports with an SRAM in their cone, listed in $::env(VIEWS_SRAM_PORTS)"
+puts "views_timing: [llength $sram_ports] ports with an SRAM between them and the first register, listed in $::env(VIEWS_SRAM_PORTS)"
 
 file mkdir [file dirname $::env(VIEWS_LIB)]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) $::env(VIEWS_LIB)
