@@ -8,6 +8,50 @@ import sys
 from collections import OrderedDict
 
 EDGE_ORDER = {"north": 0, "west": 1, "east": 2, "south": 3}
+STRIPE = re.compile(r"^add_pdn_stripe\s+(.*)$", re.M)
+LATENCY = re.compile(r"^Clock (\S+)\nrise -> rise\n.*?^\s*([\d.]+)\s+([\d.]+) latency\n\s+([\d.]+) skew", re.M | re.S)
+
+
+def grid_rows(path):
+    rows = []
+    for match in STRIPE.finditer(open(path).read()):
+        words = match[1].split()
+        options = {}
+        for index, word in enumerate(words):
+            if word.startswith("-"):
+                following = words[index + 1] if index + 1 < len(words) else ""
+                options[word[1:]] = "" if following.startswith("-") else following
+        if "layer" not in options or "width" not in options:
+            sys.exit(f"pin_table: cannot read the stripe '{match[0]}' in {path}")
+        if "followpins" in options:
+            use = "rails along the rows"
+        elif "pitch" not in options:
+            sys.exit(f"pin_table: stripe on {options['layer']} in {path} has neither -pitch nor -followpins")
+        else:
+            use = "straps" + (", to the die edge" if "extend_to_boundary" in options else "")
+        rows.append((options["layer"], options["width"], options.get("pitch", "-"), options.get("offset", "-"), use))
+    if not rows:
+        sys.exit(f"pin_table: no add_pdn_stripe in {path}")
+    return rows
+
+
+def latency_rows(logs):
+    rows = []
+    for corner, path in logs:
+        found = LATENCY.findall(open(path).read())
+        if not found:
+            sys.exit(f"pin_table: no clock latency report in {path}")
+        for clock, least, most, skew in found:
+            rows.append((clock, corner, least, most, skew))
+    return rows
+
+
+def table(header, rows):
+    lines = [".. list-table::", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines += [f"     - {value}" for value in row[1:]]
+    return lines + [""]
 
 
 def main():
@@ -15,7 +59,13 @@ def main():
     parser.add_argument("pins", help="senlis_ifmux.pins.csv written by make views")
     parser.add_argument("output", help="reST file to write")
     parser.add_argument("--run", required=True, help="run name that made the database")
+    parser.add_argument("--grid", required=True, help="the flow's power grid script")
+    parser.add_argument("--latency", nargs="+", default=[], metavar="CORNER=LOG",
+                        help="a views timing log of each corner with its clock latency report")
     args = parser.parse_args()
+    logs = [entry.split("=", 1) for entry in args.latency]
+    if any(len(entry) != 2 for entry in logs):
+        sys.exit("pin_table: give each latency log as CORNER=LOG")
 
     # Read the pins
     with open(args.pins, newline="") as file:
@@ -72,8 +122,14 @@ def main():
         positions = [along for _, along in bits]
         lines += [f"   * - {edge}", f"     - ``{bus}``", f"     - {width}", f"     - {direction}", f"     - {layer}",
                   f"     - {min(positions):.2f}", f"     - {max(positions):.2f}"]
+    lines += ["", f"Power grid of the flow's ``{args.grid.split('/')[-1]}`` for run {args.run}, widths, pitches and offsets in um:", ""]
+    lines += table(("Layer", "Width", "Pitch", "Offset", "Use"), grid_rows(args.grid))
+    if logs:
+        lines += [f"Clock latency of run {args.run} from the views' timing sessions, in ns, rising edges, over every clock pin",
+                  "that the clock reaches, macros included:", ""]
+        lines += table(("Clock", "Corner", "Earliest", "Latest", "Skew"), latency_rows(logs))
     with open(args.output, "w") as file:
-        file.write("\n".join(lines) + "\n")
+        file.write("\n".join(lines).rstrip("\n") + "\n")
     print(f"pin_table: wrote {len(groups)} groups to {args.output}")
 
 
