@@ -8,7 +8,7 @@ from pathlib import Path
 
 ESTIMATE = "senlis_estimate"
 HEADER = re.compile(r"(\w+)\s*\(([^()]*)\)\s*\{|\{|\}")
-CONDITIONS = re.compile(r"^\s*(nom_process|nom_temperature|nom_voltage|default_operating_conditions)\s*:.*?;[ \t]*\n|"
+CONDITIONS = re.compile(r"^\s*(comment|nom_process|nom_temperature|nom_voltage|default_operating_conditions)\s*:.*?;[ \t]*\n|"
                         r"^\s*operating_conditions\s*\([^)]*\)\s*\{[^}]*\}[ \t]*\n", re.M)
 
 
@@ -91,7 +91,7 @@ def main():
     for name in sorted(set(ports) - marked):
         print(f"views_liberty: {args.corner}: {name} has no arc in the view")
 
-    # Replace the model's conditions with the kit's for this corner
+    # Replace the model's comment and conditions with the kit's for this corner
     opening = re.search(r"^\s*library\s*\(\s*\"?[\w.]+\"?\s*\)\s*\{[ \t]*\n", text, re.M)
     body = CONDITIONS.sub("", text[opening.end():])
     estimate = (f"arcs of {len(marked)} ports rest on the SRAMs' typical-only model and carry {ESTIMATE}"
