@@ -247,7 +247,8 @@ def check_pins(checks, views, ports):
 def check_technology(checks, views):
     folder = views / "technology"
     missing = [name for name in TECHNOLOGY_FILES if not (folder / name).is_file()]
-    checks.check(not missing, f"technology/ holds the set-up's {' '.join(TECHNOLOGY_FILES)} {' '.join(missing)}")
+    checks.check(not missing, f"technology/ holds the set-up's {' '.join(TECHNOLOGY_FILES)} "
+                              f"(missing: {' '.join(missing) or 'none'})")
     setup = (folder / "technology.mk").read_text() if (folder / "technology.mk").is_file() else ""
     absent = [name for name in STAGE_MARGINS if not re.search(rf"^export {name} = [\d.]+$", setup, re.M)]
     checks.check(not absent, f"technology/technology.mk sets the stage margins {' '.join(absent)}")
