@@ -4,6 +4,7 @@
 import argparse
 import csv
 import re
+import subprocess
 import sys
 from collections import OrderedDict
 
@@ -33,6 +34,14 @@ def grid_rows(path):
     if not rows:
         sys.exit(f"pin_table: no add_pdn_stripe in {path}")
     return rows
+
+
+def last_commit(path):
+    result = subprocess.run(["git", "log", "-1", "--format=%h", "--", path], capture_output=True, text=True)
+    if result.returncode != 0 or not result.stdout.strip():
+        sys.exit(f"pin_table: no commit of {path} found: {result.stderr.strip()}")
+    changed = subprocess.run(["git", "diff", "--quiet", "HEAD", "--", path]).returncode != 0
+    return result.stdout.strip() + (" with local changes" if changed else "")
 
 
 def latency_rows(logs):
@@ -122,7 +131,7 @@ def main():
         positions = [along for _, along in bits]
         lines += [f"   * - {edge}", f"     - ``{bus}``", f"     - {width}", f"     - {direction}", f"     - {layer}",
                   f"     - {min(positions):.2f}", f"     - {max(positions):.2f}"]
-    lines += ["", f"Power grid of the flow's ``{args.grid.split('/')[-1]}`` for run {args.run}, widths, pitches and offsets in um:", ""]
+    lines += ["", f"Power grid as ``{args.grid}`` of commit {last_commit(args.grid)} sets it, widths, pitches and offsets in um:", ""]
     lines += table(("Layer", "Width", "Pitch", "Offset", "Use"), grid_rows(args.grid))
     if logs:
         lines += [f"Clock latency of run {args.run} from the views' timing sessions, in ns, rising edges, over every clock pin",
