@@ -2163,61 +2163,174 @@ module senlis_ifmux_tb;
   longint      relock_first_cycle = -1;
   string       relock_first_text = "";
 
-  // Compare the outputs of one grid: outputs m_from on whose newest input is at most sample
-  // newest, with the model's data and in order. Only outputs due by cycle timed_to are timed,
-  // since a later relock moves the due cycles of the rest.
-  task automatic check_grid(input longint grid, input int m_from, input int newest, input longint timed_to,
-                            input logic [3:0] mask, input string what);
-    int beats [$];
+  // Output m of a carrier uses composite samples 4m - 45 to 4m + 1. Every strobe that does not
+  // come 5 cycles after the one before it is a relock, and runs of relocks at consecutive
+  // samples are taken together as one event here. An output that falls due once the next relock
+  // has broken the grid (at its strobe, or 5 cycles after the strobe before it if that is sooner)
+  // is compared for data and order only, because the specification does not say which grid then
+  // times it.
+  task automatic check_relocks(input logic [3:0] mask, input int off_block, input logic [3:0] off_mask);
+    int relock [$];
+    int event_first [$];
+    int event_last [$];
+    longint grid [$];
+    int checked [$];
+    int spanning [$];
+    int early [$];
+    int disabled [$];
+    int untimed [$];
+    longint timed_to;
+    string span_text;
+    int apply_cut;
+    int apply_left;
     int outputs;
-    int checked;
+    int s;
     int j;
+    int first_block;
+    bit span;
+    int beats [$];
+    int defined [$];
     longint due;
     longint seen;
     logic [31:0] expected;
+    string what;
     string text;
     outputs = case_dl_outputs / carrier_count(case_dl_enable);
-    checked = 0;
-    for (int c = 0; c < carriers; c++) begin
-      if (!mask[c]) continue;
-      beats.delete();
-      foreach (dl_beats[i])
-        if (dl_beats[i].dest == c && (m_from == 0 || dl_beats[i].t >= dl_due(grid, m_from, c))) beats.push_back(i);
-      j = 0;
-      for (int m = m_from; m < outputs && 4 * m + c <= newest; m++) begin
-        due = dl_due(grid, m, c);
-        expected = file_word(F_DL_OUT, m * carrier_count(case_dl_enable) + carrier_rank(case_dl_enable, c));
-        seen = (j < beats.size()) ? dl_beats[beats[j]].t : due;
-        text = "";
-        if (j >= beats.size())
-          text = $sformatf("output %0d of carrier %0d never left, model 0x%08h", m, c, expected);
-        else if (dl_beats[beats[j]].data !== expected)
-          text = $sformatf("output %0d of carrier %0d (newest input %0d) in cycle %0d is 0x%08h, model 0x%08h",
-                           m, c, 4 * m + c, seen, dl_beats[beats[j]].data, expected);
-        else if (due <= timed_to && seen != due)
-          text = $sformatf("output %0d of carrier %0d left in cycle %0d, due in %0d", m, c, seen, due);
-        if (text != "") begin
-          if (relock_wrong < 20) note({what, ": ", text});
-          relock_wrong++;
-          if (relock_first_cycle < 0 || seen < relock_first_cycle) begin
-            relock_first_cycle = seen;
-            relock_first_text = {text, ", ", what};
-          end
-        end
-        checked++;
-        j++;
+
+    // Find the relocks from the strobe times
+    for (int k = 1; dl_in_time.exists(k); k++)
+      if (dl_in_time[k] - dl_in_time[k - 1] != 5) relock.push_back(k);
+    grid.push_back(dl_in_time[0]);
+    foreach (relock[r]) begin
+      if (r > 0 && relock[r] == relock[r - 1] + 1) begin
+        event_last[$] = relock[r];
+        grid[$] = dl_in_time[relock[r]] - 5 * relock[r];
+      end else begin
+        event_first.push_back(relock[r]);
+        event_last.push_back(relock[r]);
+        grid.push_back(dl_in_time[relock[r]] - 5 * relock[r]);
       end
     end
-    note($sformatf("%s: %0d outputs compared", what, checked));
+    for (int e = 0; e <= event_first.size(); e++) begin
+      checked.push_back(0);
+      spanning.push_back(0);
+      early.push_back(0);
+      disabled.push_back(0);
+      untimed.push_back(0);
+    end
+
+    // Note the sample before an apply's block when that block's first strobe came 1 to 3 cycles early
+    apply_cut = -1;
+    apply_left = 0;
+    if (off_block > 0 && dl_in_time.exists(16 * off_block) &&
+        dl_in_time[16 * off_block] - dl_in_time[16 * off_block - 1] inside {[1:3]})
+      apply_cut = 16 * off_block - 1;
+
+    for (int c = 0; c < carriers; c++) begin
+      if (!mask[c]) continue;
+      for (int e = 0; e <= event_first.size(); e++) begin
+
+        // Sort the outputs of this grid from their samples
+        defined.delete();
+        for (int m = 0; m < outputs; m++) begin
+          s = 0;
+          span = 1'b0;
+          foreach (event_first[i]) begin
+            if (event_last[i] < 4 * m - 45) s = i + 1;
+            else if (event_first[i] <= 4 * m + 1) span = 1'b1;
+          end
+          if (span) begin
+            foreach (event_first[i])
+              if (event_first[i] <= 4 * m + 1 && event_last[i] >= 4 * m - 45) begin
+                if (i + 1 == e) spanning[e]++;
+                break;
+              end
+            continue;
+          end
+          if (s != e) continue;
+          if (s > 0) begin
+            first_block = event_last[s - 1] / 16 + ((event_last[s - 1] % 16 < 3) ? 3 : 4);
+            if (m / 4 < first_block) begin
+              early[e]++;
+              continue;
+            end
+          end
+          if (apply_cut >= 0 && apply_cut >= 4 * m - 45 && apply_cut <= 4 * m + 1) begin
+            apply_left++;
+            continue;
+          end
+          if (off_mask[c] && off_block >= 0 && m / 4 >= off_block) begin
+            disabled[e]++;
+            continue;
+          end
+          defined.push_back(m);
+        end
+        if (defined.size() == 0) continue;
+
+        // Take this carrier's beats from the first output's due cycle on
+        beats.delete();
+        foreach (dl_beats[i])
+          if (dl_beats[i].dest == c && (e == 0 || dl_beats[i].t >= dl_due(grid[e], defined[0], c))) beats.push_back(i);
+        if (e == 0) what = "grid from sample 0";
+        else if (event_last[e - 1] > event_first[e - 1]) what = $sformatf("grid of sample %0d after the burst", event_last[e - 1]);
+        else what = $sformatf("grid of sample %0d", event_last[e - 1]);
+        timed_to = 64'h7fff_ffff_ffff_ffff;
+        if (e < event_first.size()) begin
+          timed_to = dl_in_time[event_first[e]];
+          if (dl_in_time[event_first[e] - 1] + 5 < timed_to) timed_to = dl_in_time[event_first[e] - 1] + 5;
+        end
+
+        // Compare data, order and due cycle
+        j = 0;
+        foreach (defined[i]) begin
+          due = dl_due(grid[e], defined[i], c);
+          expected = file_word(F_DL_OUT, defined[i] * carrier_count(case_dl_enable) + carrier_rank(case_dl_enable, c));
+          seen = (j < beats.size()) ? dl_beats[beats[j]].t : due;
+          text = "";
+          if (j >= beats.size())
+            text = $sformatf("output %0d of carrier %0d never left, model 0x%08h", defined[i], c, expected);
+          else if (dl_beats[beats[j]].data !== expected)
+            text = $sformatf("output %0d of carrier %0d (samples %0d to %0d) in cycle %0d is 0x%08h, model 0x%08h",
+                             defined[i], c, 4 * defined[i] - 45, 4 * defined[i] + 1, seen, dl_beats[beats[j]].data,
+                             expected);
+          else if (due < timed_to && seen != due)
+            text = $sformatf("output %0d of carrier %0d left in cycle %0d, due in %0d", defined[i], c, seen, due);
+          if (text != "") begin
+            if (relock_wrong < 20) note({what, ": ", text});
+            relock_wrong++;
+            if (relock_first_cycle < 0 || seen < relock_first_cycle) begin
+              relock_first_cycle = seen;
+              relock_first_text = {text, ", ", what};
+            end
+          end
+          checked[e]++;
+          if (due >= timed_to) untimed[e]++;
+          j++;
+        end
+      end
+    end
+
+    // Report the outputs checked and left out at each relock
+    note($sformatf("grid from sample 0: %0d outputs checked, %0d of them due after the next relock and not timed",
+                   checked[0], untimed[0]));
+    foreach (event_first[i]) begin
+      if (event_last[i] > event_first[i]) span_text = $sformatf("relocks at samples %0d to %0d", event_first[i], event_last[i]);
+      else span_text = $sformatf("relock at sample %0d", event_first[i]);
+      note($sformatf("%s (sample %0d of block %0d): %0d outputs left out across it, %0d before block %0d, %0d of disabled carriers, %0d checked, %0d of them not timed",
+                     span_text, event_last[i] % 16, event_last[i] / 16, spanning[i + 1], early[i + 1],
+                     event_last[i] / 16 + ((event_last[i] % 16 < 3) ? 3 : 4), disabled[i + 1], checked[i + 1],
+                     untimed[i + 1]));
+    end
+    if (apply_cut >= 0)
+      note($sformatf("%0d outputs left out that use sample %0d, before the apply's block", apply_left, apply_cut));
   endtask
 
   // Strobes off the grid: single relocks, then a pause and a burst of strobes in consecutive cycles
   task automatic run_offgrid(input bit relocks, input bit burst);
     int start_k [$];
-    int newest_k [$];
-    string what [$];
     longint grid;
-    longint timed_to;
+    int first_block;
+    int apply_block;
     int gap [$];
     int relock [$];
     int outputs;
@@ -2234,7 +2347,7 @@ module senlis_ifmux_tb;
     outputs = case_dl_outputs / carrier_count(mask);
     traffic_start_file();
     start_k.push_back(0);
-    what.push_back("from sample 0");
+    apply_block = -1;
 
     // Send a late strobe, three early ones and one in the cycle after the previous strobe
     if (relocks) begin
@@ -2250,9 +2363,7 @@ module senlis_ifmux_tb;
         expect_core_status(32'h1 << DL_GRID, 32'h1 << DL_GRID, $sformatf("strobe after %0d cycles", gap[r]));
         clear_core_status();
         expect_core_status(32'h1 << DL_GRID, 32'h0, "DL_GRID cleared");
-        newest_k.push_back(relock[r] - 1);
         start_k.push_back(relock[r]);
-        what.push_back($sformatf("grid of sample %0d, gap %0d", relock[r], gap[r]));
       end
     end
 
@@ -2285,30 +2396,22 @@ module senlis_ifmux_tb;
                      hold_k - 1, hold_k, hold_k + 1, last_k, burst_gap, reply[31:16]));
       expect_core_status(32'h1 << DL_GRID, 32'h1 << DL_GRID, "strobes after the pause");
       clear_core_status();
-      newest_k.push_back(hold_k - 1);
       start_k.push_back(last_k);
-      what.push_back($sformatf("grid of sample %0d after the burst, carrier 0 disabled", last_k));
+      apply_block = int'(reply[31:16]);
     end
-    newest_k.push_back(case_dl_samples - 1);
     wait_file_outputs();
     grid = dl_in_time[start_k[$]] - 5 * start_k[$];
     wait_until(dl_due(grid, outputs, last_carrier(mask)) + 20);
 
-    // Compare every output whose inputs all came on one grid, before the next relock and from the
-    // third block after the previous one
-    what[0] = $sformatf("up to sample %0d", newest_k[0]);
-    foreach (start_k[s]) begin
-      grid = dl_in_time[start_k[s]] - 5 * start_k[s];
-      timed_to = (s + 1 < start_k.size()) ? dl_in_time[newest_k[s]] + 1 : cycle;
-      check_grid(grid, (s == 0) ? 0 : 4 * (start_k[s] / 16 + 3), newest_k[s], timed_to,
-                 (burst && s + 1 == start_k.size()) ? mask & ~4'b0001 : mask, what[s]);
-    end
+    // Compare every output that no relock spans
+    check_relocks(mask, burst ? apply_block : -1, 4'b0001);
 
     // Expect no beat of carrier 0 once its last block before the apply has left
     if (burst) begin
       grid = dl_in_time[start_k[$]] - 5 * start_k[$];
+      first_block = start_k[$] / 16 + ((start_k[$] % 16 < 3) ? 3 : 4);
       foreach (dl_beats[i])
-        if (dl_beats[i].dest == 0 && dl_beats[i].t >= dl_due(grid, 4 * (start_k[$] / 16 + 3), 0))
+        if (dl_beats[i].dest == 0 && dl_beats[i].t >= dl_due(grid, 4 * first_block, 0))
           fail($sformatf("beat of disabled carrier 0 in cycle %0d", dl_beats[i].t));
     end
     if (relock_wrong > 0)
