@@ -10,49 +10,31 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 PAUSE_K = 16 * 90 + 1
 APPLY_BLOCK = 91
+OUTPUTS = 400
 REPORT = re.compile(r"after the burst.*: output (\d+) of carrier (\d+)(.*)")
+LEFT_OUT = re.compile(r"relocks at samples \d+ to (\d+) .*: (\d+) outputs left out across it, (\d+) before block")
 
 
-def skipped_samples(gap, last):
-    # Place the strobes: sample PAUSE_K late, the burst at gap cycles, then the 5-cycle grid
-    strobes = {}
-    cycle = 0
-    for k in range(PAUSE_K, last + 1):
-        strobes[cycle] = k
-        cycle += gap
-    cycle += 5 - gap
-    for k in range(last + 1, last + 40):
-        strobes[cycle] = k
-        cycle += 5
-
-    # Step the equalizer's take and replace rule
-    active, index, waiting, waiting_k = False, 0, False, None
-    skipped = []
-    for now in range(cycle):
-        strobe = now in strobes
-        if (strobe or waiting) and (not active or index == 3):
-            if strobe and waiting:
-                skipped.append(waiting_k)
-            waiting = False
-            active, index = True, 0
-            continue
-        if strobe:
-            if waiting:
-                skipped.append(waiting_k)
-            waiting, waiting_k = True, strobes[now]
-        if active:
-            active = index != 3
-            index = (index + 1) % 4
-    return skipped
+def relocks(gap, last):
+    # Every burst strobe and the late one after the pause break the 5-cycle grid
+    return set(range(PAUSE_K, last + 1)) if gap != 5 else {PAUSE_K}
 
 
-def undefined(m, c, skipped, gap, last):
-    newest = 4 * m + c
-    if any(newest - 46 <= s <= newest for s in skipped):
+def undefined(m, relock, gap, last):
+    first, newest = 4 * m - 45, 4 * m + 1
+    if any(first <= r <= newest for r in relock):
         return True
+
+    # After a relock at sample r, outputs are defined from block r / 16 + 3, or + 4 past sample 2 of its block
+    before = [r for r in relock if r < first]
+    if before:
+        r = max(before)
+        if m // 4 < r // 16 + (3 if r % 16 < 3 else 4):
+            return True
+
     # The strobe of the apply block's first sample comes early within the burst
-    late_sample = 16 * APPLY_BLOCK - 1
-    return gap <= 3 and last > late_sample and newest - 39 <= late_sample <= newest
+    cut = 16 * APPLY_BLOCK - 1
+    return 1 <= gap <= 3 and PAUSE_K < cut + 1 <= last and first <= cut <= newest
 
 
 def run(binary, gap, last, log):
@@ -62,7 +44,8 @@ def run(binary, gap, last, log):
                        stdout=out, stderr=subprocess.STDOUT, cwd=ROOT)
     text = log.read_text()
     reported = [(int(m.group(1)), int(m.group(2)), m.group(3).strip()) for m in REPORT.finditer(text)]
-    return "BENCH PASS" in text, reported
+    counts = [(int(m.group(1)), int(m.group(2)) + int(m.group(3))) for m in LEFT_OUT.finditer(text)]
+    return "BENCH PASS" in text, reported, counts
 
 
 def main():
@@ -78,26 +61,30 @@ def main():
     args.out.mkdir(parents=True, exist_ok=True)
 
     # Run every burst and judge each reported output
-    runs = passed = only_undefined = 0
+    runs = passed = 0
     defined = []
     for gap in [int(g) for g in args.gaps.split(",")]:
         for last in range(args.first, args.last + 1):
-            ok, reported = run(args.binary, gap, last, args.out / f"gap{gap}_last{last}.log")
-            skipped = skipped_samples(gap, last)
-            wrong = [r for r in reported if not undefined(r[0], r[1], skipped, gap, last)]
+            ok, reported, counts = run(args.binary, gap, last, args.out / f"gap{gap}_last{last}.log")
+            relock = relocks(gap, last)
+
+            # Hold the bench's count of left-out outputs of both carriers against this rule
+            expected = 2 * sum(undefined(m, relock, gap, last) and 4 * m - 45 >= PAUSE_K - 46 for m in range(OUTPUTS))
+            if counts != [(last, expected)]:
+                defined.append((gap, last, -1, -1, f"bench left out {counts}, sweep expects {expected} after sample {last}"))
             runs += 1
             passed += ok
-            only_undefined += (not ok and not wrong and bool(reported))
             if not ok:
-                print(f"burst_sweep: gap {gap} last {last}: fails, {len(reported)} reported, "
-                      f"{len(wrong)} defined, last skipped sample {max(skipped) if skipped else 'none'}",
-                      flush=True)
+                print(f"burst_sweep: gap {gap} last {last}: fails, {len(reported)} outputs reported", flush=True)
+            for m, c, text in reported:
+                if undefined(m, relock, gap, last):
+                    text += " (the bench compared an output that no relock leaves defined)"
+                defined.append((gap, last, m, c, text))
             if not ok and not reported:
-                wrong.append((-1, -1, "failed without a reported output"))
-            defined += [(gap, last) + w for w in wrong]
+                defined.append((gap, last, -1, -1, "failed without a reported output"))
         print(f"burst_sweep: gap {gap} done", flush=True)
 
-    print(f"burst_sweep: {runs} runs, {passed} pass, {only_undefined} fail only on undefined outputs")
+    print(f"burst_sweep: {runs} runs, {passed} pass")
     for gap, last, m, c, text in defined:
         print(f"burst_sweep: gap {gap} last {last}: output {m} of carrier {c} {text}")
     if defined:
