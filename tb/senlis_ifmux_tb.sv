@@ -2349,10 +2349,10 @@ module senlis_ifmux_tb;
     start_k.push_back(0);
     apply_block = -1;
 
-    // Send a late strobe, three early ones and one in the cycle after the previous strobe
+    // Send a late strobe, four early ones and one in the cycle after the previous strobe
     if (relocks) begin
-      relock = '{16 * 20 + 7, 16 * 40 + 9, 16 * 55 + 3, 16 * 67 + 2, 16 * 80 + 3};
-      gap = '{7, 3, 3, 4, 1};
+      relock = '{16 * 20 + 7, 16 * 30 + 2, 16 * 40 + 9, 16 * 55 + 3, 16 * 67 + 2, 16 * 80 + 3};
+      gap = '{7, 2, 3, 3, 4, 1};
       foreach (relock[r]) begin
         @(posedge core_clk);
         dl_gap_k = relock[r];
