@@ -48,10 +48,10 @@ database on extracted parasitics (runs/third_pass.rst), and is not yet part of
 | Carrier interval, each direction | 20 cycles | 20 cycles | bench `workload` |
 | Composite interval | 5 cycles | 5 cycles | bench `workload` |
 | Stall cycles | 0 | 0 | bench `workload` |
-| Relock after an early strobe | outputs before it and from the third block after it match | every compared output matches at 606e9ab | `make early-strobe` |
-| Relock after a strobe burst | outputs from the third block after it match | 24 of 24 outputs of carrier 1 match at 606e9ab | `make strobe-burst` |
-| Coverage | 90% of lines and branches | 99.8%, 99.8% at 606e9ab | signoff `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 87%, 90% at 606e9ab | signoff `mutants` |
+| Relock after an early strobe | every output that no relock spans matches, from the third or fourth block after it | 640 of 640 compared outputs match at 5a4f862 | `make early-strobe` |
+| Relock after a strobe burst | every output that no relock spans matches, from the fourth block after it | 16 of 16 outputs of carrier 1 match at 5a4f862, 232 of 232 bursts pass | `make strobe-burst`, `make burst-sweep` |
+| Coverage | 90% of lines and branches | 99.9%, 99.8% at 5a4f862 | signoff `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 97%, 90% at 5a4f862 | signoff `mutants` |
 | Gate-level bench | every run on both netlists | 24 of 24 | signoff `gatesim` |
 | Scan shift | all 17 chains | 17 pass, 8,509 flip-flops | `make scan-sim` |
 | Cell count | about 38,000 | 114,919 at `CARRIERS` = 2, 606e9ab | synthesis `rtl_fixes` |
