@@ -157,13 +157,15 @@ Downlink composite port
 strobe must come every 5 cycles. The first strobe after the clear locks the
 slot timer. A strobe at any other distance from the previous one (early or
 late) sets ``DL_GRID`` and locks the timer again to the new strobe. Sample
-numbering continues across a relock. Output ``m`` of a carrier uses composite
-samples ``4m - 45`` to ``4m + 1``, through the equalizer's eight taps and the
-filter's forty. An output whose samples all come after the last relock matches
-the reference model for the same input sequence, and latency counts from the
-new grid. For a relock at one of the first three samples of its block that
-holds from the third block after it, and for a later sample from the fourth
-block. Outputs whose samples span a relock are not defined.
+numbering continues across a relock. Output ``m`` of carrier ``c`` uses
+composite samples ``4m + c - 46`` to ``4m + c``, through the equalizer's eight
+taps and the filter's forty. An output whose samples all come after the last
+relock matches the reference model for the same input sequence, and latency
+counts from the new grid. That holds from the fourth block after the block of
+the relock at the latest. An output whose samples all come before a relock
+also matches the model, but the cycle in which it leaves is defined only if it
+falls due before the relock. Outputs whose samples span a relock are not
+defined.
 ``ifc_dl_valid`` is ignored during a core reset and the clear.
 
 The equalizer takes a sample at most every 4 cycles and holds one more that
