@@ -162,42 +162,61 @@ proc ports_matching { args } {
   return $names
 }
 
-# Open side windows face the gaps between macros, less the halos
-proc column_windows { side } {
-  global block dbu core_ly core_uy halo west_inner east_inner
-  set spans {}
-  foreach inst [$block getInsts] {
-    if { ![[$inst getMaster] isBlock] } continue
-    set box [$inst getBBox]
-    set center [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
-    if { ($side eq "west") == ($center < ($west_inner + $east_inner) / 2) } {
-      lappend spans [list [expr { [$box yMin] / double($dbu) }] [expr { [$box yMax] / double($dbu) }]]
-    }
-  }
-  set windows {}
-  set low $core_ly
-  foreach span [lsort -real -index 0 $spans] {
-    lappend windows [list [expr { $low + $halo }] [expr { [lindex $span 0] - $halo }]]
-    set low [lindex $span 1]
-  }
-  lappend windows [list [expr { $low + $halo }] [expr { $core_uy - $halo }]]
-  return [lreverse $windows]
+# Find a macro's bottom and top edges
+proc macro_span { unit } {
+  set box [[find_macro $unit] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr { [$box yMin] / double($dbu) }] [expr { [$box yMax] / double($dbu) }]]
 }
 
-# IF converter buses on the west, carrier streams on the east
-set west_pins [ports_matching ifc_ul_valid ifc_ul_data* ifc_dl_valid ifc_dl_data*]
-set east_pins [ports_matching ul_s_axis_tvalid ul_s_axis_tready ul_s_axis_tdest* ul_s_axis_tdata* \
-  dl_m_axis_tvalid dl_m_axis_tready dl_m_axis_tdest* dl_m_axis_tdata*]
-place_edge [lreverse $west_pins] west $::env(PIN_LAYER_SIDES) [lreverse [column_windows west]]
-place_edge [lreverse $east_pins] east $::env(PIN_LAYER_SIDES) [lreverse [column_windows east]]
+# Unit regions, with the cell area each one holds
+source $::env(FLOW_SCRIPTS)/regions.tcl
+set regions [unit_regions]
+foreach {name units boxes} $regions {
+  set region_area 0.0
+  foreach box $boxes {
+    lassign $box lx ly ux uy
+    set region_area [expr { $region_area + ($ux - $lx) * ($uy - $ly) }]
+  }
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    if { [lindex [split [$inst getName] /] 0] ni $units } continue
+    set master [$inst getMaster]
+    set cell_area [expr { $cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
+  }
+  puts [format "floorplan: region %-18s %8.0f um2 for %8.0f um2 of cells (%.1f times), %s" \
+    $name $region_area $cell_area [expr { $region_area / max($cell_area, 1.0) }] $units]
+  if { $region_area < 2 * $cell_area } {
+    error "floorplan: region $name holds less than twice its cell area"
+  }
+  if { $name eq "ring" } {
+    set ring_east [lindex $boxes 0 2]
+  }
+}
 
-# Clocks, resets, ring and test on the north, core_clk in the middle, all between the columns
+# Composite buses on the west, the downlink's beside u_pilot and the uplink's below u_dl_coef
+lassign [macro_span u_pilot] - pilot_top
+lassign [macro_span u_dl_coef] coef_bottom -
+set ifc_dl [ports_matching ifc_dl_valid ifc_dl_data*]
+set ifc_ul [ports_matching ifc_ul_valid ifc_ul_data*]
+place_edge [lreverse $ifc_dl] west $::env(PIN_LAYER_SIDES) [list [list [expr { $pilot_top + $halo }] [expr { $core_uy - $halo }]]]
+place_edge [lreverse $ifc_ul] west $::env(PIN_LAYER_SIDES) [list [list [expr { $core_ly + $halo }] [expr { $coef_bottom - $halo }]]]
+
+# Carrier streams on the east, the downlink's above u_egress and the uplink's beside u_ul_hist0
+lassign [macro_span u_egress] - egress_top
+lassign [macro_span u_ul_hist0] hist0_bottom hist0_top
+set dl_axis [ports_matching dl_m_axis_tvalid dl_m_axis_tready dl_m_axis_tdest* dl_m_axis_tdata*]
+set ul_axis [ports_matching ul_s_axis_tvalid ul_s_axis_tready ul_s_axis_tdest* ul_s_axis_tdata*]
+place_edge [lreverse $dl_axis] east $::env(PIN_LAYER_SIDES) [list [list [expr { $egress_top + $halo }] [expr { $core_uy - $halo }]]]
+place_edge [lreverse $ul_axis] east $::env(PIN_LAYER_SIDES) [list [list [expr { $hist0_bottom + $halo }] [expr { $hist0_top - $halo }]]]
+
+# Clock in the middle of the north edge, test and reset west of it, the ring east of it over its region
 set middle [expr { $die_ux / 2 }]
-set north_left [ports_matching ring_clk ring_rst_n ring_in_valid ring_in_data* ring_out_valid ring_out_data* test_mode scan_en]
-set north_right [ports_matching core_rst_n scan_in* scan_out*]
+set north_left [ports_matching core_rst_n test_mode scan_en scan_in* scan_out*]
+set north_right [ports_matching ring_clk ring_rst_n ring_in_valid ring_in_data* ring_out_valid ring_out_data*]
 place_pin -pin_name core_clk -layer $::env(PIN_LAYER_NORTH) -location [list $middle $die_uy] -pin_size {0.14 0.8} -force_to_die_boundary
 place_edge $north_left north $::env(PIN_LAYER_NORTH) [list [list [expr { $west_inner + $halo }] [expr { $middle - 20 }]]]
-place_edge $north_right north $::env(PIN_LAYER_NORTH) [list [list [expr { $middle + 20 }] [expr { $east_inner - $halo }]]]
+place_edge $north_right north $::env(PIN_LAYER_NORTH) [list [list [expr { $middle + 20 }] $ring_east]]
 
 set unplaced [lmap bterm [$block getBTerms] { expr { [$bterm getFirstPinPlacementStatus] eq "NONE" ? [$bterm getName] : [continue] } }]
 if { [llength $unplaced] } {
