@@ -54,16 +54,17 @@ export PIN_LAYER_SIDES = met3
 export PIN_LAYER_NORTH = met2
 
 # Placement
+# Seed the global placement from the unit regions, with the high-fanout trees built on the seed
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_seed.tcl
+export GLOBAL_PLACEMENT_ARGS = -skip_initial_place
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/fanout_trees.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/place_release.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export FANOUT_TREE_LIMIT = 200
 export FANOUT_TREE_BUFFER = sky130_fd_sc_hd__buf_8
 export PLACE_DENSITY = 0.65
 export GPL_ROUTABILITY_DRIVEN = 1
-# Place without the timing-driven mode, whose repair stalls on the nets of some 9,000 loads;
-# the buffer trees and the repair after placement take its place.
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
 
 # Clock tree
 # The fishbone hook builds the trunk, spine, ribs, taps and runs of core_clk, and leaves only the

@@ -74,12 +74,6 @@ proc crossing_registers {} {
   }
 }
 
-# Return the regions whose units are held in their seed box through global placement: the
-# small units at the pins, which the wide units beside them would otherwise pull inward.
-proc anchored_regions {} {
-  return {downlink_input downlink_output uplink_input}
-}
-
 # Return the ports whose registers are held beside their pins; clocks, resets and test pins have none
 proc anchored_ports {} {
   return {ifc_* ul_s_axis_* dl_m_axis_* ring_in_* ring_out_*}
