@@ -322,24 +322,114 @@ Floorplan
 
 .. code-block:: text
 
-                    north: clock, resets, ring, test
-      +----------------------------------------------------------+
-      |  [u_pilot]                                 [u_egress]    |
-      |                                                          |
-    W |  [u_dl_hist0]    EQ, LMS    mul_array     [u_ul_hist0]   | E
-      |                  DL mixer   DL | UL       ul_ingress     |
-    i |  [u_dl_hist1]    UL mixer    halves       [u_ul_hist1]   | AXI
-    f |                                                          |
-    c |  [u_dl_coef]                              [u_ul_coef]    |
-      +----------------------------------------------------------+
+              north: core_rst_n, test, scan | core_clk | ring
+      +-----------------------------------------------------------+
+  ifc_dl  dl_front ......                    | ...... dl_egress  dl_m_axis
+      |  [u_pilot]     equalizer    ring,     dl_egress [u_egress]  |
+      |                LMS, capture config                          |
+      |  [u_dl_hist0]  DL mixer     UL filter         [u_ul_hist0] ingress  ul_s_axis
+      |                DL NCO       mul_ul                          |
+      |  [u_dl_hist1]  DL filter                       [u_ul_hist1]  |
+      |                mul_dl                                       |
+      |  [u_dl_coef]                                  [u_ul_coef]   |
+  ifc_ul  UL mixer, UL NCO                                          |
+      +-----------------------------------------------------------+
 
 Downlink memories stand in a column near the west edge, where the composite
 enters, and uplink memories in a column near the east edge, where the
-carriers enter. The multiply arrays sit between the columns, each beside its
-own memories. Channels of at least 60 um separate the macros of a column,
+carriers enter. Channels of at least 60 um separate the macros of a column,
 because both ports are read and port 1's pins are on the side away from port
-0. Each macro is mirrored so that its port 0 pins face the array. The uplink
-mixer and summer sit west of the array, close to ``ifc_ul_*``.
+0. Each macro is mirrored so that its port 0 pins face the array.
+
+The units are placed in regions that follow the data flow. The downlink
+takes the west part of the span between the columns, north to south from the
+``ifc_dl_*`` pins through the equalizer and mixer to the filter beside its
+history and coefficient memories. The uplink takes the east part, from the
+ingress beside ``u_ul_hist0`` through the filter to the mixer in the south
+west, next to the ``ifc_ul_*`` pins. The boxes are derived from the macro
+columns, so they follow the columns if a macro moves. The split between the
+two directions lies 55% of the way from the west column to the east one,
+since the downlink holds about 630,000 um2 of cells against the uplink's
+360,000. Every region holds at least three times its cells' area, and the
+floorplan stops if one holds less than twice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Units
+     - Box (um)
+   * - ``downlink_input``
+     - ``u_dl_front``
+     - 10 to 1006 by 2143 to 2255, above ``u_pilot``
+   * - ``downlink_equalizer``
+     - ``u_dl_equalizer``, ``u_pilot_capture``, ``u_lms_trainer``
+     - 756 to 1479 by 1595 to 2255
+   * - ``downlink_mixer``
+     - ``u_dl_mixer``, ``u_nco_dl``
+     - 756 to 1479 by 1198 to 1595
+   * - ``downlink_filter``
+     - ``u_dl_filter``, ``u_mul_dl``
+     - 756 to 1479 by 294 to 1198
+   * - ``downlink_output``
+     - ``u_dl_egress``
+     - 2071 to 2815 by 2143 to 2255 above ``u_egress``, and 1779 to 2071 by 1595 to 2255
+   * - ``uplink_input``
+     - ``u_ul_ingress``
+     - 2571 to 2815 by 1198 to 1595, east of ``u_ul_hist0``
+   * - ``uplink_filter``
+     - ``u_ul_filter``, ``u_mul_ul``
+     - 1479 to 2071 by 144 to 1595
+   * - ``uplink_output``
+     - ``u_ul_mixer``, ``u_nco_ul``
+     - 756 to 1479 by 11 to 294, and 10 to 756 by 11 to 134 below ``u_dl_coef``
+   * - ``ring``
+     - ``u_ring_node``, ``u_ring_regs``, ``u_config_sync``
+     - 1479 to 1779 by 1595 to 2255
+
+The regions guide global placement and bind nothing. Each unit's cells are
+moved from a first wirelength placement into the first box of their region,
+in their own order, and the placer starts from there. The register on each
+``ifc_*``, carrier stream and ring port is held 40 to 115 um inside its pin
+until repair. A fence is not used, because the legalizer keeps every other
+cell out of a region, even an inclusive one, and the clock and repair buffers
+belong to no unit.
+
+Each direction crosses the core once, at a registered bus. The uplink's
+``ul_interp`` registers (32 bits) in ``u_ul_filter`` and the downlink's
+``blk_*`` registers (51 bits) in ``u_dl_filter`` belong to no region and start
+halfway between the regions they join.
+
+Every bus is placed on the edge beside its unit, in the gap between the core
+edge and the nearest macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, in order
+     - Span
+   * - West
+     - ``ifc_dl_valid``, ``ifc_dl_data[0:31]``, north to south
+     - above ``u_pilot``
+   * - West
+     - ``ifc_ul_valid``, ``ifc_ul_data[0:31]``, north to south
+     - below ``u_dl_coef``
+   * - East
+     - ``dl_m_axis_tvalid``, ``tready``, ``tdest``, ``tdata``, north to south
+     - above ``u_egress``
+   * - East
+     - ``ul_s_axis_tvalid``, ``tready``, ``tdest``, ``tdata``, north to south
+     - beside ``u_ul_hist0``
+   * - North
+     - ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, west to east
+     - from the west column to 20 um short of ``core_clk``
+   * - North
+     - ``core_clk``
+     - the middle of the edge
+   * - North
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``, ``ring_out_data``, west to east
+     - from 20 um past ``core_clk`` to the east side of the ring region
 
 The SRAM address and control pins carry a 40 ps slew limit that no cell meets
 over a channel's wire. They are driven from the nearest rows and listed as

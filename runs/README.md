@@ -58,3 +58,6 @@ decided something are in this folder, one file each.
 | tree_rebuild1 | clean_588489a's placement, flow 6f84bf0 | global route | -0.983 | -25.2 | -0.003 | 0 | | 113,944 | 0.74 | [clock tree rebuild](clock_tree_rebuild.rst) |
 | tree_rebuild3 | clean_588489a's placement, flow fecb6a2 | global route | -1.138 | -31.5 | +0.062 | 0 | | 113,944 | 0.74 | [clock tree rebuild](clock_tree_rebuild.rst) |
 | tree_rebuild4 | tree_rebuild3 with ribs moved off the macros, flow 43d4565 | global route | -1.035 | -49.3 | +0.016 | 0 | | 113,944 | 0.74 | [clock tree rebuild](clock_tree_rebuild.rst) |
+| regions_seed | 4244f9b, an earlier seed on flow 1c8114e | placement, stopped in repair | -3.137 | | | | | 113,944 | 0.74 | [floorplan regions](floorplan_regions.rst) |
+| regions_held | 4244f9b, seed of flow fc4b50b with the pin units held | placement | -3.213 | -33.5 | 0.163 | | | 113,944 | 0.74 | [floorplan regions](floorplan_regions.rst) |
+| regions_ports | 4244f9b, flow fc4b50b | placement | -0.150 | -0.2 | 0.163 | | | 113,944 | 0.74 | [floorplan regions](floorplan_regions.rst) |
