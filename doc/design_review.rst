@@ -71,7 +71,8 @@ settled in the interface specification before the RTL was written.
        4.2 ns at ss, against 3.5 ns.
      - Fishbone tree with one clock gate level on any path, estimated stage
        by stage from the Liberty.
-     - Clock tree estimate and the clock tree run
+     - ``make clock-tree`` on each signed-off run. Not met yet: see K1 and
+       K2 below
    * - R9
      - serious
      - 72 real multipliers need 0.56 to 0.75 mm2 of cells, not 0.45 mm2.
@@ -84,7 +85,8 @@ settled in the interface specification before the RTL was written.
        ``ring_out_*``.
      - Port budgets bind in ``func`` only. The ring ports have their own
        ``shift`` budget, and ``ring_out_*`` is held while ``scan_en`` is 1.
-     - Sign-off timing in ``shift`` at both corners
+     - Sign-off ``slack`` in ``shift`` at ss, tt and ff, met on run
+       clean_588489a
    * - R11
      - minor
      - A page switch at a frame boundary fell inside a downlink block.
@@ -161,3 +163,150 @@ settled in the interface specification before the RTL was written.
      - ``core_reset``, ``apply_reset``
 
 No requirement was eased by the review.
+
+Closure findings
+----------------
+
+The findings below came from failing runs, from sign-off misses and from a
+review of the clock tree section, after the first routed runs. Rows K1 to K7
+come from that review, which was given only the requirements and the section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - serious
+     - After a strobe 3 cycles early, the equalizer restarted its steps and
+       dropped the last steps of the sample before it.
+     - A sample that comes during the four issue cycles waits for the one
+       before it.
+     - ``offgrid`` (relocks at samples 327, 482, 649, 883, 1074 and 1283),
+       ``make early-strobe``
+   * - F2
+     - serious
+     - In a burst of strobes one cycle apart the downlink mixer's queue of
+       runs saturated at 7 and the carrier's phase stayed a step behind.
+     - The phases step once for every sample, skipped or not, and a waiting
+       sample that a newer strobe replaces is skipped.
+     - ``offgrid`` (46 strobes one cycle apart), ``make strobe-burst``
+   * - F3
+     - serious
+     - After a burst with two block starts in it, the downlink filter ran a
+       block behind the new grid for good.
+     - A sweep that starts late skips to the block after the one that holds
+       the newest sample.
+     - ``make burst-sweep`` (232 burst ends and spacings)
+   * - F4
+     - serious
+     - The rule "outputs match from the third block after a relock"
+       contradicted the outputs' sample span: for a relock late in its block
+       the third block's first outputs reach back into the burst.
+     - Defined outputs follow from each output's samples ``4m + c - 46`` to
+       ``4m + c``. They start by the fourth block after the relock's block.
+     - ``offgrid`` (checked and left-out counts at each relock)
+   * - F5
+     - serious
+     - The ring node read ``xfer_busy``, which the core reset clears
+       asynchronously, so the bit could go metastable at a core reset.
+     - ``xfer_busy`` reaches the ring node through its own two-stage
+       synchronizer.
+     - ``apply_reset`` (core reset pulses at eight phases of ``ring_clk``),
+       sign-off ``crossings``
+   * - F6
+     - minor
+     - ``xfer_done``, ``xfer_status`` and ``xfer_rdata`` cross from the core
+       reset in the same way, read only while ``xfer_done`` is high, and
+       ``xfer_start`` enters ``config_sync`` from the ring reset without a
+       synchronizer.
+     - Open. Not changed.
+     - None
+   * - F7
+     - serious
+     - The placer put the logic in one blob west of the centre. The
+       ``ul_s_axis_tdest`` path to ``u_ul_ingress`` ran 2.97 mm through 17
+       buffers and missed setup by 0.255 ns.
+     - Unit regions from the data flow seed global placement, each bus faces
+       its unit, and placement is timing-driven.
+     - Placement report (port paths), sign-off ``slack``
+   * - F8
+     - serious
+     - The balance step sized branch heads down to clkbuf_1 and sdlclkp_1,
+       against the cell rule for clock nets.
+     - Balancing adds clkbuf_2 cells only.
+     - ``make check-final`` (clock net section)
+   * - F9
+     - minor
+     - The grid was the stock pattern, and the drop analysis fed every met5
+       strap along its length, so met5 carried no current.
+     - Straps derived from the current and the drop budget. The analysis is
+       fed at the strap ends.
+     - Sign-off ``ir``
+   * - F10
+     - serious
+     - The 200 worst paths read 5.21% slower at global route than extracted,
+       while the layer R and C agreed within 3%.
+     - The estimate's pin stubs, which detailed routing never builds, are
+       taken out by a met1 factor of 0.593.
+     - ``make correlation``
+   * - F11
+     - serious
+     - 4,408 pins broke the slew limit after routing, with no repair after
+       global routing. SRAM read data drove up to 127.6 fF.
+     - Repair with margins after the tree and on the global routes, and a
+       buffer beside each SRAM read-data pin.
+     - Sign-off ``electrical``
+   * - F12
+     - serious
+     - The ECO routed the whole block again, which moved an untouched path
+       to -0.217 ns, and left 4 antenna nets after one round.
+     - Sizing first, unchanged cells locked, only changed nets rerouted,
+       three antenna rounds and a timing round on the new extraction.
+     - ``make eco``
+   * - K1
+     - serious
+     - No backbone net can be a single stage within the 150 ps slew limit:
+       the trunk is about 181 fF and a full rib with 24 loads about 262 fF.
+     - Open. Repeaters on the backbone at a stated pitch are proposed.
+     - ``make clock-tree``, sign-off ``clocks``
+   * - K2
+     - serious
+     - Once repeated, the path to a south corner comes to 3.7 to 4.5 ns
+       against 3.5 ns.
+     - Open. Gates driving runs of 8 sinks directly and express backbone
+       nets are proposed.
+     - ``make clock-tree``
+   * - K3
+     - serious
+     - One clock pin of each SRAM lies on the core-edge side of its column,
+       450 to 654 um from the inner runs.
+     - Open. A run of its own for each outer pin is proposed.
+     - ``make clock-tree``
+   * - K4
+     - serious
+     - The spine crosses the macro columns through 60 um channels that the
+       macros' own pins fill, so it detours.
+     - Open. A gap at the spine's height with reserved tracks is proposed.
+     - ``make clock-branches``
+   * - K5
+     - serious
+     - The clkbuf_8 taps ran 84 ps ahead of the sdlclkp_4 gates at ss, and
+       each clkbuf_2 pad is a step of about 0.28 ns.
+     - Taps are clkbuf_4, within 53 ps of the gate. The step is open.
+     - ``make clock-tree``
+   * - K6
+     - minor
+     - At ff a direct scan hop between runs can miss hold by about 0.15 ns.
+     - Hold repair at every corner after the tree and after global routing.
+     - Sign-off ``slack`` (hold)
+   * - K7
+     - minor
+     - The backbone's non-default rule is taken off before global routing,
+       so the backbone routes as signal nets.
+     - Open.
+     - ``make clock-branches``
