@@ -90,26 +90,29 @@ correlation:
 	$(PYTHON) scripts/correlation.py $(CORRELATION_DIR) --logs $(FLOW_LOGS) --technology $(TECHNOLOGY_DIR)/technology.mk \
 	  $(if $(CORRELATION_SIGNOFF),--signoff $(CORRELATION_SIGNOFF)) $(if $(CORRELATION_PATHS),--paths $(CORRELATION_PATHS))
 
-# Sign-off: the flow from a clean checkout to GDS, the sign-off command, then the project's own checks.
+# Sign-off: the flow from a clean checkout to GDS and the timing ECO on it, the sign-off command, then the
+# project's own checks, all on the ECO's variant.
 # The checks that read none of sign-off's results run beside it, their output kept in build/own_checks_beside.log;
 # the clock tree and correlation reports read its extraction and run after it.
 # Every step runs even when one before it fails, and the target fails if any did.
 OWN_CHECKS_BESIDE = early-strobe strobe-burst scan-sim xcheck xcheck-gate check-final
 OWN_CHECKS_AFTER = clock-tree correlation
 OWN_CHECKS = $(OWN_CHECKS_BESIDE) $(OWN_CHECKS_AFTER)
+SIGNOFF_VARIANT = $(ECO_VARIANT)
 
-signoff: final
+signoff: eco
 	status=0; \
-	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(OWN_CHECKS_BESIDE)" > build/own_checks_beside.log 2>&1 & beside=$$!; \
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(OWN_CHECKS_BESIDE)" FINAL_VARIANT=$(SIGNOFF_VARIANT) \
+	  > build/own_checks_beside.log 2>&1 & beside=$$!; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	wait $$beside || status=1; \
 	cat build/own_checks_beside.log; \
-	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(OWN_CHECKS_AFTER)" || status=1; \
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(OWN_CHECKS_AFTER)" FINAL_VARIANT=$(SIGNOFF_VARIANT) || status=1; \
 	exit $$status
 
 # Write the main figures into runs/signoff.csv, against which the command's record check holds later runs
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j 4 --record
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) -j 4 --record
 
 own-checks:
 	status=0; \

@@ -126,22 +126,29 @@ stage-final:
 	$(ORFS_MAKE) NUM_CORES=$(LATE_CORES) do-gds
 
 # Timing ECO on the routed database: extraction at both corners, repair and incremental routing in
-# a variant of its own, then the final stages there
+# a variant of its own, then the final stages there. Each round after the first extracts the last
+# one's routed result and sizes again only if setup or hold got worse; one more session checks the
+# last round.
 ECO_SOURCE ?= base
 ECO_VARIANT ?= eco
+ECO_ROUNDS ?= 2
 ECO_SOURCE_RESULTS = $(FLOW_WORK)/results/sky130hd/senlis_ifmux/$(ECO_SOURCE)
 ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/senlis_ifmux/$(ECO_VARIANT)
 ECO_DIR = $(FLOW_WORK)/eco/$(ECO_VARIANT)
 ECO_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+ECO_RULES_slow = max
+ECO_RULES_fast = min
+ECO_EXTRACT_ODB ?= $(ECO_SOURCE_RESULTS)/6_final.odb
+ECO_EXTRACT_NAME ?= source
 
 eco-extract: technology
 	mkdir -p $(ECO_DIR)
-	$(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
-	  RUN_LOG_NAME_STEM=eco_extract_slow ECO_ODB=$(ECO_SOURCE_RESULTS)/6_final.odb \
-	  ECO_RULES=$(ECO_RULES).max.calibre ECO_SPEF=$(ECO_DIR)/slow.spef
-	$(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
-	  RUN_LOG_NAME_STEM=eco_extract_fast ECO_ODB=$(ECO_SOURCE_RESULTS)/6_final.odb \
-	  ECO_RULES=$(ECO_RULES).min.calibre ECO_SPEF=$(ECO_DIR)/fast.spef
+	for corner in slow fast; do \
+	  $(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
+	    RUN_LOG_NAME_STEM=eco_extract_$(ECO_EXTRACT_NAME)_$$corner ECO_ODB=$(ECO_EXTRACT_ODB) \
+	    ECO_RULES=$(ECO_RULES).$$( [ $$corner = slow ] && echo $(ECO_RULES_slow) || echo $(ECO_RULES_fast) ).calibre \
+	    ECO_SPEF=$(ECO_DIR)/$(ECO_EXTRACT_NAME)_$$corner.spef || exit 1; \
+	done
 
 eco: final
 	$(MAKE) --no-print-directory stage-eco
@@ -152,10 +159,18 @@ stage-eco: eco-extract
 	$(MAKE) --no-print-directory eco-finish FLOW_VARIANT=$(ECO_VARIANT)
 
 eco-finish:
-	$(ORFS_MAKE) NUM_CORES=$(LATE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_ODB=$(ECO_SOURCE_RESULTS)/6_final.odb ECO_GUIDES=$(ECO_SOURCE_RESULTS)/route.guide \
-	  ECO_OUT=$(FLOW_RESULTS)/5_route.odb \
-	  ECO_SPEF_SLOW=$(ECO_DIR)/slow.spef ECO_SPEF_FAST=$(ECO_DIR)/fast.spef
+	rm -f $(ECO_DIR)/round* $(ECO_DIR)/target.txt
+	odb=$(ECO_SOURCE_RESULTS)/6_final.odb; guides=$(ECO_SOURCE_RESULTS)/route.guide; spef=$(ECO_DIR)/source; \
+	for round in $$(seq 1 $$(($(ECO_ROUNDS) + 1))); do \
+	  $(ORFS_MAKE) NUM_CORES=$(LATE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_$$round \
+	    ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS) ECO_ODB=$$odb ECO_GUIDES=$$guides \
+	    ECO_SPEF_SLOW=$${spef}_slow.spef ECO_SPEF_FAST=$${spef}_fast.spef ECO_TARGET=$(ECO_DIR)/target.txt \
+	    ECO_OUT=$(ECO_DIR)/round$$round.odb ECO_GUIDES_OUT=$(ECO_DIR)/round$$round.guide || exit 1; \
+	  [ -f $(ECO_DIR)/round$$round.odb ] || break; \
+	  odb=$(ECO_DIR)/round$$round.odb; guides=$(ECO_DIR)/round$$round.guide; spef=$(ECO_DIR)/round$$round; \
+	  $(MAKE) --no-print-directory eco-extract ECO_EXTRACT_ODB=$$odb ECO_EXTRACT_NAME=round$$round || exit 1; \
+	done; \
+	cp $$odb $(FLOW_RESULTS)/5_route.odb
 	$(ORFS_MAKE) NUM_CORES=$(LATE_CORES) do-finish
 	$(ORFS_MAKE) NUM_CORES=$(LATE_CORES) do-gds
 	$(MAKE) --no-print-directory final-image FLOW_VARIANT=$(FLOW_VARIANT)

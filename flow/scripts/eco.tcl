@@ -1,6 +1,6 @@
 # Timing ECO on the routed database
 
-foreach name {ECO_ODB ECO_GUIDES ECO_OUT ECO_SPEF_SLOW ECO_SPEF_FAST SENLIS_SDC} {
+foreach name {ECO_ODB ECO_GUIDES ECO_OUT ECO_GUIDES_OUT ECO_SPEF_SLOW ECO_SPEF_FAST ECO_ROUND ECO_TARGET SENLIS_SDC} {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
     error "eco: $name is not set"
   }
@@ -10,23 +10,37 @@ foreach file [list $::env(ECO_ODB) $::env(ECO_GUIDES) $::env(ECO_SPEF_SLOW) $::e
     error "eco: cannot read $file"
   }
 }
+set round $::env(ECO_ROUND)
+set rounds [expr { [info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2 }]
 set setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05 }]
 set hold_margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05 }]
 
 proc eco_report { stage } {
-  set slew [sta::max_slew_violation_count]
-  set capacitance [sta::max_capacitance_violation_count]
+  set figures [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
   puts [format "eco: %s: setup WNS %.3f ns, TNS %.1f ns, hold WNS %.3f ns, TNS %.1f ns, %d slew and %d capacitance misses" \
-    $stage [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]] \
-    $slew $capacitance]
+    $stage [lindex $figures 0] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [lindex $figures 1] [sta::time_sta_ui [sta::total_negative_slack_cmd min]] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  return $figures
+}
+
+proc cell_state { inst } {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
 }
 
 # Load the routed block with its extracted parasitics
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set_thread_count $::env(NUM_CORES)
-puts "eco: reading $::env(ECO_ODB)"
+puts "eco: round $round: reading $::env(ECO_ODB)"
 read_db $::env(ECO_ODB)
 source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
@@ -35,92 +49,251 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
-eco_report extracted
+set extracted [eco_report "round $round: extracted"]
 
-# Record every cell's master and place
-set block [ord::get_db_block]
-array set before {}
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+# Check the last round's routed result only
+if { $round > $rounds } {
+  puts "eco: round $round: check only, after $rounds rounds"
+  exit
 }
 
-# Load the flow's global routes, so that the incremental route takes only the changed nets
-# Without them the router routes every net again from a saved database.
+# Repair in later rounds only what routing made worse than the first round's repair
+# A later round sizes only, apart from hold buffers, so that it adds few cells to route.
+if { $round > 1 } {
+  set target [string trim [read [set channel [open $::env(ECO_TARGET)]]]]
+  close $channel
+  set setup_worse [expr { [lindex $extracted 0] < min(0.0, [lindex $target 0] - 0.005) }]
+  set hold_worse [expr { [lindex $extracted 1] < min(0.0, [lindex $target 1] - 0.005) }]
+  if { !$setup_worse && !$hold_worse } {
+    puts "eco: round $round: setup and hold no worse than the repair left them ($target), nothing to do"
+    exit
+  }
+  puts "eco: round $round: worse than the repair left them ($target), sizing again"
+}
+
+# Record every cell's master and place, and each net's pins
+set block [ord::get_db_block]
+array set cells_before {}
+foreach inst [$block getInsts] {
+  set cells_before([$inst getName]) [cell_state $inst]
+}
+array set nets_before {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    set nets_before([$net getName]) [net_pins $net]
+  }
+}
+
+# Load the global routes, so that the incremental route takes only the changed nets
 read_guides $::env(ECO_GUIDES)
 source $::env(FLOW_SCRIPTS)/grt_layers.tcl
-
-# Repair slew, capacitance, setup and hold on the extracted parasitics
 remove_fillers
 global_route -start_incremental
-repair_design
-eco_report "after slew repair"
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-eco_report "after setup repair"
+
+# Repair slew and capacitance
+# repair_design has no sizing-only mode. It resizes each driver first and buffers only a net that
+# resizing leaves over its limit.
+if { $round == 1 } {
+  repair_design
+  eco_report "after slew repair"
+}
+
+# Repair setup by sizing and pin swaps, then with buffers where sizing left misses
+repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap"
+set repaired [eco_report "after setup sizing"]
+if { $round == 1 && [lindex $repaired 0] < 0.0 } {
+  repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
+  eco_report "after setup repair"
+}
+
+# Repair hold
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
-eco_report "after hold repair"
+set repaired [eco_report "after hold repair"]
+if { $round == 1 } {
+  set channel [open $::env(ECO_TARGET) w]
+  puts $channel $repaired
+  close $channel
+}
 
 # Legalize new and resized cells around the locked rest
-# Tie cells stay free, so that the legalizer can keep their padding from new neighbours.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1" } {
-    continue
-  }
-  if { [info exists before($name)] && [$inst getPlacementStatus] eq "PLACED" \
-       && $before($name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
+  if { [info exists cells_before($name)] && [$inst getPlacementStatus] eq "PLACED" \
+       && $cells_before($name) eq [cell_state $inst] } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Pad the tie cells that have room for it
+# Antenna diodes that the flow placed abut some tie cells. Their padding is left off, since the
+# legalizer's own check fails on them.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_cells [dict create]
+foreach inst [$block getInsts] {
+  dict lappend row_cells [[$inst getBBox] yMin] $inst
+}
+set padded {}
+set crowded 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1" } {
+    continue
+  }
+  set box [$inst getBBox]
+  set clear 1
+  foreach other [dict get $row_cells [$box yMin]] {
+    set other_box [$other getBBox]
+    if { $other ne $inst && [$other_box xMax] > [$box xMin] - $site_width \
+         && [$other_box xMin] < [$box xMax] + $site_width } {
+      set clear 0
+      break
+    }
+  }
+  if { $clear } {
+    lappend padded [sta::find_instance [$inst getName]]
+  } else {
+    incr crowded
+  }
+}
+puts "eco: round $round: [llength $padded] tie cells padded, $crowded already abutted"
+set_placement_padding -instances $padded -left 1 -right 1
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
-# Count the new, resized and moved cells
-set changed 0
+# Count new, resized and moved cells
+array set changed {}
+set counts [dict create new 0 resized 0 displaced 0 moved 0 removed 0]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { ![info exists before($name)] || $before($name) ne [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
-    incr changed
+  if { ![info exists cells_before($name)] } {
+    dict incr counts new
+    set changed($name) 1
+  } elseif { $cells_before($name) ne [cell_state $inst] } {
+    if { [lindex $cells_before($name) 0] ne [[$inst getMaster] getName] } {
+      dict incr counts resized
+      if { [lrange $cells_before($name) 1 end] ne [lrange [cell_state $inst] 1 end] } {
+        dict incr counts displaced
+      }
+    } else {
+      dict incr counts moved
+    }
+    set changed($name) 1
   }
 }
+foreach name [array names cells_before] {
+  if { [$block findInst $name] eq "NULL" } {
+    dict incr counts removed
+  }
+}
+puts "eco: round $round: cells new [dict get $counts new], resized [dict get $counts resized]\
+  ([dict get $counts displaced] of them moved), other cells moved [dict get $counts moved],\
+  removed [dict get $counts removed]"
 
-# Route the changed nets globally
-global_route -end_incremental
-
-# Clear every signal wire, so that the detailed router starts again from the guides
-# With only the changed nets cleared, detailed routing stopped on DRT-1231 at a pin of a net that the
-# ECO had not touched. Cleared before the incremental global route ended, that route had not finished
-# after 20 minutes on one thread.
-set cleared 0
+# Clear the wires of every net whose pins changed or moved
+set touched {}
 foreach net [$block getNets] {
   if { [$net isSpecial] } {
     continue
   }
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-    incr cleared
+  set name [$net getName]
+  set dirty [expr { ![info exists nets_before($name)] || $nets_before($name) ne [net_pins $net] }]
+  if { !$dirty } {
+    foreach iterm [$net getITerms] {
+      if { [info exists changed([[$iterm getInst] getName])] } {
+        set dirty 1
+        break
+      }
+    }
+  }
+  if { $dirty } {
+    lappend touched $net
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
   }
 }
-puts "eco: $changed cells new, resized or moved; wires cleared on $cleared nets"
+puts "eco: round $round: wires cleared on [llength $touched] nets"
 
-# Route every net from its guide
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-if { [check_antennas] } {
-  repair_antennas
-  detailed_route {*}$route_args
-  check_antennas
+# Route the changed nets globally
+global_route -end_incremental
+
+# Describe a pin that lost its access point, and clear its net's wires
+# The pin's cell and its row neighbours are listed with what the ECO did to them, to find the cause.
+proc clear_unreachable_pin { message } {
+  upvar #0 changed changed
+  set block [ord::get_db_block]
+  foreach word [regexp -all -inline {[^\s(),']+} $message] {
+    set word [string trimright $word .]
+    set iterm [$block findITerm $word]
+    if { $iterm eq "NULL" } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    set box [$inst getBBox]
+    puts "eco: no access point at $word ([[$inst getMaster] getName], [expr { [info exists changed([$inst getName])] ? "changed" : "unchanged" }],\
+      net [expr { $net eq "NULL" ? "none" : [$net getName] }])"
+    set nets [list $net]
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if { $other eq $inst || [$other_box yMin] != [$box yMin] \
+           || [$other_box xMax] < [$box xMin] - 2000 || [$other_box xMin] > [$box xMax] + 2000 } {
+        continue
+      }
+      puts "eco:   neighbour [$other getName] [[$other getMaster] getName] at [$other getLocation],\
+        [expr { [info exists changed([$other getName])] ? "changed" : "unchanged" }]"
+    }
+    foreach other $nets {
+      if { $other ne "NULL" && [$other getWire] ne "NULL" } {
+        odb::dbWire_destroy [$other getWire]
+      }
+    }
+    return 1
+  }
+  return 0
 }
+
+# Route the changed nets in detail
+# A pin without an access point stops the router (DRT-1231). Its net's wires are then cleared
+# and the route run again, a bounded number of times.
+proc route_changes {} {
+  set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+  for { set attempt 1 } { $attempt <= 5 } { incr attempt } {
+    if { ![catch { detailed_route {*}$route_args } message] } {
+      return
+    }
+    puts "eco: detailed route stopped: $message"
+    if { ![string match "*1231*" $message] && ![string match "*access point*" $message] } {
+      error $message
+    }
+    if { ![clear_unreachable_pin $message] } {
+      error "eco: no pin found in: $message"
+    }
+  }
+  error "eco: detailed route still stopped after [expr { $attempt - 1 }] attempts"
+}
+route_changes
+
+# Repair antennas in up to three rounds, as the flow does after its detailed route
+set antenna_rounds 0
+while { [set antenna_nets [check_antennas]] > 0 && $antenna_rounds < 3 } {
+  incr antenna_rounds
+  puts "eco: round $round: antenna repair $antenna_rounds on $antenna_nets nets"
+  repair_antennas
+  route_changes
+}
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$round.log]
+puts "eco: round $round: $antenna_rounds antenna repair rounds, $antenna_nets nets over after them"
 
 # Fill and connect the supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 write_db $::env(ECO_OUT)
-puts "eco: wrote $::env(ECO_OUT)"
+write_guides $::env(ECO_GUIDES_OUT)
+puts "eco: round $round: wrote $::env(ECO_OUT)"
