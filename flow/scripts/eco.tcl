@@ -75,7 +75,9 @@ if { $round > 1 } {
 set block [ord::get_db_block]
 array set cells_before {}
 foreach inst [$block getInsts] {
-  set cells_before([$inst getName]) [cell_state $inst]
+  if { [[$inst getMaster] getType] ne "CORE_SPACER" } {
+    set cells_before([$inst getName]) [cell_state $inst]
+  }
 }
 array set nets_before {}
 foreach net [$block getNets] {
