@@ -226,55 +226,51 @@ global_route -end_incremental
 
 # Describe a pin that lost its access point, and clear its net's wires
 # The pin's cell and its row neighbours are listed with what the ECO did to them, to find the cause.
-proc clear_unreachable_pin { message } {
+proc clear_unreachable_pin { name } {
   upvar #0 changed changed
   set block [ord::get_db_block]
-  foreach word [regexp -all -inline {[^\s(),']+} $message] {
-    set word [string trimright $word .]
-    set iterm [$block findITerm $word]
-    if { $iterm eq "NULL" } {
+  set iterm [$block findITerm $name]
+  if { $iterm eq "NULL" } {
+    error "eco: no pin $name"
+  }
+  set inst [$iterm getInst]
+  set net [$iterm getNet]
+  set box [$inst getBBox]
+  puts "eco: no access point at $name ([[$inst getMaster] getName],\
+    [expr { [info exists changed([$inst getName])] ? "changed" : "unchanged" }],\
+    net [expr { $net eq "NULL" ? "none" : [$net getName] }])"
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if { $other eq $inst || [$other_box yMin] != [$box yMin] \
+         || [$other_box xMax] < [$box xMin] - 2000 || [$other_box xMin] > [$box xMax] + 2000 } {
       continue
     }
-    set inst [$iterm getInst]
-    set net [$iterm getNet]
-    set box [$inst getBBox]
-    puts "eco: no access point at $word ([[$inst getMaster] getName], [expr { [info exists changed([$inst getName])] ? "changed" : "unchanged" }],\
-      net [expr { $net eq "NULL" ? "none" : [$net getName] }])"
-    set nets [list $net]
-    foreach other [$block getInsts] {
-      set other_box [$other getBBox]
-      if { $other eq $inst || [$other_box yMin] != [$box yMin] \
-           || [$other_box xMax] < [$box xMin] - 2000 || [$other_box xMin] > [$box xMax] + 2000 } {
-        continue
-      }
-      puts "eco:   neighbour [$other getName] [[$other getMaster] getName] at [$other getLocation],\
-        [expr { [info exists changed([$other getName])] ? "changed" : "unchanged" }]"
-    }
-    foreach other $nets {
-      if { $other ne "NULL" && [$other getWire] ne "NULL" } {
-        odb::dbWire_destroy [$other getWire]
-      }
-    }
-    return 1
+    puts "eco:   neighbour [$other getName] [[$other getMaster] getName] at [$other getLocation],\
+      [expr { [info exists changed([$other getName])] ? "changed" : "unchanged" }]"
   }
-  return 0
+  if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
 }
 
 # Route the changed nets in detail
-# A pin without an access point stops the router (DRT-1231). Its net's wires are then cleared
+# A pin without an access point stops the router (DRT-1231) on a net that the ECO did not touch.
+# The error carries no pin name, so the router's messages are kept, the named pins' nets cleared
 # and the route run again, a bounded number of times.
 proc route_changes {} {
   set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
   for { set attempt 1 } { $attempt <= 5 } { incr attempt } {
-    if { ![catch { detailed_route {*}$route_args } message] } {
+    set route_log ""
+    if { ![catch { tee -variable route_log [list detailed_route {*}$route_args] } message] } {
       return
     }
     puts "eco: detailed route stopped: $message"
-    if { ![string match "*1231*" $message] && ![string match "*access point*" $message] } {
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+    if { [llength $pins] == 0 } {
       error $message
     }
-    if { ![clear_unreachable_pin $message] } {
-      error "eco: no pin found in: $message"
+    foreach {line pin} $pins {
+      clear_unreachable_pin $pin
     }
   }
   error "eco: detailed route still stopped after [expr { $attempt - 1 }] attempts"
