@@ -16,12 +16,13 @@ Setup is now repaired by sizing and pin swaps first (``repair_timing
 miss. ``repair_design`` has no sizing-only mode, but it resizes each driver
 before it buffers a net, and it made the same choices as in the trial. Every
 unchanged cell is locked during legalization, the tie cells too. In the trial
-the tie cells were left free so that their padding could push them away from
-new neighbours, and the legalizer then also moved tie cells that did not
-touch the repair. One tie cell (``u_dl_filter/_8591__44``) already abuts an
-antenna diode that the flow's antenna repair placed, and the legalizer's own
-check stopped on it (DPL-0011, DPL-0033) once it was locked. The ECO now pads
-only the 44 tie cells that have a free site on both sides.
+the tie cells were left free so that their padding could keep them away
+from new neighbours. One of them (``u_dl_filter/_8591__44``) already abuts an
+antenna diode that the flow's antenna repair placed, and the trial's
+legalizer moved it two rows down, though the repair had not touched it.
+Locked, the same cell stopped the legalizer's own check (DPL-0011,
+DPL-0033). The ECO now pads only the 44 tie cells that have a free site on
+both sides.
 
 .. code-block:: text
 
@@ -36,33 +37,44 @@ The buffering pass after sizing found nothing to gain on the
 ``ul_s_axis_tdest`` port path (RSZ-0075 on its wire buffers), so sizing alone
 took setup from -0.207 to -0.151 ns, 45 ps better than the trial's repair.
 The removed-cell count of this round also counted the removed fillers. That
-is fixed in commit b0a43df, and no repair move removes cells here.
+is fixed in commit b0a43df.
 
 Routing
 -------
 
 The ECO clears the wires of each net whose pins changed or whose cells were
 new, resized or moved (2,662 nets), ends the incremental global route and
-runs ``detailed_route``. Pin access passed without DRT-1231. The router
-nevertheless worked on the whole block. Its first iteration took 18 min 45 s
-on 4 threads and ended with 75,870 violations, against 75,008 in the trial,
-which had cleared every signal wire. In this OpenROAD (26Q2) a detailed route
-on a routed block therefore costs a full route however few nets are cleared,
-and each round of antenna repair costs another.
+runs ``detailed_route``. The router nevertheless worked on the whole block.
+Its first iteration took 18 min 45 s on 4 threads and ended with 75,870
+violations, against 75,008 in the trial, which had cleared every signal
+wire. In this OpenROAD (26Q2) a detailed route on a routed block therefore
+costs about a full route however few nets are cleared, and each round of
+antenna repair costs another.
 
-The DRT-1231 stop of the trial's first attempt was at ``RESET_B`` of
-``u_config_sync`` ``dl_nco_word[23]`` (an ``sdfrtp_1`` at 1356.08,
-777.92 um). The eight cells (taps included) within 5 um of it, in its row
-and the rows either side, have the same masters and places in clean_588489a
-and in the trial's routed database, and its reset net (``net8569``) was not
-repaired. That database comes from the trial's second attempt, so it shows
-the stopped attempt's placement only if both repaired alike. A moved,
-resized or new neighbour and a tie cell's padding are then ruled out at that
-pin. The fillers and the wires of the neighbouring nets remain, and were not
-examined.
-If a route stops on DRT-1231 again, the
-ECO lists the pin's cell and row neighbours with what it did to them, clears
-the wires of the pin's net and routes again, at most five times.
+In the third iteration, 48 minutes into the route, the router stopped on
+the same pin as the trial's first attempt:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 41489.
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [ERROR DRT-1231] Pin u_config_sync/dl_nco_word\[23\]$_DFF_PN0_/RESET_B does not have access point
+
+The pin belongs to an ``sdfrtp_1`` at 1356.08, 777.92 um. Its reset net
+(``net8569``, 24 pins) was not cleared. The eight cells (taps included)
+within 5 um of the flop, in its row and the rows either side, have the same
+masters and places in clean_588489a and in the trial's routed database, and
+this run moved no unchanged cell at all. Pin access found every pin, and the
+database of clean_588489a holds three preferred access points for this one,
+as it holds one or more for each of its 400,318 signal pins. A moved,
+resized or new neighbour, a tie cell's padding and a missing access point in
+the database are thus ruled out. The pin fails only while the other nets
+keep their wires (the trial's route with every wire cleared passed it), so
+the cause lies in how the router treats a kept wire at that pin, and was not
+found. The error carries no pin name. The ECO now keeps the router's
+messages (``tee -variable``), clears the nets of the pins that DRT-1231
+names and routes again, at most five times. That repeat had not been reached
+when this record was written.
 
 Rounds after the route
 ----------------------
@@ -111,7 +123,7 @@ Comparison
      - 973
    * - Unchanged cells moved
      -
-     - tie cells
+     - 1 tie cell
      - 0
    * - Nets whose wires were cleared
      -
@@ -121,6 +133,10 @@ Comparison
      -
      - 8 min 44 s on 8 threads, 75,008 violations
      - 18 min 45 s on 4 threads, 75,870 violations
+   * - Detailed route
+     -
+     - 14 iterations, clean
+     - stopped on DRT-1231 in iteration 3
    * - Setup WNS at sign-off, ss (ns)
      - -0.255
      - -0.222
@@ -133,9 +149,12 @@ Comparison
 Open items
 ----------
 
-The detailed route, the antenna rounds, the second round, the final stages
-and the partial sign-off of ``eco_incremental`` had not ended when this
-record was written, so none of their figures are given. A route that keeps
+A second attempt of ``eco_incremental`` with the repeat on DRT-1231 was
+started and had not reached its route when this record was written. The
+antenna rounds, the second round, the final stages and the partial sign-off
+have therefore not run, and none of their figures are given.
+
+A route that keeps
 the untouched nets needs them held as special nets in a session of their
 own, with the changed nets' wiring spliced back, as the tool notes for
 sky130hd describe. That was not tried.
