@@ -149,8 +149,10 @@ Comparison
 Open items
 ----------
 
-A second attempt of ``eco_incremental`` with the repeat on DRT-1231 was
-started and had not reached its route when this record was written. The
+A second attempt of ``eco_incremental`` with the repeat on DRT-1231
+(commit 5bae6b3) repeated round 1's repair, legalization and cleared nets
+exactly, and its detailed route was in the first iteration when this record
+was written. The
 antenna rounds, the second round, the final stages and the partial sign-off
 have therefore not run, and none of their figures are given.
 
