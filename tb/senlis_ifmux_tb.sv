@@ -2163,12 +2163,25 @@ module senlis_ifmux_tb;
   longint      relock_first_cycle = -1;
   string       relock_first_text = "";
 
-  // Output m of a carrier uses composite samples 4m - 45 to 4m + 1. Every strobe that does not
-  // come 5 cycles after the one before it is a relock, and runs of relocks at consecutive
-  // samples are taken together as one event here. An output that falls due once the next relock
-  // has broken the grid (at its strobe, or 5 cycles after the strobe before it if that is sooner)
-  // is compared for data and order only, because the specification does not say which grid then
-  // times it.
+  // Composite samples of output m of carrier c
+  function automatic int first_sample(input int m, input int c);
+    return 4 * m + c - 46;
+  endfunction
+
+  function automatic int last_sample(input int m, input int c);
+    return 4 * m + c;
+  endfunction
+
+  // First output of carrier c whose samples all come after sample r
+  function automatic int first_output_after(input int r, input int c);
+    return (r - c + 46) / 4 + 1;
+  endfunction
+
+  // Every strobe that does not come 5 cycles after the one before it is a relock, and runs of
+  // relocks at consecutive samples are taken together as one event here. An output that falls
+  // due once the next relock has broken the grid (at its strobe, or 5 cycles after the strobe
+  // before it if that is sooner) is compared for data and order only, because its leaving cycle
+  // is then not defined.
   task automatic check_relocks(input logic [3:0] mask, input int off_block, input logic [3:0] off_mask);
     int relock [$];
     int event_first [$];
@@ -2176,7 +2189,6 @@ module senlis_ifmux_tb;
     longint grid [$];
     int checked [$];
     int spanning [$];
-    int early [$];
     int disabled [$];
     int untimed [$];
     longint timed_to;
@@ -2186,7 +2198,6 @@ module senlis_ifmux_tb;
     int outputs;
     int s;
     int j;
-    int first_block;
     bit span;
     int beats [$];
     int defined [$];
@@ -2214,7 +2225,6 @@ module senlis_ifmux_tb;
     for (int e = 0; e <= event_first.size(); e++) begin
       checked.push_back(0);
       spanning.push_back(0);
-      early.push_back(0);
       disabled.push_back(0);
       untimed.push_back(0);
     end
@@ -2236,26 +2246,19 @@ module senlis_ifmux_tb;
           s = 0;
           span = 1'b0;
           foreach (event_first[i]) begin
-            if (event_last[i] < 4 * m - 45) s = i + 1;
-            else if (event_first[i] <= 4 * m + 1) span = 1'b1;
+            if (event_last[i] < first_sample(m, c)) s = i + 1;
+            else if (event_first[i] <= last_sample(m, c)) span = 1'b1;
           end
           if (span) begin
             foreach (event_first[i])
-              if (event_first[i] <= 4 * m + 1 && event_last[i] >= 4 * m - 45) begin
+              if (event_first[i] <= last_sample(m, c) && event_last[i] >= first_sample(m, c)) begin
                 if (i + 1 == e) spanning[e]++;
                 break;
               end
             continue;
           end
           if (s != e) continue;
-          if (s > 0) begin
-            first_block = event_last[s - 1] / 16 + ((event_last[s - 1] % 16 < 3) ? 3 : 4);
-            if (m / 4 < first_block) begin
-              early[e]++;
-              continue;
-            end
-          end
-          if (apply_cut >= 0 && apply_cut >= 4 * m - 45 && apply_cut <= 4 * m + 1) begin
+          if (apply_cut >= 0 && apply_cut >= first_sample(m, c) && apply_cut <= last_sample(m, c)) begin
             apply_left++;
             continue;
           end
@@ -2291,7 +2294,7 @@ module senlis_ifmux_tb;
             text = $sformatf("output %0d of carrier %0d never left, model 0x%08h", defined[i], c, expected);
           else if (dl_beats[beats[j]].data !== expected)
             text = $sformatf("output %0d of carrier %0d (samples %0d to %0d) in cycle %0d is 0x%08h, model 0x%08h",
-                             defined[i], c, 4 * defined[i] - 45, 4 * defined[i] + 1, seen, dl_beats[beats[j]].data,
+                             defined[i], c, first_sample(defined[i], c), last_sample(defined[i], c), seen, dl_beats[beats[j]].data,
                              expected);
           else if (due < timed_to && seen != due)
             text = $sformatf("output %0d of carrier %0d left in cycle %0d, due in %0d", defined[i], c, seen, due);
@@ -2316,10 +2319,9 @@ module senlis_ifmux_tb;
     foreach (event_first[i]) begin
       if (event_last[i] > event_first[i]) span_text = $sformatf("relocks at samples %0d to %0d", event_first[i], event_last[i]);
       else span_text = $sformatf("relock at sample %0d", event_first[i]);
-      note($sformatf("%s (sample %0d of block %0d): %0d outputs left out across it, %0d before block %0d, %0d of disabled carriers, %0d checked, %0d of them not timed",
-                     span_text, event_last[i] % 16, event_last[i] / 16, spanning[i + 1], early[i + 1],
-                     event_last[i] / 16 + ((event_last[i] % 16 < 3) ? 3 : 4), disabled[i + 1], checked[i + 1],
-                     untimed[i + 1]));
+      note($sformatf("%s (sample %0d of block %0d): %0d outputs left out across it, %0d of disabled carriers, %0d checked, %0d of them not timed",
+                     span_text, event_last[i] % 16, event_last[i] / 16, spanning[i + 1], disabled[i + 1],
+                     checked[i + 1], untimed[i + 1]));
     end
     if (apply_cut >= 0)
       note($sformatf("%0d outputs left out that use sample %0d, before the apply's block", apply_left, apply_cut));
@@ -2329,7 +2331,6 @@ module senlis_ifmux_tb;
   task automatic run_offgrid(input bit relocks, input bit burst);
     int start_k [$];
     longint grid;
-    int first_block;
     int apply_block;
     int gap [$];
     int relock [$];
@@ -2406,12 +2407,11 @@ module senlis_ifmux_tb;
     // Compare every output that no relock spans
     check_relocks(mask, burst ? apply_block : -1, 4'b0001);
 
-    // Expect no beat of carrier 0 once its last block before the apply has left
+    // Expect no beat of carrier 0 from its first output after the burst
     if (burst) begin
       grid = dl_in_time[start_k[$]] - 5 * start_k[$];
-      first_block = start_k[$] / 16 + ((start_k[$] % 16 < 3) ? 3 : 4);
       foreach (dl_beats[i])
-        if (dl_beats[i].dest == 0 && dl_beats[i].t >= dl_due(grid, 4 * first_block, 0))
+        if (dl_beats[i].dest == 0 && dl_beats[i].t >= dl_due(grid, first_output_after(start_k[$], 0), 0))
           fail($sformatf("beat of disabled carrier 0 in cycle %0d", dl_beats[i].t));
     end
     if (relock_wrong > 0)
