@@ -11,8 +11,11 @@ ROOT = Path(__file__).resolve().parent.parent
 PAUSE_K = 16 * 90 + 1
 APPLY_BLOCK = 91
 OUTPUTS = 400
-REPORT = re.compile(r"after the burst.*: output (\d+) of carrier (\d+)(.*)")
-LEFT_OUT = re.compile(r"relocks at samples \d+ to (\d+) .*: (\d+) outputs left out across it, (\d+) before block")
+CARRIERS = 2
+REPORT = re.compile(r"grid [^:]*: output (\d+) of carrier (\d+)(.*)")
+FIRST_GRID = re.compile(r"grid from sample 0: (\d+) outputs checked")
+LEFT_OUT = re.compile(r"relocks at samples \d+ to (\d+) .*: (\d+) outputs left out across it, "
+                      r"(\d+) of disabled carriers, (\d+) checked")
 
 
 def relocks(gap, last):
@@ -20,19 +23,37 @@ def relocks(gap, last):
     return set(range(PAUSE_K, last + 1)) if gap != 5 else {PAUSE_K}
 
 
-def undefined(m, relock, gap, last):
-    first, newest = 4 * m - 45, 4 * m + 1
-    if any(first <= r <= newest for r in relock):
+def samples(m, c):
+    return 4 * m + c - 46, 4 * m + c
+
+
+def spans(m, c, relock):
+    first, newest = samples(m, c)
+    return any(first <= r <= newest for r in relock)
+
+
+def counts_expected(relock, last):
+    before = spanning = disabled = checked = 0
+    for c in range(CARRIERS):
+        for m in range(OUTPUTS):
+            first, newest = samples(m, c)
+            if newest < PAUSE_K:
+                before += 1
+            elif spans(m, c, relock):
+                spanning += 1
+            elif first > last and c == 0 and m // 4 >= APPLY_BLOCK:
+                disabled += 1
+            elif first > last:
+                checked += 1
+    return [before], [(last, spanning, disabled, checked)]
+
+
+def undefined(m, c, relock, gap, last):
+    if spans(m, c, relock):
         return True
 
-    # After a relock at sample r, outputs are defined from block r / 16 + 3, or + 4 past sample 2 of its block
-    before = [r for r in relock if r < first]
-    if before:
-        r = max(before)
-        if m // 4 < r // 16 + (3 if r % 16 < 3 else 4):
-            return True
-
     # The strobe of the apply block's first sample comes early within the burst
+    first, newest = samples(m, c)
     cut = 16 * APPLY_BLOCK - 1
     return 1 <= gap <= 3 and PAUSE_K < cut + 1 <= last and first <= cut <= newest
 
@@ -44,8 +65,9 @@ def run(binary, gap, last, log):
                        stdout=out, stderr=subprocess.STDOUT, cwd=ROOT)
     text = log.read_text()
     reported = [(int(m.group(1)), int(m.group(2)), m.group(3).strip()) for m in REPORT.finditer(text)]
-    counts = [(int(m.group(1)), int(m.group(2)) + int(m.group(3))) for m in LEFT_OUT.finditer(text)]
-    return "BENCH PASS" in text, reported, counts
+    first_grid = [int(m.group(1)) for m in FIRST_GRID.finditer(text)]
+    counts = [tuple(int(g) for g in m.groups()) for m in LEFT_OUT.finditer(text)]
+    return "BENCH PASS" in text, reported, first_grid, counts
 
 
 def main():
@@ -65,19 +87,20 @@ def main():
     defined = []
     for gap in [int(g) for g in args.gaps.split(",")]:
         for last in range(args.first, args.last + 1):
-            ok, reported, counts = run(args.binary, gap, last, args.out / f"gap{gap}_last{last}.log")
+            ok, reported, first_grid, counts = run(args.binary, gap, last, args.out / f"gap{gap}_last{last}.log")
             relock = relocks(gap, last)
 
-            # Hold the bench's count of left-out outputs of both carriers against this rule
-            expected = 2 * sum(undefined(m, relock, gap, last) and 4 * m - 45 >= PAUSE_K - 46 for m in range(OUTPUTS))
-            if counts != [(last, expected)]:
-                defined.append((gap, last, -1, -1, f"bench left out {counts}, sweep expects {expected} after sample {last}"))
+            # Hold the bench's counts of checked and left-out outputs against this rule
+            expected_first, expected = counts_expected(relock, last)
+            if first_grid != expected_first or counts != expected:
+                defined.append((gap, last, -1, -1, f"bench counted {first_grid} {counts}, "
+                                                   f"sweep expects {expected_first} {expected}"))
             runs += 1
             passed += ok
             if not ok:
                 print(f"burst_sweep: gap {gap} last {last}: fails, {len(reported)} outputs reported", flush=True)
             for m, c, text in reported:
-                if undefined(m, relock, gap, last):
+                if undefined(m, c, relock, gap, last):
                     text += " (the bench compared an output that no relock leaves defined)"
                 defined.append((gap, last, m, c, text))
             if not ok and not reported:
