@@ -48,10 +48,10 @@ database on extracted parasitics (runs/third_pass.rst), and is not yet part of
 | Carrier interval, each direction | 20 cycles | 20 cycles | bench `workload` |
 | Composite interval | 5 cycles | 5 cycles | bench `workload` |
 | Stall cycles | 0 | 0 | bench `workload` |
-| Relock after an early strobe | every output that no relock spans matches, from the third or fourth block after it | 640 of 640 compared outputs match at 5a4f862 | `make early-strobe` |
-| Relock after a strobe burst | every output that no relock spans matches, from the fourth block after it | 16 of 16 outputs of carrier 1 match at 5a4f862, 232 of 232 bursts pass | `make strobe-burst`, `make burst-sweep` |
-| Coverage | 90% of lines and branches | 99.9%, 99.8% at 5a4f862 | signoff `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 97%, 90% at 5a4f862 | signoff `mutants` |
+| Relock after an early strobe | every output that no relock spans matches, from the fourth block after it at the latest | 659 of 659 compared outputs match at 7a2ba9f | `make early-strobe` |
+| Relock after a strobe burst | every output that no relock spans matches, from the fourth block after it at the latest | 721 of 721 outputs before the burst and 16 of 16 of carrier 1 after it match at 7a2ba9f, 232 of 232 bursts pass | `make strobe-burst`, `make burst-sweep` |
+| Coverage | 90% of lines and branches | 99.9%, 99.8% at 7a2ba9f | signoff `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93%, 95% at 7a2ba9f | signoff `mutants` |
 | Gate-level bench | every run on both netlists | 24 of 24 | signoff `gatesim` |
 | Scan shift | all 17 chains | 17 pass, 8,509 flip-flops | `make scan-sim` |
 | Cell count | about 38,000 | 114,919 at `CARRIERS` = 2, 606e9ab | synthesis `rtl_fixes` |
@@ -93,8 +93,9 @@ and runs outside CI.
 | `make cases`, `make cases-check` | Write the model's vectors into `tests/cases/`, or compare them |
 | `make model-test` | The model's own tests |
 | `make bench` | The testbench through the sign-off command |
-| `make early-strobe` | The early-strobe relock run, which fails on this RTL |
-| `make strobe-burst` | The offgrid run with its strobe burst one cycle apart, which fails on this RTL |
+| `make early-strobe` | The six single relocks of the offgrid run alone |
+| `make strobe-burst` | The pause and the strobe burst of the offgrid run alone, one cycle apart |
+| `make burst-sweep` | The burst phase for every last strobe from sample 1443 to 1500 and 1 to 4 cycles between strobes |
 | `make xcheck`, `make xcheck-gate` | No unknown control output after reset, on the RTL or the synthesized netlist (Icarus) |
 | `make synth`, `make synth-carriers` | Synthesis with the cell count, at one or at every `CARRIERS` |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | The flow up to and through each stage |
