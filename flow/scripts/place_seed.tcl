@@ -128,6 +128,20 @@ foreach bterm [$block getBTerms] {
   } else {
     set y [expr { $y - $inward }]
   }
+
+  # Snap the register onto a row, in its orientation, so that its supply pins lie on the rails
+  # Held off the rows, the registers broke the power grid check on the placed database.
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if { $y < [$row_box yMin] || $y >= [$row_box yMax] || $x < [$row_box xMin] || $x >= [$row_box xMax] } continue
+    set site [[$row getSite] getWidth]
+    set width [[$register getMaster] getWidth]
+    set x [expr { [$row_box xMin] + $site * round(double($x - [$row_box xMin]) / $site) }]
+    set x [expr { min($x, [$row_box xMax] - $width) }]
+    set y [$row_box yMin]
+    $register setOrient [$row getOrient]
+    break
+  }
   $register setPlacementStatus PLACED
   $register setLocation $x $y
   $register setPlacementStatus FIRM
