@@ -41,7 +41,7 @@ check { [setting MAX_ROUTING_LAYER] eq "met4" } "signals route on met1 to met4 (
 check { [setting FLOORPLAN_UTILIZATION] == 44 } "starting utilization set to 44% ([setting FLOORPLAN_UTILIZATION])"
 check { [setting FLOORPLAN_ASPECT] == 1.25 } "aspect set to 1.25 ([setting FLOORPLAN_ASPECT])"
 check { [setting MACRO_CHANNEL] >= 60 } "channels set to at least 60 um ([setting MACRO_CHANNEL])"
-check { [setting CORNERS] eq "slow fast" } "flow corners slow and fast ([setting CORNERS])"
+check { [setting CORNERS] eq "slow fast typical" } "flow corners slow, fast and typical ([setting CORNERS])"
 
 # Utilization of the floorplan, counted as sign-off counts it
 # The floorplan is read into a database of its own and dropped before the checked one is read,
