@@ -296,8 +296,9 @@ proc clear_unreachable_pin { name } {
 }
 
 # Route in detail every net without a wire, and hold every other wire
-# The router routes each net that has guides, and leaves a net without guides as it is. The guides
-# of every net with a wire are therefore written out, cleared for the route and read back after it.
+# The router takes up a kept wire only where violations stay, and a net without guides only in its
+# later iterations. The guides of every net with a wire are therefore written out, cleared for the
+# route and read back after it, and each held wire is compared after the route.
 # A pin without an access point (DRT-1231) names no pin in the error, so the router's messages are
 # kept, the named pins' nets cleared and the route run again, a bounded number of times.
 proc route_open_nets { label } {
