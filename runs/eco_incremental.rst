@@ -274,10 +274,11 @@ threads and ended with 77,998 violations:
    eco: round 1: routing 7855 nets, holding 122270 wires
    [INFO DRT-0157] Number of guides:     115234
    [INFO DRT-0199]   Number of violations = 77998.
- Its antenna rounds, the check of the held wires,
-the second round, the final stages and the partial sign-off have therefore
-not run, and the router's DRC report was not written. The antenna rounds
-were not tried on the crop either, where no net broke the antenna rule.
+
+Its antenna rounds, the check of the held wires, the second round, the final
+stages and the partial sign-off have therefore not run, and the router's DRC
+report was not written. The antenna rounds were not tried on the crop
+either.
 
 Holding every other wire does not make the whole-block route small, because
 the incremental global route takes up 5,323 more nets and the first iteration
