@@ -142,8 +142,8 @@ the ECO:
    * - wires cleared on 2,664 nets, ``global_route -end_incremental``
      - 7,987
 
-The incremental global route drops the wires of 5,323 nets that the ECO did
-not clear, and the detailed route then has 7,855 nets to route into the
+Besides the 132 nets that had no wire from the start, the incremental
+global route drops the wires of 5,191 nets that the ECO did not clear, and the detailed route then has 7,855 nets to route into the
 held wires of the rest. A fresh session on that database, with every guide
 kept, reached 16,050 violations at 30% of its first iteration, as
 ``eco_incremental`` did, and run ``eco_held`` below, whose held nets had no
@@ -281,7 +281,7 @@ report was not written. The antenna rounds were not tried on the crop
 either.
 
 Holding every other wire does not make the whole-block route small, because
-the incremental global route takes up 5,323 more nets and the first iteration
+the incremental global route takes up 5,191 more nets and the first iteration
 still ends with tens of thousands of violations. Where those come from (the
 pins of the 974 new and resized cells under held wires, or the nets that the
 global route moved) was not found. Two ways out are open: clear also the held
