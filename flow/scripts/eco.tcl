@@ -235,8 +235,8 @@ foreach net [$block getNets] {
 puts "eco: round $round: wires cleared on [llength $touched] nets"
 
 # Route the changed nets globally
-# The incremental global route also routes again some nets next to the changed ones, and drops
-# their wires.
+# The incremental global route also routes again some nets that were not cleared, and drops their
+# wires. Those are routed in detail with the cleared ones.
 global_route -end_incremental
 
 # Record each held wire, that is every net's wire left after the global route
