@@ -252,7 +252,7 @@ Comparison
      -
      - 14 iterations, clean
      - stopped on DRT-1231 in iteration 3
-     - stopped in iteration 2
+     - 41,708 violations after iteration 2, stopped in iteration 3
    * - Setup WNS at sign-off, ss (ns)
      - -0.255
      - -0.222
@@ -264,7 +264,7 @@ Open items
 
 Run ``eco_held`` (``make stage-eco LATE_CORES=4`` on flow 7ba1839) repeated
 round 1's repair and legalization, routed 7,855 nets with 122,270 wires held
-and was stopped in its second iteration, since the route could not end
+and was stopped in its third iteration, since the route could not end
 before this record was due. Its first iteration took 19 min 20 s on 4
 threads and ended with 77,998 violations:
 
@@ -275,6 +275,8 @@ threads and ended with 77,998 violations:
    [INFO DRT-0157] Number of guides:     115234
    [INFO DRT-0199]   Number of violations = 77998.
 
+The second iteration took 14 min 57 s and ended with 41,708 violations,
+against 41,489 in ``eco_incremental``, and the run was stopped in the third.
 Its antenna rounds, the check of the held wires, the second round, the final
 stages and the partial sign-off have therefore not run, and the router's DRC
 report was not written. The antenna rounds were not tried on the crop

@@ -62,4 +62,4 @@ decided something are in this folder, one file each.
 | regions_held | 4244f9b, seed of flow fc4b50b with the pin units held | placement | -3.213 | -33.5 | 0.163 | | | 113,944 | 0.74 | [floorplan regions](floorplan_regions.rst) |
 | regions_ports | 4244f9b, flow fc4b50b | placement | -0.150 | -0.2 | 0.163 | | | 113,944 | 0.74 | [floorplan regions](floorplan_regions.rst) |
 | eco_incremental | ECO on clean_588489a's final database, flow 3a5f3bc | repair on extracted parasitics, route stopped (DRT-1231) | -0.151 | -0.4 | +0.057 | | | 113,944 | 0.74 | [incremental ECO](eco_incremental.rst) |
-| eco_held | ECO on clean_588489a's final database, flow 7ba1839, other wires held | repair on extracted parasitics, route stopped in its second iteration, 77,998 violations after the first | -0.151 | -0.4 | +0.057 | | | 113,944 | 0.74 | [incremental ECO](eco_incremental.rst) |
+| eco_held | ECO on clean_588489a's final database, flow 7ba1839, other wires held | repair on extracted parasitics, route stopped in its third iteration, 41,708 violations after the second | -0.151 | -0.4 | +0.057 | | | 113,944 | 0.74 | [incremental ECO](eco_incremental.rst) |
