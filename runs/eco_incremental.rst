@@ -252,7 +252,7 @@ Comparison
      -
      - 14 iterations, clean
      - stopped on DRT-1231 in iteration 3
-     - 41,708 violations after iteration 2, stopped in iteration 3
+     - 41,708 violations after the second iteration, stopped in the third
    * - Setup WNS at sign-off, ss (ns)
      - -0.255
      - -0.222
