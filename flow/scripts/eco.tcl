@@ -28,19 +28,6 @@ proc cell_state { inst } {
   return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-proc wire_digest { net } {
-  set wire [$net getWire]
-  if { $wire eq "NULL" } {
-    return none
-  }
-  set data {}
-  set count [$wire length]
-  for { set i 0 } { $i < $count } { incr i } {
-    append data [$wire getData $i] . [$wire getOpcode $i] ,
-  }
-  return "$count [zlib crc32 $data]"
-}
-
 proc net_pins { net } {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -235,39 +222,10 @@ foreach net [$block getNets] {
 puts "eco: round $round: wires cleared on [llength $touched] nets"
 
 # Route the changed nets globally
-# The incremental global route also routes again some nets that were not cleared, and drops their
-# wires. Those are routed in detail with the cleared ones.
 global_route -end_incremental
 
-# Record each held wire, that is every net's wire left after the global route
-proc held_wires {} {
-  set held [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
-      dict set held [$net getName] [wire_digest $net]
-    }
-  }
-  return $held
-}
-
-# Stop on a held wire that the route changed
-proc check_held_wires { held label } {
-  set block [ord::get_db_block]
-  set changed {}
-  dict for {name digest} $held {
-    set net [$block findNet $name]
-    if { $net eq "NULL" || [wire_digest $net] ne $digest } {
-      lappend changed $name
-    }
-  }
-  if { [llength $changed] > 0 } {
-    error "eco: $label: [llength $changed] held wires changed, first [lrange $changed 0 4]"
-  }
-  puts "eco: $label: all [dict size $held] held wires unchanged"
-}
-
 # Describe a pin that lost its access point, and clear its net's wires
-# The pin's cell and its row neighbours are listed with what the ECO did to them.
+# The pin's cell and its row neighbours are listed with what the ECO did to them, to find the cause.
 proc clear_unreachable_pin { name } {
   upvar #0 changed changed
   set block [ord::get_db_block]
@@ -295,42 +253,18 @@ proc clear_unreachable_pin { name } {
   }
 }
 
-# Route in detail every net without a wire, and hold every other wire
-# The router takes up a kept wire only where violations stay, and a net without guides only in its
-# later iterations. The guides of every net with a wire are therefore written out, cleared for the
-# route and read back after it, and each held wire is compared after the route.
-# A pin without an access point (DRT-1231) names no pin in the error, so the router's messages are
-# kept, the named pins' nets cleared and the route run again, a bounded number of times.
-proc route_open_nets { label } {
-  set block [ord::get_db_block]
-  set guides [file rootname $::env(ECO_OUT)]_held.guide
-  set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+# Route the changed nets in detail
+# A pin without an access point stops the router (DRT-1231) on a net that the ECO did not touch.
+# The error carries no pin name, so the router's messages are kept, the named pins' nets cleared
+# and the route run again, a bounded number of times.
+proc route_changes {} {
+  set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
   for { set attempt 1 } { $attempt <= 5 } { incr attempt } {
-    write_guides $guides
-    set held [held_wires]
-    set open 0
-    foreach net [$block getNets] {
-      if { [$net isSpecial] } {
-        continue
-      }
-      if { [dict exists $held [$net getName]] } {
-        $net clearGuides
-      } elseif { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
-        incr open
-      }
-    }
-    puts "eco: $label: routing $open nets, holding [dict size $held] wires"
-    set start [clock seconds]
     set route_log ""
-    set failed [catch { tee -variable route_log [list detailed_route {*}$route_args] } message]
-    read_guides $guides
-    file delete $guides
-    if { !$failed } {
-      puts "eco: $label: detailed route took [expr { [clock seconds] - $start }] s"
-      check_held_wires $held $label
+    if { ![catch { tee -variable route_log [list detailed_route {*}$route_args] } message] } {
       return
     }
-    puts "eco: $label: detailed route stopped: $message"
+    puts "eco: detailed route stopped: $message"
     set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $route_log]
     if { [llength $pins] == 0 } {
       error $message
@@ -339,33 +273,17 @@ proc route_open_nets { label } {
       clear_unreachable_pin $pin
     }
   }
-  error "eco: $label: detailed route still stopped after [expr { $attempt - 1 }] attempts"
+  error "eco: detailed route still stopped after [expr { $attempt - 1 }] attempts"
 }
-route_open_nets "round $round"
+route_changes
 
 # Repair antennas in up to three rounds, as the flow does after its detailed route
-# Only the nets that gained a diode lose their wires and are routed again.
 set antenna_rounds 0
 while { [set antenna_nets [check_antennas]] > 0 && $antenna_rounds < 3 } {
   incr antenna_rounds
   puts "eco: round $round: antenna repair $antenna_rounds on $antenna_nets nets"
-  array unset pins_before
-  foreach net [$block getNets] {
-    if { ![$net isSpecial] } {
-      set pins_before([$net getName]) [net_pins $net]
-    }
-  }
   repair_antennas
-  set diode_nets 0
-  foreach net [$block getNets] {
-    if { ![$net isSpecial] && [$net getWire] ne "NULL" && [info exists pins_before([$net getName])] \
-         && $pins_before([$net getName]) ne [net_pins $net] } {
-      odb::dbWire_destroy [$net getWire]
-      incr diode_nets
-    }
-  }
-  puts "eco: round $round: antenna repair $antenna_rounds: wires cleared on $diode_nets nets"
-  route_open_nets "round $round, antenna repair $antenna_rounds"
+  route_changes
 }
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$round.log]
 puts "eco: round $round: $antenna_rounds antenna repair rounds, $antenna_nets nets over after them"
