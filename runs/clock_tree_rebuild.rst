@@ -95,7 +95,7 @@ Results
      - -0.931, -0.174
      - 4.233, 1.094
      - 0.132, 0.824
-   * - tree_rebuild1 (base, 6f84bf0)
+   * - tree_rebuild1 (base, eec5cf6)
      - 2,178
      - 221
      - 3.235 to 3.682
@@ -103,7 +103,7 @@ Results
      - -0.983, -0.003
      - 3.986, 0.762
      - 0.122, 0.274
-   * - tree_rebuild2 (tree2, 2a68b8a), stopped in the balance
+   * - tree_rebuild2 (tree2, ae2ded1), stopped in the balance
      -
      - 1,708
      - 3.657 to 3.941
@@ -111,7 +111,7 @@ Results
      -
      -
      -
-   * - tree_rebuild3 (tree3, fecb6a2)
+   * - tree_rebuild3 (tree3, e6e0d75)
      - 1,032
      - 205
      - 3.159 to 3.443
@@ -119,7 +119,7 @@ Results
      - -1.138, +0.062
      - 3.693, 0.756
      - 0.223, 0.349
-   * - tree_rebuild4 (tree4, 43d4565)
+   * - tree_rebuild4 (tree4, 2272612)
      - 1,021
      - 200
      - 3.181 to 3.466
@@ -130,7 +130,7 @@ Results
 
 Setup is the flow's WNS at ss, hold its worst at either corner. The global
 route of ``tree_rebuild3`` ran again after its first attempt stopped with
-GRT-0183, with the rule taken off (commit 6262a39), and that of
+GRT-0183, with the rule taken off (commit 1afc9fc), and that of
 ``tree_rebuild4`` likewise. The flow now equals ``tree_rebuild3``:
 
 .. code-block:: text

@@ -124,7 +124,7 @@ Results
 takes 3 min 20 s for its two sessions and the comparison. Run
 ``corr_before`` is the estimated side with the old ``layer_rc.tcl`` of run
 ``clean_588489a``, and run ``corr_pin_access`` the same with the factor
-(commit 196db7c). Both used the correlation scripts of commit 196db7c. The
+(commit 5c6675e). Both used the correlation scripts of commit 5c6675e. The
 row on ``5_1_grt.odb`` is the estimated step alone, compared with the same
 extracted table.
 

@@ -4,7 +4,7 @@ Incremental ECO on the clean run
 The timing ECO (``make stage-eco``, variant ``eco``) was rewritten to change
 as little of the routed block as it can, and run ``eco_incremental`` took it
 over the final database of ``clean_588489a`` (RTL 4244f9b, flow 588489a),
-with the ECO scripts of commit 3a5f3bc on 4 threads. Its source extraction
+with the ECO scripts of commit bf4631e on 4 threads. Its source extraction
 (``make eco-extract``, OpenRCX with the kit's max and min rules) read the same
 slack as the earlier trial, run ``eco`` of flow 0387085.
 
@@ -37,7 +37,7 @@ The buffering pass after sizing found nothing to gain on the
 ``ul_s_axis_tdest`` port path (RSZ-0075 on its wire buffers), so sizing alone
 took setup from -0.207 to -0.151 ns, 45 ps better than the trial's repair.
 The removed-cell count of this round also counted the removed fillers. That
-is fixed in commit b0a43df.
+is fixed in commit 2935fdb.
 
 Routing
 -------
@@ -196,8 +196,8 @@ Comparison
    * - Figure
      - clean_588489a, sign-off
      - eco (flow 0387085)
-     - eco_incremental (flow 3a5f3bc)
-     - eco_held (flow 7ba1839)
+     - eco_incremental (flow bf4631e)
+     - eco_held (flow b35468f)
    * - Setup WNS before routing (ns)
      -
      - -0.196
@@ -262,7 +262,7 @@ Comparison
 Open items
 ----------
 
-Run ``eco_held`` (``make stage-eco LATE_CORES=4`` on flow 7ba1839) repeated
+Run ``eco_held`` (``make stage-eco LATE_CORES=4`` on flow b35468f) repeated
 round 1's repair and legalization, routed 7,855 nets with 122,270 wires held
 and was stopped in its third iteration, since the route could not end
 before this record was due. Its first iteration took 19 min 20 s on 4

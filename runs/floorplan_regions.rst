@@ -53,7 +53,7 @@ the same report script on that run's ``3_place.odb``. The far register is the
 one at the other end of a port's worst path, and its distance is measured
 from the pin in x plus y.
 
-``regions_seed`` (an earlier, uncommitted seed on 1c8114e, nothing held) was
+``regions_seed`` (an earlier, uncommitted seed on a3fb583, nothing held) was
 stopped in the repair after placement. Its units came out of global
 placement packed at the placer's density in the middle of the core, in the
 seeded arrangement but mostly outside their regions, and ``u_lms_trainer``
@@ -65,7 +65,7 @@ that unit:
    0* | ... | -4.297 | -63.6 | -57.5 | 68 | u_lms_trainer/error_q\[9\]$_DFFE_PP_/D
  790* | ... | -3.137 | -37.4 | -12.4 | 68 | u_lms_trainer/error_q\[9\]$_DFFE_PP_/D
 
-``regions_held`` (uncommitted, the seed of fc4b50b with units held) also held
+``regions_held`` (uncommitted, the seed of 313546c with units held) also held
 ``u_dl_front``, ``u_dl_egress`` and ``u_ul_ingress`` in their seed boxes
 through global placement. Every data port then had its far register within 330
 um of the pin, but the held units' own wiring was never placed, legalization
@@ -77,7 +77,7 @@ all in ``u_dl_egress``:
    place: slow corner WNS -3.213 ns (24.7% of the period), TNS -33.5 ns
    -3.213 u_dl_egress/oldest_ahead[13]$_DFF_PN0_/D
 
-``regions_ports`` (flow fc4b50b) holds only the port registers.
+``regions_ports`` (flow 313546c) holds only the port registers.
 
 .. list-table::
    :header-rows: 1
@@ -99,7 +99,7 @@ all in ``u_dl_egress``:
      - 2,987 um, +0.097 ns
      - 5.0, 12.1, 4.7
    * - ``regions_seed``
-     - earlier seed on 1c8114e
+     - earlier seed on a3fb583
      - repair stopped at -3.137
      -
      -
@@ -107,7 +107,7 @@ all in ``u_dl_egress``:
      - 2,085 um after global placement
      - 12.5, stopped
    * - ``regions_held``
-     - seed of fc4b50b, units held
+     - seed of 313546c, units held
      - -3.213
      - -33.5
      - 0.163
@@ -115,7 +115,7 @@ all in ``u_dl_egress``:
      - 330 um, +3.823 ns
      - 12.6, 6.6, 4.5
    * - ``regions_ports``
-     - fc4b50b
+     - 313546c
      - -0.150
      - -0.2
      - 0.163

@@ -58,16 +58,16 @@ compared with ``clean_588489a``'s ``5_1_grt.log`` (eight threads).
      - 588489a
    * - ``stock_ends``
      - stock, pins at the ends
-     - 588489a's pdn.tcl without ``-pins``, 4e9f63d's end pins
+     - 588489a's pdn.tcl without ``-pins``, efec2c7's end pins
    * - ``grid``
      - met4 pairs at 138.5 um, met5 1.6 um, pins at the ends
-     - 4e9f63d
+     - efec2c7
    * - ``grid_met5``
      - met4 pairs at 138.5 um, met5 3.2 um, pins at the ends
-     - 8fae292, c1523d4 with ``REGRID_END_PINS=1``
+     - 2191d71, 122e1dc with ``REGRID_END_PINS=1``
    * - ``grid_met5_pins``
      - as ``grid_met5``, whole met5 straps as pins (the flow's)
-     - c1523d4
+     - 122e1dc
 
 Results
 -------
@@ -183,7 +183,7 @@ The regridded databases keep the placement and, for the drop, the routing
 that ``clean_588489a`` made under the stock grid. No run placed or routed in
 detail with the new grid, so the router's checks, DRC and LVS of the 3.2 um
 straps and the sparser stacks are still to come. ``make floorplan
-FLOW_CORES=4`` passed at c1523d4, and check_power_grid finds both nets whole
+FLOW_CORES=4`` passed at 122e1dc, and check_power_grid finds both nets whole
 on that floorplan. Sign-off's ``grid`` and ``macros`` checks passed on
 ``grid_met5``'s final database. Sign-off does not judge current density, so
 the via4 currents above are read from ``ir/VGND.current.csv``, which gives

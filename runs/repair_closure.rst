@@ -151,8 +151,8 @@ a third corner ``typical`` (``tt_025C_1v80`` with the nominal rules), and
 Results
 -------
 
-Run ``repair_588489a`` ran the flow of commit 57dfaeb with the global-route
-hook of commit 03c8542 before its stub change (``make stage-cts FLOW_CORES=4``
+Run ``repair_588489a`` ran the flow of commit 7ee71b1 with the global-route
+hook of commit 80b6fd0 before its stub change (``make stage-cts FLOW_CORES=4``
 and ``make stage-grt LATE_CORES=4``). Its tree stage ended at setup WNS
 -0.214 ns (TNS -0.6 ns), as in ``clean_588489a``. Its tree stage took
 16.6 min against 11.9 for ``clean_588489a``, with the third corner in every

@@ -1,7 +1,7 @@
 RTL fixes: early strobe, strobe burst and the busy flag
 ======================================================
 
-Three changes were made to the frozen RTL at commits e79217e and 606e9ab, each
+Three changes were made to the frozen RTL at commits 8aa64cb and 177117a, each
 for a named reason. Two are failing runs of the project's own checks, and one
 is a reset-domain crossing found in review. They were made together so that
 the physical flow restarts once.
@@ -106,7 +106,7 @@ routed database the check skips ``shift``, as in run ``clean_588489a``.
 Results
 -------
 
-Every run below is on commit 606e9ab unless another is named.
+Every run below is on commit 177117a unless another is named.
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +152,7 @@ and those of the crossings come from its synthesized database. The
 Cell count
 ----------
 
-``make synth FLOW_CORES=4`` on commit 606e9ab, counted by
+``make synth FLOW_CORES=4`` on commit 177117a, counted by
 ``flow/scripts/count_cells.py``, against the synthesized netlist of run
 ``clean_588489a``. The sign-off ``size`` bar is 1.5 times the planned 76,000
 cells, 114,000, on logic cells.
@@ -162,7 +162,7 @@ cells, 114,000, on logic cells.
 
    * - Count
      - clean_588489a (4244f9b)
-     - 606e9ab
+     - 177117a
    * - All cells
      - 113,944
      - 114,919
@@ -184,7 +184,7 @@ the mixer, a three-input 32-bit sum for each carrier.
 Open
 ----
 
-``make function`` passes on commit 606e9ab, but with one mutant fewer
+``make function`` passes on commit 177117a, but with one mutant fewer
 caught in each draw. The draws are taken from the sign-off command's default
 seed, and the numbers below are those of this run.
 
@@ -294,7 +294,7 @@ binary that ``make early-strobe`` builds, for every last strobe from sample
 samples by stepping the equalizer's take and replace rule over the strobe
 times, and it fails on any reported output that the interface specification
 defines, and on any failed run that reports no output. On the RTL of
-commit c14d5c0, the intermediate form named below, run with a spacing of 1 and last strobes 1486 to 1493, it fails for the
+commit 8c383ae, the intermediate form named below, run with a spacing of 1 and last strobes 1486 to 1493, it fails for the
 last strobes 1491 and 1492 on five late outputs.
 
 .. list-table::
@@ -302,7 +302,7 @@ last strobes 1491 and 1492 on five late outputs.
 
    * - Last strobe
      - d507b19
-     - 63b2e93
+     - 2be1462
    * - 1464
      - passes
      - passes
@@ -324,7 +324,7 @@ last strobes 1491 and 1492 on five late outputs.
      - 189 of 232 pass, the other 43 fail only on undefined outputs, one or
        two each, none late
 
-The failing runs on 63b2e93 are those whose last strobe falls at sample 11 to
+The failing runs on 2be1462 are those whose last strobe falls at sample 11 to
 15 of its block, for spacings of 1 to 3 cycles. With a spacing of 4 cycles the
 equalizer skips nothing and every run passes. An intermediate form of the
 change, which skipped only once the next block had opened, still sent outputs
@@ -333,7 +333,7 @@ change, which skipped only once the next block had opened, still sent outputs
 Checks after the change
 -----------------------
 
-Every run below is on commit 63b2e93, whose RTL is that of c9fb8fa.
+Every run below is on commit 2be1462, whose RTL is that of 551cb8f.
 
 .. list-table::
    :header-rows: 1
@@ -359,15 +359,15 @@ Every run below is on commit 63b2e93, whose RTL is that of c9fb8fa.
      - both open, since neither runs while ``offgrid`` fails
 
 ``make synth FLOW_CORES=4``, counted by ``flow/scripts/count_cells.py``,
-against the count of commit 606e9ab above. The logic cells stay below the
+against the count of commit 177117a above. The logic cells stay below the
 sign-off ``size`` bar of 114,000.
 
 .. list-table::
    :header-rows: 1
 
    * - Count
-     - 606e9ab
-     - 63b2e93
+     - 177117a
+     - 2be1462
    * - All cells
      - 114,919
      - 115,464
@@ -381,7 +381,7 @@ sign-off ``size`` bar of 114,000.
      - 59
      - 59
 
-The RTL differs from that of 606e9ab in ``dl_filter`` alone, so the 526
+The RTL differs from that of 177117a in ``dl_filter`` alone, so the 526
 added logic cells belong to the skip test and the adders that move the
 coefficient block, the sweep block and the read pointers. No register was
 added. The cells were not traced one by one.

@@ -30,7 +30,7 @@ The outline was fixed from that netlist at 1.25:1 and 44% utilization (cells,
 taps and macros over the core): a core of 2,805.08 by 2,244.00 um in a die of
 2,825.32 by 2,265.76 um, 6,401,497 um2. The derivation is in the
 specification's Floorplan section. Later RTL changes need a reason from a
-report, a review or a failing test. Commits e79217e and 606e9ab changed the
+report, a review or a failing test. Commits 8aa64cb and 177117a changed the
 equalizer, the downlink mixer and the ring node for the two relock runs and
 a reset-domain crossing (runs/rtl_fixes.rst). No layout of that RTL has been
 made yet, so the layout figures below are still those of commit 4244f9b.
@@ -48,13 +48,13 @@ database on extracted parasitics (runs/third_pass.rst), and is not yet part of
 | Carrier interval, each direction | 20 cycles | 20 cycles | bench `workload` |
 | Composite interval | 5 cycles | 5 cycles | bench `workload` |
 | Stall cycles | 0 | 0 | bench `workload` |
-| Relock after an early strobe | every output that no relock spans matches, from the fourth block after it at the latest | 659 of 659 compared outputs match at 7a2ba9f | `make early-strobe` |
-| Relock after a strobe burst | every output that no relock spans matches, from the fourth block after it at the latest | 721 of 721 outputs before the burst and 16 of 16 of carrier 1 after it match at 7a2ba9f, 232 of 232 bursts pass | `make strobe-burst`, `make burst-sweep` |
-| Coverage | 90% of lines and branches | 99.9%, 99.8% at 7a2ba9f | signoff `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93%, 95% at 7a2ba9f | signoff `mutants` |
+| Relock after an early strobe | every output that no relock spans matches, from the fourth block after it at the latest | 659 of 659 compared outputs match at 40e9174 | `make early-strobe` |
+| Relock after a strobe burst | every output that no relock spans matches, from the fourth block after it at the latest | 721 of 721 outputs before the burst and 16 of 16 of carrier 1 after it match at 40e9174, 232 of 232 bursts pass | `make strobe-burst`, `make burst-sweep` |
+| Coverage | 90% of lines and branches | 99.9%, 99.8% at 40e9174 | signoff `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93%, 95% at 40e9174 | signoff `mutants` |
 | Gate-level bench | every run on both netlists | 24 of 24 | signoff `gatesim` |
 | Scan shift | all 17 chains | 17 pass, 8,509 flip-flops | `make scan-sim` |
-| Cell count | about 38,000 | 114,919 at `CARRIERS` = 2, 606e9ab | synthesis `rtl_fixes` |
+| Cell count | about 38,000 | 114,919 at `CARRIERS` = 2, 177117a | synthesis `rtl_fixes` |
 | Outline | 1.25:1 at 44% | core 2,805 x 2,244 um, die 2,825 x 2,266 um, 43.97% | `make check-final` |
 | Setup at ss_100C_1v60 | met at 13.02 ns | WNS -0.255 ns, 7 endpoints | signoff `slack` |
 | Hold at ss, tt and ff | met | WNS +0.042, -0.089, -0.055 ns; 5 endpoints at tt, 7 at ff | signoff `slack` |

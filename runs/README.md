@@ -50,16 +50,16 @@ decided something are in this folder, one file each.
 | tree_direct | gates and taps drive their flip-flops | global route | -0.809 | -24.6 | +0.061 | | | 113,944 | 0.74 | [third pass](third_pass.rst) |
 | tree_buffered | tree_direct with a clkbuf_16 after each gate | global route | -0.910 | -27.5 | +0.011 | | | 113,944 | 0.74 | [third pass](third_pass.rst) |
 | eco | ECO on clean_588489a's final database, flow 0387085 | sign-off, partial | -0.222 | -1.2 | +0.063 | | 0 | 113,944 | 0.74 | [third pass](third_pass.rst) |
-| rtl_fixes | 606e9ab | synthesis | | | | | | 114,919 | 0.74 | [RTL fixes](rtl_fixes.rst) |
-| corr_pin_access | clean_588489a's final database, met1 pin access 0.593 in the estimate (196db7c) | global-route estimate, 200 worst paths +0.73% over extraction (was +5.21%) | -0.312 | | | | | 113,944 | 0.74 | [correlation paths](correlation_paths.rst) |
-| grid_met5 | clean_588489a's tree database with the grid of c1523d4 (met4 pairs at 138.5 um, met5 3.2 um) | global route | -0.888 | -30.2 | -0.148 | 0 | | 113,944 | 0.74 | [power grid](power_grid.rst) |
-| repair_588489a | 4244f9b, flow 57dfaeb on clean_588489a's placement | clock tree | -0.214 | -0.6 | +0.099 | | | | | [repair closure](repair_closure.rst) |
-| repair_588489a | 4244f9b, flow 57dfaeb and the repair of 03c8542 | global route, stopped in antenna repair | | | -0.223 (any corner) | | | | | [repair closure](repair_closure.rst) |
-| tree_rebuild1 | clean_588489a's placement, flow 6f84bf0 | global route | -0.983 | -25.2 | -0.003 | 0 | | 113,944 | 0.74 | [clock tree rebuild](clock_tree_rebuild.rst) |
-| tree_rebuild3 | clean_588489a's placement, flow fecb6a2 | global route | -1.138 | -31.5 | +0.062 | 0 | | 113,944 | 0.74 | [clock tree rebuild](clock_tree_rebuild.rst) |
-| tree_rebuild4 | tree_rebuild3 with ribs moved off the macros, flow 43d4565 | global route | -1.035 | -49.3 | +0.016 | 0 | | 113,944 | 0.74 | [clock tree rebuild](clock_tree_rebuild.rst) |
-| regions_seed | 4244f9b, an earlier seed on flow 1c8114e | placement, stopped in repair | -3.137 | | | | | 113,944 | 0.74 | [floorplan regions](floorplan_regions.rst) |
-| regions_held | 4244f9b, seed of flow fc4b50b with the pin units held | placement | -3.213 | -33.5 | 0.163 | | | 113,944 | 0.74 | [floorplan regions](floorplan_regions.rst) |
-| regions_ports | 4244f9b, flow fc4b50b | placement | -0.150 | -0.2 | 0.163 | | | 113,944 | 0.74 | [floorplan regions](floorplan_regions.rst) |
-| eco_incremental | ECO on clean_588489a's final database, flow 3a5f3bc | repair on extracted parasitics, route stopped (DRT-1231) | -0.151 | -0.4 | +0.057 | | | 113,944 | 0.74 | [incremental ECO](eco_incremental.rst) |
-| eco_held | ECO on clean_588489a's final database, flow 7ba1839, other wires held | repair on extracted parasitics, route stopped in its third iteration, 41,708 violations after the second | -0.151 | -0.4 | +0.057 | | | 113,944 | 0.74 | [incremental ECO](eco_incremental.rst) |
+| rtl_fixes | 177117a | synthesis | | | | | | 114,919 | 0.74 | [RTL fixes](rtl_fixes.rst) |
+| corr_pin_access | clean_588489a's final database, met1 pin access 0.593 in the estimate (5c6675e) | global-route estimate, 200 worst paths +0.73% over extraction (was +5.21%) | -0.312 | | | | | 113,944 | 0.74 | [correlation paths](correlation_paths.rst) |
+| grid_met5 | clean_588489a's tree database with the grid of 122e1dc (met4 pairs at 138.5 um, met5 3.2 um) | global route | -0.888 | -30.2 | -0.148 | 0 | | 113,944 | 0.74 | [power grid](power_grid.rst) |
+| repair_588489a | 4244f9b, flow 7ee71b1 on clean_588489a's placement | clock tree | -0.214 | -0.6 | +0.099 | | | | | [repair closure](repair_closure.rst) |
+| repair_588489a | 4244f9b, flow 7ee71b1 and the repair of 80b6fd0 | global route, stopped in antenna repair | | | -0.223 (any corner) | | | | | [repair closure](repair_closure.rst) |
+| tree_rebuild1 | clean_588489a's placement, flow eec5cf6 | global route | -0.983 | -25.2 | -0.003 | 0 | | 113,944 | 0.74 | [clock tree rebuild](clock_tree_rebuild.rst) |
+| tree_rebuild3 | clean_588489a's placement, flow e6e0d75 | global route | -1.138 | -31.5 | +0.062 | 0 | | 113,944 | 0.74 | [clock tree rebuild](clock_tree_rebuild.rst) |
+| tree_rebuild4 | tree_rebuild3 with ribs moved off the macros, flow 2272612 | global route | -1.035 | -49.3 | +0.016 | 0 | | 113,944 | 0.74 | [clock tree rebuild](clock_tree_rebuild.rst) |
+| regions_seed | 4244f9b, an earlier seed on flow a3fb583 | placement, stopped in repair | -3.137 | | | | | 113,944 | 0.74 | [floorplan regions](floorplan_regions.rst) |
+| regions_held | 4244f9b, seed of flow 313546c with the pin units held | placement | -3.213 | -33.5 | 0.163 | | | 113,944 | 0.74 | [floorplan regions](floorplan_regions.rst) |
+| regions_ports | 4244f9b, flow 313546c | placement | -0.150 | -0.2 | 0.163 | | | 113,944 | 0.74 | [floorplan regions](floorplan_regions.rst) |
+| eco_incremental | ECO on clean_588489a's final database, flow bf4631e | repair on extracted parasitics, route stopped (DRT-1231) | -0.151 | -0.4 | +0.057 | | | 113,944 | 0.74 | [incremental ECO](eco_incremental.rst) |
+| eco_held | ECO on clean_588489a's final database, flow b35468f, other wires held | repair on extracted parasitics, route stopped in its third iteration, 41,708 violations after the second | -0.151 | -0.4 | +0.057 | | | 113,944 | 0.74 | [incremental ECO](eco_incremental.rst) |
