@@ -8,38 +8,42 @@ one 15.36 Msps composite. In the downlink it equalizes the composite, mixes
 each carrier down and decimates it by four. A register ring on its own
 12.5 MHz clock configures it.
 
-![Routed layout](runs/images/route_clean_588489a_small.png)
+![Routed layout](runs/images/route_clean_c99f0a7_small.png)
 
 The specification is in `doc/`: the design and its budgets in
 `doc/specification.rst`, ports and registers in `doc/interface.rst`, unit
-interfaces in `doc/units.rst`, and the review table in `doc/design_review.rst`.
+interfaces in `doc/units.rst`, the review table in `doc/design_review.rst`,
+the integration notes in `doc/integration.rst` and the guide to the
+technology set-up in `doc/technology_setup.rst`.
 
 ## Status
 
-The block is not signed off. The RTL, the testbench, the reference model, the
-constraints, the flow to GDS and the hand-off views are in place at
-`CARRIERS` = 2, with scan, the fishbone clock tree, antenna repair and fill.
-`make signoff` from a clean checkout of commit 588489a (run `clean_588489a`)
-reached GDS and the verdict SIGNOFF OPEN. Setup, hold, slew, capacitance and
-clock slew stay open in sign-off, and the project's clock tree, path
-correlation and relock checks fail (runs/third_pass.rst). Every miss stands
-in `signoff/pending` with its figure.
+The block is not signed off. Run `clean_c99f0a7` (`make final` in a clean
+clone of commit c99f0a7, then the sign-off command on its final database)
+meets setup and hold at every corner in both modes, with capacitance, DRC,
+LVS, antenna, routing and IR drop clean. Its sign-off verdict was SIGNOFF
+FAIL: the misses are slew (727 pins over 0.5 ns at ss), clock slew (186 ps
+at tt against 150 ps) and the port registers' clock skew (0.502 ns against
+0.5 ns), and the project's clock tree check misses both limits (3.615 ns and
+1.006 ns). The pending rows of the run before it were stale where this run
+passed. Every miss now stands in `signoff/pending` with this run's figure
+(runs/fourth_pass.rst).
 
-The RTL is frozen at commit 4244f9b: nothing under `rtl/` has changed since.
-The outline was fixed from that netlist at 1.25:1 and 44% utilization (cells,
-taps and macros over the core): a core of 2,805.08 by 2,244.00 um in a die of
-2,825.32 by 2,265.76 um, 6,401,497 um2. The derivation is in the
-specification's Floorplan section. Later RTL changes need a reason from a
-report, a review or a failing test. Commits 8aa64cb and 177117a changed the
-equalizer, the downlink mixer and the ring node for the two relock runs and
-a reset-domain crossing (runs/rtl_fixes.rst). No layout of that RTL has been
-made yet, so the layout figures below are still those of commit 4244f9b.
+`make signoff` now includes the timing ECO. Its detailed route is still a
+full route of the block (runs/eco_incremental.rst), and no `make signoff` with
+the ECO has yet reached a verdict.
+
+The RTL was frozen at commit 4244f9b. Three changes followed, each for a
+failing run or a review finding (runs/rtl_fixes.rst): the equalizer's early
+strobe and the downlink mixer's strobe burst (8aa64cb), a synchronizer on
+`xfer_busy` (177117a), and the downlink filter's recovery from a long burst
+(8c383ae, 2be1462). The outline did not move: a core
+of 2,805.08 by 2,244.00 um in a die of 2,825.32 by 2,265.76 um, 6,401,497 um2,
+derived in the specification's Floorplan section.
 
 Bench figures come from the sign-off command's `bench`, `coverage` and
-`mutants` checks, and layout figures from run `clean_588489a`, through the
-sign-off command and the project's checks. `make eco` repairs the routed
-database on extracted parasitics (runs/third_pass.rst), and is not yet part of
-`make signoff`.
+`mutants` checks, and layout figures from run `clean_c99f0a7`, through the
+sign-off command and the project's checks.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -50,25 +54,27 @@ database on extracted parasitics (runs/third_pass.rst), and is not yet part of
 | Stall cycles | 0 | 0 | bench `workload` |
 | Relock after an early strobe | every output that no relock spans matches, from the fourth block after it at the latest | 659 of 659 compared outputs match at 40e9174 | `make early-strobe` |
 | Relock after a strobe burst | every output that no relock spans matches, from the fourth block after it at the latest | 721 of 721 outputs before the burst and 16 of 16 of carrier 1 after it match at 40e9174, 232 of 232 bursts pass | `make strobe-burst`, `make burst-sweep` |
-| Coverage | 90% of lines and branches | 99.9%, 99.8% at 40e9174 | signoff `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93%, 95% at 40e9174 | signoff `mutants` |
-| Gate-level bench | every run on both netlists | 24 of 24 | signoff `gatesim` |
-| Scan shift | all 17 chains | 17 pass, 8,509 flip-flops | `make scan-sim` |
-| Cell count | about 38,000 | 114,919 at `CARRIERS` = 2, 177117a | synthesis `rtl_fixes` |
-| Outline | 1.25:1 at 44% | core 2,805 x 2,244 um, die 2,825 x 2,266 um, 43.97% | `make check-final` |
-| Setup at ss_100C_1v60 | met at 13.02 ns | WNS -0.255 ns, 7 endpoints | signoff `slack` |
-| Hold at ss, tt and ff | met | WNS +0.042, -0.089, -0.055 ns; 5 endpoints at tt, 7 at ff | signoff `slack` |
-| Clock insertion delay, skew | 3.5 ns, 0.6 ns | 3.926 ns, 1.056 ns | `make clock-tree` |
-| Clock slew | 150 ps | 572 ps at tt on 64 of 8,509 clock pins | signoff `clocks` |
-| Port register skew | 0.5 ns | 0.215 ns | signoff `clocks` |
-| Static IR drop | 2.5% | 0.05% | signoff `ir` |
+| Coverage | 90% of lines and branches | 99.9%, 99.8% on run clean_c99f0a7 | signoff `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93%, 95% on run clean_c99f0a7 | signoff `mutants` |
+| Gate-level bench | every run on both netlists | every run passes on run clean_c99f0a7 | signoff `gatesim` |
+| Scan shift | all 17 chains | 17 pass, 8,509 flip-flops on run clean_588489a, not yet run on clean_c99f0a7 | `make scan-sim` |
+| Cell count | about 38,000 | 115,464 (110,379 logic cells) at `CARRIERS` = 2 on run clean_c99f0a7 | signoff `size` |
+| Outline | 1.25:1 at 44% | core 2,805 x 2,244 um, die 2,825 x 2,266 um, 6,401,497 um2 | signoff `goals` |
+| Setup at ss_100C_1v60 | met at 13.02 ns | WNS +0.121 ns in func, +0.689 ns in shift | signoff `slack` |
+| Hold at ss, tt and ff | met | WNS +0.291, +0.148, +0.078 ns | signoff `slack` |
+| Slew, capacitance | none over the limits | slew 727 pins at ss (256 at tt, 30 at ff), capacitance none | signoff `electrical` |
+| Power | | 149.5 mW | signoff `power` |
+| Clock insertion delay, skew | 3.5 ns, 0.6 ns | 3.615 ns, 1.006 ns | `make clock-tree` |
+| Clock slew | 150 ps | 186 ps at tt on 99 of 8,562 clock pins | signoff `clocks` |
+| Port register skew | 0.5 ns | 0.502 ns, 7 of 179 port registers | signoff `clocks` |
+| Static IR drop | 2.5% | 0.28%, fed at the met5 strap ends | signoff `ir` |
 | Antenna | clean | clean | signoff `antenna` |
 | Routing, LVS | clean | clean | signoff `routing`, `lvs` |
 | DRC | clean | clean | signoff `drc` |
 | Correlation, R and C | within 5% | R 0.971 to 1.001, C 0.993 to 1.014 on met1 to met4 | `make correlation` |
 | Correlation, 200 worst paths | within 3% | 5.21% | `make correlation` |
 | Stage WNS less margin against extracted | no better | no better at placement, tree and global route | `make correlation` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written, Liberty and SPEF at ss and ff only | `make views` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written with a manifest on run clean_588489a, SPEF and Liberty at ss, tt and ff, SDC for func and shift; not yet written for clean_c99f0a7 | `make views` |
 
 ## Running
 
@@ -79,14 +85,16 @@ tests and the four-state reset check on the RTL, runs the sign-off command's
 through global placement with its checks in both modes, runs the reset check
 on the synthesized netlist and the sign-off command's early check on the
 placed database, and holds the placed design to the floorplan and scan
-targets. It took 21 minutes on 15 cores in a clean clone of commit 7eb7e5c,
-beside other runs.
+targets. It took 38 minutes in a clean clone of commit 5063a91 with an empty home folder, beside
+a detailed route on 12 threads, above the 20-minute aim: timing-driven global
+placement takes 13 of them.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the
-sign-off command on it, and then runs the project's own checks, each even
-when one before it fails. The checks that read none of the sign-off
-command's results run beside it. It took 3 h 15 min for run `clean_588489a`
-and runs outside CI.
+timing ECO on the final database, runs the sign-off command on the ECO's
+variant, and then runs the project's own checks, each even when one before it
+fails. The checks that read none of the sign-off command's results run beside
+it. It runs outside CI. The flow to GDS took 2 h 10 min for run
+`clean_c99f0a7`, and the ECO's detailed route is still a full route.
 
 | Target | What it does |
 |---|---|
@@ -106,8 +114,10 @@ and runs outside CI.
 | `make check-final` | Utilization, macro places and orientation, pin sides, layers and scan chains of the final database |
 | `make correlation` | Pre-route against extracted R, C and path delay, and each stage's WNS against the extracted one |
 | `make eco`, `make stage-eco` | Extraction at both corners, repair and incremental routing of the final database in variant `eco`, after the flow or from its saved result |
-| `make signoff` | All of the above from a clean checkout, then the sign-off command |
-| `make views` | The hand-off views of the final database in `build/views/`: GDS, abstract LEF, netlist and SDC, and SPEF and Liberty at ss_100C_1v60 and ff_n40C_1v95, then their check |
+| `make signoff` | The flow and the ECO from a clean checkout, the sign-off command on the ECO's variant, then the project's own checks |
+| `make views` | The hand-off views of the final database in `build/views/`: GDS, abstract LEF, netlist, pin list, SDC of each mode, SPEF and Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the technology set-up and a manifest, then their check |
+| `make pin-map` | The pin map, grid and clock latency tables of the integration notes, from the views |
+| `make repair-report` | Slew, capacitance and hold at each corner of one database |
 | `make ci` | Everything that CI runs |
 
 ## Tools
