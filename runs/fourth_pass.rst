@@ -153,6 +153,52 @@ nets cleared. Its detailed route stopped on DRT-1231 at
 ECO cleared that net and routed again. That second route began from about
 54,000 violations, so it is a full route again (runs/eco_incremental.rst).
 
+Correlation
+-----------
+
+``make correlation`` on this run's final database and sign-off's ss
+extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - clean_588489a
+     - clean_c99f0a7
+   * - Mean R, C of nets over 100 um, met1
+     - within 5%
+     - 0.971, 1.014
+     - 1.001, 1.054
+   * - met2
+     - within 5%
+     - 1.001, 0.993
+     - 0.999, 1.042
+   * - met3
+     - within 5%
+     - 0.990, 1.005
+     - 0.975, 1.089
+   * - met4
+     - within 5%
+     - 0.986, 1.007
+     - 0.968, 1.051
+   * - 200 worst paths, estimate over extraction
+     - within 3%
+     - +5.21%
+     - +2.53% (+0.17% to +5.81%)
+   * - Stage WNS less margin
+     - no better than extracted
+     - passes
+     - passes (+0.037, +0.015, -0.215 ns against +0.121 ns)
+
+The met1 pin-access factor took the path figure within its target, as
+runs/correlation_paths.rst predicted. The layer C of long nets moved the other
+way: the estimate now reads 4 to 9% above the extraction on met1, met3 and
+met4. The C factors were solved on an earlier run under the stock grid, with a
+met4 strap every 27 um and denser routing (6.15 m of wire on clean_588489a
+against 4.98 m here), so fewer neighbours in this layout are a likely cause.
+It was not confirmed, and the factors were not solved again.
+
 What was not run
 ----------------
 

@@ -25,7 +25,8 @@ LVS, antenna, routing and IR drop clean. Its sign-off verdict was SIGNOFF
 FAIL: the misses are slew (727 pins over 0.5 ns at ss), clock slew (186 ps
 at tt against 150 ps) and the port registers' clock skew (0.502 ns against
 0.5 ns), and the project's clock tree check misses both limits (3.615 ns and
-1.006 ns). The pending rows of the run before it were stale where this run
+1.006 ns), as does the layer C of the correlation check on met1, met3 and met4
+(up to 1.089). The path correlation passes at +2.53%. The pending rows of the run before it were stale where this run
 passed. Every miss now stands in `signoff/pending` with this run's figure
 (runs/fourth_pass.rst).
 
@@ -71,8 +72,8 @@ sign-off command and the project's checks.
 | Antenna | clean | clean | signoff `antenna` |
 | Routing, LVS | clean | clean | signoff `routing`, `lvs` |
 | DRC | clean | clean | signoff `drc` |
-| Correlation, R and C | within 5% | R 0.971 to 1.001, C 0.993 to 1.014 on met1 to met4 | `make correlation` |
-| Correlation, 200 worst paths | within 3% | 5.21% | `make correlation` |
+| Correlation, R and C | within 5% | R 0.968 to 1.001, C 1.042 to 1.089 on met1 to met4; C misses on met1, met3 and met4 | `make correlation` |
+| Correlation, 200 worst paths | within 3% | +2.53% in mean | `make correlation` |
 | Stage WNS less margin against extracted | no better | no better at placement, tree and global route | `make correlation` |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written with a manifest on run clean_588489a, SPEF and Liberty at ss, tt and ff, SDC for func and shift; not yet written for clean_c99f0a7 | `make views` |
 
