@@ -254,7 +254,7 @@ views-corner:
 PIN_MAP = doc/integration_pins.rst
 pin-map:
 	test -n "$(RUN_NAME)" || { echo "pin-map: set RUN_NAME to the run that made the views"; exit 1; }
-	$(PYTHON) scripts/pin_table.py $(VIEWS_DIR)/senlis_ifmux.pins.csv $(PIN_MAP) --run $(RUN_NAME) --grid flow/scripts/pdn.tcl \
+	$(PYTHON) scripts/pin_table.py $(VIEWS_DIR)/senlis_ifmux.pins.csv $(PIN_MAP) --run $(RUN_NAME) --grid $(VIEWS_DIR)/senlis_ifmux.grid.csv \
 	  --latency $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(FLOW_LOGS)/views_timing_$(corner).log)
 
 # Slew, capacitance and hold at each corner of one database, on placement or global-route

@@ -323,7 +323,7 @@ def main():
     corners = [args.slow, args.typical, args.fast]
 
     # Find every view
-    names = [f"{DESIGN}.{suffix}" for suffix in ("gds", "lef", "v", "pins.csv")]
+    names = [f"{DESIGN}.{suffix}" for suffix in ("gds", "lef", "v", "pins.csv", "grid.csv")]
     names += [f"{DESIGN}_{mode}.sdc" for mode in MODES]
     names += [f"{DESIGN}_{corner}.{suffix}" for corner in corners for suffix in ("spef", "lib")]
     for name in names:

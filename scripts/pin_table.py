@@ -4,7 +4,6 @@
 import argparse
 import csv
 import re
-import subprocess
 import sys
 from collections import OrderedDict
 
@@ -14,34 +13,13 @@ LATENCY = re.compile(r"^Clock (\S+)\nrise -> rise\n.*?^\s*([\d.]+)\s+([\d.]+) la
 
 
 def grid_rows(path):
-    rows = []
-    for match in STRIPE.finditer(open(path).read()):
-        words = match[1].split()
-        options = {}
-        for index, word in enumerate(words):
-            if word.startswith("-"):
-                following = words[index + 1] if index + 1 < len(words) else ""
-                options[word[1:]] = "" if following.startswith("-") else following
-        if "layer" not in options or "width" not in options:
-            sys.exit(f"pin_table: cannot read the stripe '{match[0]}' in {path}")
-        if "followpins" in options:
-            use = "rails along the rows"
-        elif "pitch" not in options:
-            sys.exit(f"pin_table: stripe on {options['layer']} in {path} has neither -pitch nor -followpins")
-        else:
-            use = "straps" + (", to the die edge" if "extend_to_boundary" in options else "")
-        rows.append((options["layer"], options["width"], options.get("pitch", "-"), options.get("offset", "-"), use))
-    if not rows:
-        sys.exit(f"pin_table: no add_pdn_stripe in {path}")
-    return rows
-
-
-def last_commit(path):
-    result = subprocess.run(["git", "log", "-1", "--format=%h", "--", path], capture_output=True, text=True)
-    if result.returncode != 0 or not result.stdout.strip():
-        sys.exit(f"pin_table: no commit of {path} found: {result.stderr.strip()}")
-    changed = subprocess.run(["git", "diff", "--quiet", "HEAD", "--", path]).returncode != 0
-    return result.stdout.strip() + (" with local changes" if changed else "")
+    with open(path, newline="") as file:
+        rows = list(csv.DictReader(file))
+    expected = {"net", "layer", "direction", "width_um", "count", "first_um", "pitch_um"}
+    if not rows or set(rows[0]) != expected:
+        sys.exit(f"pin_table: {path} has no rows or other columns than {sorted(expected)}")
+    return [(row["net"], row["layer"], row["direction"], row["width_um"], row["count"], row["first_um"], row["pitch_um"])
+            for row in rows]
 
 
 def latency_rows(logs):
@@ -68,7 +46,7 @@ def main():
     parser.add_argument("pins", help="senlis_ifmux.pins.csv written by make views")
     parser.add_argument("output", help="reST file to write")
     parser.add_argument("--run", required=True, help="run name that made the database")
-    parser.add_argument("--grid", required=True, help="the flow's power grid script")
+    parser.add_argument("--grid", required=True, help="the grid list that make views writes (senlis_ifmux.grid.csv)")
     parser.add_argument("--latency", nargs="+", default=[], metavar="CORNER=LOG",
                         help="a views timing log of each corner with its clock latency report")
     args = parser.parse_args()
@@ -131,8 +109,9 @@ def main():
         positions = [along for _, along in bits]
         lines += [f"   * - {edge}", f"     - ``{bus}``", f"     - {width}", f"     - {direction}", f"     - {layer}",
                   f"     - {min(positions):.2f}", f"     - {max(positions):.2f}"]
-    lines += ["", f"Power grid as ``{args.grid}`` of commit {last_commit(args.grid)} sets it, widths, pitches and offsets in um:", ""]
-    lines += table(("Layer", "Width", "Pitch", "Offset", "Use"), grid_rows(args.grid))
+    lines += ["", f"Power grid of run {args.run} as built, measured from its database: the shapes of each net on each layer,",
+              "with the most common distance between neighbouring shapes of the same net as the pitch, in um:", ""]
+    lines += table(("Net", "Layer", "Direction", "Width", "Shapes", "First at", "Pitch"), grid_rows(args.grid))
     if logs:
         lines += [f"Clock latency of run {args.run} from the views' timing sessions, in ns, rising edges, over every clock pin",
                   "that the clock reaches, macros included:", ""]

@@ -89,3 +89,52 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 close $file
 puts "views_layout: wrote $stem.pins.csv, $pins pin shapes"
+
+# Write the power grid as built: width, count, first position and pitch of each net's shapes on each layer
+set file [open $stem.grid.csv w]
+puts $file "net,layer,direction,width_um,count,first_um,pitch_um"
+foreach name {VPWR VGND} {
+  array unset along
+  array unset widths
+  foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box isVia] } continue
+      set layer [[$box getTechLayer] getName]
+      set width [expr { [$box xMax] - [$box xMin] }]
+      set height [expr { [$box yMax] - [$box yMin] }]
+      if { $height > $width } {
+        set key "$layer vertical"
+        lappend along($key) [expr { ([$box xMin] + [$box xMax]) / 2 }]
+        set widths($key) $width
+      } else {
+        set key "$layer horizontal"
+        lappend along($key) [expr { ([$box yMin] + [$box yMax]) / 2 }]
+        set widths($key) $height
+      }
+    }
+  }
+  foreach key [lsort [array names along]] {
+    set positions [lsort -integer -unique $along($key)]
+    array unset steps
+    set previous ""
+    foreach position $positions {
+      if { $previous ne "" } {
+        incr steps([expr { $position - $previous }])
+      }
+      set previous $position
+    }
+    set pitch 0
+    set most 0
+    foreach step [array names steps] {
+      if { $steps($step) > $most } {
+        set most $steps($step)
+        set pitch $step
+      }
+    }
+    lassign $key layer direction
+    puts $file [format "%s,%s,%s,%.2f,%d,%.2f,%.2f" $name $layer $direction [expr { $widths($key) / double($dbu) }] \
+      [llength $positions] [expr { [lindex $positions 0] / double($dbu) }] [expr { $pitch / double($dbu) }]]
+  }
+}
+close $file
+puts "views_layout: wrote $stem.grid.csv"
