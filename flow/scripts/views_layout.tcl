@@ -102,6 +102,9 @@ foreach name {VPWR VGND} {
       set layer [[$box getTechLayer] getName]
       set width [expr { [$box xMax] - [$box xMin] }]
       set height [expr { [$box yMax] - [$box yMin] }]
+
+      # Skip the pads of the via stacks, which are shapes of their own on met2 and met3
+      if { max($width, $height) < 10 * $dbu } continue
       if { $height > $width } {
         set key "$layer vertical"
         lappend along($key) [expr { ([$box xMin] + [$box xMax]) / 2 }]
