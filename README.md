@@ -75,7 +75,7 @@ sign-off command and the project's checks.
 | Correlation, R and C | within 5% | R 0.968 to 1.001, C 1.042 to 1.089 on met1 to met4; C misses on met1, met3 and met4 | `make correlation` |
 | Correlation, 200 worst paths | within 3% | +2.53% in mean | `make correlation` |
 | Stage WNS less margin against extracted | no better | no better at placement, tree and global route | `make correlation` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written with a manifest on run clean_588489a, SPEF and Liberty at ss, tt and ff, SDC for func and shift; not yet written for clean_c99f0a7 | `make views` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written on run clean_c99f0a7 (commit 495228c, not signed off) with pin and grid lists, SPEF and Liberty at ss, tt and ff, SDC for func and shift, the technology set-up and a manifest; their check passes | `make views` |
 
 ## Running
 
