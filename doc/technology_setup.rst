@@ -49,8 +49,10 @@ Files
      - SRAM LEF with antenna gate area, SRAM Liberty without the pin slew limit
      - the flow
 
-The slow corner is ss_100C_1v60 with the max extraction rules and the fast
-corner ff_n40C_1v95 with the min rules. The SRAMs have only a typical
+The slow corner is ss_100C_1v60 with the max extraction rules, the fast
+corner ff_n40C_1v95 with the min rules, and the typical corner tt_025C_1v80
+with the nom rules, which the flow carries so that hold is repaired at the
+corner where sign-off also times it. The SRAMs have only a typical
 Liberty model (TT, 1.8 V, 25 C). The set-up writes it once for each corner
 under a library name of its own, because a timer keeps only the first of two
 libraries of the same name. Each LEF copy declares a gate area of
@@ -110,7 +112,10 @@ do not scale. ``make correlation`` was therefore read at two factors on run
 is the one that solves for a ratio of 1. The C factor is the ratio read
 directly. With the factors applied, run ``base`` read C at 1.008, 1.000,
 0.994 and 0.993 on met1 to met4, and the next routed run, ``clean_588489a``,
-read R at 0.971 to 1.001 and C at 0.993 to 1.014.
+read R at 0.971 to 1.001 and C at 0.993 to 1.014. Run ``clean_c99f0a7``,
+with the derived power grid and 19% less wire, read R at 0.968 to 1.001 but C
+at 1.054, 1.042, 1.089 and 1.051, outside 5% on met1, met3 and met4. The C
+factors have not been solved again for that layout.
 
 The global-route estimate joins every pin to the centre of its gcell with a
 met1 stub that detailed routing never builds. met1's R and C in the estimate
@@ -237,6 +242,24 @@ no better than the extracted WNS. The margins are 0.50 ns at placement,
      - -1.031
      - -0.255
      - passes
+   * - clean_c99f0a7
+     - placement
+     - +0.537
+     - +0.037
+     - +0.121
+     - passes
+   * - clean_c99f0a7
+     - tree
+     - +0.315
+     - +0.015
+     - +0.121
+     - passes
+   * - clean_c99f0a7
+     - global route
+     - -0.115
+     - -0.215
+     - +0.121
+     - passes
 
 Run ``base`` had the first, uncalibrated layer RC, and its placement and
 tree estimates were about 1 ns optimistic. With the calibration the
@@ -245,7 +268,9 @@ the tree, inside their margins. Its global-route estimate was 0.68 ns
 pessimistic because of the pin stubs, so that margin was not tested. With
 the pin-access factor, the estimate on the same database reads -0.312 ns,
 and less its margin -0.412 ns against -0.255 ns, so the 0.10 ns margin now
-carries a real gap. The flow has not yet run with that factor.
+carries a real gap. Run ``clean_c99f0a7`` is the first with the factor. Its
+global-route estimate was 0.24 ns pessimistic, its tree estimate 0.19 ns
+optimistic, and its 200 worst paths read +2.53% over the extraction.
 
 A new block
 -----------
