@@ -194,8 +194,10 @@ margin that covers the estimate's optimism against the extraction. The rule,
 which ``make correlation`` checks, is that a stage's WNS less its margin is
 no better than the extracted WNS. The margins are 0.50 ns at placement,
 0.30 ns after the tree and 0.10 ns at global route (``SETUP_MARGIN_PLACE``,
-``_CTS`` and ``_GRT``). Hold is repaired to 0.1 ns after the tree
-(``HOLD_SLACK_MARGIN`` in ``flow/config.mk``).
+``_CTS`` and ``_GRT``). Hold is repaired to 0.1 ns after the tree and again
+on the global routes (``HOLD_SLACK_MARGIN`` and ``HOLD_SLACK_MARGIN_GRT`` in
+``flow/config.mk``), and slew and capacitance with a 10% margin at both
+stages.
 
 .. list-table::
    :header-rows: 1
