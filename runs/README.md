@@ -63,3 +63,7 @@ decided something are in this folder, one file each.
 | regions_ports | 4244f9b, flow 313546c | placement | -0.150 | -0.2 | 0.163 | | | 113,944 | 0.74 | [floorplan regions](floorplan_regions.rst) |
 | eco_incremental | ECO on clean_588489a's final database, flow bf4631e | repair on extracted parasitics, route stopped (DRT-1231) | -0.151 | -0.4 | +0.057 | | | 113,944 | 0.74 | [incremental ECO](eco_incremental.rst) |
 | eco_held | ECO on clean_588489a's final database, flow b35468f, other wires held | repair on extracted parasitics, route stopped in its third iteration, 41,708 violations after the second | -0.151 | -0.4 | +0.057 | | | 113,944 | 0.74 | [incremental ECO](eco_incremental.rst) |
+| clean_c99f0a7 | 2be1462, flow c99f0a7 from a clean clone | placement | +0.537 | 0.0 | 0.163 | | | 115,464 | 0.74 | [fourth pass](fourth_pass.rst) |
+| clean_c99f0a7 | 2be1462, flow c99f0a7 from a clean clone | clock tree | +0.315 | 0.0 | 0.100 | | | 115,464 | 0.74 | [fourth pass](fourth_pass.rst) |
+| clean_c99f0a7 | 2be1462, flow c99f0a7 from a clean clone | global route | -0.115 | -0.1 | 0.079 | 0 | | 115,464 | 0.74 | [fourth pass](fourth_pass.rst) |
+| clean_c99f0a7 | 2be1462, flow c99f0a7 from a clean clone | sign-off | +0.121 | 0.0 | +0.078 | | 0 | 115,464 | 0.74 | [fourth pass](fourth_pass.rst) |
