@@ -114,8 +114,10 @@ directly. With the factors applied, run ``base`` read C at 1.008, 1.000,
 0.994 and 0.993 on met1 to met4, and the next routed run, ``clean_588489a``,
 read R at 0.971 to 1.001 and C at 0.993 to 1.014. Run ``clean_c99f0a7``,
 with the derived power grid and 19% less wire, read R at 0.968 to 1.001 but C
-at 1.054, 1.042, 1.089 and 1.051, outside 5% on met1, met3 and met4. The C
-factors have not been solved again for that layout.
+at 1.054, 1.042, 1.089 and 1.051, outside 5% on met1, met3 and met4. Each C
+factor was then multiplied by its reading on that run, since the lighter
+routing leaves fewer neighbours beside a wire than the half-filled tracks of
+the rules assume.
 
 The global-route estimate joins every pin to the centre of its gcell with a
 met1 stub that detailed routing never builds. met1's R and C in the estimate
@@ -136,7 +138,7 @@ Values at the max rules (slow corner), R in ohm/um and C in fF/um, from
      - Rules R
      - Rules C
      - R factor (run base)
-     - C factor (run base)
+     - C factor (run clean_c99f0a7)
      - Pin access (run clean_588489a)
      - Estimate R
      - Estimate C
@@ -144,34 +146,34 @@ Values at the max rules (slow corner), R in ohm/um and C in fF/um, from
      - 1.6647
      - 0.19431
      - 0.978
-     - 1.034
+     - 1.090
      - 0.593
      - 1.0094
-     - 0.11143
+     - 0.10571
    * - met2
      - 1.6647
      - 0.17488
      - 0.977
-     - 0.984
+     - 1.025
      - 1
      - 1.7039
-     - 0.17772
+     - 0.17061
    * - met3
      - 0.2322
      - 0.21672
      - 1.077
-     - 0.891
+     - 0.970
      - 1
      - 0.2156
-     - 0.24323
+     - 0.22342
    * - met4
      - 0.2322
      - 0.18665
      - 1.103
-     - 0.870
+     - 0.914
      - 1
      - 0.2106
-     - 0.21454
+     - 0.20421
    * - met5
      - 0.0242
      - 0.23600
