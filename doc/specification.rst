@@ -300,7 +300,9 @@ The core tree is rooted at the ``core_clk`` pin in the middle of the north
 edge. An H-tree over the core needs about eight buffer levels and comes to
 about 4.2 ns at the slow corner, above the 3.5 ns limit. The tree is a
 fishbone instead: a trunk to the die centre, an east-west spine and
-north-south ribs driven by large clock buffers. Coarse clock gates sit on each
+north-south ribs driven by large clock buffers. Each rib has its own spine
+buffer beside the centre, so that no spine net drives more than one rib's
+drivers. Coarse clock gates sit on each
 filter half, the equalizer, the LMS trainer and each NCO, and synthesis adds
 register-level gates only where no coarse gate drives, so no path crosses two
 gates.

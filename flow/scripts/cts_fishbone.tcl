@@ -301,8 +301,10 @@ set port_box [$port getBBox]
 set port_x [expr { ([$port_box xMin] + [$port_box xMax]) / 2 }]
 set trunk_net [fishbone_buffer $block $buffer_master clk_fishbone_trunk $port_x [$core yMax] $root_net]
 
-# Spine from the centre: per side, one buffer for the inner ribs and one for the outer ribs.
-# The inner ribs carry most of the logic, so they get the shorter, lighter spine net.
+# Spine from the centre: one buffer for each rib, beside the centre on the rib's side.
+# One buffer for the two inner ribs of a side drove 18 loads and 375 fF at 0.56 ns of slew at ss
+# on run clean_c99f0a7, and the clkbuf_2 delay cells behind it took up to 0.65 ns each, so every
+# rib gets its own.
 set zones {}
 foreach name [concat [array names direct] [array names macros] [array names gated]] {
   lappend zones [join [lrange [split $name ,] end-1 end] ,]
@@ -315,16 +317,16 @@ foreach zone $zones {
   lassign [split $zone ,] rib half
   set x [expr { round([$core xMin] + ($rib + 0.5) * $pitch) }]
   set side [expr { $x < $centre_x ? "west" : "east" }]
-  set reach [expr { abs($x - $centre_x) <= [$core dx] / 4 ? "inner" : "outer" }]
-  if { ![info exists spine_net($side,$reach)] } {
-    set offset [expr { ($side eq "west" ? -1 : 1) * ($reach eq "inner" ? 1 : 2) * [$buffer_master getWidth] }]
-    set spine_net($side,$reach) [fishbone_buffer $block $buffer_master clk_fishbone_spine_${side}_$reach \
+  if { ![info exists spine_net($rib)] } {
+    set rank [expr { 1 + int(abs($x - $centre_x) / $pitch) }]
+    set offset [expr { ($side eq "west" ? -1 : 1) * $rank * [$buffer_master getWidth] }]
+    set spine_net($rib) [fishbone_buffer $block $buffer_master clk_fishbone_spine_${side}_rib$rib \
       [expr { $centre_x + $offset }] $centre_y $trunk_net]
   }
 
   # Rib driver on the spine
   set rib_net($zone) [fishbone_buffer $block $buffer_master clk_fishbone_rib${rib}_$half $x $centre_y \
-    $spine_net($side,$reach)]
+    $spine_net($rib)]
   set rib_x($zone) $x
 }
 
