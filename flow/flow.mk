@@ -175,6 +175,23 @@ eco-finish:
 	$(ORFS_MAKE) NUM_CORES=$(LATE_CORES) do-gds
 	$(MAKE) --no-print-directory final-image FLOW_VARIANT=$(FLOW_VARIANT)
 
+# Slew repair of the ECO alone, on a routed database and its extraction, without routing.
+# ECO_SLEW_SPEF is the path of the slow and fast SPEFs without the _slow.spef or _fast.spef ending.
+ECO_SLEW_ODB ?= $(ECO_SOURCE_RESULTS)/6_final.odb
+ECO_SLEW_GUIDES ?= $(ECO_SOURCE_RESULTS)/route.guide
+ECO_SLEW_SPEF ?= $(ECO_DIR)/source
+ECO_SLEW_SPEF_TYPICAL ?=
+ECO_SLEW_DIR = $(FLOW_WORK)/eco/slew
+.PHONY: eco-slew-check
+eco-slew-check: technology
+	mkdir -p $(ECO_SLEW_DIR)
+	$(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_slew_check \
+	  ECO_ROUND=1 ECO_STOP=slew ECO_ODB=$(ECO_SLEW_ODB) ECO_GUIDES=$(ECO_SLEW_GUIDES) \
+	  ECO_SPEF_SLOW=$(ECO_SLEW_SPEF)_slow.spef ECO_SPEF_FAST=$(ECO_SLEW_SPEF)_fast.spef \
+	  ECO_SPEF_TYPICAL=$(ECO_SLEW_SPEF_TYPICAL) ECO_TARGET=$(ECO_SLEW_DIR)/target.txt \
+	  ECO_OUT=$(ECO_SLEW_DIR)/slew.odb ECO_GUIDES_OUT=$(ECO_SLEW_DIR)/slew.guide
+	grep -q "eco: round 1: stopped after the slew repair" $(FLOW_LOGS)/eco_slew_check.log
+
 # Hand-off views of the final database
 VIEWS_DIR = $(CURDIR)/build/views
 VIEWS_WORK = $(FLOW_WORK)/views

@@ -49,6 +49,9 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
+if { [info exists ::env(ECO_SPEF_TYPICAL)] && $::env(ECO_SPEF_TYPICAL) ne "" } {
+  read_spef -corner typical $::env(ECO_SPEF_TYPICAL)
+}
 set extracted [eco_report "round $round: extracted"]
 
 # Check the last round's routed result only
@@ -98,6 +101,14 @@ global_route -start_incremental
 if { $round == 1 } {
   repair_design
   eco_report "after slew repair"
+  source $::env(FLOW_SCRIPTS)/eco_slew.tcl
+  eco_report "after extracted slew repair"
+}
+
+# Stop after the slew repair in a check of it
+if { [info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "slew" } {
+  puts "eco: round $round: stopped after the slew repair"
+  exit
 }
 
 # Repair setup by sizing and pin swaps, then with buffers where sizing left misses

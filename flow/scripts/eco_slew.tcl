@@ -1,0 +1,305 @@
+# Slew repair on the extracted parasitics
+
+set slew_margin [expr { [info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10 }]
+set slew_passes [expr { [info exists ::env(ECO_SLEW_PASSES)] ? $::env(ECO_SLEW_PASSES) : 4 }]
+set slew_buffers [expr { [info exists ::env(ECO_SLEW_BUFFERS)] ? $::env(ECO_SLEW_BUFFERS) \
+  : "sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_16" }]
+set slew_group [expr { [info exists ::env(ECO_SLEW_GROUP)] ? $::env(ECO_SLEW_GROUP) : 16 }]
+set slew_scene slow
+set slew_fraction [expr { 1.0 - $slew_margin / 100.0 }]
+
+# Check the buffer masters
+foreach name $slew_buffers {
+  if { [get_lib_cells -quiet */$name] eq "" || [[ord::get_db] findMaster $name] eq "NULL" } {
+    error "eco_slew: unknown buffer master $name"
+  }
+}
+
+# List the pins of a scene whose slew is over a fraction of their limit, worst first
+# The report is sorted by slack, so it is read in growing blocks until a pin passes.
+proc slew_pins { fraction { scene "" } } {
+  if { $scene eq "" } {
+    set scene $::slew_scene
+  }
+  set count 2000
+  while { 1 } {
+    sta::redirect_string_begin
+    report_check_types -max_slew -scenes $scene -max_count $count -digits 4
+    set lines [split [sta::redirect_string_end] "\n"]
+    set pins {}
+    set rows 0
+    set passed 0
+    foreach line $lines {
+      if { ![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> pin limit slew slack] } {
+        continue
+      }
+      incr rows
+      if { $slew > $fraction * $limit } {
+        lappend pins $pin $slew
+      } else {
+        set passed 1
+      }
+    }
+    if { $passed || $rows < $count } {
+      return $pins
+    }
+    set count [expr { $count * 4 }]
+  }
+}
+
+proc worst_net_slew { net } {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net] {
+    set worst [expr { max($worst, [get_property $pin slew_max]) }]
+  }
+  return $worst
+}
+
+proc slew_report { stage } {
+  set figures {}
+  foreach scene {slow fast} {
+    lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+  }
+  set misses [expr { [llength [slew_pins 1.0]] / 2 }]
+  set near [expr { [llength [slew_pins $::slew_fraction]] / 2 }]
+  puts [format "eco_slew: %s: %d pins over the slew limit at %s, %d over %.0f%% of it,\
+    setup WNS %.3f ns (slow) %.3f ns (fast), hold WNS %.3f ns (slow) %.3f ns (fast)" \
+    $stage $misses $::slew_scene $near [expr { 100 * $::slew_fraction }] \
+    [lindex $figures 0] [lindex $figures 2] [lindex $figures 1] [lindex $figures 3]]
+
+  # Count the typical scene too where it has its own SPEF
+  if { [info exists ::env(ECO_SPEF_TYPICAL)] && $::env(ECO_SPEF_TYPICAL) ne "" } {
+    puts [format "eco_slew: %s: %d pins over the slew limit at typical, %d over %.0f%% of it" $stage \
+      [expr { [llength [slew_pins 1.0 typical]] / 2 }] \
+      [expr { [llength [slew_pins $::slew_fraction typical]] / 2 }] [expr { 100 * $::slew_fraction }]]
+  }
+}
+
+# Larger sizes of the same cell family, smallest first
+# Drive-1 cells and the flow's don't-use cells are left out, and every size must keep the ports.
+proc larger_sizes { cell } {
+  if { ![regexp {^(.*)_([0-9]+)$} [$cell name] -> family size] } {
+    return {}
+  }
+  set sizes {}
+  foreach other [get_lib_cells -quiet [[$cell liberty_library] name]/${family}_*] {
+    if { ![regexp {_([0-9]+)$} [$other name] -> other_size] || $other_size <= max($size, 1) \
+         || [$other name] in $::env(DONT_USE_CELLS) || [[ord::get_db] findMaster [$other name]] eq "NULL" \
+         || ![sta::equiv_cell_ports $cell $other] } {
+      continue
+    }
+    lappend sizes [list $other_size [$other name]]
+  }
+  return [lmap entry [lsort -integer -index 0 $sizes] { lindex $entry 1 }]
+}
+
+# Estimate the parasitics of nets whose pins changed
+# The ECO runs without an estimate source, which cannot be set back once changed. The source is
+# left at detailed_routing afterwards, which estimates nothing, so that no other net loses its SPEF.
+proc estimate_nets { nets } {
+  est::set_parasitics_src placement
+  foreach net $nets {
+    est::estimate_parasitic_net [lindex $net 0]
+  }
+  est::set_parasitics_src detailed_routing
+}
+
+# Split loads into groups of at most slew_group pins, halving the longer side of their box each time
+proc split_loads { loads } {
+  if { [llength $loads] <= $::slew_group } {
+    return [list $loads]
+  }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set index [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+  set sorted [lsort -real -index $index $loads]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [split_loads [lrange $sorted 0 [expr { $half - 1 }]]] [split_loads [lrange $sorted $half end]]]
+}
+
+# Buffer the loads over the threshold, in groups, each buffer at its group's centre
+# Every load goes to the buffers when the driver pin itself is over the threshold.
+# The cells and nets are made directly: the resizer's insert_buffer legalizes through the detailed
+# placer, which has no grid in this session and stops with a floating-point exception.
+proc buffer_far_loads { net driver threshold } {
+  set block [ord::get_db_block]
+  set all [expr { [get_property $driver slew_max] > $threshold }]
+  set far {}
+  foreach pin [get_pins -of_objects $net] {
+    if { $pin eq $driver || (!$all && [get_property $pin slew_max] <= $threshold) } {
+      continue
+    }
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    lappend far [list $pin [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]]
+  }
+  if { $far eq {} } {
+    return {}
+  }
+
+  set buffers {}
+  set nets [list $net]
+  foreach group [split_loads $far] {
+    # Move the group to a new buffer
+    # make_net gives the net a unique name of its own, so the returned handles are used.
+    while { [$block findInst "slew_buffer_[incr ::slew_buffer_index]"] ne "NULL" } {}
+    set name "slew_buffer_$::slew_buffer_index"
+    set buffer [make_instance $name [lindex [get_lib_cells */[lindex $::slew_buffers 0]] 0]]
+    set buffer_net [make_net "slew_net_$::slew_buffer_index"]
+    set x 0.0
+    set y 0.0
+    foreach load $group {
+      lassign $load pin load_x load_y
+      disconnect_pin $net $pin
+      connect_pin $buffer_net $pin
+      set x [expr { $x + $load_x }]
+      set y [expr { $y + $load_y }]
+    }
+    connect_pin $net [get_pins -of_objects $buffer -filter "direction == input"]
+    connect_pin $buffer_net [get_pins -of_objects $buffer -filter "direction == output"]
+
+    # Place it at the group's centre, to be legalized with the other changed cells
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    $inst setLocation [expr { round($x / [llength $group] - [$master getWidth] / 2.0) }] \
+      [expr { round($y / [llength $group] - [$master getHeight] / 2.0) }]
+    $inst setPlacementStatus PLACED
+    lappend buffers [list $name $buffer $buffer_net]
+    lappend nets $buffer_net
+  }
+  estimate_nets $nets
+
+  # Size each buffer up where the smaller one misses
+  foreach entry $buffers {
+    lassign $entry name buffer buffer_net
+    foreach cell [lrange $::slew_buffers 1 end] {
+      if { [worst_net_slew $buffer_net] <= $threshold } {
+        break
+      }
+      replace_cell $buffer [lindex [get_lib_cells */$cell] 0]
+    }
+  }
+  return [lmap entry $buffers { list [lindex $entry 0] [lindex $entry 2] }]
+}
+
+slew_report "before"
+set resized {}
+set buffered {}
+set slew_buffer_index 0
+set skipped [dict create]
+set unfixed [dict create]
+
+# Repair in passes, because sizing up a driver loads the net before it
+for { set pass 1 } { $pass <= $slew_passes } { incr pass } {
+  set pins [slew_pins $slew_fraction]
+  set nets [dict create]
+  foreach { name slew } $pins {
+    set pin [get_pins $name]
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net eq "" } {
+      continue
+    }
+    set key [get_full_name $net]
+    if { ![dict exists $nets $key] } {
+      dict set nets $key [list $net $slew $name]
+    }
+  }
+  puts "eco_slew: pass $pass: [expr { [llength $pins] / 2 }] pins on [dict size $nets] nets over\
+    [format %.0f [expr { 100 * $slew_fraction }]]% of the limit"
+  if { [dict size $nets] == 0 } {
+    break
+  }
+
+  set changed 0
+  dict for { key entry } $nets {
+    lassign $entry net slew name
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set db_net [sta::sta_to_db_net $net]
+
+    # Skip what this step must not touch
+    if { [llength $drivers] != 1 } {
+      dict set skipped $key "no single cell driver"
+      continue
+    }
+    set driver [lindex $drivers 0]
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    if { [$db_net isDoNotTouch] || [$inst isDoNotTouch] } {
+      dict set skipped $key "dont_touch"
+      continue
+    }
+    if { [sta::is_clock $driver] } {
+      dict set skipped $key "clock net"
+      continue
+    }
+    if { [[$inst getMaster] isBlock] } {
+      dict set skipped $key "macro driver"
+      continue
+    }
+    if { [dict exists $unfixed $key] } {
+      continue
+    }
+
+    # Threshold of the net's own pins
+    set threshold [expr { $slew_fraction * 0.5 }]
+    sta::redirect_string_begin
+    report_check_types -max_slew -scenes $slew_scene -net $net -max_count 1 -digits 4
+    set text [sta::redirect_string_end]
+    if { [regexp -line {^\S+\s+([0-9.]+)\s+[-0-9.]+\s+[-0-9.]+} $text -> limit] } {
+      set threshold [expr { $slew_fraction * $limit }]
+    }
+
+    # Size the driver up within its family
+    set cell [get_lib_cells -of_objects [get_cells [$inst getName]]]
+    set original [$cell name]
+    set met 0
+    foreach size [larger_sizes $cell] {
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$size] 0]
+      if { [worst_net_slew $net] <= $threshold } {
+        set met 1
+        break
+      }
+    }
+    if { [[$inst getMaster] getName] ne $original } {
+      lappend resized [$inst getName]
+      set changed 1
+    }
+    if { $met } {
+      continue
+    }
+
+    # Buffer the far loads where the largest size still misses
+    set buffers [buffer_far_loads $net $driver $threshold]
+    if { $buffers eq {} } {
+      dict set unfixed $key "no pin over the threshold at the largest size"
+      continue
+    }
+    set changed 1
+    set worst [worst_net_slew $net]
+    foreach entry $buffers {
+      lassign $entry name buffer_net
+      lappend buffered $name
+      set worst [expr { max($worst, [worst_net_slew $buffer_net]) }]
+    }
+    if { $worst > $threshold } {
+      dict set unfixed $key [format "%.3f ns after sizing and %d buffers" $worst [llength $buffers]]
+    }
+  }
+  if { !$changed } {
+    break
+  }
+}
+
+# Report what the repair left
+set resized [lsort -unique $resized]
+puts "eco_slew: [llength $resized] cells resized, [llength $buffered] buffers added"
+dict for { key reason } $skipped {
+  puts "eco_slew: skipped $key: $reason"
+}
+dict for { key reason } $unfixed {
+  puts "eco_slew: not repaired $key: $reason"
+}
+foreach { name slew } [slew_pins $slew_fraction] {
+  puts [format "eco_slew: left %s %.3f ns" $name $slew]
+}
+slew_report "after"
