@@ -94,15 +94,49 @@ proc larger_sizes { cell } {
   return [lmap entry [lsort -integer -index 0 $sizes] { lindex $entry 1 }]
 }
 
-# Estimate the parasitics of nets whose pins changed
-# The ECO runs without an estimate source, which cannot be set back once changed. The source is
-# left at detailed_routing afterwards, which estimates nothing, so that no other net loses its SPEF.
+# Estimate the parasitics of nets whose pins changed, from their placement
+# The estimator drops a net's SPEF but its own estimate does not reach STA in this session (the
+# wire capacitance stays zero), so each net is given a pi model instead, from the half-perimeter
+# of its pins on the signal layers' resistance and capacitance of each scene. The model includes
+# the pin capacitance, as STA expects.
 proc estimate_nets { nets } {
   est::set_parasitics_src placement
   foreach net $nets {
     est::estimate_parasitic_net [lindex $net 0]
   }
   est::set_parasitics_src detailed_routing
+
+  foreach net $nets {
+    set driver {}
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach pin [get_pins -of_objects $net] {
+      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+      lappend xs [expr { ([$box xMin] + [$box xMax]) / 2.0 }]
+      lappend ys [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
+      if { [get_property $pin direction] eq "output" } {
+        set driver $pin
+      } else {
+        lappend loads $pin
+      }
+    }
+    set length [ord::dbu_to_microns [expr { round([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) }]]
+    foreach scene [sta::scenes] {
+      set resistance [expr { [est::wire_signal_resistance $scene] * 1e-9 * $length }]
+      set capacitance [expr { [est::wire_signal_capacitance $scene] * 1e6 * $length }]
+      set pin_cap [expr { [sta::Net_pin_capacitance [lindex $net 0] $scene max] * 1e12 }]
+      sta::set_cmd_scene $scene
+      sta::set_pi_model [get_full_name $driver] [expr { max($capacitance / 6.0, 1e-6) }] \
+        [expr { max(0.48 * $resistance, 1e-6) }] [expr { 5.0 * $capacitance / 6.0 + $pin_cap }]
+      foreach load $loads {
+        sta::set_elmore [get_full_name $driver] [get_full_name $load] \
+          [expr { max($resistance * ($capacitance / 2.0 + $pin_cap), 1e-6) }]
+      }
+    }
+  }
+  sta::set_cmd_scene [sta::find_scene $::slew_scene]
 }
 
 # Split loads into groups of at most slew_group pins, halving the longer side of their box each time
@@ -117,6 +151,20 @@ proc split_loads { loads } {
   set sorted [lsort -real -index $index $loads]
   set half [expr { [llength $sorted] / 2 }]
   return [concat [split_loads [lrange $sorted 0 [expr { $half - 1 }]]] [split_loads [lrange $sorted $half end]]]
+}
+
+# Place buffers a fraction of the way from the driver to their groups' centres
+# The detailed placement of the ECO legalizes them with the other changed cells.
+proc place_buffers { buffers nets driver_x driver_y fraction } {
+  foreach entry $buffers {
+    lassign $entry name buffer buffer_net inst x y
+    set master [$inst getMaster]
+    $inst setLocation [expr { round($driver_x + $fraction * ($x - $driver_x) - [$master getWidth] / 2.0) }] \
+      [expr { round($driver_y + $fraction * ($y - $driver_y) - [$master getHeight] / 2.0) }]
+    $inst setPlacementStatus PLACED
+  }
+  estimate_nets $nets
+  return [tcl::mathfunc::max {*}[lmap net $nets { worst_net_slew $net }]]
 }
 
 # Buffer the loads over the threshold, in groups, each buffer at its group's centre
@@ -159,18 +207,16 @@ proc buffer_far_loads { net driver threshold } {
     connect_pin $net [get_pins -of_objects $buffer -filter "direction == input"]
     connect_pin $buffer_net [get_pins -of_objects $buffer -filter "direction == output"]
 
-    # Place it at the group's centre, to be legalized with the other changed cells
     set inst [$block findInst $name]
-    set master [$inst getMaster]
-    $inst setLocation [expr { round($x / [llength $group] - [$master getWidth] / 2.0) }] \
-      [expr { round($y / [llength $group] - [$master getHeight] / 2.0) }]
-    $inst setPlacementStatus PLACED
-    lappend buffers [list $name $buffer $buffer_net]
+    lappend buffers [list $name $buffer $buffer_net $inst [expr { $x / [llength $group] }] [expr { $y / [llength $group] }]]
     lappend nets $buffer_net
   }
-  estimate_nets $nets
 
-  # Size each buffer up where the smaller one misses
+  # Place the buffers at their groups' centres and size them up where the smaller one misses
+  set driver_box [[[sta::sta_to_db_pin $driver] getInst] getBBox]
+  set driver_x [expr { ([$driver_box xMin] + [$driver_box xMax]) / 2.0 }]
+  set driver_y [expr { ([$driver_box yMin] + [$driver_box yMax]) / 2.0 }]
+  place_buffers $buffers $nets $driver_x $driver_y 1.0
   foreach entry $buffers {
     lassign $entry name buffer buffer_net
     foreach cell [lrange $::slew_buffers 1 end] {
@@ -178,6 +224,27 @@ proc buffer_far_loads { net driver threshold } {
         break
       }
       replace_cell $buffer [lindex [get_lib_cells */$cell] 0]
+    }
+  }
+
+  # Move the buffers toward the driver where the driver's own net still misses
+  # A long wire from the driver to a group's centre can leave the driver pin over the threshold.
+  # Shorter distances are tried, and the one with the lowest worst slew over all the nets is kept.
+  if { [worst_net_slew $net] > $threshold } {
+    set best_fraction 1.0
+    set best [tcl::mathfunc::max {*}[lmap item $nets { worst_net_slew $item }]]
+    foreach fraction {0.75 0.5 0.25} {
+      set worst [place_buffers $buffers $nets $driver_x $driver_y $fraction]
+      if { $worst < $best } {
+        set best $worst
+        set best_fraction $fraction
+      }
+      if { $best <= $threshold } {
+        break
+      }
+    }
+    if { $best_fraction != $fraction } {
+      place_buffers $buffers $nets $driver_x $driver_y $best_fraction
     }
   }
   return [lmap entry $buffers { list [lindex $entry 0] [lindex $entry 2] }]
@@ -282,7 +349,12 @@ for { set pass 1 } { $pass <= $slew_passes } { incr pass } {
       set worst [expr { max($worst, [worst_net_slew $buffer_net]) }]
     }
     if { $worst > $threshold } {
-      dict set unfixed $key [format "%.3f ns after sizing and %d buffers" $worst [llength $buffers]]
+      set input_slew 0.0
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      set input_slew [expr { max($input_slew, [get_property $pin slew_max]) }]
+    }
+    dict set unfixed $key [format "%.3f ns after sizing and %d buffers (driver %s, input slew %.3f ns)" \
+      $worst [llength $buffers] [[$inst getMaster] getName] $input_slew]
     }
   }
   if { !$changed } {
