@@ -72,7 +72,7 @@ of the two SPEFs without ``_slow.spef`` or ``_fast.spef``) and, for a check at
 the typical corner, ``ECO_SLEW_SPEF_TYPICAL``. Run ``slew_137441d`` took it
 over ``clean_c99f0a7``'s ``6_final.odb`` and the ECO's own source extraction
 (``source_slow.spef`` and ``source_fast.spef``), with the scripts of commit
-137441d on 4 threads.
+36c7da2 on 4 threads.
 
 .. code-block:: text
 
