@@ -310,3 +310,54 @@ come from that review, which was given only the requirements and the section.
        so the backbone routes as signal nets.
      - Open.
      - ``make clock-branches``
+
+Clock balance by sizing
+-----------------------
+
+The ECO's clock balance step swaps masters on the core_clk tree only, so it
+can neither add nor remove a cell. On run clean_c99f0a7 (the final database
+of commit c99f0a7 with its sign-off extraction) it cannot bring the tree
+within its limits, for two reasons that lie in the tree's structure.
+
+The latest sinks sit on rib 2, behind two or three clkbuf_2 pads that the
+balance step hung on ``clk_fishbone_spine_west_inner``. That spine driver is a
+clkbuf_16 with 18 pad loads on 334 fF of wire, so its output slew is 0.56 ns
+at ss, and each pad behind it takes 0.42 to 0.49 ns. The spine driver has no
+larger master, and a larger pad is slower behind that slew (clkbuf_4 +0.065 ns,
+clkbuf_16 +0.034 ns on ``clk_fishbone_delay_4``). The rib drivers, gates and run
+drivers of rib 2 are at their largest masters already.
+
+The earliest sinks hang on ``clk_fishbone_rib7_north`` and
+``clk_fishbone_spine_east_outer``, whose nets are already over the 150 ps
+clock slew limit at tt (0.291 ns and 0.221 ns). A smaller driver there would
+delay those branches by enough (rib driver clkbuf_8, +0.30 ns), but it makes
+the slew worse, so only their gates and run drivers can be sized down, by up
+to about 0.09 ns.
+
+.. list-table:: Sizing alone on run clean_c99f0a7, slow corner, predicted
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Before
+     - After 337 swaps
+   * - Latest core_clk sink
+     - 3.5 ns
+     - 3.615 ns
+     - 3.607 ns
+   * - Skew
+     - 0.6 ns
+     - 1.006 ns
+     - 0.970 ns
+   * - Port register distance from the mean
+     - 0.5 ns
+     - 0.502 ns
+     - 0.529 ns
+   * - Clock pins over 150 ps at tt
+     - none
+     - 575 of 9,534
+     - 564 of 9,534
+
+The spine's load must come down before sizing can close the tree: the rib 2
+pads should hang on the rib drivers' inputs in one chain for each rib, or the
+spine should be split. This is a part of K1 that the ECO cannot reach.
