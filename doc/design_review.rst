@@ -360,4 +360,5 @@ to about 0.09 ns.
 
 The spine's load must come down before sizing can close the tree: the rib 2
 pads should hang on the rib drivers' inputs in one chain for each rib, or the
-spine should be split. This is a part of K1 that the ECO cannot reach.
+spine should be split. This is a part of K1 that the ECO cannot reach. From
+commit caa88c7 each rib has its own spine buffer.
