@@ -125,7 +125,7 @@ stage-final:
 	$(ORFS_MAKE) NUM_CORES=$(LATE_CORES) do-finish
 	$(ORFS_MAKE) NUM_CORES=$(LATE_CORES) do-gds
 
-# Timing ECO on the routed database: extraction at both corners, repair and incremental routing in
+# Timing ECO on the routed database: extraction at the three corners, repair and incremental routing in
 # a variant of its own, then the final stages there. Each round after the first extracts the last
 # one's routed result and sizes again only if setup or hold got worse; one more session checks the
 # last round.
@@ -138,15 +138,16 @@ ECO_DIR = $(FLOW_WORK)/eco/$(ECO_VARIANT)
 ECO_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 ECO_RULES_slow = max
 ECO_RULES_fast = min
+ECO_RULES_typical = nom
 ECO_EXTRACT_ODB ?= $(ECO_SOURCE_RESULTS)/6_final.odb
 ECO_EXTRACT_NAME ?= source
 
 eco-extract: technology
 	mkdir -p $(ECO_DIR)
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  $(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
 	    RUN_LOG_NAME_STEM=eco_extract_$(ECO_EXTRACT_NAME)_$$corner ECO_ODB=$(ECO_EXTRACT_ODB) \
-	    ECO_RULES=$(ECO_RULES).$$( [ $$corner = slow ] && echo $(ECO_RULES_slow) || echo $(ECO_RULES_fast) ).calibre \
+	    ECO_RULES=$(ECO_RULES).$$( case $$corner in slow) echo $(ECO_RULES_slow);; fast) echo $(ECO_RULES_fast);; *) echo $(ECO_RULES_typical);; esac ).calibre \
 	    ECO_SPEF=$(ECO_DIR)/$(ECO_EXTRACT_NAME)_$$corner.spef || exit 1; \
 	done
 
@@ -164,7 +165,8 @@ eco-finish:
 	for round in $$(seq 1 $$(($(ECO_ROUNDS) + 1))); do \
 	  $(ORFS_MAKE) NUM_CORES=$(LATE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_$$round \
 	    ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS) ECO_ODB=$$odb ECO_GUIDES=$$guides \
-	    ECO_SPEF_SLOW=$${spef}_slow.spef ECO_SPEF_FAST=$${spef}_fast.spef ECO_TARGET=$(ECO_DIR)/target.txt \
+	    ECO_SPEF_SLOW=$${spef}_slow.spef ECO_SPEF_FAST=$${spef}_fast.spef ECO_SPEF_TYPICAL=$${spef}_typical.spef \
+	    ECO_TARGET=$(ECO_DIR)/target.txt \
 	    ECO_OUT=$(ECO_DIR)/round$$round.odb ECO_GUIDES_OUT=$(ECO_DIR)/round$$round.guide || exit 1; \
 	  [ -f $(ECO_DIR)/round$$round.odb ] || break; \
 	  odb=$(ECO_DIR)/round$$round.odb; guides=$(ECO_DIR)/round$$round.guide; spef=$(ECO_DIR)/round$$round; \

@@ -49,7 +49,11 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
+# Read the typical corner's extraction too, since sign-off checks hold at tt
 if { [info exists ::env(ECO_SPEF_TYPICAL)] && $::env(ECO_SPEF_TYPICAL) ne "" } {
+  if { ![file readable $::env(ECO_SPEF_TYPICAL)] } {
+    error "eco: cannot read $::env(ECO_SPEF_TYPICAL)"
+  }
   read_spef -corner typical $::env(ECO_SPEF_TYPICAL)
 }
 set extracted [eco_report "round $round: extracted"]
