@@ -131,7 +131,8 @@ stage-final:
 # last round.
 ECO_SOURCE ?= base
 ECO_VARIANT ?= eco
-ECO_ROUNDS ?= 2
+# One repair round, since each round is a full detailed route of the block
+ECO_ROUNDS ?= 1
 ECO_SOURCE_RESULTS = $(FLOW_WORK)/results/sky130hd/senlis_ifmux/$(ECO_SOURCE)
 ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/senlis_ifmux/$(ECO_VARIANT)
 ECO_DIR = $(FLOW_WORK)/eco/$(ECO_VARIANT)
@@ -163,7 +164,7 @@ eco-finish:
 	rm -f $(ECO_DIR)/round* $(ECO_DIR)/target.txt
 	odb=$(ECO_SOURCE_RESULTS)/6_final.odb; guides=$(ECO_SOURCE_RESULTS)/route.guide; spef=$(ECO_DIR)/source; \
 	for round in $$(seq 1 $$(($(ECO_ROUNDS) + 1))); do \
-	  $(ORFS_MAKE) NUM_CORES=$(LATE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_$$round \
+	  $(ORFS_MAKE) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_$$round \
 	    ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS) ECO_ODB=$$odb ECO_GUIDES=$$guides \
 	    ECO_SPEF_SLOW=$${spef}_slow.spef ECO_SPEF_FAST=$${spef}_fast.spef ECO_SPEF_TYPICAL=$${spef}_typical.spef \
 	    ECO_TARGET=$(ECO_DIR)/target.txt \

@@ -237,7 +237,22 @@ foreach net [$block getNets] {
 puts "eco: round $round: wires cleared on [llength $touched] nets"
 
 # Route the changed nets globally
-global_route -end_incremental
+# Without -allow_congestion the incremental route also takes up every net through an overflowed
+# gcell, about 5,000 untouched nets on run clean_c99f0a7.
+global_route -end_incremental -allow_congestion
+
+# Clear every other signal wire, so that the detailed route starts from the guides alone
+# Routing only the changed nets left about 9,700 shorts and spacing violations against the kept
+# wires in the congested centre on run clean_c99f0a7, since the router never moves a wire that it
+# keeps. With every wire cleared it routes the block as the flow does.
+set cleared 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "eco: round $round: wires of $cleared more nets cleared for a full detailed route"
 
 # Describe a pin that lost its access point, and clear its net's wires
 # The pin's cell and its row neighbours are listed with what the ECO did to them, to find the cause.
