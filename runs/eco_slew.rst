@@ -69,7 +69,7 @@ Check
 ``repair_design`` and the step, and stops before setup repair. You choose the
 inputs with ``ECO_SLEW_ODB``, ``ECO_SLEW_GUIDES``, ``ECO_SLEW_SPEF`` (the path
 of the two SPEFs without ``_slow.spef`` or ``_fast.spef``) and, for a check at
-the typical corner, ``ECO_SLEW_SPEF_TYPICAL``. Run ``slew_137441d`` took it
+the typical corner, ``ECO_SLEW_SPEF_TYPICAL``. Run ``slew_36c7da2`` took it
 over ``clean_c99f0a7``'s ``6_final.odb`` and the ECO's own source extraction
 (``source_slow.spef`` and ``source_fast.spef``), with the scripts of commit
 36c7da2 on 4 threads.
@@ -85,7 +85,7 @@ over ``clean_c99f0a7``'s ``6_final.odb`` and the ECO's own source extraction
    eco_slew: 140 cells resized, 61 buffers added
    eco_slew: after: 45 pins over the slew limit at slow, 45 over 90% of it, setup WNS 0.121 ns (slow) 3.765 ns (fast), hold WNS 0.116 ns (slow) 0.061 ns (fast)
 
-.. list-table:: Run slew_137441d on clean_c99f0a7, ECO source SPEFs
+.. list-table:: Run slew_36c7da2 on clean_c99f0a7, ECO source SPEFs
    :header-rows: 1
 
    * - Figure

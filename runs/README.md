@@ -67,4 +67,5 @@ decided something are in this folder, one file each.
 | clean_c99f0a7 | 2be1462, flow c99f0a7 from a clean clone | clock tree | +0.315 | 0.0 | 0.100 | | | 115,464 | 0.74 | [fourth pass](fourth_pass.rst) |
 | clean_c99f0a7 | 2be1462, flow c99f0a7 from a clean clone | global route | -0.115 | -0.1 | 0.079 | 0 | | 115,464 | 0.74 | [fourth pass](fourth_pass.rst) |
 | clean_c99f0a7 | 2be1462, flow c99f0a7 from a clean clone | sign-off | +0.121 | 0.0 | +0.078 | | 0 | 115,464 | 0.74 | [fourth pass](fourth_pass.rst) |
-| slew_137441d | clean_c99f0a7's final database, flow 36c7da2 | ECO slew repair on extracted parasitics, stopped before routing | +0.121 | 0.0 | +0.061 | | | | | [slew repair](eco_slew.rst) |
+| slew_36c7da2 | clean_c99f0a7's final database, flow 36c7da2 | ECO slew repair on extracted parasitics, stopped before routing | +0.121 | 0.0 | +0.061 | | | | | [slew repair](eco_slew.rst) |
+| eco3 | ECO on clean_c99f0a7's final database, trial ECO script with guides on the changed nets only | repair on extracted parasitics, route stopped with 9,715 violations | +0.121 | 0.0 | +0.056 | | 9,715 | 115,464 | 0.74 | [ECO with guides on the changed nets](eco_guides.rst) |
