@@ -264,10 +264,29 @@ come from that review, which was given only the requirements and the section.
    * - F12
      - serious
      - The ECO routed the whole block again, which moved an untouched path
-       to -0.217 ns, and left 4 antenna nets after one round.
-     - Sizing first, unchanged cells locked, only changed nets rerouted,
-       three antenna rounds and a timing round on the new extraction.
+       to -0.217 ns, and left 4 antenna nets after one round. Its
+       incremental global route had taken up about 5,000 untouched nets
+       through overflowed gcells, and routing only the changed nets then
+       left 9,715 violations against the kept wires (run ``eco3``).
+     - Sizing first, unchanged cells locked, three antenna rounds. The
+       incremental global route accepts the overflow, so every untouched net
+       keeps its guides, and the detailed route then routes the whole block
+       from them in one round.
      - ``make eco``
+   * - F13
+     - serious
+     - Sign-off found 725 pins over the 0.5 ns slew limit after repair at
+       global route. Their nets run up to five times their half-perimeter
+       (``dl_page[0]``: 1,369 um routed, 281 um of bounding box), all in one
+       area of 72% cell utilization west of the centre, where
+       ``u_config_sync`` has 57,700 um2 of its cells. The guides already hold
+       the detours, but the resizer judges a net by its Steiner estimate and
+       leaves them (run ``clean_c99f0a7``).
+     - The ECO sizes or buffers every driver by the slew that STA reads on
+       the extraction (``eco_slew.tcl``). The congestion itself is open:
+       spreading ``u_config_sync`` or holding it in its ring region was not
+       tried.
+     - Sign-off ``electrical``
    * - K1
      - serious
      - No backbone net can be a single stage within the 150 ps slew limit:
