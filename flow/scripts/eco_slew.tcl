@@ -278,7 +278,7 @@ for { set pass 1 } { $pass <= $slew_passes } { incr pass } {
     break
   }
 
-  set changed 0
+  set pass_changed 0
   dict for { key entry } $nets {
     lassign $entry net slew name
     set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -329,7 +329,7 @@ for { set pass 1 } { $pass <= $slew_passes } { incr pass } {
     }
     if { [[$inst getMaster] getName] ne $original } {
       lappend resized [$inst getName]
-      set changed 1
+      set pass_changed 1
     }
     if { $met } {
       continue
@@ -341,7 +341,7 @@ for { set pass 1 } { $pass <= $slew_passes } { incr pass } {
       dict set unfixed $key "no pin over the threshold at the largest size"
       continue
     }
-    set changed 1
+    set pass_changed 1
     set worst [worst_net_slew $net]
     foreach entry $buffers {
       lassign $entry name buffer_net
@@ -357,7 +357,7 @@ for { set pass 1 } { $pass <= $slew_passes } { incr pass } {
       $worst [llength $buffers] [[$inst getMaster] getName] $input_slew]
     }
   }
-  if { !$changed } {
+  if { !$pass_changed } {
     break
   }
 }
