@@ -60,9 +60,10 @@ proc eco_clock_role { name master } {
 
 # Trace core_clk from its port down to the flop and macro clock pins
 proc eco_clock_trace {} {
-  global eco_clock_cell eco_clock_sink
+  global eco_clock_cell eco_clock_sink eco_clock_diode
   array unset eco_clock_cell
   array unset eco_clock_sink
+  array unset eco_clock_diode
   set block [ord::get_db_block]
   set registers {}
   foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
@@ -83,10 +84,16 @@ proc eco_clock_trace {} {
       set master [[$inst getMaster] getName]
       set pin_name [[$iterm getMTerm] getName]
       set name "[$inst getName]/$pin_name"
-      if { $pin_name eq "DIODE" } continue
-      if { ([[$inst getMaster] isBlock] && $pin_name in {clk0 clk1}) || [dict exists $registers $name] } {
+      if { $pin_name eq "DIODE" } {
+        if { $parent ne "" } {
+          lappend eco_clock_diode($parent) $name
+        }
+        continue
+      }
+      set macro [expr { [[$inst getMaster] isBlock] && $pin_name in {clk0 clk1} }]
+      if { $macro || [dict exists $registers $name] } {
         set pin [sta::find_pin $name]
-        set eco_clock_sink([get_full_name $pin]) [list $parent $pin]
+        set eco_clock_sink([get_full_name $pin]) [list $parent $pin [expr { $macro ? "macro" : "register" }]]
         dict lappend eco_clock_cell($parent) sinks [get_full_name $pin]
         continue
       }
@@ -113,8 +120,9 @@ proc eco_clock_trace {} {
 }
 
 # Arrival of every sink, and the earliest and latest sink below every tree cell
+# The port guard needs each register's arrival midway between early and late as well, and their mean.
 proc eco_clock_measure { scene } {
-  global eco_clock_cell eco_clock_sink eco_clock_time eco_clock_span
+  global eco_clock_cell eco_clock_sink eco_clock_time eco_clock_span eco_clock_middle eco_clock_mean
   array unset eco_clock_time
   array unset eco_clock_span
   foreach name [array names eco_clock_sink] {
@@ -127,6 +135,20 @@ proc eco_clock_measure { scene } {
   foreach name [array names eco_clock_cell] {
     eco_clock_span_of $name
   }
+  set eco_clock_middle [eco_clock_middles $scene]
+  set eco_clock_mean [expr { [tcl::mathop::+ {*}[dict values $eco_clock_middle]] / double([dict size $eco_clock_middle]) }]
+}
+
+# Arrival of each register midway between early and late, as sign-off takes it; macros are left out
+proc eco_clock_middles { scene } {
+  global eco_clock_sink
+  set middle {}
+  foreach name [array names eco_clock_sink] {
+    lassign $eco_clock_sink($name) parent pin kind
+    if { $kind ne "register" } continue
+    dict set middle $name [expr { ([eco_clock_arrival $pin $scene min] + [eco_clock_arrival $pin $scene max]) / 2 }]
+  }
+  return $middle
 }
 
 proc eco_clock_span_of { name } {
@@ -164,7 +186,7 @@ proc eco_clock_merge { span other } {
 
 # Load pins of the nets that a swap can change: the cell's input net, its own and the next stage's
 proc eco_clock_watched { name } {
-  global eco_clock_cell eco_clock_sink
+  global eco_clock_cell eco_clock_diode
   set drivers [list $name {*}[dict get $eco_clock_cell($name) children]]
   set parent [dict get $eco_clock_cell($name) parent]
   if { $parent ne "" } {
@@ -176,30 +198,82 @@ proc eco_clock_watched { name } {
       lappend pins [dict get $eco_clock_cell($child) input]
     }
     lappend pins {*}[dict get $eco_clock_cell($driver) sinks]
+    if { [info exists eco_clock_diode($driver)] } {
+      lappend pins {*}$eco_clock_diode($driver)
+    }
   }
   return [lsort -unique $pins]
 }
 
-proc eco_clock_slews { pins scene } {
+# Slews under the two guards, in pairs: sinks at the clock slew scene (0 for a tree pin), and every
+# pin at the electrical scene
+proc eco_clock_guarded { pins } {
+  global eco_clock_sink clock_slew_scene clock_electrical_scene
   set slews {}
   foreach name $pins {
-    lappend slews [eco_clock_slew [sta::find_pin $name] $scene]
+    set pin [sta::find_pin $name]
+    lappend slews [expr { [info exists eco_clock_sink($name)] ? [eco_clock_slew $pin $clock_slew_scene] : 0.0 }] \
+      [eco_clock_slew $pin $clock_electrical_scene]
   }
   return $slews
 }
 
-# Arrival change of a cell's earliest and latest sink under another master, and whether the
-# slews stay legal; the old master is put back
+# Register count and port registers below every tree cell
+proc eco_clock_below { name } {
+  global eco_clock_cell eco_clock_sink eco_clock_below clock_is_port
+  if { [info exists eco_clock_below($name)] } {
+    return $eco_clock_below($name)
+  }
+  set count 0
+  set ports {}
+  foreach sink [dict get $eco_clock_cell($name) sinks] {
+    if { [lindex $eco_clock_sink($sink) 2] eq "register" } {
+      incr count
+    }
+    if { [dict exists $clock_is_port $sink] } {
+      lappend ports $sink
+    }
+  }
+  foreach child [dict get $eco_clock_cell($name) children] {
+    lassign [eco_clock_below $child] child_count child_ports
+    incr count $child_count
+    lappend ports {*}$child_ports
+  }
+  set eco_clock_below($name) [list $count $ports]
+  return $eco_clock_below($name)
+}
+
+# Worst distance of a port register from the mean, after the shifts given and those of the batch so far
+proc eco_clock_port_worst { port_shift mean_shift } {
+  global eco_clock_middle eco_clock_mean clock_port_pins clock_batch_port clock_batch_mean
+  set mean [expr { $eco_clock_mean + $clock_batch_mean + $mean_shift }]
+  set worst 0.0
+  foreach name $clock_port_pins {
+    set middle [dict get $eco_clock_middle $name]
+    if { [dict exists $clock_batch_port $name] } {
+      set middle [expr { $middle + [dict get $clock_batch_port $name] }]
+    }
+    if { [dict exists $port_shift $name] } {
+      set middle [expr { $middle + [dict get $port_shift $name] }]
+    }
+    set worst [expr { max($worst, abs($middle - $mean)) }]
+  }
+  return $worst
+}
+
+# Arrival change of a cell's earliest and latest sink under another master, its port registers'
+# change and the mean's, and whether the guards hold; the old master is put back
 proc eco_clock_try { name master } {
-  global eco_clock_cell eco_clock_sink eco_clock_span clock_scene clock_slew_scene clock_slew_limit \
-    clock_latest_aim clock_lower
+  global eco_clock_cell eco_clock_sink eco_clock_span eco_clock_middle clock_scene clock_slew_limit \
+    clock_electrical_guard clock_latest_aim clock_lower clock_port_allowed clock_register_count
   set inst [dict get $eco_clock_cell($name) inst]
   set old [$inst getMaster]
   lassign $eco_clock_span($name) earliest first latest last
   set parent [dict get $eco_clock_cell($name) parent]
   lassign $eco_clock_span($parent) parent_earliest parent_first parent_latest parent_last
+  lassign [eco_clock_below $name] registers ports
   set pins [eco_clock_watched $name]
-  set before [eco_clock_slews $pins $clock_slew_scene]
+  set before [eco_clock_guarded $pins]
   $inst swapMaster [[ord::get_db] findMaster $master]
   set early_shift [expr { [eco_clock_arrival [lindex $eco_clock_sink($first) 1] $clock_scene] - $earliest }]
   set late_shift [expr { [eco_clock_arrival [lindex $eco_clock_sink($last) 1] $clock_scene] - $latest }]
@@ -212,14 +286,28 @@ proc eco_clock_try { name master } {
   if { $parent_earliest < $clock_lower && $parent_first ne $first && [eco_clock_arrival [lindex $eco_clock_sink($parent_first) 1] $clock_scene] < $parent_earliest - 5e-4 } {
     set legal 0
   }
-  foreach slew [eco_clock_slews $pins $clock_slew_scene] was $before {
-    if { $slew > max($clock_slew_limit, $was) + 1e-4 } {
+
+  # Hold the sinks to the clock slew limit and every pin to the electrical guard, or to its old slew where it was over
+  foreach {sink_slew slew} [eco_clock_guarded $pins] {sink_was was} $before {
+    if { $sink_slew > max($clock_slew_limit, $sink_was) + 1e-4 || $slew > max($clock_electrical_guard, $was) + 1e-4 } {
       set legal 0
       break
     }
   }
+
+  # Estimate the mean's shift from the cell's registers, and measure its port registers
+  set port_shift {}
+  foreach port $ports {
+    set pin [lindex $eco_clock_sink($port) 1]
+    dict set port_shift $port [expr { ([eco_clock_arrival $pin $clock_scene min] + [eco_clock_arrival $pin $clock_scene max]) / 2 \
+      - [dict get $eco_clock_middle $port] }]
+  }
+  set mean_shift [expr { ($early_shift + $late_shift) / 2 * $registers / double($clock_register_count) }]
+  if { $legal && [eco_clock_port_worst $port_shift $mean_shift] > $clock_port_allowed + 1e-4 } {
+    set legal 0
+  }
   $inst swapMaster $old
-  return [list $early_shift $late_shift $legal]
+  return [list $early_shift $late_shift $legal $port_shift $mean_shift]
 }
 
 proc eco_clock_ancestors { name } {
@@ -238,15 +326,10 @@ proc eco_clock_figures { names } {
   return [list [llength $values] [lindex $values 0] $mean [lindex $values end] [expr { [lindex $values end] - [lindex $values 0] }]]
 }
 
-# Port registers and their worst distance from the mean of every core_clk register, with each
-# arrival taken midway between early and late, as the SDC's port budgets count them
-proc eco_clock_port_offset { } {
-  global eco_clock_sink clock_scene clock_port_pins
-  set middle {}
-  foreach name [array names eco_clock_sink] {
-    set pin [lindex $eco_clock_sink($name) 1]
-    dict set middle $name [expr { ([eco_clock_arrival $pin $clock_scene min] + [eco_clock_arrival $pin $clock_scene max]) / 2 }]
-  }
+# Worst distance of a port register from the mean of every core_clk register in one scene
+proc eco_clock_port_offset { scene } {
+  global clock_port_pins
+  set middle [eco_clock_middles $scene]
   set mean [expr { [tcl::mathop::+ {*}[dict values $middle]] / double([dict size $middle]) }]
   set worst 0.0
   set worst_pin ""
@@ -257,29 +340,17 @@ proc eco_clock_port_offset { } {
       set worst_pin $name
     }
   }
-  return [list $mean $worst $worst_pin]
+  return [list $mean $worst $worst_pin [dict get $middle $worst_pin]]
 }
 
-proc eco_clock_report { stage } {
-  global eco_clock_cell eco_clock_sink clock_port_pins clock_slew_scene clock_slew_limit
-  lassign [eco_clock_figures [array names eco_clock_sink]] count earliest mean latest skew
-  puts [format "eco_clock: %s: %d sinks, arrival %.3f to %.3f ns, mean %.3f, skew %.3f ns" \
-    $stage $count $earliest $latest $mean $skew]
-  set sink_latest $latest
-  lassign [eco_clock_figures $clock_port_pins] count earliest mean latest spread
-  lassign [eco_clock_port_offset] all_mean offset offset_pin
-  puts [format "eco_clock: %s: %d port registers, arrival %.3f to %.3f ns, spread %.3f ns,\
-    at most %.3f ns from the mean %.3f (%s)" $stage $count $earliest $latest $spread $offset $all_mean $offset_pin]
-  set pins [array names eco_clock_sink]
-  foreach name [array names eco_clock_cell] {
-    lappend pins [dict get $eco_clock_cell($name) input]
-  }
+# Worst slew and the count over a limit
+proc eco_clock_slew_count { pins scene limit } {
   set over 0
   set worst 0.0
   set worst_pin ""
   foreach name $pins {
-    set slew [eco_clock_slew [sta::find_pin $name] $clock_slew_scene]
-    if { $slew > $clock_slew_limit } {
+    set slew [eco_clock_slew [sta::find_pin $name] $scene]
+    if { $slew > $limit } {
       incr over
     }
     if { $slew > $worst } {
@@ -287,32 +358,94 @@ proc eco_clock_report { stage } {
       set worst_pin $name
     }
   }
-  puts [format "eco_clock: %s: clock slew at %s %.3f ns at most (%s), %d of %d clock pins over %.3f ns" \
-    $stage $clock_slew_scene $worst $worst_pin $over [llength $pins] $clock_slew_limit]
-  return [list $sink_latest $skew $offset $over]
+  return [list $over $worst $worst_pin]
+}
+
+proc eco_clock_report { stage } {
+  global eco_clock_cell eco_clock_sink eco_clock_diode clock_port_pins clock_scene clock_report_scenes \
+    clock_slew_scene clock_slew_limit clock_electrical_scene clock_electrical_limit clock_electrical_guard
+  lassign [eco_clock_figures [array names eco_clock_sink]] count earliest mean latest skew
+  puts [format "eco_clock: %s: %d sinks at %s, arrival %.3f to %.3f ns, mean %.3f, skew %.3f ns" \
+    $stage $count $clock_scene $earliest $latest $mean $skew]
+  set sink_latest $latest
+
+  # Port registers at each corner
+  set port_worst 0.0
+  foreach scene $clock_report_scenes {
+    lassign [eco_clock_port_offset $scene] all_mean offset offset_pin offset_arrival
+    puts [format "eco_clock: %s: %d port registers at %s, at most %.3f ns from the register mean %.3f (%s at %.3f)" \
+      $stage [llength $clock_port_pins] $scene $offset $all_mean $offset_pin $offset_arrival]
+    set port_worst [expr { max($port_worst, $offset) }]
+  }
+
+  # Sink slew against the clock slew limit
+  set registers {}
+  set macros {}
+  foreach name [array names eco_clock_sink] {
+    if { [lindex $eco_clock_sink($name) 2] eq "register" } {
+      lappend registers $name
+    } else {
+      lappend macros $name
+    }
+  }
+  lassign [eco_clock_slew_count $registers $clock_slew_scene $clock_slew_limit] register_over worst worst_pin
+  lassign [eco_clock_slew_count $macros $clock_slew_scene $clock_slew_limit] macro_over macro_worst macro_pin
+  puts [format "eco_clock: %s: clock slew at %s %.3f ns at most (%s), %d of %d register and %d of %d macro clock pins over %.3f ns" \
+    $stage $clock_slew_scene $worst $worst_pin $register_over [llength $registers] $macro_over [llength $macros] $clock_slew_limit]
+
+  # Every clock pin against the electrical limit
+  set pins [array names eco_clock_sink]
+  foreach name [array names eco_clock_cell] {
+    lappend pins [dict get $eco_clock_cell($name) input]
+  }
+  foreach name [array names eco_clock_diode] {
+    lappend pins {*}$eco_clock_diode($name)
+  }
+  lassign [eco_clock_slew_count $pins $clock_electrical_scene $clock_electrical_limit] electrical_over worst worst_pin
+  lassign [eco_clock_slew_count $pins $clock_electrical_scene $clock_electrical_guard] guard_over
+  puts [format "eco_clock: %s: slew at %s %.3f ns at most (%s), %d of %d clock pins over %.3f ns and %d over %.3f ns" \
+    $stage $clock_electrical_scene $worst $worst_pin $electrical_over [llength $pins] $clock_electrical_limit \
+    $guard_over $clock_electrical_guard]
+  return [list $sink_latest $skew $port_worst [expr { $register_over + $macro_over }] $electrical_over]
 }
 
 # Read the limits
 set clock_scene [eco_clock_setting ECO_CLOCK_SCENE slow]
 set clock_slew_scene [eco_clock_setting ECO_CLOCK_SLEW_SCENE typical]
+set clock_electrical_scene [eco_clock_setting ECO_CLOCK_ELECTRICAL_SCENE slow]
 set clock_insertion_limit [eco_clock_setting ECO_CLOCK_INSERTION_LIMIT 3.5]
 set clock_skew_limit [eco_clock_setting ECO_CLOCK_SKEW_LIMIT 0.6]
 set clock_port_limit [eco_clock_setting ECO_CLOCK_PORT_LIMIT 0.5]
 set clock_slew_limit [eco_clock_setting ECO_CLOCK_SLEW_LIMIT 0.150]
+set clock_electrical_limit [eco_clock_setting ECO_CLOCK_ELECTRICAL_LIMIT 0.5]
+set clock_electrical_margin [eco_clock_setting ECO_CLOCK_ELECTRICAL_MARGIN 0.05]
+set clock_electrical_guard [expr { $clock_electrical_limit * (1.0 - $clock_electrical_margin) }]
 # The aims sit inside the limits because the ECO's incremental route moves the arrivals again
 set clock_latest_aim [eco_clock_setting ECO_CLOCK_LATEST_AIM 3.40]
 set clock_skew_aim [eco_clock_setting ECO_CLOCK_SKEW_AIM 0.50]
+set clock_port_aim [eco_clock_setting ECO_CLOCK_PORT_AIM 0.45]
 set clock_batches [eco_clock_setting ECO_CLOCK_BATCHES 12]
 set clock_least_shift 0.003
 set clock_masters [dict create \
   buffer {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   gate {sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}]
+foreach master [concat {*}[dict values $clock_masters]] {
+  if { [[ord::get_db] findMaster $master] eq "NULL" } {
+    error "eco_clock: unknown master $master"
+  }
+}
 # The trunk and spines feed every branch and have no larger master left, so they stay as built
 set clock_roles [eco_clock_setting ECO_CLOCK_ROLES {rib delay tap gate run}]
 set clock_started [clock milliseconds]
-foreach scene [list $clock_scene $clock_slew_scene] {
+foreach scene [list $clock_scene $clock_slew_scene $clock_electrical_scene] {
   if { [sta::find_scene $scene] eq "NULL" } {
     error "eco_clock: no scene $scene"
+  }
+}
+set clock_report_scenes [lsort -unique [list $clock_scene $clock_slew_scene $clock_electrical_scene]]
+foreach scene {fast} {
+  if { [sta::find_scene $scene] ne "NULL" && $scene ni $clock_report_scenes } {
+    lappend clock_report_scenes $scene
   }
 }
 
@@ -338,10 +471,10 @@ foreach clock_name [array names eco_clock_cell] {
 }
 puts "eco_clock: core_clk has [array size eco_clock_cell] tree cells and [array size eco_clock_sink] flop and macro clock pins"
 
-# Check that every tree net has extracted parasitics in both scenes
+# Check that every tree net has extracted parasitics in the scenes of the guards
 foreach clock_name [array names eco_clock_cell] {
   set clock_net [sta::find_net [dict get $eco_clock_cell($clock_name) net]]
-  foreach scene [list $clock_scene $clock_slew_scene] {
+  foreach scene [lsort -unique [list $clock_scene $clock_slew_scene $clock_electrical_scene]] {
     if { ![sta::parasitics_annotated [sta::find_pin [dict get $eco_clock_cell($clock_name) input]] [sta::find_scene $scene]] \
          || [$clock_net wire_capacitance [sta::find_scene $scene] max] <= 0.0 } {
       error "eco_clock: clock net [dict get $eco_clock_cell($clock_name) net] has no parasitics in scene $scene"
@@ -349,30 +482,51 @@ foreach clock_name [array names eco_clock_cell] {
   }
 }
 
-# Find the port registers of core_clk
-# The clocks, resets, test controls and scan inputs are left out, since func holds the test
-# controls and the resets are timed to a delay limit only.
+# Find the port registers of core_clk as sign-off does in func
+# The flow reads the constraints with the test controls free, which would time scan_en to every
+# scan flop, so they are held at 0 while the paths are found. The resets carry a delay limit and drop out.
+set clock_test_ports [get_ports {test_mode scan_en}]
+set_case_analysis 0 $clock_test_ports
 set clock_inputs {}
-foreach port [all_inputs] {
-  if { ![regexp {^(core_clk|ring_clk|core_rst_n|ring_rst_n|test_mode|scan_en|scan_in\[\d+\])$} [get_full_name $port]] } {
-    lappend clock_inputs $port
+set clock_iterator [[sta::top_instance] pin_iterator]
+while { [$clock_iterator has_next] } {
+  set pin [$clock_iterator next]
+  if { [sta::pin_direction $pin] in {input bidirect} && ![sta::is_clock_src $pin] } {
+    lappend clock_inputs $pin
   }
 }
+$clock_iterator finish
 set clock_port_pins {}
-foreach clock_end [find_timing_paths -from $clock_inputs -path_delay max -group_path_count 100000 \
-    -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  if { [$clock_end is_path_delay] || ![$clock_end is_check] } continue
-  lappend clock_port_pins [get_full_name [[$clock_end target_clk_path] pin]]
+foreach clock_end [find_timing_paths -from $clock_inputs -path_delay max -group_path_count 10000000] {
+  if { ![$clock_end is_path_delay] && ([$clock_end is_check] || [$clock_end is_latch_check]) } {
+    lappend clock_port_pins [get_full_name [[$clock_end target_clk_path] pin]]
+  }
 }
-foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+set clock_outputs {}
+foreach clock_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 10000000] {
+  if { [$clock_end is_output_delay] && ![sta::is_clock [$clock_end pin]] } {
+    lappend clock_outputs [$clock_end pin]
+  }
+}
+foreach pin [get_fanin -to $clock_outputs -flat -startpoints_only] {
   lappend clock_port_pins [get_full_name $pin]
 }
+unset_case_analysis $clock_test_ports
 set clock_port_pins [lmap name [lsort -unique $clock_port_pins] {
-  expr { [info exists eco_clock_sink($name)] ? $name : [continue] }
+  expr { [info exists eco_clock_sink($name)] && [lindex $eco_clock_sink($name) 2] eq "register" ? $name : [continue] }
 }]
 if { ![llength $clock_port_pins] } {
   error "eco_clock: no port register of core_clk found"
 }
+set clock_is_port [dict create {*}[concat {*}[lmap name $clock_port_pins { list $name 1 }]]]
+set clock_register_count 0
+foreach name [array names eco_clock_sink] {
+  if { [lindex $eco_clock_sink($name) 2] eq "register" } {
+    incr clock_register_count
+  }
+}
+array unset eco_clock_below
+puts "eco_clock: [llength $clock_port_pins] port registers of core_clk ([format %.0f [expr { ([clock milliseconds] - $clock_started) / 1000.0 }]] s)"
 
 # Measure the branches before any swap
 eco_clock_measure $clock_scene
@@ -385,9 +539,13 @@ foreach clock_name [array names eco_clock_cell] {
 # Balance in batches
 # Each batch tries every other master on the cells of late and of early branches, keeps the one
 # that moves each branch furthest towards the window, and swaps the chosen cells together, with
-# no two on one path. A cell without a useful master is not tried again.
+# no two on one path. A cell without a useful master is not tried again. No swap may take a port
+# register further from the mean than the aim, or than the batch found it where it was further.
 set clock_barren {}
 for { set clock_batch 1 } { $clock_batch <= $clock_batches } { incr clock_batch } {
+  set clock_batch_port {}
+  set clock_batch_mean 0.0
+  set clock_port_allowed [expr { max($clock_port_aim, [eco_clock_port_worst {} 0.0]) }]
   lassign [eco_clock_figures [array names eco_clock_sink]] count clock_earliest mean clock_latest spread
   set clock_upper [expr { max($clock_latest_aim, $clock_latest) }]
   set clock_lower [expr { max($clock_latest_aim, min($clock_latest, $clock_upper)) - $clock_skew_aim }]
@@ -407,7 +565,7 @@ for { set clock_batch 1 } { $clock_batch <= $clock_batches } { incr clock_batch 
     set best {}
     foreach master [dict get $clock_masters [expr { $clock_role eq "gate" ? "gate" : "buffer" }]] {
       if { $master eq $clock_current } continue
-      lassign [eco_clock_try $clock_name $master] early_shift late_shift legal
+      lassign [eco_clock_try $clock_name $master] early_shift late_shift legal port_shift mean_shift
       if { !$legal } continue
       if { $clock_late && !$clock_early } {
         set gain [expr { min(-$late_shift, $late - $clock_latest_aim) }]
@@ -420,7 +578,7 @@ for { set clock_batch 1 } { $clock_batch <= $clock_batches } { incr clock_batch 
         set fits [expr { $late_shift <= 0.0 && $early_shift >= 0.0 }]
       }
       if { $fits && $gain >= $clock_least_shift && (![llength $best] || $gain > [lindex $best 0]) } {
-        set best [list $gain $clock_name $master $early_shift $late_shift]
+        set best [list $gain $clock_name $master $early_shift $late_shift $port_shift $mean_shift]
       }
     }
     if { [llength $best] } {
@@ -434,7 +592,7 @@ for { set clock_batch 1 } { $clock_batch <= $clock_batches } { incr clock_batch 
   set clock_taken {}
   set clock_swapped 0
   foreach choice [lsort -real -decreasing -index 0 $clock_choices] {
-    lassign $choice gain clock_name master early_shift late_shift
+    lassign $choice gain clock_name master early_shift late_shift port_shift mean_shift
     set clock_chain [eco_clock_ancestors $clock_name]
     set clash [dict exists $clock_taken $clock_name]
     foreach cell $clock_chain {
@@ -442,7 +600,13 @@ for { set clock_batch 1 } { $clock_batch <= $clock_batches } { incr clock_batch 
         set clash 1
       }
     }
-    if { $clash } continue
+    if { $clash || [eco_clock_port_worst $port_shift $mean_shift] > $clock_port_allowed + 1e-4 } continue
+
+    # Add the swap's port register and mean shifts to the batch's
+    set clock_batch_mean [expr { $clock_batch_mean + $mean_shift }]
+    dict for {port shift} $port_shift {
+      dict set clock_batch_port $port [expr { ([dict exists $clock_batch_port $port] ? [dict get $clock_batch_port $port] : 0.0) + $shift }]
+    }
     foreach cell $clock_chain {
       if { ![dict exists $clock_taken $cell] } {
         dict set clock_taken $cell above
@@ -457,8 +621,11 @@ for { set clock_batch 1 } { $clock_batch <= $clock_batches } { incr clock_batch 
   }
   eco_clock_measure $clock_scene
   lassign [eco_clock_figures [array names eco_clock_sink]] count clock_earliest mean clock_latest spread
-  puts [format "eco_clock: batch %d: %d swaps, arrival %.3f to %.3f ns, skew %.3f ns (%.0f s)" $clock_batch $clock_swapped \
-    $clock_earliest $clock_latest $spread [expr { ([clock milliseconds] - $clock_started) / 1000.0 }]]
+  set clock_batch_port {}
+  set clock_batch_mean 0.0
+  puts [format "eco_clock: batch %d: %d swaps, arrival %.3f to %.3f ns, skew %.3f ns, port registers %.3f ns from the mean (%.0f s)" \
+    $clock_batch $clock_swapped $clock_earliest $clock_latest $spread [eco_clock_port_worst {} 0.0] \
+    [expr { ([clock milliseconds] - $clock_started) / 1000.0 }]]
   if { $clock_swapped == 0 } {
     break
   }
@@ -473,19 +640,25 @@ foreach clock_name [lsort -dictionary [dict keys $clock_original]] {
     incr clock_changes
   }
 }
-lassign [eco_clock_report "after $clock_changes swaps"] clock_latest clock_skew clock_offset clock_over
+lassign [eco_clock_report "after $clock_changes swaps"] clock_latest clock_skew clock_offset clock_over clock_electrical_over
 set clock_misses {}
 if { $clock_latest > $clock_insertion_limit } {
-  lappend clock_misses [format "insertion delay %.3f ns over %.3f" $clock_latest $clock_insertion_limit]
+  lappend clock_misses [format "latest sink %.3f ns over %.3f" $clock_latest $clock_insertion_limit]
 }
 if { $clock_skew > $clock_skew_limit } {
   lappend clock_misses [format "skew %.3f ns over %.3f" $clock_skew $clock_skew_limit]
 }
 if { $clock_offset > $clock_port_limit } {
-  lappend clock_misses [format "port register offset %.3f ns over %.3f" $clock_offset $clock_port_limit]
+  lappend clock_misses [format "port registers %.3f ns from the mean, over %.3f" $clock_offset $clock_port_limit]
+}
+if { $clock_over } {
+  lappend clock_misses [format "%d sinks over %.3f ns slew at %s" $clock_over $clock_slew_limit $clock_slew_scene]
+}
+if { $clock_electrical_over } {
+  lappend clock_misses [format "%d clock pins over %.3f ns slew at %s" $clock_electrical_over $clock_electrical_limit $clock_electrical_scene]
 }
 if { [llength $clock_misses] } {
-  error "eco_clock: no further swap helps and core_clk still misses its limits: [join $clock_misses {, }]"
+  error "eco_clock: core_clk misses its limits after $clock_changes swaps, by prediction: [join $clock_misses {, }]"
+} else {
+  puts [format "eco_clock: core_clk within its limits after %d swaps, by prediction" $clock_changes]
 }
-puts [format "eco_clock: core_clk within %.3f ns insertion delay and %.3f ns skew, by prediction" \
-  $clock_insertion_limit $clock_skew_limit]
