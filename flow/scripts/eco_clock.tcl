@@ -436,6 +436,10 @@ foreach master [concat {*}[dict values $clock_masters]] {
 }
 # The trunk and spines feed every branch and have no larger master left, so they stay as built
 set clock_roles [eco_clock_setting ECO_CLOCK_ROLES {rib delay tap gate run}]
+# The ECO sets this to fail, so that a miss is reported and the run goes on to sign-off
+if { ![info exists clock_on_miss] } {
+  set clock_on_miss error
+}
 set clock_started [clock milliseconds]
 foreach scene [list $clock_scene $clock_slew_scene $clock_electrical_scene] {
   if { [sta::find_scene $scene] eq "NULL" } {
@@ -658,7 +662,11 @@ if { $clock_electrical_over } {
   lappend clock_misses [format "%d clock pins over %.3f ns slew at %s" $clock_electrical_over $clock_electrical_limit $clock_electrical_scene]
 }
 if { [llength $clock_misses] } {
-  error "eco_clock: core_clk misses its limits after $clock_changes swaps, by prediction: [join $clock_misses {, }]"
+  set clock_message "core_clk misses its limits after $clock_changes swaps, by prediction: [join $clock_misses {, }]"
+  if { $clock_on_miss ne "fail" } {
+    error "eco_clock: $clock_message"
+  }
+  puts "eco_clock: FAIL $clock_message"
 } else {
   puts [format "eco_clock: core_clk within its limits after %d swaps, by prediction" $clock_changes]
 }
