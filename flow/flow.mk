@@ -184,12 +184,14 @@ ECO_SLEW_ODB ?= $(ECO_SOURCE_RESULTS)/6_final.odb
 ECO_SLEW_GUIDES ?= $(ECO_SOURCE_RESULTS)/route.guide
 ECO_SLEW_SPEF ?= $(ECO_DIR)/source
 ECO_SLEW_SPEF_TYPICAL ?=
+# The clock balance needs the typical extraction, so it is left out unless asked for
+ECO_SLEW_CLOCK_BALANCE ?= 0
 ECO_SLEW_DIR = $(FLOW_WORK)/eco/slew
 .PHONY: eco-slew-check
 eco-slew-check: technology
 	mkdir -p $(ECO_SLEW_DIR)
 	$(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_slew_check \
-	  ECO_ROUND=1 ECO_STOP=slew ECO_ODB=$(ECO_SLEW_ODB) ECO_GUIDES=$(ECO_SLEW_GUIDES) \
+	  ECO_ROUND=1 ECO_STOP=slew ECO_CLOCK_BALANCE=$(ECO_SLEW_CLOCK_BALANCE) ECO_ODB=$(ECO_SLEW_ODB) ECO_GUIDES=$(ECO_SLEW_GUIDES) \
 	  ECO_SPEF_SLOW=$(ECO_SLEW_SPEF)_slow.spef ECO_SPEF_FAST=$(ECO_SLEW_SPEF)_fast.spef \
 	  ECO_SPEF_TYPICAL=$(ECO_SLEW_SPEF_TYPICAL) ECO_TARGET=$(ECO_SLEW_DIR)/target.txt \
 	  ECO_OUT=$(ECO_SLEW_DIR)/slew.odb ECO_GUIDES_OUT=$(ECO_SLEW_DIR)/slew.guide

@@ -99,6 +99,19 @@ source $::env(FLOW_SCRIPTS)/grt_layers.tcl
 remove_fillers
 global_route -start_incremental
 
+# Balance core_clk by sizing its tree
+# A miss is printed as a FAIL line and the run goes on, because sign-off and make clock-tree judge
+# the routed result. The guards need the typical extraction for the clock slew limit.
+set clock_balance [expr { [info exists ::env(ECO_CLOCK_BALANCE)] ? $::env(ECO_CLOCK_BALANCE) : 1 }]
+if { $round == 1 && $clock_balance } {
+  if { ![info exists ::env(ECO_SPEF_TYPICAL)] || $::env(ECO_SPEF_TYPICAL) eq "" } {
+    error "eco: the clock balance needs ECO_SPEF_TYPICAL; set ECO_CLOCK_BALANCE=0 to leave it out"
+  }
+  set clock_on_miss fail
+  source $::env(FLOW_SCRIPTS)/eco_clock.tcl
+  eco_report "after clock balance"
+}
+
 # Repair slew and capacitance
 # repair_design has no sizing-only mode. It resizes each driver first and buffers only a net that
 # resizing leaves over its limit.
