@@ -290,11 +290,16 @@ repair-report: technology
 	  RUN_LOG_NAME_STEM=repair_report_$(notdir $(basename $(REPORT_ODB)))_$(REPORT_LABEL) \
 	  REPORT_ODB=$(abspath $(REPORT_ODB)) REPORT_PARASITICS=$(REPORT_PARASITICS) REPORT_LABEL=$(REPORT_LABEL) REPORT_PINS=$(REPORT_PINS)
 
-# Clock balance of the ECO alone, on a routed database and its extraction at ss, ff and tt
+# Clock balance of the ECO alone, on a routed database and its extraction at ss, ff and tt.
+# The file names default to sign-off's; set them to run_slow.spef and so on for an eco-extract of one.
 CLOCK_TRIAL_ODB ?= $(FINAL_RESULTS)/6_final.odb
 CLOCK_TRIAL_SPEF ?= $(CURDIR)/build/signoff/senlis_ifmux/parasitics
+CLOCK_TRIAL_SLOW ?= ss_100C_1v60.spef
+CLOCK_TRIAL_FAST ?= ff_n40C_1v95.spef
+CLOCK_TRIAL_TYPICAL ?= tt_025C_1v80.spef
+CLOCK_TRIAL_NAME ?= eco_clock_trial
 .PHONY: eco-clock-trial
 eco-clock-trial: technology
-	$(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_clock_trial.tcl RUN_LOG_NAME_STEM=eco_clock_trial \
-	  ECO_ODB=$(CLOCK_TRIAL_ODB) ECO_SPEF_SLOW=$(CLOCK_TRIAL_SPEF)/ss_100C_1v60.spef \
-	  ECO_SPEF_FAST=$(CLOCK_TRIAL_SPEF)/ff_n40C_1v95.spef ECO_SPEF_TYPICAL=$(CLOCK_TRIAL_SPEF)/tt_025C_1v80.spef
+	$(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_clock_trial.tcl RUN_LOG_NAME_STEM=$(CLOCK_TRIAL_NAME) \
+	  ECO_ODB=$(CLOCK_TRIAL_ODB) ECO_SPEF_SLOW=$(CLOCK_TRIAL_SPEF)/$(CLOCK_TRIAL_SLOW) \
+	  ECO_SPEF_FAST=$(CLOCK_TRIAL_SPEF)/$(CLOCK_TRIAL_FAST) ECO_SPEF_TYPICAL=$(CLOCK_TRIAL_SPEF)/$(CLOCK_TRIAL_TYPICAL)
