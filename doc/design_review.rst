@@ -334,9 +334,34 @@ Clock balance by sizing
 -----------------------
 
 The ECO's clock balance step swaps masters on the core_clk tree only, so it
-can neither add nor remove a cell. On run clean_c99f0a7 (the final database
-of commit c99f0a7 with its sign-off extraction) it cannot bring the tree
-within its limits, for two reasons that lie in the tree's structure.
+can neither add nor remove a cell. Each swap is tried in STA on the loaded
+extraction and kept only if it holds the measures that sign-off and
+``make clock-tree`` apply:
+
+.. list-table:: Guards of the clock balance step
+   :header-rows: 1
+
+   * - Measure
+     - Pins
+     - Guard
+   * - Clock slew at tt
+     - Register and macro clock pins
+     - 150 ps, or no worse where a pin is over already
+   * - Slew at ss
+     - Every clock pin, antenna diodes included
+     - 0.5 ns less a 5% margin, or no worse where a pin is over already
+   * - Distance from the register mean at ss
+     - The 179 port registers
+     - 0.45 ns, or no further than at the start of the batch
+
+The port registers are found as sign-off's func audit finds them, with
+test_mode and scan_en held at 0, and the mean leaves the SRAM clock pins out.
+Tree pins other than sinks are not held at tt, so a rib driver can be sized
+down where only its own net is over 150 ps.
+
+On run clean_c99f0a7 (the final database of commit c99f0a7 with its sign-off
+extraction) the step still cannot bring the tree within its limits, for two
+reasons that lie in the tree's structure.
 
 The latest sinks sit on rib 2, behind two or three clkbuf_2 pads that the
 balance step hung on ``clk_fishbone_spine_west_inner``. That spine driver is a
@@ -346,36 +371,45 @@ larger master, and a larger pad is slower behind that slew (clkbuf_4 +0.065 ns,
 clkbuf_16 +0.034 ns on ``clk_fishbone_delay_4``). The rib drivers, gates and run
 drivers of rib 2 are at their largest masters already.
 
-The earliest sinks hang on ``clk_fishbone_rib7_north`` and
-``clk_fishbone_spine_east_outer``, whose nets are already over the 150 ps
-clock slew limit at tt (0.291 ns and 0.221 ns). A smaller driver there would
-delay those branches by enough (rib driver clkbuf_8, +0.30 ns), but it makes
-the slew worse, so only their gates and run drivers can be sized down, by up
-to about 0.09 ns.
+The earliest sinks hang on ``clk_fishbone_rib7_north`` (an SRAM clock pin at
+2.609 ns and the u_ul_ingress beat_data registers from 2.622 ns). A clkbuf_8
+there would delay the branch by 0.30 to 0.33 ns, but it raises the slew on its
+net at ss from 0.447 to 0.731 ns, over the 0.5 ns electrical limit. Smaller
+run drivers below it would delay the beat_data registers by 0.10 to 0.24 ns,
+but they raise those registers' clock slew at tt to between 0.17 and 0.36 ns.
+The swaps that stay within the guards move the branch by about 0.03 ns.
 
-.. list-table:: Sizing alone on run clean_c99f0a7, slow corner, predicted
+.. list-table:: Sizing alone on run clean_c99f0a7, predicted
    :header-rows: 1
 
    * - Figure
      - Limit
      - Before
-     - After 337 swaps
-   * - Latest core_clk sink
+     - After 248 swaps
+   * - Latest core_clk sink at ss
      - 3.5 ns
      - 3.615 ns
      - 3.607 ns
-   * - Skew
+   * - Skew at ss
      - 0.6 ns
      - 1.006 ns
      - 0.970 ns
-   * - Port register distance from the mean
+   * - Port register distance from the mean at ss
      - 0.5 ns
      - 0.502 ns
-     - 0.529 ns
-   * - Clock pins over 150 ps at tt
+     - 0.483 ns
+   * - Register clock pins over 150 ps at tt
      - none
-     - 575 of 9,534
-     - 564 of 9,534
+     - 99 of 8,049
+     - 99 of 8,049
+   * - Clock pins over 0.5 ns at ss
+     - none
+     - 24 of 9,568
+     - 24 of 9,568
+   * - Hold WNS at ff and tt
+     - 0
+     - 0.061 and 0.064 ns
+     - 0.061 and 0.064 ns
 
 The spine's load must come down before sizing can close the tree: the rib 2
 pads should hang on the rib drivers' inputs in one chain for each rib, or the
