@@ -5,11 +5,12 @@ set slew_passes [expr { [info exists ::env(ECO_SLEW_PASSES)] ? $::env(ECO_SLEW_P
 set slew_buffers [expr { [info exists ::env(ECO_SLEW_BUFFERS)] ? $::env(ECO_SLEW_BUFFERS) \
   : "sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_16" }]
 set slew_group [expr { [info exists ::env(ECO_SLEW_GROUP)] ? $::env(ECO_SLEW_GROUP) : 16 }]
+set slew_clock_buffers "sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16"
 set slew_scene slow
 set slew_fraction [expr { 1.0 - $slew_margin / 100.0 }]
 
 # Check the buffer masters
-foreach name $slew_buffers {
+foreach name [concat $slew_buffers $slew_clock_buffers] {
   if { [get_lib_cells -quiet */$name] eq "" || [[ord::get_db] findMaster $name] eq "NULL" } {
     error "eco_slew: unknown buffer master $name"
   }
@@ -295,9 +296,15 @@ for { set pass 1 } { $pass <= $slew_passes } { incr pass } {
       dict set skipped $key "dont_touch"
       continue
     }
+    # Size the fishbone's clock cells only, so that its balance holds, and repair the tree builder's
+    # nets of ring_clk with clock buffers in groups of 8, since that clock has no skew limit
+    set clock_kind ""
     if { [sta::is_clock $driver] } {
-      dict set skipped $key "clock net"
-      continue
+      if { [regexp {^clkbuf_[0-9]+_} [$inst getName]] || [regexp {^clknet_} [$db_net getName]] } {
+        set clock_kind builder
+      } else {
+        set clock_kind fishbone
+      }
     }
     if { [[$inst getMaster] isBlock] } {
       dict set skipped $key "macro driver"
@@ -336,7 +343,24 @@ for { set pass 1 } { $pass <= $slew_passes } { incr pass } {
     }
 
     # Buffer the far loads where the largest size still misses
-    set buffers [buffer_far_loads $net $driver $threshold]
+    if { $clock_kind eq "fishbone" } {
+      dict set unfixed $key "fishbone clock net, sized only"
+      continue
+    }
+    if { $clock_kind eq "builder" } {
+      set data_buffers $slew_buffers
+      set data_group $slew_group
+      set slew_buffers $slew_clock_buffers
+      set slew_group 8
+      set buffers [buffer_far_loads $net $driver $threshold]
+      set slew_buffers $data_buffers
+      set slew_group $data_group
+      foreach entry $buffers {
+        [sta::sta_to_db_net [lindex $entry 1]] setSigType CLOCK
+      }
+    } else {
+      set buffers [buffer_far_loads $net $driver $threshold]
+    }
     if { $buffers eq {} } {
       dict set unfixed $key "no pin over the threshold at the largest size"
       continue
