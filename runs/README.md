@@ -69,3 +69,7 @@ decided something are in this folder, one file each.
 | clean_c99f0a7 | 2be1462, flow c99f0a7 from a clean clone | sign-off | +0.121 | 0.0 | +0.078 | | 0 | 115,464 | 0.74 | [fourth pass](fourth_pass.rst) |
 | slew_36c7da2 | clean_c99f0a7's final database, flow 36c7da2 | ECO slew repair on extracted parasitics, stopped before routing | +0.121 | 0.0 | +0.061 | | | | | [slew repair](eco_slew.rst) |
 | eco3 | ECO on clean_c99f0a7's final database, trial ECO script with guides on the changed nets only | repair on extracted parasitics, route stopped with 9,715 violations | +0.121 | 0.0 | +0.056 | | 9,715 | 115,464 | 0.74 | [ECO with guides on the changed nets](eco_guides.rst) |
+| clean_caa88c7 | 2be1462, flow caa88c7 from a clean clone, on the machine before | detailed route, 0 violations; build lost with the machine | +0.265 | 0.0 | +0.008 | 0 | 0 | 115,464 | 0.74 | [fifth pass](fifth_pass.rst) |
+| clean_f7e89e4 | 2be1462, flow f7e89e4 (flow of caa88c7) from a clean clone | placement | +0.551 | 0.0 | 0.163 | | | 115,464 | 0.74 | [fifth pass](fifth_pass.rst) |
+| clean_f7e89e4 | 2be1462, flow f7e89e4 (flow of caa88c7) from a clean clone | clock tree | +0.364 | 0.0 | 0.101 | | | 115,464 | 0.74 | [fifth pass](fifth_pass.rst) |
+| clean_f7e89e4 | 2be1462, flow f7e89e4 (flow of caa88c7) from a clean clone | global route | +0.265 | 0.0 | +0.008 | 0 | | 115,464 | 0.74 | [fifth pass](fifth_pass.rst) |
