@@ -34,6 +34,15 @@ passed. Every miss now stands in `signoff/pending` with this run's figure
 full route of the block (runs/eco_incremental.rst), and no `make signoff` with
 the ECO has yet reached a verdict.
 
+The closing run `clean_f7e89e4` (`make signoff` in a clean clone of commit
+f7e89e4, with one spine buffer for each fishbone rib and the layer C factors
+solved again) reached detailed routing: setup +0.265 ns and hold +0.008 ns at
+global route, 203 slew misses left by the repair there (307 on
+`clean_c99f0a7`), and the clock tree at 3.606 ns and 0.687 ns skew at global
+route (3.812 and 0.709 ns). Its ECO and sign-off step had not run when this
+was written (runs/fifth_pass.rst), so the figures below are still those of
+`clean_c99f0a7`.
+
 The RTL was frozen at commit 4244f9b. Three changes followed, each for a
 failing run or a review finding (runs/rtl_fixes.rst): the equalizer's early
 strobe and the downlink mixer's strobe burst (8aa64cb), a synchronizer on
