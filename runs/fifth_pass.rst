@@ -21,12 +21,18 @@ never ran.
 Status of this record
 ---------------------
 
-The stages below were read from the run's logs while it went on. The run
-had finished its first detailed route and was in its antenna repair when
-this record was written. The ECO, the sign-off command and the project's
-checks after it had not run, so this record holds no sign-off figure for the
-run. The figures of the last signed run, clean_c99f0a7 (runs/fourth_pass.rst),
-stand in the README and in ``signoff/pending``.
+The stages below were read from the run's logs while it went on. The flow
+reached GDS in 3 h 33 min by its log files' times (synthesis from 13:37,
+GDS at 17:10): synthesis 6 min, floorplan 3 min, placement 53 min, tree
+32 min, global route 34 min, detailed route 69 min. The layout
+is ``images/route_clean_f7e89e4.png`` (placement:
+``images/place_clean_f7e89e4.png``). The ECO of ``make signoff`` had then
+started, and no figure of it is in this record. So that the new tree is read
+at sign-off, the sign-off command ran on the flow's final database without the
+ECO (``-D variant=base``, ``--record``, output ``build/signoff/base``), and
+again with ``--release`` (output ``build/signoff/release``), beside the ECO.
+Until those end, the figures of the last signed run, clean_c99f0a7
+(runs/fourth_pass.rst), stand in the README and in ``signoff/pending``.
 
 Stages
 ------
@@ -62,7 +68,11 @@ Stages
      - 3.606 ns, skew 0.687 ns (2.919 to 3.606 ns over 8,065 sinks)
    * - Detailed route
      - 50 min, clean
-     - 44 min to 0 violations, then 62 antenna nets to repair
+     - 52 min to 0 violations (51,264 at the first iteration), then one
+       antenna round on 62 nets, 7 min, 0 violations and 0 antenna nets
+   * - Final, flow's own extraction
+     - 
+     - setup worst slack +0.39 ns, TNS 0
 
 The trial tree of the design review's "Clock balance by sizing" section,
 built from clean_c99f0a7's placement with the same flow, had predicted a

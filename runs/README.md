@@ -73,3 +73,4 @@ decided something are in this folder, one file each.
 | clean_f7e89e4 | 2be1462, flow f7e89e4 (flow of caa88c7) from a clean clone | placement | +0.551 | 0.0 | 0.163 | | | 115,464 | 0.74 | [fifth pass](fifth_pass.rst) |
 | clean_f7e89e4 | 2be1462, flow f7e89e4 (flow of caa88c7) from a clean clone | clock tree | +0.364 | 0.0 | 0.101 | | | 115,464 | 0.74 | [fifth pass](fifth_pass.rst) |
 | clean_f7e89e4 | 2be1462, flow f7e89e4 (flow of caa88c7) from a clean clone | global route | +0.265 | 0.0 | +0.008 | 0 | | 115,464 | 0.74 | [fifth pass](fifth_pass.rst) |
+| clean_f7e89e4 | 2be1462, flow f7e89e4 (flow of caa88c7) from a clean clone | final, flow's extraction | +0.39 | 0.0 | | | 0 | 115,464 | 0.74 | [fifth pass](fifth_pass.rst) |
