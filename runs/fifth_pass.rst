@@ -89,12 +89,109 @@ misses both limits (3.5 and 0.6 ns). The earliest sinks are the
 all at depth 7. The report is ``clock_tree_5_1_grt.rpt`` in the run's
 reports folder.
 
+Sign-off without the ECO
+------------------------
+
+``signoff run signoff/senlis_ifmux.toml -D variant=base -j 4 --record`` on
+the flow's final database (output ``build/signoff/base``) printed::
+
+   SIGNOFF FAIL senlis_ifmux (not signed off): 26 passed; failed: slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+The ``record`` item failed only on the stale pending row for the record,
+which has since been removed; the run wrote ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - clean_c99f0a7
+     - clean_f7e89e4, no ECO
+   * - Setup WNS at ss, func and shift
+     - met
+     - +0.121, +0.689 ns
+     - +0.258, +1.155 ns
+   * - Hold WNS at ss, tt, ff
+     - met
+     - +0.291, +0.148, +0.078 ns
+     - +0.019, -0.007, +0.026 ns (tt: ``ifc_dl_data[11]`` to
+       ``u_dl_front`` ``dl_data[11]``, 2 of 17,883 endpoints)
+   * - Slew, pins over 0.5 ns at ss, tt
+     - none
+     - 727, 256
+     - 624, 162 (worst 1.203 ns at ss on antenna diodes)
+   * - Capacitance, pins over
+     - none
+     - 0
+     - 1, ``u_egress/macro`` ``dout1[8]`` 41.1 fF at ss
+   * - Clock slew at tt
+     - 150 ps
+     - 186 ps on 99 of 8,562 pins
+     - 186.84 ps on 126 of 8,562 pins (``u_config_sync`` ``eq_shadow``)
+   * - Port register skew
+     - 0.5 ns
+     - 0.502 ns
+     - passes
+   * - Clock insertion delay, skew (``make clock-tree``)
+     - 3.5 ns, 0.6 ns
+     - 3.615, 1.006 ns
+     - 3.503, 0.894 ns
+   * - Power, wire length
+     -
+     - 149.5 mW, 4.98 m
+     - 148.3 mW, 4.93 m
+   * - DRC, LVS, antenna, routing, IR, gate-level runs
+     - clean
+     - clean
+     - clean (the same checks of the ``--release`` run below, except
+       routing)
+
+The earliest sinks are still unpadded depth-5 runs (``u_ul_hist0``
+``clk1`` at 2.608 ns, ``u_dl_egress`` ``skid_count`` at 2.623 ns), and the
+latest ``u_config_sync`` ``eq_shadow`` at 3.503 ns. From clean_c99f0a7 to
+this run, with the per-rib spine and the new C factors, insertion delay and
+skew at sign-off each fell by 0.112 ns.
+
+Own checks on this database: ``make scan-sim`` passed (17 chains, 8,562
+flip-flops, longest 513), ``make check-final`` and ``make xcheck-gate``
+passed. ``make views VIEWS_RUN=clean_f7e89e4`` wrote the hand-off folder and
+its check passed (28 files).
+
+Release run
+-----------
+
+``signoff run signoff/senlis_ifmux.toml -D variant=base -j 4 --release``
+(output ``build/signoff/release``), beside the run above and the ECO,
+printed::
+
+   SIGNOFF FAIL senlis_ifmux (not signed off): 25 passed; failed: routing, slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+Its ``routing`` item ended in an error: the router of its rule check was
+killed (exit -9) while three large jobs shared the machine's memory, and
+the same item passed in the run above. Its ``record`` item compared the
+figures with the record of clean_588489a, since the record of this run was
+written after it started. Slack, clocks and electrical failed as above.
+
+ECO
+---
+
+The ECO of ``make signoff`` stopped at its first step::
+
+   eco: round 1: extracted: setup WNS 0.258 ns, TNS 0.0 ns, hold WNS -0.180 ns, TNS -3.4 ns, 624 slew and 1 capacitance misses
+   Error: eco.tcl, 113 eco_clock: unexpected load clk_fishbone_spine_east_rib7/A (sky130_fd_sc_hd__clkbuf_16) on clock net clk_fishbone_trunk_out
+
+The clock balance step traces the tree by the names of its cells, and its
+pattern for spine buffers knew only the inner and outer spines of the tree
+before commit caa88c7. The step had been tried only on clean_c99f0a7. The
+pattern now takes the per-rib spine buffers as well; a trial of the step
+alone (``make eco-clock-trial`` on this run's sign-off extraction) was
+started with the fix. The ECO's own extraction read hold at -0.180 ns
+where sign-off read -0.007 ns at tt; the cause of the gap was not read.
+
 Open
 ----
 
-- The ECO (with the clock balance and the slew repair of commits 9fbddc6 and
-  f7e89e4), the sign-off command with ``--record``, ``make clock-tree``,
-  ``make correlation``, ``make scan-sim`` and the views had not run on this
-  run when this record was written.
+- The ECO stopped (above), so ``make signoff`` did not give a verdict for
+  this run, and no ECO'd database was signed off.
 - The ECO's detailed route is a full route of the block
   (runs/eco_guides.rst), about as long as the flow's own detailed route.

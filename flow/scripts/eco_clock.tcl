@@ -45,7 +45,7 @@ proc eco_clock_role { name master } {
   }
   foreach {role pattern} {
     trunk {^clk_fishbone_trunk$}
-    spine {^clk_fishbone_spine_(west|east)_(inner|outer)$}
+    spine {^clk_fishbone_spine_(west|east)_(inner|outer|rib\d+)$}
     rib {^clk_fishbone_rib\d+_(north|south)(_\d+)?$}
     delay {^clk_fishbone_delay_\d+$}
     tap {^clk_fishbone_rib\d+_(north|south)_(tap|macro)\d+$}
