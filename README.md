@@ -8,7 +8,7 @@ one 15.36 Msps composite. In the downlink it equalizes the composite, mixes
 each carrier down and decimates it by four. A register ring on its own
 12.5 MHz clock configures it.
 
-![Routed layout](runs/images/route_clean_c99f0a7_small.png)
+![Routed layout of run clean_f7e89e4](runs/images/route_clean_f7e89e4_small.png)
 
 The specification is in `doc/`: the design and its budgets in
 `doc/specification.rst`, ports and registers in `doc/interface.rst`, unit
@@ -18,30 +18,20 @@ technology set-up in `doc/technology_setup.rst`.
 
 ## Status
 
-The block is not signed off. Run `clean_c99f0a7` (`make final` in a clean
-clone of commit c99f0a7, then the sign-off command on its final database)
-meets setup and hold at every corner in both modes, with capacitance, DRC,
-LVS, antenna, routing and IR drop clean. Its sign-off verdict was SIGNOFF
-FAIL: the misses are slew (727 pins over 0.5 ns at ss), clock slew (186 ps
-at tt against 150 ps) and the port registers' clock skew (0.502 ns against
-0.5 ns), and the project's clock tree check misses both limits (3.615 ns and
-1.006 ns), as does the layer C of the correlation check on met1, met3 and met4
-(up to 1.089). The path correlation passes at +2.53%. The pending rows of the run before it were stale where this run
-passed. Every miss now stands in `signoff/pending` with this run's figure
-(runs/fourth_pass.rst).
-
-`make signoff` now includes the timing ECO. Its detailed route is still a
-full route of the block (runs/eco_incremental.rst), and no `make signoff` with
-the ECO has yet reached a verdict.
-
-The closing run `clean_f7e89e4` (`make signoff` in a clean clone of commit
-f7e89e4, with one spine buffer for each fishbone rib and the layer C factors
-solved again) reached detailed routing: setup +0.265 ns and hold +0.008 ns at
-global route, 203 slew misses left by the repair there (307 on
-`clean_c99f0a7`), and the clock tree at 3.606 ns and 0.687 ns skew at global
-route (3.812 and 0.709 ns). Its ECO and sign-off step had not run when this
-was written (runs/fifth_pass.rst), so the figures below are still those of
-`clean_c99f0a7`.
+The block is not signed off. The latest routed run, `clean_f7e89e4`
+(`make signoff` in a clean clone of commit f7e89e4), reached GDS with setup
+met at every corner and in both modes, DRC, LVS, antenna, routing and IR drop
+clean. The ECO of `make signoff` stopped at its first step on that run (its
+clock balance step did not know the per-rib spine buffers; fixed since in
+commit 1a35961, not yet rerun), so the sign-off command ran on the flow's
+final database without the ECO. Its verdict was SIGNOFF FAIL (26 checks
+passed; failed: slack, clocks, electrical, record). The misses are hold at
+tt (-0.007 ns on one port path), slew (624 pins over 0.5 ns at ss), one SRAM
+read-data pin over its capacitance limit, and clock slew at tt (186.84 ps on
+126 pins against 150 ps); `make clock-tree` misses both its limits at 3.503 ns
+and 0.894 ns. The ECO repairs hold, slew and capacitance on the extracted
+parasitics, and it has not yet run on this layout. Every miss stands in
+`signoff/pending` with its figure, and runs/fifth_pass.rst holds the run.
 
 The RTL was frozen at commit 4244f9b. Three changes followed, each for a
 failing run or a review finding (runs/rtl_fixes.rst): the equalizer's early
@@ -52,8 +42,9 @@ of 2,805.08 by 2,244.00 um in a die of 2,825.32 by 2,265.76 um, 6,401,497 um2,
 derived in the specification's Floorplan section.
 
 Bench figures come from the sign-off command's `bench`, `coverage` and
-`mutants` checks, and layout figures from run `clean_c99f0a7`, through the
-sign-off command and the project's checks.
+`mutants` checks, and layout figures from run `clean_f7e89e4` (commit
+f7e89e4, final database without the ECO), through the sign-off command and
+the project's checks, unless a row names another run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -64,27 +55,72 @@ sign-off command and the project's checks.
 | Stall cycles | 0 | 0 | bench `workload` |
 | Relock after an early strobe | every output that no relock spans matches, from the fourth block after it at the latest | 659 of 659 compared outputs match at 40e9174 | `make early-strobe` |
 | Relock after a strobe burst | every output that no relock spans matches, from the fourth block after it at the latest | 721 of 721 outputs before the burst and 16 of 16 of carrier 1 after it match at 40e9174, 232 of 232 bursts pass | `make strobe-burst`, `make burst-sweep` |
-| Coverage | 90% of lines and branches | 99.9%, 99.8% on run clean_c99f0a7 | signoff `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93%, 95% on run clean_c99f0a7 | signoff `mutants` |
-| Gate-level bench | every run on both netlists | every run passes on run clean_c99f0a7 | signoff `gatesim` |
-| Scan shift | all 17 chains | 17 pass, 8,509 flip-flops on run clean_588489a, not yet run on clean_c99f0a7 | `make scan-sim` |
-| Cell count | about 38,000 | 115,464 (110,379 logic cells) at `CARRIERS` = 2 on run clean_c99f0a7 | signoff `size` |
+| Coverage | 90% of lines and branches | passes on run clean_f7e89e4 (99.9%, 99.8% on run clean_c99f0a7) | signoff `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 in control | passes on run clean_f7e89e4 (93%, 95% on run clean_c99f0a7) | signoff `mutants` |
+| Gate-level bench | every run on both netlists | every run passes on run clean_f7e89e4 | signoff `gatesim` |
+| Scan shift | all 17 chains | 17 pass, 8,562 flip-flops, longest 513 on run clean_f7e89e4 | `make scan-sim` |
+| Cell count | about 38,000 | 115,464 (110,379 logic cells) at `CARRIERS` = 2 on run clean_f7e89e4 | signoff `size` |
 | Outline | 1.25:1 at 44% | core 2,805 x 2,244 um, die 2,825 x 2,266 um, 6,401,497 um2 | signoff `goals` |
-| Setup at ss_100C_1v60 | met at 13.02 ns | WNS +0.121 ns in func, +0.689 ns in shift | signoff `slack` |
-| Hold at ss, tt and ff | met | WNS +0.291, +0.148, +0.078 ns | signoff `slack` |
-| Slew, capacitance | none over the limits | slew 727 pins at ss (256 at tt, 30 at ff), capacitance none | signoff `electrical` |
-| Power | | 149.5 mW | signoff `power` |
-| Clock insertion delay, skew | 3.5 ns, 0.6 ns | 3.615 ns, 1.006 ns | `make clock-tree` |
-| Clock slew | 150 ps | 186 ps at tt on 99 of 8,562 clock pins | signoff `clocks` |
-| Port register skew | 0.5 ns | 0.502 ns, 7 of 179 port registers | signoff `clocks` |
-| Static IR drop | 2.5% | 0.28%, fed at the met5 strap ends | signoff `ir` |
+| Setup at ss_100C_1v60 | met at 13.02 ns | WNS +0.258 ns in func, +1.155 ns in shift | signoff `slack` |
+| Hold at ss, tt and ff | met | WNS +0.019, -0.007, +0.026 ns; missed at tt on 2 of 17,883 endpoints | signoff `slack` |
+| Slew, capacitance | none over the limits | slew 624 pins at ss (162 at tt), capacitance 1 pin (u_egress dout1[8], 41.1 fF) | signoff `electrical` |
+| Power | | 148.3 mW | signoff `power` |
+| Clock insertion delay, skew | 3.5 ns, 0.6 ns | 3.503 ns, 0.894 ns | `make clock-tree` |
+| Clock slew | 150 ps | 186.84 ps at tt on 126 of 8,562 clock pins | signoff `clocks` |
+| Port register skew | 0.5 ns | passes | signoff `clocks` |
+| Static IR drop | 2.5% | passes (0.28% on run clean_c99f0a7, fed at the met5 strap ends) | signoff `ir` |
 | Antenna | clean | clean | signoff `antenna` |
 | Routing, LVS | clean | clean | signoff `routing`, `lvs` |
 | DRC | clean | clean | signoff `drc` |
-| Correlation, R and C | within 5% | R 0.968 to 1.001, C 1.042 to 1.089 on met1 to met4; C misses on met1, met3 and met4 | `make correlation` |
-| Correlation, 200 worst paths | within 3% | +2.53% in mean | `make correlation` |
-| Stage WNS less margin against extracted | no better | no better at placement, tree and global route | `make correlation` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written on run clean_c99f0a7 (commit 495228c, not signed off) with pin and grid lists, SPEF and Liberty at ss, tt and ff, SDC for func and shift, the technology set-up and a manifest; their check passes | `make views` |
+| Correlation, R and C | within 5% | on run clean_c99f0a7, before the C factors were solved again: R 0.968 to 1.001, C 1.042 to 1.089 on met1 to met4; not yet measured on clean_f7e89e4 | `make correlation` |
+| Correlation, 200 worst paths | within 3% | +2.53% in mean on run clean_c99f0a7 | `make correlation` |
+| Stage WNS less margin against extracted | no better | no better at placement, tree and global route on run clean_c99f0a7 | `make correlation` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written on run clean_f7e89e4 (not signed off) with pin and grid lists, SPEF and Liberty at ss, tt and ff, SDC for func and shift, the technology set-up and a manifest; their check passes | `make views` |
+
+## Release 1.0
+
+Release 1.0 is not signed off. It hands off the best routed database, the
+final database of run `clean_f7e89e4` (`make final` of commit f7e89e4 in a
+clean clone, without the ECO), since the closing run's ECO stopped at its
+first step and the tree's limits stay missed after the attempts that
+`signoff/pending` lists.
+
+`signoff run signoff/senlis_ifmux.toml -D variant=base -j 4 --release` on
+that database printed `SIGNOFF FAIL senlis_ifmux (not signed off): 25 passed;
+failed: routing, slack, clocks, electrical, record`. Its routing item ended
+in an error (the rule check's router was killed, exit -9, with three large
+jobs on the machine) and passed in the run beside it; its record item
+compared with the record of run clean_588489a. The other misses are those of
+the Status section.
+
+`make views VIEWS_RUN=clean_f7e89e4` wrote the hand-off folder
+`build/views/` from that database, and its check passed. Sizes in bytes, from
+its manifest:
+
+| File | Bytes |
+|---|---|
+| `senlis_ifmux.gds` (with the SRAM layouts) | 186,758,256 |
+| `senlis_ifmux.lef` | 53,566 |
+| `senlis_ifmux.v` | 23,696,684 |
+| `senlis_ifmux.pins.csv` | 28,515 |
+| `senlis_ifmux.grid.csv` | 297 |
+| `senlis_ifmux_func.sdc` | 88,034 |
+| `senlis_ifmux_shift.sdc` | 88,171 |
+| `senlis_ifmux_ss_100C_1v60.lib` | 157,351 |
+| `senlis_ifmux_tt_025C_1v80.lib` | 157,337 |
+| `senlis_ifmux_ff_n40C_1v95.lib` | 157,341 |
+| `senlis_ifmux_ss_100C_1v60.spef` | 154,474,661 |
+| `senlis_ifmux_tt_025C_1v80.spef` | 153,043,736 |
+| `senlis_ifmux_ff_n40C_1v95.spef` | 151,888,256 |
+| `technology/` (set-up scripts, cell lists, layer RC table, SRAM views, `technology.mk`, `make_technology.py`) | 180,660 in 15 files |
+| `MANIFEST` | 1,450 |
+
+Open items, each with its figure in `signoff/pending`: hold at tt
+(-0.007 ns), slew (624 pins at ss), capacitance (one SRAM read-data pin,
+41.1 fF), clock slew at tt (186.84 ps on 126 pins), the clock tree's
+insertion delay and skew (3.503 ns and 0.894 ns against 3.5 and 0.6 ns), and
+the layer C correlation, not yet measured after its factors were solved
+again. The ECO, with the fix of commit 1a35961, has not run on this layout.
 
 ## Running
 
@@ -95,9 +131,11 @@ tests and the four-state reset check on the RTL, runs the sign-off command's
 through global placement with its checks in both modes, runs the reset check
 on the synthesized netlist and the sign-off command's early check on the
 placed database, and holds the placed design to the floorplan and scan
-targets. It took 38 minutes in a clean clone of commit 5063a91 with an empty home folder, beside
-a detailed route on 12 threads, above the 20-minute aim: timing-driven global
-placement takes 13 of them.
+targets. It passed in a clean clone of commit f7e89e4 with an empty home
+folder, beside the flow's placement on four threads, in 51 minutes by the
+wall clock, during which the machine's clock also jumped; the last reading
+without such a jump was 38 minutes (commit 5063a91). Both are above the
+20-minute aim: timing-driven global placement takes 13 minutes of it.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the
 timing ECO on the final database, runs the sign-off command on the ECO's

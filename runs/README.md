@@ -74,3 +74,5 @@ decided something are in this folder, one file each.
 | clean_f7e89e4 | 2be1462, flow f7e89e4 (flow of caa88c7) from a clean clone | clock tree | +0.364 | 0.0 | 0.101 | | | 115,464 | 0.74 | [fifth pass](fifth_pass.rst) |
 | clean_f7e89e4 | 2be1462, flow f7e89e4 (flow of caa88c7) from a clean clone | global route | +0.265 | 0.0 | +0.008 | 0 | | 115,464 | 0.74 | [fifth pass](fifth_pass.rst) |
 | clean_f7e89e4 | 2be1462, flow f7e89e4 (flow of caa88c7) from a clean clone | final, flow's extraction | +0.39 | 0.0 | | | 0 | 115,464 | 0.74 | [fifth pass](fifth_pass.rst) |
+| clean_f7e89e4 | 2be1462, flow f7e89e4 (flow of caa88c7) from a clean clone | sign-off on the final database without the ECO (SIGNOFF FAIL, 26 passed) | +0.258 | 0.0 | +0.019 (ss), -0.007 (tt), +0.026 (ff) | | 0 | 115,464 | 0.74 | [fifth pass](fifth_pass.rst) |
+| clean_f7e89e4 | 2be1462, flow f7e89e4 | ECO of make signoff, stopped at the clock balance trace | +0.258 | 0.0 | -0.180 (ECO estimate) | | | 115,464 | 0.74 | [fifth pass](fifth_pass.rst) |
