@@ -117,7 +117,9 @@ with the derived power grid and 19% less wire, read R at 0.968 to 1.001 but C
 at 1.054, 1.042, 1.089 and 1.051, outside 5% on met1, met3 and met4. Each C
 factor was then multiplied by its reading on that run, since the lighter
 routing leaves fewer neighbours beside a wire than the half-filled tracks of
-the rules assume.
+the rules assume. With those factors, run ``clean_f7e89e4`` read R at 0.968
+to 1.001 and C at 1.005, 0.993, 1.008 and 0.999 on met1 to met4, over 13,497
+nets longer than 100 um.
 
 The global-route estimate joins every pin to the centre of its gcell with a
 met1 stub that detailed routing never builds. met1's R and C in the estimate
@@ -264,6 +266,24 @@ stages.
      - -0.215
      - +0.121
      - passes
+   * - clean_f7e89e4
+     - placement
+     - +0.551
+     - +0.051
+     - +0.258
+     - passes
+   * - clean_f7e89e4
+     - tree
+     - +0.364
+     - +0.064
+     - +0.258
+     - passes
+   * - clean_f7e89e4
+     - global route
+     - +0.265
+     - +0.165
+     - +0.258
+     - passes
 
 Run ``base`` had the first, uncalibrated layer RC, and its placement and
 tree estimates were about 1 ns optimistic. With the calibration the
@@ -274,7 +294,12 @@ the pin-access factor, the estimate on the same database reads -0.312 ns,
 and less its margin -0.412 ns against -0.255 ns, so the 0.10 ns margin now
 carries a real gap. Run ``clean_c99f0a7`` is the first with the factor. Its
 global-route estimate was 0.24 ns pessimistic, its tree estimate 0.19 ns
-optimistic, and its 200 worst paths read +2.53% over the extraction.
+optimistic, and its 200 worst paths read +2.53% over the extraction. Run
+``clean_f7e89e4``, the first with the C factors solved on ``clean_c99f0a7``,
+read its 200 worst paths at +1.29% over the extraction (-0.84% to +4.97%).
+Its estimates were 0.29 ns optimistic at placement, 0.11 ns at the tree and
+0.01 ns at global route, each within its margin (sign-off on its final
+database without the ECO).
 
 A new block
 -----------

@@ -157,6 +157,51 @@ flip-flops, longest 513), ``make check-final`` and ``make xcheck-gate``
 passed. ``make views VIEWS_RUN=clean_f7e89e4`` wrote the hand-off folder and
 its check passed (28 files).
 
+Correlation
+-----------
+
+``make correlation SIGNOFF_RUN=build/signoff/base`` on this run's final
+database and sign-off's ss extraction printed ``correlation: PASS: all
+correlation checks``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - clean_c99f0a7
+     - clean_f7e89e4
+   * - Mean R, C of nets over 100 um, met1
+     - within 5%
+     - 1.001, 1.054
+     - 1.001, 1.005 (3,207 nets)
+   * - met2
+     - within 5%
+     - 0.999, 1.042
+     - 1.000, 0.993 (4,204 nets)
+   * - met3
+     - within 5%
+     - 0.975, 1.089
+     - 0.975, 1.008 (4,182 nets)
+   * - met4
+     - within 5%
+     - 0.968, 1.051
+     - 0.968, 0.999 (1,904 nets)
+   * - 200 worst paths, estimate over extraction
+     - within 3%
+     - +2.53%
+     - +1.29% in mean (-0.84% to +4.97%)
+   * - Stage WNS less margin
+     - no better than extracted
+     - passes
+     - +0.051 (placement), +0.064 (tree), +0.165 ns (global route)
+       against +0.258 ns
+
+The C factors solved on clean_c99f0a7 (commit 6861910) took each layer's C
+within 1% on this run. Of the path figure, the launch clock latency gives
++1.53% of the extracted arrival and the cells and nets after the launch
++0.19% and -0.07%.
+
 Release run
 -----------
 

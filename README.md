@@ -72,9 +72,9 @@ the project's checks, unless a row names another run.
 | Antenna | clean | clean | signoff `antenna` |
 | Routing, LVS | clean | clean | signoff `routing`, `lvs` |
 | DRC | clean | clean | signoff `drc` |
-| Correlation, R and C | within 5% | on run clean_c99f0a7, before the C factors were solved again: R 0.968 to 1.001, C 1.042 to 1.089 on met1 to met4; not yet measured on clean_f7e89e4 | `make correlation` |
-| Correlation, 200 worst paths | within 3% | +2.53% in mean on run clean_c99f0a7 | `make correlation` |
-| Stage WNS less margin against extracted | no better | no better at placement, tree and global route on run clean_c99f0a7 | `make correlation` |
+| Correlation, R and C | within 5% | R 0.968 to 1.001, C 0.993 to 1.008 on met1 to met4 (13,497 nets over 100 um) | `make correlation` |
+| Correlation, 200 worst paths | within 3% | +1.29% in mean (-0.84% to +4.97%) | `make correlation` |
+| Stage WNS less margin against extracted | no better | +0.051, +0.064, +0.165 ns at placement, tree and global route against +0.258 ns | `make correlation` |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written on run clean_f7e89e4 (not signed off) with pin and grid lists, SPEF and Liberty at ss, tt and ff, SDC for func and shift, the technology set-up and a manifest; their check passes | `make views` |
 
 ## Release 1.0
@@ -119,8 +119,8 @@ Open items, each with its figure in `signoff/pending`: hold at tt
 (-0.007 ns), slew (624 pins at ss), capacitance (one SRAM read-data pin,
 41.1 fF), clock slew at tt (186.84 ps on 126 pins), the clock tree's
 insertion delay and skew (3.503 ns and 0.894 ns against 3.5 and 0.6 ns), and
-the layer C correlation, not yet measured after its factors were solved
-again. The ECO, with the fix of commit 1a35961, has not run on this layout.
+the ECO's own stop on this layout. Both correlation results pass on this
+run (runs/fifth_pass.rst). The ECO, with the fix of commit 1a35961, has not run on this layout.
 
 ## Running
 
