@@ -71,8 +71,9 @@ settled in the interface specification before the RTL was written.
        4.2 ns at ss, against 3.5 ns.
      - Fishbone tree with one clock gate level on any path, estimated stage
        by stage from the Liberty.
-     - ``make clock-tree`` on each signed-off run. Not met yet: see K1 and
-       K2 below
+     - ``make clock-tree`` on each routed run: 3.503 ns and 0.894 ns skew on
+       run clean_f7e89e4 (runs/fifth_pass.rst). Not met yet: see K1 and K2
+       below
    * - R9
      - serious
      - 72 real multipliers need 0.56 to 0.75 mm2 of cells, not 0.45 mm2.
@@ -85,8 +86,10 @@ settled in the interface specification before the RTL was written.
        ``ring_out_*``.
      - Port budgets bind in ``func`` only. The ring ports have their own
        ``shift`` budget, and ``ring_out_*`` is held while ``scan_en`` is 1.
-     - Sign-off ``slack`` in ``shift`` at ss, tt and ff, met on run
-       clean_588489a
+     - Sign-off ``slack`` in ``shift`` at ss, tt and ff: setup met on runs
+       clean_588489a and clean_f7e89e4 (+1.155 ns at ss on the latter); hold
+       in shift missed at tt by 0.007 ns on clean_f7e89e4 on a port path of
+       ``func`` as well
    * - R11
      - minor
      - A page switch at a frame boundary fell inside a downlink block.
@@ -287,6 +290,15 @@ come from that review, which was given only the requirements and the section.
        spreading ``u_config_sync`` or holding it in its ring region was not
        tried.
      - Sign-off ``electrical``
+   * - F14
+     - serious
+     - The ECO of run clean_f7e89e4 stopped at its first step: the clock
+       balance step traces the tree by its cells' names and did not know the
+       per-rib spine buffers of commit caa88c7.
+     - The trace takes the per-rib spine buffers (commit 1a35961).
+     - ``make eco-clock-trial`` on run clean_f7e89e4's sign-off extraction
+       (the trace then found 1,455 tree cells and 8,065 sinks); ``make eco``
+       not yet rerun
    * - K1
      - serious
      - No backbone net can be a single stage within the 150 ps slew limit:
