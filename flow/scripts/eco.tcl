@@ -110,6 +110,10 @@ if { $round == 1 && $clock_balance } {
   set clock_on_miss fail
   source $::env(FLOW_SCRIPTS)/eco_clock.tcl
   eco_report "after clock balance"
+  # Cut in two the runs that sizing leaves over the clock slew limit
+  if { [eco_clock_setting ECO_CLOCK_SPLIT 1] } {
+    source $::env(FLOW_SCRIPTS)/eco_clock_split.tcl
+  }
 }
 
 # Repair slew and capacitance
