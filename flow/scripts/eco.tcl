@@ -116,12 +116,45 @@ if { $round == 1 && $clock_balance } {
   }
 }
 
+# Estimate every net whose pins changed since the SPEF was read
+# repair_design has no parasitics for the nets that it makes (EST-0027, wire load models), so on
+# run clean_dd7dc92 it put clkbuf_1 repeaters on long wires, which then drove up to 251 fF once
+# routed (setup -1.857 ns at the ECO's check). The clock balance's split drivers change nets too.
+# Each such net gets the pi model of eco_slew.tcl from its pins' half-perimeter, so that the
+# extracted slew repair after it sees them.
+proc estimate_changed_nets {} {
+  upvar #0 nets_before nets_before
+  set changed {}
+  set portless 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set name [$net getName]
+    if { [info exists nets_before($name)] && $nets_before($name) eq [net_pins $net] } {
+      continue
+    }
+    if { [llength [$net getBTerms]] || [llength [$net getITerms]] < 2 } {
+      incr portless
+      continue
+    }
+    lappend changed [sta::find_net $name]
+  }
+  set ::slew_procs_only 1
+  source $::env(FLOW_SCRIPTS)/eco_slew.tcl
+  set ::slew_procs_only 0
+  estimate_nets $changed
+  puts "eco: [llength $changed] changed nets estimated from their pins, $portless with a port or a single pin left as they are"
+}
+
 # Repair slew and capacitance
 # repair_design has no sizing-only mode. It resizes each driver first and buffers only a net that
 # resizing leaves over its limit.
 if { $round == 1 } {
   repair_design
   eco_report "after slew repair"
+  estimate_changed_nets
+  eco_report "after the estimate of the changed nets"
   source $::env(FLOW_SCRIPTS)/eco_slew.tcl
   eco_report "after extracted slew repair"
 }

@@ -251,6 +251,11 @@ proc buffer_far_loads { net driver threshold } {
   return [lmap entry $buffers { list [lindex $entry 0] [lindex $entry 2] }]
 }
 
+# Stop here when only the procedures are wanted (the ECO's estimate of the nets that repair_design changed)
+if { [info exists ::slew_procs_only] && $::slew_procs_only } {
+  return
+}
+
 slew_report "before"
 set resized {}
 set buffered {}
