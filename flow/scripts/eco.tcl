@@ -140,8 +140,9 @@ proc estimate_changed_nets {} {
     }
     lappend changed [sta::find_net $name]
   }
+  # At the global level, where eco_slew.tcl keeps its settings
   set ::slew_procs_only 1
-  source $::env(FLOW_SCRIPTS)/eco_slew.tcl
+  uplevel #0 [list source $::env(FLOW_SCRIPTS)/eco_slew.tcl]
   set ::slew_procs_only 0
   estimate_nets $changed
   puts "eco: [llength $changed] changed nets estimated from their pins, $portless with a port or a single pin left as they are"
