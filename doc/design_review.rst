@@ -297,8 +297,31 @@ come from that review, which was given only the requirements and the section.
        per-rib spine buffers of commit caa88c7.
      - The trace takes the per-rib spine buffers (commit 1a35961).
      - ``make eco-clock-trial`` on run clean_f7e89e4's sign-off extraction
-       (the trace then found 1,455 tree cells and 8,065 sinks); ``make eco``
-       not yet rerun
+       (the trace then found 1,455 tree cells and 8,065 sinks); the ECO of
+       ``make signoff`` on run clean_dd7dc92 traced the same tree and ran to
+       its end
+   * - F15
+     - serious
+     - The ECO of run clean_dd7dc92 ended at setup -1.857 ns, with 287 slew
+       and 6 capacitance misses. ``repair_design`` had put clkbuf_1
+       repeaters on long wires, because the ECO's session reads the
+       extraction and the resizer has no estimate for the nets that it makes
+       (EST-0027). Once routed, ``wire70650`` drove 251 fF at a slew of
+       4.6 ns.
+     - Every net whose pins changed since the SPEF was read gets a pi model
+       from its pins before the extracted slew repair, which then sizes or
+       buffers the repeaters (commits 8d7a3f8, cffd478).
+     - Sign-off ``slack`` and ``electrical`` on run eco_cffd478
+   * - F16
+     - serious
+     - All 126 clock pins over 150 ps at tt lie on nine ``u_config_sync``
+       runs of rib 2, each of 12 to 16 sinks over 257 to 302 um, driven by a
+       clkbuf_16 already. The tree stage cuts runs by count and span, not by
+       the slew at their far end, so sizing cannot mend them.
+     - The ECO cuts each such run in two and gives the far half its own
+       clkbuf_16 (commit 022da43). The tree stage still cuts by count and
+       span.
+     - Sign-off ``clocks`` on run eco_cffd478
    * - K1
      - serious
      - No backbone net can be a single stage within the 150 ps slew limit:

@@ -76,3 +76,5 @@ decided something are in this folder, one file each.
 | clean_f7e89e4 | 2be1462, flow f7e89e4 (flow of caa88c7) from a clean clone | final, flow's extraction | +0.39 | 0.0 | | | 0 | 115,464 | 0.74 | [fifth pass](fifth_pass.rst) |
 | clean_f7e89e4 | 2be1462, flow f7e89e4 (flow of caa88c7) from a clean clone | sign-off on the final database without the ECO (SIGNOFF FAIL, 26 passed) | +0.258 | 0.0 | +0.019 (ss), -0.007 (tt), +0.026 (ff) | | 0 | 115,464 | 0.74 | [fifth pass](fifth_pass.rst) |
 | clean_f7e89e4 | 2be1462, flow f7e89e4 | ECO of make signoff, stopped at the clock balance trace | +0.258 | 0.0 | -0.180 (ECO estimate) | | | 115,464 | 0.74 | [fifth pass](fifth_pass.rst) |
+| clean_dd7dc92 | 2be1462, flow dd7dc92 (flow of caa88c7) from a clean clone | final, the same figures as clean_f7e89e4 at every stage read | +0.265 (global route) | 0.0 | +0.008 (global route) | 0 | 0 | 115,464 | 0.74 | [sixth pass](sixth_pass.rst) |
+| clean_dd7dc92 | 2be1462, flow dd7dc92 | ECO and sign-off of make signoff (SIGNOFF FAIL, 26 passed; failed: slack) | -1.857 | -93.4 | -0.002 (ss), -0.026 (tt) | | 0 | 115,464 | 0.74 | [sixth pass](sixth_pass.rst) |
