@@ -301,6 +301,15 @@ Its estimates were 0.29 ns optimistic at placement, 0.11 ns at the tree and
 0.01 ns at global route, each within its margin (sign-off on its final
 database without the ECO).
 
+Run ``eco_cffd478`` (the ECO of commit cffd478 on the final database of run
+``clean_dd7dc92``, whose flow to GDS repeated ``clean_f7e89e4`` exactly)
+extracted +0.382 ns, so every stage margin held there too, and its layer
+figures read R 0.968 to 1.001 and C 0.992 to 1.011. Its 200 worst paths read
+-11.70% in mean, which is not a figure of the set-up: the estimate is made
+from the guides that the ECO's database keeps, and they miss routes to 182
+pins of cells that the ECO moved or added (EST-0026). Judge the path figure
+on the flow's own final database, as on ``clean_f7e89e4``.
+
 A new block
 -----------
 

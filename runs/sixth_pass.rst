@@ -137,3 +137,117 @@ Two changes went into the ECO after the findings above (commits 022da43,
   302 um of half-perimeter, 110 to 135 fF at tt, each driven by a clkbuf_16
   already). The tree stage cuts runs by count and span, not by slew, and no
   size is left above clkbuf_16.
+
+ECO of commit cffd478 (eco_cffd478)
+-----------------------------------
+
+The ECO ran from 00:10 to its GDS at 01:24 (its route of the whole block
+converged more slowly than clean_dd7dc92's, and one antenna round on 38 nets
+followed). The clock balance made the same 205 swaps, the split cut the nine
+``u_config_sync`` runs, and the estimate of the 69 changed nets showed what
+``repair_design`` had left: setup -0.666 ns, 403 slew and 6 capacitance
+misses by the estimate, against +0.383 ns and 187 misses without it. The
+extracted slew repair then resized 259 cells and added 63 buffers, to 16
+slew misses and setup +0.364 ns. 113 cells were new and 484 resized. Its
+check round on its own extraction read::
+
+   eco: round 2: extracted: setup WNS 0.382 ns, TNS 0.0 ns, hold WNS 0.005 ns, TNS 0.0 ns, 150 slew and 1 capacitance misses
+
+Sign-off on the ECO's variant (``make signoff -o eco``, output
+``build/signoff/senlis_ifmux``, ``--record``) printed::
+
+   SIGNOFF OPEN senlis_ifmux (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Every miss that is left has a row in ``signoff/pending``, so the verdict is
+OPEN, not FAIL. The layout is ``images/route_eco_cffd478.png``.
+
+.. list-table:: Sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - clean_f7e89e4, no ECO
+     - clean_dd7dc92, ECO
+     - eco_cffd478
+   * - Setup WNS at ss, func
+     - met
+     - +0.258 ns
+     - -1.857 ns
+     - +0.382 ns
+   * - Hold WNS at ss, tt
+     - met
+     - +0.019, -0.007 ns
+     - -0.002, -0.026 ns
+     - -0.009, -0.029 ns (``ifc_dl_data[10]`` to ``u_dl_front``
+       ``dl_data[10]``, 7 of 17,883 endpoints at tt); ff met
+   * - Slew, pins over 0.5 ns at ss, tt
+     - none
+     - 624, 162
+     - 287, 26
+     - 150, 5 (worst 0.885 ns on the rib 0 backbone net)
+   * - Capacitance, pins over at ss
+     - none
+     - 1
+     - 6
+     - 1 (``u_egress/macro`` ``dout1[8]``, 41.1 fF)
+   * - Clock slew at tt
+     - 150 ps
+     - 186.84 ps on 126 pins
+     - 186.42 ps on 146 pins
+     - 155.67 ps on 20 pins (``u_mul_dl`` ``acc``)
+   * - Port register skew
+     - 0.5 ns
+     - passes
+     - passes
+     - passes
+   * - Clock insertion delay, skew (``make clock-tree``)
+     - 3.5 ns, 0.6 ns
+     - 3.503, 0.894 ns
+     - 3.297, 0.669 ns
+     - 3.302 ns (passes), 0.665 ns
+   * - Power, wire length
+     -
+     - 148.3 mW, 4.93 m
+     -
+     - 147.6 mW, 4.92 m
+   * - DRC, LVS, antenna, routing, IR, gate-level runs, goals
+     - clean
+     - clean
+     - clean
+     - clean
+
+Of the 151 pins over the slew limit at the ECO's own check, 115 are antenna
+diodes at the far ends of long routed nets, and the worst are the two rib 0
+loads of ``clk_fishbone_spine_west_rib0`` (0.885 ns), a backbone net that no
+single stage drives within the limit (design review K1). The ECO repairs
+slew once, before its route of the whole block, and that route makes new
+misses. The capacitance miss is the SRAM read-data net of
+``u_egress/macro`` ``dout1[8]``: its buffer stands 16 um from the pin, but
+both routes took about 350 um of met1 and met3, and the net is dont_touch.
+
+Own checks: early-strobe, strobe-burst, scan-sim (17 chains, 8,562
+flip-flops, longest 513), xcheck, xcheck-gate and check-final passed.
+``make clock-tree`` passed insertion delay (3.302 ns) and failed skew
+(0.665 ns; earliest sink 2.637 ns). ``make correlation`` passed the layer
+figures (R 0.968 to 1.001, C 0.992 to 1.011 on met1 to met4 over 13,512
+nets) and every stage margin against the extracted +0.382 ns, and failed the
+paths: -11.70% in mean (-19.35% to -4.45%). Its estimate is made from the
+guides that the ECO's database keeps, and they miss routes to 182 pins of
+moved and new cells (EST-0026), so on an ECO'd database it no longer times
+the flow's global route. On the flow's own final database (clean_f7e89e4)
+the same check read +1.29%.
+
+``make views VIEWS_RUN=eco_cffd478 FINAL_VARIANT=eco`` wrote the hand-off
+folder from the ECO's database, and its check passed.
+
+Open
+----
+
+- Skew 0.665 ns against 0.6 ns; clock slew 155.67 ps on 20 pins at tt.
+- Hold at tt on seven port paths, which the ECO's own timing does not see.
+- Slew: 150 pins at ss, most of them antenna diodes on long routed nets and
+  the rib 0 backbone net.
+- The SRAM read-data net ``u_egress`` ``dout1[8]``.
+- The ECO is still a route of the whole block, and it repairs only once,
+  before that route.
+- The correlation's path figure is not meaningful on an ECO'd database.
