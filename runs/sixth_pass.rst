@@ -240,6 +240,19 @@ the same check read +1.29%.
 ``make views VIEWS_RUN=eco_cffd478 FINAL_VARIANT=eco`` wrote the hand-off
 folder from the ECO's database, and its check passed.
 
+Release run
+-----------
+
+``signoff run signoff/senlis_ifmux.toml -D variant=eco -j 4 --release``
+(output ``build/signoff/release``), after the ``--record`` run above,
+printed::
+
+   SIGNOFF FAIL senlis_ifmux (not signed off): 27 passed; failed: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+A release run fails the items that the other runs leave open under
+``signoff/pending``. Its ``record`` item compared the figures with the
+record that the run above wrote and passed (23 of 23).
+
 Open
 ----
 

@@ -98,8 +98,12 @@ open after the attempts that `signoff/pending` lists.
 
 The `--release` run on that database
 (`signoff run signoff/senlis_ifmux.toml -D variant=eco -j 4 --release`,
-output `build/signoff/release`) had not ended when this section was written;
-runs/sixth_pass.rst gets its verdict when it ends.
+output `build/signoff/release`, after the `--record` run) printed
+`SIGNOFF FAIL senlis_ifmux (not signed off): 27 passed; failed: slack, clocks,
+electrical; not applicable: frozen, rebuilt, levels, faults`. A release run
+fails the items that the other runs leave open under `signoff/pending`. Its
+`record` item compared the figures with the record of the same run and
+passed (23 of 23).
 
 `make views VIEWS_RUN=eco_cffd478 FINAL_VARIANT=eco` wrote the hand-off
 folder `build/views/` from that database, and its check passed. Sizes in
@@ -140,8 +144,9 @@ on the synthesized netlist and the sign-off command's early check on the
 placed database, and holds the placed design to the floorplan and scan
 targets. It passed in a clean clone of commit dd7dc92 with an empty home
 folder in 24.7 minutes by the wall clock, beside the flow's placement on four
-threads. That is above the 20-minute aim: timing-driven global placement is
-most of it.
+threads, and in a clean clone of commit 07b8ee7 in 23.3 minutes, beside the
+release run. Both are above the 20-minute aim: timing-driven global placement
+is most of it.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the
 timing ECO on the final database, runs the sign-off command on the ECO's
