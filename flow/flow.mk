@@ -203,6 +203,8 @@ VIEWS_WORK = $(FLOW_WORK)/views
 VIEWS_ODB ?= $(FINAL_RESULTS)/6_final.odb
 VIEWS_GDS ?= $(FINAL_RESULTS)/6_final.gds
 VIEWS_RUN ?=
+# Report of the sign-off run on the same database, whose verdict the manifest gives
+VIEWS_SIGNOFF ?= $(CURDIR)/build/signoff/senlis_ifmux/report.json
 VIEWS_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 VIEWS_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
 VIEWS_MACROS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
@@ -251,7 +253,8 @@ views: technology
 	done
 	mkdir -p $(VIEWS_DIR)/technology
 	cp -r $(TECHNOLOGY_DIR)/. flow/scripts/make_technology.py $(VIEWS_DIR)/technology/
-	$(PYTHON) flow/scripts/views_manifest.py $(VIEWS_DIR) --run $(VIEWS_RUN) --database $(abspath $(VIEWS_ODB))
+	$(PYTHON) flow/scripts/views_manifest.py $(VIEWS_DIR) --run $(VIEWS_RUN) --database $(abspath $(VIEWS_ODB)) \
+	  --signoff $(VIEWS_SIGNOFF)
 	$(MAKE) --no-print-directory views-check
 
 views-check:

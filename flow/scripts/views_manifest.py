@@ -2,6 +2,7 @@
 """Hand-off views manifest"""
 
 import argparse
+import json
 import subprocess
 import sys
 from pathlib import Path
@@ -21,7 +22,20 @@ def main():
     parser.add_argument("views", type=Path)
     parser.add_argument("--run", required=True, help="run that made the database")
     parser.add_argument("--database", required=True, help="database the views were written from")
+    parser.add_argument("--signoff", required=True, type=Path,
+                        help="report.json of the sign-off command's run on the same database")
     args = parser.parse_args()
+
+    # The views are signed off only where that run's verdict is PASS
+    if not args.signoff.is_file():
+        sys.exit(f"views_manifest: error: no sign-off report {args.signoff}; set VIEWS_SIGNOFF to the report of "
+                 "the sign-off run on this database")
+    try:
+        verdict = json.loads(args.signoff.read_text())["verdict"]
+    except (ValueError, KeyError) as error:
+        sys.exit(f"views_manifest: error: {args.signoff} gives no verdict ({error})")
+    if not isinstance(verdict, str) or not verdict or " " in verdict:
+        sys.exit(f"views_manifest: error: {args.signoff} gives an unreadable verdict {verdict!r}")
 
     commit = git("rev-parse", "HEAD")
     state = "modified" if git("status", "--porcelain", "--untracked-files=no") else "clean"
@@ -34,6 +48,10 @@ def main():
              f"commit {commit}",
              f"worktree {state}",
              f"database {args.database}",
+             "# the block is signed off only where the verdict of the sign-off report below is PASS",
+             f"signoff_verdict {verdict}",
+             f"signed_off {'yes' if verdict == 'PASS' else 'no'}",
+             f"signoff_report {args.signoff.resolve()}",
              "",
              "# bytes file"]
     lines += [f"{path.stat().st_size} {path.relative_to(args.views)}" for path in files]
