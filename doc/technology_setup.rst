@@ -8,7 +8,9 @@ start the next block with the same set-up. ``make technology`` writes it into
 ``build/flow/technology/``, and ``flow/config.mk`` includes its
 ``technology.mk``. Files whose contents have not changed keep their time, so
 that make rebuilds nothing. ``make views`` copies the folder, with the
-script, into the hand-off views under ``technology/``.
+script, into the hand-off views under ``technology/``. The block that it
+served is not signed off (the README's Status): the figures below are those
+of the runs named, not of a signed-off block.
 
 The script reads everything from ``$PDK_ROOT`` and the platform. It never
 loosens the platform. It adds cells to the platform's exclusion list and

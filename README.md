@@ -106,7 +106,9 @@ fails the items that the other runs leave open under `signoff/pending`. Its
 passed (23 of 23).
 
 `make views VIEWS_RUN=eco_cffd478 FINAL_VARIANT=eco` wrote the hand-off
-folder `build/views/` from that database, and its check passed. Sizes in
+folder `build/views/` from that database at commit cffd478. The manifest was
+written again at commit 0bf50bc, which adds the sign-off verdict (`OPEN`) and
+`signed_off no`, and the views' check passed on the folder after it. Sizes in
 bytes, from its manifest:
 
 | File | Bytes |
@@ -125,7 +127,7 @@ bytes, from its manifest:
 | `senlis_ifmux_tt_025C_1v80.spef` | 153,523,965 |
 | `senlis_ifmux_ff_n40C_1v95.spef` | 152,360,830 |
 | `technology/` (set-up scripts, cell lists, layer RC table, SRAM views, `technology.mk`, `make_technology.py`) | 180,660 in 15 files |
-| `MANIFEST` | 1,447 |
+| `MANIFEST` | 1,639 |
 
 Open items, each with its figure in `signoff/pending`: hold at tt
 (-0.029 ns on seven port paths), slew (150 pins at ss), capacitance (one SRAM
