@@ -127,12 +127,13 @@ stage-final:
 
 # Timing ECO on the routed database: extraction at the three corners, repair and incremental routing in
 # a variant of its own, then the final stages there. Each round after the first extracts the last
-# one's routed result and sizes again only if setup or hold got worse; one more session checks the
-# last round.
+# one's routed result and repairs what its route left (setup or hold worse than the first repair,
+# slew, capacitance and clock slew misses), routing the changed nets only; one more session checks
+# the last round.
 ECO_SOURCE ?= base
 ECO_VARIANT ?= eco
-# One repair round, since each round is a full detailed route of the block
-ECO_ROUNDS ?= 1
+# Two rounds: the first routes the whole block again, the second mends what that route left
+ECO_ROUNDS ?= 2
 ECO_SOURCE_RESULTS = $(FLOW_WORK)/results/sky130hd/senlis_ifmux/$(ECO_SOURCE)
 ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/senlis_ifmux/$(ECO_VARIANT)
 ECO_DIR = $(FLOW_WORK)/eco/$(ECO_VARIANT)

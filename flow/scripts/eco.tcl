@@ -43,9 +43,6 @@ set_thread_count $::env(NUM_CORES)
 puts "eco: round $round: reading $::env(ECO_ODB)"
 read_db $::env(ECO_ODB)
 source $::env(LAYER_PARASITICS_FILE)
-set ::clock_tree_built 1
-source $::env(SENLIS_SDC)
-set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
@@ -56,6 +53,14 @@ if { [info exists ::env(ECO_SPEF_TYPICAL)] && $::env(ECO_SPEF_TYPICAL) ne "" } {
   }
   read_spef -corner typical $::env(ECO_SPEF_TYPICAL)
 }
+# Read the constraints after the extraction
+# The port budgets count from the register nearest the mean clock arrival (at_mean_arrival), which
+# the constraints pick when they are read. Read before the SPEF, with no wire parasitics, they took
+# another register than sign-off does: on run eco_cffd478 the ECO read +0.005 ns of hold where
+# sign-off found -0.029 ns at tt on the ifc_dl_data port paths.
+set ::clock_tree_built 1
+source $::env(SENLIS_SDC)
+set_propagated_clock [all_clocks]
 set extracted [eco_report "round $round: extracted"]
 
 # Check the last round's routed result only
@@ -64,18 +69,46 @@ if { $round > $rounds } {
   exit
 }
 
-# Repair in later rounds only what routing made worse than the first round's repair
-# A later round sizes only, apart from hold buffers, so that it adds few cells to route.
+# Count the register clock pins over the clock slew limit in the typical scene, as sign-off does
+proc clock_slew_misses {} {
+  set limit [expr { [info exists ::env(ECO_CLOCK_SLEW_LIMIT)] ? $::env(ECO_CLOCK_SLEW_LIMIT) : 0.150 }]
+  set scene [sta::find_scene typical]
+  if { $scene eq "NULL" } {
+    return 0
+  }
+  set over 0
+  foreach pin [sta::all_registers -clock_pins] {
+    set worst 0.0
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set worst [expr { max($worst, [$vertex slew_scenes_string $edge [list $scene] max 0 5]) }]
+      }
+    }
+    if { $worst > $limit } {
+      incr over
+    }
+  }
+  return $over
+}
+
+# Repair in later rounds what the last route left
+# A later round repairs on the routed block's extraction: setup or hold worse than the first
+# round's repair left them, or under zero, slew and capacitance misses and clock pins over the clock
+# slew limit at tt. Its cells are few, so it routes the changed nets only (see below).
 if { $round > 1 } {
   set target [string trim [read [set channel [open $::env(ECO_TARGET)]]]]
   close $channel
   set setup_worse [expr { [lindex $extracted 0] < min(0.0, [lindex $target 0] - 0.005) }]
   set hold_worse [expr { [lindex $extracted 1] < min(0.0, [lindex $target 1] - 0.005) }]
-  if { !$setup_worse && !$hold_worse } {
-    puts "eco: round $round: setup and hold no worse than the repair left them ($target), nothing to do"
+  set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
+  set clock_over [clock_slew_misses]
+  puts "eco: round $round: $electrical slew and capacitance misses, $clock_over register clock pins over the clock slew limit at typical"
+  if { !$setup_worse && !$hold_worse && [lindex $extracted 0] >= 0.0 && [lindex $extracted 1] >= 0.0 \
+       && !$electrical && !$clock_over } {
+    puts "eco: round $round: nothing left to repair (the repair left $target)"
     exit
   }
-  puts "eco: round $round: worse than the repair left them ($target), sizing again"
+  puts "eco: round $round: repairing what the route left (the repair left $target)"
 }
 
 # Record every cell's master and place, and each net's pins
@@ -102,10 +135,23 @@ global_route -start_incremental
 # Balance core_clk by sizing its tree
 # A miss is printed as a FAIL line and the run goes on, because sign-off and make clock-tree judge
 # the routed result. The guards need the typical extraction for the clock slew limit.
+# A later round swaps no cell of the tree, so that the routed balance holds; it traces and measures
+# the tree, and repeats backbone nets and cuts runs that the route left over their limits.
 set clock_balance [expr { [info exists ::env(ECO_CLOCK_BALANCE)] ? $::env(ECO_CLOCK_BALANCE) : 1 }]
-if { $round == 1 && $clock_balance } {
+if { $clock_balance } {
   if { ![info exists ::env(ECO_SPEF_TYPICAL)] || $::env(ECO_SPEF_TYPICAL) eq "" } {
     error "eco: the clock balance needs ECO_SPEF_TYPICAL; set ECO_CLOCK_BALANCE=0 to leave it out"
+  }
+  # Repeat the backbone nets over the electrical limit first, so that the balance sees the repeaters
+  # (design review K1); their nets are estimated with eco_slew.tcl's procedures.
+  set ::slew_procs_only 1
+  source $::env(FLOW_SCRIPTS)/eco_slew.tcl
+  set ::slew_procs_only 0
+  if { [expr { [info exists ::env(ECO_CLOCK_REPEAT)] ? $::env(ECO_CLOCK_REPEAT) : 1 }] } {
+    source $::env(FLOW_SCRIPTS)/eco_clock_repeat.tcl
+  }
+  if { $round > 1 } {
+    set ::env(ECO_CLOCK_BATCHES) 0
   }
   set clock_on_miss fail
   source $::env(FLOW_SCRIPTS)/eco_clock.tcl
@@ -151,14 +197,12 @@ proc estimate_changed_nets {} {
 # Repair slew and capacitance
 # repair_design has no sizing-only mode. It resizes each driver first and buffers only a net that
 # resizing leaves over its limit.
-if { $round == 1 } {
-  repair_design
-  eco_report "after slew repair"
-  estimate_changed_nets
-  eco_report "after the estimate of the changed nets"
-  source $::env(FLOW_SCRIPTS)/eco_slew.tcl
-  eco_report "after extracted slew repair"
-}
+repair_design
+eco_report "after slew repair"
+estimate_changed_nets
+eco_report "after the estimate of the changed nets"
+source $::env(FLOW_SCRIPTS)/eco_slew.tcl
+eco_report "after extracted slew repair"
 
 # Stop after the slew repair in a check of it
 if { [info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "slew" } {
@@ -292,18 +336,25 @@ puts "eco: round $round: wires cleared on [llength $touched] nets"
 # gcell, about 5,000 untouched nets on run clean_c99f0a7.
 global_route -end_incremental -allow_congestion
 
-# Clear every other signal wire, so that the detailed route starts from the guides alone
+# Clear every other signal wire in the first round, so that the detailed route starts from the guides alone
 # Routing only the changed nets left about 9,700 shorts and spacing violations against the kept
 # wires in the congested centre on run clean_c99f0a7, since the router never moves a wire that it
-# keeps. With every wire cleared it routes the block as the flow does.
-set cleared 0
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
+# keeps. With every wire cleared it routes the block as the flow does. A later round changes few
+# nets and routes only those; should that route leave violations, the round clears every wire and
+# routes the block as the first round does.
+proc clear_all_wires {} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
   }
+  return $cleared
 }
-puts "eco: round $round: wires of $cleared more nets cleared for a full detailed route"
+if { $round == 1 } {
+  puts "eco: round $round: wires of [clear_all_wires] more nets cleared for a full detailed route"
+}
 
 # Describe a pin that lost its access point, and clear its net's wires
 # The pin's cell and its row neighbours are listed with what the ECO did to them, to find the cause.
@@ -342,7 +393,10 @@ proc route_changes {} {
   set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
   for { set attempt 1 } { $attempt <= 5 } { incr attempt } {
     set route_log ""
-    if { ![catch { tee -variable route_log [list detailed_route {*}$route_args] } message] } {
+    file delete -force $::env(REPORTS_DIR)/eco_route_drc.rpt
+    set stopped [catch { tee -variable route_log [list detailed_route {*}$route_args] } message]
+    set ::route_log $route_log
+    if { !$stopped } {
       return
     }
     puts "eco: detailed route stopped: $message"
@@ -357,6 +411,32 @@ proc route_changes {} {
   error "eco: detailed route still stopped after [expr { $attempt - 1 }] attempts"
 }
 route_changes
+
+# Count the violations that the detailed route left, from the router's last count in its log, or
+# from its report where the log has none; the report is written anew by each route
+proc route_violations {} {
+  set counts [regexp -all -inline -line {Number of violations = (\d+)} $::route_log]
+  if { [llength $counts] } {
+    return [lindex $counts end]
+  }
+  set report $::env(REPORTS_DIR)/eco_route_drc.rpt
+  if { ![file exists $report] } {
+    error "eco: the detailed route left neither a count of violations nor its report"
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+if { $round > 1 } {
+  set violations [route_violations]
+  puts "eco: round $round: the route of the changed nets left $violations violations"
+  if { $violations > 0 } {
+    puts "eco: round $round: wires of [clear_all_wires] nets cleared for a full detailed route"
+    route_changes
+    puts "eco: round $round: the full route left [route_violations] violations"
+  }
+}
 
 # Repair antennas in up to three rounds, as the flow does after its detailed route
 set antenna_rounds 0

@@ -264,7 +264,7 @@ proc eco_clock_port_worst { port_shift mean_shift } {
 # Arrival change of a cell's earliest and latest sink under another master, its port registers'
 # change and the mean's, and whether the guards hold; the old master is put back
 proc eco_clock_try { name master } {
-  global eco_clock_cell eco_clock_sink eco_clock_span eco_clock_middle clock_scene clock_slew_limit \
+  global eco_clock_cell eco_clock_sink eco_clock_span eco_clock_middle clock_scene clock_slew_aim \
     clock_electrical_guard clock_latest_aim clock_lower clock_port_allowed clock_register_count
   set inst [dict get $eco_clock_cell($name) inst]
   set old [$inst getMaster]
@@ -289,7 +289,7 @@ proc eco_clock_try { name master } {
 
   # Hold the sinks to the clock slew limit and every pin to the electrical guard, or to its old slew where it was over
   foreach {sink_slew slew} [eco_clock_guarded $pins] {sink_was was} $before {
-    if { $sink_slew > max($clock_slew_limit, $sink_was) + 1e-4 || $slew > max($clock_electrical_guard, $was) + 1e-4 } {
+    if { $sink_slew > max($clock_slew_aim, $sink_was) + 1e-4 || $slew > max($clock_electrical_guard, $was) + 1e-4 } {
       set legal 0
       break
     }
@@ -417,6 +417,9 @@ set clock_insertion_limit [eco_clock_setting ECO_CLOCK_INSERTION_LIMIT 3.5]
 set clock_skew_limit [eco_clock_setting ECO_CLOCK_SKEW_LIMIT 0.6]
 set clock_port_limit [eco_clock_setting ECO_CLOCK_PORT_LIMIT 0.5]
 set clock_slew_limit [eco_clock_setting ECO_CLOCK_SLEW_LIMIT 0.150]
+# The swaps and the split hold the sinks to an aim inside the limit, because the ECO's route moves
+# the slews again: on run eco_cffd478 runs held to 0.150 ns before the route read up to 0.1557 ns after it.
+set clock_slew_aim [eco_clock_setting ECO_CLOCK_SLEW_AIM 0.140]
 set clock_electrical_limit [eco_clock_setting ECO_CLOCK_ELECTRICAL_LIMIT 0.5]
 set clock_electrical_margin [eco_clock_setting ECO_CLOCK_ELECTRICAL_MARGIN 0.05]
 set clock_electrical_guard [expr { $clock_electrical_limit * (1.0 - $clock_electrical_margin) }]

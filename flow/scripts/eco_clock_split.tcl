@@ -1,7 +1,7 @@
 # Split the clock runs whose flop clock pins are over the clock slew limit
 #
 # Sourced by the ECO after eco_clock.tcl, whose trace (eco_clock_cell, eco_clock_sink) and limits
-# (clock_slew_scene, clock_slew_limit) it reads. The tree stage cuts each run by count (at most
+# (clock_slew_scene, clock_slew_aim) it reads. The tree stage cuts each run by count (at most
 # FISHBONE_GROUP sinks) and by span (FISHBONE_SPAN along the rib), not by the slew at its far end,
 # and the run drivers are clkbuf_16 already, so no sizing brings a long, crowded run under the
 # limit. Each run with a sink over the limit on the extraction is cut in two along the longer side
@@ -34,7 +34,7 @@ proc eco_clock_split_place { inst centre } {
 }
 
 proc eco_clock_split {} {
-  global eco_clock_cell eco_clock_sink clock_slew_scene clock_slew_limit
+  global eco_clock_cell eco_clock_sink clock_slew_scene clock_slew_aim
   set block [ord::get_db_block]
   set least [eco_clock_setting ECO_CLOCK_SPLIT_LEAST 4]
   set split {}
@@ -48,14 +48,14 @@ proc eco_clock_split {} {
       if { [lindex $eco_clock_sink($sink) 2] ne "register" } continue
       set slew [eco_clock_slew [sta::find_pin $sink] $clock_slew_scene]
       set worst [expr { max($worst, $slew) }]
-      if { $slew > $clock_slew_limit } {
+      if { $slew > $clock_slew_aim } {
         incr over
       }
     }
     if { !$over } continue
     if { [llength $sinks] < $least } {
       puts [format "eco_clock_split: %s has %d sinks over %.3f ns at %s, but only %d sinks in all; left as it is" \
-        $name $over $clock_slew_limit $clock_slew_scene [llength $sinks]]
+        $name $over $clock_slew_aim $clock_slew_scene [llength $sinks]]
       continue
     }
 
@@ -77,9 +77,11 @@ proc eco_clock_split {} {
     # A new driver for the far half, on the run driver's input net
     set inst [dict get $entry inst]
     set input_net [[$inst findITerm A] getNet]
+    # A run cut in an earlier round keeps its name, so a later cut takes a numbered one
     set new_name "[string range $name 0 end-4]_split_run"
-    if { [$block findInst $new_name] ne "NULL" } {
-      error "eco_clock_split: instance $new_name exists already"
+    set index 1
+    while { [$block findInst $new_name] ne "NULL" || [$block findNet ${new_name}_out] ne "NULL" } {
+      set new_name "[string range $name 0 end-4]_split[incr index]_run"
     }
     set new [odb::dbInst_create $block [$inst getMaster] $new_name]
     set new_net [odb::dbNet_create $block ${new_name}_out]
@@ -98,7 +100,7 @@ proc eco_clock_split {} {
     eco_clock_split_place $new [eco_clock_split_centre $far]
     lappend split $name
     puts [format "eco_clock_split: %s: %d sinks, %d over %.3f ns at %s (worst %.3f ns), cut along %s into %d and %d, new driver %s" \
-      $name [llength $sinks] $over $clock_slew_limit $clock_slew_scene $worst [expr { $axis == 1 ? "x" : "y" }] \
+      $name [llength $sinks] $over $clock_slew_aim $clock_slew_scene $worst [expr { $axis == 1 ? "x" : "y" }] \
       [llength $near] [llength $far] $new_name]
   }
   puts "eco_clock_split: [llength $split] runs cut in two"
