@@ -336,6 +336,82 @@ puts "eco: round $round: wires cleared on [llength $touched] nets"
 # gcell, about 5,000 untouched nets on run clean_c99f0a7.
 global_route -end_incremental -allow_congestion
 
+# Give the macro read nets that the global route sends round a detour a guide straight to their loads
+# The SRAM read nets are dont_touch, with their buffer a few microns from the pin. On runs
+# clean_dd7dc92 and eco_cffd478 the global route took u_egress dout1[8] 248 um west along the
+# crowded channel above the macro and back, 41.1 fF against the pin's 27.56 fF limit, while the 31
+# other read nets of the macro went straight up. Such a net gets one guide on every routing layer
+# over its pins' box, widened to whole gcells, and the first round's full detailed route, which
+# moves every wire, routes it there.
+proc straighten_read_nets {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set detour [ord::microns_to_dbu [expr { [info exists ::env(ECO_GUIDE_DETOUR)] ? $::env(ECO_GUIDE_DETOUR) : 100 }]]
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set layers [lmap name {li1 met1 met2 met3 met4} { $tech findLayer $name }]
+  set straightened 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || ![$net isDoNotTouch] } {
+      continue
+    }
+    set from_macro 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock] } {
+        set from_macro 1
+      }
+    }
+    set guides [$net getGuides]
+    if { !$from_macro || ![llength $guides] } {
+      continue
+    }
+    set pins [$net getTermBBox]
+    set guide_box {}
+    foreach guide $guides {
+      set box [$guide getBox]
+      if { ![llength $guide_box] } {
+        set guide_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } else {
+        lassign $guide_box x0 y0 x1 y1
+        set guide_box [list [expr { min($x0, [$box xMin]) }] [expr { min($y0, [$box yMin]) }] \
+          [expr { max($x1, [$box xMax]) }] [expr { max($y1, [$box yMax]) }]]
+      }
+    }
+    lassign $guide_box x0 y0 x1 y1
+    set guide_span [expr { $x1 - $x0 + $y1 - $y0 }]
+    set pin_span [expr { [$pins dx] + [$pins dy] }]
+    if { $guide_span <= $pin_span + $detour } {
+      continue
+    }
+    # The pins' box, widened to whole gcells
+    set gx0 [lindex $xs 0]
+    foreach x $xs { if { $x <= [$pins xMin] } { set gx0 $x } }
+    set gx1 [lindex $xs end]
+    foreach x [lreverse $xs] { if { $x > [$pins xMax] } { set gx1 $x } }
+    set gy0 [lindex $ys 0]
+    foreach y $ys { if { $y <= [$pins yMin] } { set gy0 $y } }
+    set gy1 [lindex $ys end]
+    foreach y [lreverse $ys] { if { $y > [$pins yMax] } { set gy1 $y } }
+    foreach guide $guides {
+      odb::dbGuide_destroy $guide
+    }
+    set box [odb::Rect]
+    $box init $gx0 $gy0 $gx1 $gy1
+    foreach layer $layers {
+      odb::dbGuide_create $net $layer $layer $box 0
+    }
+    puts [format "eco: read net %s: guide over %.0f um for pins %.0f um apart, now one box (%.1f %.1f) to (%.1f %.1f) um on li1 to met4" \
+      [$net getName] [ord::dbu_to_microns $guide_span] [ord::dbu_to_microns $pin_span] \
+      [ord::dbu_to_microns $gx0] [ord::dbu_to_microns $gy0] [ord::dbu_to_microns $gx1] [ord::dbu_to_microns $gy1]]
+    incr straightened
+  }
+  puts "eco: $straightened macro read nets given a straight guide"
+}
+if { $round == 1 } {
+  straighten_read_nets
+}
+
 # Clear every other signal wire in the first round, so that the detailed route starts from the guides alone
 # Routing only the changed nets left about 9,700 shorts and spacing violations against the kept
 # wires in the congested centre on run clean_c99f0a7, since the router never moves a wire that it
