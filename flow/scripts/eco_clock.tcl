@@ -479,7 +479,12 @@ foreach clock_name [array names eco_clock_cell] {
 puts "eco_clock: core_clk has [array size eco_clock_cell] tree cells and [array size eco_clock_sink] flop and macro clock pins"
 
 # Check that every tree net has extracted parasitics in the scenes of the guards
+# The nets of the backbone repeaters (eco_clock_repeat.tcl) carry its estimate instead.
+if { ![info exists ::eco_clock_estimated] } {
+  set ::eco_clock_estimated {}
+}
 foreach clock_name [array names eco_clock_cell] {
+  if { [dict get $eco_clock_cell($clock_name) net] in $::eco_clock_estimated } continue
   set clock_net [sta::find_net [dict get $eco_clock_cell($clock_name) net]]
   foreach scene [lsort -unique [list $clock_scene $clock_slew_scene $clock_electrical_scene]] {
     if { ![sta::parasitics_annotated [sta::find_pin [dict get $eco_clock_cell($clock_name) input]] [sta::find_scene $scene]] \

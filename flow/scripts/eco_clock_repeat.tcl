@@ -17,10 +17,10 @@ proc eco_clock_repeat_centre { iterm } {
 proc eco_clock_repeat {} {
   set block [ord::get_db_block]
   set scene slow
-  # The electrical limit and its guard are eco_clock.tcl's (ECO_CLOCK_ELECTRICAL_LIMIT and _MARGIN)
+  # The electrical limit is eco_clock.tcl's (ECO_CLOCK_ELECTRICAL_LIMIT). Only nets over the limit
+  # itself are repeated, not those over the balance's guard inside it, since each repeater moves its
+  # branch's arrival.
   set limit [expr { [info exists ::env(ECO_CLOCK_ELECTRICAL_LIMIT)] ? $::env(ECO_CLOCK_ELECTRICAL_LIMIT) : 0.5 }]
-  set margin [expr { [info exists ::env(ECO_CLOCK_ELECTRICAL_MARGIN)] ? $::env(ECO_CLOCK_ELECTRICAL_MARGIN) : 0.05 }]
-  set guard [expr { $limit * (1.0 - $margin) }]
   # The loads count as together when their box is under this share of their distance from the driver
   set together [expr { [info exists ::env(ECO_CLOCK_REPEAT_TOGETHER)] ? $::env(ECO_CLOCK_REPEAT_TOGETHER) : 0.25 }]
   set master_name sky130_fd_sc_hd__clkbuf_16
@@ -59,7 +59,7 @@ proc eco_clock_repeat {} {
         }
       }
     }
-    if { $worst <= $guard || ![llength $loads] } {
+    if { $worst <= $limit || ![llength $loads] } {
       continue
     }
 
@@ -79,7 +79,7 @@ proc eco_clock_repeat {} {
     set distance [expr { abs($centre_x - $driver_x) + abs($centre_y - $driver_y) }]
     if { $spread > $together * $distance } {
       puts [format "eco_clock_repeat: %s: %.3f ns at %s over %.3f, but its %d loads spread over %.0f um at %.0f um from it; left as it is" \
-        [$inst getName] $worst $scene $guard [llength $loads] [ord::dbu_to_microns $spread] [ord::dbu_to_microns $distance]]
+        [$inst getName] $worst $scene $limit [llength $loads] [ord::dbu_to_microns $spread] [ord::dbu_to_microns $distance]]
       continue
     }
 
@@ -102,6 +102,7 @@ proc eco_clock_repeat {} {
       [expr { ($driver_y + $centre_y) / 2 - [$master getHeight] / 2 }]
     $repeater setPlacementStatus PLACED
     estimate_nets [list [sta::find_net [$net getName]] [sta::find_net [$repeater_net getName]]]
+    lappend ::eco_clock_estimated [$net getName] [$repeater_net getName]
     set after 0.0
     foreach iterm [concat $loads [list [$repeater findITerm A]]] {
       set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -112,7 +113,7 @@ proc eco_clock_repeat {} {
       }
     }
     puts [format "eco_clock_repeat: %s: %.3f ns at %s over %.3f on %d loads %.0f um away; repeater %s at (%.0f, %.0f) um, %.3f ns by estimate" \
-      [$inst getName] $worst $scene $guard [llength $loads] [ord::dbu_to_microns $distance] $name \
+      [$inst getName] $worst $scene $limit [llength $loads] [ord::dbu_to_microns $distance] $name \
       [ord::dbu_to_microns [expr { ($driver_x + $centre_x) / 2 }]] [ord::dbu_to_microns [expr { ($driver_y + $centre_y) / 2 }]] $after]
     lappend made $name
   }
