@@ -150,8 +150,10 @@ if { $clock_balance } {
   if { [expr { [info exists ::env(ECO_CLOCK_REPEAT)] ? $::env(ECO_CLOCK_REPEAT) : 1 }] } {
     source $::env(FLOW_SCRIPTS)/eco_clock_repeat.tcl
   }
+  # A later round cuts only the runs over the limit itself, since no balance follows the cut
   if { $round > 1 } {
     set ::env(ECO_CLOCK_BATCHES) 0
+    set ::env(ECO_CLOCK_SLEW_AIM) [expr { [info exists ::env(ECO_CLOCK_SLEW_LIMIT)] ? $::env(ECO_CLOCK_SLEW_LIMIT) : 0.150 }]
   }
   set clock_on_miss fail
   source $::env(FLOW_SCRIPTS)/eco_clock.tcl
