@@ -484,7 +484,9 @@ if { ![info exists ::eco_clock_estimated] } {
   set ::eco_clock_estimated {}
 }
 foreach clock_name [array names eco_clock_cell] {
-  if { [dict get $eco_clock_cell($clock_name) net] in $::eco_clock_estimated } continue
+  set clock_input_net [[sta::sta_to_db_pin [sta::find_pin [dict get $eco_clock_cell($clock_name) input]]] getNet]
+  if { [dict get $eco_clock_cell($clock_name) net] in $::eco_clock_estimated \
+       || ($clock_input_net ne "NULL" && [$clock_input_net getName] in $::eco_clock_estimated) } continue
   set clock_net [sta::find_net [dict get $eco_clock_cell($clock_name) net]]
   foreach scene [lsort -unique [list $clock_scene $clock_slew_scene $clock_electrical_scene]] {
     if { ![sta::parasitics_annotated [sta::find_pin [dict get $eco_clock_cell($clock_name) input]] [sta::find_scene $scene]] \
