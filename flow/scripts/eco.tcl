@@ -521,7 +521,18 @@ set antenna_rounds 0
 while { [set antenna_nets [check_antennas]] > 0 && $antenna_rounds < 3 } {
   incr antenna_rounds
   puts "eco: round $round: antenna repair $antenna_rounds on $antenna_nets nets"
+  # Route the nets that get diodes globally too, so that the guides that the ECO writes reach every
+  # diode: the correlation's estimate reads them, and on run eco_cffd478 they missed 182 pins, the
+  # antenna diodes of the ECO's own repair among them (EST-0026). A global route that stops is
+  # reported and the guides are left as they were; the detailed route does not need them.
+  set guides_updated [expr { ![catch { global_route -start_incremental } message] }]
+  if { !$guides_updated } {
+    puts "eco: round $round: WARNING guides not updated for the antenna diodes: $message"
+  }
   repair_antennas
+  if { $guides_updated && [catch { global_route -end_incremental -allow_congestion } message] } {
+    puts "eco: round $round: WARNING guides not updated for the antenna diodes: $message"
+  }
   route_changes
 }
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$round.log]
