@@ -132,6 +132,14 @@ source $::env(FLOW_SCRIPTS)/grt_layers.tcl
 remove_fillers
 global_route -start_incremental
 
+# Repair slew and capacitance
+# repair_design has no sizing-only mode. It resizes each driver first and buffers only a net that
+# resizing leaves over its limit. It runs before the clock balance, whose repeaters are estimated
+# with eco_slew.tcl's procedures: these leave the estimator's source at detailed routing, under which
+# repair_design stops (RSZ-0074, no tree from the global routes for a net's pins).
+repair_design
+eco_report "after slew repair"
+
 # Balance core_clk by sizing its tree
 # A miss is printed as a FAIL line and the run goes on, because sign-off and make clock-tree judge
 # the routed result. The guards need the typical extraction for the clock slew limit.
@@ -196,11 +204,7 @@ proc estimate_changed_nets {} {
   puts "eco: [llength $changed] changed nets estimated from their pins, $portless with a port or a single pin left as they are"
 }
 
-# Repair slew and capacitance
-# repair_design has no sizing-only mode. It resizes each driver first and buffers only a net that
-# resizing leaves over its limit.
-repair_design
-eco_report "after slew repair"
+# Repair slew on the extraction, with the nets that changed estimated
 estimate_changed_nets
 eco_report "after the estimate of the changed nets"
 source $::env(FLOW_SCRIPTS)/eco_slew.tcl
