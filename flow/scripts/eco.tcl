@@ -137,8 +137,15 @@ global_route -start_incremental
 # resizing leaves over its limit. It runs before the clock balance, whose repeaters are estimated
 # with eco_slew.tcl's procedures: these leave the estimator's source at detailed routing, under which
 # repair_design stops (RSZ-0074, no tree from the global routes for a net's pins).
-repair_design
-eco_report "after slew repair"
+# A later round leaves repair_design out and repairs on the extraction alone (eco_slew.tcl): on run
+# eco_d18c2e1 the second round's repair_design put its repeaters at the drivers of four SRAM read
+# address nets, the estimate of the nets after them (their half-perimeter, 577 to 652 um) passed,
+# and routed they carried 208 to 222 fF through 45 to 61 antenna diodes at the macro pins, 0.70 to
+# 0.75 ns of slew on 221 of the 238 pins over the limit at the check.
+if { $round == 1 } {
+  repair_design
+  eco_report "after slew repair"
+}
 
 # Balance core_clk by sizing its tree
 # A miss is printed as a FAIL line and the run goes on, because sign-off and make clock-tree judge
