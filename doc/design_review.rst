@@ -322,12 +322,56 @@ come from that review, which was given only the requirements and the section.
        clkbuf_16 (commit 022da43). The tree stage still cuts by count and
        span.
      - Sign-off ``clocks`` on run eco_cffd478
+   * - F17
+     - serious
+     - The ECO read the constraints before the extraction. Their port
+       budgets count from the register nearest the mean clock arrival, which
+       the constraints pick as they are read, so with no wire parasitics the
+       ECO timed the ports from another register than sign-off does. It
+       read +0.005 ns of hold on run eco_cffd478 where sign-off found
+       -0.029 ns at tt on the ``ifc_dl_data`` port paths, and -0.180 ns on
+       clean_dd7dc92's final database where sign-off of clean_f7e89e4 found
+       -0.007 ns.
+     - The ECO reads the constraints after the three SPEF files (commit
+       fc2248d). On the same final database it now reads -0.008 ns.
+     - Sign-off ``slack`` (hold) on the ECO's variant
+   * - F18
+     - serious
+     - The SRAM read net of ``u_egress/macro`` ``dout1[8]`` carried 41.1 fF
+       against the pin's 27.56 fF on runs clean_dd7dc92 and eco_cffd478,
+       although its read buffer stands 16 um from the pin. The global route
+       sent it 248 um west along the channel above the macro, where long
+       nets run on met1 and met3, and back; the detailed route follows the
+       guide. The other 31 read nets of the macro go straight up.
+     - Before the first round's route of the whole block, the ECO gives a
+       dont_touch net from a macro output whose guide spans over 100 um more
+       than its pins one guide over its pins' gcells on li1 to met4 (commit
+       35f7706). The channel's through traffic itself is open.
+     - Sign-off ``electrical`` (capacitance)
+   * - F19
+     - serious
+     - The ECO repaired once, on the extraction of the flow's route, and then
+       routed the whole block again. That route made new misses that no step
+       read: 150 pins over the slew limit at ss and 20 clock pins over 150 ps
+       at tt on run eco_cffd478, after 16 and 0 at the ECO's last estimate.
+     - A second round repairs on the extraction of the first round's route:
+       slew and capacitance, hold, setup if worse, backbone nets and clock
+       runs over their limits. It routes the changed nets only and falls back
+       to a route of the whole block should that leave violations (commit
+       fc2248d, ``ECO_ROUNDS`` 2). The balance and the split hold the sinks
+       to 140 ps in the first round, inside the 150 ps limit.
+     - Sign-off ``electrical`` and ``clocks`` on the ECO's variant
    * - K1
      - serious
      - No backbone net can be a single stage within the 150 ps slew limit:
        the trunk is about 181 fF and a full rib with 24 loads about 262 fF.
-     - Open. Repeaters on the backbone at a stated pitch are proposed.
-     - ``make clock-tree``, sign-off ``clocks``
+     - Open in the tree stage. The ECO repeats a backbone net over the
+       0.5 ns electrical limit at ss whose loads sit together far from its
+       driver, with a clkbuf_16 halfway (commit fc2248d): on clean_dd7dc92's
+       final database ``clk_fishbone_spine_west_rib0`` (0.826 ns, its rib 0
+       heads 1,195 um away) and ``clk_fishbone_spine_west_rib2`` (0.531 ns,
+       522 um). Repeaters at a stated pitch in the tree stage are proposed.
+     - ``make clock-tree``, sign-off ``clocks`` and ``electrical``
    * - K2
      - serious
      - Once repeated, the path to a south corner comes to 3.7 to 4.5 ns
