@@ -355,12 +355,32 @@ come from that review, which was given only the requirements and the section.
        read: 150 pins over the slew limit at ss and 20 clock pins over 150 ps
        at tt on run eco_cffd478, after 16 and 0 at the ECO's last estimate.
      - A second round repairs on the extraction of the first round's route:
-       slew and capacitance, hold, setup if worse, backbone nets and clock
-       runs over their limits. It routes the changed nets only and falls back
-       to a route of the whole block should that leave violations (commit
+       slew (from commit d9b473f by the extracted repair alone, without
+       ``repair_design``), hold, setup if worse, backbone nets and clock runs
+       over their limits. It routes the changed nets only and falls back to
+       a route of the whole block should that leave violations (commit
        fc2248d, ``ECO_ROUNDS`` 2). The balance and the split hold the sinks
-       to 140 ps in the first round, inside the 150 ps limit.
+       to 140 ps in the first round, inside the 150 ps limit. On run
+       eco_d18c2e1 the second round's route of 664 nets reached 0
+       violations, and the clock and capacitance misses were gone; the slew
+       misses of four SRAM read address nets remained (runs/seventh_pass.rst).
      - Sign-off ``electrical`` and ``clocks`` on the ECO's variant
+   * - F20
+     - serious
+     - Four SRAM read address nets of ``u_dl_hist0`` and ``u_dl_hist1``
+       (``addr1``) carry 45 to 61 antenna diodes each, all by the macro pin.
+       The flow's antenna repair at global route put them there: it inserted
+       3,486 diodes in five iterations on clean_dd7dc92, and warned once that
+       it could not repair a net that had diodes already (GRT-0243). How many
+       iterations added to these four nets was not read. About 550 um from
+       their drivers, these nets carried
+       208 to 222 fF and 0.70 to 0.75 ns of slew at ss on run eco_d18c2e1,
+       221 of its 238 slew misses.
+     - Open. A buffer by each SRAM input pin whose net is long would take
+       the long wire, and the reason for the diodes, off the macro pin; it
+       was not tried. From commit d9b473f the ECO's second round repairs
+       these nets on their extraction.
+     - Sign-off ``electrical`` (slew)
    * - K1
      - serious
      - No backbone net can be a single stage within the 150 ps slew limit:

@@ -1,0 +1,114 @@
+Seventh pass: the ECO's second round (eco_d18c2e1) and run clean_61173d2
+========================================================================
+
+Run ``eco_d18c2e1`` is the ECO of commit d18c2e1 on the final database of
+run clean_dd7dc92. It ran in a clean clone, with clean_dd7dc92's base results
+linked in, as ``make stage-eco`` (whose three extractions of the final
+database were made at commit 3b412ad; ``eco_extract.tcl`` is the same in both
+commits) and then ``make eco-finish FLOW_VARIANT=eco``. Only slack, clocks
+and electrical of the sign-off command ran on it (``signoff run
+--only slack,clocks,electrical``, output in the run's
+``build/signoff/partial``), so it is no sign-off.
+
+Run ``clean_61173d2`` is ``make signoff`` in a clean clone of commit 61173d2
+with an empty build folder. Its checkout was moved on twice while it ran, each
+time to commits that change only the ECO's scripts, ``signoff/pending`` and
+the documents: to d18c2e1 before its ECO began, and to 6e74ff9 (with
+d9b473f) before the ECO's second round. It is therefore not one ``make
+signoff`` of a single commit. Its flow to GDS is that of 61173d2, which does
+not differ from dd7dc92's up to GDS.
+
+The ECO's changes
+-----------------
+
+The fixes read the three misses that the sign-off of run eco_cffd478 left
+open, and the causes found in its database:
+
+- The ECO read the constraints before the extraction. The port budgets count
+  from the register nearest the mean clock arrival, which the constraints pick
+  as they are read, so the ECO timed the ports from another register than
+  sign-off. It now reads them after the three SPEF files (design review F17).
+  On clean_dd7dc92's final database its first timing now reads a hold WNS of
+  -0.008 ns, where it read -0.180 ns before.
+- A backbone net of the tree over the 0.5 ns electrical limit at ss, whose
+  loads sit together far from its driver, gets a clkbuf_16 halfway (design
+  review K1). On clean_dd7dc92's database that took
+  ``clk_fishbone_spine_west_rib0`` (0.826 ns, rib 0's heads 1,195 um away)
+  and ``clk_fishbone_spine_west_rib2`` (0.531 ns, 522 um). The balance and the
+  split hold the sinks to 140 ps, inside the 150 ps limit.
+- A dont_touch read net from a macro whose guide spans over 100 um more than
+  its pins gets one guide over its pins' gcells before the route of the whole
+  block (design review F18). That took ``u_egress`` ``dout1[8]`` (guide over
+  269 um for pins 16 um apart).
+- A second round repairs on the extraction of the first round's route and
+  routes only the nets that it changes; should that route leave violations,
+  it routes the whole block (design review F19).
+
+eco_d18c2e1
+-----------
+
+The first round, from 04:53 to 06:06 beside the flow of clean_61173d2, read
+on the extraction of clean_dd7dc92::
+
+   eco: round 1: extracted: setup WNS 0.258 ns, TNS 0.0 ns, hold WNS -0.008 ns, TNS -0.0 ns, 624 slew and 1 capacitance misses
+
+``repair_design`` took the slew misses from 624 to 171. The two repeaters
+moved the latest sink from 3.503 to 3.365 ns at ss, and the balance made 70
+swaps (205 on eco_cffd478, whose guard was 150 ps), predicting a skew of
+0.732 ns. Nine ``u_config_sync`` runs were cut in two. The extracted slew
+repair resized 258 cells and added 63 buffers. 95 cells were new, 350
+resized, 973 others moved. The route of the whole block reached 0 violations
+and one antenna round put 36 diodes on 21 nets.
+
+The second round read on the extraction of that route::
+
+   eco: round 2: extracted: setup WNS 0.348 ns, TNS 0.0 ns, hold WNS 0.037 ns, TNS 0.0 ns, 220 slew and 0 capacitance misses
+   eco: round 2: 220 slew and capacitance misses, 0 register clock pins over the clock slew limit at typical
+
+The read net of ``dout1[8]`` had routed straight, and no clock pin was over
+150 ps at tt (141 ps at most). ``repair_design`` then took the slew misses to
+13, a third repeater went on ``clk_fishbone_rib2_north_5`` (0.502 ns), the
+extracted slew repair resized 84 cells and added 10 buffers, and hold repair
+ended at +0.056 ns. 25 cells were new and 664 nets lost their wires. Their
+route took 3,099 violations to 0 in eight iterations, and one antenna round
+took 3 nets. The round took 39 minutes. The check round read::
+
+   eco: round 3: extracted: setup WNS 0.347 ns, TNS 0.0 ns, hold WNS 0.057 ns, TNS 0.0 ns, 238 slew and 0 capacitance misses
+
+Sign-off of slack, clocks and electrical gave::
+
+   SIGNOFF FAIL senlis_ifmux (not signed off): 0 passed; failed: slack, clocks, electrical; not run: ...
+
+Every timing item passed: setup +0.347 ns at ss, hold +0.224, +0.097 and
++0.057 ns at ss, tt and ff, clock slew 141.4 ps at tt with no pin over, port
+skew 0.404 ns at ss, and no capacitance miss. Slack, clocks and the
+capacitance item failed only on their pending rows, under which nothing
+failed any more; the rows were removed (commit 6e74ff9). The one open miss is
+slew at ss: 238 pins, worst ``u_dl_hist1/macro`` ``addr1[3]`` at 0.746 ns.
+221 of them lie on four SRAM read address nets of ``u_dl_hist0`` and
+``u_dl_hist1``. The second round's ``repair_design`` put a repeater at each
+net's driver end, 490 um from the macro; the estimate of the net after it
+(577 to 652 um of half-perimeter) passed, and routed, each carried 208 to
+222 fF through 45 to 61 antenna diodes that the flow's antenna repair had
+placed by the macro pin (design review F20). From commit d9b473f a later round repairs slew on
+the extraction alone, without ``repair_design``.
+
+``make clock-tree`` on the run's extraction at ss: insertion delay 3.404 ns
+(met) and skew 0.766 ns (0.665 ns on eco_cffd478). The skew grew: the
+balance made fewer swaps under the 140 ps aim, and the repeaters moved rib 0
+and rib 2.
+
+clean_61173d2
+-------------
+
+CLEAN_PLACEHOLDER
+
+Still open
+----------
+
+- Slew at ss on the SRAM read address nets that carry the flow's antenna
+  diodes (about 60 on each net, by the macro pin). A buffer by each SRAM
+  input pin with a long net would take the long wire off the macro pin, and
+  with it the cause of the diodes; it was not tried.
+- Clock-tree skew (0.766 ns on eco_d18c2e1 against 0.6 ns).
+- The correlation of the 200 worst paths on an ECO database.

@@ -80,3 +80,4 @@ decided something are in this folder, one file each.
 | clean_dd7dc92 | 2be1462, flow dd7dc92 | ECO and sign-off of make signoff (SIGNOFF FAIL, 26 passed; failed: slack) | -1.857 | -93.4 | -0.002 (ss), -0.026 (tt) | | 0 | 115,464 | 0.74 | [sixth pass](sixth_pass.rst) |
 | eco_cffd478 | 2be1462, ECO of cffd478 on clean_dd7dc92's final database | ECO, sign-off (SIGNOFF OPEN, 26 passed; open: slack, clocks, electrical) | +0.382 | 0.0 | -0.009 (ss), -0.029 (tt), met at ff | | 0 | 115,464 | 0.74 | [sixth pass](sixth_pass.rst) |
 | eco_cffd478 | 2be1462, ECO of cffd478 | release run of the sign-off command (SIGNOFF FAIL, 27 passed; failed: slack, clocks, electrical) | +0.382 | 0.0 | -0.029 (tt) | | 0 | 115,464 | 0.74 | [sixth pass](sixth_pass.rst) |
+| eco_d18c2e1 | 2be1462, ECO of d18c2e1 (two rounds) on clean_dd7dc92's final database | ECO, sign-off of slack, clocks and electrical only (238 slew pins at ss; every timing and clock item met) | +0.347 | 0.0 | +0.224 (ss), +0.097 (tt), +0.057 (ff) | | | 115,464 | 0.74 | [seventh pass](seventh_pass.rst) |
