@@ -101,7 +101,39 @@ and rib 2.
 clean_61173d2
 -------------
 
-CLEAN_PLACEHOLDER
+The flow to GDS ran from 04:20 to 06:17 and gave the same netlist (the same
+checksum of ``6_final.v``) and the same database and GDS sizes as
+clean_dd7dc92. The ECO's first round matched eco_d18c2e1's line for line. The
+second round, of commit d9b473f, left ``repair_design`` out: the extracted
+slew repair resized 87 cells and added 28 buffers, hold repair ended at
++0.056 ns, 32 cells were new, 87 resized and 356 moved, the route of the 680
+changed nets reached 0 violations, and one antenna round took 4 nets. The
+check round read::
+
+   eco: round 3: extracted: setup WNS 0.350 ns, TNS 0.0 ns, hold WNS 0.057 ns, TNS 0.0 ns, 8 slew and 0 capacitance misses
+
+The eight pins lie on five nets. Three are nets from an ``o21ai_4`` or
+``o22ai_4`` driver, already at the family's largest size, to the buffers
+``slew_buffer_81``, ``slew_buffer_86`` and ``slew_buffer_87`` (0.506 to
+0.520 ns). One is ``net70649`` from the repeater ``wire70650``
+(``clkbuf_16``) to ``slew_buffer_80``, 999 um of wire and 246 fF
+(0.606 ns). One is the ``u_dl_hist1`` read address net of ``addr1[1]``
+behind the ``buf_16`` repeater ``wire67308``, with 40 antenna diodes by the
+macro pin (0.657 ns). The second round's extracted repair had placed these
+buffers by its estimate, with a margin of 10% under the limit, and the
+route read them over it.
+
+The sign-off command reported, before the machine was shut down at about
+08:55 while it ran: lock, design, size, structure, bench, equiv, coverage,
+placement, antenna, grid, crossings, power, lvs, parasitics, slack (45 of 45),
+corners, macros, clocks (16 of 16), constrained, exceptions, sdc, ir,
+gatesim, drc and routing passed, and electrical was open (17 of 19; slew in
+func and shift at ss, 8 pins, worst ``u_dl_hist1/macro`` ``addr1[1]`` at
+0.6569 ns). Mutants, rtl, goals and record had not reported, no verdict line
+was printed, and the project's own checks after it (clock-tree and
+correlation) had not run. The build folder was lost with the machine. The
+layout picture ``images/route_clean_61173d2.png`` was made from the ECO's
+final database before that.
 
 Still open
 ----------
