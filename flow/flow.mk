@@ -179,6 +179,35 @@ eco-finish:
 	$(ORFS_MAKE) NUM_CORES=$(LATE_CORES) do-gds
 	$(MAKE) --no-print-directory final-image FLOW_VARIANT=$(FLOW_VARIANT)
 
+# One later round of the ECO by itself, on the routed result and extraction of the round before it in
+# $(ECO_DIR), then the extraction of its own result; make signoff does not run it. With ECO_ROUND one
+# over ECO_ROUNDS the round only checks and writes no database. eco-round-finish then writes the
+# variant's final database and GDS from the last round's result.
+.PHONY: eco-round eco-round-finish
+ECO_ROUND ?= 3
+eco-round eco-round-finish: FLOW_VARIANT = $(ECO_VARIANT)
+eco-round: technology
+	@test $(ECO_ROUND) -gt 1 || { echo "eco-round: ECO_ROUND must be 2 or more"; exit 1; }
+	@test -f $(ECO_DIR)/round$$(($(ECO_ROUND) - 1)).odb || { echo "eco-round: no round$$(($(ECO_ROUND) - 1)).odb in $(ECO_DIR)"; exit 1; }
+	rm -f $(ECO_DIR)/round$(ECO_ROUND).odb $(ECO_DIR)/round$(ECO_ROUND).guide
+	last=$(ECO_DIR)/round$$(($(ECO_ROUND) - 1)); \
+	$(ORFS_MAKE) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_$(ECO_ROUND) \
+	  ECO_ROUND=$(ECO_ROUND) ECO_ROUNDS=$(ECO_ROUNDS) ECO_ODB=$$last.odb ECO_GUIDES=$$last.guide \
+	  ECO_SPEF_SLOW=$${last}_slow.spef ECO_SPEF_FAST=$${last}_fast.spef ECO_SPEF_TYPICAL=$${last}_typical.spef \
+	  ECO_TARGET=$(ECO_DIR)/target.txt \
+	  ECO_OUT=$(ECO_DIR)/round$(ECO_ROUND).odb ECO_GUIDES_OUT=$(ECO_DIR)/round$(ECO_ROUND).guide
+	if [ -f $(ECO_DIR)/round$(ECO_ROUND).odb ]; then \
+	  $(MAKE) --no-print-directory eco-extract FLOW_VARIANT=$(ECO_VARIANT) \
+	    ECO_EXTRACT_ODB=$(ECO_DIR)/round$(ECO_ROUND).odb ECO_EXTRACT_NAME=round$(ECO_ROUND) || exit 1; \
+	fi
+
+eco-round-finish:
+	@test -f $(ECO_DIR)/round$(ECO_ROUND).odb || { echo "eco-round-finish: no round$(ECO_ROUND).odb in $(ECO_DIR)"; exit 1; }
+	cp $(ECO_DIR)/round$(ECO_ROUND).odb $(FLOW_RESULTS)/5_route.odb
+	$(ORFS_MAKE) NUM_CORES=$(LATE_CORES) do-finish
+	$(ORFS_MAKE) NUM_CORES=$(LATE_CORES) do-gds
+	$(MAKE) --no-print-directory final-image FLOW_VARIANT=$(ECO_VARIANT)
+
 # Slew repair of the ECO alone, on a routed database and its extraction, without routing.
 # ECO_SLEW_SPEF is the path of the slow and fast SPEFs without the _slow.spef or _fast.spef ending.
 ECO_SLEW_ODB ?= $(ECO_SOURCE_RESULTS)/6_final.odb
