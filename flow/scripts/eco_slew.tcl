@@ -7,6 +7,13 @@ set slew_buffers [expr { [info exists ::env(ECO_SLEW_BUFFERS)] ? $::env(ECO_SLEW
 set slew_group [expr { [info exists ::env(ECO_SLEW_GROUP)] ? $::env(ECO_SLEW_GROUP) : 16 }]
 set slew_clock_buffers "sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16"
 set slew_scene slow
+# Routed wire against the half-perimeter estimate: on the database of run round3_246d5f9 (a third
+# round of the ECO of commit 246d5f9 on run clean_246d5f9), the extracted wire capacitance of the
+# 14,596 nets of 2 to 6 pins and 50 to 400 um of half-perimeter read 1.03 times the estimate in the
+# median and 1.37 to 1.39 times at the 95th percentile. The three nets still over the limit there
+# read 1.21 to 1.31, and their buffers had passed the estimate with its 10% margin. Each estimated
+# net is therefore taken as this many times its half-perimeter, in resistance and capacitance alike.
+set slew_detour [expr { [info exists ::env(ECO_SLEW_DETOUR)] ? $::env(ECO_SLEW_DETOUR) : 1.4 }]
 set slew_fraction [expr { 1.0 - $slew_margin / 100.0 }]
 
 # Check the buffer masters
@@ -98,8 +105,8 @@ proc larger_sizes { cell } {
 # Estimate the parasitics of nets whose pins changed, from their placement
 # The estimator drops a net's SPEF but its own estimate does not reach STA in this session (the
 # wire capacitance stays zero), so each net is given a pi model instead, from the half-perimeter
-# of its pins on the signal layers' resistance and capacitance of each scene. The model includes
-# the pin capacitance, as STA expects.
+# of its pins, times the detour factor, on the signal layers' resistance and capacitance of each
+# scene. The model includes the pin capacitance, as STA expects.
 proc estimate_nets { nets } {
   est::set_parasitics_src placement
   foreach net $nets {
@@ -122,8 +129,8 @@ proc estimate_nets { nets } {
         lappend loads $pin
       }
     }
-    set length [ord::dbu_to_microns [expr { round([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) }]]
+    set length [expr { $::slew_detour * [ord::dbu_to_microns [expr { round([tcl::mathfunc::max {*}$xs] \
+      - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) }]] }]
     foreach scene [sta::scenes] {
       set resistance [expr { [est::wire_signal_resistance $scene] * 1e-9 * $length }]
       set capacitance [expr { [est::wire_signal_capacitance $scene] * 1e6 * $length }]
