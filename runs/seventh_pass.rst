@@ -1,5 +1,5 @@
-Seventh pass: the ECO's second round (eco_d18c2e1) and run clean_61173d2
-========================================================================
+Seventh pass: the ECO's second round, runs clean_61173d2 and clean_246d5f9, and a third round
+===========================================================================================
 
 Run ``eco_d18c2e1`` is the ECO of commit d18c2e1 on the final database of
 run clean_dd7dc92. It ran in a clean clone, with clean_dd7dc92's base results
@@ -134,6 +134,61 @@ was printed, and the project's own checks after it (clock-tree and
 correlation) had not run. The build folder was lost with the machine. The
 layout picture ``images/route_clean_61173d2.png`` was made from the ECO's
 final database before that.
+
+clean_246d5f9
+-------------
+
+Run ``clean_246d5f9`` is ``make signoff`` in a clean clone of commit 246d5f9
+with an empty build folder, from 08:59 to 12:44 on a new machine, beside the
+CI run for its first 22 minutes. Nothing in its checkout changed while it
+ran. The flow reached GDS at 10:33. The ECO's extraction read the same first
+line as on clean_dd7dc92, and both rounds read line for line what
+clean_61173d2's rounds read: 220 slew misses after the first round's route,
+87 cells resized and 28 buffers added by the second round, whose route of 680
+nets reached 0 violations, and the check::
+
+   eco: round 3: extracted: setup WNS 0.350 ns, TNS 0.0 ns, hold WNS 0.057 ns, TNS 0.0 ns, 8 slew and 0 capacitance misses
+
+The ECO's GDS was written at 12:02. The sign-off command gave::
+
+   SIGNOFF OPEN senlis_ifmux (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Electrical passed 17 of 19 items; slew in func and shift at ss failed on 8
+pins, worst ``u_dl_hist1/macro`` ``addr1[1]`` at 0.6569 ns and
+``slew_buffer_80/A`` at 0.6057 ns, under the pending row. The figures of its
+report:
+
+======================================  ==========================
+Figure                                  clean_246d5f9
+======================================  ==========================
+Setup WNS at ss, tt, ff (func)          +0.350, +2.824, +3.823 ns
+Hold WNS at ss, tt, ff (func)           +0.224, +0.097, +0.057 ns
+Clock slew at tt                        141.4 ps
+Port register skew at ss                0.450 ns
+Power                                   148.1 mW
+Static IR drop                          0.27% (4.9 mV)
+Wire length                             4,920,701 um
+Mutants caught, all and control         96.7%, 95%
+Coverage, lines and branches            99.9%, 99.8%
+======================================  ==========================
+
+The project's checks beside it passed: early-strobe, strobe-burst, scan-sim
+(17 chains, 8,562 flip-flops, longest 513), xcheck on the RTL and on the
+synthesized netlist, and check-final (with no drive-1 or delay cell on a
+clock net). The two after it failed:
+
+- ``make clock-tree``: core_clk insertion delay 3.402 ns (met), skew
+  0.764 ns over 8,065 sinks (0.740 ns over the flops alone, 0.631 ns over
+  the 16 macro pins).
+- ``make correlation``: the 200 worst paths read -12.28% in mean against
+  extraction (-19.27% to -7.88%); launch clock latency accounts for -6.55%
+  and the cells after the launch for -4.80% of the extracted arrival. R and
+  C on met1 to met4 (0.968 to 1.010) and the three stage margins passed.
+  c2d9875 gave the antenna diodes guides, and the figure did not come
+  closer (-11.70% on eco_cffd478).
+
+``runs/signoff.csv`` holds the run's record, and
+``images/route_clean_246d5f9.png`` its ECO's layout.
 
 Still open
 ----------

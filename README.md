@@ -8,7 +8,7 @@ one 15.36 Msps composite. In the downlink it equalizes the composite, mixes
 each carrier down and decimates it by four. A register ring on its own
 12.5 MHz clock configures it.
 
-![Routed layout of run eco_cffd478](runs/images/route_eco_cffd478_small.png)
+![Routed layout of run clean_246d5f9](runs/images/route_clean_246d5f9_small.png)
 
 The specification is in `doc/`: the design and its budgets in
 `doc/specification.rst`, ports and registers in `doc/interface.rst`, unit
@@ -19,29 +19,31 @@ technology set-up in `doc/technology_setup.rst`.
 ## Status
 
 The block is not signed off. `make signoff` in a clean clone of commit
-dd7dc92 (run `clean_dd7dc92`) reached GDS with the same figures as the run
-before it, and its ECO ran to the end for the first time. That ECO left
-setup at -1.857 ns, because `repair_design` had put clkbuf_1 repeaters on
-long wires without any parasitics for their nets, and sign-off gave SIGNOFF
-FAIL (26 passed; failed: slack). Commits 022da43 to cffd478 fixed that and cut
-the clock runs over the clock slew limit in two. The ECO of commit cffd478 on
-the same final database (run `eco_cffd478`, in a clean clone of cffd478, from
-a copy of clean_dd7dc92's flow results, which cffd478 does not change) gave
-SIGNOFF OPEN (26 passed; open: slack, clocks, electrical). Every miss left
-has a row in `signoff/pending`:
+246d5f9 with an empty build folder (run `clean_246d5f9`) gave
+`SIGNOFF OPEN senlis_ifmux (not signed off): 28 passed; open: electrical`.
+Its flow to GDS took 1 h 34 min, and the ECO's first extraction of it read
+what those of runs clean_dd7dc92 and clean_61173d2 read (setup WNS +0.258 ns,
+624 slew misses). In the ECO's two rounds the first repaired on the extraction of the flow's route and routed the whole
+block again, the second repaired on the extraction of that route and routed
+only the 680 nets that it changed. Every timing and clock item of the sign-off
+command passed, and so did the project's checks beside it (early-strobe,
+strobe-burst, scan-sim, xcheck on the RTL and the netlist, check-final). What
+is open, each with a row in `signoff/pending`:
 
-- hold at tt: -0.029 ns on seven port paths from `ifc_dl_data`
-- slew: 150 pins over 0.5 ns at ss, most of them antenna diodes on long
-  routed nets
-- capacitance: one SRAM read-data pin at 41.1 fF
-- clock slew at tt: 155.67 ps on 20 pins
-- `make clock-tree`: skew 0.665 ns against 0.6 ns (insertion delay 3.302 ns
+- slew: 8 pins over 0.5 ns at ss on five nets, worst 0.657 ns on
+  `u_dl_hist1/macro` `addr1[1]`
+- `make clock-tree`: skew 0.764 ns against 0.6 ns (insertion delay 3.402 ns
   passes)
-- `make correlation`: the path figure reads -11.70% on the ECO's database,
-  whose guides miss routes to moved cells
+- `make correlation`: the path figure reads -12.28% on the ECO's database
+  against 3%; the layer R and C and every stage margin pass
 
-Setup (+0.382 ns), DRC, LVS, antenna, routing, IR drop and the gate-level runs
-pass. runs/sixth_pass.rst holds both runs.
+A third ECO round on the same run's second-round database (run
+`round3_246d5f9`, `make eco-round`) took the slew misses from 8 to 6: the
+extracted repair's estimate of the new buffers' nets passed, and their routes
+read 1.21 to 1.31 times the estimated wire capacitance. From commit 2943646
+the estimate takes each new net at 1.4 times its half-perimeter, the 95th
+percentile measured there. runs/seventh_pass.rst holds these runs; the result
+of the third round with that estimate is in the same record.
 
 The RTL was frozen at commit 4244f9b. Three changes followed, each for a
 failing run or a review finding (runs/rtl_fixes.rst): the equalizer's early
@@ -52,9 +54,9 @@ of 2,805.08 by 2,244.00 um in a die of 2,825.32 by 2,265.76 um, 6,401,497 um2,
 derived in the specification's Floorplan section.
 
 Bench figures come from the sign-off command's `bench`, `coverage` and
-`mutants` checks. Layout figures come from run `eco_cffd478` (commit cffd478,
-the ECO's database), through the sign-off command and the project's checks,
-unless a row names another run.
+`mutants` checks. Layout figures come from run `clean_246d5f9` (the ECO's
+database of `make signoff` at commit 246d5f9), through the sign-off command
+and the project's checks, unless a row names another run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -65,27 +67,27 @@ unless a row names another run.
 | Stall cycles | 0 | 0 | bench `workload` |
 | Relock after an early strobe | every output that no relock spans matches, from the fourth block after it at the latest | 659 of 659 compared outputs match at 40e9174 | `make early-strobe` |
 | Relock after a strobe burst | every output that no relock spans matches, from the fourth block after it at the latest | 721 of 721 outputs before the burst and 16 of 16 of carrier 1 after it match at 40e9174, 232 of 232 bursts pass | `make strobe-burst`, `make burst-sweep` |
-| Coverage | 90% of lines and branches | passes on run eco_cffd478 (99.9%, 99.8% on run clean_c99f0a7) | signoff `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | passes on run eco_cffd478 (93%, 95% on run clean_c99f0a7) | signoff `mutants` |
-| Gate-level bench | every run on both netlists | every run passes on run eco_cffd478 | signoff `gatesim` |
-| Scan shift | all 17 chains | 17 pass, 8,562 flip-flops, longest 513 on run eco_cffd478 | `make scan-sim` |
+| Coverage | 90% of lines and branches | 99.9%, 99.8% | signoff `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 95% | signoff `mutants` |
+| Gate-level bench | every run on both netlists | every run passes (24 of 24 items) | signoff `gatesim` |
+| Scan shift | all 17 chains | 17 pass, 8,562 flip-flops, longest 513 | `make scan-sim` |
 | Cell count | about 38,000 | 115,464 (110,379 logic cells) at `CARRIERS` = 2, synthesized | signoff `size` |
 | Outline | 1.25:1 at 44% | core 2,805 x 2,244 um, die 2,825 x 2,266 um, 6,401,497 um2 | signoff `goals` |
-| Setup at ss_100C_1v60 | met at 13.02 ns | WNS +0.382 ns in func | signoff `slack` |
-| Hold at ss, tt and ff | met | WNS -0.009, -0.029 ns, met at ff; missed at tt on 7 of 17,883 endpoints (`ifc_dl_data[10]` to `u_dl_front`) | signoff `slack` |
-| Slew, capacitance | none over the limits | slew 150 pins at ss (5 at tt), capacitance 1 pin (u_egress dout1[8], 41.1 fF) | signoff `electrical` |
-| Power | | 147.6 mW | signoff `power` |
-| Clock insertion delay, skew | 3.5 ns, 0.6 ns | 3.302 ns (met), 0.665 ns | `make clock-tree` |
-| Clock slew | 150 ps | 155.67 ps at tt on 20 of 8,562 clock pins | signoff `clocks` |
-| Port register skew | 0.5 ns | passes | signoff `clocks` |
-| Static IR drop | 2.5% | passes on run eco_cffd478 (0.28% on run clean_c99f0a7, fed at the met5 strap ends) | signoff `ir` |
+| Setup at ss_100C_1v60 | met at 13.02 ns | WNS +0.350 ns in func | signoff `slack` |
+| Hold at ss, tt and ff | met | WNS +0.224, +0.097, +0.057 ns | signoff `slack` |
+| Slew, capacitance | none over the limits | slew 8 pins at ss (worst 0.657 ns, `u_dl_hist1/macro` `addr1[1]`), none at tt; capacitance none | signoff `electrical` |
+| Power | | 148.1 mW | signoff `power` |
+| Clock insertion delay, skew | 3.5 ns, 0.6 ns | 3.402 ns (met), 0.764 ns | `make clock-tree` |
+| Clock slew | 150 ps | 141.4 ps at tt | signoff `clocks` |
+| Port register skew | 0.5 ns | 0.450 ns | signoff `clocks` |
+| Static IR drop | 2.5% | 0.27% (4.9 mV), fed at the met5 strap ends | signoff `ir` |
 | Antenna | clean | clean | signoff `antenna` |
 | Routing, LVS | clean | clean | signoff `routing`, `lvs` |
 | DRC | clean | clean | signoff `drc` |
-| Correlation, R and C | within 5% | R 0.968 to 1.001, C 0.992 to 1.011 on met1 to met4 (13,512 nets over 100 um) | `make correlation` |
-| Correlation, 200 worst paths | within 3% | -11.70% in mean on the ECO's database, whose guides miss routes to moved cells; +1.29% on the flow's final database of run clean_f7e89e4 | `make correlation` |
-| Stage WNS less margin against extracted | no better | +0.051, +0.064, +0.165 ns at placement, tree and global route against +0.382 ns | `make correlation` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written on run eco_cffd478 (not signed off) with pin and grid lists, SPEF and Liberty at ss, tt and ff, SDC for func and shift, the technology set-up and a manifest; their check passes | `make views` |
+| Correlation, R and C | within 5% | R 0.968 to 1.001, C 0.992 to 1.010 on met1 to met4 (13,508 nets over 100 um) | `make correlation` |
+| Correlation, 200 worst paths | within 3% | -12.28% in mean on the ECO's database (launch clock latency -6.55% and cells -4.80% of the arrival); +1.29% on the flow's final database of run clean_f7e89e4 | `make correlation` |
+| Stage WNS less margin against extracted | no better | +0.051, +0.064, +0.165 ns at placement, tree and global route against +0.350 ns | `make correlation` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written on run eco_cffd478 (not signed off, see Release 1.0) with pin and grid lists, SPEF and Liberty at ss, tt and ff, SDC for func and shift, the technology set-up and a manifest; their check passes | `make views` |
 
 ## Release 1.0
 
@@ -154,9 +156,11 @@ is most of it.
 timing ECO on the final database, runs the sign-off command on the ECO's
 variant, and then runs the project's own checks, each even when one before it
 fails. The checks that read none of the sign-off command's results run beside
-it. It runs outside CI. The flow to GDS took 1 h 47 min for run
-`clean_dd7dc92` and its ECO 56 minutes; the ECO's detailed route is still a
-route of the whole block.
+it. It runs outside CI. For run `clean_246d5f9` it took 3 h 45 min on this
+machine, beside the CI run for 22 minutes: 1 h 34 min to GDS, 1 h 29 min for
+the ECO's two rounds and its GDS (the first round routes the whole block
+again, the second only the nets it changes), 37 min for the sign-off command
+and 5 min for the checks after it.
 
 | Target | What it does |
 |---|---|
@@ -175,7 +179,7 @@ route of the whole block.
 | `make clock-branches` | Arrival of each branch of the fishbone and route length of each clock net, at placement and global-route parasitics |
 | `make check-final` | Utilization, macro places and orientation, pin sides, layers and scan chains of the final database |
 | `make correlation` | Pre-route against extracted R, C and path delay, and each stage's WNS against the extracted one |
-| `make eco`, `make stage-eco` | Extraction at three corners, clock balance, repair and a detailed route of the whole block on the final database in variant `eco`, after the flow or from its saved result |
+| `make eco`, `make stage-eco` | The ECO on the final database in variant `eco`, after the flow or from its saved result: extraction at three corners, clock balance, repair and a detailed route of the whole block, then `ECO_ROUNDS` - 1 more rounds (1 by default) that repair on the extraction of the last route and route only the nets they change |
 | `make eco-round`, `make eco-round-finish` | One later ECO round by itself (`ECO_ROUND`, `ECO_ROUNDS`) on the result of the round before it in variant `eco`, with its extraction, then the variant's final database and GDS from that round; `make signoff` does not run them |
 | `make signoff` | The flow and the ECO from a clean checkout, the sign-off command on the ECO's variant, then the project's own checks |
 | `make views` | The hand-off views of the final database in `build/views/`: GDS, abstract LEF, netlist, pin list, SDC of each mode, SPEF and Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the technology set-up and a manifest, then their check |

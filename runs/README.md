@@ -81,3 +81,6 @@ decided something are in this folder, one file each.
 | eco_cffd478 | 2be1462, ECO of cffd478 on clean_dd7dc92's final database | ECO, sign-off (SIGNOFF OPEN, 26 passed; open: slack, clocks, electrical) | +0.382 | 0.0 | -0.009 (ss), -0.029 (tt), met at ff | | 0 | 115,464 | 0.74 | [sixth pass](sixth_pass.rst) |
 | eco_cffd478 | 2be1462, ECO of cffd478 | release run of the sign-off command (SIGNOFF FAIL, 27 passed; failed: slack, clocks, electrical) | +0.382 | 0.0 | -0.029 (tt) | | 0 | 115,464 | 0.74 | [sixth pass](sixth_pass.rst) |
 | eco_d18c2e1 | 2be1462, ECO of d18c2e1 (two rounds) on clean_dd7dc92's final database | ECO, sign-off of slack, clocks and electrical only (238 slew pins at ss; every timing and clock item met) | +0.347 | 0.0 | +0.224 (ss), +0.097 (tt), +0.057 (ff) | | | 115,464 | 0.74 | [seventh pass](seventh_pass.rst) |
+| clean_61173d2 | 2be1462, flow 61173d2 from a clean clone, checkout moved on to the ECO's commits d18c2e1 and 6e74ff9 while it ran | ECO (two rounds, 8 slew pins at its check); sign-off cut off by the machine's shutdown, no verdict | +0.350 | 0.0 | +0.057 | | 0 | 115,464 | 0.74 | [seventh pass](seventh_pass.rst) |
+| clean_246d5f9 | 2be1462, flow 246d5f9 from a clean clone | make signoff: ECO (two rounds), sign-off (SIGNOFF OPEN, 28 passed; open: electrical, 8 slew pins), clock-tree skew 0.764 ns, correlation -12.28% | +0.350 | 0.0 | +0.224 (ss), +0.097 (tt), +0.057 (ff) | | 0 | 115,464 | 0.74 | [seventh pass](seventh_pass.rst) |
+| round3_246d5f9 | 2be1462, a third ECO round (the ECO scripts of 246d5f9, run by make eco-round of 8559fbd) on clean_246d5f9's second round | ECO round and its check (6 slew pins), no sign-off | +0.354 | 0.0 | +0.057 | | | 115,464 | 0.74 | [seventh pass](seventh_pass.rst) |
