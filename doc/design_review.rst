@@ -381,6 +381,21 @@ come from that review, which was given only the requirements and the section.
        was not tried. From commit d9b473f the ECO's second round repairs
        these nets on their extraction.
      - Sign-off ``electrical`` (slew)
+   * - F21
+     - serious
+     - The ECO's later round repairs slew on the extraction, but places its
+       new buffers by an estimate from each new net's half-perimeter, with a
+       10% margin under the limit. On run clean_246d5f9 the second round's
+       buffers passed that estimate, and 8 pins on five nets routed over the
+       limit; a third round (run round3_246d5f9) passed its estimate again and
+       left 6 pins on three nets. Their routes read 1.21 to 1.31 times the
+       estimated wire capacitance. Over 14,596 routed nets of 2 to 6 pins and
+       50 to 400 um, the ratio is 1.03 in the median and 1.37 to 1.39 at the
+       95th percentile.
+     - The estimate takes a new net at 1.4 times its half-perimeter, in
+       resistance and capacitance (commit 2943646). Its effect on a third
+       round is in runs/seventh_pass.rst; no clean run has it yet.
+     - Sign-off ``electrical`` (slew)
    * - K1
      - serious
      - No backbone net can be a single stage within the 150 ps slew limit:

@@ -190,6 +190,57 @@ clock net). The two after it failed:
 ``runs/signoff.csv`` holds the run's record, and
 ``images/route_clean_246d5f9.png`` its ECO's layout.
 
+A third round
+-------------
+
+``make eco-round ECO_ROUND=3 ECO_ROUNDS=3`` runs one more round by itself on
+the second round's routed database and extraction, and ``ECO_ROUND=4`` its
+check. Both runs below started from a copy of clean_246d5f9's second-round
+files, in a separate build folder.
+
+Run ``round3_246d5f9`` used the ECO scripts of 246d5f9. On the 8 pins it
+resized one cell and added 9 buffers, which passed its estimate; 56 cells
+moved, 69 nets were routed again to 0 violations, and one antenna round took
+one net. The check read::
+
+   eco: round 4: extracted: setup WNS 0.354 ns, TNS 0.0 ns, hold WNS 0.057 ns, TNS 0.0 ns, 6 slew and 0 capacitance misses
+
+The six pins lie on three nets, read on that database at ss:
+
+====================  ========================  ======  ========  ========
+Net                   Driver                    HPWL    Net cap   Slew
+====================  ========================  ======  ========  ========
+``net70649``          ``wire70650``, clkbuf_16  997 um  245.1 fF  0.609 ns
+``u_mul_ul/_10169_``  ``_43018_``, o21ai_4      146 um  43.8 fF   0.533 ns
+``u_nco_dl/_3590_``   ``_4230_``, o22ai_4       118 um  37.6 fF   0.522 ns
+====================  ========================  ======  ========  ========
+
+The net capacitance includes the pins. Each net read 1.21 to 1.31 times the
+wire capacitance that the estimate gives for its half-perimeter (0.197 fF and
+0.96 ohm a micron at ss). Over the 14,596 routed nets of 2 to 6 pins and 50
+to 400 um of half-perimeter, that ratio is 1.03 in the median, 1.26 to 1.28
+at the 90th percentile and 1.37 to 1.39 at the 95th; over 400 um it is 0.77
+in the median and 1.27 at the 95th. ``net70649`` kept its long wire in
+front of the new buffer, which the repair placed at its load because the
+estimate of the driver's side passed; the two gate drivers, at their
+family's largest size, drive buffers whose nets the estimate had also passed.
+
+From commit 2943646 the estimate takes each new net at 1.4 times its
+half-perimeter, in resistance and capacitance (design review F21). A wire
+that then misses moves its buffer toward the driver, as the repair already
+did where the estimate missed.
+
+Run ``round3_2943646`` is the same third round with that estimate. It
+resized one cell and added 9 buffers, 49 cells moved, and the route of the 52
+changed nets reached 0 violations after 16 iterations; three antenna rounds
+took one net each, and none was left over. The check read::
+
+   eco: round 4: extracted: setup WNS 0.350 ns, TNS 0.0 ns, hold WNS 0.057 ns, TNS 0.0 ns, 0 slew and 0 capacitance misses
+
+``make eco-round-finish ECO_ROUND=3`` then wrote its final database and GDS.
+The sign-off command has not run on it, and no clean run has three rounds
+yet: ``ECO_ROUNDS`` stays 2 in the flow until one does.
+
 Still open
 ----------
 

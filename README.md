@@ -42,8 +42,10 @@ A third ECO round on the same run's second-round database (run
 extracted repair's estimate of the new buffers' nets passed, and their routes
 read 1.21 to 1.31 times the estimated wire capacitance. From commit 2943646
 the estimate takes each new net at 1.4 times its half-perimeter, the 95th
-percentile measured there. runs/seventh_pass.rst holds these runs; the result
-of the third round with that estimate is in the same record.
+percentile measured there. The same third round with that estimate (run
+`round3_2943646`) read 0 slew and 0 capacitance misses at its check, setup
++0.350 ns and hold +0.057 ns; the sign-off command has not run on it.
+runs/seventh_pass.rst holds these runs.
 
 The RTL was frozen at commit 4244f9b. Three changes followed, each for a
 failing run or a review finding (runs/rtl_fixes.rst): the equalizer's early
@@ -91,51 +93,51 @@ and the project's checks, unless a row names another run.
 
 ## Release 1.0
 
-Release 1.0 is not signed off. It hands off the best routed database, the
-ECO's database of run `eco_cffd478` (commit cffd478; the ECO on the final
-database of run `clean_dd7dc92`, see Status), whose sign-off verdict was
-`SIGNOFF OPEN senlis_ifmux (not signed off): 26 passed; open: slack, clocks,
-electrical`. The tree's skew and the other misses of the Status section stay
-open after the attempts that `signoff/pending` lists.
+Release 1.0 is not signed off. It hands off the ECO's database of run
+`clean_246d5f9` (`make signoff` of commit 246d5f9, see Status), whose sign-off
+verdict was `SIGNOFF OPEN senlis_ifmux (not signed off): 28 passed; open:
+electrical`. The slew misses, the tree's skew and the correlation's path
+figure stay open after the attempts that `signoff/pending` lists.
 
-The `--release` run on that database
-(`signoff run signoff/senlis_ifmux.toml -D variant=eco -j 4 --release`,
-output `build/signoff/release`, after the `--record` run) printed
-`SIGNOFF FAIL senlis_ifmux (not signed off): 27 passed; failed: slack, clocks,
-electrical; not applicable: frozen, rebuilt, levels, faults`. A release run
-fails the items that the other runs leave open under `signoff/pending`. Its
-`record` item compared the figures with the record of the same run and
-passed (23 of 23).
+The `--release` run on that database (`signoff run signoff/senlis_ifmux.toml
+-D variant=eco -j 4 --release --out build/signoff/release`, after the
+`--record` run) printed `SIGNOFF FAIL senlis_ifmux (not signed off): 29
+passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults`.
+A release run fails the items that the other runs leave open under
+`signoff/pending`. Its `record` item compared the figures with the record of
+the same run and passed (23 of 23).
 
-`make views VIEWS_RUN=eco_cffd478 FINAL_VARIANT=eco` wrote the hand-off
-folder `build/views/` from that database at commit cffd478. The manifest was
-written again at commit 0bf50bc, which adds the sign-off verdict (`OPEN`) and
-`signed_off no`, and the views' check passed on the folder after it. Sizes in
-bytes, from its manifest:
+`make views VIEWS_RUN=clean_246d5f9 FINAL_VARIANT=eco` wrote the hand-off
+folder `build/views/` from that database in the run's checkout, and the
+views' check passed. Its manifest gives the sign-off verdict (`OPEN`),
+`signed_off no`, and `worktree modified`: the one change in that checkout was
+`runs/signoff.csv`, which the sign-off command's `--record` had written.
+`make pin-map RUN_NAME=clean_246d5f9` wrote the pin map, grid and clock
+latency tables of the integration notes from them. Sizes in bytes, from its
+manifest:
 
 | File | Bytes |
 |---|---|
-| `senlis_ifmux.gds` (with the SRAM layouts) | 187,166,552 |
+| `senlis_ifmux.gds` (with the SRAM layouts) | 187,165,840 |
 | `senlis_ifmux.lef` | 53,566 |
-| `senlis_ifmux.v` | 23,707,704 |
+| `senlis_ifmux.v` | 23,710,704 |
 | `senlis_ifmux.pins.csv` | 28,515 |
 | `senlis_ifmux.grid.csv` | 297 |
-| `senlis_ifmux_func.sdc` | 88,372 |
-| `senlis_ifmux_shift.sdc` | 88,509 |
-| `senlis_ifmux_ss_100C_1v60.lib` | 157,350 |
+| `senlis_ifmux_func.sdc` | 88,034 |
+| `senlis_ifmux_shift.sdc` | 88,171 |
+| `senlis_ifmux_ss_100C_1v60.lib` | 157,352 |
 | `senlis_ifmux_tt_025C_1v80.lib` | 157,337 |
 | `senlis_ifmux_ff_n40C_1v95.lib` | 157,341 |
-| `senlis_ifmux_ss_100C_1v60.spef` | 154,966,042 |
-| `senlis_ifmux_tt_025C_1v80.spef` | 153,523,965 |
-| `senlis_ifmux_ff_n40C_1v95.spef` | 152,360,830 |
-| `technology/` (set-up scripts, cell lists, layer RC table, SRAM views, `technology.mk`, `make_technology.py`) | 180,660 in 15 files |
-| `MANIFEST` | 1,639 |
+| `senlis_ifmux_ss_100C_1v60.spef` | 154,934,576 |
+| `senlis_ifmux_tt_025C_1v80.spef` | 153,499,591 |
+| `senlis_ifmux_ff_n40C_1v95.spef` | 152,318,211 |
+| `technology/` (set-up scripts, cell lists, layer RC table, SRAM views, `technology.mk`, `make_technology.py`) | 180,690 in 15 files |
+| `MANIFEST` | 1,648 |
 
-Open items, each with its figure in `signoff/pending`: hold at tt
-(-0.029 ns on seven port paths), slew (150 pins at ss), capacitance (one SRAM
-read-data pin, 41.1 fF), clock slew at tt (155.67 ps on 20 pins), the clock
-tree's skew (0.665 ns against 0.6 ns), and the correlation's path figure on
-the ECO's database (-11.70%).
+Each timing view is written in a session with its corner alone. Open items,
+each with its figure in `signoff/pending`: slew (8 pins at ss), the clock
+tree's skew (0.764 ns against 0.6 ns), and the correlation's path figure on
+the ECO's database (-12.28%).
 
 ## Running
 

@@ -84,3 +84,4 @@ decided something are in this folder, one file each.
 | clean_61173d2 | 2be1462, flow 61173d2 from a clean clone, checkout moved on to the ECO's commits d18c2e1 and 6e74ff9 while it ran | ECO (two rounds, 8 slew pins at its check); sign-off cut off by the machine's shutdown, no verdict | +0.350 | 0.0 | +0.057 | | 0 | 115,464 | 0.74 | [seventh pass](seventh_pass.rst) |
 | clean_246d5f9 | 2be1462, flow 246d5f9 from a clean clone | make signoff: ECO (two rounds), sign-off (SIGNOFF OPEN, 28 passed; open: electrical, 8 slew pins), clock-tree skew 0.764 ns, correlation -12.28% | +0.350 | 0.0 | +0.224 (ss), +0.097 (tt), +0.057 (ff) | | 0 | 115,464 | 0.74 | [seventh pass](seventh_pass.rst) |
 | round3_246d5f9 | 2be1462, a third ECO round (the ECO scripts of 246d5f9, run by make eco-round of 8559fbd) on clean_246d5f9's second round | ECO round and its check (6 slew pins), no sign-off | +0.354 | 0.0 | +0.057 | | | 115,464 | 0.74 | [seventh pass](seventh_pass.rst) |
+| round3_2943646 | 2be1462, a third ECO round of commit 2943646 (new nets estimated at 1.4 times their half-perimeter) on clean_246d5f9's second round | ECO round, its check (0 slew, 0 capacitance misses) and GDS, no sign-off | +0.350 | 0.0 | +0.057 | | | 115,464 | 0.74 | [seventh pass](seventh_pass.rst) |
