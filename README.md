@@ -151,7 +151,7 @@ placed database, and holds the placed design to the floorplan and scan
 targets. It passed in a clean clone of commit dd7dc92 with an empty home
 folder in 24.7 minutes by the wall clock, beside the flow's placement on four
 threads, and in a clean clone of commit 07b8ee7 in 23.3 minutes, beside the
-release run. Both are above the 20-minute aim: timing-driven global placement
+release run, and in a clean clone of commit 2593399 in 22.2 minutes, beside `make signoff`. All are above the 20-minute aim: timing-driven global placement
 is most of it.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the
