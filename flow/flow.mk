@@ -132,8 +132,11 @@ stage-final:
 # the last round.
 ECO_SOURCE ?= base
 ECO_VARIANT ?= eco
-# Two rounds: the first routes the whole block again, the second mends what that route left
-ECO_ROUNDS ?= 2
+# Three rounds: the first routes the whole block again, the second mends what that route left, the
+# third mends the few nets the second's repair buffers left over the slew limit (run round3_2943646
+# read 0 slew and 0 capacitance misses after a third round, where clean_246d5f9 left 8 slew pins
+# after two)
+ECO_ROUNDS ?= 3
 ECO_SOURCE_RESULTS = $(FLOW_WORK)/results/sky130hd/senlis_ifmux/$(ECO_SOURCE)
 ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/senlis_ifmux/$(ECO_VARIANT)
 ECO_DIR = $(FLOW_WORK)/eco/$(ECO_VARIANT)

@@ -162,7 +162,8 @@ it. It runs outside CI. For run `clean_246d5f9` it took 3 h 45 min on this
 machine, beside the CI run for 22 minutes: 1 h 34 min to GDS, 1 h 29 min for
 the ECO's two rounds and its GDS (the first round routes the whole block
 again, the second only the nets it changes), 37 min for the sign-off command
-and 5 min for the checks after it.
+and 5 min for the checks after it. The ECO now runs three rounds by default;
+the third routes only the nets it changes.
 
 | Target | What it does |
 |---|---|
@@ -181,7 +182,7 @@ and 5 min for the checks after it.
 | `make clock-branches` | Arrival of each branch of the fishbone and route length of each clock net, at placement and global-route parasitics |
 | `make check-final` | Utilization, macro places and orientation, pin sides, layers and scan chains of the final database |
 | `make correlation` | Pre-route against extracted R, C and path delay, and each stage's WNS against the extracted one |
-| `make eco`, `make stage-eco` | The ECO on the final database in variant `eco`, after the flow or from its saved result: extraction at three corners, clock balance, repair and a detailed route of the whole block, then `ECO_ROUNDS` - 1 more rounds (1 by default) that repair on the extraction of the last route and route only the nets they change |
+| `make eco`, `make stage-eco` | The ECO on the final database in variant `eco`, after the flow or from its saved result: extraction at three corners, clock balance, repair and a detailed route of the whole block, then `ECO_ROUNDS` - 1 more rounds (2 by default) that repair on the extraction of the last route and route only the nets they change |
 | `make eco-round`, `make eco-round-finish` | One later ECO round by itself (`ECO_ROUND`, `ECO_ROUNDS`) on the result of the round before it in variant `eco`, with its extraction, then the variant's final database and GDS from that round; `make signoff` does not run them |
 | `make signoff` | The flow and the ECO from a clean checkout, the sign-off command on the ECO's variant, then the project's own checks |
 | `make views` | The hand-off views of the final database in `build/views/`: GDS, abstract LEF, netlist, pin list, SDC of each mode, SPEF and Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the technology set-up and a manifest, then their check |
