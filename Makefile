@@ -76,9 +76,11 @@ SIGNOFF_RUN ?= build/signoff/senlis_ifmux
 CORRELATION_DIR = $(FLOW_WORK)/correlation
 CORRELATION_SPEF ?= $(SIGNOFF_RUN)/parasitics/ss_100C_1v60.spef
 CORRELATION_SIGNOFF ?= $(SIGNOFF_RUN)/report.json
-# The estimate is made on the final database from the guides it keeps, so that both sides time one netlist
+# The estimate is made on the final database, routed globally again without its wires, so that both
+# sides time one netlist; the pin access and global route take 8 threads
 CORRELATION_ESTIMATED_ODB ?= $(FINAL_RESULTS)/6_final.odb
-CORRELATION_RUN = $(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/correlation.tcl CORRELATION_DIR=$(CORRELATION_DIR)
+CORRELATION_RUN = $(ORFS_MAKE) NUM_CORES=$(LATE_CORES) run RUN_SCRIPT=$(CURDIR)/scripts/correlation.tcl \
+  CORRELATION_DIR=$(CORRELATION_DIR)
 
 .PHONY: correlation
 correlation:

@@ -201,3 +201,92 @@ The flow was not run with the new factor, so its effect on the repair after
 global routing and on the final timing is not known. The factor changes the
 estimate wherever met1 RC is used on global routes, which includes the clock
 tree report.
+
+Estimate on the ECO's database
+------------------------------
+
+From the sixth pass on, ``make signoff`` runs the correlation on the ECO's
+final database, and the path figure failed there: -14.83% on run
+``eco_cffd478`` and -12.28% on run ``clean_246d5f9``, the estimate faster
+than the extraction, with -6.55% of it in the launch clock latency. Every
+figure below was measured on the databases and sign-off extraction of run
+``clean_246d5f9``, at the slow corner.
+
+Cause
+~~~~~
+
+The estimate was made from the guides that the database keeps, and after
+the ECO's rounds these no longer reach the pins. OpenSTA's parasitic
+annotation report, on the estimate as the correlation made it, found 21,402
+drivers partially unannotated (0 on the flow's own ``5_1_grt.odb`` and
+``6_final.odb`` of the same run). The clock trunk net
+``clk_fishbone_trunk_out`` kept 29 guides but got no wire at all in the
+estimate (0 fF, against 247 fF extracted), so the trunk buffer saw 47 fF
+instead of 275 fF, and the path to the worst endpoint reached the launch
+flip-flop at 2.054 ns instead of 3.195 ns. The estimate's WNS read
++0.888 ns against +0.350 ns extracted. Reading the ECO's last guides file
+(``round2.guide``) in place of the database's guides left 21,495 drivers
+partially unannotated. A ``global_route`` on the database as it is routes
+nothing, since every net already has its detailed wires.
+
+Fix
+~~~
+
+The estimated step now takes the fillers and every signal wire out of its
+own copy of the final database, which it never writes, and routes it
+globally again as the flow's global-route stage does: the constraints, pin
+access, the layers and adjustments of ``grt_layers.tcl``, and
+``global_route`` with the flow's arguments. Both steps read OpenSTA's
+parasitic annotation report: a partly annotated driver fails the step, and
+the estimated step fails on any unannotated driver that the extraction did
+annotate. The extraction itself leaves 224 drivers unannotated, the same
+224 as the new estimate.
+
+Results
+~~~~~~~
+
+Run ``corr_reroute``: ``make correlation`` with the scripts of this change,
+on run ``clean_246d5f9``'s ECO database and sign-off extraction, 17 min at
+4 threads (the target now runs it at 8):
+
+.. code-block:: text
+
+   correlation: estimated: 224 drivers unannotated, as in the extraction
+   correlation: estimated: slow WNS -0.135 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Mean
+     - Range
+     - Launch clock
+     - Launch arc
+     - Cells after the launch
+     - Nets after the launch
+   * - ``clean_246d5f9`` (guides of the database)
+     - -12.28%
+     - -19.27% to -7.88%
+     - -6.55%
+     - -0.46%
+     - -4.80%
+     - -0.48%
+   * - ``corr_reroute`` (new global route)
+     - +2.22%
+     - -0.86% to +6.18%
+     - +2.52%
+     - -0.76%
+     - +0.45%
+     - +0.02%
+
+The path figure passes the 3% limit, and the layer R and C and the stage
+margins pass as before. 105 of the 200 paths run through the same pins on
+both sides. The new estimate's WNS, -0.135 ns against +0.350 ns extracted,
+is 0.485 ns pessimistic, mostly in the launch clock latency, where the
+fishbone nets' wires have fewer neighbours than the layer C assumes (see
+Open above).
+
+The annotation check was seen to fail on a bad input: the estimated step
+run with the new global route left out (a copy of the script under /tmp,
+not committed) stopped with ``correlation: estimated: 21402 drivers have
+loads without estimated wires``.

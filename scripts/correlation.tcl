@@ -53,6 +53,35 @@ proc read_constraints {} {
   set_propagated_clock [all_clocks]
 }
 
+# The parasitic annotation: the count of partly annotated drivers and the unannotated drivers
+proc annotation_report {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  if { ![regexp {Found (\d+) unannotated drivers} $text -> count]
+       || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial] } {
+    error "correlation: cannot read the parasitic annotation report"
+  }
+  set drivers {}
+  set section {}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if { [regexp {^Found \d+ unannotated} $line] } {
+      set section unannotated
+    } elseif { [regexp {^Found \d+ partially} $line] } {
+      set section partial
+    } elseif { $line ne "" && $section eq "unannotated" } {
+      lappend drivers $line
+    } elseif { $line ne "" && $section ne "partial" } {
+      error "correlation: unexpected line in the parasitic annotation report: $line"
+    }
+  }
+  if { [llength $drivers] != $count } {
+    error "correlation: the annotation report lists [llength $drivers] unannotated drivers, not $count"
+  }
+  return [dict create partial $partial drivers [lsort $drivers]]
+}
+
 # Look up a layer's RC in ohm and fF per um, or a cut's ohm
 proc layer_rc {layer} {
   set resistance [est::layer_resistance $layer $::scene]
@@ -309,7 +338,14 @@ if { $step eq "extracted" } {
   read_spef -corner $corner_name $spef
   read_constraints
   read_spef -corner $corner_name $spef
-  report_parasitic_annotation
+  set annotation [annotation_report]
+  if { [dict get $annotation partial] > 0 } {
+    error "correlation: extracted: [dict get $annotation partial] drivers have loads without extracted wires"
+  }
+  set stream [open $folder/unannotated_extracted.txt w]
+  puts $stream [join [dict get $annotation drivers] \n]
+  close $stream
+  puts "correlation: extracted: [llength [dict get $annotation drivers]] drivers unannotated"
   set ends [worst_ends $path_count]
   if { [llength $ends] < $path_count } {
     error "correlation: only [llength $ends] setup endpoints at $corner_name"
@@ -333,15 +369,54 @@ if { $step eq "extracted" } {
     error "correlation: cannot read $listing; run the extracted step first"
   }
 
-  # Time the same endpoints with the global-route estimate
-  # A routed database keeps the guides of its global route, so the estimate can be made on the
-  # netlist that was extracted.
-  if { ![grt::have_routes] } {
-    error "correlation: $database holds no global route"
-  }
-  estimate_parasitics -global_routing
+  # Time the same endpoints with the global-route estimate of the netlist that was extracted.
+  # The guides that a database keeps cannot serve: on run clean_246d5f9 the ECO's database kept
+  # guides that reached no load pin of the clock trunk and only some pins of 21,402 other nets, and
+  # the estimate left those wires out (WNS +0.888 ns against +0.350 ns extracted). So this session
+  # takes the fillers and every signal wire out of its own copy of the database, which it never
+  # writes, and routes it globally again as the flow's global route stage does: pin access, the
+  # layers and adjustments that the flow and the ECO share, then the flow's global route.
   read_constraints
+  remove_fillers
+  set cleared 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  grt::clear_route_guides
+  puts "correlation: estimated: signal wires of $cleared nets taken out for a new global route"
+  source $::env(FLOW_SCRIPTS)/grt_layers.tcl
+  pin_access
+  global_route -allow_congestion {*}[setting GLOBAL_ROUTE_ARGS {-congestion_iterations 30}]
   estimate_parasitics -global_routing -spef_file $folder/estimated.spef
+
+  # Every driver must have its wires in the estimate, but for those that the extraction left
+  # unannotated too
+  set annotation [annotation_report]
+  if { [dict get $annotation partial] > 0 } {
+    error "correlation: estimated: [dict get $annotation partial] drivers have loads without estimated wires"
+  }
+  set extracted_list $folder/unannotated_extracted.txt
+  if { ![file readable $extracted_list] } {
+    error "correlation: cannot read $extracted_list; run the extracted step first"
+  }
+  set stream [open $extracted_list]
+  set known [split [string trim [read $stream]] \n]
+  close $stream
+  set bare [lmap name [dict get $annotation drivers] { expr { $name in $known ? [continue] : $name } }]
+  if { [llength $bare] > 0 } {
+    error "correlation: estimated: [llength $bare] drivers have no estimated wires and extracted ones, first [lindex $bare 0]"
+  }
+  puts "correlation: estimated: [llength [dict get $annotation drivers]] drivers unannotated, as in the extraction"
   puts [format "correlation: estimated: %s WNS %.3f ns" $corner_name \
     [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   set input [open $listing]

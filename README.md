@@ -34,8 +34,12 @@ is open, each with a row in `signoff/pending`:
   `u_dl_hist1/macro` `addr1[1]`
 - `make clock-tree`: skew 0.764 ns against 0.6 ns (insertion delay 3.402 ns
   passes)
-- `make correlation`: the path figure reads -12.28% on the ECO's database
-  against 3%; the layer R and C and every stage margin pass
+- `make correlation`: the path figure read -12.28% on the ECO's database
+  against 3%, because the estimate was made from guides that the ECO's
+  rounds had left short of 21,402 drivers' pins; the layer R and C and every
+  stage margin passed. The estimate now routes the final database globally
+  again, and on the same databases (run `corr_reroute`) the path figure
+  reads +2.22%, which passes (runs/correlation_paths.rst)
 
 A third ECO round on the same run's second-round database (run
 `round3_246d5f9`, `make eco-round`) took the slew misses from 8 to 6: the
@@ -87,7 +91,7 @@ and the project's checks, unless a row names another run.
 | Routing, LVS | clean | clean | signoff `routing`, `lvs` |
 | DRC | clean | clean | signoff `drc` |
 | Correlation, R and C | within 5% | R 0.968 to 1.001, C 0.992 to 1.010 on met1 to met4 (13,508 nets over 100 um) | `make correlation` |
-| Correlation, 200 worst paths | within 3% | -12.28% in mean on the ECO's database (launch clock latency -6.55% and cells -4.80% of the arrival); +1.29% on the flow's final database of run clean_f7e89e4 | `make correlation` |
+| Correlation, 200 worst paths | within 3% | +2.22% in mean (-0.86% to +6.18%) on the ECO's database, estimated by a new global route (run corr_reroute on clean_246d5f9's databases); -12.28% in clean_246d5f9 itself, estimated from the database's guides | `make correlation` |
 | Stage WNS less margin against extracted | no better | +0.051, +0.064, +0.165 ns at placement, tree and global route against +0.350 ns | `make correlation` |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written on run eco_cffd478 (not signed off, see Release 1.0) with pin and grid lists, SPEF and Liberty at ss, tt and ff, SDC for func and shift, the technology set-up and a manifest; their check passes | `make views` |
 
@@ -96,8 +100,8 @@ and the project's checks, unless a row names another run.
 Release 1.0 is not signed off. It hands off the ECO's database of run
 `clean_246d5f9` (`make signoff` of commit 246d5f9, see Status), whose sign-off
 verdict was `SIGNOFF OPEN senlis_ifmux (not signed off): 28 passed; open:
-electrical`. The slew misses, the tree's skew and the correlation's path
-figure stay open after the attempts that `signoff/pending` lists.
+electrical`. The slew misses and the tree's skew stay open after the
+attempts that `signoff/pending` lists.
 
 The `--release` run on that database (`signoff run signoff/senlis_ifmux.toml
 -D variant=eco -j 4 --release --out build/signoff/release`, after the
@@ -136,8 +140,9 @@ manifest:
 
 Each timing view is written in a session with its corner alone. Open items,
 each with its figure in `signoff/pending`: slew (8 pins at ss), the clock
-tree's skew (0.764 ns against 0.6 ns), and the correlation's path figure on
-the ECO's database (-12.28%).
+tree's skew (0.764 ns against 0.6 ns). The correlation's path figure read
+-12.28% in that run and +2.22% on the same databases with the estimate of
+run `corr_reroute`.
 
 ## Running
 

@@ -85,3 +85,4 @@ decided something are in this folder, one file each.
 | clean_246d5f9 | 2be1462, flow 246d5f9 from a clean clone | make signoff: ECO (two rounds), sign-off (SIGNOFF OPEN, 28 passed; open: electrical, 8 slew pins), clock-tree skew 0.764 ns, correlation -12.28% | +0.350 | 0.0 | +0.224 (ss), +0.097 (tt), +0.057 (ff) | | 0 | 115,464 | 0.74 | [seventh pass](seventh_pass.rst) |
 | round3_246d5f9 | 2be1462, a third ECO round (the ECO scripts of 246d5f9, run by make eco-round of 8559fbd) on clean_246d5f9's second round | ECO round and its check (6 slew pins), no sign-off | +0.354 | 0.0 | +0.057 | | | 115,464 | 0.74 | [seventh pass](seventh_pass.rst) |
 | round3_2943646 | 2be1462, a third ECO round of commit 2943646 (new nets estimated at 1.4 times their half-perimeter) on clean_246d5f9's second round | ECO round, its check (0 slew, 0 capacitance misses) and GDS, no sign-off | +0.350 | 0.0 | +0.057 | | | 115,464 | 0.74 | [seventh pass](seventh_pass.rst) |
+| corr_reroute | 2be1462, make correlation of the commit that adds this row, on clean_246d5f9's ECO database and sign-off extraction | correlation with a new global route of the final database: 200 worst paths +2.22% (was -12.28%), layer R and C and stage margins pass | -0.135 (estimate) | | | | | 115,464 | 0.74 | [correlation paths](correlation_paths.rst) |
