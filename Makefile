@@ -32,7 +32,16 @@ early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j 4 --out build/signoff/early
 
 # Continuous integration
-ci: cases-check model-test xcheck function ci-place xcheck-gate early
+# The sign-off command's function checks (4 jobs) run beside the flow to placement and the checks on
+# its result (4 threads), each target's output kept together in the log
+.PHONY: ci ci-layout
+ci:
+	$(MAKE) --no-print-directory cases-check model-test xcheck
+	$(MAKE) --no-print-directory -j 2 --output-sync=target function ci-layout
+
+ci-layout: ci-place
+	$(MAKE) --no-print-directory xcheck-gate
+	$(MAKE) --no-print-directory early
 
 # The relock and burst phases of the offgrid run, each alone
 BENCH_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
