@@ -33,15 +33,17 @@ early:
 
 # Continuous integration
 # The sign-off command's function checks (4 jobs) run beside the flow to placement and the checks on
-# its result (4 threads), each target's output kept together in the log
+# its result (4 threads), each target's output kept together in the log. The flow's own make runs one
+# job at a time (-j 1), as its stages need.
 .PHONY: ci ci-layout
 ci:
 	$(MAKE) --no-print-directory cases-check model-test xcheck
 	$(MAKE) --no-print-directory -j 2 --output-sync=target function ci-layout
 
-ci-layout: ci-place
-	$(MAKE) --no-print-directory xcheck-gate
-	$(MAKE) --no-print-directory early
+ci-layout:
+	$(MAKE) --no-print-directory -j 1 ci-place
+	$(MAKE) --no-print-directory -j 1 xcheck-gate
+	$(MAKE) --no-print-directory -j 1 early
 
 # The relock and burst phases of the offgrid run, each alone
 BENCH_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
