@@ -545,6 +545,99 @@ puts "eco_clock: [llength $clock_port_pins] port registers of core_clk ([format 
 # Measure the branches before any swap
 eco_clock_measure $clock_scene
 set clock_before [eco_clock_report "before"]
+
+# Pad the early branches with delay cells before the balance
+# Swaps alone cannot delay a branch far enough: on run clean_246d5f9 the balance left 67 sinks under
+# the 0.6 ns window that ended at its latest sink, 65 of them ungated port registers of u_ul_ingress
+# and u_dl_egress behind taps whose masters had no slower choice inside the slew aim. As the tree
+# stage does on its trial route, a clkbuf_2 goes in front of the highest rib, tap or clock gate
+# whose sinks all lie early: its earliest sink more than half a step under the window and its
+# latest at least a step under the latest sink. The new cell sits on the pin that it takes over,
+# for the ECO's legalization, and its two nets get eco_slew.tcl's estimate. A later round, which
+# balances nothing, pads nothing.
+# It is off by default (ECO_CLOCK_PAD_ROUNDS 0). In a trial on clean_246d5f9's flow database
+# (make eco-clock-trial with ECO_CLOCK_PAD_ROUNDS=3) 15 delay cells took the predicted skew from
+# 0.853 to 0.580 ns, but the estimate that replaced the extraction of the long backbone nets they
+# join put 0.689 ns of slew on clk_fishbone_delay_29/A, and the balance after it ended at 0.859 ns.
+# The parent net needs its extracted wires kept before this can run in the ECO.
+proc eco_clock_pad_fits { name lower upper step } {
+  lassign $::eco_clock_span($name) early first late last
+  return [expr { [dict get $::eco_clock_cell($name) role] in {rib tap gate} && $early < $lower - $step / 2 && $late + $step <= $upper }]
+}
+
+proc eco_clock_pad { name } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
+  set index 0
+  foreach inst [$block getInsts] {
+    if { [regexp {^clk_fishbone_delay_(\d+)$} [$inst getName] -> number] } {
+      set index [expr { max($index, $number) }]
+    }
+  }
+  set cell [dict get $::eco_clock_cell($name) inst]
+  set pin [sta::sta_to_db_pin [sta::find_pin [dict get $::eco_clock_cell($name) input]]]
+  set net [$pin getNet]
+  set delay_name "clk_fishbone_delay_[incr index]"
+  set delay [odb::dbInst_create $block $master $delay_name]
+  set delay_net [odb::dbNet_create $block ${delay_name}_out]
+  if { $delay eq "NULL" || $delay_net eq "NULL" } {
+    error "eco_clock: cannot make $delay_name in front of $name"
+  }
+  $delay_net setSigType CLOCK
+  $pin disconnect
+  $pin connect $delay_net
+  [$delay findITerm A] connect $net
+  [$delay findITerm X] connect $delay_net
+  lassign [$cell getLocation] x y
+  $delay setLocation $x $y
+  $delay setOrient [$cell getOrient]
+  $delay setPlacementStatus PLACED
+  estimate_nets [list [sta::find_net [$net getName]] [sta::find_net [$delay_net getName]]]
+  lappend ::eco_clock_estimated [$net getName] [$delay_net getName]
+  return $delay_name
+}
+
+set clock_pad_step [eco_clock_setting ECO_CLOCK_PAD_STEP 0.17]
+set clock_pad_rounds [expr { $clock_batches > 0 ? [eco_clock_setting ECO_CLOCK_PAD_ROUNDS 0] : 0 }]
+set clock_padded {}
+for { set clock_pad_round 1 } { $clock_pad_round <= $clock_pad_rounds } { incr clock_pad_round } {
+  lassign [eco_clock_figures [array names eco_clock_sink]] count clock_earliest mean clock_latest spread
+  set clock_upper [expr { max($clock_latest_aim, $clock_latest) }]
+  set clock_lower [expr { $clock_upper - $clock_skew_aim }]
+  set clock_pads {}
+  foreach clock_name [array names eco_clock_cell] {
+    if { ![eco_clock_pad_fits $clock_name $clock_lower $clock_upper $clock_pad_step] } continue
+    set clock_higher 0
+    foreach clock_above [lrange [eco_clock_ancestors $clock_name] 1 end] {
+      if { [eco_clock_pad_fits $clock_above $clock_lower $clock_upper $clock_pad_step] } {
+        set clock_higher 1
+        break
+      }
+    }
+    if { !$clock_higher } {
+      lappend clock_pads $clock_name
+    }
+  }
+  foreach clock_name [lsort $clock_pads] {
+    lassign $eco_clock_span($clock_name) early first late last
+    set clock_delay [eco_clock_pad $clock_name]
+    lappend clock_padded $clock_delay
+    puts [format "eco_clock: pad %d: %s in front of %s %s, its sinks %.3f to %.3f ns" $clock_pad_round $clock_delay \
+      [dict get $eco_clock_cell($clock_name) role] $clock_name $early $late]
+  }
+  if { ![llength $clock_pads] } {
+    break
+  }
+  eco_clock_trace
+  array unset eco_clock_below
+  eco_clock_measure $clock_scene
+  lassign [eco_clock_figures [array names eco_clock_sink]] count clock_earliest mean clock_latest spread
+  puts [format "eco_clock: pad %d: %d delay cells, arrival %.3f to %.3f ns, skew %.3f ns" $clock_pad_round \
+    [llength $clock_pads] $clock_earliest $clock_latest $spread]
+}
+if { [llength $clock_padded] } {
+  set clock_before [eco_clock_report "after [llength $clock_padded] delay cells"]
+}
 set clock_original {}
 foreach clock_name [array names eco_clock_cell] {
   dict set clock_original $clock_name [[[dict get $eco_clock_cell($clock_name) inst] getMaster] getName]

@@ -31,7 +31,12 @@ read_spef -corner fast $::env(ECO_SPEF_FAST)
 read_spef -corner typical $::env(ECO_SPEF_TYPICAL)
 hold_report "before"
 
-# Balance, and report hold even when the balance misses its limits
+# Repeat the backbone, pad and balance as the ECO's first round does, and report hold even when the
+# balance misses its limits
+set ::slew_procs_only 1
+source $::env(FLOW_SCRIPTS)/eco_slew.tcl
+set ::slew_procs_only 0
+source $::env(FLOW_SCRIPTS)/eco_clock_repeat.tcl
 set failed [catch { source $::env(FLOW_SCRIPTS)/eco_clock.tcl } message]
 hold_report "after"
 if { $failed } {
