@@ -157,7 +157,10 @@ targets. It passed in a clean clone of commit dd7dc92 with an empty home
 folder in 24.7 minutes by the wall clock, beside the flow's placement on four
 threads, and in a clean clone of commit 07b8ee7 in 23.3 minutes, beside the
 release run, and in a clean clone of commit 2593399 in 22.2 minutes, beside `make signoff`. All are above the 20-minute aim: timing-driven global placement
-is most of it.
+is most of it. From commit 237e00f the sign-off command's function checks run
+beside the flow to placement; a clean clone of that commit passed in 24.2
+minutes, beside the detailed routes of `make signoff` on 12 threads and
+other sessions, so its time alone is not known.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the
 timing ECO on the final database, runs the sign-off command on the ECO's
