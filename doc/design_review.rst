@@ -396,6 +396,30 @@ come from that review, which was given only the requirements and the section.
        resistance and capacitance (commit 2943646). Its effect on a third
        round is in runs/seventh_pass.rst; no clean run has it yet.
      - Sign-off ``electrical`` (slew)
+   * - F22
+     - serious
+     - The correlation's estimate on the ECO's database was made from the
+       guides the database kept, which after the ECO's rounds reach no pin
+       of the clock trunk and only some pins of 21,402 nets. The estimate
+       left those wires out, and the 200 worst paths read -12.28% on run
+       clean_246d5f9.
+     - The estimated step routes its own copy of the final database globally
+       again without its wires, and fails on a partly annotated driver or
+       one that the extraction annotated. On clean_246d5f9's databases the
+       paths read +2.22% (run corr_reroute, runs/correlation_paths.rst).
+     - ``make correlation``
+   * - F23
+     - serious
+     - After the ECO, 65 ungated port-register flip-flops of ``u_ul_ingress``
+       and ``u_dl_egress`` and two SRAM clock pins arrive before the 0.6 ns
+       window that ends at the latest sink, which holds the other 7,998 sinks
+       on run clean_246d5f9. The balance, by swapping masters, does not
+       delay them.
+     - Open. A pad of the early branches with clkbuf_2 delay cells before
+       the balance (``ECO_CLOCK_PAD_ROUNDS``, off) predicted 0.580 ns in a
+       trial, but its estimate of the long backbone nets that the cells join
+       overstated their slew, and the balance after it predicted 0.859 ns.
+     - ``make clock-tree``
    * - K1
      - serious
      - No backbone net can be a single stage within the 150 ps slew limit:
