@@ -51,6 +51,15 @@ percentile measured there. The same third round with that estimate (run
 +0.350 ns and hold +0.057 ns; the sign-off command has not run on it.
 runs/seventh_pass.rst holds these runs.
 
+From commit 00a4557 the ECO runs three rounds. `make signoff` in a clean
+clone of that commit (run `clean_00a4557`, runs/eighth_pass.rst) had no
+verdict when this was written: the estimate of 1.4 times the half-perimeter
+changed the first round as well, and in the second and third rounds the
+route of the changed nets left 2,534 and 1,070 violations, so the ECO routed
+the whole block again each time. The third round's extraction read setup
++0.187 ns, hold +0.057 ns, 17 slew and 1 capacitance misses before its
+repair.
+
 The RTL was frozen at commit 4244f9b. Three changes followed, each for a
 failing run or a review finding (runs/rtl_fixes.rst): the equalizer's early
 strobe and the downlink mixer's strobe burst (8aa64cb), a synchronizer on
