@@ -137,5 +137,14 @@ Still open
 
 - Slew: no clean run with three rounds has reached sign-off.
 - The incremental route of a later ECO round leaves violations, which makes
-  the ECO route the whole block again (twice in clean_00a4557).
+  the ECO route the whole block again (twice in clean_00a4557). In both
+  rounds the route had first stopped on DRT-1231, and the route run again
+  after it started from the stopped one's violations (2,534 and 270) and
+  could not lower them; clean_246d5f9's second round, which reached 0, had
+  no such stop. The ECO's second round was run again on clean_00a4557's
+  first-round files (build folder of its own) with the wires of the changed
+  nets cleared after a stop: it cleared none, since the stopped route had
+  written no wires to them, and the next route again started from 2,534
+  violations. The router seems to keep the stopped route's state within the
+  session; the change was not kept.
 - Clock-tree skew: the early port-register branches (design review F23).
