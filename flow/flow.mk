@@ -147,14 +147,22 @@ ECO_RULES_typical = nom
 ECO_EXTRACT_ODB ?= $(ECO_SOURCE_RESULTS)/6_final.odb
 ECO_EXTRACT_NAME ?= source
 
+# The three corners are extracted side by side, each in a session of its own, and
+# each one's output is printed after all three have ended
 eco-extract: technology
 	mkdir -p $(ECO_DIR)
+	pids=""; \
 	for corner in slow fast typical; do \
 	  $(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
 	    RUN_LOG_NAME_STEM=eco_extract_$(ECO_EXTRACT_NAME)_$$corner ECO_ODB=$(ECO_EXTRACT_ODB) \
 	    ECO_RULES=$(ECO_RULES).$$( case $$corner in slow) echo $(ECO_RULES_slow);; fast) echo $(ECO_RULES_fast);; *) echo $(ECO_RULES_typical);; esac ).calibre \
-	    ECO_SPEF=$(ECO_DIR)/$(ECO_EXTRACT_NAME)_$$corner.spef || exit 1; \
-	done
+	    ECO_SPEF=$(ECO_DIR)/$(ECO_EXTRACT_NAME)_$$corner.spef > $(ECO_DIR)/extract_$(ECO_EXTRACT_NAME)_$$corner.out 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in slow fast typical; do cat $(ECO_DIR)/extract_$(ECO_EXTRACT_NAME)_$$corner.out; done; \
+	test $$status -eq 0 || { echo "eco-extract: an extraction of $(ECO_EXTRACT_NAME) failed"; exit 1; }
 
 eco: final
 	$(MAKE) --no-print-directory stage-eco

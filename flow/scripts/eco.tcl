@@ -517,9 +517,91 @@ proc route_violations {} {
   close $channel
   return $count
 }
+
+# Clear the wires of every net that the route's violations name, and of every net on a cell that they name
+# The router keeps the wire of a net that the ECO did not touch, and on run clean_00a4557 the
+# incremental routes of the second and third rounds stayed at 2,534 and 1,070 violations, mostly
+# met1 and met2 shorts, through more than 20 iterations of under a second each, which the ECO then
+# mended only by routing the whole block again (about 50 minutes). The report lists each
+# violation's sources as net:, inst:, iterm:, bterm: and obstruction: items. The count of each
+# kind is printed, so that the log tells which objects the violations lie between.
+proc clear_violation_nets {} {
+  set report $::env(REPORTS_DIR)/eco_route_drc.rpt
+  if { ![file exists $report] } {
+    error "eco: no report of the route's violations ($report)"
+  }
+  set block [ord::get_db_block]
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set kinds [dict create]
+  set types [dict create]
+  set nets [dict create]
+  foreach {line type} [regexp -all -inline -line {^\s*violation type:\s*(.*?)\s*$} $text] {
+    dict incr types $type
+  }
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach item [regexp -all -inline {\S+} $sources] {
+      if { ![regexp {^(net|inst|iterm|bterm|obstruction):(.*)$} $item all kind name] } {
+        dict incr kinds other
+        continue
+      }
+      dict incr kinds $kind
+      switch $kind {
+        net {
+          set net [$block findNet $name]
+          if { $net ne "NULL" && ![$net isSpecial] } {
+            dict set nets [$net getName] $net
+          } else {
+            dict incr kinds special_net
+          }
+        }
+        iterm {
+          set iterm [$block findITerm $name]
+          if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } {
+            dict set nets [[$iterm getNet] getName] [$iterm getNet]
+          }
+        }
+        inst {
+          set inst [$block findInst $name]
+          if { $inst ne "NULL" } {
+            foreach iterm [$inst getITerms] {
+              set net [$iterm getNet]
+              if { $net ne "NULL" && ![$net isSpecial] } {
+                dict set nets [$net getName] $net
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+  puts "eco: violation types: [lsort -stride 2 -index 0 $types]"
+  puts "eco: violation sources by kind: [lsort -stride 2 -index 0 $kinds]"
+  set cleared 0
+  dict for {name net} $nets {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "eco: wires of $cleared of the [dict size $nets] nets that the violations name cleared"
+  return $cleared
+}
+
+# A later round's route that leaves violations clears the nets that they name and routes again, twice
+# at most, before it falls back to a route of the whole block
 if { $round > 1 } {
   set violations [route_violations]
   puts "eco: round $round: the route of the changed nets left $violations violations"
+  for { set retry 1 } { $violations > 0 && $retry <= 2 } { incr retry } {
+    if { [clear_violation_nets] == 0 } {
+      break
+    }
+    route_changes
+    set violations [route_violations]
+    puts "eco: round $round: the route after clearing the violations' nets ($retry) left $violations violations"
+  }
   if { $violations > 0 } {
     puts "eco: round $round: wires of [clear_all_wires] nets cleared for a full detailed route"
     route_changes
