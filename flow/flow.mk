@@ -180,7 +180,9 @@ eco-finish:
 	    ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS) ECO_ODB=$$odb ECO_GUIDES=$$guides \
 	    ECO_SPEF_SLOW=$${spef}_slow.spef ECO_SPEF_FAST=$${spef}_fast.spef ECO_SPEF_TYPICAL=$${spef}_typical.spef \
 	    ECO_TARGET=$(ECO_DIR)/target.txt \
-	    ECO_OUT=$(ECO_DIR)/round$$round.odb ECO_GUIDES_OUT=$(ECO_DIR)/round$$round.guide || exit 1; \
+	    ECO_OUT=$(ECO_DIR)/round$$round.odb ECO_GUIDES_OUT=$(ECO_DIR)/round$$round.guide \
+	    ECO_RESUME_OUT=$(ECO_DIR)/round$$round.resume || exit 1; \
+	  $(MAKE) --no-print-directory eco-resume ECO_ROUND=$$round || exit 1; \
 	  [ -f $(ECO_DIR)/round$$round.odb ] || break; \
 	  odb=$(ECO_DIR)/round$$round.odb; guides=$(ECO_DIR)/round$$round.guide; spef=$(ECO_DIR)/round$$round; \
 	  $(MAKE) --no-print-directory eco-extract ECO_EXTRACT_ODB=$$odb ECO_EXTRACT_NAME=round$$round || exit 1; \
@@ -200,17 +202,35 @@ eco-round eco-round-finish: FLOW_VARIANT = $(ECO_VARIANT)
 eco-round: technology
 	@test $(ECO_ROUND) -gt 1 || { echo "eco-round: ECO_ROUND must be 2 or more"; exit 1; }
 	@test -f $(ECO_DIR)/round$$(($(ECO_ROUND) - 1)).odb || { echo "eco-round: no round$$(($(ECO_ROUND) - 1)).odb in $(ECO_DIR)"; exit 1; }
-	rm -f $(ECO_DIR)/round$(ECO_ROUND).odb $(ECO_DIR)/round$(ECO_ROUND).guide
+	rm -f $(ECO_DIR)/round$(ECO_ROUND).odb $(ECO_DIR)/round$(ECO_ROUND).guide $(ECO_DIR)/round$(ECO_ROUND).resume*
 	last=$(ECO_DIR)/round$$(($(ECO_ROUND) - 1)); \
 	$(ORFS_MAKE) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_$(ECO_ROUND) \
 	  ECO_ROUND=$(ECO_ROUND) ECO_ROUNDS=$(ECO_ROUNDS) ECO_ODB=$$last.odb ECO_GUIDES=$$last.guide \
 	  ECO_SPEF_SLOW=$${last}_slow.spef ECO_SPEF_FAST=$${last}_fast.spef ECO_SPEF_TYPICAL=$${last}_typical.spef \
 	  ECO_TARGET=$(ECO_DIR)/target.txt \
-	  ECO_OUT=$(ECO_DIR)/round$(ECO_ROUND).odb ECO_GUIDES_OUT=$(ECO_DIR)/round$(ECO_ROUND).guide
+	  ECO_OUT=$(ECO_DIR)/round$(ECO_ROUND).odb ECO_GUIDES_OUT=$(ECO_DIR)/round$(ECO_ROUND).guide \
+	  ECO_RESUME_OUT=$(ECO_DIR)/round$(ECO_ROUND).resume
+	$(MAKE) --no-print-directory eco-resume
 	if [ -f $(ECO_DIR)/round$(ECO_ROUND).odb ]; then \
 	  $(MAKE) --no-print-directory eco-extract FLOW_VARIANT=$(ECO_VARIANT) \
 	    ECO_EXTRACT_ODB=$(ECO_DIR)/round$(ECO_ROUND).odb ECO_EXTRACT_NAME=round$(ECO_ROUND) || exit 1; \
 	fi
+
+# Route a round whose route stopped in a new session, as often as it writes a resume, four times at most
+ECO_RESUMES = 4
+.PHONY: eco-resume
+eco-resume: FLOW_VARIANT = $(ECO_VARIANT)
+eco-resume:
+	stem=$(ECO_DIR)/round$(ECO_ROUND).resume; \
+	for session in $$(seq 1 $$(($(ECO_RESUMES) + 1))); do \
+	  [ -f $$stem.odb ] || exit 0; \
+	  [ $$session -le $(ECO_RESUMES) ] || { echo "eco-resume: round $(ECO_ROUND) still stopped after $(ECO_RESUMES) sessions"; exit 1; }; \
+	  for suffix in odb guide changed; do mv $$stem.$$suffix $$stem.in.$$suffix || exit 1; done; \
+	  $(ORFS_MAKE) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_resume.tcl \
+	    RUN_LOG_NAME_STEM=eco_$(ECO_ROUND)_resume$$session ECO_ROUND=$(ECO_ROUND) ECO_ROUNDS=$(ECO_ROUNDS) \
+	    ECO_RESUME_IN=$$stem.in ECO_RESUME_OUT=$$stem \
+	    ECO_OUT=$(ECO_DIR)/round$(ECO_ROUND).odb ECO_GUIDES_OUT=$(ECO_DIR)/round$(ECO_ROUND).guide || exit 1; \
+	done
 
 eco-round-finish:
 	@test -f $(ECO_DIR)/round$(ECO_ROUND).odb || { echo "eco-round-finish: no round$(ECO_ROUND).odb in $(ECO_DIR)"; exit 1; }
