@@ -232,6 +232,28 @@ eco-resume:
 	    ECO_OUT=$(ECO_DIR)/round$(ECO_ROUND).odb ECO_GUIDES_OUT=$(ECO_DIR)/round$(ECO_ROUND).guide || exit 1; \
 	done
 
+# Test of the resume on a routed database of the flow, in a variant of its own: the first route of a round
+# stops on a pin by hand (eco_resume_probe.tcl), and eco-resume must route the written resume to 0
+# violations and write the round's database
+ECO_PROBE_VARIANT = resume_probe
+ECO_PROBE_ODB ?= $(FLOW_RESULTS)/5_2_route.odb
+ECO_PROBE_GUIDES ?= $(FLOW_RESULTS)/route.guide
+ECO_PROBE_PIN ?= u_dl_equalizer/history\[51\]$$_DFFE_PN0P_/RESET_B
+ECO_PROBE_DIR = $(FLOW_WORK)/eco/$(ECO_PROBE_VARIANT)
+ECO_PROBE_LOGS = $(FLOW_WORK)/logs/sky130hd/senlis_ifmux/$(ECO_PROBE_VARIANT)
+.PHONY: eco-resume-probe
+eco-resume-probe: technology
+	rm -rf $(ECO_PROBE_DIR)
+	mkdir -p $(ECO_PROBE_DIR)
+	PROBE_PIN='$(ECO_PROBE_PIN)' $(ORFS_MAKE) FLOW_VARIANT=$(ECO_PROBE_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_resume_probe.tcl \
+	  RUN_LOG_NAME_STEM=eco_resume_probe PROBE_ODB=$(ECO_PROBE_ODB) PROBE_GUIDES=$(ECO_PROBE_GUIDES) \
+	  ECO_RESUME_OUT=$(ECO_PROBE_DIR)/round2.resume
+	test -f $(ECO_PROBE_DIR)/round2.resume.odb
+	$(MAKE) --no-print-directory eco-resume ECO_VARIANT=$(ECO_PROBE_VARIANT) ECO_ROUND=2
+	test -f $(ECO_PROBE_DIR)/round2.odb
+	grep -q "eco: round 2: the route of the changed nets left 0 violations" $(ECO_PROBE_LOGS)/eco_2_resume1.log
+	@echo "eco-resume-probe: passed"
+
 eco-round-finish:
 	@test -f $(ECO_DIR)/round$(ECO_ROUND).odb || { echo "eco-round-finish: no round$(ECO_ROUND).odb in $(ECO_DIR)"; exit 1; }
 	cp $(ECO_DIR)/round$(ECO_ROUND).odb $(FLOW_RESULTS)/5_route.odb
