@@ -420,6 +420,33 @@ come from that review, which was given only the requirements and the section.
        trial, but its estimate of the long backbone nets that the cells join
        overstated their slew, and the balance after it predicted 0.859 ns.
      - ``make clock-tree``
+   * - F24
+     - serious
+     - A later ECO round's detailed route that stopped on a pin without
+       access point (DRT-1231) was run again in the same session, and that
+       route began from the stopped one's violations and never lowered them
+       (2,534 and 1,070 on run clean_00a4557), so each such round routed the
+       whole block again, about 50 minutes. The router keeps its copy of the
+       block within a session.
+     - The round writes its database, guides and changed cells and goes on
+       in a new session (``eco_resume.tcl``, ``make eco-resume``, commit
+       6f148ac); a later route that leaves violations first clears the nets
+       that they name (23bc468). On run clean_7d1395d the second round's
+       route stopped so, and the new session routed its changed nets from
+       3,839 violations to 0 in about six minutes.
+     - ``make eco-resume-probe``, run clean_7d1395d
+   * - F25
+     - minor
+     - The ECO spends setup slack that the correlation's stage margin at
+       global route counts on: on run clean_7d1395d the flow's extraction
+       read +0.258 ns, the first round's slew repair took it to +0.149 ns,
+       and sign-off read +0.141 ns, 0.024 ns under the global-route WNS less
+       its 0.10 ns margin (+0.165 ns). The ECO's setup repair aims at a
+       margin of 0.05 ns only.
+     - Open. The ECO's setup repair should aim at the global-route figure
+       less its margin, so that the ECO does not leave the extracted WNS
+       below what the stage estimate promised.
+     - ``make correlation``
    * - K1
      - serious
      - No backbone net can be a single stage within the 150 ps slew limit:

@@ -8,7 +8,7 @@ one 15.36 Msps composite. In the downlink it equalizes the composite, mixes
 each carrier down and decimates it by four. A register ring on its own
 12.5 MHz clock configures it.
 
-![Routed layout of run clean_246d5f9](runs/images/route_clean_246d5f9_small.png)
+![Routed layout of run clean_7d1395d](runs/images/route_clean_7d1395d_small.png)
 
 The specification is in `doc/`: the design and its budgets in
 `doc/specification.rst`, ports and registers in `doc/interface.rst`, unit
@@ -18,47 +18,43 @@ technology set-up in `doc/technology_setup.rst`.
 
 ## Status
 
-The block is not signed off. `make signoff` in a clean clone of commit
-246d5f9 with an empty build folder (run `clean_246d5f9`) gave
-`SIGNOFF OPEN senlis_ifmux (not signed off): 28 passed; open: electrical`.
-Its flow to GDS took 1 h 34 min, and the ECO's first extraction of it read
-what those of runs clean_dd7dc92 and clean_61173d2 read (setup WNS +0.258 ns,
-624 slew misses). In the ECO's two rounds the first repaired on the extraction of the flow's route and routed the whole
-block again, the second repaired on the extraction of that route and routed
-only the 680 nets that it changed. Every timing and clock item of the sign-off
-command passed, and so did the project's checks beside it (early-strobe,
-strobe-burst, scan-sim, xcheck on the RTL and the netlist, check-final). What
-is open, each with a row in `signoff/pending`:
+The sign-off command passes. `make signoff` in a clean clone (run
+`clean_7d1395d`, runs/ninth_pass.rst) gave
+`SIGNOFF PASS senlis_ifmux: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`.
 
-- slew: 8 pins over 0.5 ns at ss on five nets, worst 0.657 ns on
-  `u_dl_hist1/macro` `addr1[1]`
-- `make clock-tree`: skew 0.764 ns against 0.6 ns (insertion delay 3.402 ns
-  passes)
-- `make correlation`: the path figure read -12.28% on the ECO's database
-  against 3%, because the estimate was made from guides that the ECO's
-  rounds had left short of 21,402 drivers' pins; the layer R and C and every
-  stage margin passed. The estimate now routes the final database globally
-  again, and on the same databases (run `corr_reroute`) the path figure
-  reads +2.22%, which passes (runs/correlation_paths.rst)
+How that run was made:
 
-A third ECO round on the same run's second-round database (run
-`round3_246d5f9`, `make eco-round`) took the slew misses from 8 to 6: the
-extracted repair's estimate of the new buffers' nets passed, and their routes
-read 1.21 to 1.31 times the estimated wire capacitance. From commit 2943646
-the estimate takes each new net at 1.4 times its half-perimeter, the 95th
-percentile measured there. The same third round with that estimate (run
-`round3_2943646`) read 0 slew and 0 capacitance misses at its check, setup
-+0.350 ns and hold +0.057 ns; the sign-off command has not run on it.
-runs/seventh_pass.rst holds these runs.
+- The flow to GDS is `make final` of commit 4500f90, with an empty build
+  folder.
+- `make signoff` then ran in the same clone at commit 6f148ac. Its flow
+  stages were up to date, because the commits between changed only the
+  ECO's scripts.
+- The clone took commits up to 7d1395d while the ECO ran. The last of them
+  takes the slew row out of `signoff/pending`, after the ECO's last
+  extraction read 0 slew misses.
 
-From commit 00a4557 the ECO runs three rounds. `make signoff` in a clean
-clone of that commit (run `clean_00a4557`, runs/eighth_pass.rst) had no
-verdict when this was written: the estimate of 1.4 times the half-perimeter
-changed the first round as well, and in the second and third rounds the
-route of the changed nets left 2,534 and 1,070 violations, so the ECO routed
-the whole block again each time. The third round's extraction read setup
-+0.187 ns, hold +0.057 ns, 17 slew and 1 capacitance misses before its
+The ECO's second round stopped on a pin without access point. From commit
+6f148ac such a round goes on in a new session, and that session routed the
+round's 622 changed nets to 0 violations. On run clean_00a4557 the same stop
+had led to a route of the whole block. The third round found nothing to
 repair.
+
+The project's checks beside the sign-off command passed: early-strobe,
+strobe-burst, scan-sim, xcheck on the RTL and the netlist, and check-final.
+Two checks after it failed, each with a row in `signoff/pending`:
+
+- `make clock-tree`: insertion delay 3.515 ns against 3.5 ns, and skew
+  0.882 ns against 0.6 ns. This row lists the attempts made on the tree.
+- `make correlation`: the global-route stage margin. The global-route WNS
+  less its 0.10 ns margin is 0.024 ns better than the extracted WNS
+  (+0.165 ns against +0.141 ns), because the ECO spends setup slack (design
+  review F25).
+  - The 200 worst paths (+2.53%), layer R and C, and the placement and tree
+    margins passed.
+
+Earlier runs are recorded in runs/ and listed in runs/README.md.
+Clean_246d5f9 signed off OPEN on 8 slew pins. Clean_00a4557 lost its build
+with the machine before its verdict.
 
 The RTL was frozen at commit 4244f9b. Three changes followed, each for a
 failing run or a review finding (runs/rtl_fixes.rst): the equalizer's early
@@ -69,9 +65,9 @@ of 2,805.08 by 2,244.00 um in a die of 2,825.32 by 2,265.76 um, 6,401,497 um2,
 derived in the specification's Floorplan section.
 
 Bench figures come from the sign-off command's `bench`, `coverage` and
-`mutants` checks. Layout figures come from run `clean_246d5f9` (the ECO's
-database of `make signoff` at commit 246d5f9), through the sign-off command
-and the project's checks, unless a row names another run.
+`mutants` checks. Layout figures come from run `clean_7d1395d` (the ECO's
+database of `make signoff`, see Status), through the sign-off command and
+the project's checks, unless a row names another run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -83,30 +79,32 @@ and the project's checks, unless a row names another run.
 | Relock after an early strobe | every output that no relock spans matches, from the fourth block after it at the latest | 659 of 659 compared outputs match at 40e9174 | `make early-strobe` |
 | Relock after a strobe burst | every output that no relock spans matches, from the fourth block after it at the latest | 721 of 721 outputs before the burst and 16 of 16 of carrier 1 after it match at 40e9174, 232 of 232 bursts pass | `make strobe-burst`, `make burst-sweep` |
 | Coverage | 90% of lines and branches | 99.9%, 99.8% | signoff `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 95% | signoff `mutants` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% | signoff `mutants` |
 | Gate-level bench | every run on both netlists | every run passes (24 of 24 items) | signoff `gatesim` |
 | Scan shift | all 17 chains | 17 pass, 8,562 flip-flops, longest 513 | `make scan-sim` |
 | Cell count | about 38,000 | 115,464 (110,379 logic cells) at `CARRIERS` = 2, synthesized | signoff `size` |
 | Outline | 1.25:1 at 44% | core 2,805 x 2,244 um, die 2,825 x 2,266 um, 6,401,497 um2 | signoff `goals` |
-| Setup at ss_100C_1v60 | met at 13.02 ns | WNS +0.350 ns in func | signoff `slack` |
-| Hold at ss, tt and ff | met | WNS +0.224, +0.097, +0.057 ns | signoff `slack` |
-| Slew, capacitance | none over the limits | slew 8 pins at ss (worst 0.657 ns, `u_dl_hist1/macro` `addr1[1]`), none at tt; capacitance none | signoff `electrical` |
-| Power | | 148.1 mW | signoff `power` |
-| Clock insertion delay, skew | 3.5 ns, 0.6 ns | 3.402 ns (met), 0.764 ns | `make clock-tree` |
-| Clock slew | 150 ps | 141.4 ps at tt | signoff `clocks` |
-| Port register skew | 0.5 ns | 0.450 ns | signoff `clocks` |
+| Setup at ss_100C_1v60 | met at 13.02 ns | WNS +0.141 ns in func, +1.238 ns in shift | signoff `slack` |
+| Hold at ss, tt and ff | met | WNS +0.342, +0.151, +0.062 ns | signoff `slack` |
+| Slew, capacitance | none over the limits | none at ss, tt or ff | signoff `electrical` |
+| Power | | 147.8 mW | signoff `power` |
+| Clock insertion delay, skew | 3.5 ns, 0.6 ns | 3.515 ns, 0.882 ns (on clean_246d5f9 3.402 ns and 0.764 ns) | `make clock-tree` |
+| Clock slew | 150 ps | 143.6 ps at tt | signoff `clocks` |
+| Port register skew | 0.5 ns | 0.453 ns | signoff `clocks` |
 | Static IR drop | 2.5% | 0.27% (4.9 mV), fed at the met5 strap ends | signoff `ir` |
 | Antenna | clean | clean | signoff `antenna` |
 | Routing, LVS | clean | clean | signoff `routing`, `lvs` |
 | DRC | clean | clean | signoff `drc` |
-| Correlation, R and C | within 5% | R 0.968 to 1.001, C 0.992 to 1.010 on met1 to met4 (13,508 nets over 100 um) | `make correlation` |
-| Correlation, 200 worst paths | within 3% | +2.22% in mean (-0.86% to +6.18%) on the ECO's database, estimated by a new global route (run corr_reroute on clean_246d5f9's databases); -12.28% in clean_246d5f9 itself, estimated from the database's guides | `make correlation` |
-| Stage WNS less margin against extracted | no better | +0.051, +0.064, +0.165 ns at placement, tree and global route against +0.350 ns | `make correlation` |
+| Correlation, R and C | within 5% | R 0.968 to 1.001, C 0.992 to 1.011 on met1 to met4 (13,506 nets over 100 um) | `make correlation` |
+| Correlation, 200 worst paths | within 3% | +2.53% in mean (-0.78% to +7.67%) on the ECO's database, estimated by a new global route | `make correlation` |
+| Stage WNS less margin against extracted | no better | +0.051, +0.064 ns at placement and tree (met), +0.165 ns at global route (missed by 0.024 ns) against +0.141 ns | `make correlation` |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written on run eco_cffd478 (not signed off, see Release 1.0) with pin and grid lists, SPEF and Liberty at ss, tt and ff, SDC for func and shift, the technology set-up and a manifest; their check passes | `make views` |
 
 ## Release 1.0
 
-Release 1.0 is not signed off. It hands off the ECO's database of run
+Release 1.0 is not signed off. It was written before run `clean_7d1395d`,
+whose database has no views yet (`make views` was not run on it). It hands
+off the ECO's database of run
 `clean_246d5f9` (`make signoff` of commit 246d5f9, see Status), whose sign-off
 verdict was `SIGNOFF OPEN senlis_ifmux (not signed off): 28 passed; open:
 electrical`. The slew misses and the tree's skew stay open after the
@@ -180,7 +178,12 @@ machine, beside the CI run for 22 minutes: 1 h 34 min to GDS, 1 h 29 min for
 the ECO's two rounds and its GDS (the first round routes the whole block
 again, the second only the nets it changes), 37 min for the sign-off command
 and 5 min for the checks after it. The ECO now runs three rounds by default;
-the third routes only the nets it changes.
+the later ones route only the nets they change. For run `clean_7d1395d` the
+flow took 2 h to GDS, and `make signoff` on it took 2 h 57 min:
+
+- about 2 h for the ECO and its GDS (the third round had nothing to repair)
+- 46 min for the sign-off command
+- 10 min for the checks after it
 
 | Target | What it does |
 |---|---|

@@ -86,5 +86,7 @@ decided something are in this folder, one file each.
 | round3_246d5f9 | 2be1462, a third ECO round (the ECO scripts of 246d5f9, run by make eco-round of 8559fbd) on clean_246d5f9's second round | ECO round and its check (6 slew pins), no sign-off | +0.354 | 0.0 | +0.057 | | | 115,464 | 0.74 | [seventh pass](seventh_pass.rst) |
 | round3_2943646 | 2be1462, a third ECO round of commit 2943646 (new nets estimated at 1.4 times their half-perimeter) on clean_246d5f9's second round | ECO round, its check (0 slew, 0 capacitance misses) and GDS, no sign-off | +0.350 | 0.0 | +0.057 | | | 115,464 | 0.74 | [seventh pass](seventh_pass.rst) |
 | corr_reroute | 2be1462, make correlation of the commit that adds this row, on clean_246d5f9's ECO database and sign-off extraction | correlation with a new global route of the final database: 200 worst paths +2.22% (was -12.28%), layer R and C and stage margins pass | -0.135 (estimate) | | | | | 115,464 | 0.74 | [correlation paths](correlation_paths.rst) |
-| clean_00a4557 | 2be1462, flow 00a4557 (three ECO rounds) from a clean clone | make signoff: flow to GDS, ECO rounds 1 and 2, round 3 in its second route of the whole block when recorded; no sign-off verdict yet | +0.187 (round 3 extraction) | 0.0 | +0.057 | | | | 0.74 | [eighth pass](eighth_pass.rst) |
+| clean_00a4557 | 2be1462, flow 00a4557 (three ECO rounds) from a clean clone | make signoff: flow to GDS, ECO rounds 1 and 2, round 3 in its second route of the whole block when recorded; its build was lost with the machine, no sign-off verdict | +0.187 (round 3 extraction) | 0.0 | +0.057 | | | | 0.74 | [eighth pass](eighth_pass.rst) |
 | pad_trial | 2be1462, make eco-clock-trial with the scripts of commit 2bfad0f before it was made (3 pad rounds, now ECO_CLOCK_PAD_ROUNDS=3), on clean_246d5f9's flow database and the ECO's first extraction | clock balance alone, predicted: skew 0.853 ns, 0.580 ns after 15 delay cells, 0.859 ns after the balance | | | | | | | 0.74 | [eighth pass](eighth_pass.rst) |
+| resume_probe | 0cc395d, make eco-resume-probe on clean_7d1395d's base 5_2_route.odb at 3 threads | ECO route stopped by hand on one pin, resumed in a new session: 14 violations to 0, round database written (passed); failed on a pin that does not exist | | | | | 0 | | 0.74 | [ninth pass](ninth_pass.rst) |
+| clean_7d1395d | 2be1462, flow 4500f90 to GDS from a clean clone, then make signoff at 6f148ac to 7d1395d (ECO scripts of 6f148ac) | sign-off of the ECO's database: SIGNOFF PASS, 29 passed; round 2's route stopped on DRT-1231 and its new session routed to 0; make clock-tree (3.515 ns, 0.882 ns) and the correlation's global-route margin (0.024 ns) failed | +0.141 | 0.0 | +0.342 (ss), +0.151 (tt), +0.062 (ff) | | 0 | 115,464 | 0.74 | [ninth pass](ninth_pass.rst) |
