@@ -167,7 +167,7 @@ release run, and in a clean clone of commit 2593399 in 22.2 minutes, beside `mak
 is most of it. From commit 237e00f the sign-off command's function checks run
 beside the flow to placement; a clean clone of that commit passed in 24.2
 minutes, beside the detailed routes of `make signoff` on 12 threads and
-other sessions, so its time alone is not known. A clean clone of commit 8cb557e passed with an empty home folder in about 25 minutes. The only other load was the end of `make signoff`'s checks.
+other sessions, so its time alone is not known. A clean clone of commit 8cb557e passed with an empty home folder in about 25 minutes, alone on the machine.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the
 timing ECO on the final database, runs the sign-off command on the ECO's
