@@ -138,6 +138,8 @@ ECO_VARIANT ?= eco
 # after two)
 ECO_ROUNDS ?= 3
 ECO_SOURCE_RESULTS = $(FLOW_WORK)/results/sky130hd/senlis_ifmux/$(ECO_SOURCE)
+# The flow's stage logs, whose WNS less its margins sets the setup aim of eco.tcl
+ECO_STAGE_LOGS = $(FLOW_WORK)/logs/sky130hd/senlis_ifmux/$(ECO_SOURCE)
 ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/senlis_ifmux/$(ECO_VARIANT)
 ECO_DIR = $(FLOW_WORK)/eco/$(ECO_VARIANT)
 ECO_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
@@ -176,7 +178,7 @@ eco-finish:
 	rm -f $(ECO_DIR)/round* $(ECO_DIR)/target.txt
 	odb=$(ECO_SOURCE_RESULTS)/6_final.odb; guides=$(ECO_SOURCE_RESULTS)/route.guide; spef=$(ECO_DIR)/source; \
 	for round in $$(seq 1 $$(($(ECO_ROUNDS) + 1))); do \
-	  $(ORFS_MAKE) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_$$round \
+	  $(ORFS_MAKE) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl ECO_STAGE_LOGS=$(ECO_STAGE_LOGS) RUN_LOG_NAME_STEM=eco_$$round \
 	    ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS) ECO_ODB=$$odb ECO_GUIDES=$$guides \
 	    ECO_SPEF_SLOW=$${spef}_slow.spef ECO_SPEF_FAST=$${spef}_fast.spef ECO_SPEF_TYPICAL=$${spef}_typical.spef \
 	    ECO_TARGET=$(ECO_DIR)/target.txt \
@@ -204,7 +206,7 @@ eco-round: technology
 	@test -f $(ECO_DIR)/round$$(($(ECO_ROUND) - 1)).odb || { echo "eco-round: no round$$(($(ECO_ROUND) - 1)).odb in $(ECO_DIR)"; exit 1; }
 	rm -f $(ECO_DIR)/round$(ECO_ROUND).odb $(ECO_DIR)/round$(ECO_ROUND).guide $(ECO_DIR)/round$(ECO_ROUND).resume*
 	last=$(ECO_DIR)/round$$(($(ECO_ROUND) - 1)); \
-	$(ORFS_MAKE) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_$(ECO_ROUND) \
+	$(ORFS_MAKE) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl ECO_STAGE_LOGS=$(ECO_STAGE_LOGS) RUN_LOG_NAME_STEM=eco_$(ECO_ROUND) \
 	  ECO_ROUND=$(ECO_ROUND) ECO_ROUNDS=$(ECO_ROUNDS) ECO_ODB=$$last.odb ECO_GUIDES=$$last.guide \
 	  ECO_SPEF_SLOW=$${last}_slow.spef ECO_SPEF_FAST=$${last}_fast.spef ECO_SPEF_TYPICAL=$${last}_typical.spef \
 	  ECO_TARGET=$(ECO_DIR)/target.txt \
@@ -273,7 +275,7 @@ ECO_SLEW_DIR = $(FLOW_WORK)/eco/slew
 .PHONY: eco-slew-check
 eco-slew-check: technology
 	mkdir -p $(ECO_SLEW_DIR)
-	$(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_slew_check \
+	$(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl ECO_STAGE_LOGS=$(ECO_STAGE_LOGS) RUN_LOG_NAME_STEM=eco_slew_check \
 	  ECO_ROUND=1 ECO_STOP=slew ECO_CLOCK_BALANCE=$(ECO_SLEW_CLOCK_BALANCE) ECO_ODB=$(ECO_SLEW_ODB) ECO_GUIDES=$(ECO_SLEW_GUIDES) \
 	  ECO_SPEF_SLOW=$(ECO_SLEW_SPEF)_slow.spef ECO_SPEF_FAST=$(ECO_SLEW_SPEF)_fast.spef \
 	  ECO_SPEF_TYPICAL=$(ECO_SLEW_SPEF_TYPICAL) ECO_TARGET=$(ECO_SLEW_DIR)/target.txt \

@@ -12,8 +12,60 @@ foreach file [list $::env(ECO_ODB) $::env(ECO_GUIDES) $::env(ECO_SPEF_SLOW) $::e
 }
 set round $::env(ECO_ROUND)
 set rounds [expr { [info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2 }]
-set setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05 }]
 set hold_margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05 }]
+
+# Setup aim: no better than the flow's stages promise, less their margins (design review F25)
+# make correlation holds each stage's WNS less its margin (SETUP_MARGIN_PLACE, _CTS and _GRT of the
+# technology set-up) to no better than the extracted WNS at sign-off. The ECO spends setup slack on
+# slew repair and the clock balance, so its setup repair aims at the best of these figures, with a
+# guard for the drift of its route. On run clean_7d1395d it aimed at 0.05 ns and left +0.141 ns, where
+# the global route's +0.265 ns less 0.10 ns asked for +0.165 ns. ECO_SETUP_MARGIN, where set, is the
+# aim itself.
+proc stage_setup_aim { logs guard } {
+  set aim 0.0
+  foreach {stage log pattern} {
+    place 3_place_report.log {place: slow corner WNS (-?\d+\.\d+) ns}
+    cts 4_1_cts.log {cts: setup WNS (-?\d+\.\d+) ns}
+    grt 5_1_grt.log {grt: setup WNS (-?\d+\.\d+) ns}
+  } {
+    set variable SETUP_MARGIN_[string toupper $stage]
+    if { ![info exists ::env($variable)] || ![string is double -strict $::env($variable)] } {
+      error "eco: the technology set-up gives no $variable"
+    }
+    set path [file join $logs $log]
+    if { ![file readable $path] } {
+      error "eco: cannot read $path"
+    }
+    set channel [open $path]
+    set values [regexp -all -inline -line $pattern [read $channel]]
+    close $channel
+    if { ![llength $values] } {
+      error "eco: no line matching '$pattern' in $path"
+    }
+    set wns [lindex $values end]
+    set promised [expr { $wns - $::env($variable) }]
+    puts [format "eco: %s WNS %.3f ns less its margin %.2f ns is %.3f ns" $stage $wns $::env($variable) $promised]
+    set aim [expr { max($aim, $promised) }]
+  }
+  return [expr { $aim + $guard }]
+}
+if { [info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne "" } {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+} else {
+  if { ![info exists ::env(ECO_STAGE_LOGS)] || $::env(ECO_STAGE_LOGS) eq "" } {
+    error "eco: ECO_STAGE_LOGS (the flow's log folder) is not set"
+  }
+  set setup_guard [expr { [info exists ::env(ECO_SETUP_GUARD)] ? $::env(ECO_SETUP_GUARD) : 0.03 }]
+  set setup_margin [expr { max(0.05, [stage_setup_aim $::env(ECO_STAGE_LOGS) $setup_guard]) }]
+}
+puts [format "eco: round %d: setup aim %.3f ns" $round $setup_margin]
+
+proc eco_setting { name default } {
+  if { [info exists ::env($name)] && $::env($name) ne "" } {
+    return $::env($name)
+  }
+  return $default
+}
 
 proc eco_report { stage } {
   set figures [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
@@ -91,20 +143,69 @@ proc clock_slew_misses {} {
   return $over
 }
 
+# Earliest and latest rising arrival of core_clk at its flop and macro clock pins in the slow scene,
+# as make clock-tree measures them
+proc clock_window {} {
+  set scene [sta::find_scene slow]
+  set pins [all_registers -clock core_clk -edge_triggered -clock_pins]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      foreach name {clk0 clk1} {
+        set pin [sta::find_pin "[$inst getName]/$name"]
+        if { $pin ne "NULL" && $pin ne "" && $pin ni $pins } {
+          lappend pins $pin
+        }
+      }
+    }
+  }
+  set earliest ""
+  set latest ""
+  foreach pin $pins {
+    get_property $pin arrival_max_rise
+    foreach vertex [$pin vertices] {
+      set paths [$vertex path_iterator rise max]
+      while { [$paths has_next] } {
+        set path [$paths next]
+        if { [regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> path_scene clock] \
+             && $path_scene eq "slow" && $clock eq "core_clk" } {
+          set arrival [expr { [$path arrival] * 1e9 }]
+          if { $earliest eq "" || $arrival < $earliest } { set earliest $arrival }
+          if { $latest eq "" || $arrival > $latest } { set latest $arrival }
+        }
+      }
+      $paths finish
+    }
+  }
+  if { $latest eq "" } {
+    error "eco: no core_clk arrival found at the slow corner"
+  }
+  return [list $earliest $latest [llength $pins]]
+}
+
 # Repair in later rounds what the last route left
-# A later round repairs on the routed block's extraction: setup or hold worse than the first
-# round's repair left them, or under zero, slew and capacitance misses and clock pins over the clock
-# slew limit at tt. Its cells are few, so it routes the changed nets only (see below).
+# A later round repairs on the routed block's extraction: setup under the aim or worse than the first
+# round's repair left it, hold worse than that repair left it or under zero, slew and capacitance
+# misses, clock pins over the clock slew limit at tt, and a clock tree whose latest sink or skew at ss
+# lies within ECO_CLOCK_LATER_GUARD (0.03 ns) of the specification's limits or over them. Its cells
+# are few, so it routes the changed nets only (see below).
+set later_balance 0
 if { $round > 1 } {
   set target [string trim [read [set channel [open $::env(ECO_TARGET)]]]]
   close $channel
-  set setup_worse [expr { [lindex $extracted 0] < min(0.0, [lindex $target 0] - 0.005) }]
+  set setup_worse [expr { [lindex $extracted 0] < min($setup_margin, [lindex $target 0]) - 0.005 }]
   set hold_worse [expr { [lindex $extracted 1] < min(0.0, [lindex $target 1] - 0.005) }]
   set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
   set clock_over [clock_slew_misses]
   puts "eco: round $round: $electrical slew and capacitance misses, $clock_over register clock pins over the clock slew limit at typical"
+  lassign [clock_window] clock_earliest clock_latest clock_sinks
+  set clock_guard [expr { [info exists ::env(ECO_CLOCK_LATER_GUARD)] ? $::env(ECO_CLOCK_LATER_GUARD) : 0.03 }]
+  set later_balance [expr { $clock_latest > [eco_setting ECO_CLOCK_INSERTION_LIMIT 3.5] - $clock_guard \
+    || $clock_latest - $clock_earliest > [eco_setting ECO_CLOCK_SKEW_LIMIT 0.6] - $clock_guard }]
+  puts [format "eco: round %d: core_clk at slow on %d sinks: %.3f to %.3f ns, skew %.3f ns%s" $round $clock_sinks \
+    $clock_earliest $clock_latest [expr { $clock_latest - $clock_earliest }] \
+    [expr { $later_balance ? ", within the guard of its limits or over them: balance again" : "" }]]
   if { !$setup_worse && !$hold_worse && [lindex $extracted 0] >= 0.0 && [lindex $extracted 1] >= 0.0 \
-       && !$electrical && !$clock_over } {
+       && !$electrical && !$clock_over && !$later_balance } {
     puts "eco: round $round: nothing left to repair (the repair left $target)"
     exit
   }
@@ -147,11 +248,12 @@ if { $round == 1 } {
   eco_report "after slew repair"
 }
 
-# Balance core_clk by sizing its tree
+# Balance core_clk by padding early branches and sizing its tree
 # A miss is printed as a FAIL line and the run goes on, because sign-off and make clock-tree judge
 # the routed result. The guards need the typical extraction for the clock slew limit.
-# A later round swaps no cell of the tree, so that the routed balance holds; it traces and measures
-# the tree, and repeats backbone nets and cuts runs that the route left over their limits.
+# A later round whose routed tree keeps within the guard of its limits swaps no cell of the tree, so
+# that the routed balance holds; it traces and measures the tree, and repeats backbone nets and cuts
+# runs that the route left over their limits.
 set clock_balance [expr { [info exists ::env(ECO_CLOCK_BALANCE)] ? $::env(ECO_CLOCK_BALANCE) : 1 }]
 if { $clock_balance } {
   if { ![info exists ::env(ECO_SPEF_TYPICAL)] || $::env(ECO_SPEF_TYPICAL) eq "" } {
@@ -165,8 +267,11 @@ if { $clock_balance } {
   if { [expr { [info exists ::env(ECO_CLOCK_REPEAT)] ? $::env(ECO_CLOCK_REPEAT) : 1 }] } {
     source $::env(FLOW_SCRIPTS)/eco_clock_repeat.tcl
   }
-  # A later round cuts only the runs over the limit itself, since no balance follows the cut
-  if { $round > 1 } {
+  # A later round balances again only when the routed tree lies within the guard of its limits or
+  # over them (later_balance above). On run clean_7d1395d the first round's balance predicted sinks
+  # from 2.634 to 3.321 ns, and its routed result read 2.633 to 3.511 ns, which no later round mended.
+  # Otherwise a later round cuts only the runs over the limit itself, since no balance follows the cut.
+  if { $round > 1 && !$later_balance } {
     set ::env(ECO_CLOCK_BATCHES) 0
     set ::env(ECO_CLOCK_SLEW_AIM) [expr { [info exists ::env(ECO_CLOCK_SLEW_LIMIT)] ? $::env(ECO_CLOCK_SLEW_LIMIT) : 0.150 }]
   }
@@ -189,12 +294,18 @@ proc estimate_changed_nets {} {
   upvar #0 nets_before nets_before
   set changed {}
   set portless 0
+  set kept 0
   foreach net [[ord::get_db_block] getNets] {
     if { [$net isSpecial] } {
       continue
     }
     set name [$net getName]
     if { [info exists nets_before($name)] && $nets_before($name) eq [net_pins $net] } {
+      continue
+    }
+    # A clock net that a pad took a pin from keeps its extraction (eco_clock.tcl)
+    if { [info exists ::eco_clock_kept] && $name in $::eco_clock_kept } {
+      incr kept
       continue
     }
     if { [llength [$net getBTerms]] || [llength [$net getITerms]] < 2 } {
@@ -208,7 +319,8 @@ proc estimate_changed_nets {} {
   uplevel #0 [list source $::env(FLOW_SCRIPTS)/eco_slew.tcl]
   set ::slew_procs_only 0
   estimate_nets $changed
-  puts "eco: [llength $changed] changed nets estimated from their pins, $portless with a port or a single pin left as they are"
+  puts "eco: [llength $changed] changed nets estimated from their pins, $portless with a port or a single pin\
+    and $kept clock nets in front of a pad left as they are"
 }
 
 # Repair slew on the extraction, with the nets that changed estimated
@@ -226,7 +338,7 @@ if { [info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "slew" } {
 # Repair setup by sizing and pin swaps, then with buffers where sizing left misses
 repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap"
 set repaired [eco_report "after setup sizing"]
-if { $round == 1 && [lindex $repaired 0] < 0.0 } {
+if { $round == 1 && [lindex $repaired 0] < $setup_margin } {
   repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
   eco_report "after setup repair"
 }

@@ -546,20 +546,22 @@ puts "eco_clock: [llength $clock_port_pins] port registers of core_clk ([format 
 eco_clock_measure $clock_scene
 set clock_before [eco_clock_report "before"]
 
-# Pad the early branches with delay cells before the balance
+# Pad the early branches with clock buffers before the balance
 # Swaps alone cannot delay a branch far enough: on run clean_246d5f9 the balance left 67 sinks under
 # the 0.6 ns window that ended at its latest sink, 65 of them ungated port registers of u_ul_ingress
-# and u_dl_egress behind taps whose masters had no slower choice inside the slew aim. As the tree
-# stage does on its trial route, a clkbuf_2 goes in front of the highest rib, tap or clock gate
-# whose sinks all lie early: its earliest sink more than half a step under the window and its
-# latest at least a step under the latest sink. The new cell sits on the pin that it takes over,
-# for the ECO's legalization, and its two nets get eco_slew.tcl's estimate. A later round, which
-# balances nothing, pads nothing.
-# It is off by default (ECO_CLOCK_PAD_ROUNDS 0). In a trial on clean_246d5f9's flow database
-# (make eco-clock-trial with ECO_CLOCK_PAD_ROUNDS=3) 15 delay cells took the predicted skew from
-# 0.853 to 0.580 ns, but the estimate that replaced the extraction of the long backbone nets they
-# join put 0.689 ns of slew on clk_fishbone_delay_29/A, and the balance after it ended at 0.859 ns.
-# The parent net needs its extracted wires kept before this can run in the ECO.
+# and u_dl_egress behind taps whose masters had no slower choice inside the slew aim, and on run
+# clean_7d1395d it ended at 2.634 ns with the same sinks. As the tree stage does on its trial route, a
+# clkbuf_2 goes in front of the highest rib, tap or clock gate whose sinks all lie early: its
+# earliest sink more than half a step under the window and its latest at least a step under the
+# latest sink. The new cell sits on the pin that it takes over, for the ECO's legalization.
+# Only the new cell's own net gets eco_slew.tcl's estimate. The parent net keeps its extraction:
+# OpenSTA turns the pin that leaves it into a node of its wires, and the new input pin reads the
+# driver's arrival and slew, without the wire to that point. On clean_7d1395d's second-round database
+# (a probe at 4 threads) a clkbuf_2 in front of clk_fishbone_rib7_north_tap4_run moved its sinks from
+# 2.666 to 2.820 ns, and its input read 0.018 ns before the pin it replaced. An earlier version gave
+# the parent net the estimate as well, and on clean_246d5f9's flow database (make eco-clock-trial)
+# that estimate of a long backbone net put 0.689 ns of slew on clk_fishbone_delay_29/A and the
+# balance after it ended at 0.859 ns of skew.
 proc eco_clock_pad_fits { name lower upper step } {
   lassign $::eco_clock_span($name) early first late last
   return [expr { [dict get $::eco_clock_cell($name) role] in {rib tap gate} && $early < $lower - $step / 2 && $late + $step <= $upper }]
@@ -592,13 +594,14 @@ proc eco_clock_pad { name } {
   $delay setLocation $x $y
   $delay setOrient [$cell getOrient]
   $delay setPlacementStatus PLACED
-  estimate_nets [list [sta::find_net [$net getName]] [sta::find_net [$delay_net getName]]]
-  lappend ::eco_clock_estimated [$net getName] [$delay_net getName]
+  estimate_nets [list [sta::find_net [$delay_net getName]]]
+  lappend ::eco_clock_estimated [$delay_net getName]
+  lappend ::eco_clock_kept [$net getName]
   return $delay_name
 }
 
 set clock_pad_step [eco_clock_setting ECO_CLOCK_PAD_STEP 0.17]
-set clock_pad_rounds [expr { $clock_batches > 0 ? [eco_clock_setting ECO_CLOCK_PAD_ROUNDS 0] : 0 }]
+set clock_pad_rounds [expr { $clock_batches > 0 ? [eco_clock_setting ECO_CLOCK_PAD_ROUNDS 2] : 0 }]
 set clock_padded {}
 for { set clock_pad_round 1 } { $clock_pad_round <= $clock_pad_rounds } { incr clock_pad_round } {
   lassign [eco_clock_figures [array names eco_clock_sink]] count clock_earliest mean clock_latest spread
