@@ -353,15 +353,28 @@ if { $round == 1 } {
 }
 
 # Legalize new and resized cells around the locked rest
+# The tree's cells are FIRM, which the legalizer does not move. A tree cell that the balance sized up
+# is made PLACED for the legalization and FIRM again after it: in a trial later round on run
+# clean_7d1395d's second-round database, clk_fishbone_rib2_north_2 went from clkbuf_8 back to
+# clkbuf_16 and overlapped its locked neighbour (DPL-0033).
 set locked {}
+set unfirmed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [info exists cells_before($name)] && [$inst getPlacementStatus] eq "PLACED" \
-       && $cells_before($name) eq [cell_state $inst] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if { ![info exists cells_before($name)] } {
+    continue
+  }
+  if { $cells_before($name) eq [cell_state $inst] } {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } elseif { [$inst getPlacementStatus] eq "FIRM" } {
+    $inst setPlacementStatus PLACED
+    lappend unfirmed $inst
   }
 }
+puts "eco: round $round: [llength $unfirmed] changed FIRM cells legalized as PLACED"
 
 # Pad the tie cells that have room for it
 # Antenna diodes that the flow placed abut some tie cells. Their padding is left off, since the
@@ -398,6 +411,9 @@ set_placement_padding -instances $padded -left 1 -right 1
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach inst $unfirmed {
+  $inst setPlacementStatus FIRM
 }
 check_placement -verbose
 
