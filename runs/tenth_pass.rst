@@ -1,0 +1,102 @@
+Tenth pass: clock pads in the ECO, a later round that balances again, and the ECO's setup aim
+==============================================================================================
+
+Where run clean_7d1395d left the tree
+-------------------------------------
+
+Run clean_7d1395d (runs/ninth_pass.rst) gave SIGNOFF PASS, and
+``make clock-tree`` failed on its ECO's database: 8,065 sinks from 2.633 to
+3.515 ns at ss, a skew of 0.882 ns. A dump of every sink's arrival on that
+database (sign-off's ss extraction, one session at 4 threads) showed:
+
+- The earliest sinks were the ungated port registers of rib 7 north
+  (``u_ul_ingress``, ``u_dl_egress``) and two SRAM clock pins, 2.633 to
+  2.83 ns, as on clean_246d5f9 (design review F23). The first round's
+  balance had sized their taps and runs down to clkbuf_2 already and ended
+  with its earliest sink at 2.634 ns.
+- The latest sinks were one run of ``u_config_sync`` eq_taps on rib 2 north
+  (14 flip-flops at 3.510 to 3.515 ns). The first round predicted its
+  latest sink at 3.321 ns; the routed first round read 3.511 ns, and the
+  later rounds, which balanced nothing, left it there.
+- Every early or late run's sinks lay within 10 ps of each other, so the
+  tree can be balanced run by run, above the leaves.
+
+The ECO's setup repair aimed at a margin of 0.05 ns, and sign-off read
++0.141 ns, 0.024 ns under what ``make correlation`` asks of the global-route
+stage (design review F25).
+
+Changes
+-------
+
+- 70bb178:
+
+  - The pads of early branches (``eco_clock.tcl``) are on, two rounds. A
+    clkbuf_2 goes in front of the highest rib, tap or gate whose sinks all
+    lie early. Only the pad's own new net gets the estimate. The parent net
+    keeps its extraction: OpenSTA makes the pin that leaves it a node of its
+    wires, and the pad's input reads the driver's arrival without the wire
+    to that point. In a probe on clean_7d1395d's second-round database, a
+    pad in front of ``clk_fishbone_rib7_north_tap4_run`` moved its sinks
+    from 2.666 to 2.820 ns, and its input read 0.018 ns before the pin it
+    replaced. ``estimate_changed_nets`` leaves such parent nets as they are.
+  - A later round measures the routed tree (every flop and macro clock pin
+    of ``core_clk`` at ss, as ``make clock-tree`` does). If its latest sink
+    or its skew lies within 0.03 ns of the specification's limits or over
+    them, the round pads and balances again on the extraction.
+  - The setup repair aims at the best of the flow's stage WNS less their
+    margins (the place, tree and global-route lines that ``make
+    correlation`` reads), plus a guard of 0.03 ns. On clean_7d1395d's flow
+    that is 0.265 - 0.10 + 0.03 = 0.195 ns. Round 1 buffers when sizing
+    leaves the WNS under the aim, and a later round repairs when the
+    extraction reads under the aim or under what round 1 left.
+
+- 398a2e6: a tree cell is FIRM, which the legalizer does not move. A FIRM
+  cell that the balance resized is now legalized as PLACED and made FIRM
+  again after. Without it the trial below stopped with DPL-0033:
+  ``clk_fishbone_rib2_north_2``, taken from clkbuf_8 back to clkbuf_16,
+  overlapped ``clk_fishbone_delay_9``.
+
+Trial trial_pad: a later round on clean_7d1395d's second round
+--------------------------------------------------------------
+
+``make eco-round ECO_VARIANT=trial ECO_ROUND=3`` at 6 threads, on copies of
+clean_7d1395d's ``round2.odb``, guides, extractions and target, with the
+flow logs of that run. It ran with commit 398a2e6's scripts; the first
+attempt, at 70bb178, stopped with the DPL-0033 above.
+
+.. code-block:: text
+
+   eco: round 3: setup aim 0.195 ns
+   eco: round 3: extracted: setup WNS 0.141 ns, TNS 0.0 ns, hold WNS 0.062 ns, TNS 0.0 ns, 0 slew and 0 capacitance misses
+   eco: round 3: core_clk at slow on 8065 sinks: 2.633 to 3.515 ns, skew 0.882 ns, within the guard of its limits or over them: balance again
+   eco_clock: pad 1: 10 delay cells, arrival 2.798 to 3.515 ns, skew 0.717 ns
+   eco_clock: pad 2: 1 delay cells, arrival 2.938 to 3.515 ns, skew 0.577 ns
+   eco_clock: batch 1: 23 swaps, arrival 2.992 to 3.447 ns, skew 0.455 ns, port registers 0.270 ns from the mean (83 s)
+   eco_clock: batch 2: 3 swaps, arrival 2.992 to 3.391 ns, skew 0.398 ns, port registers 0.152 ns from the mean (87 s)
+   eco_clock: core_clk within its limits after 25 swaps, by prediction
+   eco: round 3: 13 changed FIRM cells legalized as PLACED
+   eco: round 3: cells new 20, resized 32 (19 of them moved), other cells moved 5, removed 0
+   eco: round 3: wires cleared on 120 nets
+   eco: round 3: the route of the changed nets left 0 violations
+   eco: round 3: 2 antenna repair rounds, 0 nets over after them
+
+Ten pads went in front of ribs, and the second pad round put one more in
+front of rib 7 north. The round's own extraction, read by the sink dump at
+ss and by a check round (``ECO_ROUND=4``):
+
+============================  ======================  =====================
+Figure                        Predicted by the round  Extracted after route
+============================  ======================  =====================
+Earliest sink                 2.992 ns                2.989 ns
+Latest sink                   3.391 ns                3.459 ns
+Skew                          0.398 ns                0.470 ns
+Setup WNS (ss)                +0.240 ns               +0.235 ns
+Hold WNS (any corner)         +0.051 ns               +0.039 ns
+============================  ======================  =====================
+
+The latest sink is the same run of ``u_config_sync`` eq_taps. The round
+took its rib 2 north heads from clkbuf_8 back to clkbuf_16, and the route
+gave 0.068 ns more than the prediction. Both clock targets are met on this
+extraction (3.459 against 3.5 ns, 0.470 against 0.6 ns), but the trial is
+no sign-off: it has no sign-off run, and its database is not a ``make
+signoff`` result.
