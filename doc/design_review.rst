@@ -415,11 +415,16 @@ come from that review, which was given only the requirements and the section.
        window that ends at the latest sink, which holds the other 7,998 sinks
        on run clean_246d5f9. The balance, by swapping masters, does not
        delay them.
-     - Open. A pad of the early branches with clkbuf_2 delay cells before
-       the balance (``ECO_CLOCK_PAD_ROUNDS``, off) predicted 0.580 ns in a
-       trial, but its estimate of the long backbone nets that the cells join
-       overstated their slew, and the balance after it predicted 0.859 ns.
-     - ``make clock-tree``
+     - The ECO pads the early branches with clkbuf_2 cells before its
+       balance, two rounds (``ECO_CLOCK_PAD_ROUNDS``, commit 70bb178). The
+       parent net keeps its extraction and only the pad's own net is
+       estimated: an earlier trial that estimated the long backbone nets
+       as well overstated their slew and predicted 0.859 ns. A later round
+       whose routed tree lies within 0.03 ns of the limits pads and
+       balances again. On trial_pad, a later round on clean_7d1395d's
+       second round, the extraction read 2.989 to 3.459 ns, a skew of
+       0.470 ns (runs/tenth_pass.rst).
+     - ``make clock-tree``, trial_pad
    * - F24
      - serious
      - A later ECO round's detailed route that stopped on a pin without
@@ -443,10 +448,23 @@ come from that review, which was given only the requirements and the section.
        and sign-off read +0.141 ns, 0.024 ns under the global-route WNS less
        its 0.10 ns margin (+0.165 ns). The ECO's setup repair aims at a
        margin of 0.05 ns only.
-     - Open. The ECO's setup repair should aim at the global-route figure
-       less its margin, so that the ECO does not leave the extracted WNS
-       below what the stage estimate promised.
-     - ``make correlation``
+     - The ECO's setup repair aims at the best of the flow's stage WNS less
+       their margins, plus 0.03 ns (0.195 ns on clean_7d1395d's flow), and a
+       later round repairs when the extraction reads under that aim
+       (commit 70bb178). trial_pad's extraction read +0.235 ns.
+     - ``make correlation``, trial_pad
+   * - F26
+     - minor
+     - The clock tree's cells are FIRM, and the ECO's legalization moves
+       only PLACED cells. A tree cell that the balance sized up stayed
+       where it was: in trial_pad's first attempt
+       ``clk_fishbone_rib2_north_2``, taken from clkbuf_8 back to
+       clkbuf_16, overlapped ``clk_fishbone_delay_9`` and the legalizer
+       stopped (DPL-0033). The first rounds before had only sized tree cells
+       down.
+     - A changed FIRM cell is legalized as PLACED and made FIRM again after
+       (commit 398a2e6); trial_pad then legalized 13 such cells.
+     - trial_pad
    * - K1
      - serious
      - No backbone net can be a single stage within the 150 ps slew limit:
