@@ -638,8 +638,109 @@ for { set clock_pad_round 1 } { $clock_pad_round <= $clock_pad_rounds } { incr c
   puts [format "eco_clock: pad %d: %d delay cells, arrival %.3f to %.3f ns, skew %.3f ns" $clock_pad_round \
     [llength $clock_pads] $clock_earliest $clock_latest $spread]
 }
-if { [llength $clock_padded] } {
-  set clock_before [eco_clock_report "after [llength $clock_padded] delay cells"]
+
+# Take out the pads that late branches carry
+# The tree stage pads branches on its trial route, and the route can make a padded branch the
+# latest. On run clean_7d1395d's ECO the latest sinks, one run of u_config_sync eq_taps on rib 2
+# north, lay behind two clkbuf_2 pads of the tree stage (clk_fishbone_delay_3, 0.253 ns, and
+# clk_fishbone_delay_83, 0.277 ns, at ss on the first round's extraction of the run that followed it),
+# which the balance, by sizing, cannot take out. A pad (a delay cell with one load besides antenna
+# diodes) comes out where every sink below it lies after the latest aim and its earliest sink, less
+# the pad's own delay, stays inside the window that the aims set. Its load and diodes join its input
+# net, which keeps its extraction as a pad's parent does. The highest such pad on a path goes first,
+# and the tree is measured again between rounds.
+proc eco_clock_unpad_delay { name } {
+  set entry $::eco_clock_cell($name)
+  if { [dict get $entry role] ne "delay" || [llength [dict get $entry children]] != 1 || [llength [dict get $entry sinks]] } {
+    return ""
+  }
+  set inst [dict get $entry inst]
+  set loads 0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if { ![$iterm isOutputSignal] && [[$iterm getMTerm] getName] ne "DIODE" } {
+      incr loads
+    }
+  }
+  if { $loads != 1 } {
+    return ""
+  }
+  set before [eco_clock_arrival [sta::find_pin "[$inst getName]/A"] $::clock_scene]
+  set after [eco_clock_arrival [sta::find_pin "[$inst getName]/X"] $::clock_scene]
+  if { $before eq "" || $after eq "" } {
+    return ""
+  }
+  return [expr { $after - $before }]
+}
+
+proc eco_clock_unpad { name } {
+  set block [ord::get_db_block]
+  set inst [dict get $::eco_clock_cell($name) inst]
+  set input [$inst findITerm A]
+  set output [$inst findITerm X]
+  set net [$input getNet]
+  set out_net [$output getNet]
+  set moved {}
+  foreach iterm [$out_net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      lappend moved $iterm
+    }
+  }
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $input disconnect
+  $output disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  lappend ::eco_clock_kept [$net getName]
+}
+
+set clock_unpad_rounds [expr { $clock_batches > 0 ? [eco_clock_setting ECO_CLOCK_UNPAD_ROUNDS 2] : 0 }]
+set clock_unpadded {}
+for { set clock_unpad_round 1 } { $clock_unpad_round <= $clock_unpad_rounds } { incr clock_unpad_round } {
+  set clock_lower [expr { $clock_latest_aim - $clock_skew_aim }]
+  set clock_fits {}
+  foreach clock_name [array names eco_clock_cell] {
+    lassign $eco_clock_span($clock_name) early first late last
+    if { $early <= $clock_latest_aim } continue
+    set clock_step [eco_clock_unpad_delay $clock_name]
+    if { $clock_step ne "" && $early - $clock_step >= $clock_lower } {
+      dict set clock_fits $clock_name $clock_step
+    }
+  }
+  set clock_unpads {}
+  dict for {clock_name clock_step} $clock_fits {
+    set clock_higher 0
+    foreach clock_above [lrange [eco_clock_ancestors $clock_name] 1 end] {
+      if { [dict exists $clock_fits $clock_above] } {
+        set clock_higher 1
+        break
+      }
+    }
+    if { !$clock_higher } {
+      lappend clock_unpads $clock_name
+    }
+  }
+  foreach clock_name [lsort $clock_unpads] {
+    lassign $eco_clock_span($clock_name) early first late last
+    puts [format "eco_clock: unpad %d: %s (%s, %.3f ns) taken out, its sinks %.3f to %.3f ns" $clock_unpad_round $clock_name \
+      [[[dict get $eco_clock_cell($clock_name) inst] getMaster] getName] [dict get $clock_fits $clock_name] $early $late]
+    eco_clock_unpad $clock_name
+    lappend clock_unpadded $clock_name
+  }
+  if { ![llength $clock_unpads] } {
+    break
+  }
+  eco_clock_trace
+  array unset eco_clock_below
+  eco_clock_measure $clock_scene
+  lassign [eco_clock_figures [array names eco_clock_sink]] count clock_earliest mean clock_latest spread
+  puts [format "eco_clock: unpad %d: %d pads taken out, arrival %.3f to %.3f ns, skew %.3f ns" $clock_unpad_round \
+    [llength $clock_unpads] $clock_earliest $clock_latest $spread]
+}
+if { [llength $clock_padded] || [llength $clock_unpadded] } {
+  set clock_before [eco_clock_report "after [llength $clock_padded] delay cells added and [llength $clock_unpadded] taken out"]
 }
 set clock_original {}
 foreach clock_name [array names eco_clock_cell] {
