@@ -100,3 +100,46 @@ gave 0.068 ns more than the prediction. Both clock targets are met on this
 extraction (3.459 against 3.5 ns, 0.470 against 0.6 ns), but the trial is
 no sign-off: it has no sign-off run, and its database is not a ``make
 signoff`` result.
+
+Run clean_7d1395d-eco2: the first round with pads
+--------------------------------------------------
+
+``make signoff`` in the clone of run clean_7d1395d (/work/clean10), at commit
+70bb178, whose flow stages were up to date (the commits since 4500f90 change
+only the ECO's scripts and the records). The clone took 398a2e6 after its
+first round had legalized without a FIRM cell sized up, and 382fb78 (below)
+during its second round. The run's record follows once it ends.
+
+Its first round padded 13 branches and balanced, predicting 2.771 to 3.321
+ns. The routed first round read 2.877 to 3.521 ns at ss. The second round
+found it within the guard and balanced again: it repeated
+``clk_fishbone_rib2_north_5`` (0.504 ns of slew at ss), padded 12 more
+ribs, and its swaps stopped at 3.098 to 3.506 ns, the latest sinks still
+on rib 2 north.
+
+Trial unpad_trial: taking the tree stage's pads off late branches
+-----------------------------------------------------------------
+
+The latest sink's clock path on the first round's extraction (a probe
+``report_checks -format full_clock_expanded`` to
+``u_config_sync/eq_taps[87]``) runs through two clkbuf_2 pads that the tree
+stage put in on its trial route: ``clk_fishbone_delay_3`` (0.253 ns at ss)
+ahead of the rib 2 north head, and ``clk_fishbone_delay_83`` (0.277 ns)
+ahead of the run's clock gate. Sizing cannot take a pad out.
+
+Commit 382fb78 takes out a delay cell with one load (antenna diodes aside)
+whose sinks all lie after the latest aim (3.40 ns) and whose earliest sink,
+less the cell's own delay, stays at or after 3.40 - 0.50 ns. Its load
+joins its input net, which keeps its extraction. ``make eco-clock-trial``
+(4 threads) on the first-round database and extractions of the run above:
+
+.. code-block:: text
+
+   eco_clock: pad 1: 12 delay cells, arrival 3.014 to 3.584 ns, skew 0.571 ns
+   eco_clock: unpad 1: clk_fishbone_delay_83 (sky130_fd_sc_hd__clkbuf_2, 0.307 ns) taken out, its sinks 3.516 to 3.521 ns
+   eco_clock: unpad 1: 7 pads taken out, arrival 3.014 to 3.443 ns, skew 0.430 ns
+   eco_clock: batch 1: 2 swaps, arrival 3.014 to 3.390 ns, skew 0.376 ns, port registers 0.168 ns from the mean (72 s)
+   eco_clock: batch 2: window met
+   eco_clock: core_clk within its limits after 2 swaps, by prediction
+
+These are predictions on the extraction, with no route after them.
