@@ -101,14 +101,16 @@ extraction (3.459 against 3.5 ns, 0.470 against 0.6 ns), but the trial is
 no sign-off: it has no sign-off run, and its database is not a ``make
 signoff`` result.
 
-Run clean_7d1395d-eco2: the first round with pads
---------------------------------------------------
+Run eco_382fb78: the ECO with pads, the later-round balance and the setup aim
+------------------------------------------------------------------------------
 
-``make signoff`` in the clone of run clean_7d1395d (/work/clean10), at commit
-70bb178, whose flow stages were up to date (the commits since 4500f90 change
-only the ECO's scripts and the records). The clone took 398a2e6 after its
-first round had legalized without a FIRM cell sized up, and 382fb78 (below)
-during its second round. The run's record follows once it ends.
+``make signoff`` in the clone of run clean_7d1395d (/work/clean10), started
+at commit 70bb178. Its flow stages were up to date: the commits since
+4500f90, whose flow wrote the GDS, change only the ECO's scripts and the
+records. The ECO ran from its first extraction. The clone took 398a2e6
+after the first round had legalized (it had sized no FIRM cell up) and
+382fb78 (the unpad below) while the second round routed, so the third round
+ran the scripts of 382fb78.
 
 Its first round padded 13 branches and balanced, predicting 2.771 to 3.321
 ns. The routed first round read 2.877 to 3.521 ns at ss. The second round
@@ -131,7 +133,7 @@ Commit 382fb78 takes out a delay cell with one load (antenna diodes aside)
 whose sinks all lie after the latest aim (3.40 ns) and whose earliest sink,
 less the cell's own delay, stays at or after 3.40 - 0.50 ns. Its load
 joins its input net, which keeps its extraction. ``make eco-clock-trial``
-(4 threads) on the first-round database and extractions of the run above:
+(4 threads) on the first-round database and extractions of run eco_382fb78:
 
 .. code-block:: text
 

@@ -15,6 +15,8 @@ set slew_scene slow
 # net is therefore taken as this many times its half-perimeter, in resistance and capacitance alike.
 set slew_detour [expr { [info exists ::env(ECO_SLEW_DETOUR)] ? $::env(ECO_SLEW_DETOUR) : 1.4 }]
 set slew_fraction [expr { 1.0 - $slew_margin / 100.0 }]
+# The slowest input of a driver that stays over its threshold is brought under this fraction of it
+set slew_input_aim [expr { [info exists ::env(ECO_SLEW_INPUT_AIM)] ? $::env(ECO_SLEW_INPUT_AIM) : 0.6 }]
 
 # Check the buffer masters
 foreach name [concat $slew_buffers $slew_clock_buffers] {
@@ -238,10 +240,12 @@ proc buffer_far_loads { net driver threshold } {
   # Move the buffers toward the driver where the driver's own net still misses
   # A long wire from the driver to a group's centre can leave the driver pin over the threshold.
   # Shorter distances are tried, and the one with the lowest worst slew over all the nets is kept.
+  # A weak driver needs its buffer beside it: on run eco_382fb78 u_nco_ul/_6214_ (a2111oi_4) read
+  # 0.467 ns with its buffer a quarter of the way to its loads, by estimate (a trial of the slew repair on its fourth round's extraction).
   if { [worst_net_slew $net] > $threshold } {
     set best_fraction 1.0
     set best [tcl::mathfunc::max {*}[lmap item $nets { worst_net_slew $item }]]
-    foreach fraction {0.75 0.5 0.25} {
+    foreach fraction {0.75 0.5 0.25 0.1 0.0} {
       set worst [place_buffers $buffers $nets $driver_x $driver_y $fraction]
       if { $worst < $best } {
         set best $worst
@@ -256,6 +260,78 @@ proc buffer_far_loads { net driver threshold } {
     }
   }
   return [lmap entry $buffers { list [lindex $entry 0] [lindex $entry 2] }]
+}
+
+# Detour of a net's extracted route against its half-perimeter, at least slew_detour and at most 3
+# The buffers that split a net follow its route, so their nets are estimated with the detour that
+# the route gave the net itself. On run eco_382fb78 the third round put slew_buffer_107 on the 2-pin
+# net of repeater wire70650, estimated at 1.4 times its half-perimeter, and the round's route read
+# 0.525 ns at its input; the fourth round's slew_buffer_112 on the same net read 0.525 ns again.
+proc net_detour { net } {
+  set scene [sta::find_scene $::slew_scene]
+  set xs {}
+  set ys {}
+  foreach pin [get_pins -of_objects $net] {
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    lappend xs [expr { ([$box xMin] + [$box xMax]) / 2.0 }]
+    lappend ys [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
+  }
+  if { [llength $xs] < 2 } {
+    return $::slew_detour
+  }
+  set length [ord::dbu_to_microns [expr { round([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) }]]
+  set unit [expr { [est::wire_signal_capacitance $scene] * 1e6 }]
+  if { $length <= 0.0 || $unit <= 0.0 } {
+    return $::slew_detour
+  }
+  set wire [expr { [$net wire_capacitance $scene max] * 1e12 }]
+  return [expr { min(3.0, max($::slew_detour, $wire / ($unit * $length))) }]
+}
+
+# Size up the driver of a cell's slowest input
+# A complex gate at its largest size can stay over the limit on its own output with a slow input:
+# on run eco_382fb78 u_nco_ul/_6214_ (a2111oi_4) read 0.455 ns after sizing and a buffer, with 0.392 ns
+# at its input, and 0.514 ns after the route. The input net's driver is sized up within its family
+# until that input is under the given slew, without buffers.
+proc repair_input_slew { inst target } {
+  set worst_pin ""
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if { $slew > $worst } {
+      set worst $slew
+      set worst_pin $pin
+    }
+  }
+  if { $worst_pin eq "" || $worst <= $target } {
+    return ""
+  }
+  set net [get_nets -quiet -of_objects $worst_pin]
+  if { $net eq "" } {
+    return ""
+  }
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if { [llength $drivers] != 1 || [sta::is_clock [lindex $drivers 0]] } {
+    return ""
+  }
+  set driver_inst [[sta::sta_to_db_pin [lindex $drivers 0]] getInst]
+  if { [$driver_inst isDoNotTouch] || [[sta::sta_to_db_net $net] isDoNotTouch] || [[$driver_inst getMaster] isBlock] } {
+    return ""
+  }
+  set cell [get_lib_cells -of_objects [get_cells [$driver_inst getName]]]
+  set original [$cell name]
+  foreach size [larger_sizes $cell] {
+    replace_cell [get_cells [$driver_inst getName]] [lindex [get_lib_cells */$size] 0]
+    if { [get_property $worst_pin slew_max] <= $target } {
+      break
+    }
+  }
+  if { [[$driver_inst getMaster] getName] eq $original } {
+    return ""
+  }
+  return [format "%s %s -> %s, input %s %.3f -> %.3f ns" [$driver_inst getName] $original \
+    [[$driver_inst getMaster] getName] [get_full_name $worst_pin] $worst [get_property $worst_pin slew_max]]
 }
 
 # Stop here when only the procedures are wanted (the ECO's estimate of the nets that repair_design changed)
@@ -371,7 +447,10 @@ for { set pass 1 } { $pass <= $slew_passes } { incr pass } {
         [sta::sta_to_db_net [lindex $entry 1]] setSigType CLOCK
       }
     } else {
+      set default_detour $slew_detour
+      set slew_detour [net_detour $net]
       set buffers [buffer_far_loads $net $driver $threshold]
+      set slew_detour $default_detour
     }
     if { $buffers eq {} } {
       dict set unfixed $key "no pin over the threshold at the largest size"
@@ -383,6 +462,18 @@ for { set pass 1 } { $pass <= $slew_passes } { incr pass } {
       lassign $entry name buffer_net
       lappend buffered $name
       set worst [expr { max($worst, [worst_net_slew $buffer_net]) }]
+    }
+    # Size up the driver of the slowest input where the driver's own pin stays over
+    if { $worst > $threshold && [get_property $driver slew_max] > $threshold } {
+      set input_repair [repair_input_slew $inst [expr { $slew_input_aim * $threshold }]]
+      if { $input_repair ne "" } {
+        puts "eco_slew: input of [$inst getName]: $input_repair"
+        lappend resized [lindex $input_repair 0]
+        set worst [worst_net_slew $net]
+        foreach entry $buffers {
+          set worst [expr { max($worst, [worst_net_slew [lindex $entry 1]]) }]
+        }
+      }
     }
     if { $worst > $threshold } {
       set input_slew 0.0
