@@ -145,3 +145,68 @@ joins its input net, which keeps its extraction. ``make eco-clock-trial``
    eco_clock: core_clk within its limits after 2 swaps, by prediction
 
 These are predictions on the extraction, with no route after them.
+
+Run eco_382fb78, continued
+--------------------------
+
+The third round (scripts of 382fb78) read the second round's routed tree
+at 3.098 to 3.516 ns and balanced again: it took 20 pads of the tree stage
+off late branches and swapped one cell (``clk_fishbone_delay_163``, the
+rib 2 repeater, clkbuf_8 to clkbuf_16), predicting 3.033 to 3.392 ns. Its
+route stopped on DRT-1231 at ``u_config_sync/eq_shadow[227]`` RESET_B (an
+unchanged pin), and the new session routed the round to 0 violations.
+
+============================  ===================  ====================
+Round                         Predicted at ss      Routed, at ss
+============================  ===================  ====================
+1 (13 pads, swaps)            2.771 to 3.321 ns    2.877 to 3.521 ns
+2 (12 pads, 1 repeater)       3.098 to 3.506 ns    3.098 to 3.516 ns
+3 (20 pads out, 1 swap)       3.033 to 3.392 ns    3.037 to 3.404 ns
+============================  ===================  ====================
+
+The routed figures are the next round's own measure on its extraction
+(the third round's by the sink dump on ``round3_slow.spef``). Setup on the
+ECO's extraction went from +0.258 ns (the flow's database) to +0.194 ns
+after the first round, +0.386 ns after the second, and +0.387 ns after the
+third.
+
+The check round after the third (``eco_4``) read 2 pins over the slew limit
+at ss: ``slew_buffer_107/A`` (0.525 ns) and ``wire69459/A`` (0.506 ns). The
+third round's own slew repair had put them there or left them near the
+limit: it repaired 36 pins over 90% of the limit by estimate, and the route
+went past it. ``make signoff`` was stopped in the final report of the
+variant, before the sign-off command, because a sign-off with slew misses
+cannot pass. Commit fcd89dd raised the ECO's rounds to four, and ``make
+eco-round ECO_ROUND=4`` then ``ECO_ROUND=5`` (check) ran in the clone at
+that commit.
+
+The fourth round repaired the 2 pins (3 buffers, 2 cells resized) and its
+check read 3 pins over: ``slew_buffer_112/A`` (0.525 ns, a new buffer on the
+same long net of repeater ``wire70650``), ``slew_buffer_113/A`` and
+``u_nco_ul/_6214_/Y`` (0.514 ns, an a2111oi_4 at its largest size). The
+tree stayed at 3.037 to 3.404 ns, setup +0.386 ns, hold +0.057 ns.
+
+``make eco-round-finish ECO_ROUND=4`` and ``make signoff -o eco`` (the
+sign-off command and the project's checks without running the ECO again)
+ran on this fourth round, to read the sign-off figures of the tree and the
+correlation; its result is below.
+
+Slew repair changes (4764dbd)
+-----------------------------
+
+- The buffers that split a net are estimated with the detour that the
+  extraction gives the net itself, between 1.4 and 3 times its
+  half-perimeter, because they follow its route.
+- Where the driver's own net still misses, the buffers are also tried
+  beside the driver (fractions 0.1 and 0 of the way to their loads), which
+  a weak driver needs.
+- A driver at its largest size whose own pin stays over its threshold has
+  the driver of its slowest input sized up until that input is under 60% of
+  the threshold.
+- ``ECO_ROUNDS`` is five by default. A round with nothing to repair ends
+  the rounds.
+
+On copies of the fourth round's database and extractions (``make eco-round
+ECO_VARIANT=trial2 ECO_ROUND=5 ECO_STOP=slew``, 4 threads), the repair left
+0 pins over 90% of the limit by estimate, with 4 buffers; without the
+fractions 0.1 and 0 it left ``u_nco_ul/_6214_/Y`` at 0.467 ns by estimate.
