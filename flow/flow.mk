@@ -135,10 +135,11 @@ ECO_VARIANT ?= eco
 # Four rounds at most: the first routes the whole block again, the second mends what that route left,
 # the third mends the few nets the second's repair buffers left over the slew limit (run round3_2943646
 # read 0 slew and 0 capacitance misses after a third round, where clean_246d5f9 left 8 slew pins
-# after two), and the fourth and fifth what a round's own slew repair left (on run eco_382fb78 the
+# after two), and the later ones what a round's own slew repair left (on run eco_382fb78 the
 # third round repaired 36 pins near the limit and its route left 2 over it, 0.506 and 0.525 ns at ss;
-# the fourth left 3). A round that finds nothing to repair writes no database, and the rounds end there.
-ECO_ROUNDS ?= 5
+# the fourth and fifth left 3 each, and a sixth round ran). A round that finds nothing to repair
+# writes no database, and the rounds end there.
+ECO_ROUNDS ?= 6
 ECO_SOURCE_RESULTS = $(FLOW_WORK)/results/sky130hd/senlis_ifmux/$(ECO_SOURCE)
 # The flow's stage logs, whose WNS less its margins sets the setup aim of eco.tcl
 ECO_STAGE_LOGS = $(FLOW_WORK)/logs/sky130hd/senlis_ifmux/$(ECO_SOURCE)

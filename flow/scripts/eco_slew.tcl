@@ -242,7 +242,16 @@ proc buffer_far_loads { net driver threshold } {
   # Shorter distances are tried, and the one with the lowest worst slew over all the nets is kept.
   # A weak driver needs its buffer beside it: on run eco_382fb78 u_nco_ul/_6214_ (a2111oi_4) read
   # 0.467 ns with its buffer a quarter of the way to its loads, by estimate (a trial of the slew repair on its fourth round's extraction).
-  if { [worst_net_slew $net] > $threshold } {
+  # A net from a driver to a single buffer is a repeater chain: a new buffer at that buffer's place
+  # only moves the slew one stage on, so every distance is tried and the lowest worst slew is kept.
+  # On run eco_382fb78 the fifth round put slew_buffer_115 beside slew_buffer_112 at the end of the
+  # net of repeater wire70650, and the route read 0.534 ns at its input.
+  set chain 0
+  if { [llength $far] == 1 } {
+    set load_cell [sta::find_liberty_cell [[[[sta::sta_to_db_pin [lindex [lindex $far 0] 0]] getInst] getMaster] getName]]
+    set chain [expr { $load_cell ne "NULL" && [$load_cell is_buffer] }]
+  }
+  if { [worst_net_slew $net] > $threshold || $chain } {
     set best_fraction 1.0
     set best [tcl::mathfunc::max {*}[lmap item $nets { worst_net_slew $item }]]
     foreach fraction {0.75 0.5 0.25 0.1 0.0} {
@@ -251,7 +260,7 @@ proc buffer_far_loads { net driver threshold } {
         set best $worst
         set best_fraction $fraction
       }
-      if { $best <= $threshold } {
+      if { $best <= $threshold && !$chain } {
         break
       }
     }
@@ -414,6 +423,15 @@ for { set pass 1 } { $pass <= $slew_passes } { incr pass } {
     # Size the driver up within its family
     set cell [get_lib_cells -of_objects [get_cells [$inst getName]]]
     set original [$cell name]
+    # A driver at its largest size whose own pin is over first has its slowest input sped up
+    if { ![llength [larger_sizes $cell]] && [get_property $driver slew_max] > $threshold } {
+      set input_repair [repair_input_slew $inst [expr { $slew_input_aim * $threshold }]]
+      if { $input_repair ne "" } {
+        puts "eco_slew: input of [$inst getName]: $input_repair"
+        lappend resized [lindex $input_repair 0]
+        set pass_changed 1
+      }
+    }
     set met 0
     foreach size [larger_sizes $cell] {
       replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$size] 0]
