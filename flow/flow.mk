@@ -132,7 +132,7 @@ stage-final:
 # the last round.
 ECO_SOURCE ?= base
 ECO_VARIANT ?= eco
-# Four rounds at most: the first routes the whole block again, the second mends what that route left,
+# Six rounds at most: the first routes the whole block again, the second mends what that route left,
 # the third mends the few nets the second's repair buffers left over the slew limit (run round3_2943646
 # read 0 slew and 0 capacitance misses after a third round, where clean_246d5f9 left 8 slew pins
 # after two), and the later ones what a round's own slew repair left (on run eco_382fb78 the
