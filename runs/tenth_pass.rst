@@ -210,3 +210,47 @@ On copies of the fourth round's database and extractions (``make eco-round
 ECO_VARIANT=trial2 ECO_ROUND=5 ECO_STOP=slew``, 4 threads), the repair left
 0 pins over 90% of the limit by estimate, with 4 buffers; without the
 fractions 0.1 and 0 it left ``u_nco_ul/_6214_/Y`` at 0.467 ns by estimate.
+
+Sign-off of eco_382fb78 after its fourth round (eco_382fb78_r4)
+---------------------------------------------------------------
+
+``make eco-round-finish ECO_ROUND=4``, then ``make signoff -o eco`` in the
+clone (06:09 to 07:03), the clone at commit 4764dbd when the sign-off
+command started (the commits after fcd89dd change the slew repair and the
+records, which the command does not read):
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 1597 s
+           fail slew/func/ss_100C_1v60: 3 pins over; worst slew_buffer_112/A 0.5255 ns (at most 0.5), slew_buffer_113/A 0.5145 ns (at most 0.5)
+           fail slew/shift/ss_100C_1v60: 3 pins over; worst slew_buffer_112/A 0.5255 ns (at most 0.5), slew_buffer_113/A 0.5145 ns (at most 0.5)
+   SIGNOFF FAIL senlis_ifmux (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other item passed. Figures from the command's report:
+
+- Setup +0.386 / +2.928 / +3.901 ns (func at ss, tt, ff), +1.230 ns in shift
+  at ss.
+- Hold +0.238 / +0.097 / +0.057 ns.
+- Clock slew 137.8 ps at tt, port register skew 0.458 ns, mean core_clk
+  arrival 3.089 ns at ss.
+- Power 148.2 mW, IR drop 0.28% (4.98 mV).
+- Coverage 99.9% / 99.8%, mutants 96.7% / 95%.
+- Wire 4,928,625 um, 0 router violations; DRC, LVS, antenna, routing and
+  gatesim pass.
+
+The project's checks:
+
+- Beside the command, all passed: early-strobe and strobe-burst (BENCH
+  PASS), scan-sim (17 chains, 8,562 flip-flops, longest 513), xcheck on the
+  RTL and the netlist, and check-final.
+- ``make clock-tree`` passed: core_clk 8,065 sinks from 3.037 to 3.404 ns at
+  ss on sign-off's extraction, insertion delay 3.404 ns (limit 3.5 ns) and
+  skew 0.367 ns (limit 0.6 ns).
+- ``make correlation`` passed: layer R 0.968 to 1.001 and C 0.991 to 1.010 on
+  met1 to met4; the 200 worst paths +2.57% in mean (-0.81% to +6.97%); the
+  placement, tree and global-route WNS less their margins (+0.051, +0.064,
+  +0.165 ns) no better than the extracted +0.386 ns.
+
+The three slew pins are the ones that the fourth round's check had read:
+the ECO's later slew repair puts them there, and the route takes them past
+its estimate.
