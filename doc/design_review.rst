@@ -421,10 +421,13 @@ come from that review, which was given only the requirements and the section.
        estimated: an earlier trial that estimated the long backbone nets
        as well overstated their slew and predicted 0.859 ns. A later round
        whose routed tree lies within 0.03 ns of the limits pads and
-       balances again. On trial_pad, a later round on clean_7d1395d's
-       second round, the extraction read 2.989 to 3.459 ns, a skew of
-       0.470 ns (runs/tenth_pass.rst).
-     - ``make clock-tree``, trial_pad
+       balances again, and takes out the tree stage's pads where a late
+       branch carries them (commit 382fb78). On trial_pad, a later round on
+       clean_7d1395d's second round, the extraction read 2.989 to 3.459 ns,
+       a skew of 0.470 ns. On run eco_382fb78_r4 ``make clock-tree`` passed
+       on sign-off's extraction: 3.037 to 3.404 ns, a skew of 0.367 ns
+       (runs/tenth_pass.rst).
+     - ``make clock-tree``, trial_pad, eco_382fb78_r4
    * - F24
      - serious
      - A later ECO round's detailed route that stopped on a pin without
@@ -451,8 +454,10 @@ come from that review, which was given only the requirements and the section.
      - The ECO's setup repair aims at the best of the flow's stage WNS less
        their margins, plus 0.03 ns (0.195 ns on clean_7d1395d's flow), and a
        later round repairs when the extraction reads under that aim
-       (commit 70bb178). trial_pad's extraction read +0.235 ns.
-     - ``make correlation``, trial_pad
+       (commit 70bb178). trial_pad's extraction read +0.235 ns, and on run
+       eco_382fb78_r4 sign-off read +0.386 ns and ``make correlation``
+       passed.
+     - ``make correlation``, trial_pad, eco_382fb78_r4
    * - F26
      - minor
      - The clock tree's cells are FIRM, and the ECO's legalization moves
@@ -465,6 +470,24 @@ come from that review, which was given only the requirements and the section.
      - A changed FIRM cell is legalized as PLACED and made FIRM again after
        (commit 398a2e6); trial_pad then legalized 13 such cells.
      - trial_pad
+   * - F27
+     - serious
+     - The ECO's slew repair in a later round works on estimates of the
+       nets it changes, and its route can take them past the limit. On run
+       eco_382fb78 the third, fourth and fifth rounds each left 2 or 3 pins
+       over 0.5 ns at ss (0.506 to 0.534 ns) after their routes, where the
+       estimate had put every pin under 0.45 ns: a buffer at the end of
+       repeater ``wire70650``'s long net, moved each round to the next
+       buffer's place, and ``u_nco_ul/_6214_`` (a2111oi_4 at its largest
+       size, 0.392 ns at its input), which stayed at 0.513 ns with its
+       buffer 13 um away. Sign-off of the fourth round failed
+       ``electrical`` on these 3 pins.
+     - Open. Commits 4764dbd and 63333af estimate a split net with the
+       detour that its extraction shows, try a buffer beside a weak driver
+       and every distance on a repeater chain, and speed up the slowest
+       input of a driver at its largest size. Their first routed round is
+       the sixth of run eco_382fb78 (runs/tenth_pass.rst).
+     - Sign-off ``electrical`` (slew)
    * - K1
      - serious
      - No backbone net can be a single stage within the 150 ps slew limit:
