@@ -254,3 +254,64 @@ The project's checks:
 The three slew pins are the ones that the fourth round's check had read:
 the ECO's later slew repair puts them there, and the route takes them past
 its estimate.
+
+Sign-off of eco_382fb78 after its sixth round (eco_382fb78_r6)
+--------------------------------------------------------------
+
+The fifth round (``make eco-round ECO_ROUND=5`` at commit 4764dbd) repaired
+the 3 pins, by estimate to under 90% of the limit, and its check read 3
+pins over again (``slew_buffer_115/A`` 0.534 ns, ``slew_buffer_116/A`` and
+``u_nco_ul/_6214_/Y`` 0.513 ns). Its sign-off was not run. The sixth round
+(``make eco-round ECO_ROUND=6`` at commit 63333af, the repeater chain and
+the slow-input sizing of F27) sized up 3 cells and added 3 cells, and its
+check (``ECO_ROUND=7``) read setup +0.364 ns, hold +0.057 ns, 0 slew and 0
+capacitance misses. ``make eco-round-finish ECO_ROUND=6`` wrote the
+variant's final database and GDS, and ``make signoff -o eco`` ran the
+sign-off command and the project's checks on it (07:18 to 08:15), the
+clone at commit 804a2ad:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 2006 s
+   PASS  slack        45 of 45 items passed, 2009 s
+   PASS  clocks       16 of 16 items passed, 2351 s
+   SIGNOFF PASS senlis_ifmux: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   clock_tree_report: PASS  core_clk insertion delay 3.404 ns, limit 3.500 ns
+   clock_tree_report: PASS  core_clk skew 0.367 ns, limit 0.600 ns
+   correlation: PASS paths: 200 endpoints, estimated arrival +2.48% in mean, 2.48% in mean magnitude, -0.46% to +6.25%
+   correlation: PASS grt: WNS 0.265 ns less margin 0.10 ns is 0.165 ns, extracted 0.364 ns
+   correlation: PASS: all correlation checks
+
+Figures from the command's report and the project's checks:
+
+- Setup +0.364 / +2.928 / +3.901 ns (func at ss, tt, ff), +1.258 ns in shift
+  at ss.
+- Hold +0.238 / +0.097 / +0.057 ns.
+- Electrical 19 of 19: no slew or capacitance miss at any corner.
+- Clock slew 137.8 ps at tt, port register skew 0.458 ns.
+- ``make clock-tree``: 8,065 sinks from 3.037 to 3.404 ns at ss on
+  sign-off's extraction, insertion delay 3.404 ns, skew 0.367 ns.
+- ``make correlation``: layer R 0.968 to 1.001 and C 0.991 to 1.010 on
+  met1 to met4, the 200 worst paths +2.48% in mean, and every stage margin
+  met against +0.364 ns.
+- Power 148.2 mW, IR drop 0.28% (4.98 mV), coverage 99.9% / 99.8%,
+  mutants 96.7% / 95% (survivors 30 and 103, set aside 13, 16, 33, 94 and
+  106 by rule).
+- Wire 4,928,711 um, 144,508 placed cells, 0 router violations.
+- Beside the command, all passed: early-strobe, strobe-burst, scan-sim (17
+  chains, 8,562 flip-flops, longest 513), xcheck on the RTL and the netlist,
+  and check-final.
+
+This is not one ``make signoff`` from a clean checkout. The flow is ``make
+final`` of commit 4500f90 in a clean clone; ``make signoff`` ran the ECO's
+first three rounds (scripts of 70bb178 to 382fb78) and was stopped before
+the sign-off command; rounds 4 to 6 ran one at a time with ``make
+eco-round`` at fcd89dd, 4764dbd and 63333af, each round's scripts newer
+than the last; and the sign-off command and the checks ran by ``make
+signoff -o eco``. ``make signoff`` at commit 804a2ad, which runs up to six
+rounds with the scripts of the last, has not been run from a clean
+checkout, and its rounds may differ from these.
+
+The database leaves the tree stage's structure as it was (design review
+K1 to K4): the ECO meets the tree's targets by pads, by taking pads off and
+by sizing, on the routed database.
