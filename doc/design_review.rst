@@ -482,12 +482,15 @@ come from that review, which was given only the requirements and the section.
        size, 0.392 ns at its input), which stayed at 0.513 ns with its
        buffer 13 um away. Sign-off of the fourth round failed
        ``electrical`` on these 3 pins.
-     - Open. Commits 4764dbd and 63333af estimate a split net with the
-       detour that its extraction shows, try a buffer beside a weak driver
-       and every distance on a repeater chain, and speed up the slowest
-       input of a driver at its largest size. Their first routed round is
-       the sixth of run eco_382fb78 (runs/tenth_pass.rst).
-     - Sign-off ``electrical`` (slew)
+     - Commits 4764dbd and 63333af estimate a split net with the detour
+       that its extraction shows, try a buffer beside a weak driver and
+       every distance on a repeater chain, and speed up the slowest input
+       of a driver at its largest size. The fifth round, with the first
+       two only, left 3 pins over again; the sixth, with all four, left
+       none, and sign-off of run eco_382fb78_r6 passed ``electrical`` (19
+       of 19). One routed round is all the evidence: a full ECO with these
+       rules from its first round has not been run (runs/tenth_pass.rst).
+     - Sign-off ``electrical`` (slew), eco_382fb78_r6
    * - K1
      - serious
      - No backbone net can be a single stage within the 150 ps slew limit:
