@@ -8,7 +8,7 @@ one 15.36 Msps composite. In the downlink it equalizes the composite, mixes
 each carrier down and decimates it by four. A register ring on its own
 12.5 MHz clock configures it.
 
-![Routed layout of run clean_7d1395d](runs/images/route_clean_7d1395d_small.png)
+![Routed layout of run eco_382fb78_r6](runs/images/route_eco_382fb78_small.png)
 
 The specification is in `doc/`: the design and its budgets in
 `doc/specification.rst`, ports and registers in `doc/interface.rst`, unit
@@ -18,43 +18,54 @@ technology set-up in `doc/technology_setup.rst`.
 
 ## Status
 
-The sign-off command passes. `make signoff` in a clean clone (run
-`clean_7d1395d`, runs/ninth_pass.rst) gave
+The sign-off command passes, and every project check passes, on the ECO's
+database of run `eco_382fb78_r6` (runs/tenth_pass.rst):
 `SIGNOFF PASS senlis_ifmux: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`.
+`signoff/pending` is empty.
 
-How that run was made:
+How that run was made. It is not one `make signoff` from a clean checkout:
 
-- The flow to GDS is `make final` of commit 4500f90, with an empty build
-  folder.
-- `make signoff` then ran in the same clone at commit 6f148ac. Its flow
-  stages were up to date, because the commits between changed only the
-  ECO's scripts.
-- The clone took commits up to 7d1395d while the ECO ran. The last of them
-  takes the slew row out of `signoff/pending`, after the ECO's last
-  extraction read 0 slew misses.
+- The flow to GDS is `make final` of commit 4500f90 in a clean clone with an
+  empty build folder (the flow of run clean_7d1395d).
+- `make signoff` ran in that clone from commit 70bb178. Its flow stages were
+  up to date, since later commits change only the ECO's scripts and the
+  records. It ran the ECO's first three rounds and was stopped before the
+  sign-off command, because the third round's check read 2 slew pins over
+  the limit.
+- Rounds 4, 5 and 6 ran one at a time with `make eco-round`, at commits
+  fcd89dd, 4764dbd and 63333af, each with newer slew repair scripts.
+  The rounds after the third each left 2 or 3 slew pins until the sixth
+  (design review F27).
+- `make eco-round-finish` wrote the final database and GDS, and `make
+  signoff -o eco` at commit 804a2ad ran the sign-off command and the
+  project's checks without running the ECO again.
 
-The ECO's second round stopped on a pin without access point. From commit
-6f148ac such a round goes on in a new session, and that session routed the
-round's 622 changed nets to 0 violations. On run clean_00a4557 the same stop
-had led to a route of the whole block. The third round found nothing to
-repair.
+`make signoff` at the current commit runs up to six ECO rounds with the
+latest scripts from the first round. It has not been run from a clean
+checkout, and its rounds may differ from these.
+
+What changed in the ECO (runs/tenth_pass.rst, design review F23, F25 to
+F27):
+
+- Clock pads on early branches and pads taken off late ones, with a new
+  balance in any later round whose routed tree lies within 0.03 ns of the
+  limits. `make clock-tree` passes: insertion delay 3.404 ns, skew
+  0.367 ns (on clean_7d1395d 3.515 ns and 0.882 ns).
+- The setup repair aims at the flow's stage WNS less their margins. `make
+  correlation` passes, every stage margin against +0.364 ns extracted.
+- The slew repair of later rounds estimates with each net's extracted
+  detour, puts a weak driver's buffer beside it, tries every distance on a
+  repeater chain, and speeds up the slowest input of a driver at its
+  largest size.
 
 The project's checks beside the sign-off command passed: early-strobe,
-strobe-burst, scan-sim, xcheck on the RTL and the netlist, and check-final.
-Two checks after it failed, each with a row in `signoff/pending`:
-
-- `make clock-tree`: insertion delay 3.515 ns against 3.5 ns, and skew
-  0.882 ns against 0.6 ns. This row lists the attempts made on the tree.
-- `make correlation`: the global-route stage margin. The global-route WNS
-  less its 0.10 ns margin is 0.024 ns better than the extracted WNS
-  (+0.165 ns against +0.141 ns), because the ECO spends setup slack (design
-  review F25).
-  - The 200 worst paths (+2.53%), layer R and C, and the placement and tree
-    margins passed.
+strobe-burst, scan-sim, xcheck on the RTL and the netlist, and
+check-final. The two after it passed: clock-tree and correlation.
 
 Earlier runs are recorded in runs/ and listed in runs/README.md.
-Clean_246d5f9 signed off OPEN on 8 slew pins. Clean_00a4557 lost its build
-with the machine before its verdict.
+Clean_7d1395d gave SIGNOFF PASS with the clock tree and one correlation
+margin failing, clean_246d5f9 signed off OPEN on 8 slew pins, and
+clean_00a4557 lost its build with the machine before its verdict.
 
 The RTL was frozen at commit 4244f9b. Three changes followed, each for a
 failing run or a review finding (runs/rtl_fixes.rst): the equalizer's early
@@ -65,9 +76,9 @@ of 2,805.08 by 2,244.00 um in a die of 2,825.32 by 2,265.76 um, 6,401,497 um2,
 derived in the specification's Floorplan section.
 
 Bench figures come from the sign-off command's `bench`, `coverage` and
-`mutants` checks. Layout figures come from run `clean_7d1395d` (the ECO's
-database of `make signoff`, see Status), through the sign-off command and
-the project's checks, unless a row names another run.
+`mutants` checks. Layout figures come from run `eco_382fb78_r6` (the ECO's
+database after its sixth round, see Status), through the sign-off command
+and the project's checks, unless a row names another run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -79,31 +90,32 @@ the project's checks, unless a row names another run.
 | Relock after an early strobe | every output that no relock spans matches, from the fourth block after it at the latest | 659 of 659 compared outputs match at 40e9174 | `make early-strobe` |
 | Relock after a strobe burst | every output that no relock spans matches, from the fourth block after it at the latest | 721 of 721 outputs before the burst and 16 of 16 of carrier 1 after it match at 40e9174, 232 of 232 bursts pass | `make strobe-burst`, `make burst-sweep` |
 | Coverage | 90% of lines and branches | 99.9%, 99.8% | signoff `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% | signoff `mutants` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 95% | signoff `mutants` |
 | Gate-level bench | every run on both netlists | every run passes (24 of 24 items) | signoff `gatesim` |
 | Scan shift | all 17 chains | 17 pass, 8,562 flip-flops, longest 513 | `make scan-sim` |
 | Cell count | about 38,000 | 115,464 (110,379 logic cells) at `CARRIERS` = 2, synthesized | signoff `size` |
 | Outline | 1.25:1 at 44% | core 2,805 x 2,244 um, die 2,825 x 2,266 um, 6,401,497 um2 | signoff `goals` |
-| Setup at ss_100C_1v60 | met at 13.02 ns | WNS +0.141 ns in func, +1.238 ns in shift | signoff `slack` |
-| Hold at ss, tt and ff | met | WNS +0.342, +0.151, +0.062 ns | signoff `slack` |
+| Setup at ss_100C_1v60 | met at 13.02 ns | WNS +0.364 ns in func, +1.258 ns in shift | signoff `slack` |
+| Hold at ss, tt and ff | met | WNS +0.238, +0.097, +0.057 ns | signoff `slack` |
 | Slew, capacitance | none over the limits | none at ss, tt or ff | signoff `electrical` |
-| Power | | 147.8 mW | signoff `power` |
-| Clock insertion delay, skew | 3.5 ns, 0.6 ns | 3.515 ns, 0.882 ns (on clean_246d5f9 3.402 ns and 0.764 ns) | `make clock-tree` |
-| Clock slew | 150 ps | 143.6 ps at tt | signoff `clocks` |
-| Port register skew | 0.5 ns | 0.453 ns | signoff `clocks` |
-| Static IR drop | 2.5% | 0.27% (4.9 mV), fed at the met5 strap ends | signoff `ir` |
+| Power | | 148.2 mW | signoff `power` |
+| Clock insertion delay, skew | 3.5 ns, 0.6 ns | 3.404 ns, 0.367 ns at ss (3.515 ns and 0.882 ns on clean_7d1395d) | `make clock-tree` |
+| Clock slew | 150 ps | 137.8 ps at tt | signoff `clocks` |
+| Port register skew | 0.5 ns | 0.458 ns | signoff `clocks` |
+| Static IR drop | 2.5% | 0.28% (4.98 mV), fed at the met5 strap ends | signoff `ir` |
 | Antenna | clean | clean | signoff `antenna` |
 | Routing, LVS | clean | clean | signoff `routing`, `lvs` |
 | DRC | clean | clean | signoff `drc` |
-| Correlation, R and C | within 5% | R 0.968 to 1.001, C 0.992 to 1.011 on met1 to met4 (13,506 nets over 100 um) | `make correlation` |
-| Correlation, 200 worst paths | within 3% | +2.53% in mean (-0.78% to +7.67%) on the ECO's database, estimated by a new global route | `make correlation` |
-| Stage WNS less margin against extracted | no better | +0.051, +0.064 ns at placement and tree (met), +0.165 ns at global route (missed by 0.024 ns) against +0.141 ns | `make correlation` |
+| Correlation, R and C | within 5% | R 0.968 to 1.001, C 0.991 to 1.010 on met1 to met4 (13,515 nets over 100 um) | `make correlation` |
+| Correlation, 200 worst paths | within 3% | +2.48% in mean (-0.46% to +6.25%) on the ECO's database, estimated by a new global route | `make correlation` |
+| Stage WNS less margin against extracted | no better | +0.051, +0.064, +0.165 ns at placement, tree and global route against +0.364 ns (met) | `make correlation` |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written on run eco_cffd478 (not signed off, see Release 1.0) with pin and grid lists, SPEF and Liberty at ss, tt and ff, SDC for func and shift, the technology set-up and a manifest; their check passes | `make views` |
 
 ## Release 1.0
 
-Release 1.0 is not signed off. It was written before run `clean_7d1395d`,
-whose database has no views yet (`make views` was not run on it). It hands
+Release 1.0 is not signed off. It was written before runs `clean_7d1395d`
+and `eco_382fb78_r6`, whose databases have no views yet (`make views` was
+not run on them). It hands
 off the ECO's database of run
 `clean_246d5f9` (`make signoff` of commit 246d5f9, see Status), whose sign-off
 verdict was `SIGNOFF OPEN senlis_ifmux (not signed off): 28 passed; open:
@@ -184,6 +196,12 @@ flow took 2 h to GDS, and `make signoff` on it took 2 h 57 min:
 - about 2 h for the ECO and its GDS (the third round had nothing to repair)
 - 46 min for the sign-off command
 - 10 min for the checks after it
+
+The ECO now runs up to six rounds, each ending the rounds when it finds
+nothing to repair. On run `eco_382fb78` the first three rounds took about
+2 h 10 min (03:33 to 05:45) and each later round 20 to 25 minutes with its
+extraction, and the sign-off command and the checks after it took 57 min
+(07:18 to 08:15).
 
 | Target | What it does |
 |---|---|
