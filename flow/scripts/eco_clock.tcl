@@ -562,6 +562,24 @@ set clock_before [eco_clock_report "before"]
 # the parent net the estimate as well, and on clean_246d5f9's flow database (make eco-clock-trial)
 # that estimate of a long backbone net put 0.689 ns of slew on clk_fishbone_delay_29/A and the
 # balance after it ended at 0.859 ns of skew.
+# The cells of a dict's keys that have no ancestor among its keys
+proc eco_clock_highest { fits } {
+  set highest {}
+  foreach name [dict keys $fits] {
+    set higher 0
+    foreach above [lrange [eco_clock_ancestors $name] 1 end] {
+      if { [dict exists $fits $above] } {
+        set higher 1
+        break
+      }
+    }
+    if { !$higher } {
+      lappend highest $name
+    }
+  }
+  return $highest
+}
+
 proc eco_clock_pad_fits { name lower upper step } {
   lassign $::eco_clock_span($name) early first late last
   return [expr { [dict get $::eco_clock_cell($name) role] in {rib tap gate} && $early < $lower - $step / 2 && $late + $step <= $upper }]
@@ -607,20 +625,13 @@ for { set clock_pad_round 1 } { $clock_pad_round <= $clock_pad_rounds } { incr c
   lassign [eco_clock_figures [array names eco_clock_sink]] count clock_earliest mean clock_latest spread
   set clock_upper [expr { max($clock_latest_aim, $clock_latest) }]
   set clock_lower [expr { $clock_upper - $clock_skew_aim }]
-  set clock_pads {}
+  set clock_fits {}
   foreach clock_name [array names eco_clock_cell] {
-    if { ![eco_clock_pad_fits $clock_name $clock_lower $clock_upper $clock_pad_step] } continue
-    set clock_higher 0
-    foreach clock_above [lrange [eco_clock_ancestors $clock_name] 1 end] {
-      if { [eco_clock_pad_fits $clock_above $clock_lower $clock_upper $clock_pad_step] } {
-        set clock_higher 1
-        break
-      }
-    }
-    if { !$clock_higher } {
-      lappend clock_pads $clock_name
+    if { [eco_clock_pad_fits $clock_name $clock_lower $clock_upper $clock_pad_step] } {
+      dict set clock_fits $clock_name 1
     }
   }
+  set clock_pads [eco_clock_highest $clock_fits]
   foreach clock_name [lsort $clock_pads] {
     lassign $eco_clock_span($clock_name) early first late last
     set clock_delay [eco_clock_pad $clock_name]
@@ -709,19 +720,7 @@ for { set clock_unpad_round 1 } { $clock_unpad_round <= $clock_unpad_rounds } { 
       dict set clock_fits $clock_name $clock_step
     }
   }
-  set clock_unpads {}
-  dict for {clock_name clock_step} $clock_fits {
-    set clock_higher 0
-    foreach clock_above [lrange [eco_clock_ancestors $clock_name] 1 end] {
-      if { [dict exists $clock_fits $clock_above] } {
-        set clock_higher 1
-        break
-      }
-    }
-    if { !$clock_higher } {
-      lappend clock_unpads $clock_name
-    }
-  }
+  set clock_unpads [eco_clock_highest $clock_fits]
   foreach clock_name [lsort $clock_unpads] {
     lassign $eco_clock_span($clock_name) early first late last
     puts [format "eco_clock: unpad %d: %s (%s, %.3f ns) taken out, its sinks %.3f to %.3f ns" $clock_unpad_round $clock_name \

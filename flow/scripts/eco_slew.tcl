@@ -109,6 +109,22 @@ proc larger_sizes { cell } {
 # wire capacitance stays zero), so each net is given a pi model instead, from the half-perimeter
 # of its pins, times the detour factor, on the signal layers' resistance and capacitance of each
 # scene. The model includes the pin capacitance, as STA expects.
+# Half-perimeter of the centres of a net's cells, in um
+proc pins_span { net } {
+  set xs {}
+  set ys {}
+  foreach pin [get_pins -of_objects $net] {
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    lappend xs [expr { ([$box xMin] + [$box xMax]) / 2.0 }]
+    lappend ys [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
+  }
+  if { [llength $xs] < 2 } {
+    return 0.0
+  }
+  return [ord::dbu_to_microns [expr { round([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) }]]
+}
+
 proc estimate_nets { nets } {
   est::set_parasitics_src placement
   foreach net $nets {
@@ -119,20 +135,14 @@ proc estimate_nets { nets } {
   foreach net $nets {
     set driver {}
     set loads {}
-    set xs {}
-    set ys {}
     foreach pin [get_pins -of_objects $net] {
-      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
-      lappend xs [expr { ([$box xMin] + [$box xMax]) / 2.0 }]
-      lappend ys [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
       if { [get_property $pin direction] eq "output" } {
         set driver $pin
       } else {
         lappend loads $pin
       }
     }
-    set length [expr { $::slew_detour * [ord::dbu_to_microns [expr { round([tcl::mathfunc::max {*}$xs] \
-      - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) }]] }]
+    set length [expr { $::slew_detour * [pins_span $net] }]
     foreach scene [sta::scenes] {
       set resistance [expr { [est::wire_signal_resistance $scene] * 1e-9 * $length }]
       set capacitance [expr { [est::wire_signal_capacitance $scene] * 1e6 * $length }]
@@ -278,18 +288,7 @@ proc buffer_far_loads { net driver threshold } {
 # 0.525 ns at its input; the fourth round's slew_buffer_112 on the same net read 0.525 ns again.
 proc net_detour { net } {
   set scene [sta::find_scene $::slew_scene]
-  set xs {}
-  set ys {}
-  foreach pin [get_pins -of_objects $net] {
-    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
-    lappend xs [expr { ([$box xMin] + [$box xMax]) / 2.0 }]
-    lappend ys [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
-  }
-  if { [llength $xs] < 2 } {
-    return $::slew_detour
-  }
-  set length [ord::dbu_to_microns [expr { round([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) }]]
+  set length [pins_span $net]
   set unit [expr { [est::wire_signal_capacitance $scene] * 1e6 }]
   if { $length <= 0.0 || $unit <= 0.0 } {
     return $::slew_detour
