@@ -562,6 +562,14 @@ set clock_before [eco_clock_report "before"]
 # the parent net the estimate as well, and on clean_246d5f9's flow database (make eco-clock-trial)
 # that estimate of a long backbone net put 0.689 ns of slew on clk_fishbone_delay_29/A and the
 # balance after it ended at 0.859 ns of skew.
+# Trace and measure the tree again after cells came in or out, and give its figures
+proc eco_clock_retrace {} {
+  eco_clock_trace
+  array unset ::eco_clock_below
+  eco_clock_measure $::clock_scene
+  return [eco_clock_figures [array names ::eco_clock_sink]]
+}
+
 # The cells of a dict's keys that have no ancestor among its keys
 proc eco_clock_highest { fits } {
   set highest {}
@@ -642,10 +650,7 @@ for { set clock_pad_round 1 } { $clock_pad_round <= $clock_pad_rounds } { incr c
   if { ![llength $clock_pads] } {
     break
   }
-  eco_clock_trace
-  array unset eco_clock_below
-  eco_clock_measure $clock_scene
-  lassign [eco_clock_figures [array names eco_clock_sink]] count clock_earliest mean clock_latest spread
+  lassign [eco_clock_retrace] count clock_earliest mean clock_latest spread
   puts [format "eco_clock: pad %d: %d delay cells, arrival %.3f to %.3f ns, skew %.3f ns" $clock_pad_round \
     [llength $clock_pads] $clock_earliest $clock_latest $spread]
 }
@@ -731,10 +736,7 @@ for { set clock_unpad_round 1 } { $clock_unpad_round <= $clock_unpad_rounds } { 
   if { ![llength $clock_unpads] } {
     break
   }
-  eco_clock_trace
-  array unset eco_clock_below
-  eco_clock_measure $clock_scene
-  lassign [eco_clock_figures [array names eco_clock_sink]] count clock_earliest mean clock_latest spread
+  lassign [eco_clock_retrace] count clock_earliest mean clock_latest spread
   puts [format "eco_clock: unpad %d: %d pads taken out, arrival %.3f to %.3f ns, skew %.3f ns" $clock_unpad_round \
     [llength $clock_unpads] $clock_earliest $clock_latest $spread]
 }
