@@ -426,8 +426,9 @@ come from that review, which was given only the requirements and the section.
        clean_7d1395d's second round, the extraction read 2.989 to 3.459 ns,
        a skew of 0.470 ns. On run eco_382fb78_r4 ``make clock-tree`` passed
        on sign-off's extraction: 3.037 to 3.404 ns, a skew of 0.367 ns
-       (runs/tenth_pass.rst).
-     - ``make clock-tree``, trial_pad, eco_382fb78_r4
+       (runs/tenth_pass.rst). On the closing run clean_6039362 it passed
+       at 2.962 to 3.405 ns, a skew of 0.443 ns (runs/eleventh_pass.rst).
+     - ``make clock-tree``, trial_pad, eco_382fb78_r4, clean_6039362
    * - F24
      - serious
      - A later ECO round's detailed route that stopped on a pin without
@@ -456,8 +457,10 @@ come from that review, which was given only the requirements and the section.
        later round repairs when the extraction reads under that aim
        (commit 70bb178). trial_pad's extraction read +0.235 ns, and on run
        eco_382fb78_r4 sign-off read +0.386 ns and ``make correlation``
-       passed.
-     - ``make correlation``, trial_pad, eco_382fb78_r4
+       passed. On the closing run clean_6039362 sign-off read +0.200 ns,
+       0.035 ns over the global-route stage's +0.165 ns, and
+       ``make correlation`` passed.
+     - ``make correlation``, trial_pad, eco_382fb78_r4, clean_6039362
    * - F26
      - minor
      - The clock tree's cells are FIRM, and the ECO's legalization moves
@@ -488,9 +491,11 @@ come from that review, which was given only the requirements and the section.
        of a driver at its largest size. The fifth round, with the first
        two only, left 3 pins over again; the sixth, with all four, left
        none, and sign-off of run eco_382fb78_r6 passed ``electrical`` (19
-       of 19). One routed round is all the evidence: a full ECO with these
-       rules from its first round has not been run (runs/tenth_pass.rst).
-     - Sign-off ``electrical`` (slew), eco_382fb78_r6
+       of 19). The closing run clean_6039362 used these rules from its
+       first round. Its third round's route left 0 slew pins, its fourth
+       round found nothing to repair, and sign-off passed ``electrical``
+       (19 of 19; runs/eleventh_pass.rst).
+     - Sign-off ``electrical`` (slew), eco_382fb78_r6, clean_6039362
    * - K1
      - serious
      - No backbone net can be a single stage within the 150 ps slew limit:

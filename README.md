@@ -8,7 +8,7 @@ one 15.36 Msps composite. In the downlink it equalizes the composite, mixes
 each carrier down and decimates it by four. A register ring on its own
 12.5 MHz clock configures it.
 
-![Routed layout of run eco_382fb78_r6](runs/images/route_eco_382fb78_small.png)
+![Routed layout of run clean_6039362](runs/images/route_clean_6039362_small.png)
 
 The specification is in `doc/`: the design and its budgets in
 `doc/specification.rst`, ports and registers in `doc/interface.rst`, unit
@@ -18,52 +18,33 @@ technology set-up in `doc/technology_setup.rst`.
 
 ## Status
 
-The sign-off command passes, and every project check passes, on the ECO's
-database of run `eco_382fb78_r6` (runs/tenth_pass.rst):
+The block is signed off. `make signoff` of commit 6039362, run from a clean
+clone with an empty build folder (run `clean_6039362`,
+runs/eleventh_pass.rst), gave
 `SIGNOFF PASS senlis_ifmux: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`.
-`signoff/pending` is empty.
+That one `make signoff` ran the flow to GDS, the ECO (four rounds), the
+sign-off command and every project check, and ended with status 0 after
+5 h 5 min. `signoff/pending` is empty.
 
-How that run was made. It is not one `make signoff` from a clean checkout:
+- The ECO reached 0 slew and 0 capacitance misses after its third round.
+  Its fourth round found nothing to repair.
+- `make clock-tree` passed. Insertion delay is 3.405 ns against the
+  specification's 3.5 ns, and skew is 0.443 ns against its 0.6 ns.
+- `make correlation` passed. The 200 worst paths are +1.99% in mean, and
+  every stage margin is met against the extracted +0.200 ns.
 
-- The flow to GDS is `make final` of commit 4500f90 in a clean clone with an
-  empty build folder (the flow of run clean_7d1395d).
-- `make signoff` ran in that clone from commit 70bb178. Its flow stages were
-  up to date, since later commits change only the ECO's scripts and the
-  records. It ran the ECO's first three rounds and was stopped before the
-  sign-off command, because the third round's check read 2 slew pins over
-  the limit.
-- Rounds 4, 5 and 6 ran one at a time with `make eco-round`, at commits
-  fcd89dd, 4764dbd and 63333af, each with newer slew repair scripts.
-  The rounds after the third each left 2 or 3 slew pins until the sixth
-  (design review F27).
-- `make eco-round-finish` wrote the final database and GDS, and `make
-  signoff -o eco` at commit 804a2ad ran the sign-off command and the
-  project's checks without running the ECO again.
-
-`make signoff` at the current commit runs up to six ECO rounds with the
-latest scripts from the first round. It has not been run from a clean
-checkout, and its rounds may differ from these.
-
-What changed in the ECO (runs/tenth_pass.rst, design review F23, F25 to
-F27):
-
-- Clock pads on early branches and pads taken off late ones, with a new
-  balance in any later round whose routed tree lies within 0.03 ns of the
-  limits. `make clock-tree` passes: insertion delay 3.404 ns, skew
-  0.367 ns (on clean_7d1395d 3.515 ns and 0.882 ns).
-- The setup repair aims at the flow's stage WNS less their margins. `make
-  correlation` passes, every stage margin against +0.364 ns extracted.
-- The slew repair of later rounds estimates with each net's extracted
-  detour, puts a weak driver's buffer beside it, tries every distance on a
-  repeater chain, and speeds up the slowest input of a driver at its
-  largest size.
+Run `eco_382fb78_r6` (runs/tenth_pass.rst) also gave SIGNOFF PASS, with
+setup at +0.364 ns. It was pieced together from several commits, so it is
+not the closing run. Its rounds 4 to 6 led to the slew repair rules that
+clean_6039362 applied from its first round (design review F27).
 
 The project's checks beside the sign-off command passed: early-strobe,
 strobe-burst, scan-sim, xcheck on the RTL and the netlist, and
 check-final. The two after it passed: clock-tree and correlation.
 
 Earlier runs are recorded in runs/ and listed in runs/README.md.
-Clean_7d1395d gave SIGNOFF PASS with the clock tree and one correlation
+Eco_382fb78_r6 gave SIGNOFF PASS but was pieced together from several commits,
+clean_7d1395d gave SIGNOFF PASS with the clock tree and one correlation
 margin failing, clean_246d5f9 signed off OPEN on 8 slew pins, and
 clean_00a4557 lost its build with the machine before its verdict.
 
@@ -76,9 +57,9 @@ of 2,805.08 by 2,244.00 um in a die of 2,825.32 by 2,265.76 um, 6,401,497 um2,
 derived in the specification's Floorplan section.
 
 Bench figures come from the sign-off command's `bench`, `coverage` and
-`mutants` checks. Layout figures come from run `eco_382fb78_r6` (the ECO's
-database after its sixth round, see Status), through the sign-off command
-and the project's checks, unless a row names another run.
+`mutants` checks. Layout figures come from run `clean_6039362` (the closing `make signoff`,
+see Status), through the sign-off command and the project's checks, unless a
+row names another run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -95,20 +76,20 @@ and the project's checks, unless a row names another run.
 | Scan shift | all 17 chains | 17 pass, 8,562 flip-flops, longest 513 | `make scan-sim` |
 | Cell count | about 38,000 | 115,464 (110,379 logic cells) at `CARRIERS` = 2, synthesized | signoff `size` |
 | Outline | 1.25:1 at 44% | core 2,805 x 2,244 um, die 2,825 x 2,266 um, 6,401,497 um2 | signoff `goals` |
-| Setup at ss_100C_1v60 | met at 13.02 ns | WNS +0.364 ns in func, +1.258 ns in shift | signoff `slack` |
-| Hold at ss, tt and ff | met | WNS +0.238, +0.097, +0.057 ns | signoff `slack` |
+| Setup at ss_100C_1v60 | met at 13.02 ns | WNS +0.200 ns in func, +1.170 ns in shift | signoff `slack` |
+| Hold at ss, tt and ff | met | WNS +0.157, +0.088, +0.055 ns | signoff `slack` |
 | Slew, capacitance | none over the limits | none at ss, tt or ff | signoff `electrical` |
 | Power | | 148.2 mW | signoff `power` |
-| Clock insertion delay, skew | 3.5 ns, 0.6 ns | 3.404 ns, 0.367 ns at ss (3.515 ns and 0.882 ns on clean_7d1395d) | `make clock-tree` |
-| Clock slew | 150 ps | 137.8 ps at tt | signoff `clocks` |
-| Port register skew | 0.5 ns | 0.458 ns | signoff `clocks` |
+| Clock insertion delay, skew | 3.5 ns, 0.6 ns | 3.405 ns, 0.443 ns at ss (3.515 ns and 0.882 ns on clean_7d1395d) | `make clock-tree` |
+| Clock slew | 150 ps | 139.2 ps at tt | signoff `clocks` |
+| Port register skew | 0.5 ns | 0.456 ns | signoff `clocks` |
 | Static IR drop | 2.5% | 0.28% (4.98 mV), fed at the met5 strap ends | signoff `ir` |
 | Antenna | clean | clean | signoff `antenna` |
 | Routing, LVS | clean | clean | signoff `routing`, `lvs` |
 | DRC | clean | clean | signoff `drc` |
-| Correlation, R and C | within 5% | R 0.968 to 1.001, C 0.991 to 1.010 on met1 to met4 (13,515 nets over 100 um) | `make correlation` |
-| Correlation, 200 worst paths | within 3% | +2.48% in mean (-0.46% to +6.25%) on the ECO's database, estimated by a new global route | `make correlation` |
-| Stage WNS less margin against extracted | no better | +0.051, +0.064, +0.165 ns at placement, tree and global route against +0.364 ns (met) | `make correlation` |
+| Correlation, R and C | within 5% | R 0.968 to 1.001, C 0.992 to 1.010 on met1 to met4 (13,550 nets over 100 um) | `make correlation` |
+| Correlation, 200 worst paths | within 3% | +1.99% in mean (-0.81% to +5.83%) on the ECO's database, estimated by a new global route | `make correlation` |
+| Stage WNS less margin against extracted | no better | +0.051, +0.064, +0.165 ns at placement, tree and global route against +0.200 ns (met) | `make correlation` |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written on run eco_cffd478 (not signed off, see Release 1.0) with pin and grid lists, SPEF and Liberty at ss, tt and ff, SDC for func and shift, the technology set-up and a manifest; their check passes | `make views` |
 
 ## Release 1.0
@@ -201,7 +182,10 @@ The ECO now runs up to six rounds, each ending the rounds when it finds
 nothing to repair. On run `eco_382fb78` the first three rounds took about
 2 h 10 min (03:33 to 05:45) and each later round 20 to 25 minutes with its
 extraction, and the sign-off command and the checks after it took 57 min
-(07:18 to 08:15).
+(07:18 to 08:15). Run `clean_6039362`, the closing `make signoff` on 15
+cores, took 5 h 5 min: 2 h 0 min to GDS, 2 h 16 min for the ECO's four
+rounds and its GDS, 39 min for the sign-off command with the checks beside
+it, and 10 min for the checks after it.
 
 | Target | What it does |
 |---|---|

@@ -94,3 +94,5 @@ decided something are in this folder, one file each.
 | unpad_trial | 2be1462, make eco-clock-trial of commit 382fb78 at 4 threads on the first-round database and extractions of eco_382fb78 | clock pads, 7 pads taken out and balance, predicted only: core_clk 3.014 to 3.390 ns, skew 0.376 ns (3.098 to 3.506 ns without taking pads out) | | | | | | | 0.74 | [tenth pass](tenth_pass.rst) |
 | eco_382fb78_r4 | 2be1462, flow 4500f90 (clean clone of clean_7d1395d); make signoff from 70bb178 with three ECO rounds (scripts to 382fb78), a fourth round by make eco-round at fcd89dd, then make signoff -o eco | sign-off: SIGNOFF FAIL, 28 passed; failed: electrical (3 slew pins, 0.5145 to 0.5255 ns at ss); make clock-tree passed (3.404 ns, skew 0.367 ns), make correlation passed (+2.57%), every other project check passed | +0.386 | 0.0 | +0.238 (ss), +0.097 (tt), +0.057 (ff) | | 0 | 115,464 | 0.74 | [tenth pass](tenth_pass.rst) |
 | eco_382fb78_r6 | 2be1462, flow 4500f90 (clean clone of clean_7d1395d); make signoff from 70bb178 with three ECO rounds, rounds 4 to 6 by make eco-round at fcd89dd, 4764dbd and 63333af, then make signoff -o eco at 804a2ad | sign-off: SIGNOFF PASS, 29 passed; make clock-tree passed (3.404 ns, skew 0.367 ns), make correlation passed (+2.48%), every other project check passed; not one make signoff | +0.364 | 0.0 | +0.238 (ss), +0.097 (tt), +0.057 (ff) | | 0 | 115,464 | 0.74 | [tenth pass](tenth_pass.rst) |
+| clean_6039362 | 2be1462, make signoff of commit 6039362 from a clean clone with an empty build folder (flow to GDS, ECO of four rounds, sign-off, project checks), 5 h 5 min | sign-off: SIGNOFF PASS, 29 passed; make clock-tree passed (3.405 ns, skew 0.443 ns), make correlation passed (+1.99%), every other project check passed; the closing run | +0.200 | 0.0 | +0.157 (ss), +0.088 (tt), +0.055 (ff) | | 0 | 115,464 | 0.74 | [eleventh pass](eleventh_pass.rst) |
+| preview_6039362 | 2be1462, make stage-eco and make signoff -o eco of commit 6039362 on a copy of clean_7d1395d's base results (the same base database as clean_6039362) | the same ECO rounds and verdict as clean_6039362, an hour earlier; a preview only | +0.200 | 0.0 | +0.055 (any corner) | | 0 | 115,464 | 0.74 | [eleventh pass](eleventh_pass.rst) |
