@@ -72,8 +72,10 @@ settled in the interface specification before the RTL was written.
      - Fishbone tree with one clock gate level on any path, estimated stage
        by stage from the Liberty.
      - ``make clock-tree`` on each routed run: 3.503 ns and 0.894 ns skew on
-       run clean_f7e89e4 (runs/fifth_pass.rst). Not met yet: see K1 and K2
-       below
+       run clean_f7e89e4 (runs/fifth_pass.rst). Met on the closing run
+       clean_6039362, 3.405 ns and 0.443 ns skew (runs/eleventh_pass.rst),
+       by the ECO's pads and balance on the routed database. The tree
+       stage alone still misses (K1 and K2 below)
    * - R9
      - serious
      - 72 real multipliers need 0.56 to 0.75 mm2 of cells, not 0.45 mm2.
@@ -89,7 +91,9 @@ settled in the interface specification before the RTL was written.
      - Sign-off ``slack`` in ``shift`` at ss, tt and ff: setup met on runs
        clean_588489a and clean_f7e89e4 (+1.155 ns at ss on the latter); hold
        in shift missed at tt by 0.007 ns on clean_f7e89e4 on a port path of
-       ``func`` as well
+       ``func`` as well. On the closing run clean_6039362 every ``shift``
+       item passed: setup +1.170 ns at ss, hold +0.157, +0.088 and
+       +0.055 ns at ss, tt and ff (runs/eleventh_pass.rst)
    * - R11
      - minor
      - A page switch at a frame boundary fell inside a downlink block.
