@@ -90,59 +90,50 @@ row names another run.
 | Correlation, R and C | within 5% | R 0.968 to 1.001, C 0.992 to 1.010 on met1 to met4 (13,550 nets over 100 um) | `make correlation` |
 | Correlation, 200 worst paths | within 3% | +1.99% in mean (-0.81% to +5.83%) on the ECO's database, estimated by a new global route | `make correlation` |
 | Stage WNS less margin against extracted | no better | +0.051, +0.064, +0.165 ns at placement, tree and global route against +0.200 ns (met) | `make correlation` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written on run eco_cffd478 (not signed off, see Release 1.0) with pin and grid lists, SPEF and Liberty at ss, tt and ff, SDC for func and shift, the technology set-up and a manifest; their check passes | `make views` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written on run clean_6039362 (signed off, see Release 1.1) with pin and grid lists, SPEF and Liberty at ss, tt and ff, SDC for func and shift, the technology set-up and a manifest; their check passes | `make views` |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is not signed off. It was written before runs `clean_7d1395d`
-and `eco_382fb78_r6`, whose databases have no views yet (`make views` was
-not run on them). It hands
-off the ECO's database of run
-`clean_246d5f9` (`make signoff` of commit 246d5f9, see Status), whose sign-off
-verdict was `SIGNOFF OPEN senlis_ifmux (not signed off): 28 passed; open:
-electrical`. The slew misses and the tree's skew stay open after the
-attempts that `signoff/pending` lists.
+Release 1.1 hands off the ECO's database of run `clean_6039362`, the closing
+`make signoff` of commit 6039362 (see Status). Its sign-off verdict is
+`SIGNOFF PASS senlis_ifmux: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`.
 
 The `--release` run on that database (`signoff run signoff/senlis_ifmux.toml
--D variant=eco -j 4 --release --out build/signoff/release`, after the
-`--record` run) printed `SIGNOFF FAIL senlis_ifmux (not signed off): 29
-passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults`.
-A release run fails the items that the other runs leave open under
-`signoff/pending`. Its `record` item compared the figures with the record of
-the same run and passed (23 of 23).
+-D variant=eco -j 8 --release --out build/signoff/release`, after the
+`--record` run, 14:36 to 15:20) printed `SIGNOFF PASS senlis_ifmux: 30
+passed; not applicable: frozen, rebuilt, levels, faults`. Its `record` item
+compared the figures with the record of the same run and passed (23 of 23).
 
-`make views VIEWS_RUN=clean_246d5f9 FINAL_VARIANT=eco` wrote the hand-off
+`make views VIEWS_RUN=clean_6039362 FINAL_VARIANT=eco` wrote the hand-off
 folder `build/views/` from that database in the run's checkout, and the
-views' check passed. Its manifest gives the sign-off verdict (`OPEN`),
-`signed_off no`, and `worktree modified`: the one change in that checkout was
-`runs/signoff.csv`, which the sign-off command's `--record` had written.
-`make pin-map RUN_NAME=clean_246d5f9` wrote the pin map, grid and clock
-latency tables of the integration notes from them. Sizes in bytes, from its
-manifest:
+views' check passed. Its manifest gives the sign-off verdict (`PASS`),
+`signed_off yes`, and `worktree modified`. The one change in that checkout
+is `runs/signoff.csv`, which the sign-off command's `--record` had written
+and which this repository now holds. `make pin-map RUN_NAME=clean_6039362`
+then wrote the pin map, grid and clock latency tables of the integration
+notes from those views. Each timing view is written in a session with its
+corner alone. Sizes in bytes, from its manifest:
 
 | File | Bytes |
 |---|---|
-| `senlis_ifmux.gds` (with the SRAM layouts) | 187,165,840 |
+| `senlis_ifmux.gds` (with the SRAM layouts) | 187,318,738 |
 | `senlis_ifmux.lef` | 53,566 |
-| `senlis_ifmux.v` | 23,710,704 |
+| `senlis_ifmux.v` | 23,716,116 |
 | `senlis_ifmux.pins.csv` | 28,515 |
 | `senlis_ifmux.grid.csv` | 297 |
-| `senlis_ifmux_func.sdc` | 88,034 |
-| `senlis_ifmux_shift.sdc` | 88,171 |
-| `senlis_ifmux_ss_100C_1v60.lib` | 157,352 |
-| `senlis_ifmux_tt_025C_1v80.lib` | 157,337 |
-| `senlis_ifmux_ff_n40C_1v95.lib` | 157,341 |
-| `senlis_ifmux_ss_100C_1v60.spef` | 154,934,576 |
-| `senlis_ifmux_tt_025C_1v80.spef` | 153,499,591 |
-| `senlis_ifmux_ff_n40C_1v95.spef` | 152,318,211 |
-| `technology/` (set-up scripts, cell lists, layer RC table, SRAM views, `technology.mk`, `make_technology.py`) | 180,690 in 15 files |
-| `MANIFEST` | 1,648 |
+| `senlis_ifmux_func.sdc` | 88,374 |
+| `senlis_ifmux_shift.sdc` | 88,511 |
+| `senlis_ifmux_ss_100C_1v60.lib` | 157,350 |
+| `senlis_ifmux_tt_025C_1v80.lib` | 157,338 |
+| `senlis_ifmux_ff_n40C_1v95.lib` | 157,342 |
+| `senlis_ifmux_ss_100C_1v60.spef` | 155,161,741 |
+| `senlis_ifmux_tt_025C_1v80.spef` | 153,691,899 |
+| `senlis_ifmux_ff_n40C_1v95.spef` | 152,499,689 |
+| `technology/` (set-up scripts, cell lists, layer RC table, SRAM views, `technology.mk`, `make_technology.py`) | 180,705 in 15 files |
+| `MANIFEST` | 1,651 |
 
-Each timing view is written in a session with its corner alone. Open items,
-each with its figure in `signoff/pending`: slew (8 pins at ss), the clock
-tree's skew (0.764 ns against 0.6 ns). The correlation's path figure read
--12.28% in that run and +2.22% on the same databases with the estimate of
-run `corr_reroute`.
+Release 1.0 handed off run `clean_246d5f9`, which signed off OPEN on 8 slew
+pins. Release 1.1 replaces it.
 
 ## Running
 
