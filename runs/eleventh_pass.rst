@@ -114,6 +114,19 @@ The setup slack of +0.200 ns is lower than on eco_382fb78_r6 (+0.364 ns).
 The ECO's setup repair aims at +0.195 ns (design review F25), and
 ``make correlation`` asks for no more than that.
 
+Release run and views
+---------------------
+
+The run was followed by two steps in its checkout.
+
+- ``signoff run signoff/senlis_ifmux.toml -D variant=eco -j 8 --release
+  --out build/signoff/release`` (14:36 to 15:20) printed ``SIGNOFF PASS
+  senlis_ifmux: 30 passed; not applicable: frozen, rebuilt, levels,
+  faults``. Its ``record`` item passed, 23 of 23.
+- ``make views VIEWS_RUN=clean_6039362 FINAL_VARIANT=eco`` and ``make
+  pin-map RUN_NAME=clean_6039362`` wrote the views (their check passed, and
+  the manifest reads ``signed_off yes``) and the integration notes' tables.
+
 Preview on a copy (preview_6039362)
 -----------------------------------
 
