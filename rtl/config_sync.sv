@@ -5,6 +5,7 @@ module config_sync #(
 ) (
   // ring side
   input  logic                   ring_clk,
+  input  logic                   ring_rst_n,
   input  logic                   xfer_rst_n,
   input  logic                   xfer_start,
   input  logic [1:0]             xfer_kind,
@@ -120,7 +121,9 @@ module config_sync #(
     APPLY
   } state_t;
 
+  logic                   start_seen;
   logic                   request;
+  logic                   finishing;
   logic                   ack_synced;
   logic [1:0]             held_kind;
   logic                   held_write;
@@ -149,10 +152,25 @@ module config_sync #(
   );
 
   // Run the ring half of the handshake
+  // The transfer's registers are on xfer_rst_n, which changes only on ring_clk edges. Those that
+  // take data from the node and the staged registers, which a ring reset clears at any moment, load
+  // at the start edge; request rises one edge later from start_seen, which the ring reset clears.
+  // A ring reset at or after the start edge either clears start_seen before request samples it, or
+  // comes after the data are held, so request never rises on data that the reset was clearing.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      start_seen <= 1'b0;
+    end else begin
+      start_seen <= xfer_start && !xfer_busy;
+    end
+  end
+
+  assign xfer_busy = start_seen || request || finishing;
+
   always_ff @(posedge ring_clk or negedge xfer_rst_n) begin
     if (!xfer_rst_n) begin
       request <= 1'b0;
-      xfer_busy <= 1'b0;
+      finishing <= 1'b0;
       xfer_done <= 1'b0;
       xfer_status <= STATUS_DONE;
       xfer_rdata <= '0;
@@ -163,21 +181,23 @@ module config_sync #(
     end else begin
       xfer_done <= 1'b0;
       if (xfer_start && !xfer_busy) begin
-        request <= 1'b1;
-        xfer_busy <= 1'b1;
         held_kind <= xfer_kind;
         held_write <= xfer_write;
         held_addr <= xfer_addr;
         held_wdata <= xfer_wdata;
       end
+      if (start_seen) begin
+        request <= 1'b1;
+      end
       if (request && ack_synced) begin
         request <= 1'b0;
+        finishing <= 1'b1;
         xfer_done <= 1'b1;
         xfer_status <= resp_status;
         xfer_rdata <= resp_data;
       end
-      if (xfer_busy && !request && !ack_synced) begin
-        xfer_busy <= 1'b0;
+      if (finishing && !ack_synced) begin
+        finishing <= 1'b0;
       end
     end
   end
@@ -227,6 +247,7 @@ module config_sync #(
   logic [15:0]            dl_block_at;
   logic                   bus_ack;
   logic [31:0]            bus_rdata;
+  logic [255:0]           trained_taps;
 
   sync_cell #(
     .STAGES (2)
@@ -526,14 +547,29 @@ module config_sync #(
   end
 
   // Write the shadow taps
+  // A train's eight taps are gathered in trained_taps and enter the shadow set together when the
+  // train ends, so that an apply always takes eight taps of one set. Shadow writes from the ring are
+  // refused while a train runs.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      eq_shadow <= FLAT_TAPS;
+      trained_taps <= FLAT_TAPS;
     end else begin
       for (int tap = 0; tap < 8; tap++) begin
         if (tap_we && tap_index == 3'(tap)) begin
-          eq_shadow[32*tap +: 32] <= tap_data;
-        end else if (!tap_we && shadow_write && held_addr[2:0] == 3'(tap)) begin
+          trained_taps[32*tap +: 32] <= tap_data;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eq_shadow <= FLAT_TAPS;
+    end else if (train_done_evt) begin
+      eq_shadow <= trained_taps;
+    end else begin
+      for (int tap = 0; tap < 8; tap++) begin
+        if (shadow_write && held_addr[2:0] == 3'(tap)) begin
           eq_shadow[32*tap +: 32] <= held_wdata;
         end
       end

@@ -36,7 +36,6 @@ module dl_egress #(
 );
 
   localparam int SKID_DEPTH = 2;
-  localparam logic [1:0] LAST_CARRIER = 2'(CARRIERS - 1);
   localparam logic [3:0] CARRIER_MASK = 4'((1 << CARRIERS) - 1);
 
   // Queue state per carrier
@@ -46,8 +45,9 @@ module dl_egress #(
   logic [7:0]          waiting [CARRIERS];
   logic [7:0]          ahead [CARRIERS];
   logic [13:0]         oldest_ahead [CARRIERS];
+  logic [13:0]         wait_m [CARRIERS];
+  logic [13:0]         wait_m_next [CARRIERS];
   logic [CARRIERS-1:0] has_waiting;
-  logic [3:0]          waiting_wide;
   logic [CARRIERS-1:0] full;
 
   // Due events
@@ -73,7 +73,9 @@ module dl_egress #(
   logic                overflow;
 
   // Send pipeline
-  logic [1:0]          last_sent;
+  logic [CARRIERS-1:0] can_send;
+  logic [13:0]         send_m [CARRIERS];
+  logic [CARRIERS-1:0] oldest;
   logic [1:0]          pick;
   logic [6:0]          pick_head;
   logic                pick_valid;
@@ -181,26 +183,33 @@ module dl_egress #(
   assign egress_p0_wdata = blk_data;
 
   // Pick the carrier that sends next
-  assign waiting_wide = 4'(has_waiting);
-
+  // Beats leave in the order in which they fell due: by output number, then by carrier. Each
+  // carrier's queue holds consecutive outputs, so its oldest waiting beat is output wait_m. A
+  // carrier whose oldest beat is discarded in this cycle sends the next one, wait_m_next, from the
+  // entry after the head.
   always_comb begin
-    pick = 2'd0;
-    pick_valid = 1'b0;
-    for (int j = CARRIERS; j >= 1; j--) begin
-      logic [2:0] index;
-      index = {1'b0, last_sent} + 3'(j);
-      if (index >= 3'(CARRIERS)) begin
-        index = index - 3'(CARRIERS);
-      end
-      if (waiting_wide[index[1:0]]) begin
-        pick = index[1:0];
-        pick_valid = 1'b1;
+    for (int c = 0; c < CARRIERS; c++) begin
+      can_send[c] = discard[c] ? waiting[c][7:1] != 7'd0 : has_waiting[c];
+      send_m[c] = discard[c] ? wait_m_next[c] : wait_m[c];
+    end
+    for (int a = 0; a < CARRIERS; a++) begin
+      oldest[a] = can_send[a];
+      for (int b = 0; b < CARRIERS; b++) begin
+        logic [13:0] gap;
+        gap = send_m[b] - send_m[a];
+        if (b != a && can_send[b] && (gap[13] || (gap == 14'd0 && b < a))) begin
+          oldest[a] = 1'b0;
+        end
       end
     end
+    pick = 2'd0;
+    pick_valid = 1'b0;
     pick_head = 7'd0;
     for (int c = 0; c < CARRIERS; c++) begin
-      if (pick == 2'(c)) begin
-        pick_head = head[c];
+      if (oldest[c]) begin
+        pick = 2'(c);
+        pick_valid = 1'b1;
+        pick_head = head[c] + {6'd0, discard[c]};
       end
     end
   end
@@ -208,7 +217,7 @@ module dl_egress #(
   // Read the next waiting beat
   // A read is issued only when the output register and the skid buffer can hold every beat in
   // flight, so a stall never loses data and the buffer keeps beats back to back.
-  assign send_read = pick_valid && !overflow
+  assign send_read = pick_valid
                      && {1'b0, dl_m_axis_tvalid} + {1'b0, skid_count} + {2'd0, land_valid} <= 3'd2;
   assign egress_p1_en = send_read;
   assign egress_p1_addr = {pick, pick_head};
@@ -222,20 +231,30 @@ module dl_egress #(
         waiting[c] <= 8'd0;
         ahead[c] <= 8'd0;
         oldest_ahead[c] <= 14'd0;
+        wait_m[c] <= 14'd0;
+        wait_m_next[c] <= 14'd1;
       end
-      last_sent <= LAST_CARRIER;
       dl_overflow_evt <= 1'b0;
     end else begin
       for (int c = 0; c < CARRIERS; c++) begin
         logic released;
         logic written;
-        logic removed;
+        logic [1:0] removed;
         logic [7:0] count;
+        logic [13:0] first_m;
         released = event2_carrier == 2'(c);
         written = write_accept && blk_carrier == 2'(c);
-        removed = discard[c] || (send_read && pick == 2'(c));
+        removed = {1'b0, discard[c]} + {1'b0, send_read && pick == 2'(c)};
         count = released ? release_count : 8'd0;
-        waiting[c] <= waiting[c] + count - {7'd0, removed};
+        waiting[c] <= waiting[c] + count - {6'd0, removed};
+        // The oldest waiting output after the removals; once none waits, the next to fall due
+        if (waiting[c] == {6'd0, removed}) begin
+          first_m = oldest_ahead[c];
+        end else begin
+          first_m = wait_m[c] + {12'd0, removed};
+        end
+        wait_m[c] <= first_m;
+        wait_m_next[c] <= first_m + 14'd1;
         ahead[c] <= ahead[c] - count + {7'd0, written};
         if (written && ahead[c] == count) begin
           oldest_ahead[c] <= blk_m[13:0];
@@ -245,12 +264,7 @@ module dl_egress #(
         if (written) begin
           tail[c] <= tail[c] + 7'd1;
         end
-        if (removed) begin
-          head[c] <= head[c] + 7'd1;
-        end
-      end
-      if (send_read) begin
-        last_sent <= pick;
+        head[c] <= head[c] + {5'd0, removed};
       end
       dl_overflow_evt <= overflow;
     end

@@ -62,6 +62,8 @@ module dl_mixer
 
   logic                partial_valid;
   logic [1:0]          partial_carrier;
+  logic [15:0]         partial_k;
+  logic                partial_enable;
   logic [67:0]         product_i;
   logic [67:0]         product_q;
   logic [33:0]         partial_i_sum;
@@ -197,13 +199,19 @@ module dl_mixer
   assign product_i = dot_carry_save(beat_i, cos_value, beat_q, sin_value, 1'b0);
   assign product_q = dot_carry_save(beat_q, cos_value, beat_i, sin_value, 1'b1);
 
+  // The sample number and enable travel with the products: the next sample's eq_valid can come at
+  // the end of the last carrier's operand cycle and change beat_k and beat_enable.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       partial_valid <= 1'b0;
       partial_carrier <= 2'd0;
+      partial_k <= 16'd0;
+      partial_enable <= 1'b0;
     end else begin
       partial_valid <= operand_valid;
       partial_carrier <= operand_carrier;
+      partial_k <= beat_k;
+      partial_enable <= beat_enable[operand_carrier];
     end
   end
 
@@ -247,8 +255,8 @@ module dl_mixer
       mix_valid <= partial_valid;
       if (partial_valid) begin
         mix_carrier <= partial_carrier;
-        mix_k <= beat_k;
-        mix_data <= beat_enable[partial_carrier] ? {mixed_i, mixed_q} : 32'd0;
+        mix_k <= partial_k;
+        mix_data <= partial_enable ? {mixed_i, mixed_q} : 32'd0;
       end
     end
   end

@@ -324,8 +324,12 @@ module senlis_ifmux #(
     .rst_out_n (ring_sync_rst_n)
   );
 
-  // Release the ring side of the transfer on the core reset, so a ring reset leaves it alone
-  reset_sync u_xfer_reset (
+  // Reset the ring side of the transfer on the core reset, so a ring reset leaves it alone
+  // The reset changes only on ring_clk edges, so the node, on the ring reset, reads the transfer's
+  // registers on timed paths however the core reset falls against ring_clk.
+  reset_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_xfer_reset (
     .clk       (ring_clk),
     .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
@@ -391,6 +395,7 @@ module senlis_ifmux #(
     .CARRIERS (CARRIERS)
   ) u_config_sync (
     .ring_clk          (ring_clk),
+    .ring_rst_n        (ring_sync_rst_n),
     .xfer_rst_n        (xfer_rst_n),
     .xfer_start        (xfer_start),
     .xfer_kind         (xfer_kind),
