@@ -169,8 +169,21 @@ eco-extract: technology
 	for corner in slow fast typical; do cat $(ECO_DIR)/extract_$(ECO_EXTRACT_NAME)_$$corner.out; done; \
 	test $$status -eq 0 || { echo "eco-extract: an extraction of $(ECO_EXTRACT_NAME) failed"; exit 1; }
 
+# The ECO runs again only when the content of its inputs has changed since the stamp that its last
+# complete run wrote, so that a checkout of a later commit with the same RTL, constraints and flow keeps it
+ECO_INPUTS = $(ECO_SOURCE_RESULTS)/6_final.odb $(ECO_SOURCE_RESULTS)/route.guide $(ECO_SOURCE_RESULTS)/1_2_yosys.v \
+  $(ECO_SOURCE_RESULTS)/5_route.sdc $(wildcard flow/scripts/eco*.tcl) flow/config.mk
+ECO_STAMP = $(ECO_DIR)/inputs.md5
+
 eco: final
-	$(MAKE) --no-print-directory stage-eco
+	@if [ -f $(ECO_STAMP) ] && [ -f $(ECO_RESULTS)/6_final.odb ] && [ -f $(ECO_RESULTS)/6_final.gds ] \
+	  && { echo "ECO_ROUNDS $(ECO_ROUNDS)"; md5sum $(ECO_INPUTS); } | cmp -s - $(ECO_STAMP); then \
+	  echo "eco: inputs unchanged since the run that wrote $(ECO_STAMP), its results stand"; \
+	else \
+	  rm -f $(ECO_STAMP); \
+	  $(MAKE) --no-print-directory stage-eco || exit 1; \
+	  { echo "ECO_ROUNDS $(ECO_ROUNDS)"; md5sum $(ECO_INPUTS); } > $(ECO_STAMP); \
+	fi
 
 stage-eco: eco-extract
 	mkdir -p $(ECO_RESULTS)
