@@ -231,8 +231,12 @@ come from that review, which was given only the requirements and the section.
        reset in the same way, read only while ``xfer_done`` is high, and
        ``xfer_start`` enters ``config_sync`` from the ring reset without a
        synchronizer.
-     - Open. Not changed.
-     - None
+     - The transfer's reset in the ring domain asserts and releases on
+       ``ring_clk`` edges, so the node reads those registers on timed paths.
+       The transfer holds the request's data at the start edge and raises
+       ``request`` one edge later from ``start_seen``, which is on the ring
+       reset.
+     - ``make reset-crossings`` (registers that take data from another reset)
    * - F7
      - serious
      - The placer put the logic in one blob west of the centre. The

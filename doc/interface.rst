@@ -162,10 +162,13 @@ composite samples ``4m + c - 46`` to ``4m + c``, through the equalizer's eight
 taps and the filter's forty. An output whose samples all come after the last
 relock matches the reference model for the same input sequence, and latency
 counts from the new grid. That holds from the fourth block after the block of
-the relock at the latest. An output whose samples all come before a relock
+the relock at the latest. Before that block such an output can be late or
+left out, but one that is sent matches the model. An output whose samples all come before a relock
 also matches the model, but the cycle in which it leaves is defined only if it
-falls due before the relock. Outputs whose samples span a relock are not
-defined.
+falls due before the relock. For a late strobe, the relock counts from the
+cycle in which the strobe was due, 5 cycles after the one before, and outputs
+that fall due from then on wait for the late strobe. Outputs whose samples
+span a relock are not defined.
 ``ifc_dl_valid`` is ignored during a core reset and the clear.
 
 The equalizer takes a sample at most every 4 cycles and holds one more that
@@ -240,7 +243,8 @@ Uplink mixer and sum
   sample ``K`` sums carrier ``c``'s sample ``k = K - c``:
   ``I = sat16(round(sum of (yI cos - yQ sin), 15))`` and
   ``Q = sat16(round(sum of (yI sin + yQ cos), 15))``. Carrier ``c`` adds
-  nothing for ``k`` < 0 or while it is disabled.
+  nothing for ``k`` < 0 or for a sample ``k`` of a frame ``floor(k / 4)`` in
+  which it is disabled.
 
 Equalizer
   Eight complex taps ``w[0]`` to ``w[7]`` in Q2.14 (16384 is 1.0, flat is
@@ -339,7 +343,9 @@ and the data that the register map names for a write. The node sends the
 outgoing frame as soon as the request has completed, which for a register in
 the core takes a transfer across the clock domains. A node handles one frame
 at a time: a frame that starts while the node is still busy with the previous
-one is discarded and sets ``DROPPED``. A frame that ends before its seventh
+one is discarded and sets ``DROPPED``. The node is busy until the last byte of
+its outgoing frame leaves, so a frame whose first byte comes in that cycle or
+later is taken. A frame that ends before its seventh
 byte, or that runs past it without an idle cycle, is discarded.
 
 The host sends a frame only after the response to its previous frame has come
@@ -350,8 +356,10 @@ Register map
 
 Addresses are 12-bit word addresses. Staged and ring registers live in the
 ring domain. Everything from 0x100 up lives in the core and is reached through
-the transfer described below. An address that is not listed, a write to a
-read-only register, or an invalid ``OP`` returns status 2 and sets ``BAD``.
+the transfer described below. An address that is not listed, a read of
+``COMMAND``, a write to a read-only register (``CAPTURE`` too, also while a
+capture or train runs), or an invalid ``OP`` returns status 2 and sets
+``BAD``.
 
 .. list-table::
    :header-rows: 1
@@ -412,7 +420,8 @@ read-only register, or an invalid ``OP`` returns status 2 and sets ``BAD``.
      - ``FRAME``
      - R
      - 0
-     - Bits 31:16 downlink block, bits 15:0 uplink frame, both modulo 2^16
+     - Bits 31:16 the block of the newest composite sample, bits 15:0 the
+       uplink frame in progress, both modulo 2^16
    * - 0x110, 0x111, 0x112
      - applied ``ENABLE``, ``PAGE``, ``LMS_CONTROL``
      - R
@@ -455,7 +464,8 @@ read-only register, or an invalid ``OP`` returns status 2 and sets ``BAD``.
      - LMS reference record, sample ``i`` at 0x900 + i
 
 Bits of ``ENABLE``, ``UL_NCO`` and ``DL_NCO`` for carriers at or above
-``CARRIERS`` read as 0 and are ignored. Word ``w`` of a coefficient page
+``CARRIERS`` read as 0 and are ignored. Bits that the table does not name
+read as 0 and are ignored. Word ``w`` of a coefficient page
 (``w`` = 0 to 19) holds ``h[2w]`` in bits 31:16 and ``h[2w + 1]`` in bits
 15:0. Words 20 to 31 of a page are not used.
 
@@ -463,7 +473,8 @@ The response to a write carries the written data, with three exceptions. An
 apply returns the downlink block in bits 31:16 and the uplink frame in bits
 15:0 at which it took effect. A capture returns in bits 15:0 the number
 ``k`` of the first captured composite sample. A write to a W1C register
-returns the register's value before the write.
+returns the register's value before the write. The data of a refused or bad
+response, and bits 31:16 of a capture response, are not defined.
 
 Transfer into the core
 ----------------------
@@ -479,16 +490,16 @@ The core refuses a request, with status 1 and ``REFUSED`` set, in these cases:
 
 * the core is in reset or clearing its memories;
 * a capture or a train is requested while either is running;
-* the pilot memory is read or written while a capture or a train runs;
+* the pilot memory is read, or ``REFERENCE`` written, while a capture or a
+  train runs;
 * an equalizer shadow tap is written while a train runs.
 
 A core reset cancels a transfer in flight. The ring side sees the
-cancellation through the core reset, synchronized into the ring domain, and
-the frame returns refused. The core accepts no request until the ring side
-has returned to idle, so a cancelled request is never carried out later.
-Because that reset clears the transfer at any moment of ``ring_clk``, the node
-reads the transfer's busy flag through a two-stage synchronizer of its own. A
-refused frame and the start of the next transfer each come up to two ring
+cancellation through the core reset, synchronized into the ring domain so that
+it asserts and releases on ``ring_clk`` edges, and the frame returns refused.
+The core accepts no request until the ring side has returned to idle, so a
+cancelled request is never carried out later. The node reads the transfer's
+busy flag through a two-stage synchronizer of its own. A refused frame and the start of the next transfer each come up to two ring
 cycles later than the handshake alone would allow. After a ring reset the
 node waits until the synchronizer shows the transfer idle before it starts
 one.
@@ -505,7 +516,8 @@ frame ``F`` onward, and page and phase words govern interpolated samples
 active taps) takes effect at the start of the next downlink block ``B``:
 composite samples ``16B`` onward are equalized and mixed with the new values,
 outputs ``4B`` onward are filtered with the new page, and beats of carriers
-enabled from ``B`` start with output ``4B``. The response returns after both
+enabled from ``B`` start with output ``4B``. The shadow taps as they stand at
+the start of block ``B`` become active, all eight from one set. The response returns after both
 parts have taken effect. Before the uplink frame counter or the downlink
 timer runs, that part takes effect at once, and the response reports 0.
 
@@ -561,7 +573,9 @@ reset at the second rising edge of ``ring_clk`` after ``ring_rst_n`` rises,
 samples ``ring_in_valid`` low at the third, and takes the first byte of a
 frame at the fourth rising edge or later. The core leaves reset at the second
 rising edge of ``core_clk`` after ``core_rst_n`` rises, and the clear then
-runs for 256 cycles.
+runs for 256 cycles. ``ul_s_axis_tready`` rises at the 260th rising edge of
+``core_clk`` after ``core_rst_n`` rises (the 258th with ``test_mode`` at 1),
+and a strobe on ``ifc_dl_valid`` sampled at that edge is sample 0.
 
 Test modes
 ----------

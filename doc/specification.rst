@@ -71,9 +71,13 @@ while the request is high, so they need no synchronizer of their own.
 Both resets assert asynchronously and release through two-stage reset
 synchronizers. The core reset is also synchronized into the ring domain,
 where it clears the transfer, so that a core reset cancels a request instead
-of leaving it to be carried out later. The ring node is on the ring reset, so
-it reads the transfer's busy flag, which the core reset clears, through a
-two-stage synchronizer.
+of leaving it to be carried out later. That copy asserts and releases on
+``ring_clk`` edges only, so the ring node, which is on the ring reset, reads
+the transfer's registers on timed paths. The transfer takes the request's
+data at the edge where the node starts it and raises the request one edge
+later from a register on the ring reset. A ring reset at any moment therefore
+either stops the request or comes after its data are held. The node reads
+the transfer's busy flag through a two-stage synchronizer.
 
 Units
 -----

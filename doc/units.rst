@@ -87,11 +87,15 @@ Small cells
 
    module clock_gate (input logic clk, enable, test_enable, output logic gclk);
    module sync_cell #(parameter STAGES = 2) (input logic clk, rst_n, d, output logic q);
-   module reset_sync (input logic clk, rst_in_n, test_mode, output logic rst_out_n);
+   module reset_sync #(parameter bit SYNC_ASSERT = 0)
+     (input logic clk, rst_in_n, test_mode, output logic rst_out_n);
 
 ``clock_gate`` is ``sky130_fd_sc_hd__sdlclkp_4``. ``reset_sync`` asserts at
 once and releases after two edges, and passes ``rst_in_n`` straight through
-while ``test_mode`` is 1.
+while ``test_mode`` is 1. With ``SYNC_ASSERT`` = 1 its output changes only on
+clock edges: it asserts two or three edges after ``rst_in_n`` falls, however
+short the pulse, and releases at the third edge after ``rst_in_n`` rises. The
+transfer's reset in the ring domain (``u_xfer_reset``) is built that way.
 
 Shared arithmetic units
 -----------------------
@@ -216,7 +220,8 @@ It takes these signals from the units.
      -
    * - ``tap_we``, ``tap_index``, ``tap_data``
      - ``lms_trainer``
-     - Write of a shadow tap at the end of training
+     - Trained tap at the end of training. ``config_sync`` gathers the eight
+       and writes them into the shadow set in the cycle of ``train_done_evt``
 
 Core bus
 --------
@@ -289,6 +294,9 @@ cycles.
 ``blk_m`` (16-bit output number) and ``blk_data``. Output ``m`` of carrier
 ``c`` falls due in the ``dl_strobe`` cycle of sample ``4m + c + 22``, which is
 when ``dl_m_axis_tvalid`` must rise for it while no beat is waiting.
+``dl_egress`` keeps the output number of each carrier's oldest waiting beat
+and reads next from the carrier whose beat fell due first, by output number
+and then by carrier.
 
 Clock gates
 -----------

@@ -85,7 +85,7 @@ reason = "The ring reset is asserted asynchronously and released through the rin
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n"]
-reason = "The core reset is released through the core domain's synchronizer, and through a second one into the ring domain, where it clears the transfer registers of config_sync. The ring node is on the ring reset and reads the transfer's busy flag, which that clear can drop at any moment of ring_clk, through its own two-stage synchronizer u_ring_node.u_idle_sync."
+reason = "The core reset is released through the core domain's synchronizer. A second synchronizer, u_xfer_reset, takes it into the ring domain, where it asserts and releases on ring_clk edges and clears the transfer registers of config_sync; the ring node, on the ring reset, reads them on timed paths and reads the busy flag through its own two-stage synchronizer u_ring_node.u_idle_sync."
 
 [[crossing]]
 scheme = "qualified"
