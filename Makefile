@@ -37,7 +37,7 @@ early:
 # job at a time (-j 1), as its stages need.
 .PHONY: ci ci-layout
 ci:
-	$(MAKE) --no-print-directory cases-check model-test xcheck
+	$(MAKE) --no-print-directory cases-check model-test xcheck reset-crossings
 	$(MAKE) --no-print-directory -j 2 --output-sync=target function ci-layout
 
 ci-layout:
@@ -82,6 +82,11 @@ xcheck:
 xcheck-gate:
 	$(PYTHON) scripts/xcheck.py --netlist $(FLOW_RESULTS)/1_2_yosys.v
 
+# Reset-domain crossings on the RTL against tests/cases/reset_crossings.toml
+.PHONY: reset-crossings
+reset-crossings:
+	$(PYTHON) scripts/reset_crossings.py
+
 # Parasitic correlation against sign-off's extraction of the slow corner
 SIGNOFF_RUN ?= build/signoff/senlis_ifmux
 CORRELATION_DIR = $(FLOW_WORK)/correlation
@@ -108,7 +113,7 @@ correlation:
 # The checks that read none of sign-off's results run beside it, their output kept in build/own_checks_beside.log;
 # the clock tree and correlation reports read its extraction and run after it.
 # Every step runs even when one before it fails, and the target fails if any did.
-OWN_CHECKS_BESIDE = early-strobe strobe-burst scan-sim xcheck xcheck-gate check-final
+OWN_CHECKS_BESIDE = early-strobe strobe-burst scan-sim xcheck xcheck-gate reset-crossings check-final
 OWN_CHECKS_AFTER = clock-tree correlation
 OWN_CHECKS = $(OWN_CHECKS_BESIDE) $(OWN_CHECKS_AFTER)
 SIGNOFF_VARIANT = $(ECO_VARIANT)
