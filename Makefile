@@ -37,7 +37,7 @@ early:
 # job at a time (-j 1), as its stages need.
 .PHONY: ci ci-layout
 ci:
-	$(MAKE) --no-print-directory cases-check model-test xcheck reset-crossings
+	$(MAKE) --no-print-directory cases-check model-test xcheck reset-crossings four-carriers
 	$(MAKE) --no-print-directory -j 2 --output-sync=target function ci-layout
 
 ci-layout:
@@ -68,6 +68,26 @@ strobe-burst: early-strobe-build
 # judged against the outputs that the skipped samples leave undefined
 burst-sweep: early-strobe-build
 	$(PYTHON) scripts/burst_sweep.py
+
+# The runs that need four carriers, built on a copy of the RTL whose CARRIERS is 4 by default
+FOUR_CARRIER_DIR ?= build/four_carriers
+FOUR_CARRIER_RUNS = due_order overflow_drain early_sweep
+.PHONY: four-carriers
+four-carriers:
+	mkdir -p $(FOUR_CARRIER_DIR)/rtl
+	cp rtl/*.sv $(FOUR_CARRIER_DIR)/rtl/
+	sed -i 's/^\(  parameter int CARRIERS = \)2$$/\14/' $(FOUR_CARRIER_DIR)/rtl/senlis_ifmux.sv
+	grep -q "^  parameter int CARRIERS = 4$$" $(FOUR_CARRIER_DIR)/rtl/senlis_ifmux.sv
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module senlis_ifmux_tb -I$(FOUR_CARRIER_DIR)/rtl -Itb \
+	  --Mdir $(FOUR_CARRIER_DIR)/obj $(addprefix $(FOUR_CARRIER_DIR)/,$(BENCH_FILES)) tb/senlis_ifmux_tb.sv $(SRAM_MODELS) \
+	  tb/sdlclkp_model.v > $(FOUR_CARRIER_DIR)/build.log 2>&1
+	status=0; \
+	for run in $(FOUR_CARRIER_RUNS); do \
+	  $(FOUR_CARRIER_DIR)/obj/Vsenlis_ifmux_tb +test=$$run +period_ns=13.02 > $(FOUR_CARRIER_DIR)/$$run.log 2>&1 || status=1; \
+	  grep "$$run: \|BENCH" $(FOUR_CARRIER_DIR)/$$run.log; \
+	  grep -q "BENCH PASS" $(FOUR_CARRIER_DIR)/$$run.log || status=1; \
+	done; \
+	exit $$status
 
 # Scan shift through every chain of the routed database
 SCAN_DB ?= $(FINAL_RESULTS)/6_final.odb
@@ -113,7 +133,7 @@ correlation:
 # The checks that read none of sign-off's results run beside it, their output kept in build/own_checks_beside.log;
 # the clock tree and correlation reports read its extraction and run after it.
 # Every step runs even when one before it fails, and the target fails if any did.
-OWN_CHECKS_BESIDE = early-strobe strobe-burst scan-sim xcheck xcheck-gate reset-crossings check-final
+OWN_CHECKS_BESIDE = early-strobe strobe-burst four-carriers scan-sim xcheck xcheck-gate reset-crossings check-final
 OWN_CHECKS_AFTER = clock-tree correlation
 OWN_CHECKS = $(OWN_CHECKS_BESIDE) $(OWN_CHECKS_AFTER)
 SIGNOFF_VARIANT = $(ECO_VARIANT)

@@ -66,8 +66,8 @@
       "+test=ring_reset",
       "+test=apply_reset",
       "+test=pages",
-      "+test=lms",
-      "+test=backpressure",
+      "+test=lms,train_apply",
+      "+test=backpressure,due_order,overflow_drain",
       "+test=offgrid",
       "+test=saturation",
       "+test=ul_source",

@@ -60,6 +60,11 @@ SWEEP_OFFSETS = (0.37e6, -2.93e6, 3.61e6, -5.17e6)
 # A main tap of about 1.4 drives full-scale input into the equalizer's limits.
 FULLSCALE_EQUALIZER = ((-2500, 1800), (21000, 9000), (3000, -2200), (0, 0), (0, 0), (0, 0), (0, 0), (-1200, -900))
 
+# early strobes
+# Tap 0 weighs the newest sample of each output, so a fault in that sample shows in full and not
+# in the last bit, as it often does through a low-pass page.
+NEWEST_TAP = 24000
+
 # LMS pilot and channel
 RESET_MU = 6
 LMS_MU = 1
@@ -324,6 +329,37 @@ def fullscale(carriers):
     return case
 
 
+def early(carriers):
+    case = Case(carriers, "early")
+    generator = random.Random(500 + carriers)
+    mask = (1 << carriers) - 1
+    words = nco_words(carriers)
+    dl_taps = newest_prototype()
+
+    d_i, d_q = composite_input(generator, carriers, model.interpolation_prototype())
+    outputs = model.due_order(*model.downlink(d_i, d_q, [model.Apply(0, mask, dl_taps, words, EQUALIZER)], carriers))
+
+    case.add_params(0, len(d_i), len(outputs), 0, mask)
+    case.add_config(
+        page_writes(DL_COEF, 0, dl_taps)
+        + nco_writes((), words)
+        + [(EQ_SHADOW + i, model.sample_word(*w)) for i, w in enumerate(EQUALIZER)]
+        + [(ENABLE, mask << 8)]
+    )
+    case.add_samples("dl_in.hex", d_i, d_q)
+    case.add_samples("dl_out.hex", *zip(*outputs))
+
+    limited = sum(1 for i, q in outputs if abs(i) >= 32767 or abs(q) >= 32767)
+    print(f"  c{carriers} early: tap 0 of {NEWEST_TAP}, {len(outputs)} downlink words ({limited} at full scale)")
+    return case
+
+
+def newest_prototype():
+    taps = list(model.decimation_prototype())
+    taps[0] = taps[-1] = NEWEST_TAP
+    return tuple(taps)
+
+
 def latency(carriers):
     case = Case(carriers, "latency")
     mask = (1 << carriers) - 1
@@ -384,7 +420,7 @@ def generate(root):
     for carriers in CARRIER_COUNTS:
         print(f"CARRIERS = {carriers}")
         for case in (workload(carriers), pages(carriers), saturation(carriers), fullscale(carriers), latency(carriers),
-                     lms(carriers, trained)):
+                     lms(carriers, trained), early(carriers)):
             case.write(root)
 
 

@@ -69,6 +69,19 @@ module senlis_ifmux_tb;
   // Core reset pulses over one ring period
   localparam int RESET_PHASES = 8;
 
+  // Rises of dl_m_axis_tready after overflows, one cycle later each time from 12 cycles before the
+  // first strobe of block 37, two blocks apart, each but the last for 8 cycles
+  localparam int DRAIN_BLOCK = 37;
+  localparam int DRAIN_OFFSET = -12;
+  localparam int DRAIN_RISES = 25;
+  localparam int DRAIN_HIGH = 8;
+
+  // A one-pass train writes its eight taps one every other cycle, so that a block starting 16990 to
+  // 17003 cycles after the end of the command's last ring byte would meet some of them. The sweep
+  // covers those starts and one on each side.
+  localparam int TRAIN_WRITE = 16989;
+  localparam int TRAIN_POSITIONS = 16;
+
   typedef enum int {DATA_ZERO, DATA_FILE, DATA_IMPULSE, DATA_CYCLIC} data_mode_t;
   typedef enum int {PORT_RESET, PORT_CLEAR, PORT_UP} port_state_t;
   typedef enum int {F_ZERO, F_UL_IN, F_UL_OUT, F_UL_OUT_B, F_DL_IN, F_DL_OUT, F_DL_OUT_B, F_DL_RESTART, F_PILOT, F_TAPS} file_t;
@@ -1334,7 +1347,7 @@ module senlis_ifmux_tb;
     longint last;
     longint ul_end;
     longint dl_end;
-    watchdog_limit = 120000;
+    watchdog_limit = cycle + 120000;
     stall_fatal = 1'b0;
     load_case("workload");
     load_file(F_UL_IN, "ul_in");
@@ -1416,7 +1429,7 @@ module senlis_ifmux_tb;
   task automatic run_latency;
     real ul_latency [0:3];
     real dl_latency [0:3];
-    watchdog_limit = 60000;
+    watchdog_limit = cycle + 60000;
     load_case("latency");
     write_config();
     write_flat_shadow();
@@ -1435,7 +1448,7 @@ module senlis_ifmux_tb;
   endtask
 
   task automatic run_saturation;
-    watchdog_limit = 60000;
+    watchdog_limit = cycle + 60000;
     load_case("saturation");
     load_file(F_UL_IN, "ul_in");
     load_file(F_UL_OUT, "ul_out");
@@ -1488,7 +1501,7 @@ module senlis_ifmux_tb;
     logic [31:0] restart_enable;
     due_beat_t expected [$];
     due_beat_t beat;
-    watchdog_limit = 80000;
+    watchdog_limit = cycle + 80000;
     load_case("pages");
     load_file(F_UL_IN, "ul_in");
     load_file(F_UL_OUT, "ul_out_a");
@@ -1574,7 +1587,7 @@ module senlis_ifmux_tb;
     bit silent;
     longint sent;
     logic [31:0] reply;
-    watchdog_limit = 100000;
+    watchdog_limit = cycle + 100000;
     load_workload();
     configure_case();
     traffic_start_file();
@@ -1676,7 +1689,7 @@ module senlis_ifmux_tb;
     logic [55:0] frame;
     bit got;
     logic [11:0] spare;
-    watchdog_limit = 100000;
+    watchdog_limit = cycle + 100000;
     load_workload();
     configure_case();
     traffic_start_file();
@@ -1829,7 +1842,7 @@ module senlis_ifmux_tb;
     logic [55:0] reply;
     bit got;
     logic [11:0] address;
-    watchdog_limit = 200000;
+    watchdog_limit = cycle + 200000;
     load_workload();
     configure_case();
     traffic_start_file();
@@ -1962,7 +1975,7 @@ module senlis_ifmux_tb;
     int frame;
     logic [31:0] value;
     logic [31:0] reply;
-    watchdog_limit = 320000;
+    watchdog_limit = cycle + 320000;
     load_case("lms");
     load_file(F_DL_IN, "dl_in");
     load_file(F_PILOT, "pilot");
@@ -2065,7 +2078,7 @@ module senlis_ifmux_tb;
     longint previous_t;
     longint previous_due;
     logic [3:0] mask;
-    watchdog_limit = 100000;
+    watchdog_limit = cycle + 100000;
     load_workload();
     configure_case();
     traffic_start_file();
@@ -2340,7 +2353,7 @@ module senlis_ifmux_tb;
     logic [55:0] reply;
     bit got;
     logic [3:0] mask;
-    watchdog_limit = 100000;
+    watchdog_limit = cycle + 100000;
     stall_fatal = 1'b1;
     load_workload();
     configure_case();
@@ -2451,7 +2464,7 @@ module senlis_ifmux_tb;
     int first_dest;
     int disabled;
     int frame;
-    watchdog_limit = 80000;
+    watchdog_limit = cycle + 80000;
     load_case("latency");
     write_config();
     write_flat_shadow();
@@ -2513,7 +2526,7 @@ module senlis_ifmux_tb;
     logic [31:0] flip;
     longint functional_clear;
     logic [31:0] bad_commands [4] = '{32'h0, 32'h4, 32'h5, 32'h101};
-    watchdog_limit = 80000;
+    watchdog_limit = cycle + 80000;
 
     // Check reset values
     expect_reg(A_RING_STATUS, 32'h0, "RING_STATUS reset value");
@@ -2681,25 +2694,410 @@ module senlis_ifmux_tb;
     expect_applied_set("applied registers back in functional mode");
   endtask
 
+  // Beats that waited through a stall, and those of a carrier that an apply enabled during it
+  task automatic run_due_order;
+    int block;
+    int frame;
+    int alone;
+    int added;
+    int m_end;
+    longint grid;
+    due_beat_t expected [$];
+    watchdog_limit = cycle + 40000;
+    stall_fatal = 1'b1;
+    load_workload();
+    alone = carriers - 1;
+    added = 0;
+    write_config();
+    write_reg(A_ENABLE, 32'h100 << alone);
+    apply_at_once();
+    dl_start(DATA_FILE);
+    while (!dl_in_time.exists(0)) @(posedge core_clk);
+    grid = dl_in_time[0];
+    note($sformatf("downlink carrier %0d alone enabled", alone));
+
+    // Enable carrier 0 during a stall
+    wait_until(dl_due(grid, 100, alone) - 2);
+    dl_stall_from = cycle;
+    dl_stall_to = cycle + 800;
+    write_reg(A_ENABLE, staged_value(A_ENABLE) | (32'h100 << added));
+    apply(block, frame);
+    if (dl_due(grid, 4 * block, added) + 100 > dl_stall_to)
+      fail($sformatf("carrier %0d enabled from block %0d has no beat waiting when the stall ends", added, block));
+    note($sformatf("dl_m_axis_tready low from cycle %0d to %0d, carrier %0d enabled from block %0d during it",
+                   dl_stall_from, dl_stall_to, added, block));
+
+    // Expect due order
+    wait_until(dl_stall_to + 1000);
+    m_end = outputs_done(grid);
+    for (int m = 0; m < m_end; m++) begin
+      if (m >= 4 * block) expected.push_back('{m: m, dest: added, data: 32'h0, known: 1'b0});
+      expected.push_back('{m: m, dest: alone, data: file_dl_out[m * carriers + alone], known: 1'b1});
+    end
+    check_dl_beats(expected, grid, 1'b1, "due order");
+    note($sformatf("carrier %0d outputs 0 to %0d and carrier %0d outputs %0d to %0d left in due order",
+                   alone, m_end - 1, added, 4 * block, m_end - 1));
+    expect_core_status(STICKY_ERRORS, 32'h0, "due order");
+  endtask
+
+  // Rises of dl_m_axis_tready after overflows of the egress buffer, stepped across a block boundary.
+  // The first stall fills the buffer. After each rise the sink takes a few beats and stalls again,
+  // and the next block's outputs overflow the buffer once more.
+  task automatic run_overflow_drain;
+    longint grid;
+    longint horizon;
+    longint due;
+    longint expected_t;
+    longint previous_t;
+    longint previous_due;
+    longint rise [$];
+    int drops [$];
+    int outputs;
+    int carrier;
+    int m;
+    int m_waited;
+    int next_m [0:3];
+    int previous_m;
+    int previous_carrier;
+    int r;
+    int checked;
+    logic [3:0] mask;
+    beat_t beat;
+    watchdog_limit = cycle + 40000;
+    load_workload();
+    write_config();
+    write_reg(A_ENABLE, staged_value(A_ENABLE) & 32'h0000_0f00);
+    apply_at_once();
+    mask = case_dl_enable;
+    outputs = case_dl_outputs / carrier_count(mask);
+    dl_start(DATA_FILE);
+    while (!dl_in_time.exists(0)) @(posedge core_clk);
+    grid = dl_in_time[0];
+
+    // Stall the sink and step its rises
+    dl_stall_from = dl_due(grid, 2, first_carrier(mask)) - 1;
+    for (int i = 0; i < DRAIN_RISES; i++) begin
+      rise.push_back(grid + 80 * (DRAIN_BLOCK + 2 * i) + DRAIN_OFFSET + i);
+      drops.push_back(0);
+      dl_stall_to = rise[i];
+      wait_until(rise[i] + 2);
+      if (i + 1 < DRAIN_RISES) dl_stall_from = rise[i] + DRAIN_HIGH;
+    end
+    note($sformatf("tready rose %0d times after a stall, %0d to %0d cycles after the first strobe of blocks %0d to %0d",
+                   DRAIN_RISES, DRAIN_OFFSET, DRAIN_OFFSET + DRAIN_RISES - 1, DRAIN_BLOCK, DRAIN_BLOCK + 2 * DRAIN_RISES - 2));
+    horizon = dl_due(grid, outputs, first_carrier(mask));
+    if (horizon < rise[$] + 1000) fail("the last drain runs past the outputs of the case");
+    wait_until(horizon + 20);
+
+    // Identify each beat by its data
+    for (int c = 0; c < 4; c++) next_m[c] = 0;
+    previous_t = 0;
+    previous_due = -1;
+    previous_m = 0;
+    previous_carrier = 0;
+    r = -1;
+    checked = 0;
+    foreach (dl_beats[j]) begin
+      beat = dl_beats[j];
+      if (beat.t >= horizon) break;
+      carrier = beat.dest;
+      m = next_m[carrier];
+      while (m < outputs && file_dl_out[m * carrier_count(mask) + carrier_rank(mask, carrier)] !== beat.data) m++;
+      if (m == outputs)
+        fail($sformatf("beat in cycle %0d of carrier %0d is no output from %0d on", beat.t, carrier, next_m[carrier]));
+      while (r + 1 < rise.size() && rise[r + 1] <= beat.t) r++;
+
+      // Allow lost outputs only after an overflow
+      if (m > next_m[carrier]) begin
+        if (r < 0 || dl_due(grid, m - 1, carrier) >= rise[r])
+          fail($sformatf("outputs %0d to %0d of carrier %0d never left, and they did not wait through an overflow",
+                         next_m[carrier], m - 1, carrier));
+        m_waited = m;
+        while (dl_due(grid, m_waited + 1, carrier) < rise[r]) m_waited++;
+        if (m_waited - m + 1 > 128)
+          fail($sformatf("%0d outputs of carrier %0d waited in a 128-sample buffer before cycle %0d",
+                         m_waited - m + 1, carrier, rise[r]));
+        drops[r]++;
+      end
+
+      // Check order and cycle
+      due = dl_due(grid, m, carrier);
+      if (due <= previous_due)
+        fail($sformatf("output %0d of carrier %0d left in cycle %0d after output %0d of carrier %0d, which fell due later",
+                       m, carrier, beat.t, previous_m, previous_carrier));
+      expected_t = (due > previous_t) ? due : previous_t + 1;
+      while (dl_low.exists(expected_t)) expected_t++;
+      if (beat.t != expected_t)
+        fail($sformatf("output %0d of carrier %0d left in cycle %0d, expected %0d (tready rose in cycle %0d)",
+                       m, carrier, beat.t, expected_t, (r >= 0) ? rise[r] : 0));
+      previous_t = beat.t;
+      previous_due = due;
+      previous_m = m;
+      previous_carrier = carrier;
+      next_m[carrier] = m + 1;
+      checked++;
+    end
+    for (int c = 0; c < carriers; c++)
+      if (mask[c] && next_m[c] != outputs)
+        fail($sformatf("the last beat of carrier %0d is output %0d, expected %0d", c, next_m[c] - 1, outputs - 1));
+    foreach (rise[i])
+      if (drops[i] == 0) fail($sformatf("no output dropped before tready rose in cycle %0d", rise[i]));
+    note($sformatf("%0d beats left in due order, back to back after each rise, and outputs were dropped before every rise",
+                   checked));
+    expect_core_status(32'h1 << DL_OVERFLOW, 32'h1 << DL_OVERFLOW, "overflow drain");
+  endtask
+
+  // Early strobes at samples that are multiples of 4, 1 to 4 cycles after the strobe before,
+  // at each such place in a block
+  task automatic run_early_sweep;
+    int relock [$];
+    int gap [$];
+    int outputs;
+    longint grid;
+    logic [31:0] reply;
+    logic [3:0] mask;
+    watchdog_limit = cycle + 40000;
+    stall_fatal = 1'b1;
+    load_case("early");
+    load_file(F_DL_IN, "dl_in");
+    load_file(F_DL_OUT, "dl_out");
+    configure_case();
+    mask = case_dl_enable;
+    outputs = case_dl_outputs / carrier_count(mask);
+    dl_start(DATA_FILE);
+
+    // Plan the early strobes 84 samples apart. The first output after each relock then falls due
+    // before the next relock, since the bench takes a carrier's beats from that output's due cycle on.
+    for (int i = 0; i < 16; i++) begin
+      relock.push_back(128 + 84 * i);
+      gap.push_back(1 + i / 4);
+    end
+
+    // Strobe early, reading and clearing DL_GRID each time
+    foreach (relock[r]) begin
+      @(posedge core_clk);
+      dl_gap_k = relock[r];
+      dl_gap = gap[r];
+      while (!dl_in_time.exists(relock[r] + 2)) @(posedge core_clk);
+      note($sformatf("strobe of sample %0d (sample %0d of block %0d) came %0d cycles after the previous one",
+                     relock[r], relock[r] % 16, relock[r] / 16, dl_in_time[relock[r]] - dl_in_time[relock[r] - 1]));
+      ring_write(A_CORE_STATUS, 32'h0000_007f, reply);
+      if ((reply & STICKY_ERRORS) !== 32'h1 << DL_GRID)
+        fail($sformatf("CORE_STATUS was 0x%08h after a strobe %0d cycles after the previous one", reply, gap[r]));
+    end
+    grid = dl_in_time[relock[$]] - 5 * relock[$];
+    wait_until(dl_due(grid, outputs, last_carrier(mask)) + 20);
+
+    // Compare outputs that no relock spans
+    check_relocks(mask, -1, 4'b0000);
+    if (relock_wrong > 0)
+      fail($sformatf("%0d defined outputs differ from the model, first %s", relock_wrong, relock_first_text));
+    expect_core_status(STICKY_ERRORS, 32'h0, "early strobes");
+  endtask
+
+  // Applies whose block starts while a train writes its taps to the shadow set. The block's first
+  // strobe is held back until the planned cycle, so that the apply waits for that block.
+  task automatic run_train_apply;
+    int k_first;
+    int q;
+    int block;
+    int frame;
+    int old_count;
+    int new_count;
+    longint sent;
+    longint start;
+    longint offset [$];
+    string taps;
+    string found;
+    logic [31:0] reply;
+    logic [31:0] flat [0:7];
+    logic [31:0] trained [0:7];
+    logic [31:0] active [0:7];
+    logic [55:0] answer;
+    bit got;
+    watchdog_limit = cycle + 600000;
+    load_case("lms");
+    load_file(F_DL_IN, "dl_in");
+    load_file(F_PILOT, "unstable_reference");
+    load_file(F_TAPS, "unstable_taps");
+    require_file("unstable_params");
+    $readmemh(case_path("unstable_params"), unstable_params);
+    write_reg(A_LMS_CONTROL, {20'h0, unstable_params[1][3:0], 3'h0, unstable_params[0][4:0]});
+    apply_at_once();
+    dl_start(DATA_CYCLIC);
+    core_cycles(200);
+
+    // Capture a record and load its reference
+    ring_write(A_COMMAND, CMD_CAPTURE, reply);
+    k_first = int'(reply[15:0]);
+    wait_core_status(CAPTURE_DONE, 40, "capture");
+    for (int i = 0; i < 256; i++) write_reg(A_REFERENCE + 12'(i), file_pilot[(k_first + i + 255) % 256]);
+    q = k_first % 256;
+    for (int i = 0; i < 8; i++) begin
+      flat[i] = (i == 1) ? FLAT_MAIN_TAP : 32'h0;
+      trained[i] = file_taps[8 * q + i];
+    end
+    note($sformatf("capture from sample %0d and its reference loaded, one pass with mu = 0 trains rotation %0d", k_first, q));
+
+    // Plan the block starts
+    for (int i = 0; i < TRAIN_POSITIONS; i++) offset.push_back(TRAIN_WRITE + i);
+    offset.push_back(TRAIN_WRITE + TRAIN_POSITIONS + 20);
+    ring_write(A_CORE_STATUS, 32'h0000_007f, reply);
+
+    foreach (offset[position]) begin
+
+      // Train from flat taps
+      write_flat_shadow();
+      ring_send_frame(ring_frame(1'b0, 0, 1, 0, A_COMMAND, CMD_TRAIN));
+      sent = cycle;
+      ring_wait_reply(RING_TIMEOUT, answer, got);
+      if (!got || answer[45:44] !== 2'd0) fail("train command not answered as done");
+      ring_idle(1);
+
+      // Check the last apply during the train
+      if (position > 0)
+        for (int i = 0; i < 8; i++) expect_reg(A_EQ_ACTIVE + 12'(i), trained[i], "trained tap after the next apply");
+
+      // Hold a block start for the apply
+      start = sent + offset[position];
+      wait_until(start - 300);
+      while (dl_k % 16 != 0) @(posedge core_clk);
+      dl_next = start;
+      block = dl_k / 16;
+      ring_send_frame(ring_frame(1'b0, 0, 1, 0, A_COMMAND, CMD_APPLY));
+      ring_wait_reply(RING_TIMEOUT, answer, got);
+      if (!got || answer[45:44] !== 2'd0 || int'(answer[31:16]) != block)
+        fail($sformatf("apply for block %0d answered 0x%014h", block, answer));
+      ring_idle(1);
+      if (dl_in_time[16 * block] != start)
+        fail($sformatf("strobe of sample %0d in cycle %0d, planned for %0d", 16 * block, dl_in_time[16 * block], start));
+
+      // Expect one tap set active
+      old_count = 0;
+      new_count = 0;
+      taps = "";
+      for (int i = 0; i < 8; i++) begin
+        ring_read(A_EQ_ACTIVE + 12'(i), active[i]);
+        if (active[i] === trained[i]) begin
+          new_count++;
+          taps = {taps, "T"};
+        end else if (active[i] === flat[i]) begin
+          old_count++;
+          taps = {taps, "O"};
+        end else begin
+          fail($sformatf("EQ_ACTIVE[%0d] reads 0x%08h, neither the old tap 0x%08h nor the trained tap 0x%08h",
+                         i, active[i], flat[i], trained[i]));
+        end
+      end
+      if (old_count != 8 && new_count != 8)
+        for (int i = 0; i < 8; i++)
+          if (active[i] === flat[i])
+            fail($sformatf("block %0d started %0d cycles after the train command, and EQ_ACTIVE holds taps of both sets (%s, T trained, O old): tap %0d reads 0x%08h, the old value, where the trained tap is 0x%08h",
+                           block, offset[position], taps, i, active[i], trained[i]));
+      found = (new_count == 8) ? "trained" : "old";
+      note($sformatf("block %0d started %0d cycles after the train command: EQ_ACTIVE holds the %s set",
+                     block, offset[position], found));
+      if (position == 0 && new_count == 8) fail("the first block start of the sweep came after the end of the train");
+      if (position == offset.size() - 1 && old_count == 8) fail("the last block start of the sweep came before the end of the train");
+
+      // Apply the trained set
+      reply = 32'h0;
+      for (int i = 0; i < 40 && !reply[TRAIN_DONE]; i++) ring_write(A_CORE_STATUS, 32'h0000_007f, reply);
+      if (!reply[TRAIN_DONE]) fail("TRAIN_DONE never set");
+      apply(block, frame);
+    end
+    for (int i = 0; i < 8; i++) expect_reg(A_EQ_ACTIVE + 12'(i), trained[i], "trained tap after the next apply");
+  endtask
+
+  // Return to the state after power-up
+  task automatic restart;
+    watchdog_limit = cycle + 20000;
+    traffic_stop();
+
+    // Clear the run settings
+    dl_stall_from = 0;
+    dl_stall_to = 0;
+    dl_toggle_from = 0;
+    dl_toggle_to = 0;
+    dl_toggle_lfsr = 16'hace1;
+    dl_imp_k = -1;
+    dl_gap_k = -1;
+    dl_burst_from = -1;
+    dl_burst_to = -1;
+    ul_early = 1'b0;
+    ul_imp_frame = -1;
+    ul_skip_frame = -1;
+    ul_wrong_frame = -1;
+    stall_fatal = 1'b1;
+    stall_cycles = 0;
+    relock_wrong = 0;
+    relock_first_cycle = -1;
+    relock_first_text = "";
+    coef_words.delete();
+    test_mode = 1'b0;
+    clear_minimum = CLEAR_CYCLES;
+    ring_cut_allowed = 1'b0;
+
+    // Reset the core and the ring
+    assert_core_reset();
+    assert_ring_reset();
+    core_cycles(4);
+    release_ring_reset();
+    release_core_reset();
+    ring_idle(4);
+    wait_clear_end();
+  endtask
+
   // ---------------------------------------------------------------------------
   // Main sequence
 
   bit run_go = 1'b0;
   bit run_done = 1'b0;
 
+  // Runs named in a list separated by commas follow one another, each from both resets
   initial begin
-    if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    string list;
+    string names [$];
+    int from;
+    if (!$value$plusargs("test=%s", list)) list = "";
     if (!$value$plusargs("burst_gap=%d", burst_gap)) burst_gap = 1;
-    $display("senlis_ifmux_tb: run %s, core clock %0.2f ns", test_name, core_period);
-    case (test_name)
-      "workload", "latency", "core_reset", "ring_reset", "apply_reset", "pages", "lms", "backpressure",
-      "offgrid", "early_strobe", "strobe_burst", "saturation", "ul_source", "registers": ;
-      default: fail($sformatf("unknown run '%s'", test_name));
-    endcase
-    watchdog_limit = 20000;
+    $display("senlis_ifmux_tb: run %s, core clock %0.2f ns", list, core_period);
+
+    // Split the list
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+
+    // Check the names
+    foreach (names[i]) begin
+      test_name = names[i];
+      case (test_name)
+        "workload", "latency", "core_reset", "ring_reset", "apply_reset", "pages", "lms", "backpressure",
+        "offgrid", "early_strobe", "strobe_burst", "saturation", "ul_source", "registers",
+        "due_order", "overflow_drain", "early_sweep", "train_apply": ;
+        default: fail($sformatf("unknown run '%s'", test_name));
+      endcase
+    end
+
+    // Give each run its turn
+    test_name = names[0];
+    watchdog_limit = cycle + 20000;
     power_up();
-    run_go = 1'b1;
-    wait (run_done);
+    foreach (names[i]) begin
+      if (i > 0) begin
+        test_name = names[i];
+        note("starts from both resets");
+        restart();
+      end
+      run_done = 1'b0;
+      run_go = 1'b1;
+      wait (run_done);
+      run_go = 1'b0;
+    end
     if (!failed) begin
       note("done");
       $display("BENCH PASS");
@@ -2709,116 +3107,166 @@ module senlis_ifmux_tb;
 
   // Give each run its own process. Verilator builds one process as one C++
   // function, and a single one for every run takes many minutes to compile.
-  initial begin
+  always begin
     wait (run_go);
     if (test_name == "workload") begin
       run_workload();
       run_done = 1'b1;
     end
+    wait (!run_go);
   end
 
-  initial begin
+  always begin
     wait (run_go);
     if (test_name == "latency") begin
       run_latency();
       run_done = 1'b1;
     end
+    wait (!run_go);
   end
 
-  initial begin
+  always begin
     wait (run_go);
     if (test_name == "core_reset") begin
       run_core_reset();
       run_done = 1'b1;
     end
+    wait (!run_go);
   end
 
-  initial begin
+  always begin
     wait (run_go);
     if (test_name == "ring_reset") begin
       run_ring_reset();
       run_done = 1'b1;
     end
+    wait (!run_go);
   end
 
-  initial begin
+  always begin
     wait (run_go);
     if (test_name == "apply_reset") begin
       run_apply_reset();
       run_done = 1'b1;
     end
+    wait (!run_go);
   end
 
-  initial begin
+  always begin
     wait (run_go);
     if (test_name == "pages") begin
       run_pages();
       run_done = 1'b1;
     end
+    wait (!run_go);
   end
 
-  initial begin
+  always begin
     wait (run_go);
     if (test_name == "lms") begin
       run_lms();
       run_done = 1'b1;
     end
+    wait (!run_go);
   end
 
-  initial begin
+  always begin
     wait (run_go);
     if (test_name == "backpressure") begin
       run_backpressure();
       run_done = 1'b1;
     end
+    wait (!run_go);
   end
 
-  initial begin
+  always begin
     wait (run_go);
     if (test_name == "offgrid") begin
       run_offgrid(1'b1, 1'b1);
       run_done = 1'b1;
     end
+    wait (!run_go);
   end
 
-  initial begin
+  always begin
     wait (run_go);
     if (test_name == "early_strobe") begin
       run_offgrid(1'b1, 1'b0);
       run_done = 1'b1;
     end
+    wait (!run_go);
   end
 
-  initial begin
+  always begin
     wait (run_go);
     if (test_name == "strobe_burst") begin
       run_offgrid(1'b0, 1'b1);
       run_done = 1'b1;
     end
+    wait (!run_go);
   end
 
-  initial begin
+  always begin
     wait (run_go);
     if (test_name == "saturation") begin
       run_saturation();
       run_done = 1'b1;
     end
+    wait (!run_go);
   end
 
-  initial begin
+  always begin
     wait (run_go);
     if (test_name == "ul_source") begin
       run_ul_source();
       run_done = 1'b1;
     end
+    wait (!run_go);
   end
 
-  initial begin
+  always begin
     wait (run_go);
     if (test_name == "registers") begin
       run_registers();
       run_done = 1'b1;
     end
+    wait (!run_go);
+  end
+
+  always begin
+    wait (run_go);
+    if (test_name == "due_order") begin
+      run_due_order();
+      run_done = 1'b1;
+    end
+    wait (!run_go);
+  end
+
+  always begin
+    wait (run_go);
+    if (test_name == "overflow_drain") begin
+      run_overflow_drain();
+      run_done = 1'b1;
+    end
+    wait (!run_go);
+  end
+
+  always begin
+    wait (run_go);
+    if (test_name == "early_sweep") begin
+      run_early_sweep();
+      run_done = 1'b1;
+    end
+    wait (!run_go);
+  end
+
+  always begin
+    wait (run_go);
+    if (test_name == "train_apply") begin
+      run_train_apply();
+      run_done = 1'b1;
+    end
+    wait (!run_go);
   end
 
   // Simulated-time limit in case the core clock stops
