@@ -504,6 +504,40 @@ come from that review, which was given only the requirements and the section.
        round found nothing to repair, and sign-off passed ``electrical``
        (19 of 19; runs/eleventh_pass.rst).
      - Sign-off ``electrical`` (slew), eco_382fb78_r6, clean_6039362
+   * - F28
+     - serious
+     - The egress buffer picked the next carrier in round robin. After a
+       stall during which an apply enabled a second carrier, the new
+       carrier's beats left between beats of the first carrier that had
+       fallen due long before them.
+     - ``dl_egress`` keeps the output number of each carrier's oldest waiting
+       beat and reads from the carrier whose beat fell due first, by output
+       number and then by carrier.
+     - ``due_order``, ``make four-carriers``
+   * - F29
+     - serious
+     - The egress buffer issued no read in a cycle in which a block output
+       overflowed, and the drain after an overflow had one idle cycle with
+       beats waiting.
+     - A carrier whose oldest beat is discarded in that cycle is read from
+       the entry after its head, so a read is issued in every such cycle.
+     - ``overflow_drain``, ``make four-carriers``
+   * - F30
+     - serious
+     - At four carriers, an ``eq_valid`` four cycles after the one before
+       changed ``beat_k`` and ``beat_enable`` under the last carrier's partial
+       stage, so its beat went to the next sample's history word.
+     - The sample number and enable travel with the products into the
+       partial stage.
+     - ``early_sweep`` in ``make four-carriers``
+   * - F31
+     - serious
+     - The trainer wrote its eight taps into the shadow set one every other
+       cycle. An apply whose block began during the write-out made taps of
+       both sets active.
+     - ``config_sync`` gathers the trained taps and writes all eight into the
+       shadow set in the cycle of ``train_done_evt``.
+     - ``train_apply``
    * - K1
      - serious
      - No backbone net can be a single stage within the 150 ps slew limit:
