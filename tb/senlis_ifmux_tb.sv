@@ -2341,6 +2341,16 @@ module senlis_ifmux_tb;
   endtask
 
   // Strobes off the grid: single relocks, then a pause and a burst of strobes in consecutive cycles
+  // Send the strobe of sample k gap cycles after the one before, and wait until it is taken
+  task automatic strobe_off_grid(input int k, input int gap);
+    @(posedge core_clk);
+    dl_gap_k = k;
+    dl_gap = gap;
+    while (!dl_in_time.exists(k + 2)) @(posedge core_clk);
+    note($sformatf("strobe of sample %0d (sample %0d of block %0d) came %0d cycles after the previous one",
+                   k, k % 16, k / 16, dl_in_time[k] - dl_in_time[k - 1]));
+  endtask
+
   task automatic run_offgrid(input bit relocks, input bit burst);
     int start_k [$];
     longint grid;
@@ -2368,12 +2378,7 @@ module senlis_ifmux_tb;
       relock = '{16 * 20 + 7, 16 * 30 + 2, 16 * 40 + 9, 16 * 55 + 3, 16 * 67 + 2, 16 * 80 + 3};
       gap = '{7, 2, 3, 3, 4, 1};
       foreach (relock[r]) begin
-        @(posedge core_clk);
-        dl_gap_k = relock[r];
-        dl_gap = gap[r];
-        while (!dl_in_time.exists(relock[r] + 2)) @(posedge core_clk);
-        note($sformatf("strobe of sample %0d (sample %0d of block %0d) came %0d cycles after the previous one",
-                       relock[r], relock[r] % 16, relock[r] / 16, dl_in_time[relock[r]] - dl_in_time[relock[r] - 1]));
+        strobe_off_grid(relock[r], gap[r]);
         expect_core_status(32'h1 << DL_GRID, 32'h1 << DL_GRID, $sformatf("strobe after %0d cycles", gap[r]));
         clear_core_status();
         expect_core_status(32'h1 << DL_GRID, 32'h0, "DL_GRID cleared");
@@ -2875,12 +2880,7 @@ module senlis_ifmux_tb;
 
     // Strobe early, reading and clearing DL_GRID each time
     foreach (relock[r]) begin
-      @(posedge core_clk);
-      dl_gap_k = relock[r];
-      dl_gap = gap[r];
-      while (!dl_in_time.exists(relock[r] + 2)) @(posedge core_clk);
-      note($sformatf("strobe of sample %0d (sample %0d of block %0d) came %0d cycles after the previous one",
-                     relock[r], relock[r] % 16, relock[r] / 16, dl_in_time[relock[r]] - dl_in_time[relock[r] - 1]));
+      strobe_off_grid(relock[r], gap[r]);
       ring_write(A_CORE_STATUS, 32'h0000_007f, reply);
       if ((reply & STICKY_ERRORS) !== 32'h1 << DL_GRID)
         fail($sformatf("CORE_STATUS was 0x%08h after a strobe %0d cycles after the previous one", reply, gap[r]));
