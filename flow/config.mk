@@ -101,6 +101,10 @@ export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky1
 # Skip the stock repair after global routing, whose incremental routing took about 3 minutes for
 # every 1,000 of the 130,000 nets. The hook repairs slew, capacitance and hold there instead.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Sixty rounds to clear overflow, twice the stock thirty. At commit 7e93265 the thirty left 42 gcell
+# edges over after falling steadily (121, 40, 30, 24, 17 and 11 reported at rounds 5 to 30), at the
+# edge of the ring units' cluster and the read buffers by u_ul_hist0's pins.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl
 # Margins of the hook's repair. From global routing to sign-off in clean_588489a the worst loss of
