@@ -139,19 +139,16 @@ pins. Release 1.1 replaces it.
 
 The test command is `make ci`, which `.ci/run` calls. It regenerates the
 model's vectors and compares them with the committed ones, runs the model's
-tests and the four-state reset check on the RTL, runs the sign-off command's
-`lock`, `design`, `bench`, `coverage` and `mutants` checks, takes the flow
-through global placement with its checks in both modes, runs the reset check
-on the synthesized netlist and the sign-off command's early check on the
-placed database, and holds the placed design to the floorplan and scan
-targets. It passed in a clean clone of commit dd7dc92 with an empty home
-folder in 24.7 minutes by the wall clock, beside the flow's placement on four
-threads, and in a clean clone of commit 07b8ee7 in 23.3 minutes, beside the
-release run, and in a clean clone of commit 2593399 in 22.2 minutes, beside `make signoff`. All are above the 20-minute aim: timing-driven global placement
-is most of it. From commit 237e00f the sign-off command's function checks run
-beside the flow to placement; a clean clone of that commit passed in 24.2
-minutes, beside the detailed routes of `make signoff` on 12 threads and
-other sessions, so its time alone is not known. A clean clone of commit 8cb557e passed with an empty home folder in about 25 minutes, alone on the machine.
+tests, the four-state reset check on the RTL, the reset-crossing listing and
+the four-carrier runs of the testbench, runs the sign-off command's `lock`,
+`design`, `bench`, `coverage` and `mutants` checks, takes the flow through
+global placement with its checks in both modes, runs the reset check on the
+synthesized netlist and the sign-off command's early check on the placed
+database, and holds the placed design to the floorplan and scan targets. A
+clean clone of commit 031175f passed it with an empty home folder in 23.6
+minutes by the wall clock, beside the flow's global route on 8 threads. That
+is above the 20-minute aim: the mutants and timing-driven global placement are
+most of it.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the
 timing ECO on the final database, runs the sign-off command on the ECO's
@@ -185,6 +182,8 @@ it, and 10 min for the checks after it.
 | `make bench` | The testbench through the sign-off command |
 | `make early-strobe` | The six single relocks of the offgrid run alone |
 | `make strobe-burst` | The pause and the strobe burst of the offgrid run alone, one cycle apart |
+| `make four-carriers` | The runs `due_order`, `overflow_drain` and `early_sweep` on a run-time copy of the RTL with `CARRIERS` = 4 |
+| `make reset-crossings` | Every register that takes data from a register on another asynchronous reset, against the allowed list in `tests/cases/reset_crossings.toml` |
 | `make burst-sweep` | The burst phase for every last strobe from sample 1443 to 1500 and 1 to 4 cycles between strobes |
 | `make xcheck`, `make xcheck-gate` | No unknown control output after reset, on the RTL or the synthesized netlist (Icarus) |
 | `make synth`, `make synth-carriers` | Synthesis with the cell count, at one or at every `CARRIERS` |
@@ -195,7 +194,7 @@ it, and 10 min for the checks after it.
 | `make clock-branches` | Arrival of each branch of the fishbone and route length of each clock net, at placement and global-route parasitics |
 | `make check-final` | Utilization, macro places and orientation, pin sides, layers and scan chains of the final database |
 | `make correlation` | Pre-route against extracted R, C and path delay, and each stage's WNS against the extracted one |
-| `make eco`, `make stage-eco` | The ECO on the final database in variant `eco`, after the flow or from its saved result: extraction at three corners, clock pads and balance, repair (setup aimed at the flow's stage WNS less their margins, plus 0.03 ns) and a detailed route of the whole block, then `ECO_ROUNDS` - 1 more rounds (5 by default, ending early at a round with nothing to repair) that repair on the extraction of the last route and route only the nets they change, and pad and balance the tree again where it lies within 0.03 ns of its limits; a later round's route that leaves violations clears the nets that they name and routes again, twice at most, before it routes the whole block, and a route that stops on a pin without access point (DRT-1231) goes on in a new session (`make eco-resume`) |
+| `make eco`, `make stage-eco` | The ECO on the final database in variant `eco`, after the flow or from its saved result (`make eco` keeps the results of its last complete run while the content of its inputs matches the stamp that run wrote): extraction at three corners, clock pads and balance, repair (setup aimed at the flow's stage WNS less their margins, plus 0.03 ns) and a detailed route of the whole block, then `ECO_ROUNDS` - 1 more rounds (5 by default, ending early at a round with nothing to repair) that repair on the extraction of the last route and route only the nets they change, and pad and balance the tree again where it lies within 0.03 ns of its limits; a later round's route that leaves violations clears the nets that they name and routes again, twice at most, before it routes the whole block, and a route that stops on a pin without access point (DRT-1231) goes on in a new session (`make eco-resume`) |
 | `make eco-round`, `make eco-round-finish` | One later ECO round by itself (`ECO_ROUND`, `ECO_ROUNDS`) on the result of the round before it in variant `eco`, with its extraction, then the variant's final database and GDS from that round; `make signoff` does not run them |
 | `make eco-resume` | Routes in a new session an ECO round whose route stopped, up to four times; `make eco` and `make eco-round` run it after each round |
 | `make eco-resume-probe` | Test of the resume on a routed database of the flow: the first route of a round is stopped by hand on one pin, and the new session must route to 0 violations |
