@@ -18,13 +18,23 @@ technology set-up in `doc/technology_setup.rst`.
 
 ## Status
 
-The block is signed off. `make signoff` of commit 6039362, run from a clean
-clone with an empty build folder (run `clean_6039362`,
-runs/eleventh_pass.rst), gave
-`SIGNOFF PASS senlis_ifmux: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`.
-That one `make signoff` ran the flow to GDS, the ECO (four rounds), the
-sign-off command and every project check, and ended with status 0 after
-5 h 5 min. `signoff/pending` is empty.
+Commit a005c4e changed the RTL to mend five rules of the interface
+specification that release 1.1 broke: the order of waiting downlink beats,
+an idle cycle in the drain after an egress overflow, the history word of the
+last carrier after an early strobe at four carriers, the tap set that an
+apply takes during a train's write-out, and the transfer's crossings from
+either reset (design review F6 and F28 to F31, runs/twelfth_pass.rst). Each
+has a test that failed on the RTL before it and passes on it. The RTL at the
+head of main is not signed off yet. Its layout run (`run12`, a clean clone
+of commit 7e93265 continued at 4d4e9a4) reached GDS with 0 router violations
+and was in the ECO's first round when this was written, so no sign-off
+verdict of the new RTL is recorded here.
+
+The figures below are those of release 1.1, run `clean_6039362`, the
+closing `make signoff` of commit 6039362, on the RTL before that change.
+It gave
+`SIGNOFF PASS senlis_ifmux: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`
+after 5 h 5 min (runs/eleventh_pass.rst).
 
 - The ECO reached 0 slew and 0 capacitance misses after its third round.
   Its fourth round found nothing to repair.
@@ -52,14 +62,15 @@ The RTL was frozen at commit 4244f9b. Three changes followed, each for a
 failing run or a review finding (runs/rtl_fixes.rst): the equalizer's early
 strobe and the downlink mixer's strobe burst (8aa64cb), a synchronizer on
 `xfer_busy` (177117a), and the downlink filter's recovery from a long burst
-(8c383ae, 2be1462). The outline did not move: a core
+(8c383ae, 2be1462). The fourth is commit a005c4e, above. The outline did not move: a core
 of 2,805.08 by 2,244.00 um in a die of 2,825.32 by 2,265.76 um, 6,401,497 um2,
 derived in the specification's Floorplan section.
 
-Bench figures come from the sign-off command's `bench`, `coverage` and
-`mutants` checks. Layout figures come from run `clean_6039362` (the closing `make signoff`,
-see Status), through the sign-off command and the project's checks, unless a
-row names another run.
+Bench, coverage and mutant figures come from the sign-off command's `bench`,
+`coverage` and `mutants` checks in `make function` on commit 820a378, with
+the mended RTL. Layout figures come from run `clean_6039362` (release 1.1, on
+the RTL before commit a005c4e), through the sign-off command and the
+project's checks, unless a row names another run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -71,7 +82,7 @@ row names another run.
 | Relock after an early strobe | every output that no relock spans matches, from the fourth block after it at the latest | 659 of 659 compared outputs match at 40e9174 | `make early-strobe` |
 | Relock after a strobe burst | every output that no relock spans matches, from the fourth block after it at the latest | 721 of 721 outputs before the burst and 16 of 16 of carrier 1 after it match at 40e9174, 232 of 232 bursts pass | `make strobe-burst`, `make burst-sweep` |
 | Coverage | 90% of lines and branches | 99.9%, 99.8% | signoff `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 95% | signoff `mutants` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% | signoff `mutants` |
 | Gate-level bench | every run on both netlists | every run passes (24 of 24 items) | signoff `gatesim` |
 | Scan shift | all 17 chains | 17 pass, 8,562 flip-flops, longest 513 | `make scan-sim` |
 | Cell count | about 38,000 | 115,464 (110,379 logic cells) at `CARRIERS` = 2, synthesized | signoff `size` |
@@ -131,6 +142,9 @@ corner alone. Sizes in bytes, from its manifest:
 | `senlis_ifmux_ff_n40C_1v95.spef` | 152,499,689 |
 | `technology/` (set-up scripts, cell lists, layer RC table, SRAM views, `technology.mk`, `make_technology.py`) | 180,705 in 15 files |
 | `MANIFEST` | 1,651 |
+
+Release 1.1 is of the RTL before commit a005c4e, so it breaks the five rules
+that the commit mends (see Status).
 
 Release 1.0 handed off run `clean_246d5f9`, which signed off OPEN on 8 slew
 pins. Release 1.1 replaces it.

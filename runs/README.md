@@ -96,3 +96,8 @@ decided something are in this folder, one file each.
 | eco_382fb78_r6 | 2be1462, flow 4500f90 (clean clone of clean_7d1395d); make signoff from 70bb178 with three ECO rounds, rounds 4 to 6 by make eco-round at fcd89dd, 4764dbd and 63333af, then make signoff -o eco at 804a2ad | sign-off: SIGNOFF PASS, 29 passed; make clock-tree passed (3.404 ns, skew 0.367 ns), make correlation passed (+2.48%), every other project check passed; not one make signoff | +0.364 | 0.0 | +0.238 (ss), +0.097 (tt), +0.057 (ff) | | 0 | 115,464 | 0.74 | [tenth pass](tenth_pass.rst) |
 | clean_6039362 | 2be1462, make signoff of commit 6039362 from a clean clone with an empty build folder (flow to GDS, ECO of four rounds, sign-off, project checks), 5 h 5 min | sign-off: SIGNOFF PASS, 29 passed; make clock-tree passed (3.405 ns, skew 0.443 ns), make correlation passed (+1.99%), every other project check passed; the closing run | +0.200 | 0.0 | +0.157 (ss), +0.088 (tt), +0.055 (ff) | | 0 | 115,464 | 0.74 | [eleventh pass](eleventh_pass.rst) |
 | preview_6039362 | 2be1462, make stage-eco and make signoff -o eco of commit 6039362 on a copy of clean_7d1395d's base results (the same base database as clean_6039362) | the same ECO rounds and verdict as clean_6039362, an hour earlier; a preview only | +0.200 | 0.0 | +0.055 (any corner) | | 0 | 115,464 | 0.74 | [eleventh pass](eleventh_pass.rst) |
+| run12 | a005c4e, make eco of commit 7e93265 from a clean clone with an empty build folder | detailed placement | +0.609 | 0.0 | +0.162 | | | 116,116 | | [twelfth pass](twelfth_pass.rst) |
+| run12 | a005c4e, as above | clock tree | +0.331 | 0.0 | +0.100 | | | 116,116 | | [twelfth pass](twelfth_pass.rst) |
+| run12 | a005c4e, as above | global route, stopped (GRT-0116 after 30 rounds) | | | | 42 | | 116,116 | | [twelfth pass](twelfth_pass.rst) |
+| run12 | a005c4e, continued at 4d4e9a4 (60 rounds) from the tree's result | global route | -0.062 | -0.1 | +0.074 | 0 | | 116,116 | | [twelfth pass](twelfth_pass.rst) |
+| run12 | a005c4e, as above | detailed route, GDS | | | | | 0 | 116,116 | | [twelfth pass](twelfth_pass.rst) |
