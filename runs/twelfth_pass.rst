@@ -99,4 +99,14 @@ The ECO's first round read the extracted base at setup -0.027 ns, hold
 placement's WNS less its margin, +0.109 ns, plus 0.03 ns). Slew repair, the
 clock balance and setup sizing left an estimate of +0.193 ns with 0 slew
 misses: 116 new cells, 352 resized, 23 removed. Its full detailed route
-fell to 1 violation by iteration 37 and was still at 1 at iteration 43.
+fell to 1 violation by iteration 37, stayed at 1 up to iteration 64 and
+ended at 0 after 2 h 16 min, against about 40 minutes for the same route on
+clean_6039362. Antenna repair on 26 nets followed.
+
+Not done
+--------
+
+No later ECO round, sign-off verdict or project check after the layout is
+recorded here for the mended RTL. The layout and sign-off figures of the
+README stay those of release 1.1. Why the round-1 route held one violation
+for 27 iterations was not looked into.
