@@ -103,6 +103,18 @@ fell to 1 violation by iteration 37, stayed at 1 up to iteration 64 and
 ended at 0 after 2 h 16 min, against about 40 minutes for the same route on
 clean_6039362. Antenna repair on 26 nets followed.
 
+Round 2 read the extraction of round 1:
+
+.. code-block:: text
+
+   eco: round 2: extracted: setup WNS 0.152 ns, TNS 0.0 ns, hold WNS 0.065 ns, TNS 0.0 ns, 69 slew and 0 capacitance misses
+   eco: round 2: core_clk at slow on 8393 sinks: 2.870 to 3.529 ns, skew 0.659 ns, within the guard of its limits or over them: balance again
+
+It added 21 cells, resized 76 and removed 16, and cleared the wires of 654
+nets. Its route stopped on DRT-1231 at ``u_mul_ul`` ``acc[407]``
+``RESET_B``, and the resume session was at its twelfth iteration with 129
+violations at 05:48.
+
 Not done
 --------
 
