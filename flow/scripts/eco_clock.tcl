@@ -661,10 +661,15 @@ for { set clock_pad_round 1 } { $clock_pad_round <= $clock_pad_rounds } { incr c
 # north, lay behind two clkbuf_2 pads of the tree stage (clk_fishbone_delay_3, 0.253 ns, and
 # clk_fishbone_delay_83, 0.277 ns, at ss on the first round's extraction of the run that followed it),
 # which the balance, by sizing, cannot take out. A pad (a delay cell with one load besides antenna
-# diodes) comes out where every sink below it lies after the latest aim and its earliest sink, less
-# the pad's own delay, stays inside the window that the aims set. Its load and diodes join its input
-# net, which keeps its extraction as a pad's parent does. The highest such pad on a path goes first,
-# and the tree is measured again between rounds.
+# diodes) comes out where the latest sink below it lies after the latest aim and its earliest sink,
+# less the pad's own delay, stays inside the window that the aims set. On run run12 the latest sinks
+# (u_mul_ul acc, 3.529 ns at ss on the first round's extraction) lay under rib 4 south 1, behind five
+# tree-stage pads, while other sinks of that rib lay before the aim; a rule that took out only pads
+# whose every sink lay after the aim left them, and the balance's sizing ended 0.022 ns over the
+# limit. No pad comes out where it would take a port register further from the mean than the port
+# aim, or than the round found it where it was further. Its load and diodes join its input net, which
+# keeps its extraction as a pad's parent does. The highest such pad on a path goes first, and the
+# tree is measured again between rounds.
 proc eco_clock_unpad_delay { name } {
   set entry $::eco_clock_cell($name)
   if { [dict get $entry role] ne "delay" || [llength [dict get $entry children]] != 1 || [llength [dict get $entry sinks]] } {
@@ -716,17 +721,41 @@ set clock_unpad_rounds [expr { $clock_batches > 0 ? [eco_clock_setting ECO_CLOCK
 set clock_unpadded {}
 for { set clock_unpad_round 1 } { $clock_unpad_round <= $clock_unpad_rounds } { incr clock_unpad_round } {
   set clock_lower [expr { $clock_latest_aim - $clock_skew_aim }]
+  set clock_batch_port {}
+  set clock_batch_mean 0.0
+  set clock_port_allowed [expr { max($clock_port_aim, [eco_clock_port_worst {} 0.0]) }]
   set clock_fits {}
   foreach clock_name [array names eco_clock_cell] {
     lassign $eco_clock_span($clock_name) early first late last
-    if { $early <= $clock_latest_aim } continue
+    if { $late <= $clock_latest_aim } continue
     set clock_step [eco_clock_unpad_delay $clock_name]
     if { $clock_step ne "" && $early - $clock_step >= $clock_lower } {
       dict set clock_fits $clock_name $clock_step
     }
   }
-  set clock_unpads [eco_clock_highest $clock_fits]
-  foreach clock_name [lsort $clock_unpads] {
+  set clock_unpads {}
+  foreach clock_name [lsort [eco_clock_highest $clock_fits]] {
+    set clock_step [dict get $clock_fits $clock_name]
+    lassign [eco_clock_below $clock_name] registers ports
+    set port_shift {}
+    foreach port $ports {
+      dict set port_shift $port [expr { -$clock_step }]
+    }
+    set mean_shift [expr { -$clock_step * $registers / double($clock_register_count) }]
+    if { [eco_clock_port_worst $port_shift $mean_shift] > $clock_port_allowed + 1e-4 } {
+      puts [format "eco_clock: unpad %d: %s left, a port register would go %.3f ns from the mean" $clock_unpad_round \
+        $clock_name [eco_clock_port_worst $port_shift $mean_shift]]
+      continue
+    }
+    set clock_batch_mean [expr { $clock_batch_mean + $mean_shift }]
+    dict for {port shift} $port_shift {
+      dict set clock_batch_port $port [expr { ([dict exists $clock_batch_port $port] ? [dict get $clock_batch_port $port] : 0.0) + $shift }]
+    }
+    lappend clock_unpads $clock_name
+  }
+  set clock_batch_port {}
+  set clock_batch_mean 0.0
+  foreach clock_name $clock_unpads {
     lassign $eco_clock_span($clock_name) early first late last
     puts [format "eco_clock: unpad %d: %s (%s, %.3f ns) taken out, its sinks %.3f to %.3f ns" $clock_unpad_round $clock_name \
       [[[dict get $eco_clock_cell($clock_name) inst] getMaster] getName] [dict get $clock_fits $clock_name] $early $late]
