@@ -71,8 +71,16 @@ proc write_resume { out } {
   exit
 }
 
-proc route_changes {} {
-  set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+# A route ends after ECO_ROUTE_END_ITER iterations, and the violations that it leaves are cleared and
+# routed again below. On run run12 the first round's full route was at 2 violations after iteration
+# 28 (65 minutes), at 1 from iteration 37, and reached 0 only at iteration 52 after 113 minutes, its
+# last iterations taking up to 24 minutes each on one thread.
+set route_end_iter [expr { [info exists ::env(ECO_ROUTE_END_ITER)] && $::env(ECO_ROUTE_END_ITER) ne "" ? $::env(ECO_ROUTE_END_ITER) : 30 }]
+proc route_changes { { end_iter "" } } {
+  if { $end_iter eq "" } {
+    set end_iter $::route_end_iter
+  }
+  set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter $end_iter -verbose 1]
   for { set attempt 1 } { $attempt <= 5 } { incr attempt } {
     set route_log ""
     file delete -force $::env(REPORTS_DIR)/eco_route_drc.rpt
@@ -185,25 +193,31 @@ proc clear_violation_nets {} {
   return $cleared
 }
 
-# A later round's route that leaves violations clears the nets that they name and routes again, twice
-# at most, before it falls back to a route of the whole block
-if { $round > 1 } {
+# A route that leaves violations clears the nets that they name and routes again, three times at most.
+# Should violations remain, a later round clears every wire and routes the whole block, and the first
+# round, whose route was of the whole block already, routes on for the router's full 64 iterations.
+proc route_until_clean { what } {
   set violations [route_violations]
-  puts "eco: round $round: the route of the changed nets left $violations violations"
-  for { set retry 1 } { $violations > 0 && $retry <= 2 } { incr retry } {
+  puts "eco: round $::round: the route of $what left $violations violations"
+  for { set retry 1 } { $violations > 0 && $retry <= 3 } { incr retry } {
     if { [clear_violation_nets] == 0 } {
       break
     }
     route_changes
     set violations [route_violations]
-    puts "eco: round $round: the route after clearing the violations' nets ($retry) left $violations violations"
+    puts "eco: round $::round: the route after clearing the violations' nets ($retry) left $violations violations"
   }
   if { $violations > 0 } {
-    puts "eco: round $round: wires of [clear_all_wires] nets cleared for a full detailed route"
-    route_changes
-    puts "eco: round $round: the full route left [route_violations] violations"
+    if { $::round > 1 } {
+      puts "eco: round $::round: wires of [clear_all_wires] nets cleared for a full detailed route"
+    }
+    route_changes 64
+    set violations [route_violations]
+    puts "eco: round $::round: the last route of 64 iterations left $violations violations"
   }
+  return $violations
 }
+route_until_clean [expr { $round == 1 && !$::eco_resumed ? "the whole block" : "the changed nets" }]
 
 # Repair antennas in up to three rounds, as the flow does after its detailed route
 set antenna_rounds 0
@@ -223,6 +237,7 @@ while { [set antenna_nets [check_antennas]] > 0 && $antenna_rounds < 3 } {
     puts "eco: round $round: WARNING guides not updated for the antenna diodes: $message"
   }
   route_changes
+  route_until_clean "the antenna repair"
 }
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$round.log]
 puts "eco: round $round: $antenna_rounds antenna repair rounds, $antenna_nets nets over after them"
