@@ -190,10 +190,41 @@ stage-eco: eco-extract
 	cp $(ECO_SOURCE_RESULTS)/1_2_yosys.v $(ECO_SOURCE_RESULTS)/5_route.sdc $(ECO_RESULTS)/
 	$(MAKE) --no-print-directory eco-finish FLOW_VARIANT=$(ECO_VARIANT)
 
+# Each round that ends, with its route and extraction, is listed in $(ECO_DONE) under a digest of the
+# ECO's inputs. A run stopped between rounds (a session that ends) goes on from the round after the last
+# one listed, while the inputs' content is the same; otherwise every round runs again.
+ECO_DONE = $(ECO_DIR)/done_rounds.txt
 eco-finish:
-	rm -f $(ECO_DIR)/round* $(ECO_DIR)/target.txt
+	key=$$({ echo "ECO_ROUNDS $(ECO_ROUNDS)"; md5sum $(ECO_INPUTS); } | md5sum | cut -d ' ' -f 1); \
 	odb=$(ECO_SOURCE_RESULTS)/6_final.odb; guides=$(ECO_SOURCE_RESULTS)/route.guide; spef=$(ECO_DIR)/source; \
-	for round in $$(seq 1 $$(($(ECO_ROUNDS) + 1))); do \
+	first=1; ended=0; \
+	if [ -f $(ECO_DONE) ] && [ "$$(head -n 1 $(ECO_DONE))" = "$$key" ] && [ $$(wc -l < $(ECO_DONE)) -gt 1 ]; then \
+	  while read -r word number what; do \
+	    [ "$$word" = round ] || continue; \
+	    if [ "$$what" = database ]; then \
+	      odb=$(ECO_DIR)/round$$number.odb; guides=$(ECO_DIR)/round$$number.guide; spef=$(ECO_DIR)/round$$number; \
+	    else \
+	      ended=1; \
+	    fi; \
+	    first=$$((number + 1)); \
+	  done < $(ECO_DONE); \
+	  for file in $$odb $$guides $${spef}_slow.spef $${spef}_fast.spef $${spef}_typical.spef $(ECO_DIR)/target.txt; do \
+	    [ -f $$file ] || { echo "eco-finish: $$file is missing"; first=0; }; \
+	  done; \
+	  if [ $$first -gt 0 ]; then \
+	    echo "eco-finish: rounds 1 to $$((first - 1)) stand, listed in $(ECO_DONE) for the same inputs"; \
+	  fi; \
+	else \
+	  first=0; \
+	fi; \
+	if [ $$first -eq 0 ]; then \
+	  rm -f $(ECO_DIR)/round* $(ECO_DIR)/target.txt; \
+	  echo "$$key" > $(ECO_DONE); \
+	  odb=$(ECO_SOURCE_RESULTS)/6_final.odb; guides=$(ECO_SOURCE_RESULTS)/route.guide; spef=$(ECO_DIR)/source; \
+	  first=1; ended=0; \
+	fi; \
+	[ $$ended -eq 1 ] || for round in $$(seq $$first $$(($(ECO_ROUNDS) + 1))); do \
+	  rm -f $(ECO_DIR)/round$$round.odb $(ECO_DIR)/round$$round.guide $(ECO_DIR)/round$$round.resume* $(ECO_DIR)/round$${round}_*; \
 	  $(ORFS_MAKE) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl ECO_STAGE_LOGS=$(ECO_STAGE_LOGS) RUN_LOG_NAME_STEM=eco_$$round \
 	    ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS) ECO_ODB=$$odb ECO_GUIDES=$$guides \
 	    ECO_SPEF_SLOW=$${spef}_slow.spef ECO_SPEF_FAST=$${spef}_fast.spef ECO_SPEF_TYPICAL=$${spef}_typical.spef \
@@ -201,9 +232,13 @@ eco-finish:
 	    ECO_OUT=$(ECO_DIR)/round$$round.odb ECO_GUIDES_OUT=$(ECO_DIR)/round$$round.guide \
 	    ECO_RESUME_OUT=$(ECO_DIR)/round$$round.resume || exit 1; \
 	  $(MAKE) --no-print-directory eco-resume ECO_ROUND=$$round || exit 1; \
-	  [ -f $(ECO_DIR)/round$$round.odb ] || break; \
+	  if [ ! -f $(ECO_DIR)/round$$round.odb ]; then \
+	    echo "round $$round none" >> $(ECO_DONE); \
+	    break; \
+	  fi; \
 	  odb=$(ECO_DIR)/round$$round.odb; guides=$(ECO_DIR)/round$$round.guide; spef=$(ECO_DIR)/round$$round; \
 	  $(MAKE) --no-print-directory eco-extract ECO_EXTRACT_ODB=$$odb ECO_EXTRACT_NAME=round$$round || exit 1; \
+	  echo "round $$round database" >> $(ECO_DONE); \
 	done; \
 	cp $$odb $(FLOW_RESULTS)/5_route.odb
 	$(ORFS_MAKE) NUM_CORES=$(LATE_CORES) do-finish
@@ -220,7 +255,7 @@ eco-round eco-round-finish: FLOW_VARIANT = $(ECO_VARIANT)
 eco-round: technology
 	@test $(ECO_ROUND) -gt 1 || { echo "eco-round: ECO_ROUND must be 2 or more"; exit 1; }
 	@test -f $(ECO_DIR)/round$$(($(ECO_ROUND) - 1)).odb || { echo "eco-round: no round$$(($(ECO_ROUND) - 1)).odb in $(ECO_DIR)"; exit 1; }
-	rm -f $(ECO_DIR)/round$(ECO_ROUND).odb $(ECO_DIR)/round$(ECO_ROUND).guide $(ECO_DIR)/round$(ECO_ROUND).resume*
+	rm -f $(ECO_DONE) $(ECO_DIR)/round$(ECO_ROUND).odb $(ECO_DIR)/round$(ECO_ROUND).guide $(ECO_DIR)/round$(ECO_ROUND).resume*
 	last=$(ECO_DIR)/round$$(($(ECO_ROUND) - 1)); \
 	$(ORFS_MAKE) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl ECO_STAGE_LOGS=$(ECO_STAGE_LOGS) RUN_LOG_NAME_STEM=eco_$(ECO_ROUND) \
 	  ECO_ROUND=$(ECO_ROUND) ECO_ROUNDS=$(ECO_ROUNDS) ECO_ODB=$$last.odb ECO_GUIDES=$$last.guide \
