@@ -115,6 +115,80 @@ nets. Its route stopped on DRT-1231 at ``u_mul_ul`` ``acc[407]``
 ``RESET_B``, and the resume session was at its twelfth iteration with 129
 violations at 05:48.
 
+make signoff of d5366a0
+-----------------------
+
+Commit d5366a0 changes only documents after 4d4e9a4. ``make signoff`` in the
+same checkout, with an empty ``HOME``, found the flow's stages up to date at
+06:11 and ran the ECO again from round 1. Round 1 read and repaired as
+before, and its full route took 113 minutes:
+
+.. code-block:: text
+
+   iteration 28: 2 violations (65 min)
+   iteration 37: 1 violation (68 min)
+   iteration 52: 0 violations (113 min), its last iteration 24 min on one thread
+
+The first round's clock balance had missed its limits by prediction:
+
+.. code-block:: text
+
+   eco_clock: before: 8393 sinks at slow, arrival 2.649 to 3.695 ns, mean 3.189, skew 1.045 ns
+   eco_clock: unpad 1: 23 pads taken out, arrival 2.979 to 3.498 ns, skew 0.519 ns
+   eco_clock: after 5 swaps: 8393 sinks at slow, arrival 2.761 to 3.461 ns, mean 3.257, skew 0.700 ns
+   eco_clock: FAIL core_clk misses its limits after 5 swaps, by prediction: skew 0.700 ns over 0.600, 101 sinks over 0.150 ns slew at typical
+
+Round 1's routed tree read 2.870 to 3.529 ns at ss. Round 2's balance ended
+over the specification's 3.5 ns by prediction:
+
+.. code-block:: text
+
+   eco_clock: after 2 delay cells added and 16 taken out: 8393 sinks at slow, arrival 3.058 to 3.529 ns, mean 3.286, skew 0.471 ns
+   eco_clock: FAIL core_clk misses its limits after 1 swaps, by prediction: latest sink 3.522 ns over 3.500
+
+A scratch OpenSTA session (not in the tree) on round 1's database and
+extraction traced the latest sink, ``u_mul_ul`` ``acc[276]`` at 3.529 ns:
+the trunk at 0.575 ns, ``clk_fishbone_spine_east_rib4`` at 1.077 ns, five
+clkbuf_2 pads of the tree stage (``clk_fishbone_delay_40``, ``_73``,
+``_106``, ``_173`` and ``_213``) to 2.191 ns, ``clk_fishbone_rib4_south_1``
+at 2.614 ns, the gate ``u_gate_ul_filter/icg_rib4_south_15`` at 3.159 ns and
+its run buffer at 3.523 ns. Other sinks of that rib lay before the latest
+aim, so the unpad rule, which took out only a pad whose every sink lay after
+the aim, left these pads, and sizing gained 0.007 ns.
+
+Round 2's route stopped on DRT-1231 as before. Its new session held 2
+violations from about 09:34. The run was stopped at 09:50 in that
+route, since by this rule ``make clock-tree`` would have failed.
+
+Changes for the next run
+------------------------
+
+- Commit 60675e9 takes out a pad where the latest sink below it lies after
+  the latest aim and its earliest sink, less the pad's delay, stays in the
+  window, unless a port register would go further from the mean than its
+  aim. ``make eco-clock-trial`` on copies of run12's databases and
+  extractions:
+
+  .. code-block:: text
+
+     trial_r1_unpad (round 1's database):
+     eco_clock: unpad 1: 16 pads taken out, arrival 2.990 to 3.381 ns, skew 0.392 ns
+     eco_clock: core_clk within its limits after 0 swaps, by prediction
+     eco_clock_trial: after: hold WNS at fast 0.036 ns
+     trial_base_unpad (the flow's database, as round 1):
+     eco_clock: unpad 2: 1 pads taken out, arrival 2.953 to 3.395 ns, skew 0.442 ns
+     eco_clock_trial: FAIL eco_clock: core_clk misses its limits after 0 swaps, by prediction: 101 sinks over 0.150 ns slew at typical
+
+  The round's split of clock runs, which the trial does not run, follows
+  the balance and cut 8 runs for these 101 sinks on run12's first round.
+- Commit 98b0f6e ends each ECO route after 30 iterations and clears and
+  routes again the nets of the violations that it leaves, in every round.
+  It has not yet run on a full round.
+- Commit 22c0428 lists each round that ended under a digest of the ECO's
+  inputs, so that a ``make signoff`` in a later session goes on from the
+  next round. A stub of the ORFS calls exercised it; no real run has yet
+  gone on from a listed round.
+
 Not done
 --------
 
