@@ -538,6 +538,29 @@ come from that review, which was given only the requirements and the section.
      - ``config_sync`` gathers the trained taps and writes all eight into the
        shadow set in the cycle of ``train_done_evt``.
      - ``train_apply``
+   * - F32
+     - serious
+     - The ECO's balance took out a tree-stage pad only where every sink
+       below it lay after the latest aim. With the mended RTL the latest
+       sinks (``u_mul_ul`` ``acc``, 3.529 ns at ss on run run12's first
+       round) lay under rib 4 south 1 behind five pads while other sinks of
+       that rib lay before the aim, and round 2's balance ended at 3.522 ns
+       by prediction, over the specification's 3.5 ns.
+     - A pad comes out where the latest sink below it lies after the aim and
+       its earliest sink, less the pad's delay, stays in the window, unless a
+       port register would go further from the mean than its aim (commit
+       60675e9).
+     - ``make eco-clock-trial`` trial_r1_unpad (2.990 to 3.381 ns, skew
+       0.392 ns, predicted); no routed run yet
+   * - F33
+     - minor
+     - The ECO's first-round route of the whole block held 1 or 2
+       violations from iteration 28 to iteration 52 on run run12, 48 of its
+       113 minutes, its last iterations on one thread.
+     - Each ECO route ends after 30 iterations, and the nets of the
+       violations it leaves are cleared and routed again, in every round
+       (commit 98b0f6e).
+     - Not yet run on a full round
    * - K1
      - serious
      - No backbone net can be a single stage within the 150 ps slew limit:
