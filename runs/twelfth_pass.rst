@@ -189,10 +189,35 @@ Changes for the next run
   next round. A stub of the ORFS calls exercised it; no real run has yet
   gone on from a listed round.
 
+make signoff of 22c0428
+-----------------------
+
+``make signoff`` of commit 22c0428 in the same checkout, with an empty
+``HOME``, found the flow's stages up to date and started the ECO from round 1
+at 09:51, since its scripts had changed. The first round's balance took out
+13 pads, as trial_base_unpad predicted, and the split cut 8 clock runs:
+
+.. code-block:: text
+
+   eco: round 1: extracted: setup WNS -0.027 ns, TNS -0.0 ns, hold WNS 0.085 ns, TNS 0.0 ns, 669 slew and 1 capacitance misses
+   eco_clock: after 0 swaps: 8393 sinks at slow, arrival 2.953 to 3.395 ns, mean 3.203, skew 0.442 ns
+   eco_clock: after 0 swaps: 179 port registers at slow, at most 0.213 ns from the register mean 3.050 (u_ul_ingress/beat_data[18]$_DFF_PN0_/CLK at 2.837)
+   eco_clock_split: 8 runs cut in two
+   eco: after hold repair: setup WNS 0.237 ns, TNS 0.0 ns, hold WNS 0.068 ns, TNS 0.0 ns, 0 slew and 0 capacitance misses
+   eco: round 1: cells new 116, resized 345 (86 of them moved), other cells moved 1112, removed 13
+
+Its full route (140,872 nets) fell more slowly than the run before: 214
+violations at iteration 17 after 72 minutes, against 246 at iteration 18
+after 53 minutes. The session was closed before the route ended, so the run
+stopped in round 1, and no round is listed for the next session.
+
 Not done
 --------
 
-No later ECO round, sign-off verdict or project check after the layout is
-recorded here for the mended RTL. The layout and sign-off figures of the
-README stay those of release 1.1. Why the round-1 route held one violation
-for 27 iterations was not looked into.
+No ECO round of the current scripts has ended, so no sign-off verdict or
+project check after the layout is recorded here for the mended RTL, and the
+layout and sign-off figures of the README stay those of release 1.1. The
+unpad rule of F32 has run only as far as the first round's prediction, the
+route's iteration cap of F33 not at all, and the round list only on a stub.
+Why the first round's route held one violation for 15 iterations on the run
+before, and why it fell more slowly on this one, was not looked into.

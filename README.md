@@ -26,8 +26,13 @@ apply takes during a train's write-out, and the transfer's crossings from
 either reset (design review F6 and F28 to F31, runs/twelfth_pass.rst). Each
 has a test that failed on the RTL before it and passes on it. The RTL at the
 head of main is not signed off yet. Its layout run (`run12`, a clean clone
-of commit 7e93265 continued at 4d4e9a4) reached GDS with 0 router violations
-and was in the ECO's first round when this was written, so no sign-off
+of commit 7e93265 continued at 4d4e9a4) reached GDS with 0 router violations.
+Its ECO's second round missed the specification's 3.5 ns insertion delay by
+prediction (3.522 ns, design review F32), and that run was stopped. Commits
+60675e9, 98b0f6e and 22c0428 change the ECO's removal of tree-stage pads,
+end each of its routes after 30 iterations, and let it go on from its last
+ended round in a later session. `make signoff` of 22c0428 on run12's flow
+results was in the ECO's first round when this was written, so no sign-off
 verdict of the new RTL is recorded here.
 
 The figures below are those of release 1.1, run `clean_6039362`, the
