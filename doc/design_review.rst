@@ -560,7 +560,9 @@ come from that review, which was given only the requirements and the section.
      - Each ECO route ends after 30 iterations, and the nets of the
        violations it leaves are cleared and routed again, in every round
        (commit 98b0f6e).
-     - Not yet run on a full round
+     - run12 at 22c0428: the first round's route ended at iteration 30 with
+       5 violations after about 97 minutes; the route after clearing their
+       10 nets had not ended when the run was cut off
    * - K1
      - serious
      - No backbone net can be a single stage within the 150 ps slew limit:

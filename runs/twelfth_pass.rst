@@ -208,8 +208,11 @@ at 09:51, since its scripts had changed. The first round's balance took out
 
 Its full route (140,872 nets) fell more slowly than the run before: 214
 violations at iteration 17 after 72 minutes, against 246 at iteration 18
-after 53 minutes. The session was closed before the route ended, so the run
-stopped in round 1, and no round is listed for the next session.
+after 53 minutes. It ended at its cap, iteration 30, with 5 violations (3
+metal spacing, 2 shorts) at 11:50, about 97 minutes in. The round cleared
+the 10 nets that they name and routed again; that route stood at 52
+violations in its fourth iteration at 11:56, when the session was closed.
+The run stopped in round 1, and no round is listed for the next session.
 
 Not done
 --------
@@ -218,6 +221,7 @@ No ECO round of the current scripts has ended, so no sign-off verdict or
 project check after the layout is recorded here for the mended RTL, and the
 layout and sign-off figures of the README stay those of release 1.1. The
 unpad rule of F32 has run only as far as the first round's prediction, the
-route's iteration cap of F33 not at all, and the round list only on a stub.
+route's iteration cap of F33 only to the first clearing route of round 1,
+and the round list only on a stub.
 Why the first round's route held one violation for 15 iterations on the run
 before, and why it fell more slowly on this one, was not looked into.

@@ -104,4 +104,4 @@ decided something are in this folder, one file each.
 | run12 | a005c4e, make signoff of commit d5366a0 in run12's checkout on its flow results | ECO round 1 (full route 113 min) and its extraction; round 2's balance missed 3.5 ns by prediction (3.522 ns); stopped in round 2's resumed route, no sign-off | +0.152 (round 1 extraction) | 0.0 | +0.065 | | | 116,116 | | [twelfth pass](twelfth_pass.rst) |
 | trial_r1_unpad | a005c4e, make eco-clock-trial of commit 60675e9 on copies of run12's round-1 database and extraction | clock balance alone, predicted: 16 pads out, core_clk 2.990 to 3.381 ns, skew 0.392 ns, window met | | | +0.036 (any corner) | | | 116,116 | | [twelfth pass](twelfth_pass.rst) |
 | trial_base_unpad | a005c4e, make eco-clock-trial of commit 60675e9 on copies of run12's flow database and extraction | clock balance alone, predicted: core_clk 2.953 to 3.395 ns, skew 0.442 ns; 101 typical clock slew misses left to the round's split | | | | | | 116,116 | | [twelfth pass](twelfth_pass.rst) |
-| run12 | a005c4e, make signoff of commit 22c0428 in run12's checkout on its flow results | ECO round 1: balance 2.953 to 3.395 ns, skew 0.442 ns by prediction; repair left +0.237 ns; its full route was cut off by the session's end, no round listed | +0.237 (estimate) | 0.0 | +0.068 (estimate) | | | 116,116 | | [twelfth pass](twelfth_pass.rst) |
+| run12 | a005c4e, make signoff of commit 22c0428 in run12's checkout on its flow results | ECO round 1: balance 2.953 to 3.395 ns, skew 0.442 ns by prediction; repair left +0.237 ns; its full route ended at iteration 30 with 5 violations, the clearing route after it was cut off by the session's end, no round listed | +0.237 (estimate) | 0.0 | +0.068 (estimate) | | | 116,116 | | [twelfth pass](twelfth_pass.rst) |
