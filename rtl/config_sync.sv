@@ -357,8 +357,6 @@ module config_sync #(
       state <= RELEASE;
       target <= TARGET_BAD;
       core_ack <= 1'b0;
-      resp_status <= STATUS_DONE;
-      resp_data <= '0;
       bus_we <= 1'b0;
       bus_addr <= '0;
       bus_wdata <= '0;
@@ -386,25 +384,10 @@ module config_sync #(
           end
         end
         EXECUTE: begin
-          resp_status <= STATUS_DONE;
-          resp_data <= held_wdata;
           core_ack <= 1'b1;
           state <= RELEASE;
-          if (!core_ready) begin
-            resp_status <= STATUS_REFUSED;
-          end else begin
+          if (core_ready) begin
             case (target)
-              TARGET_READ: begin
-                resp_data <= read_value;
-              end
-              TARGET_STATUS: begin
-                resp_data <= status_value;
-              end
-              TARGET_SHADOW: begin
-                if (train_busy) begin
-                  resp_status <= STATUS_REFUSED;
-                end
-              end
               TARGET_UL_COEF: begin
                 ul_coef_req <= 1'b1;
                 core_ack <= 1'b0;
@@ -419,9 +402,7 @@ module config_sync #(
               TARGET_PILOT_WRITE,
               TARGET_CAPTURE,
               TARGET_TRAIN: begin
-                if (capture_busy || train_busy) begin
-                  resp_status <= STATUS_REFUSED;
-                end else begin
+                if (!capture_busy && !train_busy) begin
                   pilot_rd_req <= target == TARGET_PILOT_READ;
                   pilot_wr_req <= target == TARGET_PILOT_WRITE;
                   capture_req <= target == TARGET_CAPTURE;
@@ -434,9 +415,7 @@ module config_sync #(
                 core_ack <= 1'b0;
                 state <= APPLY;
               end
-              default: begin
-                resp_status <= STATUS_BAD;
-              end
+              default: ;
             endcase
           end
         end
@@ -448,14 +427,12 @@ module config_sync #(
             pilot_rd_req <= 1'b0;
             capture_req <= 1'b0;
             train_req <= 1'b0;
-            resp_data <= bus_rdata;
             core_ack <= 1'b1;
             state <= RELEASE;
           end
         end
         APPLY: begin
           if (!ul_pending && !dl_pending) begin
-            resp_data <= {dl_block_at, ul_frame_at};
             core_ack <= 1'b1;
             state <= RELEASE;
           end
@@ -465,6 +442,60 @@ module config_sync #(
         end
       endcase
     end
+  end
+
+  // Write the response
+  // The response has no reset. The ring half enters a core reset two or three ring edges after this
+  // half and can take the response in that window, so the response keeps the answer already given.
+  always_ff @(posedge core_clk) begin
+    case (state)
+      EXECUTE: begin
+        resp_status <= STATUS_DONE;
+        resp_data <= held_wdata;
+        if (!core_ready) begin
+          resp_status <= STATUS_REFUSED;
+        end else begin
+          case (target)
+            TARGET_READ: begin
+              resp_data <= read_value;
+            end
+            TARGET_STATUS: begin
+              resp_data <= status_value;
+            end
+            TARGET_SHADOW: begin
+              if (train_busy) begin
+                resp_status <= STATUS_REFUSED;
+              end
+            end
+            TARGET_UL_COEF,
+            TARGET_DL_COEF,
+            TARGET_APPLY: ;
+            TARGET_PILOT_READ,
+            TARGET_PILOT_WRITE,
+            TARGET_CAPTURE,
+            TARGET_TRAIN: begin
+              if (capture_busy || train_busy) begin
+                resp_status <= STATUS_REFUSED;
+              end
+            end
+            default: begin
+              resp_status <= STATUS_BAD;
+            end
+          endcase
+        end
+      end
+      BUS: begin
+        if (bus_ack) begin
+          resp_data <= bus_rdata;
+        end
+      end
+      APPLY: begin
+        if (!ul_pending && !dl_pending) begin
+          resp_data <= {dl_block_at, ul_frame_at};
+        end
+      end
+      default: ;
+    endcase
   end
 
   // Keep the sticky status bits, a new event winning over a clear
