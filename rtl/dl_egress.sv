@@ -47,6 +47,8 @@ module dl_egress #(
   logic [13:0]         oldest_ahead [CARRIERS];
   logic [13:0]         wait_m [CARRIERS];
   logic [13:0]         wait_m_next [CARRIERS];
+  logic [383:0]        slot_block [CARRIERS];
+  logic [11:0]         next_block [CARRIERS];
   logic [CARRIERS-1:0] has_waiting;
   logic [CARRIERS-1:0] full;
 
@@ -183,10 +185,9 @@ module dl_egress #(
   assign egress_p0_wdata = blk_data;
 
   // Pick the carrier that sends next
-  // Beats leave in the order in which they fell due: by output number, then by carrier. Each
-  // carrier's queue holds consecutive outputs, so its oldest waiting beat is output wait_m. A
-  // carrier whose oldest beat is discarded in this cycle sends the next one, wait_m_next, from the
-  // entry after the head.
+  // Beats leave in the order in which they fell due: by output number, then by carrier. A carrier's
+  // oldest waiting beat is output wait_m. A carrier whose oldest beat is discarded in this cycle
+  // sends the next one, wait_m_next, from the entry after the head.
   always_comb begin
     for (int c = 0; c < CARRIERS; c++) begin
       can_send[c] = discard[c] ? waiting[c][7:1] != 7'd0 : has_waiting[c];
@@ -222,6 +223,19 @@ module dl_egress #(
   assign egress_p1_en = send_read;
   assign egress_p1_addr = {pick, pick_head};
 
+  // Record the block of each queue slot
+  // A block's four outputs of a carrier fill one slot of four entries, so entry i holds output
+  // 4 * block + i[1:0]. A queue holds outputs of the blocks in which its carrier was enabled, which
+  // need not follow one another, so the block of every slot is kept. The newest slot is in bits
+  // 11:0, and the list shifts as a slot is started.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (write_accept && blk_carrier == 2'(c) && write_tail[1:0] == 2'd0) begin
+        slot_block[c] <= {slot_block[c][371:0], blk_m[13:2]};
+      end
+    end
+  end
+
   // Update the queues
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -233,6 +247,7 @@ module dl_egress #(
         oldest_ahead[c] <= 14'd0;
         wait_m[c] <= 14'd0;
         wait_m_next[c] <= 14'd1;
+        next_block[c] <= 12'd0;
       end
       dl_overflow_evt <= 1'b0;
     end else begin
@@ -242,19 +257,42 @@ module dl_egress #(
         logic [1:0] removed;
         logic [7:0] count;
         logic [13:0] first_m;
+        logic [6:0] new_head;
+        logic [4:0] after_slot;
+        logic [4:0] newest_slot;
+        logic [4:0] after_position;
+        logic [11:0] after_block;
         released = event2_carrier == 2'(c);
         written = write_accept && blk_carrier == 2'(c);
         removed = {1'b0, discard[c]} + {1'b0, send_read && pick == 2'(c)};
         count = released ? release_count : 8'd0;
         waiting[c] <= waiting[c] + count - {6'd0, removed};
+
+        // Find the block of the slot after the new head's slot, which may be started in this cycle
+        new_head = head[c] + {5'd0, removed};
+        after_slot = new_head[6:2] + 5'd1;
+        newest_slot = 5'((tail[c] - 7'd1) >> 2);
+        after_position = newest_slot - after_slot;
+        after_block = slot_block[c][12 * after_position +: 12];
+        if (written && write_tail[1:0] == 2'd0 && write_tail[6:2] == after_slot) begin
+          after_block = blk_m[13:2];
+        end
+        next_block[c] <= after_block;
+
         // The oldest waiting output after the removals; once none waits, the next to fall due
         if (waiting[c] == {6'd0, removed}) begin
           first_m = oldest_ahead[c];
+        end else if (new_head[6:2] != head[c][6:2]) begin
+          first_m = {next_block[c], new_head[1:0]};
         end else begin
           first_m = wait_m[c] + {12'd0, removed};
         end
         wait_m[c] <= first_m;
-        wait_m_next[c] <= first_m + 14'd1;
+        if (new_head[1:0] == 2'd3) begin
+          wait_m_next[c] <= {after_block, 2'd0};
+        end else begin
+          wait_m_next[c] <= first_m + 14'd1;
+        end
         ahead[c] <= ahead[c] - count + {7'd0, written};
         if (written && ahead[c] == count) begin
           oldest_ahead[c] <= blk_m[13:0];
