@@ -249,8 +249,13 @@ module config_sync #(
   logic [31:0]            bus_rdata;
   logic [255:0]           trained_taps;
 
+  // Reset the request synchronizer to high
+  // A core reset shorter than a ring cycle can end before the ring side enters it, with the request
+  // still high. The core then waits in RELEASE until the ring side drops the request, and never
+  // takes up a request that the reset cut or rewrites the response that the ring side may be taking.
   sync_cell #(
-    .STAGES (2)
+    .STAGES      (2),
+    .RESET_VALUE (1'b1)
   ) u_request_sync (
     .clk   (core_clk),
     .rst_n (rst_n),

@@ -268,15 +268,14 @@ module dl_egress #(
         count = released ? release_count : 8'd0;
         waiting[c] <= waiting[c] + count - {6'd0, removed};
 
-        // Find the block of the slot after the new head's slot, which may be started in this cycle
+        // Find the block of the slot after the new head's slot
+        // An entry waits from the third cycle after its write at the earliest, so a slot started in
+        // this cycle is read from the list before any of its entries is used.
         new_head = head[c] + {5'd0, removed};
         after_slot = new_head[6:2] + 5'd1;
         newest_slot = 5'((tail[c] - 7'd1) >> 2);
         after_position = newest_slot - after_slot;
         after_block = slot_block[c][12 * after_position +: 12];
-        if (written && write_tail[1:0] == 2'd0 && write_tail[6:2] == after_slot) begin
-          after_block = blk_m[13:2];
-        end
         next_block[c] <= after_block;
 
         // The oldest waiting output after the removals; once none waits, the next to fall due

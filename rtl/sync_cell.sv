@@ -1,7 +1,8 @@
 // Bit synchronizer
 
 module sync_cell #(
-  parameter int STAGES = 2
+  parameter int STAGES = 2,
+  parameter bit RESET_VALUE = 1'b0
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -13,7 +14,7 @@ module sync_cell #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage <= '0;
+      stage <= {STAGES{RESET_VALUE}};
     end else begin
       stage <= {stage[STAGES-2:0], d};
     end
