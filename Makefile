@@ -102,7 +102,8 @@ xcheck:
 xcheck-gate:
 	$(PYTHON) scripts/xcheck.py --netlist $(FLOW_RESULTS)/1_2_yosys.v
 
-# Reset-domain crossings on the RTL against tests/cases/reset_crossings.toml
+# Reset-domain crossings on the RTL, on one clock and between the two, against
+# tests/cases/reset_crossings.toml
 .PHONY: reset-crossings
 reset-crossings:
 	$(PYTHON) scripts/reset_crossings.py

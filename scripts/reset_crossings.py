@@ -385,6 +385,12 @@ def load_allowed(path):
         for key in ("destination", "source", "reason"):
             if not isinstance(entry.get(key), str) or not entry[key].strip():
                 raise CheckError(f"{path}: entry {number} has no {key}")
+        for key in ("destination_reset", "source_reset"):
+            if key in entry and (not isinstance(entry[key], str) or not entry[key].strip()):
+                raise CheckError(f"{path}: entry {number} has an empty {key}")
+        unknown = set(entry) - {"destination", "source", "reason", "destination_reset", "source_reset"}
+        if unknown:
+            raise CheckError(f"{path}: entry {number} has unknown keys {', '.join(sorted(unknown))}")
     return entries
 
 
@@ -454,71 +460,93 @@ def classify(netlist):
     return bits, reset_classes, list(reset_use)
 
 
-def trace(netlist, bits, reset_classes, reset_bits):
-    def label(controls):
-        return "+".join(netlist.net_name(control) for control in controls)
+def label(netlist, controls):
+    if not controls:
+        return "no reset"
+    return "+".join(netlist.net_name(control) for control in controls)
 
+
+def cone(netlist, starts, root):
+    # Walk through logic and through the flip-flops without reset of the same clock
+    seen = set()
+    queue = deque(bit for bit in starts if isinstance(bit, int))
+    while queue:
+        bit = queue.popleft()
+        if bit in seen or bit not in netlist.driver:
+            continue
+        seen.add(bit)
+        name, port, index = netlist.driver[bit]
+        kind = "port" if name == "port" else netlist.kind(name)
+        if kind in ("port", "gate"):
+            continue
+        if kind == "logic":
+            queue.extend(netlist.logic_inputs(name, port, index))
+            continue
+        if kind == "memory":
+            memory_roots = netlist.memory_roots(name)
+            if memory_roots and memory_roots != {root}:
+                yield netlist.register_name(name, bit), "+".join(sorted(memory_roots)), ()
+            else:
+                queue.extend(netlist.inputs_of(name))
+            continue
+        source_root = netlist.clock_root(netlist.cells[name]["connections"]["CLK"][0])
+        data, source_controls = netlist.flop_pins(name, index)
+        if source_root == root and not source_controls:
+            queue.extend(data)
+            continue
+        yield netlist.register_name(name, bit), source_root, reset_key(source_controls)
+
+
+def trace(netlist, bits, reset_classes, reset_bits):
     def asynchronous_to(controls, root):
         return any(reset_classes[control][0] == "asynchronous" or reset_classes[control][1] != root
                    for control in controls)
 
-    # Group the destinations, less the reset synchronizers
+    # Group the destinations, less the reset synchronizers on a common clock
     synchronizers = synchronizer_flops(netlist, reset_bits)
-    say(f"{len(synchronizers)} reset synchronizer flip-flop bits left out")
+    say(f"{len(synchronizers)} reset synchronizer flip-flop bits left out on a common clock")
     destinations = defaultdict(list)
+    every_register = defaultdict(list)
     for name, index, register, root, controls, data in bits:
+        every_register[(register, root, controls)].extend(data)
         if controls and (name, index) not in synchronizers:
             destinations[(register, root, controls)].extend(data)
+
+    # Trace the registers with an asynchronous reset on their own clock
     say(f"tracing the data and enable cones of {len(destinations)} registers with an asynchronous reset")
-
-    # Walk each cone through logic and through the flip-flops without reset of the same clock
     crossings = {}
-    cross_clock = set()
     for (register, root, controls), starts in sorted(destinations.items()):
-        seen = set()
-        queue = deque(bit for bit in starts if isinstance(bit, int))
-        while queue:
-            bit = queue.popleft()
-            if bit in seen or bit not in netlist.driver:
+        for source_register, source_root, source_key in cone(netlist, starts, root):
+            if source_root == root and source_key != controls and asynchronous_to(source_key, root):
+                crossings[(register, source_register)] = (label(netlist, controls), label(netlist, source_key), root)
+
+    # Trace every register, with or without reset, into the other clocks
+    say(f"tracing the data and enable cones of {len(every_register)} registers into other clocks")
+    between = {}
+    cross_clock = set()
+    for (register, root, controls), starts in sorted(every_register.items()):
+        for source_register, source_root, source_key in cone(netlist, starts, root):
+            if source_root == root:
                 continue
-            seen.add(bit)
-            name, port, index = netlist.driver[bit]
-            kind = "port" if name == "port" else netlist.kind(name)
-            if kind in ("port", "gate"):
-                continue
-            if kind == "logic":
-                queue.extend(netlist.logic_inputs(name, port, index))
-                continue
-            if kind == "memory":
-                memory_roots = netlist.memory_roots(name)
-                if memory_roots and memory_roots != {root}:
-                    source_root = "+".join(sorted(memory_roots))
-                    cross_clock.add((register, root, netlist.register_name(name, bit), source_root))
-                else:
-                    queue.extend(netlist.inputs_of(name))
-                continue
-            source_root = netlist.clock_root(netlist.cells[name]["connections"]["CLK"][0])
-            data, source_controls = netlist.flop_pins(name, index)
-            source_register = netlist.register_name(name, bit)
-            source_key = reset_key(source_controls)
-            if source_root != root:
-                cross_clock.add((register, root, source_register, source_root))
-            elif not source_controls:
-                queue.extend(data)
-            elif source_key != controls and asynchronous_to(source_key, root):
-                crossings[(register, source_register)] = (label(controls), label(source_key), root)
-    return crossings, cross_clock
+            cross_clock.add((register, root, source_register, source_root))
+            if source_key != controls:
+                between[(register, source_register)] = (label(netlist, controls), root,
+                                                         label(netlist, source_key), source_root)
+    return crossings, between, cross_clock
 
 
-def compare(crossings, allowed):
-    used = [0] * len(allowed)
+def matches(item, register, reset, source_register, source_reset):
+    return (fnmatch.fnmatchcase(register, item["destination"])
+            and fnmatch.fnmatchcase(source_register, item["source"])
+            and fnmatch.fnmatchcase(reset, item.get("destination_reset", "*"))
+            and fnmatch.fnmatchcase(source_reset, item.get("source_reset", "*")))
+
+
+def compare(listing, allowed, used):
     refused = []
-    say(f"{len(crossings)} reset-domain crossings on a common clock")
-    for (register, source_register), (reset, source_reset, root) in sorted(crossings.items()):
+    for register, reset, source_register, source_reset, line in listing:
         entries = [number for number, item in enumerate(allowed)
-                   if fnmatch.fnmatchcase(register, item["destination"])
-                   and fnmatch.fnmatchcase(source_register, item["source"])]
-        line = f"{register} ({reset}) <- {source_register} ({source_reset}) on {root}"
+                   if matches(item, register, reset, source_register, source_reset)]
         if not entries:
             refused.append(line)
             print(f"  NOT ALLOWED {line}", flush=True)
@@ -526,11 +554,7 @@ def compare(crossings, allowed):
         for number in entries:
             used[number] += 1
         print(f"  allowed     {line} [entry {', '.join(str(number + 1) for number in entries)}]", flush=True)
-    stale = [f"entry {number + 1}: {item['destination']} <- {item['source']}"
-             for number, item in enumerate(allowed) if not used[number]]
-    for line in stale:
-        print(f"  STALE       {line}", flush=True)
-    return refused, stale
+    return refused
 
 
 def main():
@@ -551,10 +575,29 @@ def main():
 
     netlist = read_netlist(out, run_yosys(args.source.resolve(), out, args.timeout))
     bits, reset_classes, reset_bits = classify(netlist)
-    crossings, cross_clock = trace(netlist, bits, reset_classes, reset_bits)
-    refused, stale = compare(crossings, allowed)
+    crossings, between, cross_clock = trace(netlist, bits, reset_classes, reset_bits)
+    used = [0] * len(allowed)
 
-    # Leave the pairs between clocks to the sign-off command
+    # Check the crossings on a common clock
+    say(f"{len(crossings)} reset-domain crossings on a common clock")
+    listing = [(register, reset, source_register, source_reset,
+                f"{register} ({reset}) <- {source_register} ({source_reset}) on {root}")
+               for (register, source_register), (reset, source_reset, root) in sorted(crossings.items())]
+    refused = compare(listing, allowed, used)
+
+    # Check the crossings between clocks
+    say(f"{len(between)} reset-domain crossings between clocks")
+    listing = [(register, reset, source_register, source_reset,
+                f"{register} ({reset}, {root}) <- {source_register} ({source_reset}, {source_root})")
+               for (register, source_register), (reset, root, source_reset, source_root) in sorted(between.items())]
+    refused_between = compare(listing, allowed, used)
+
+    stale = [f"entry {number + 1}: {item['destination']} <- {item['source']}"
+             for number, item in enumerate(allowed) if not used[number]]
+    for line in stale:
+        print(f"  STALE       {line}", flush=True)
+
+    # Leave the clock-domain crossings themselves to the sign-off command
     clock_pairs = defaultdict(int)
     for _, root, _, source_root in cross_clock:
         clock_pairs[(source_root, root)] += 1
@@ -563,12 +606,13 @@ def main():
             "left to the sign-off command's check")
 
     elapsed = time.monotonic() - start
-    if refused or stale:
+    if refused or refused_between or stale:
         entries = "entry" if len(stale) == 1 else "entries"
-        say(f"FAIL {len(refused)} of {len(crossings)} crossings not allowed, {len(stale)} stale {entries} "
-            f"({elapsed:.1f} s)")
+        say(f"FAIL {len(refused)} of {len(crossings)} crossings on a common clock and {len(refused_between)} of "
+            f"{len(between)} between clocks not allowed, {len(stale)} stale {entries} ({elapsed:.1f} s)")
         return 1
-    say(f"PASS {len(crossings)} crossings, all allowed by {len(allowed)} entries ({elapsed:.1f} s)")
+    say(f"PASS {len(crossings)} crossings on a common clock and {len(between)} between clocks, "
+        f"all allowed by {len(allowed)} entries ({elapsed:.1f} s)")
     return 0
 
 
