@@ -497,6 +497,9 @@ The core refuses a request, with status 1 and ``REFUSED`` set, in these cases:
 A core reset cancels a transfer in flight. The ring side sees the
 cancellation through the core reset, synchronized into the ring domain so that
 it asserts and releases on ``ring_clk`` edges, and the frame returns refused.
+A core reset that falls within about two ring cycles after the core has
+carried out the request can instead let the frame return the core's answer,
+with its status and data.
 The core accepts no request until the ring side has returned to idle, so a
 cancelled request is never carried out later. The node reads the transfer's
 busy flag through a two-stage synchronizer of its own. A refused frame and the start of the next transfer each come up to two ring

@@ -296,7 +296,10 @@ cycles.
 when ``dl_m_axis_tvalid`` must rise for it while no beat is waiting.
 ``dl_egress`` keeps the output number of each carrier's oldest waiting beat
 and reads next from the carrier whose beat fell due first, by output number
-and then by carrier.
+and then by carrier. A block's four outputs of a carrier fill one slot of four
+entries in its queue, and the block of every slot is kept. A carrier that is
+disabled and enabled again while its beats wait leaves a gap in its queue, and
+the oldest beat after the gap takes its output number from its slot.
 
 Clock gates
 -----------

@@ -85,7 +85,7 @@ reason = "The ring reset is asserted asynchronously and released through the rin
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n"]
-reason = "The core reset is released through the core domain's synchronizer. A second synchronizer, u_xfer_reset, takes it into the ring domain, where it asserts and releases on ring_clk edges and clears the transfer registers of config_sync; the ring node, on the ring reset, reads them on timed paths and reads the busy flag through its own two-stage synchronizer u_ring_node.u_idle_sync."
+reason = "The core reset is released through the core domain's synchronizer. A second synchronizer, u_xfer_reset, takes it into the ring domain, where it asserts and releases on ring_clk edges and clears the transfer registers of config_sync; the ring node, on the ring reset, reads them on timed paths and reads the busy flag through its own two-stage synchronizer u_ring_node.u_idle_sync. The ring half enters the core reset two or three ring edges after the core half; the core's response registers have no reset, so an answer that the ring half takes in between is the one the core gave."
 
 [[crossing]]
 scheme = "qualified"
@@ -95,7 +95,7 @@ reason = "The apply snapshot and the held transfer stay unchanged from the reque
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_sync.resp_status", "u_config_sync.resp_data"]
-reason = "The core's response is written before it raises the acknowledge and held until the request falls; the ring side takes it on its synchronized acknowledge."
+reason = "The core's response is written before it raises the acknowledge and held until the next request, through a core reset too, since it has no reset; the ring side takes it on its synchronized acknowledge."
 
 # The supply enters at both ends of every met5 strap, on the west and east die edges, as the
 # specification's Power grid section gives. Feeding whole straps would leave met5 carrying no current.
