@@ -62,7 +62,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=core_reset",
+      "+test=core_reset,reset_answer",
       "+test=ring_reset",
       "+test=apply_reset",
       "+test=pages",

@@ -82,6 +82,16 @@ module senlis_ifmux_tb;
   localparam int TRAIN_WRITE = 16989;
   localparam int TRAIN_POSITIONS = 16;
 
+  // Core resets across one transfer. Each is held low for 20 core cycles, and the sweep runs on for
+  // 20 core cycles after the undisturbed response has come back (two ring cycles and one more for the
+  // phase of the ring clock). The write goes to word 1 of uplink page 10, and the read to the applied
+  // UL_NCO[0] after an apply of a known word.
+  localparam logic [11:0] ANSWER_WORD = 12'h541;
+  localparam logic [31:0] ANSWER_DATA = 32'h500d_7151;
+  localparam logic [31:0] ANSWER_NCO = 32'h3c5a_96e1;
+  localparam int ANSWER_HOLD = 20;
+  localparam int ANSWER_PAST = 20;
+
   typedef enum int {DATA_ZERO, DATA_FILE, DATA_IMPULSE, DATA_CYCLIC} data_mode_t;
   typedef enum int {PORT_RESET, PORT_CLEAR, PORT_UP} port_state_t;
   typedef enum int {F_ZERO, F_UL_IN, F_UL_OUT, F_UL_OUT_B, F_DL_IN, F_DL_OUT, F_DL_OUT_B, F_DL_RESTART, F_PILOT, F_TAPS} file_t;
@@ -164,6 +174,7 @@ module senlis_ifmux_tb;
   int     load_written = 0;
   bit     load_reset_done = 1'b0;
   bit     stall_fatal = 1'b1;
+  bit     reset_notes = 1'b1;
   longint stall_cycles = 0;
 
   // Core port state
@@ -236,6 +247,7 @@ module senlis_ifmux_tb;
   longint      ring_reply_start = 0;
   longint      ring_sent_end = 0;
   longint      ring_turnaround = 0;
+  realtime     ring_rise = 0.0;
 
   // Case data
   string       case_name = "";
@@ -475,6 +487,8 @@ module senlis_ifmux_tb;
     byte1 = {2'(op), 2'(status), address[11:8]};
     return {byte0, byte1, address[7:0], data};
   endfunction
+
+  always @(posedge ring_clk) ring_rise = $realtime;
 
   // Collect outgoing ring frames
   always @(negedge ring_clk) begin
@@ -884,14 +898,14 @@ module senlis_ifmux_tb;
     new_epoch();
     applied.delete();
     for (int i = 0; i < 8; i++) staged.delete(A_EQ_SHADOW + 12'(i));
-    note("core reset asserted");
+    if (reset_notes) note("core reset asserted");
   endtask
 
   task automatic core_reset_high;
     core_rst_n = 1'b1;
     release_cycle = cycle;
     port_state = PORT_CLEAR;
-    note("core reset released");
+    if (reset_notes) note("core reset released");
   endtask
 
   task automatic assert_core_reset;
@@ -909,7 +923,7 @@ module senlis_ifmux_tb;
   task automatic wait_clear_end;
     for (int i = 0; i < CLEAR_CYCLES + CLEAR_SLACK + 8 && port_state != PORT_UP; i++) @(posedge core_clk);
     if (port_state != PORT_UP) fail("the clear did not end");
-    note($sformatf("clear ended %0d cycles after the reset", clear_end_cycle - release_cycle));
+    if (reset_notes) note($sformatf("clear ended %0d cycles after the reset", clear_end_cycle - release_cycle));
   endtask
 
   task automatic assert_ring_reset;
@@ -3009,6 +3023,153 @@ module senlis_ifmux_tb;
     for (int i = 0; i < 8; i++) expect_reg(A_EQ_ACTIVE + 12'(i), trained[i], "trained tap after the next apply");
   endtask
 
+  // Send one request and pull the core reset low 1 ns after the given rising core edge, counted from
+  // the falling ring edge that ends the request's last byte. Release it 20 core cycles later and take
+  // the response.
+  task automatic answer_reset_point(input int op, input logic [11:0] address, input logic [31:0] data, input int offset,
+                                    output int status, output logic [31:0] value, output bit answered,
+                                    output real phase);
+    logic [55:0] reply;
+    bit got;
+    if (ring_replies.size() != 0) fail("unexpected ring frame waiting before a request");
+    ring_send_frame(ring_frame(1'b0, 0, op, 0, address, data));
+    repeat (offset) @(posedge core_clk);
+    #1;
+    answered = (ring_replies.size() != 0);
+    phase = $realtime - ring_rise;
+    core_reset_low();
+    repeat (ANSWER_HOLD) @(posedge core_clk);
+    #1;
+    core_reset_high();
+    ring_wait_reply(RING_TIMEOUT, reply, got);
+    if (!got) fail($sformatf("op %0d at 0x%03h with the core reset %0d core cycles after its last byte was not answered",
+                             op, address, offset));
+    if (reply[55:48] !== 8'h80 || reply[47:46] !== 2'(op) || reply[43:32] !== address)
+      fail($sformatf("op %0d at 0x%03h with the core reset %0d core cycles after its last byte answered 0x%014h",
+                     op, address, offset, reply));
+    status = int'(reply[45:44]);
+    value = reply[31:0];
+    ring_idle(1);
+  endtask
+
+  // A write of an uplink coefficient word, or a read of the applied UL_NCO[0], with the core reset
+  // pulled low at every core cycle from the request's last byte until after its undisturbed response
+  // has come back. Each response must be done with the right data or refused. Every write puts
+  // 0x500d7151 over 0xaff28eae, so that a readback shows whether it was carried out.
+  task automatic answer_sweep(input bit write);
+    int op;
+    int status;
+    int last;
+    int refused;
+    int done;
+    int done_answered;
+    int last_refused;
+    int first_done;
+    bit answered;
+    bit got;
+    real phase;
+    real lowest;
+    real highest;
+    string what;
+    string back;
+    string text;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] value;
+    logic [31:0] flags;
+    logic [55:0] reply;
+    op = write ? 1 : 0;
+    address = write ? ANSWER_WORD : A_APPLIED + A_UL_NCO;
+    data = write ? ANSWER_DATA : 32'h0;
+    expected = write ? ANSWER_DATA : ANSWER_NCO;
+    what = write ? "write" : "read";
+    if (write) begin
+      write_reg(address, ~ANSWER_DATA);
+    end else begin
+      write_reg(A_UL_NCO, ANSWER_NCO);
+      apply_at_once();
+    end
+
+    // Time the undisturbed response in core cycles after the last byte
+    ring_send_frame(ring_frame(1'b0, 0, op, 0, address, data));
+    last = 0;
+    while (ring_replies.size() == 0 && last < 8 * RING_TIMEOUT) begin
+      @(posedge core_clk);
+      #1;
+      last++;
+    end
+    ring_wait_reply(1, reply, got);
+    if (!got || reply[55:48] !== 8'h80 || reply[45:44] !== 2'd0 || reply[31:0] !== expected)
+      fail($sformatf("undisturbed %s at 0x%03h answered 0x%014h", what, address, reply));
+    ring_idle(1);
+    if (write) coef_words[address] = data;
+    note($sformatf("undisturbed %s at 0x%03h back %0d core cycles after its last byte; resets at 1 to %0d core cycles follow",
+                   what, address, last, last + ANSWER_PAST));
+
+    refused = 0;
+    done = 0;
+    done_answered = 0;
+    last_refused = 0;
+    first_done = 0;
+    lowest = 80.0;
+    highest = 0.0;
+    for (int offset = 1; offset <= last + ANSWER_PAST; offset++) begin
+      if (write && coef_words[address] !== ~ANSWER_DATA) write_reg(address, ~ANSWER_DATA);
+      answer_reset_point(op, address, data, offset, status, value, answered, phase);
+      if (phase < lowest) lowest = phase;
+      if (phase > highest) highest = phase;
+      back = answered ? ", response already back" : "";
+      if (write)
+        text = $sformatf("write of 0x%08h to 0x%03h with core_rst_n low %0d core cycles after its last byte (%0.2f ns after a rising ring edge%s)",
+                         data, address, offset, phase, back);
+      else
+        text = $sformatf("read of 0x%03h with core_rst_n low %0d core cycles after its last byte (%0.2f ns after a rising ring edge%s)",
+                         address, offset, phase, back);
+      if (status == 0 && value === expected) begin
+        done++;
+        if (first_done == 0) first_done = offset;
+        if (answered) done_answered++;
+      end else if (status == 1 && !answered) begin
+        refused++;
+        last_refused = offset;
+      end else begin
+        fail($sformatf("%s returned STATUS %0d with data 0x%08h, expected STATUS 0 with data 0x%08h or STATUS 1",
+                       text, status, value, expected));
+      end
+
+      // Clear RING_STATUS while the core clears, then check the word
+      ring_write(A_RING_STATUS, 32'h7, flags);
+      if (flags[2:0] !== ((status == 1) ? 3'(1 << REFUSED) : 3'b000))
+        fail($sformatf("%s: RING_STATUS was 0x%08h after STATUS %0d", text, flags, status));
+      wait_clear_end();
+      if (write) begin
+        ring_read(address, value);
+        if (value !== ANSWER_DATA && (status == 0 || value !== ~ANSWER_DATA))
+          fail($sformatf("%s: STATUS %0d, and the word then reads 0x%08h, written 0x%08h over 0x%08h",
+                         text, status, value, ANSWER_DATA, ~ANSWER_DATA));
+        coef_words[address] = value;
+      end else begin
+        ring_write(A_COMMAND, CMD_APPLY, value);
+        applied = staged;
+        if (value !== 32'h0) fail($sformatf("%s: the apply after the clear reported 0x%08h", text, value));
+      end
+    end
+    if (refused == 0) fail($sformatf("no %s was refused, so no reset came before the core's answer", what));
+    if (done_answered == 0) fail($sformatf("no reset came after the response to the %s had come back", what));
+    note($sformatf("%s: %0d core resets at %0.2f to %0.2f ns after a rising ring edge, %0d refused (the last at %0d core cycles) and %0d done (the first at %0d, %0d after the response was back)",
+                   what, last + ANSWER_PAST, lowest, highest, refused, last_refused, done, first_done, done_answered));
+  endtask
+
+  task automatic run_reset_answer;
+    watchdog_limit = cycle + 300000;
+    reset_notes = 1'b0;
+    answer_sweep(1'b1);
+    answer_sweep(1'b0);
+    reset_notes = 1'b1;
+    expect_core_status(32'h0000_00ff | (32'h1 << CLEARING), 32'h1 << CORE_RESET, "after the core resets");
+  endtask
+
   // Return to the state after power-up
   task automatic restart;
     watchdog_limit = cycle + 20000;
@@ -3037,6 +3198,7 @@ module senlis_ifmux_tb;
     test_mode = 1'b0;
     clear_minimum = CLEAR_CYCLES;
     ring_cut_allowed = 1'b0;
+    reset_notes = 1'b1;
 
     // Reset the core and the ring
     assert_core_reset();
@@ -3078,7 +3240,7 @@ module senlis_ifmux_tb;
       case (test_name)
         "workload", "latency", "core_reset", "ring_reset", "apply_reset", "pages", "lms", "backpressure",
         "offgrid", "early_strobe", "strobe_burst", "saturation", "ul_source", "registers",
-        "due_order", "overflow_drain", "early_sweep", "train_apply": ;
+        "due_order", "overflow_drain", "early_sweep", "train_apply", "reset_answer": ;
         default: fail($sformatf("unknown run '%s'", test_name));
       endcase
     end
@@ -3264,6 +3426,15 @@ module senlis_ifmux_tb;
     wait (run_go);
     if (test_name == "train_apply") begin
       run_train_apply();
+      run_done = 1'b1;
+    end
+    wait (!run_go);
+  end
+
+  always begin
+    wait (run_go);
+    if (test_name == "reset_answer") begin
+      run_reset_answer();
       run_done = 1'b1;
     end
     wait (!run_go);
