@@ -71,7 +71,7 @@ burst-sweep: early-strobe-build
 
 # The runs that need four carriers, built on a copy of the RTL whose CARRIERS is 4 by default
 FOUR_CARRIER_DIR ?= build/four_carriers
-FOUR_CARRIER_RUNS = due_order overflow_drain early_sweep reset_answer
+FOUR_CARRIER_RUNS = due_order overflow_drain early_sweep reset_answer due_reenable
 .PHONY: four-carriers
 four-carriers:
 	mkdir -p $(FOUR_CARRIER_DIR)/rtl

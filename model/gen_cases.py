@@ -65,6 +65,9 @@ FULLSCALE_EQUALIZER = ((-2500, 1800), (21000, 9000), (3000, -2200), (0, 0), (0, 
 # in the last bit, as it often does through a low-pass page.
 NEWEST_TAP = 24000
 
+# downlink carriers disabled and enabled again while dl_m_axis_tready is low
+REENABLE_SAMPLES = 2048
+
 # LMS pilot and channel
 RESET_MU = 6
 LMS_MU = 1
@@ -136,8 +139,8 @@ def band_limited(generator, frames, carriers, cutoff_hz=SHAPING_CUTOFF):
     return samples[:, :carriers], samples[:, carriers:]
 
 
-def composite_input(generator, carriers, ul_taps):
-    x_i, x_q = band_limited(generator, WORKLOAD_SAMPLES // model.PHASES, carriers)
+def composite_input(generator, carriers, ul_taps, samples=WORKLOAD_SAMPLES):
+    x_i, x_q = band_limited(generator, samples // model.PHASES, carriers)
     mask = (1 << carriers) - 1
     return model.uplink(x_i, x_q, [model.Apply(0, mask, ul_taps, nco_words(carriers))])
 
@@ -354,6 +357,57 @@ def early(carriers):
     return case
 
 
+def reenable_plan(carriers):
+    # Each phase holds dl_m_axis_tready low from one cycle up to another, both counted from the strobe of
+    # sample 0, and toggles one downlink carrier in each listed block. The first phase disables carrier 0
+    # from block 19 and enables it again from block 24.
+    last = carriers - 1
+    phases = [
+        (1083, 2016, ((19, 0), (24, 0))),
+        (3000, 3900, ((40, last), (45, last))),
+        (4860, 6900, ((60, 0), (65, 0), (70, 0), (75, 0), (80, 0), (85, 0))),
+    ]
+    if carriers > 2:
+        phases.append((8000, 9300, ((100, 1), (105, last), (110, 1), (115, last))))
+    return phases
+
+
+def reenable(carriers):
+    case = Case(carriers, "reenable")
+    generator = random.Random(600 + carriers)
+    mask = (1 << carriers) - 1
+    words = nco_words(carriers)
+    dl_taps = model.decimation_prototype()
+    d_i, d_q = composite_input(generator, carriers, model.interpolation_prototype(), REENABLE_SAMPLES)
+
+    # toggle one carrier at each listed block, every apply carrying the whole set
+    applies = [model.Apply(0, mask, dl_taps, words, EQUALIZER)]
+    plan = []
+    enable = mask
+    for stall_from, stall_to, toggles in reenable_plan(carriers):
+        plan += [stall_from, stall_to, len(toggles)]
+        for block, carrier in toggles:
+            enable ^= 1 << carrier
+            applies.append(model.Apply(block, enable, dl_taps, words, EQUALIZER))
+            plan += [block, enable]
+    outputs = model.due_order(*model.downlink(d_i, d_q, applies, carriers))
+
+    case.add_params(0, len(d_i), len(outputs), 0, mask)
+    case.add_config(
+        page_writes(DL_COEF, 0, dl_taps)
+        + nco_writes((), words)
+        + [(EQ_SHADOW + i, model.sample_word(*w)) for i, w in enumerate(EQUALIZER)]
+        + [(ENABLE, mask << 8)]
+    )
+    case.add_samples("dl_in.hex", d_i, d_q)
+    case.add_samples("dl_out.hex", *zip(*outputs))
+    case.add("plan.hex", 8, [len(reenable_plan(carriers))] + plan)
+
+    print(f"  c{carriers} reenable: {len(applies) - 1} applies in {len(reenable_plan(carriers))} stalls, "
+          f"{len(outputs)} downlink words")
+    return case
+
+
 def newest_prototype():
     taps = list(model.decimation_prototype())
     taps[0] = taps[-1] = NEWEST_TAP
@@ -420,7 +474,7 @@ def generate(root):
     for carriers in CARRIER_COUNTS:
         print(f"CARRIERS = {carriers}")
         for case in (workload(carriers), pages(carriers), saturation(carriers), fullscale(carriers), latency(carriers),
-                     lms(carriers, trained), early(carriers)):
+                     lms(carriers, trained), early(carriers), reenable(carriers)):
             case.write(root)
 
 

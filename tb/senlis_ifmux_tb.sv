@@ -92,6 +92,11 @@ module senlis_ifmux_tb;
   localparam int ANSWER_HOLD = 20;
   localparam int ANSWER_PAST = 20;
 
+  // An apply of the reenable case is sent once the strobe of the sample this many samples before its
+  // block has been sent, so that it reaches the core in the middle of the block before. On commit
+  // 3597a3b every lead from 18 to 32 samples gives the planned block, at two and at four carriers.
+  localparam int REENABLE_LEAD = 25;
+
   typedef enum int {DATA_ZERO, DATA_FILE, DATA_IMPULSE, DATA_CYCLIC} data_mode_t;
   typedef enum int {PORT_RESET, PORT_CLEAR, PORT_UP} port_state_t;
   typedef enum int {F_ZERO, F_UL_IN, F_UL_OUT, F_UL_OUT_B, F_DL_IN, F_DL_OUT, F_DL_OUT_B, F_DL_RESTART, F_PILOT, F_TAPS} file_t;
@@ -264,6 +269,7 @@ module senlis_ifmux_tb;
   logic [31:0] file_pilot [0:255];
   logic [31:0] file_taps [0:2047];
   logic [31:0] unstable_params [0:1];
+  logic [31:0] reenable_plan [0:63];
   int          case_frames = 0;
   int          case_dl_samples = 0;
   int          case_dl_outputs = 0;
@@ -3170,6 +3176,207 @@ module senlis_ifmux_tb;
     expect_core_status(32'h0000_00ff | (32'h1 << CLEARING), 32'h1 << CORE_RESET, "after the core resets");
   endtask
 
+  // First fault of a list of expected beats in due order, or an empty text. The beats are taken
+  // from the first one at or after the due cycle of the first expected output.
+  function automatic string due_fault(input due_beat_t expected [$], input longint grid, input bit from_start);
+    int j;
+    longint expected_t;
+    longint previous_t;
+    beat_t beat;
+    if (expected.size() == 0) return "";
+    j = beat_at(dl_due(grid, expected[0].m, expected[0].dest));
+    if (from_start && j != 0)
+      return $sformatf("beat of carrier %0d in cycle %0d, before output 0", dl_beats[0].dest, dl_beats[0].t);
+    previous_t = (j > 0) ? dl_beats[j - 1].t : 0;
+    foreach (expected[i]) begin
+      if (j >= dl_beats.size()) return $sformatf("output %0d of carrier %0d never left", expected[i].m, expected[i].dest);
+      beat = dl_beats[j];
+      expected_t = dl_due(grid, expected[i].m, expected[i].dest);
+      if (beat.dest != expected[i].dest || beat.data !== expected[i].data)
+        return $sformatf("beat in cycle %0d is carrier %0d data 0x%08h, expected output %0d of carrier %0d data 0x%08h due in cycle %0d",
+                         beat.t, beat.dest, beat.data, expected[i].m, expected[i].dest, expected[i].data, expected_t);
+      if (expected_t <= previous_t) expected_t = previous_t + 1;
+      while (dl_low.exists(expected_t)) expected_t++;
+      if (beat.t != expected_t)
+        return $sformatf("output %0d of carrier %0d left in cycle %0d, expected in %0d",
+                         expected[i].m, expected[i].dest, beat.t, expected_t);
+      previous_t = beat.t;
+      j++;
+    end
+    return "";
+  endfunction
+
+  // Downlink carriers disabled and enabled again by applies while dl_m_axis_tready is low, in the
+  // phases that the reenable case plans. Every beat is compared with the model and must leave in due
+  // order at its cycle. The phases are checked one after another, the first fault of each is printed,
+  // and the run then fails once with the number of wrong phases and the first fault of the first.
+  task automatic run_due_reenable;
+    int phases;
+    int at;
+    int count;
+    int block;
+    int frame;
+    int outputs;
+    int index;
+    int faults;
+    int send_k;
+    int c;
+    int m_from [$];
+    int p_from [$];
+    int stall_from [$];
+    int stall_to [$];
+    int apply_block [$];
+    int apply_phase [$];
+    int apply_carrier [$];
+    string label;
+    string change;
+    string text;
+    string first_text;
+    longint grid;
+    longint t;
+    longint leave [int];
+    logic [3:0] mask;
+    logic [3:0] block_mask;
+    logic [3:0] apply_mask [$];
+    due_beat_t expected [$];
+    watchdog_limit = cycle + 60000;
+    stall_fatal = 1'b1;
+    load_case("reenable");
+    load_file(F_DL_IN, "dl_in");
+    load_file(F_DL_OUT, "dl_out");
+    require_file("plan");
+    $readmemh(case_path("plan"), reenable_plan);
+    configure_case();
+    mask = case_dl_enable;
+    outputs = case_dl_samples / 4;
+
+    // Read the plan: for each phase the stall, then the block and downlink enables of each apply
+    phases = int'(reenable_plan[0]);
+    at = 1;
+    block_mask = mask;
+    for (int p = 0; p < phases; p++) begin
+      stall_from.push_back(int'(reenable_plan[at]));
+      stall_to.push_back(int'(reenable_plan[at + 1]));
+      count = int'(reenable_plan[at + 2]);
+      at += 3;
+      for (int a = 0; a < count; a++) begin
+        apply_block.push_back(int'(reenable_plan[at]));
+        apply_mask.push_back(reenable_plan[at + 1][3:0]);
+        apply_phase.push_back(p);
+        apply_carrier.push_back(first_carrier(reenable_plan[at + 1][3:0] ^ block_mask));
+        block_mask = reenable_plan[at + 1][3:0];
+        at += 2;
+      end
+    end
+
+    // Expect every output of every enabled carrier in due order, and split them into the phases
+    // a hundred cycles before each phase's stall
+    for (int p = 0; p < phases; p++) begin
+      m_from.push_back(0);
+      if (p > 0) while (dl_due(0, m_from[p], 0) < stall_from[p] - 100) m_from[p]++;
+    end
+    index = 0;
+    block_mask = mask;
+    for (int m = 0; m < outputs; m++) begin
+      foreach (apply_block[a]) if (apply_block[a] == m / 4 && m % 4 == 0) block_mask = apply_mask[a];
+      if (p_from.size() < phases && m == m_from[p_from.size()]) p_from.push_back(expected.size());
+      for (int k = 0; k < carriers; k++) begin
+        if (!block_mask[k]) continue;
+        expected.push_back('{m: m, dest: k, data: file_dl_out[index], known: 1'b1});
+        index++;
+      end
+    end
+    p_from.push_back(expected.size());
+    if (index != case_dl_outputs) fail($sformatf("the plan gives %0d outputs, the case %0d", index, case_dl_outputs));
+
+    // Start the strobes and run the phases
+    dl_start(DATA_FILE);
+    while (!dl_in_time.exists(0)) @(posedge core_clk);
+    grid = dl_in_time[0];
+    foreach (apply_block[a]) begin
+      label = $sformatf("phase (%c)", 8'(97 + apply_phase[a]));
+      if (a == 0 || apply_phase[a] != apply_phase[a - 1]) begin
+        wait_until(dl_stall_to);
+        dl_stall_from = grid + stall_from[apply_phase[a]];
+        dl_stall_to = grid + stall_to[apply_phase[a]];
+        note($sformatf("%s: dl_m_axis_tready low from cycle %0d to %0d", label, dl_stall_from, dl_stall_to - 1));
+      end
+
+      // Stage the enables, then send the apply in the block before the planned one
+      write_reg(A_ENABLE, {20'h0, apply_mask[a], 8'h0});
+      send_k = 16 * apply_block[a] - REENABLE_LEAD;
+      if (dl_k > send_k) fail($sformatf("%s: the apply for block %0d cannot be sent in time", label, apply_block[a]));
+      while (!dl_in_time.exists(send_k)) @(posedge core_clk);
+      apply(block, frame);
+      if (block != apply_block[a])
+        fail($sformatf("%s: apply planned for block %0d took effect at block %0d, and the case holds the planned blocks",
+                       label, apply_block[a], block));
+      change = apply_mask[a][apply_carrier[a]] ? "enabled again" : "disabled";
+      note($sformatf("%s: downlink carrier %0d %s from block %0d (output %0d)", label, apply_carrier[a], change, block,
+                     4 * block));
+    end
+    wait_until(dl_due(grid, outputs - 1, last_carrier(mask)) + 20);
+
+    // Check that each gap is in the waiting beats: the carrier's last output before it waits, and its
+    // first output after it falls due while a beat that fell due before it still waits
+    t = 0;
+    foreach (expected[i]) begin
+      t = (dl_due(grid, expected[i].m, expected[i].dest) > t) ? dl_due(grid, expected[i].m, expected[i].dest) : t + 1;
+      while (dl_low.exists(t)) t++;
+      leave[4 * expected[i].m + expected[i].dest] = t;
+    end
+    foreach (apply_block[a]) begin
+      c = apply_carrier[a];
+      label = $sformatf("phase (%c)", 8'(97 + apply_phase[a]));
+      if (!apply_mask[a][c] && leave[16 * apply_block[a] - 4 + c] == dl_due(grid, 4 * apply_block[a] - 1, c))
+        fail($sformatf("%s: output %0d of carrier %0d, before its gap, does not wait", label, 4 * apply_block[a] - 1, c));
+      if (apply_mask[a][c] && leave[16 * apply_block[a] + c] == dl_due(grid, 4 * apply_block[a], c))
+        fail($sformatf("%s: output %0d of carrier %0d, after its gap, is not held behind waiting beats", label,
+                       4 * apply_block[a], c));
+    end
+
+    // Compare the beats, phase by phase
+    faults = 0;
+    first_text = "";
+    for (int p = 0; p < phases; p++) begin
+      label = $sformatf("phase (%c)", 8'(97 + p));
+      text = due_fault(expected[p_from[p]:p_from[p + 1] - 1], grid, p == 0);
+      if (text == "") begin
+        note($sformatf("%s: outputs %0d to %0d, %0d beats, left with the model's data in due order at their cycles",
+                       label, m_from[p], (p + 1 < phases) ? m_from[p + 1] - 1 : outputs - 1, p_from[p + 1] - p_from[p]));
+      end else begin
+        note($sformatf("%s: %s", label, text));
+        if (faults == 0) first_text = {label, ": ", text};
+        faults++;
+      end
+    end
+
+    // Say for each carrier whether its own beats carry the model's outputs in its own order
+    if (faults > 0) begin
+      for (int k = 0; k < carriers; k++) begin
+        if (!mask[k]) continue;
+        index = 0;
+        text = "";
+        foreach (dl_beats[j]) begin
+          while (index < expected.size() && expected[index].dest != k) index++;
+          if (index == expected.size() || text != "") break;
+          if (dl_beats[j].dest == k) begin
+            if (dl_beats[j].data !== expected[index].data)
+              text = $sformatf("beat in cycle %0d is 0x%08h, expected output %0d 0x%08h", dl_beats[j].t, dl_beats[j].data,
+                               expected[index].m, expected[index].data);
+            index++;
+          end
+        end
+        while (index < expected.size() && expected[index].dest != k) index++;
+        if (text == "" && index < expected.size()) text = $sformatf("output %0d never left", expected[index].m);
+        if (text == "") note($sformatf("carrier %0d alone: every beat carries the model's output in the carrier's own order", k));
+        else note($sformatf("carrier %0d alone: %s", k, text));
+      end
+      fail($sformatf("%0d of %0d phases wrong, first %s", faults, phases, first_text));
+    end
+    expect_core_status(STICKY_ERRORS, 32'h0, "due reenable");
+  endtask
+
   // Return to the state after power-up
   task automatic restart;
     watchdog_limit = cycle + 20000;
@@ -3240,7 +3447,7 @@ module senlis_ifmux_tb;
       case (test_name)
         "workload", "latency", "core_reset", "ring_reset", "apply_reset", "pages", "lms", "backpressure",
         "offgrid", "early_strobe", "strobe_burst", "saturation", "ul_source", "registers",
-        "due_order", "overflow_drain", "early_sweep", "train_apply", "reset_answer": ;
+        "due_order", "overflow_drain", "early_sweep", "train_apply", "reset_answer", "due_reenable": ;
         default: fail($sformatf("unknown run '%s'", test_name));
       endcase
     end
@@ -3435,6 +3642,15 @@ module senlis_ifmux_tb;
     wait (run_go);
     if (test_name == "reset_answer") begin
       run_reset_answer();
+      run_done = 1'b1;
+    end
+    wait (!run_go);
+  end
+
+  always begin
+    wait (run_go);
+    if (test_name == "due_reenable") begin
+      run_due_reenable();
       run_done = 1'b1;
     end
     wait (!run_go);

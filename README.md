@@ -201,7 +201,7 @@ it, and 10 min for the checks after it.
 | `make bench` | The testbench through the sign-off command |
 | `make early-strobe` | The six single relocks of the offgrid run alone |
 | `make strobe-burst` | The pause and the strobe burst of the offgrid run alone, one cycle apart |
-| `make four-carriers` | The runs `due_order`, `overflow_drain`, `early_sweep` and `reset_answer` on a run-time copy of the RTL with `CARRIERS` = 4 |
+| `make four-carriers` | The runs `due_order`, `overflow_drain`, `early_sweep`, `reset_answer` and `due_reenable` on a run-time copy of the RTL with `CARRIERS` = 4 |
 | `make reset-crossings` | Every register with an asynchronous reset that takes data from another asynchronous reset of its clock, and every register, with or without a reset, that takes data from the other clock on a different reset, against the allowed list in `tests/cases/reset_crossings.toml` |
 | `make burst-sweep` | The burst phase for every last strobe from sample 1443 to 1500 and 1 to 4 cycles between strobes |
 | `make xcheck`, `make xcheck-gate` | No unknown control output after reset, on the RTL or the synthesized netlist (Icarus) |
