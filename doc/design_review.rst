@@ -235,8 +235,14 @@ come from that review, which was given only the requirements and the section.
        ``ring_clk`` edges, so the node reads those registers on timed paths.
        The transfer holds the request's data at the start edge and raises
        ``request`` one edge later from ``start_seen``, which is on the ring
-       reset.
-     - ``make reset-crossings`` (registers that take data from another reset)
+       reset. The ring half enters a core reset two or three ring edges after
+       the core half, and ``resp_status`` and ``resp_data`` have no reset, so
+       a ring edge in between takes the answer that the core gave. The
+       core's request synchronizer resets high, so after a core reset
+       shorter than a ring cycle the core waits until the ring half drops the
+       cut request and never rewrites the response under it.
+     - ``make reset-crossings`` (registers that take data from another
+       reset, on one clock or from the other clock), ``reset_answer``
    * - F7
      - serious
      - The placer put the logic in one blob west of the centre. The
@@ -509,11 +515,14 @@ come from that review, which was given only the requirements and the section.
      - The egress buffer picked the next carrier in round robin. After a
        stall during which an apply enabled a second carrier, the new
        carrier's beats left between beats of the first carrier that had
-       fallen due long before them.
-     - ``dl_egress`` keeps the output number of each carrier's oldest waiting
-       beat and reads from the carrier whose beat fell due first, by output
-       number and then by carrier.
-     - ``due_order``, ``make four-carriers``
+       fallen due long before them. A carrier disabled and enabled again
+       during a stall holds a gap in its queue, and counting on from its
+       oldest beat gave its newer beats output numbers that were too low.
+     - ``dl_egress`` keeps the block of every queue slot and from it the
+       output number of each carrier's oldest waiting beat, and reads from
+       the carrier whose beat fell due first, by output number and then by
+       carrier.
+     - ``due_order``, ``due_reenable``, ``make four-carriers``
    * - F29
      - serious
      - The egress buffer issued no read in a cycle in which a block output
