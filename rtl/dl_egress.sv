@@ -258,7 +258,6 @@ module dl_egress #(
         logic [7:0] count;
         logic [13:0] first_m;
         logic [6:0] new_head;
-        logic [4:0] after_slot;
         logic [4:0] newest_slot;
         logic [4:0] after_position;
         logic [11:0] after_block;
@@ -268,13 +267,13 @@ module dl_egress #(
         count = released ? release_count : 8'd0;
         waiting[c] <= waiting[c] + count - {6'd0, removed};
 
-        // Find the block of the slot after the new head's slot
-        // An entry waits from the third cycle after its write at the earliest, so a slot started in
-        // this cycle is read from the list before any of its entries is used.
+        // Find the block of the slot after the head's slot
+        // The list is read from registers alone, to keep it off the path through the pick. A head
+        // that enters a slot stays in it for at least the next cycle, and an entry waits from the
+        // third cycle after its write at the earliest, so next_block is current whenever it is used.
         new_head = head[c] + {5'd0, removed};
-        after_slot = new_head[6:2] + 5'd1;
         newest_slot = 5'((tail[c] - 7'd1) >> 2);
-        after_position = newest_slot - after_slot;
+        after_position = newest_slot - head[c][6:2] - 5'd1;
         after_block = slot_block[c][12 * after_position +: 12];
         next_block[c] <= after_block;
 
