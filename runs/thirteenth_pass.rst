@@ -1,0 +1,111 @@
+Thirteenth pass: the transfer's answer and the egress gaps
+=========================================================
+
+Two rules of the interface specification still broke on the RTL of 4bf48d2,
+both in code that the twelfth pass had changed.
+
+A core reset that fell within about a ring cycle after the core's answer
+made the frame return done with data 0. ``config_sync`` cleared
+``resp_status`` and ``resp_data`` at once, while the ring half, which
+``u_xfer_reset`` puts into the core reset two or three ring edges later,
+took them on its synchronized acknowledge, still high.
+
+A downlink carrier disabled and enabled again while its beats waited held a
+gap in its queue. ``dl_egress`` counted on from the oldest beat, so the beats
+after the gap competed with output numbers that were too low and left ahead
+of older beats of the other carriers.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+   * - 3597a3b
+     - ``resp_status`` and ``resp_data`` have no reset, so the ring half takes
+       the answer that the core gave.
+   * - 23cbc49
+     - ``u_request_sync`` resets high. After a core reset shorter than a ring
+       cycle the core waits in ``RELEASE`` until the ring half drops the cut
+       request, so it never takes the request up again or rewrites the
+       response under the ring half's take.
+   * - c948d40, 23cbc49, 81e1a0e
+     - ``dl_egress`` keeps the block of every queue slot, 32 per carrier,
+       and the oldest beat takes its output number from its slot when the
+       head enters a new one. 81e1a0e reads the list from registers alone.
+   * - 2a7eb7c, 4c1a7e6
+     - ``make reset-crossings`` also lists every register that takes data
+       from the other clock on a different reset.
+
+The short reset was found with a probe of ``config_sync`` and the three
+reset synchronizers (a scratch Verilator bench, not in the tree). On 3597a3b,
+core reset pulses of 1 to 14 ns, 60 to 160 ns after the acknowledge, let the
+core refuse the cut request again and rewrite the response within 1 ns of
+the ring edge that took it, in 1 to 9 of about 182 takes for each width. On
+23cbc49 the same probe (widths 1 to 40 ns in 1 ns steps, offsets in 0.25 ns
+steps) returned 7,279 frames done with the read data and 8,721 with no
+answer, and the response never changed near a take. A zero-delay run of the
+whole block cannot show a take that meets a change, so no bench run covers
+this case.
+
+The placement of 23cbc49 repaired setup from -1.709 ns, at
+``u_dl_egress`` ``wait_m_next``, because the list's index came through the
+pick. With the index from registers (81e1a0e) the same repair started at
++0.038 ns and ended at +0.476 ns on run run27.
+
+Tests
+-----
+
+Each test fails on the RTL of 4bf48d2 and passes on 81e1a0e.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - On 4bf48d2
+     - On 81e1a0e
+   * - ``reset_answer`` (two and four carriers)
+     - ``write of 0x500d7151 to 0x541 with core_rst_n low 47 core cycles
+       after its last byte (5.31 ns after a rising ring edge) returned STATUS
+       0 with data 0x00000000, expected STATUS 0 with data 0x500d7151 or
+       STATUS 1``
+     - write and read: 46 refused, 85 done each, in the bench entry
+       ``core_reset,reset_answer``
+   * - ``due_reenable`` (two carriers)
+     - ``3 of 3 phases wrong, first phase (a): beat in cycle 7830 is carrier
+       0 data 0x00010000, expected output 76 of carrier 1 data 0xece90f74
+       due in cycle 7396``
+     - phases (a) to (c), 924 beats, in due order with the model's data
+   * - ``due_reenable`` (``make four-carriers``)
+     - ``4 of 4 phases wrong, first phase (a): beat in cycle 8143 is carrier
+       0 data 0x0002fffd, expected output 76 of carrier 1 data 0xfe1bfe5f
+       due in cycle 7654``
+     - phases (a) to (d), 1,868 beats, in due order with the model's data
+   * - ``make reset-crossings``
+     - ``FAIL 0 of 45 crossings on a common clock and 2 of 28 between clocks
+       not allowed``, ``u_config_sync.xfer_rdata (xfer_rst_n, ring_clk) <-
+       u_config_sync.resp_data (core_rst_n_sync, core_clk)`` and the same for
+       ``xfer_status``
+     - ``PASS 45 crossings on a common clock and 28 between clocks, all
+       allowed by 17 entries``
+
+``due_reenable`` also failed on 3597a3b, and ``reset_answer`` passed there.
+``make function`` on 81e1a0e passed: lines 99.9% (2110 of 2112), branches
+99.8% (982 of 984), mutants 28 of 30 and 19 of 20 in control. The
+survivors are 30, 33 and 102, as before and argued in the testbench README.
+The twelve bench entries, ``make four-carriers`` and ``make xcheck`` pass on
+81e1a0e.
+
+Not done
+--------
+
+- No run lets the egress buffer overflow while a disabled carrier's beats
+  wait behind a gap.
+- Phase (d) of ``due_reenable`` is generated for three carriers, but no
+  target runs ``CARRIERS`` = 3.
+- The slot list relies on the filter handing off all four outputs of a
+  block for every enabled carrier, so that entry ``i`` of a queue holds
+  output ``4 * block + i[1:0]``. No assertion checks this inside the block,
+  because the bench drives the ports only.

@@ -18,25 +18,25 @@ technology set-up in `doc/technology_setup.rst`.
 
 ## Status
 
-Commit a005c4e changed the RTL to mend five rules of the interface
-specification that release 1.1 broke: the order of waiting downlink beats,
-an idle cycle in the drain after an egress overflow, the history word of the
-last carrier after an early strobe at four carriers, the tap set that an
-apply takes during a train's write-out, and the transfer's crossings from
-either reset (design review F6 and F28 to F31, runs/twelfth_pass.rst). Each
-has a test that failed on the RTL before it and passes on it. The RTL at the
-head of main is not signed off yet. Its layout run (`run12`, a clean clone
-of commit 7e93265 continued at 4d4e9a4) reached GDS with 0 router violations.
-Its ECO's second round missed the specification's 3.5 ns insertion delay by
-prediction (3.522 ns, design review F32), and that run was stopped. Commits
+Commits a005c4e, 3597a3b, 23cbc49, c948d40 and 81e1a0e changed the RTL to
+mend rules of the interface specification that release 1.1 broke: the order
+of waiting downlink beats, also around a carrier disabled and enabled again
+during a stall, an idle cycle in the drain after an egress overflow, the
+history word of the last carrier after an early strobe at four carriers, the
+tap set that an apply takes during a train's write-out, and the transfer's
+crossings from either reset, including a core reset just after the core's
+answer (design review F6 and F28 to F31, runs/twelfth_pass.rst and
+runs/thirteenth_pass.rst). Each has a test that failed on the RTL before it
+and passes on it. The RTL at the head of main is not signed off yet. Its
+layout run, `run27`, is `make signoff` of commit 81e1a0e in a clean clone
+with an empty home folder. No round of its ECO had ended when this was
+written, so no sign-off verdict of the new RTL is recorded here. Commits
 60675e9, 98b0f6e and 22c0428 change the ECO's removal of tree-stage pads,
 end each of its routes after 30 iterations, and let it go on from its last
-ended round in a later session. `make signoff` of 22c0428 on run12's flow
-results was in the ECO's first round when this was written, so no sign-off
-verdict of the new RTL is recorded here.
+ended round in a later session (design review F32 and F33).
 
 The figures below are those of release 1.1, run `clean_6039362`, the
-closing `make signoff` of commit 6039362, on the RTL before that change.
+closing `make signoff` of commit 6039362, on the RTL before those changes.
 It gave
 `SIGNOFF PASS senlis_ifmux: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`
 after 5 h 5 min (runs/eleventh_pass.rst).
@@ -72,7 +72,7 @@ of 2,805.08 by 2,244.00 um in a die of 2,825.32 by 2,265.76 um, 6,401,497 um2,
 derived in the specification's Floorplan section.
 
 Bench, coverage and mutant figures come from the sign-off command's `bench`,
-`coverage` and `mutants` checks in `make function` on commit 820a378, with
+`coverage` and `mutants` checks in `make function` on commit 81e1a0e, with
 the mended RTL. Layout figures come from run `clean_6039362` (release 1.1, on
 the RTL before commit a005c4e), through the sign-off command and the
 project's checks, unless a row names another run.
