@@ -85,7 +85,7 @@ reason = "The ring reset is asserted asynchronously and released through the rin
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n"]
-reason = "The core reset is released through the core domain's synchronizer. A second synchronizer, u_xfer_reset, takes it into the ring domain, where it asserts and releases on ring_clk edges and clears the transfer registers of config_sync; the ring node, on the ring reset, reads them on timed paths and reads the busy flag through its own two-stage synchronizer u_ring_node.u_idle_sync. The ring half enters the core reset two or three ring edges after the core half; the core's response registers have no reset, so an answer that the ring half takes in between is the one the core gave."
+reason = "The core reset is released through the core domain's synchronizer. A second synchronizer, u_xfer_reset, takes it into the ring domain, where it asserts and releases on ring_clk edges and clears the transfer registers of config_sync; the ring node, on the ring reset, reads them on timed paths and reads the busy flag through its own two-stage synchronizer u_ring_node.u_idle_sync. The ring half enters the core reset two or three ring edges after the core half; the core's response registers have no reset, so an answer that the ring half takes in between is the one the core gave, and the core's request synchronizer resets high, so after a reset shorter than a ring cycle the core waits for the ring half to drop the cut request before it takes another."
 
 [[crossing]]
 scheme = "qualified"
