@@ -55,6 +55,15 @@ The placement of 23cbc49 repaired setup from -1.709 ns, at
 pick. With the index from registers (81e1a0e) the same repair started at
 +0.038 ns and ended at +0.476 ns on run run27.
 
+The slot list raised the utilization of the fixed outline to 44.72% on
+the floorplan of 81e1a0e (run run27). ``check_floorplan`` compared it with
+44% to within 0.5 points, so ``make ci`` of 089a5e0 failed in ``ci-place``.
+The specification's Floorplan section fixes the outline at RTL freeze, at
+44% of the frozen netlist, and has the flow report what a later netlist
+gives on it. The check now requires the frozen core and die and reports the
+utilization. With the core's top at 2,252.16 um instead of 2,254.88 um it
+fails (``FAIL  core 10.12 10.88 2815.2 2254.88 um, fixed at RTL freeze``).
+
 Tests
 -----
 

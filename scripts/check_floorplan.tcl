@@ -58,12 +58,29 @@ foreach inst [$floorplan getInsts] {
   set area [expr { $area + double([$box getDX]) * [$box getDY] }]
 }
 set core [$floorplan getCoreArea]
+set die [$floorplan getDieArea]
+set core_box [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+set die_box [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
 set utilization [expr { 100 * $area / (double([$core dx]) * [$core dy]) }]
 odb::dbDatabase_destroy $floorplan_db
-check { abs($utilization - 44) <= 0.5 } [format "floorplan utilization %.2f%% (cells, taps and macros over the core)" $utilization]
+
+# Compare the outline with the one fixed at RTL freeze
+# The outline was derived at 44% from the frozen netlist and stays fixed, so the utilization that a
+# later netlist gives on it is reported, not checked.
+proc same_box { box frozen } {
+  foreach value $box limit $frozen {
+    if { abs($value - $limit) > 0.001 } {
+      return 0
+    }
+  }
+  return 1
+}
+check { [same_box $core_box [setting FROZEN_CORE_AREA]] } "core $core_box um, fixed at RTL freeze ([setting FROZEN_CORE_AREA])"
+check { [same_box $die_box [setting FROZEN_DIE_AREA]] } "die $die_box um, fixed at RTL freeze ([setting FROZEN_DIE_AREA])"
 check { abs($core_width / $core_height - 1.25) <= 0.005 } [format "core %.1f x %.1f um, aspect %.3f" $core_width $core_height [expr { $core_width / $core_height }]]
+puts [format "check_floorplan: floorplan utilization %.2f%% (cells, taps and macros over the core), 44%% of the frozen netlist" $utilization]
 
 set check_file [database CHECK_ODB]
 progress "reading $check_file"
