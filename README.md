@@ -211,7 +211,7 @@ it, and 10 min for the checks after it.
 | `make scan-sim` | Scan shift through all 17 chains of the final netlist (Icarus) |
 | `make clock-tree` | Insertion delay and skew of `core_clk` at ss over every flop and macro clock pin |
 | `make clock-branches` | Arrival of each branch of the fishbone and route length of each clock net, at placement and global-route parasitics |
-| `make check-final` | Utilization, macro places and orientation, pin sides, layers and scan chains of the final database |
+| `make check-final` | The outline fixed at RTL freeze, with the utilization it gives, macro places and orientation, pin sides, layers and scan chains of the final database |
 | `make correlation` | Pre-route against extracted R, C and path delay, and each stage's WNS against the extracted one |
 | `make eco`, `make stage-eco` | The ECO on the final database in variant `eco`, after the flow or from its saved result (`make eco` keeps the results of its last complete run while the content of its inputs matches the stamp that run wrote): extraction at three corners, clock pads and balance, repair (setup aimed at the flow's stage WNS less their margins, plus 0.03 ns) and a detailed route of the whole block, then `ECO_ROUNDS` - 1 more rounds (5 by default, ending early at a round with nothing to repair) that repair on the extraction of the last route and route only the nets they change, and pad and balance the tree again where it lies within 0.03 ns of its limits; each route ends after `ECO_ROUTE_END_ITER` iterations (30) and clears and routes again the nets of the violations it leaves, three times at most, before a later round routes the whole block and the first round routes on for 64 iterations, and a route that stops on a pin without access point (DRT-1231) goes on in a new session (`make eco-resume`). Each round that ends is listed in `done_rounds.txt` of the ECO's folder under a digest of its inputs, and a run stopped between rounds goes on from the next round while that digest matches |
 | `make eco-round`, `make eco-round-finish` | One later ECO round by itself (`ECO_ROUND`, `ECO_ROUNDS`) on the result of the round before it in variant `eco`, with its extraction, then the variant's final database and GDS from that round; `make signoff` does not run them |
