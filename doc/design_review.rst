@@ -566,12 +566,13 @@ come from that review, which was given only the requirements and the section.
      - The ECO's first-round route of the whole block held 1 or 2
        violations from iteration 28 to iteration 52 on run run12, 48 of its
        113 minutes, its last iterations on one thread.
-     - Each ECO route ends after 30 iterations, and the nets of the
-       violations it leaves are cleared and routed again, in every round
-       (commit 98b0f6e).
-     - run12 at 22c0428: the first round's route ended at iteration 30 with
-       5 violations after about 97 minutes; the route after clearing their
-       10 nets had not ended when the run was cut off
+     - Not fixed. A cap of 30 iterations (commit 98b0f6e) left 5
+       violations, and the route after clearing their 10 nets rose to 120
+       and held 6 after 23 more iterations, so each route runs the router's
+       64 iterations again. The nets of violations that a route leaves are
+       cleared and routed again in every round, the first included.
+     - run12 at 4bf48d2 (the cap and the clearing, stopped); the first
+       round of run27
    * - K1
      - serious
      - No backbone net can be a single stage within the 150 ps slew limit:

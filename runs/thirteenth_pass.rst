@@ -64,6 +64,25 @@ gives on it. The check now requires the frozen core and die and reports the
 utilization. With the core's top at 2,252.16 um instead of 2,254.88 um it
 fails (``FAIL  core 10.12 10.88 2815.2 2254.88 um, fixed at RTL freeze``).
 
+The ECO's route cap
+-------------------
+
+``make signoff`` of 4bf48d2 ran again in run12's checkout on its flow
+results, to see the first round's route under the 30-iteration cap of
+98b0f6e. The round repeated the last session's figures (repair left
++0.237 ns, cells new 116, resized 345), and its full route again ended at
+iteration 30 with 5 violations (3 metal spacing, 2 shorts). The route after
+clearing the 10 nets that they name went as follows, and the run was then
+stopped:
+
+.. code-block:: text
+
+   violations after each iteration: 120, 52, 52, 52, 12, 12, 8 (9 times), 7, 7, 6 (6 times)
+
+Without the cap the same route had reached 0 at iteration 52 after 113
+minutes, so each route runs the router's 64 iterations again (design review
+F33). The first round of run27 is the first to run on that.
+
 Tests
 -----
 

@@ -71,11 +71,11 @@ proc write_resume { out } {
   exit
 }
 
-# A route ends after ECO_ROUTE_END_ITER iterations, and the violations that it leaves are cleared and
-# routed again below. On run run12 the first round's full route was at 2 violations after iteration
-# 28 (65 minutes), at 1 from iteration 37, and reached 0 only at iteration 52 after 113 minutes, its
-# last iterations taking up to 24 minutes each on one thread.
-set route_end_iter [expr { [info exists ::env(ECO_ROUTE_END_ITER)] && $::env(ECO_ROUTE_END_ITER) ne "" ? $::env(ECO_ROUTE_END_ITER) : 30 }]
+# A route runs the router's 64 iterations unless ECO_ROUTE_END_ITER sets fewer. A cap of 30 was
+# tried on run run12: the first round's full route ended with 5 violations, and the route after
+# clearing their 10 nets rose to 120 and still held 6 after 23 more iterations (about 30 minutes),
+# where the uncapped route had reached 0 at iteration 52 after 113 minutes.
+set route_end_iter [expr { [info exists ::env(ECO_ROUTE_END_ITER)] && $::env(ECO_ROUTE_END_ITER) ne "" ? $::env(ECO_ROUTE_END_ITER) : 64 }]
 proc route_changes { { end_iter "" } } {
   if { $end_iter eq "" } {
     set end_iter $::route_end_iter

@@ -31,9 +31,10 @@ and passes on it. The RTL at the head of main is not signed off yet. Its
 layout run, `run27`, is `make signoff` of commit 81e1a0e in a clean clone
 with an empty home folder. No round of its ECO had ended when this was
 written, so no sign-off verdict of the new RTL is recorded here. Commits
-60675e9, 98b0f6e and 22c0428 change the ECO's removal of tree-stage pads,
-end each of its routes after 30 iterations, and let it go on from its last
-ended round in a later session (design review F32 and F33).
+60675e9 and 22c0428 change the ECO's removal of tree-stage pads and let it go
+on from its last ended round in a later session (design review F32). Each of
+its routes runs the router's 64 iterations, and the nets of the violations a
+route leaves are cleared and routed again in every round (F33).
 
 The figures below are those of release 1.1, run `clean_6039362`, the
 closing `make signoff` of commit 6039362, on the RTL before those changes.
@@ -213,7 +214,7 @@ it, and 10 min for the checks after it.
 | `make clock-branches` | Arrival of each branch of the fishbone and route length of each clock net, at placement and global-route parasitics |
 | `make check-final` | The outline fixed at RTL freeze, with the utilization it gives, macro places and orientation, pin sides, layers and scan chains of the final database |
 | `make correlation` | Pre-route against extracted R, C and path delay, and each stage's WNS against the extracted one |
-| `make eco`, `make stage-eco` | The ECO on the final database in variant `eco`, after the flow or from its saved result (`make eco` keeps the results of its last complete run while the content of its inputs matches the stamp that run wrote): extraction at three corners, clock pads and balance, repair (setup aimed at the flow's stage WNS less their margins, plus 0.03 ns) and a detailed route of the whole block, then `ECO_ROUNDS` - 1 more rounds (5 by default, ending early at a round with nothing to repair) that repair on the extraction of the last route and route only the nets they change, and pad and balance the tree again where it lies within 0.03 ns of its limits; each route ends after `ECO_ROUTE_END_ITER` iterations (30) and clears and routes again the nets of the violations it leaves, three times at most, before a later round routes the whole block and the first round routes on for 64 iterations, and a route that stops on a pin without access point (DRT-1231) goes on in a new session (`make eco-resume`). Each round that ends is listed in `done_rounds.txt` of the ECO's folder under a digest of its inputs, and a run stopped between rounds goes on from the next round while that digest matches |
+| `make eco`, `make stage-eco` | The ECO on the final database in variant `eco`, after the flow or from its saved result (`make eco` keeps the results of its last complete run while the content of its inputs matches the stamp that run wrote): extraction at three corners, clock pads and balance, repair (setup aimed at the flow's stage WNS less their margins, plus 0.03 ns) and a detailed route of the whole block, then `ECO_ROUNDS` - 1 more rounds (5 by default, ending early at a round with nothing to repair) that repair on the extraction of the last route and route only the nets they change, and pad and balance the tree again where it lies within 0.03 ns of its limits; each route runs `ECO_ROUTE_END_ITER` iterations (64, the router's own) and clears and routes again the nets of the violations it leaves, three times at most, before a later round routes the whole block and the first round routes on for 64 more iterations, and a route that stops on a pin without access point (DRT-1231) goes on in a new session (`make eco-resume`). Each round that ends is listed in `done_rounds.txt` of the ECO's folder under a digest of its inputs, and a run stopped between rounds goes on from the next round while that digest matches |
 | `make eco-round`, `make eco-round-finish` | One later ECO round by itself (`ECO_ROUND`, `ECO_ROUNDS`) on the result of the round before it in variant `eco`, with its extraction, then the variant's final database and GDS from that round; `make signoff` does not run them |
 | `make eco-resume` | Routes in a new session an ECO round whose route stopped, up to four times; `make eco` and `make eco-round` run it after each round |
 | `make eco-resume-probe` | Test of the resume on a routed database of the flow: the first route of a round is stopped by hand on one pin, and the new session must route to 0 violations |
