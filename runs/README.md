@@ -105,3 +105,8 @@ decided something are in this folder, one file each.
 | trial_r1_unpad | a005c4e, make eco-clock-trial of commit 60675e9 on copies of run12's round-1 database and extraction | clock balance alone, predicted: 16 pads out, core_clk 2.990 to 3.381 ns, skew 0.392 ns, window met | | | +0.036 (any corner) | | | 116,116 | | [twelfth pass](twelfth_pass.rst) |
 | trial_base_unpad | a005c4e, make eco-clock-trial of commit 60675e9 on copies of run12's flow database and extraction | clock balance alone, predicted: core_clk 2.953 to 3.395 ns, skew 0.442 ns; 101 typical clock slew misses left to the round's split | | | | | | 116,116 | | [twelfth pass](twelfth_pass.rst) |
 | run12 | a005c4e, make signoff of commit 22c0428 in run12's checkout on its flow results | ECO round 1: balance 2.953 to 3.395 ns, skew 0.442 ns by prediction; repair left +0.237 ns; its full route ended at iteration 30 with 5 violations, the clearing route after it was cut off by the session's end, no round listed | +0.237 (estimate) | 0.0 | +0.068 (estimate) | | | 116,116 | | [twelfth pass](twelfth_pass.rst) |
+| run12 | a005c4e, make signoff of commit 4bf48d2 in run12's checkout on its flow results | ECO round 1: full route ended at its 30-iteration cap with 5 violations; the route after clearing their 10 nets held 6 after 23 iterations; stopped, no round listed | +0.237 (estimate) | 0.0 | +0.068 (estimate) | | | 116,116 | | [thirteenth pass](thirteenth_pass.rst) |
+| run27 at 23cbc49 | 23cbc49, make signoff in a clean clone | placement, stopped in its setup repair (-1.709 ns at its start with the 0.5 ns margin, at u_dl_egress wait_m_next) | | | | | | | | [thirteenth pass](thirteenth_pass.rst) |
+| run27 | 81e1a0e, make signoff in a clean clone with an empty home folder | placement | +0.682 | 0.0 | +0.162 | | | 118,112 | | [thirteenth pass](thirteenth_pass.rst) |
+| run27 | 81e1a0e, as above | clock tree | +0.376 | 0.0 | +0.101 | | | 118,112 | | [thirteenth pass](thirteenth_pass.rst) |
+| run27 | 81e1a0e, as above | global route | -0.061 | -0.2 | +0.064 | 0 | | 118,112 | | [thirteenth pass](thirteenth_pass.rst) |
