@@ -83,6 +83,29 @@ Without the cap the same route had reached 0 at iteration 52 after 113
 minutes, so each route runs the router's 64 iterations again (design review
 F33). The first round of run27 is the first to run on that.
 
+Run run27
+---------
+
+``make signoff`` of 81e1a0e started at 13:52 in a clean clone with an empty
+build folder and an empty ``HOME``, on 15 cores at the pinned thread counts.
+Commits after it changed only documents, checks and the ECO's scripts, and
+its checkout took them before the ECO began. The flow's stages:
+
+.. code-block:: text
+
+   outline: 118112 cells of 843385 um2 with scan, 1901004 um2 of macros, taps 1.64% of the rows
+   outline: frozen core 2805.08 x 2244.00 um, die 0 0 2825.32 2265.76, at 44.75% utilization
+   place: slow corner WNS 0.682 ns (-5.2% of the period), TNS 0.0 ns
+   cts: setup WNS 0.376 ns, TNS 0.0 ns; hold WNS 0.101 ns
+   grt: setup WNS -0.061 ns, TNS -0.2 ns; hold WNS 0.064 ns      (0 overflow at the first attempt)
+   detailed route: 1103, 233, 125, 4, 0, 29, 1, 1, 0 violations, 24 min
+   finish: setup WNS +0.291 ns, hold WNS +0.055 ns (the flow's parasitics)
+
+The ECO's first round read +0.025 ns setup and +0.081 ns hold on the
+extraction of the flow's result, with 285 slew misses. Its clock balance
+predicted ``core_clk`` at 2.872 to 3.369 ns with a skew of 0.497 ns, and
+port registers at most 0.126 ns from their mean at ss.
+
 Tests
 -----
 
