@@ -66,7 +66,7 @@ FULLSCALE_EQUALIZER = ((-2500, 1800), (21000, 9000), (3000, -2200), (0, 0), (0, 
 NEWEST_TAP = 24000
 
 # downlink carriers disabled and enabled again while dl_m_axis_tready is low
-REENABLE_SAMPLES = 2048
+REENABLE_SAMPLES = 2880
 
 # LMS pilot and channel
 RESET_MU = 6
@@ -369,6 +369,9 @@ def reenable_plan(carriers):
     ]
     if carriers > 2:
         phases.append((8000, 9300, ((100, 1), (105, last), (110, 1), (115, last))))
+
+    # Hold tready low long enough that every queue overflows while carrier 0 still holds its gap
+    phases.append((9800, 13100, ((125, 0), (130, 0))))
     return phases
 
 

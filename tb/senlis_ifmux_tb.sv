@@ -3206,10 +3206,145 @@ module senlis_ifmux_tb;
     return "";
   endfunction
 
+  // First fault of a phase whose stall overflows the egress buffer, or an empty text. Behind up to
+  // three beats read before the stall, each carrier may lose one run of its oldest waiting outputs,
+  // the same number in every carrier. The port does not show when an output was written, so the fill
+  // of a full buffer at the rise is judged between two bounds.
+  function automatic string overflow_fault(input due_beat_t expected [$], input longint grid,
+                                           input longint stall_from, input longint stall_to,
+                                           input logic [3:0] steady, output string summary);
+    int j;
+    int i;
+    int c;
+    int m;
+    int rank;
+    int after_rise;
+    int reference;
+    int position [0:3];
+    int lost_from [0:3];
+    int lost_count [0:3];
+    int waited [0:3];
+    int written [0:3];
+    int kept_rank [0:3];
+    int own [0:3][$];
+    longint kept_t [0:3];
+    longint due;
+    longint expected_t;
+    longint previous_t;
+    longint previous_due;
+    logic [3:0] present;
+    beat_t beat;
+    summary = "";
+    if (expected.size() == 0) return "";
+
+    // Split the expected outputs by carrier
+    present = 4'b0000;
+    foreach (expected[e]) begin
+      own[expected[e].dest].push_back(e);
+      present[expected[e].dest] = 1'b1;
+    end
+    for (int k = 0; k < 4; k++) begin
+      position[k] = 0;
+      lost_from[k] = -1;
+      lost_count[k] = 0;
+      waited[k] = 0;
+      written[k] = 0;
+      kept_rank[k] = -1;
+      kept_t[k] = -1;
+    end
+
+    // Follow the beats
+    j = beat_at(dl_due(grid, expected[0].m, expected[0].dest));
+    previous_t = (j > 0) ? dl_beats[j - 1].t : 0;
+    previous_due = -1;
+    after_rise = 0;
+    for (; j < dl_beats.size(); j++) begin
+      beat = dl_beats[j];
+      c = beat.dest;
+      if (position[c] >= own[c].size()) begin
+        for (int k = 0; k < 4; k++) if (position[k] < own[k].size())
+          return $sformatf("beat in cycle %0d of carrier %0d follows the carrier's last output, output %0d of carrier %0d never left",
+                           beat.t, c, expected[own[k][position[k]]].m, k);
+        break;
+      end
+
+      // Find the beat by its data
+      i = position[c];
+      while (i < own[c].size() && expected[own[c][i]].data !== beat.data) i++;
+      if (i == own[c].size())
+        return $sformatf("beat in cycle %0d of carrier %0d, data 0x%08h, is none of its outputs from %0d on",
+                         beat.t, c, beat.data, expected[own[c][position[c]]].m);
+      rank = (beat.t >= stall_to) ? after_rise : -1;
+
+      // Allow one run of lost outputs, the oldest ones waiting
+      if (i > position[c]) begin
+        if (lost_count[c] > 0)
+          return $sformatf("carrier %0d lost outputs %0d to %0d after losing %0d from output %0d", c,
+                           expected[own[c][position[c]]].m, expected[own[c][i - 1]].m, lost_count[c], lost_from[c]);
+        if (kept_t[c] >= stall_from && kept_rank[c] >= 3)
+          return $sformatf("carrier %0d lost outputs %0d to %0d, but its older output left in cycle %0d after the stall",
+                           c, expected[own[c][position[c]]].m, expected[own[c][i - 1]].m, kept_t[c]);
+        if (dl_due(grid, expected[own[c][i - 1]].m, c) >= stall_to)
+          return $sformatf("carrier %0d lost output %0d, which fell due after the stall", c, expected[own[c][i - 1]].m);
+        lost_from[c] = expected[own[c][position[c]]].m;
+        lost_count[c] = i - position[c];
+      end
+
+      // Check order and cycle
+      m = expected[own[c][i]].m;
+      due = dl_due(grid, m, c);
+      if (due <= previous_due)
+        return $sformatf("output %0d of carrier %0d left in cycle %0d after a beat that fell due in cycle %0d",
+                         m, c, beat.t, previous_due);
+      expected_t = (due > previous_t) ? due : previous_t + 1;
+      while (dl_low.exists(expected_t)) expected_t++;
+      if (beat.t != expected_t)
+        return $sformatf("output %0d of carrier %0d left in cycle %0d, expected in %0d", m, c, beat.t, expected_t);
+
+      // Count what the buffer held at the rise
+      if (rank >= 0) after_rise++;
+      if (rank >= 3 && due < stall_to) waited[c]++;
+      if (rank >= 0 && dl_in_time.exists(4 * m + c) && dl_in_time[4 * m + c] < stall_to) written[c]++;
+      kept_t[c] = beat.t;
+      kept_rank[c] = rank;
+      previous_t = beat.t;
+      previous_due = due;
+      position[c] = i + 1;
+    end
+    for (int k = 0; k < 4; k++)
+      if (position[k] < own[k].size()) return $sformatf("output %0d of carrier %0d never left", expected[own[k][position[k]]].m, k);
+
+    // Expect the same loss in every carrier
+    reference = first_carrier(present);
+    for (int k = 0; k < 4; k++) begin
+      if (!present[k]) continue;
+      if (lost_count[k] == 0) return $sformatf("carrier %0d lost no output", k);
+      if (lost_count[k] != lost_count[reference])
+        return $sformatf("carrier %0d lost %0d outputs from %0d and carrier %0d lost %0d from %0d", k, lost_count[k],
+                         lost_from[k], reference, lost_count[reference], lost_from[reference]);
+      if (summary != "") summary = {summary, ", "};
+      summary = {summary, $sformatf("carrier %0d from output %0d", k, lost_from[k])};
+    end
+
+    // Expect a full buffer at the rise in every carrier enabled throughout
+    for (int k = 0; k < 4; k++) begin
+      if (!present[k] || !steady[k]) continue;
+      if (waited[k] > 128)
+        return $sformatf("%0d outputs of carrier %0d waited in its 128-sample buffer at the rise", waited[k], k);
+      if (written[k] < 128)
+        return $sformatf("carrier %0d kept %0d outputs whose newest sample came before the rise, fewer than its 128-sample buffer",
+                         k, written[k]);
+      summary = {summary, $sformatf(", carrier %0d with %0d waiting at the rise", k, waited[k])};
+    end
+    summary = $sformatf("%0d outputs each (%s)", lost_count[reference], summary);
+    return "";
+  endfunction
+
   // Downlink carriers disabled and enabled again by applies while dl_m_axis_tready is low, in the
   // phases that the reenable case plans. Every beat is compared with the model and must leave in due
-  // order at its cycle. The phases are checked one after another, the first fault of each is printed,
-  // and the run then fails once with the number of wrong phases and the first fault of the first.
+  // order at its cycle. A stall longer than the egress buffer overflows it, and that phase is judged by
+  // overflow_fault. The phases are checked one after another, the first fault of each is printed, and
+  // the run then fails once with the number of wrong phases and the first fault of the first.
   task automatic run_due_reenable;
     int phases;
     int at;
@@ -3221,6 +3356,10 @@ module senlis_ifmux_tb;
     int faults;
     int send_k;
     int c;
+    int span;
+    int m_first;
+    int overflow_phase;
+    int diagnose_to;
     int m_from [$];
     int p_from [$];
     int stall_from [$];
@@ -3232,12 +3371,15 @@ module senlis_ifmux_tb;
     string change;
     string text;
     string first_text;
+    string summary;
     longint grid;
     longint t;
     longint leave [int];
     logic [3:0] mask;
     logic [3:0] block_mask;
+    logic [3:0] steady;
     logic [3:0] apply_mask [$];
+    logic [31:0] status;
     due_beat_t expected [$];
     watchdog_limit = cycle + 60000;
     stall_fatal = 1'b1;
@@ -3267,6 +3409,25 @@ module senlis_ifmux_tb;
         block_mask = reenable_plan[at + 1][3:0];
         at += 2;
       end
+    end
+
+    // Find the phase whose stall overflows the buffer
+    // A carrier's buffer can also hold up to 6 outputs that are not yet due, and up to three beats
+    // leave it before the stall, so a stall within that margin of 128 outputs is refused as unclear.
+    overflow_phase = -1;
+    for (int p = 0; p < phases; p++) begin
+      span = (stall_to[p] - stall_from[p]) / 20;
+      if (span + 7 <= 128) continue;
+      if (span - 4 <= 128) fail($sformatf("the stall of phase (%c) may or may not overflow the egress buffer", 8'(97 + p)));
+      if (p != phases - 1) fail($sformatf("phase (%c) overflows the egress buffer and is not the last", 8'(97 + p)));
+      if (block_mask != mask) fail($sformatf("phase (%c) overflows the egress buffer with a carrier disabled", 8'(97 + p)));
+      overflow_phase = p;
+      m_first = 0;
+      while (dl_due(0, m_first, 0) < stall_from[p]) m_first++;
+      foreach (apply_block[a])
+        if (apply_phase[a] == p && 4 * apply_block[a] - m_first >= 100)
+          fail($sformatf("the apply at block %0d of phase (%c) may come after the buffer has filled", apply_block[a],
+                         8'(97 + p)));
     end
 
     // Expect every output of every enabled carrier in due order, and split them into the phases
@@ -3300,6 +3461,7 @@ module senlis_ifmux_tb;
         dl_stall_from = grid + stall_from[apply_phase[a]];
         dl_stall_to = grid + stall_to[apply_phase[a]];
         note($sformatf("%s: dl_m_axis_tready low from cycle %0d to %0d", label, dl_stall_from, dl_stall_to - 1));
+        if (apply_phase[a] == overflow_phase) expect_core_status(STICKY_ERRORS, 32'h0, {"before ", label});
       end
 
       // Stage the enables, then send the apply in the block before the planned one
@@ -3336,30 +3498,44 @@ module senlis_ifmux_tb;
     end
 
     // Compare the beats, phase by phase
+    read_core_status(status);
     faults = 0;
     first_text = "";
     for (int p = 0; p < phases; p++) begin
       label = $sformatf("phase (%c)", 8'(97 + p));
-      text = due_fault(expected[p_from[p]:p_from[p + 1] - 1], grid, p == 0);
-      if (text == "") begin
-        note($sformatf("%s: outputs %0d to %0d, %0d beats, left with the model's data in due order at their cycles",
-                       label, m_from[p], (p + 1 < phases) ? m_from[p + 1] - 1 : outputs - 1, p_from[p + 1] - p_from[p]));
+      if (p == overflow_phase) begin
+        steady = mask;
+        foreach (apply_block[a]) if (apply_phase[a] == p) steady[apply_carrier[a]] = 1'b0;
+        text = overflow_fault(expected[p_from[p]:p_from[p + 1] - 1], grid, grid + stall_from[p], grid + stall_to[p],
+                              steady, summary);
+        if (text == "" && !status[DL_OVERFLOW]) text = "DL_OVERFLOW is not set";
+        if (text == "")
+          note($sformatf("%s: outputs %0d to %0d left with the model's data in due order at their cycles, lost %s, DL_OVERFLOW set",
+                         label, m_from[p], outputs - 1, summary));
       end else begin
+        text = due_fault(expected[p_from[p]:p_from[p + 1] - 1], grid, p == 0);
+        if (text == "")
+          note($sformatf("%s: outputs %0d to %0d, %0d beats, left with the model's data in due order at their cycles",
+                         label, m_from[p], (p + 1 < phases) ? m_from[p + 1] - 1 : outputs - 1, p_from[p + 1] - p_from[p]));
+      end
+      if (text != "") begin
         note($sformatf("%s: %s", label, text));
         if (faults == 0) first_text = {label, ": ", text};
         faults++;
       end
     end
 
-    // Say for each carrier whether its own beats carry the model's outputs in its own order
+    // Say for each carrier whether its own beats carry the model's outputs in its own order, up to
+    // the phase that overflows the buffer
     if (faults > 0) begin
+      diagnose_to = (overflow_phase < 0) ? expected.size() : p_from[overflow_phase];
       for (int k = 0; k < carriers; k++) begin
         if (!mask[k]) continue;
         index = 0;
         text = "";
         foreach (dl_beats[j]) begin
-          while (index < expected.size() && expected[index].dest != k) index++;
-          if (index == expected.size() || text != "") break;
+          while (index < diagnose_to && expected[index].dest != k) index++;
+          if (index == diagnose_to || text != "") break;
           if (dl_beats[j].dest == k) begin
             if (dl_beats[j].data !== expected[index].data)
               text = $sformatf("beat in cycle %0d is 0x%08h, expected output %0d 0x%08h", dl_beats[j].t, dl_beats[j].data,
@@ -3367,14 +3543,14 @@ module senlis_ifmux_tb;
             index++;
           end
         end
-        while (index < expected.size() && expected[index].dest != k) index++;
-        if (text == "" && index < expected.size()) text = $sformatf("output %0d never left", expected[index].m);
+        while (index < diagnose_to && expected[index].dest != k) index++;
+        if (text == "" && index < diagnose_to) text = $sformatf("output %0d never left", expected[index].m);
         if (text == "") note($sformatf("carrier %0d alone: every beat carries the model's output in the carrier's own order", k));
         else note($sformatf("carrier %0d alone: %s", k, text));
       end
       fail($sformatf("%0d of %0d phases wrong, first %s", faults, phases, first_text));
     end
-    expect_core_status(STICKY_ERRORS, 32'h0, "due reenable");
+    expect_core_status(STICKY_ERRORS, (overflow_phase < 0) ? 32'h0 : 32'h1 << DL_OVERFLOW, "due reenable");
   endtask
 
   // Return to the state after power-up
