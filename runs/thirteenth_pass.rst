@@ -152,8 +152,11 @@ The twelve bench entries, ``make four-carriers`` and ``make xcheck`` pass on
 Not done
 --------
 
-- No run lets the egress buffer overflow while a disabled carrier's beats
-  wait behind a gap.
+- The last phase of ``due_reenable`` (7760442) lets the egress buffer
+  overflow while carrier 0's queue holds a gap, and it passes at two and
+  four carriers. It does not overflow during a drain, so no run discards and
+  reads one carrier's queue in the same cycle at a gap. A copy of
+  ``dl_egress`` whose ``wait_m_next`` ignored the slot list still passed.
 - Phase (d) of ``due_reenable`` is generated for three carriers, but no
   target runs ``CARRIERS`` = 3.
 - The slot list relies on the filter handing off all four outputs of a
