@@ -106,6 +106,45 @@ extraction of the flow's result, with 285 slew misses. Its clock balance
 predicted ``core_clk`` at 2.872 to 3.369 ns with a skew of 0.497 ns, and
 port registers at most 0.126 ns from their mean at ss.
 
+Each round's figures, at ss from the extraction of the last route (setup
+and hold WNS at their worst corner), are these. Every route ended with 0
+violations, the first round's full route at iteration 8 after about 20
+minutes, where run12's had needed 52 iterations and 113 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Extracted setup, hold
+     - Slew misses
+     - ``core_clk`` at ss
+     - Cells new, resized
+   * - 1
+     - +0.025, +0.081 ns
+     - 285
+     - 2.872 to 3.369 ns, skew 0.497 ns (predicted)
+     - 75, 324
+   * - 2
+     - +0.250, +0.056 ns
+     - 25
+     - 2.818 to 3.357 ns, skew 0.539 ns
+     - 29, 101
+   * - 3
+     - +0.225, +0.056 ns
+     - 33
+     - 2.842 to 3.357 ns, skew 0.515 ns
+     - 5, 9
+   * - 4
+     - +0.203, +0.062 ns
+     - 0
+     - 2.842 to 3.365 ns, skew 0.523 ns
+     - 1, 1
+   * - 5
+     - +0.231, +0.062 ns
+     - 0
+     - 2.842 to 3.365 ns, skew 0.523 ns
+     - nothing to repair
+
 Tests
 -----
 
