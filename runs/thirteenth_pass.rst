@@ -202,3 +202,20 @@ Not done
   block for every enabled carrier, so that entry ``i`` of a queue holds
   output ``4 * block + i[1:0]``. No assertion checks this inside the block,
   because the bench drives the ports only.
+
+Sign-off of run27
+-----------------
+
+The sign-off command on the ECO's database gave, at 18:28:
+
+.. code-block:: text
+
+   SIGNOFF PASS senlis_ifmux: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   setup_slack_func_ss_100C_1v60_ns 0.231026    hold_slack_func_ff_n40C_1v95_ns 0.062969
+   clock_skew_ns 0.507 (both clocks and the gate pins)   port_skew_ns 0.268   clock_slew_ps 140.9
+   ir_drop_pct 0.266 (4.79 mV)   power_mw 149.0   synth_cells 118112
+
+``make clock-tree`` passed: ``core_clk`` 2.842 to 3.365 ns, skew 0.523 ns
+at ss on sign-off's extraction. The checks beside the command passed. The
+record was written before ``make correlation`` ended, and the views, the
+pin map and the README's target table were not made again from this run.

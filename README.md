@@ -27,14 +27,20 @@ tap set that an apply takes during a train's write-out, and the transfer's
 crossings from either reset, including a core reset just after the core's
 answer (design review F6 and F28 to F31, runs/twelfth_pass.rst and
 runs/thirteenth_pass.rst). Each has a test that failed on the RTL before it
-and passes on it. The RTL at the head of main is not signed off yet. Its
-layout run, `run27`, is `make signoff` of commit 81e1a0e in a clean clone
-with an empty home folder. No round of its ECO had ended when this was
-written, so no sign-off verdict of the new RTL is recorded here. Commits
-60675e9 and 22c0428 change the ECO's removal of tree-stage pads and let it go
-on from its last ended round in a later session (design review F32). Each of
-its routes runs the router's 64 iterations, and the nets of the violations a
-route leaves are cleared and routed again in every round (F33).
+and passes on it. The layout run of this RTL, `run27`, is `make signoff` of commit 81e1a0e in a clean clone
+with an empty home folder (its checkout took the later commits before the
+ECO and the sign-off read them, up to 7760442). It gave
+`SIGNOFF PASS senlis_ifmux: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`
+at 18:28 (runs/thirteenth_pass.rst). Setup slack is +0.231 ns at ss and hold
++0.063 ns at ff, static drop 0.27% (4.79 mV), power 149.0 mW. The project's
+checks beside the command passed (early-strobe, strobe-burst, four-carriers,
+scan-sim with 17 chains and 9,684 flip-flops, xcheck on the RTL and the
+netlist, reset-crossings, check-final), and `make clock-tree` passed at
+2.842 to 3.365 ns with 0.523 ns skew. `make correlation` had not ended when
+this was written. The table below, the integration notes and the hand-off
+views still give release 1.1's run. The ECO's removal of tree-stage pads
+(60675e9) and its round list (22c0428) ran on run27 (design review F32), and
+each of its routes runs the router's 64 iterations (F33).
 
 The figures below are those of release 1.1, run `clean_6039362`, the
 closing `make signoff` of commit 6039362, on the RTL before those changes.
