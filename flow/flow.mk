@@ -170,9 +170,10 @@ eco-extract: technology
 	test $$status -eq 0 || { echo "eco-extract: an extraction of $(ECO_EXTRACT_NAME) failed"; exit 1; }
 
 # The ECO runs again only when the content of its inputs has changed since the stamp that its last
-# complete run wrote, so that a checkout of a later commit with the same RTL, constraints and flow keeps it
-ECO_INPUTS = $(ECO_SOURCE_RESULTS)/6_final.odb $(ECO_SOURCE_RESULTS)/route.guide $(ECO_SOURCE_RESULTS)/1_2_yosys.v \
-  $(ECO_SOURCE_RESULTS)/5_route.sdc $(wildcard flow/scripts/eco*.tcl) flow/config.mk
+# complete run wrote, so that a checkout of a later commit with the same RTL, constraints and flow keeps it.
+# The inputs are named relative to the checkout, so that a checkout in another folder reads the same stamp.
+ECO_INPUTS = $(patsubst $(CURDIR)/%,%,$(ECO_SOURCE_RESULTS)/6_final.odb $(ECO_SOURCE_RESULTS)/route.guide \
+  $(ECO_SOURCE_RESULTS)/1_2_yosys.v $(ECO_SOURCE_RESULTS)/5_route.sdc) $(wildcard flow/scripts/eco*.tcl) flow/config.mk
 ECO_STAMP = $(ECO_DIR)/inputs.md5
 
 eco: final
