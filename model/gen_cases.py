@@ -68,6 +68,25 @@ NEWEST_TAP = 24000
 # downlink carriers disabled and enabled again while dl_m_axis_tready is low
 REENABLE_SAMPLES = 2880
 
+# downlink carriers disabled in turn while the egress buffer fills, then drained by short rises of
+# dl_m_axis_tready
+GAP_SAMPLES = 8192
+GAP_TRIALS = 7
+GAP_TRIAL_BLOCKS = 72
+# tready falls as output 2 of carrier 0 falls due
+GAP_STALL_FROM = 151
+GAP_FIRST_TOGGLE = 4
+# An enable write and its apply take more than four blocks, so the toggles are five blocks apart.
+GAP_TOGGLE_SPACING = 5
+GAP_TOGGLES = 6
+GAP_RISE_BLOCK = 44
+GAP_RISE_OFFSET = -24
+GAP_TRIAL_STEP = 4
+GAP_RISES = 12
+# Rises are two blocks and one cycle apart, so each comes one cycle later against the block grid.
+GAP_RISE_PERIOD = 161
+GAP_HIGH = 8
+
 # LMS pilot and channel
 RESET_MU = 6
 LMS_MU = 1
@@ -411,6 +430,63 @@ def reenable(carriers):
     return case
 
 
+def gap_plan(carriers):
+    # Each trial holds dl_m_axis_tready low from a cycle counted from the strobe of sample 0, and
+    # raises it at each listed cycle, for GAP_HIGH cycles at every rise but the last. While it is low
+    # the applies disable carrier 0 and every other carrier by turns, and the last enables every
+    # carrier. The carriers that have passed their gap then lead the one that reaches its own, so that
+    # one is read while their writes discard its oldest outputs. An overflow meets a read at a gap
+    # only at some offsets from the block's writes, and the write cycle is not specified, so the first
+    # rise of each trial comes GAP_TRIAL_STEP cycles later against the block grid than the trial before.
+    mask = (1 << carriers) - 1
+    trials = []
+    for t in range(GAP_TRIALS):
+        start = t * GAP_TRIAL_BLOCKS
+        toggles = []
+        for i in range(GAP_TOGGLES):
+            block = start + GAP_FIRST_TOGGLE + i * GAP_TOGGLE_SPACING
+            enable = mask if i == GAP_TOGGLES - 1 else (1 if i % 2 else mask & ~1)
+            toggles.append((block, enable))
+        first = 80 * (start + GAP_RISE_BLOCK) + GAP_RISE_OFFSET + t * GAP_TRIAL_STEP
+        rises = [first + i * GAP_RISE_PERIOD for i in range(GAP_RISES)]
+        trials.append((80 * start + GAP_STALL_FROM, rises, toggles))
+    return trials
+
+
+def gap_drain(carriers):
+    case = Case(carriers, "gap_drain")
+    generator = random.Random(700 + carriers)
+    mask = (1 << carriers) - 1
+    words = nco_words(carriers)
+    dl_taps = model.decimation_prototype()
+    d_i, d_q = composite_input(generator, carriers, model.interpolation_prototype(), GAP_SAMPLES)
+
+    # change the enables at each listed block, every apply carrying the whole set
+    applies = [model.Apply(0, mask, dl_taps, words, EQUALIZER)]
+    plan = [GAP_TRIALS, GAP_HIGH]
+    for stall_from, rises, toggles in gap_plan(carriers):
+        plan += [stall_from, len(rises)] + rises + [len(toggles)]
+        for block, enable in toggles:
+            applies.append(model.Apply(block, enable, dl_taps, words, EQUALIZER))
+            plan += [block, enable]
+    outputs = model.due_order(*model.downlink(d_i, d_q, applies, carriers))
+
+    case.add_params(0, len(d_i), len(outputs), 0, mask)
+    case.add_config(
+        page_writes(DL_COEF, 0, dl_taps)
+        + nco_writes((), words)
+        + [(EQ_SHADOW + i, model.sample_word(*w)) for i, w in enumerate(EQUALIZER)]
+        + [(ENABLE, mask << 8)]
+    )
+    case.add_samples("dl_in.hex", d_i, d_q)
+    case.add_samples("dl_out.hex", *zip(*outputs))
+    case.add("plan.hex", 8, plan)
+
+    print(f"  c{carriers} gap_drain: {len(applies) - 1} applies and {GAP_TRIALS * GAP_RISES} rises in {GAP_TRIALS} stalls, "
+          f"{len(outputs)} downlink words")
+    return case
+
+
 def newest_prototype():
     taps = list(model.decimation_prototype())
     taps[0] = taps[-1] = NEWEST_TAP
@@ -477,7 +553,7 @@ def generate(root):
     for carriers in CARRIER_COUNTS:
         print(f"CARRIERS = {carriers}")
         for case in (workload(carriers), pages(carriers), saturation(carriers), fullscale(carriers), latency(carriers),
-                     lms(carriers, trained), early(carriers), reenable(carriers)):
+                     lms(carriers, trained), early(carriers), reenable(carriers), gap_drain(carriers)):
             case.write(root)
 
 
