@@ -270,6 +270,7 @@ module senlis_ifmux_tb;
   logic [31:0] file_taps [0:2047];
   logic [31:0] unstable_params [0:1];
   logic [31:0] reenable_plan [0:63];
+  logic [31:0] gap_plan [0:255];
   int          case_frames = 0;
   int          case_dl_samples = 0;
   int          case_dl_outputs = 0;
@@ -3553,6 +3554,233 @@ module senlis_ifmux_tb;
     expect_core_status(STICKY_ERRORS, (overflow_phase < 0) ? 32'h0 : 32'h1 << DL_OVERFLOW, "due reenable");
   endtask
 
+  // Downlink carrier 0 and the other carriers disabled by turns while dl_m_axis_tready is low, so
+  // that the queues of the egress buffer hold gaps when it overflows. Short rises of tready then
+  // drain it as in overflow_drain while the oldest waiting outputs pass the gaps. The rises step one
+  // cycle at a time against the block grid, and each trial of the gap_drain case starts its steps at
+  // another offset. Every beat is found by its data among its own carrier's outputs. It must leave in
+  // due order at its cycle, and a carrier loses outputs only where they waited through an overflow.
+  task automatic run_gap_drain;
+    int trials;
+    int high;
+    int at;
+    int count;
+    int block;
+    int frame;
+    int outputs;
+    int index;
+    int send_k;
+    int c;
+    int i;
+    int r;
+    int first;
+    int waiting [0:3];
+    int checked;
+    int dropped;
+    int reached;
+    int previous_m;
+    int previous_carrier;
+    int position [0:3];
+    int own_m [0:3][$];
+    logic [31:0] own_data [0:3][$];
+    int trial_from [$];
+    int trial_rises [$];
+    int rise_at [$];
+    int drops [$];
+    longint beat_due [$];
+    int apply_block [$];
+    int apply_trial [$];
+    int gap_carrier [$];
+    int gap_before [$];
+    bit lost [int];
+    longint grid;
+    longint due;
+    longint expected_t;
+    longint previous_t;
+    longint previous_due;
+    logic [3:0] mask;
+    logic [3:0] block_mask;
+    logic [3:0] apply_mask [$];
+    beat_t beat;
+    watchdog_limit = cycle + 60000;
+    stall_fatal = 1'b1;
+    load_case("gap_drain");
+    load_file(F_DL_IN, "dl_in");
+    load_file(F_DL_OUT, "dl_out");
+    require_file("plan");
+    $readmemh(case_path("plan"), gap_plan);
+    configure_case();
+    mask = case_dl_enable;
+    outputs = case_dl_samples / 4;
+
+    // Read the plan: the trials and the rise length, then for each trial its stall, rises and applies
+    trials = int'(gap_plan[0]);
+    high = int'(gap_plan[1]);
+    at = 2;
+    for (int t = 0; t < trials; t++) begin
+      trial_from.push_back(int'(gap_plan[at]));
+      count = int'(gap_plan[at + 1]);
+      trial_rises.push_back(count);
+      at += 2;
+      for (int k = 0; k < count; k++) begin
+        rise_at.push_back(int'(gap_plan[at]));
+        drops.push_back(0);
+        at++;
+      end
+      count = int'(gap_plan[at]);
+      at++;
+      for (int a = 0; a < count; a++) begin
+        apply_block.push_back(int'(gap_plan[at]));
+        apply_mask.push_back(gap_plan[at + 1][3:0]);
+        apply_trial.push_back(t);
+        at += 2;
+      end
+    end
+
+    // Split the model's outputs by carrier, and note the last output before every gap
+    index = 0;
+    block_mask = mask;
+    for (int m = 0; m < outputs; m++) begin
+      foreach (apply_block[a]) begin
+        if (apply_block[a] != m / 4 || m % 4 != 0) continue;
+        for (int k = 0; k < carriers; k++) begin
+          if (block_mask[k] && !apply_mask[a][k]) begin
+            gap_carrier.push_back(k);
+            gap_before.push_back(m - 1);
+          end
+        end
+        block_mask = apply_mask[a];
+      end
+      for (int k = 0; k < carriers; k++) begin
+        if (!block_mask[k]) continue;
+        own_m[k].push_back(m);
+        own_data[k].push_back(file_dl_out[index]);
+        index++;
+      end
+    end
+    if (index != case_dl_outputs) fail($sformatf("the plan gives %0d outputs, the case %0d", index, case_dl_outputs));
+    if (block_mask != mask) fail("the plan leaves a carrier disabled");
+
+    // Start the strobes and run the trials
+    dl_start(DATA_FILE);
+    while (!dl_in_time.exists(0)) @(posedge core_clk);
+    grid = dl_in_time[0];
+    r = 0;
+    for (int t = 0; t < trials; t++) begin
+      dl_stall_from = grid + trial_from[t];
+      dl_stall_to = grid + rise_at[r];
+      note($sformatf("trial %0d: dl_m_axis_tready low from cycle %0d", t, dl_stall_from));
+
+      // Disable the carriers by turns while tready is low
+      foreach (apply_block[a]) begin
+        if (apply_trial[a] != t) continue;
+        write_reg(A_ENABLE, {20'h0, apply_mask[a], 8'h0});
+        send_k = 16 * apply_block[a] - REENABLE_LEAD;
+        if (dl_k > send_k) fail($sformatf("trial %0d: the apply for block %0d cannot be sent in time", t, apply_block[a]));
+        while (!dl_in_time.exists(send_k)) @(posedge core_clk);
+        apply(block, frame);
+        if (block != apply_block[a])
+          fail($sformatf("trial %0d: apply planned for block %0d took effect at block %0d, and the case holds the planned blocks",
+                         t, apply_block[a], block));
+        note($sformatf("trial %0d: downlink enables 0x%0h from block %0d (output %0d)", t, apply_mask[a], block, 4 * block));
+      end
+      if (cycle >= grid + rise_at[r]) fail($sformatf("trial %0d: the last apply returned after the first rise", t));
+
+      // Raise tready at each rise, for a few cycles at every rise but the last
+      for (int k = 0; k < trial_rises[t]; k++) begin
+        dl_stall_to = grid + rise_at[r];
+        wait_until(dl_stall_to + 2);
+        if (k + 1 < trial_rises[t]) dl_stall_from = dl_stall_to + high;
+        r++;
+      end
+      note($sformatf("trial %0d: tready rose %0d times, from cycle %0d to %0d, %0d cycles high each but the last", t,
+                     trial_rises[t], grid + rise_at[r - trial_rises[t]], grid + rise_at[r - 1], high));
+    end
+    for (int k = 0; k < 4; k++) position[k] = 0;
+    c = last_carrier(mask);
+    if (own_m[c][$] + 1 != outputs) fail("the plan leaves the last carrier disabled at the end of the case");
+    wait_until(dl_due(grid, outputs - 1, c) + 20);
+
+    // Identify each beat by its data among its own carrier's outputs
+    previous_t = 0;
+    previous_due = -1;
+    previous_m = 0;
+    previous_carrier = 0;
+    r = -1;
+    checked = 0;
+    foreach (dl_beats[j]) begin
+      beat = dl_beats[j];
+      c = beat.dest;
+      beat_due.push_back(-1);
+
+      // Skip the beats of outputs past the end of the case
+      if (position[c] == own_m[c].size()) continue;
+      i = position[c];
+      while (i < own_m[c].size() && own_data[c][i] !== beat.data) i++;
+      if (i == own_m[c].size())
+        fail($sformatf("beat in cycle %0d of carrier %0d, data 0x%08h, is none of its outputs from %0d on", beat.t, c,
+                       beat.data, (position[c] < own_m[c].size()) ? own_m[c][position[c]] : outputs));
+      while (r + 1 < rise_at.size() && grid + rise_at[r + 1] <= beat.t) r++;
+
+      // Allow lost outputs only where they waited through an overflow
+      if (i > position[c]) begin
+        if (r < 0 || dl_due(grid, own_m[c][i - 1], c) >= grid + rise_at[r])
+          fail($sformatf("outputs %0d to %0d of carrier %0d never left, and they did not wait through an overflow",
+                         own_m[c][position[c]], own_m[c][i - 1], c));
+        for (int k = position[c]; k < i; k++) lost[4 * own_m[c][k] + c] = 1'b1;
+        drops[r]++;
+      end
+
+      // Check order and cycle
+      due = dl_due(grid, own_m[c][i], c);
+      beat_due[j] = due;
+      if (due <= previous_due)
+        fail($sformatf("output %0d of carrier %0d left in cycle %0d after output %0d of carrier %0d, which fell due later",
+                       own_m[c][i], c, beat.t, previous_m, previous_carrier));
+      expected_t = (due > previous_t) ? due : previous_t + 1;
+      while (dl_low.exists(expected_t)) expected_t++;
+      if (beat.t != expected_t)
+        fail($sformatf("output %0d of carrier %0d left in cycle %0d, expected %0d (tready rose in cycle %0d)", own_m[c][i],
+                       c, beat.t, expected_t, (r >= 0) ? grid + rise_at[r] : 0));
+      previous_t = beat.t;
+      previous_due = due;
+      previous_m = own_m[c][i];
+      previous_carrier = c;
+      position[c] = i + 1;
+      checked++;
+    end
+    for (int k = 0; k < carriers; k++)
+      if (mask[k] && position[k] != own_m[k].size())
+        fail($sformatf("output %0d of carrier %0d never left", own_m[k][position[k]], k));
+    dropped = 0;
+    foreach (rise_at[k]) if (drops[k] > 0) dropped++;
+
+    // Expect at most 128 outputs of a carrier in the buffer at each rise
+    // Discards go on after a rise, so only the outputs that later leave are counted, those that fell
+    // due before the rise. Up to three beats read for the port before the stall are not in the
+    // buffer and leave first, so the carrier's beats among the first three after the rise are not
+    // counted either.
+    foreach (rise_at[k]) begin
+      for (int q = 0; q < 4; q++) waiting[q] = 0;
+      first = beat_at(grid + rise_at[k]);
+      for (int q = first; q < dl_beats.size() && beat_due[q] >= 0 && beat_due[q] < grid + rise_at[k]; q++)
+        if (q >= first + 3) waiting[dl_beats[q].dest]++;
+      for (int q = 0; q < 4; q++)
+        if (waiting[q] > 128)
+          fail($sformatf("%0d outputs of carrier %0d that later left waited in its 128-sample buffer when tready rose in cycle %0d",
+                         waiting[q], q, grid + rise_at[k]));
+    end
+
+    // Count the gaps whose last output before them was dropped
+    reached = 0;
+    foreach (gap_carrier[g]) if (lost.exists(4 * gap_before[g] + gap_carrier[g])) reached++;
+    note($sformatf("%0d beats left in due order at their cycles, and outputs were dropped before %0d of %0d rises",
+                   checked, dropped, rise_at.size()));
+    note($sformatf("%0d of %0d gaps were reached by an overflow, which dropped the carrier's last output before the gap",
+                   reached, gap_carrier.size()));
+    expect_core_status(32'h1 << DL_OVERFLOW, 32'h1 << DL_OVERFLOW, "gap drain");
+  endtask
+
   // Return to the state after power-up
   task automatic restart;
     watchdog_limit = cycle + 20000;
@@ -3623,7 +3851,8 @@ module senlis_ifmux_tb;
       case (test_name)
         "workload", "latency", "core_reset", "ring_reset", "apply_reset", "pages", "lms", "backpressure",
         "offgrid", "early_strobe", "strobe_burst", "saturation", "ul_source", "registers",
-        "due_order", "overflow_drain", "early_sweep", "train_apply", "reset_answer", "due_reenable": ;
+        "due_order", "overflow_drain", "early_sweep", "train_apply", "reset_answer", "due_reenable",
+        "gap_drain": ;
         default: fail($sformatf("unknown run '%s'", test_name));
       endcase
     end
@@ -3827,6 +4056,15 @@ module senlis_ifmux_tb;
     wait (run_go);
     if (test_name == "due_reenable") begin
       run_due_reenable();
+      run_done = 1'b1;
+    end
+    wait (!run_go);
+  end
+
+  always begin
+    wait (run_go);
+    if (test_name == "gap_drain") begin
+      run_gap_drain();
       run_done = 1'b1;
     end
     wait (!run_go);
