@@ -20,7 +20,7 @@ model-test:
 
 # RTL testbench and mutants through sign-off
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out build/signoff/bench
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
@@ -71,7 +71,7 @@ burst-sweep: early-strobe-build
 
 # The runs that need four carriers, built on a copy of the RTL whose CARRIERS is 4 by default
 FOUR_CARRIER_DIR ?= build/four_carriers
-FOUR_CARRIER_RUNS = due_order overflow_drain early_sweep reset_answer due_reenable
+FOUR_CARRIER_RUNS = due_order overflow_drain early_sweep reset_answer due_reenable gap_drain
 .PHONY: four-carriers
 four-carriers:
 	mkdir -p $(FOUR_CARRIER_DIR)/rtl

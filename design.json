@@ -67,7 +67,7 @@
       "+test=apply_reset",
       "+test=pages",
       "+test=lms,train_apply",
-      "+test=backpressure,due_order,overflow_drain,due_reenable",
+      "+test=backpressure,due_order,overflow_drain,due_reenable,gap_drain",
       "+test=offgrid",
       "+test=saturation",
       "+test=ul_source",
