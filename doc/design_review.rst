@@ -71,11 +71,10 @@ settled in the interface specification before the RTL was written.
        4.2 ns at ss, against 3.5 ns.
      - Fishbone tree with one clock gate level on any path, estimated stage
        by stage from the Liberty.
-     - ``make clock-tree`` on each routed run: 3.503 ns and 0.894 ns skew on
-       run clean_f7e89e4 (runs/fifth_pass.rst). Met on the closing run
-       clean_6039362, 3.405 ns and 0.443 ns skew (runs/eleventh_pass.rst),
-       by the ECO's pads and balance on the routed database. The tree
-       stage alone still misses (K1 and K2 below)
+     - ``make clock-tree`` on each routed run. Met on the closing run
+       run28, 3.365 ns and 0.523 ns skew (runs/fourteenth_pass.rst), by the
+       ECO's pads and balance on the routed database. The tree stage alone
+       still misses (K1 and K2 below)
    * - R9
      - serious
      - 72 real multipliers need 0.56 to 0.75 mm2 of cells, not 0.45 mm2.
@@ -88,12 +87,10 @@ settled in the interface specification before the RTL was written.
        ``ring_out_*``.
      - Port budgets bind in ``func`` only. The ring ports have their own
        ``shift`` budget, and ``ring_out_*`` is held while ``scan_en`` is 1.
-     - Sign-off ``slack`` in ``shift`` at ss, tt and ff: setup met on runs
-       clean_588489a and clean_f7e89e4 (+1.155 ns at ss on the latter); hold
-       in shift missed at tt by 0.007 ns on clean_f7e89e4 on a port path of
-       ``func`` as well. On the closing run clean_6039362 every ``shift``
-       item passed: setup +1.170 ns at ss, hold +0.157, +0.088 and
-       +0.055 ns at ss, tt and ff (runs/eleventh_pass.rst)
+     - Sign-off ``slack`` in ``shift`` at ss, tt and ff. On the closing run
+       run28 every ``shift`` item passed: setup +0.240 ns at ss, hold
+       +0.202, +0.083 and +0.063 ns at ss, tt and ff
+       (runs/fourteenth_pass.rst)
    * - R11
      - minor
      - A page switch at a frame boundary fell inside a downlink block.
@@ -432,17 +429,13 @@ come from that review, which was given only the requirements and the section.
      - The ECO pads the early branches with clkbuf_2 cells before its
        balance, two rounds (``ECO_CLOCK_PAD_ROUNDS``, commit 70bb178). The
        parent net keeps its extraction and only the pad's own net is
-       estimated: an earlier trial that estimated the long backbone nets
-       as well overstated their slew and predicted 0.859 ns. A later round
-       whose routed tree lies within 0.03 ns of the limits pads and
-       balances again, and takes out the tree stage's pads where a late
-       branch carries them (commit 382fb78). On trial_pad, a later round on
-       clean_7d1395d's second round, the extraction read 2.989 to 3.459 ns,
-       a skew of 0.470 ns. On run eco_382fb78_r4 ``make clock-tree`` passed
-       on sign-off's extraction: 3.037 to 3.404 ns, a skew of 0.367 ns
-       (runs/tenth_pass.rst). On the closing run clean_6039362 it passed
-       at 2.962 to 3.405 ns, a skew of 0.443 ns (runs/eleventh_pass.rst).
-     - ``make clock-tree``, trial_pad, eco_382fb78_r4, clean_6039362
+       estimated. A later round whose routed tree lies within 0.03 ns of the
+       limits pads and balances again, and takes out the tree stage's pads
+       where a late branch carries them (commits 382fb78 and 60675e9, F32).
+       On the closing run run28 ``make clock-tree`` passed on sign-off's
+       extraction at 2.842 to 3.365 ns, a skew of 0.523 ns, and sign-off's
+       port-register skew read 0.268 ns (runs/fourteenth_pass.rst).
+     - ``make clock-tree``, sign-off ``clocks``, run28
    * - F24
      - serious
      - A later ECO round's detailed route that stopped on a pin without
@@ -469,12 +462,11 @@ come from that review, which was given only the requirements and the section.
      - The ECO's setup repair aims at the best of the flow's stage WNS less
        their margins, plus 0.03 ns (0.195 ns on clean_7d1395d's flow), and a
        later round repairs when the extraction reads under that aim
-       (commit 70bb178). trial_pad's extraction read +0.235 ns, and on run
-       eco_382fb78_r4 sign-off read +0.386 ns and ``make correlation``
-       passed. On the closing run clean_6039362 sign-off read +0.200 ns,
-       0.035 ns over the global-route stage's +0.165 ns, and
-       ``make correlation`` passed.
-     - ``make correlation``, trial_pad, eco_382fb78_r4, clean_6039362
+       (commit 70bb178). On the closing run run28 the aim was +0.212 ns
+       (placement's +0.682 ns less 0.50 ns, plus 0.03 ns), sign-off read
+       +0.231 ns, and ``make correlation`` passed with every stage's WNS
+       less its margin at or under that (runs/fourteenth_pass.rst).
+     - ``make correlation``, run28
    * - F26
      - minor
      - The clock tree's cells are FIRM, and the ECO's legalization moves
@@ -505,11 +497,11 @@ come from that review, which was given only the requirements and the section.
        of a driver at its largest size. The fifth round, with the first
        two only, left 3 pins over again; the sixth, with all four, left
        none, and sign-off of run eco_382fb78_r6 passed ``electrical`` (19
-       of 19). The closing run clean_6039362 used these rules from its
-       first round. Its third round's route left 0 slew pins, its fourth
-       round found nothing to repair, and sign-off passed ``electrical``
-       (19 of 19; runs/eleventh_pass.rst).
-     - Sign-off ``electrical`` (slew), eco_382fb78_r6, clean_6039362
+       of 19). The closing run run28 used these rules from its first
+       round. Its fourth round's route left 0 slew pins, its fifth round
+       found nothing to repair, and sign-off passed ``electrical`` (19 of
+       19; runs/fourteenth_pass.rst).
+     - Sign-off ``electrical`` (slew), eco_382fb78_r6, run28
    * - F28
      - serious
      - The egress buffer picked the next carrier in round robin. After a
@@ -560,19 +552,22 @@ come from that review, which was given only the requirements and the section.
        port register would go further from the mean than its aim (commit
        60675e9).
      - ``make eco-clock-trial`` trial_r1_unpad (2.990 to 3.381 ns, skew
-       0.392 ns, predicted); no routed run yet
+       0.392 ns, predicted). On the closing run run28 no balance took a pad
+       out: the first round added 7 pads, took out none and predicted 2.819
+       to 3.369 ns, and no later round came within 0.03 ns of the limits,
+       so no routed run has used the removal yet
    * - F33
      - minor
      - The ECO's first-round route of the whole block held 1 or 2
        violations from iteration 28 to iteration 52 on run run12, 48 of its
        113 minutes, its last iterations on one thread.
-     - Not fixed. A cap of 30 iterations (commit 98b0f6e) left 5
-       violations, and the route after clearing their 10 nets rose to 120
-       and held 6 after 23 more iterations, so each route runs the router's
-       64 iterations again. The nets of violations that a route leaves are
-       cleared and routed again in every round, the first included.
-     - run12 at 4bf48d2 (the cap and the clearing, stopped); the first
-       round of run27
+     - Not fixed. Each route runs the router's 64 iterations (a cap of 30
+       left 5 violations on run12, and the route after clearing their 10
+       nets held 6). The nets of violations that a route leaves are cleared
+       and routed again in every round, the first included. On the closing
+       run run28 the first round's route of the whole block reached 0
+       violations at iteration 8, and every later route ended at 0.
+     - run12 at 4bf48d2 (the cap and the clearing, stopped); run28's ECO
    * - K1
      - serious
      - No backbone net can be a single stage within the 150 ps slew limit:
