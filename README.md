@@ -8,7 +8,7 @@ one 15.36 Msps composite. In the downlink it equalizes the composite, mixes
 each carrier down and decimates it by four. A register ring on its own
 12.5 MHz clock configures it.
 
-![Routed layout of run clean_6039362](runs/images/route_clean_6039362_small.png)
+![Routed layout of run run28](runs/images/route_run28_small.png)
 
 The specification is in `doc/`: the design and its budgets in
 `doc/specification.rst`, ports and registers in `doc/interface.rst`, unit
@@ -18,70 +18,50 @@ technology set-up in `doc/technology_setup.rst`.
 
 ## Status
 
-Commits a005c4e, 3597a3b, 23cbc49, c948d40 and 81e1a0e changed the RTL to
-mend rules of the interface specification that release 1.1 broke: the order
-of waiting downlink beats, also around a carrier disabled and enabled again
-during a stall, an idle cycle in the drain after an egress overflow, the
-history word of the last carrier after an early strobe at four carriers, the
-tap set that an apply takes during a train's write-out, and the transfer's
-crossings from either reset, including a core reset just after the core's
-answer (design review F6 and F28 to F31, runs/twelfth_pass.rst and
-runs/thirteenth_pass.rst). Each has a test that failed on the RTL before it
-and passes on it. The layout run of this RTL, `run27`, is `make signoff` of commit 81e1a0e in a clean clone
-with an empty home folder (its checkout took the later commits before the
-ECO and the sign-off read them, up to 7760442). It gave
+Release 1.2 is signed off. Its RTL is that of commit 81e1a0e, and its
+layout is run `run28`, `make signoff` of commit 958b10b on 15 cores, which
+gave
 `SIGNOFF PASS senlis_ifmux: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`
-at 18:28 (runs/thirteenth_pass.rst). Setup slack is +0.231 ns at ss and hold
-+0.063 ns at ff, static drop 0.27% (4.79 mV), power 149.0 mW. The project's
-checks beside the command passed (early-strobe, strobe-burst, four-carriers,
-scan-sim with 17 chains and 9,684 flip-flops, xcheck on the RTL and the
-netlist, reset-crossings, check-final), and `make clock-tree` passed at
-2.842 to 3.365 ns with 0.523 ns skew. `make correlation` had not ended when
-this was written. The table below, the integration notes and the hand-off
-views still give release 1.1's run. The ECO's removal of tree-stage pads
-(60675e9) and its round list (22c0428) ran on run27 (design review F32), and
-each of its routes runs the router's 64 iterations (F33).
+(runs/fourteenth_pass.rst). Run28's checkout took the build folder of run
+`run27`, `make signoff` of commit 81e1a0e in a clean clone with an empty
+home folder, with its tracked files dated before the results, so make took
+the flow's stages to GDS as up to date. Their inputs have the same content
+at 958b10b: the commits after 81e1a0e changed documents, checks, tests, the
+ECO's scripts and the sign-off configuration's reasons. The ECO, the
+sign-off command and the project's checks ran in run28.
 
-The figures below are those of release 1.1, run `clean_6039362`, the
-closing `make signoff` of commit 6039362, on the RTL before those changes.
-It gave
-`SIGNOFF PASS senlis_ifmux: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`
-after 5 h 5 min (runs/eleventh_pass.rst).
+- Setup slack is +0.231 ns at ss in `func` and +0.240 ns in `shift`. Hold
+  slack is +0.202, +0.083 and +0.063 ns at ss, tt and ff.
+- The ECO's fourth round left 0 slew and 0 capacitance misses, and its fifth
+  found nothing to repair.
+- `make clock-tree` passed: insertion delay 3.365 ns against the
+  specification's 3.5 ns, skew 0.523 ns against its 0.6 ns.
+- `make correlation` passed. The 200 worst paths are +2.56% in mean, and
+  every stage's WNS less its margin lies at or under the extracted +0.231 ns.
+- The project's checks beside the sign-off command passed: early-strobe,
+  strobe-burst, four-carriers, scan-sim, xcheck on the RTL and the netlist,
+  reset-crossings and check-final.
 
-- The ECO reached 0 slew and 0 capacitance misses after its third round.
-  Its fourth round found nothing to repair.
-- `make clock-tree` passed. Insertion delay is 3.405 ns against the
-  specification's 3.5 ns, and skew is 0.443 ns against its 0.6 ns.
-- `make correlation` passed. The 200 worst paths are +1.99% in mean, and
-  every stage margin is met against the extracted +0.200 ns.
+Test `gap_drain` (tb/README.rst) came after run28's commit, so run28 did not
+run it. It reads a beat in the cycle in which an overflow discards a
+carrier's last output before a gap, and it passes in `make ci` of b9b1005,
+at two carriers in the sign-off command's bench and at four in
+`make four-carriers`, with the same coverage and mutant figures as run28.
 
-Run `eco_382fb78_r6` (runs/tenth_pass.rst) also gave SIGNOFF PASS, with
-setup at +0.364 ns. It was pieced together from several commits, so it is
-not the closing run. Its rounds 4 to 6 led to the slew repair rules that
-clean_6039362 applied from its first round (design review F27).
+The RTL was frozen at commit 4244f9b. The changes after it, each for a
+failing run, a review finding or a rule of the interface specification, are
+recorded in runs/rtl_fixes.rst, runs/twelfth_pass.rst and
+runs/thirteenth_pass.rst, with the test that failed before each. The outline
+did not move: a core of 2,805.08 by 2,244.00 um in a die of 2,825.32 by
+2,265.76 um, 6,401,497 um2, derived in the specification's Floorplan section.
 
-The project's checks beside the sign-off command passed: early-strobe,
-strobe-burst, scan-sim, xcheck on the RTL and the netlist, and
-check-final. The two after it passed: clock-tree and correlation.
+The layout carries no ECO or metal change of an earlier layout. Every ECO
+script that run28 ran is the flow's own, in `flow/scripts`, run by
+`make eco`.
 
 Earlier runs are recorded in runs/ and listed in runs/README.md.
-Eco_382fb78_r6 gave SIGNOFF PASS but was pieced together from several commits,
-clean_7d1395d gave SIGNOFF PASS with the clock tree and one correlation
-margin failing, clean_246d5f9 signed off OPEN on 8 slew pins, and
-clean_00a4557 lost its build with the machine before its verdict.
 
-The RTL was frozen at commit 4244f9b. Three changes followed, each for a
-failing run or a review finding (runs/rtl_fixes.rst): the equalizer's early
-strobe and the downlink mixer's strobe burst (8aa64cb), a synchronizer on
-`xfer_busy` (177117a), and the downlink filter's recovery from a long burst
-(8c383ae, 2be1462). The fourth is commit a005c4e, above. The outline did not move: a core
-of 2,805.08 by 2,244.00 um in a die of 2,825.32 by 2,265.76 um, 6,401,497 um2,
-derived in the specification's Floorplan section.
-
-Bench, coverage and mutant figures come from the sign-off command's `bench`,
-`coverage` and `mutants` checks in `make function` on commit 81e1a0e, with
-the mended RTL. Layout figures come from run `clean_6039362` (release 1.1, on
-the RTL before commit a005c4e), through the sign-off command and the
+Every figure below comes from run28, through the sign-off command and the
 project's checks, unless a row names another run.
 
 | Target | Specification | Measured | Source |
@@ -91,75 +71,75 @@ project's checks, unless a row names another run.
 | Carrier interval, each direction | 20 cycles | 20 cycles | bench `workload` |
 | Composite interval | 5 cycles | 5 cycles | bench `workload` |
 | Stall cycles | 0 | 0 | bench `workload` |
-| Relock after an early strobe | every output that no relock spans matches, from the fourth block after it at the latest | 659 of 659 compared outputs match at 40e9174 | `make early-strobe` |
-| Relock after a strobe burst | every output that no relock spans matches, from the fourth block after it at the latest | 721 of 721 outputs before the burst and 16 of 16 of carrier 1 after it match at 40e9174, 232 of 232 bursts pass | `make strobe-burst`, `make burst-sweep` |
+| Relock after an early strobe | every output that no relock spans matches, from the fourth block after it at the latest | 659 of 659 compared outputs match | `make early-strobe` |
+| Relock after a strobe burst | every output that no relock spans matches, from the fourth block after it at the latest | 721 of 721 outputs before the burst and 16 of 16 of carrier 1 after it match; 232 of 232 bursts pass (`make burst-sweep` at 958b10b) | `make strobe-burst`, `make burst-sweep` |
 | Coverage | 90% of lines and branches | 99.9%, 99.8% | signoff `coverage` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% | signoff `mutants` |
 | Gate-level bench | every run on both netlists | every run passes (24 of 24 items) | signoff `gatesim` |
-| Scan shift | all 17 chains | 17 pass, 8,562 flip-flops, longest 513 | `make scan-sim` |
-| Cell count | about 38,000 | 115,464 (110,379 logic cells) at `CARRIERS` = 2, synthesized | signoff `size` |
-| Outline | 1.25:1 at 44% | core 2,805 x 2,244 um, die 2,825 x 2,266 um, 6,401,497 um2 | signoff `goals` |
-| Setup at ss_100C_1v60 | met at 13.02 ns | WNS +0.200 ns in func, +1.170 ns in shift | signoff `slack` |
-| Hold at ss, tt and ff | met | WNS +0.157, +0.088, +0.055 ns | signoff `slack` |
+| Scan shift | all 17 chains | 17 pass, 9,684 flip-flops, longest 574 | `make scan-sim` |
+| Cell count | about 38,000 | 118,112 (112,971 logic cells) at `CARRIERS` = 2, synthesized | signoff `size` |
+| Outline | 1.25:1 at 44% | core 2,805 x 2,244 um, die 2,825 x 2,266 um, 6,401,497 um2; 44.72% utilization of the netlist at the floorplan | signoff `goals`, `make check-final` |
+| Setup at ss_100C_1v60 | met at 13.02 ns | WNS +0.231 ns in func, +0.240 ns in shift | signoff `slack` |
+| Hold at ss, tt and ff | met | WNS +0.202, +0.083, +0.063 ns | signoff `slack` |
 | Slew, capacitance | none over the limits | none at ss, tt or ff | signoff `electrical` |
-| Power | | 148.2 mW | signoff `power` |
-| Clock insertion delay, skew | 3.5 ns, 0.6 ns | 3.405 ns, 0.443 ns at ss (3.515 ns and 0.882 ns on clean_7d1395d) | `make clock-tree` |
-| Clock slew | 150 ps | 139.2 ps at tt | signoff `clocks` |
-| Port register skew | 0.5 ns | 0.456 ns | signoff `clocks` |
-| Static IR drop | 2.5% | 0.28% (4.98 mV), fed at the met5 strap ends | signoff `ir` |
+| Power | | 149.0 mW | signoff `power` |
+| Clock insertion delay, skew | 3.5 ns, 0.6 ns | 3.365 ns, 0.523 ns at ss over 9,185 sinks | `make clock-tree` |
+| Clock slew | 150 ps | 140.9 ps at tt | signoff `clocks` |
+| Port register skew | 0.5 ns | 0.268 ns | signoff `clocks` |
+| Static IR drop | 2.5% | 0.27% (4.79 mV), fed at the met5 strap ends | signoff `ir` |
 | Antenna | clean | clean | signoff `antenna` |
 | Routing, LVS | clean | clean | signoff `routing`, `lvs` |
 | DRC | clean | clean | signoff `drc` |
-| Correlation, R and C | within 5% | R 0.968 to 1.001, C 0.992 to 1.010 on met1 to met4 (13,550 nets over 100 um) | `make correlation` |
-| Correlation, 200 worst paths | within 3% | +1.99% in mean (-0.81% to +5.83%) on the ECO's database, estimated by a new global route | `make correlation` |
-| Stage WNS less margin against extracted | no better | +0.051, +0.064, +0.165 ns at placement, tree and global route against +0.200 ns (met) | `make correlation` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written on run clean_6039362 (signed off, see Release 1.1) with pin and grid lists, SPEF and Liberty at ss, tt and ff, SDC for func and shift, the technology set-up and a manifest; their check passes | `make views` |
+| Correlation, R and C | within 5% | R 0.968 to 1.001, C 0.991 to 1.012 on met1 to met4 (13,675 nets over 100 um) | `make correlation` |
+| Correlation, 200 worst paths | within 3% | +2.56% in mean (-0.64% to +5.74%) on the ECO's database, estimated by a new global route | `make correlation` |
+| Stage WNS less margin against extracted | no better | +0.182, +0.076, -0.161 ns at placement, tree and global route against +0.231 ns (met) | `make correlation` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written on run run28 (signed off) with pin and grid lists, SPEF and Liberty at ss, tt and ff, SDC for func and shift, the technology set-up and a manifest; their check passes | `make views` |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 hands off the ECO's database of run `clean_6039362`, the closing
-`make signoff` of commit 6039362 (see Status). Its sign-off verdict is
+Release 1.2 hands off the ECO's database of run `run28` (see Status). Its
+sign-off verdict is
 `SIGNOFF PASS senlis_ifmux: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`.
 
 The `--release` run on that database (`signoff run signoff/senlis_ifmux.toml
 -D variant=eco -j 8 --release --out build/signoff/release`, after the
-`--record` run, 14:36 to 15:20) printed `SIGNOFF PASS senlis_ifmux: 30
+`--record` run, 22:22 to 23:03) printed `SIGNOFF PASS senlis_ifmux: 30
 passed; not applicable: frozen, rebuilt, levels, faults`. Its `record` item
-compared the figures with the record of the same run and passed (23 of 23).
+compared the figures with the record of the same run and passed (23 of
+23).
 
-`make views VIEWS_RUN=clean_6039362 FINAL_VARIANT=eco` wrote the hand-off
-folder `build/views/` from that database in the run's checkout, and the
-views' check passed. Its manifest gives the sign-off verdict (`PASS`),
+`make views VIEWS_RUN=run28 FINAL_VARIANT=eco` wrote the hand-off folder
+`build/views/` from that database in the run's checkout, and the views'
+check passed. Its manifest gives the sign-off verdict (`PASS`),
 `signed_off yes`, and `worktree modified`. The one change in that checkout
 is `runs/signoff.csv`, which the sign-off command's `--record` had written
-and which this repository now holds. `make pin-map RUN_NAME=clean_6039362`
-then wrote the pin map, grid and clock latency tables of the integration
-notes from those views. Each timing view is written in a session with its
-corner alone. Sizes in bytes, from its manifest:
+and which this repository now holds. `make pin-map RUN_NAME=run28` then
+wrote the pin map, grid and clock latency tables of the integration notes
+from those views. Each timing view is written in a session with its corner
+alone. Sizes in bytes, from its manifest:
 
 | File | Bytes |
 |---|---|
-| `senlis_ifmux.gds` (with the SRAM layouts) | 187,318,738 |
+| `senlis_ifmux.gds` (with the SRAM layouts) | 190,979,998 |
 | `senlis_ifmux.lef` | 53,566 |
-| `senlis_ifmux.v` | 23,716,116 |
+| `senlis_ifmux.v` | 24,462,595 |
 | `senlis_ifmux.pins.csv` | 28,515 |
 | `senlis_ifmux.grid.csv` | 297 |
-| `senlis_ifmux_func.sdc` | 88,374 |
-| `senlis_ifmux_shift.sdc` | 88,511 |
-| `senlis_ifmux_ss_100C_1v60.lib` | 157,350 |
-| `senlis_ifmux_tt_025C_1v80.lib` | 157,338 |
-| `senlis_ifmux_ff_n40C_1v95.lib` | 157,342 |
-| `senlis_ifmux_ss_100C_1v60.spef` | 155,161,741 |
-| `senlis_ifmux_tt_025C_1v80.spef` | 153,691,899 |
-| `senlis_ifmux_ff_n40C_1v95.spef` | 152,499,689 |
-| `technology/` (set-up scripts, cell lists, layer RC table, SRAM views, `technology.mk`, `make_technology.py`) | 180,705 in 15 files |
-| `MANIFEST` | 1,651 |
+| `senlis_ifmux_func.sdc` | 88,326 |
+| `senlis_ifmux_shift.sdc` | 88,463 |
+| `senlis_ifmux_ss_100C_1v60.lib` | 157,344 |
+| `senlis_ifmux_tt_025C_1v80.lib` | 157,334 |
+| `senlis_ifmux_ff_n40C_1v95.lib` | 157,337 |
+| `senlis_ifmux_ss_100C_1v60.spef` | 159,821,996 |
+| `senlis_ifmux_tt_025C_1v80.spef` | 158,333,265 |
+| `senlis_ifmux_ff_n40C_1v95.spef` | 157,146,368 |
+| `technology/` (set-up scripts, cell lists, layer RC table, SRAM views, `technology.mk`, `make_technology.py`) | 180,675 in 15 files |
+| `MANIFEST` | 1,639 |
 
-Release 1.1 is of the RTL before commit a005c4e, so it breaks the five rules
-that the commit mends (see Status).
-
-Release 1.0 handed off run `clean_246d5f9`, which signed off OPEN on 8 slew
-pins. Release 1.1 replaces it.
+Release 1.1 handed off run `clean_6039362`, of the RTL before commit
+a005c4e, which breaks the rules of the interface specification that the
+changes after it mend (runs/twelfth_pass.rst, runs/thirteenth_pass.rst).
+Release 1.2 replaces it, as release 1.1 replaced release 1.0.
 
 ## Running
 
@@ -171,35 +151,20 @@ the four-carrier runs of the testbench, runs the sign-off command's `lock`,
 global placement with its checks in both modes, runs the reset check on the
 synthesized netlist and the sign-off command's early check on the placed
 database, and holds the placed design to the floorplan and scan targets. A
-clean clone of commit 031175f passed it with an empty home folder in 23.6
-minutes by the wall clock, beside the flow's global route on 8 threads. That
-is above the 20-minute aim: the mutants and timing-driven global placement are
-most of it.
+clean clone of commit b9b1005 passed it with an empty home folder in 21.4
+minutes by the wall clock, beside run28's sign-off command. That is above
+the 20-minute aim: the mutants and timing-driven global placement are most
+of it.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the
 timing ECO on the final database, runs the sign-off command on the ECO's
 variant, and then runs the project's own checks, each even when one before it
 fails. The checks that read none of the sign-off command's results run beside
-it. It runs outside CI. For run `clean_246d5f9` it took 3 h 45 min on this
-machine, beside the CI run for 22 minutes: 1 h 34 min to GDS, 1 h 29 min for
-the ECO's two rounds and its GDS (the first round routes the whole block
-again, the second only the nets it changes), 37 min for the sign-off command
-and 5 min for the checks after it. The ECO now runs three rounds by default;
-the later ones route only the nets they change. For run `clean_7d1395d` the
-flow took 2 h to GDS, and `make signoff` on it took 2 h 57 min:
-
-- about 2 h for the ECO and its GDS (the third round had nothing to repair)
-- 46 min for the sign-off command
-- 10 min for the checks after it
-
-The ECO now runs up to six rounds, each ending the rounds when it finds
-nothing to repair. On run `eco_382fb78` the first three rounds took about
-2 h 10 min (03:33 to 05:45) and each later round 20 to 25 minutes with its
-extraction, and the sign-off command and the checks after it took 57 min
-(07:18 to 08:15). Run `clean_6039362`, the closing `make signoff` on 15
-cores, took 5 h 5 min: 2 h 0 min to GDS, 2 h 16 min for the ECO's four
-rounds and its GDS, 39 min for the sign-off command with the checks beside
-it, and 10 min for the checks after it.
+it. It runs outside CI. On 15 cores at the pinned thread counts, run27's
+flow took 1 h 52 min from its start to GDS (13:52 to 15:44). In run28, which
+found those stages up to date, the ECO's five rounds and its GDS took
+1 h 53 min (19:32 to 21:25), the sign-off command with the checks beside it
+53 min (21:25 to 22:18), and the checks after it 11 min (22:18 to 22:29).
 
 | Target | What it does |
 |---|---|
@@ -208,7 +173,7 @@ it, and 10 min for the checks after it.
 | `make bench` | The testbench through the sign-off command |
 | `make early-strobe` | The six single relocks of the offgrid run alone |
 | `make strobe-burst` | The pause and the strobe burst of the offgrid run alone, one cycle apart |
-| `make four-carriers` | The runs `due_order`, `overflow_drain`, `early_sweep`, `reset_answer` and `due_reenable` on a run-time copy of the RTL with `CARRIERS` = 4 |
+| `make four-carriers` | The runs `due_order`, `overflow_drain`, `early_sweep`, `reset_answer`, `due_reenable` and `gap_drain` on a run-time copy of the RTL with `CARRIERS` = 4 |
 | `make reset-crossings` | Every register with an asynchronous reset that takes data from another asynchronous reset of its clock, and every register, with or without a reset, that takes data from the other clock on a different reset, against the allowed list in `tests/cases/reset_crossings.toml` |
 | `make burst-sweep` | The burst phase for every last strobe from sample 1443 to 1500 and 1 to 4 cycles between strobes |
 | `make xcheck`, `make xcheck-gate` | No unknown control output after reset, on the RTL or the synthesized netlist (Icarus) |

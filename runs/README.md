@@ -112,3 +112,5 @@ decided something are in this folder, one file each.
 | run27 | 81e1a0e, as above | global route | -0.061 | -0.2 | +0.064 | 0 | | 118,112 | | [thirteenth pass](thirteenth_pass.rst) |
 | run27 | 81e1a0e, as above | detailed route (0 violations at iteration 8, 24 min), GDS | +0.291 (flow's parasitics) | | +0.055 | | 0 | 118,112 | | [thirteenth pass](thirteenth_pass.rst) |
 | run27 | 81e1a0e, as above | ECO rounds 1 to 4 (every route 0 violations, the first round's full route at iteration 8), round 5 nothing to repair | +0.231 (round 5 extraction) | 0.0 | +0.062 | | 0 | 118,112 | | [thirteenth pass](thirteenth_pass.rst) |
+| run28 | 81e1a0e, make signoff of commit 958b10b on run27's flow results (up to date by their dates, same input content) | ECO rounds 1 to 4 (every route 0 violations, the first round's full route at iteration 8), round 5 nothing to repair | +0.231 (round 5 extraction) | 0.0 | +0.062 | | 0 | 118,112 | | [fourteenth pass](fourteenth_pass.rst) |
+| run28 | 81e1a0e, as above | sign-off: SIGNOFF PASS, 29 passed | +0.231 | 0.0 | +0.063 | | 0 | 118,112 | | [fourteenth pass](fourteenth_pass.rst) |
