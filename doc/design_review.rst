@@ -514,7 +514,7 @@ come from that review, which was given only the requirements and the section.
        output number of each carrier's oldest waiting beat, and reads from
        the carrier whose beat fell due first, by output number and then by
        carrier.
-     - ``due_order``, ``due_reenable``, ``make four-carriers``
+     - ``due_order``, ``due_reenable``, ``gap_drain``, ``make four-carriers``
    * - F29
      - serious
      - The egress buffer issued no read in a cycle in which a block output
